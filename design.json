@@ -1,0 +1,49 @@
+{
+  "top": "chabazite",
+  "files": [
+    "rtl/cfr_sync.sv",
+    "rtl/cfr_reset_sync.sv",
+    "rtl/cfr_clock_mux.sv",
+    "rtl/cfr_clock_gate.sv",
+    "rtl/cfr_sram_2p.sv",
+    "rtl/cfr_carrier_buffer.sv",
+    "rtl/cfr_carrier_sum.sv",
+    "rtl/cfr_delay_line.sv",
+    "rtl/cfr_peak_detect.sv",
+    "rtl/cfr_allocator.sv",
+    "rtl/cfr_peak_scale.sv",
+    "rtl/cfr_pulse_gen.sv",
+    "rtl/cfr_output.sv",
+    "rtl/cfr_threshold_ctrl.sv",
+    "rtl/cfr_ring_node.sv",
+    "rtl/chabazite.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_smp", "period_ns": 6.944, "target_ns": 6.944},
+    {"port": "clk_mod", "period_ns": 6.667, "target_ns": 6.667},
+    {"port": "clk_ring", "period_ns": 20.0, "target_ns": 20.0},
+    {"port": "scan_clk", "period_ns": null, "target_ns": 40.0}
+  ],
+  "reset": {"port": "rst_smp_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "rst_mod_n", "active": "low", "sync": false},
+    {"port": "rst_ring_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "chabazite_tb",
+    "files": ["model/cfr_model.sv", "tb/chabazite_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload +seed=1"],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/cfr_model.sv",
+  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/settings.mk", "sdc": ["constraints/chabazite_func.sdc", "constraints/chabazite_shift.sdc"]},
+  "goal": {"figure": "bench_latency_cycles", "claimed": 91},
+  "lineage": {"kind": "own", "documents": []}
+}
