@@ -1,0 +1,159 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and worked from the requirements and the plan alone. A second review of the
+plan and the specification followed. Each row is a failing case that was
+shown, its severity, the fix now in the specification or the reason for
+none, and the testbench run or layout run that covers it. Runs of the
+testbench are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The weight was formed as -(1 - T/|x|) x and subtracted, so a peak of
+       24576 with T = 16384 left at 32768: every peak grew by its excess.
+     - serious
+     - w = (1 - T/|x|) x, subtracted; the centre tap is real and positive at
+       16384; an isolated peak leaves within 24 LSB of T.
+     - bench ``r1_peak``; model check of every sample in ``workload``
+   * - R2
+     - After a swap a generator still reads the old copy for up to 146
+       cycles, and a ring write can land in it mid-pulse or on the address
+       being read. Writes between arming and the start flag land in the
+       copy about to become active.
+     - serious
+     - A copy is writable only when it is not active, no swap is armed and
+       no pulse holds it. Other writes are dropped, counted and flagged.
+     - bench ``tables``
+   * - R3
+     - rst_mod_n alone with write pointer 200 and read pointer 140 leaves
+       372 entries in a 256-entry buffer. rst_smp_n alone replays 90 samples
+       or leaves ready high while the read side is in reset.
+     - serious
+     - Each buffer is one reset unit, cleared on both sides through
+       synchronizers, with ready low until both sides are out of reset.
+     - bench ``resets``, ``reset_min``
+   * - R4
+     - rst_ring_n alone clears the request toggle, so the clk_smp side loads
+       reset values or not depending on history. rst_smp_n alone leaves the
+       datapath on defaults while the ring shows programmed values. An
+       asynchronous reset can split a table write between copies.
+     - serious
+     - rst_ring_n holds the clk_smp transfer detector without a load. The
+       release of rst_smp_n brings a full reload. Resets are synchronized
+       on assertion too, so no SRAM write pin changes between edges.
+     - bench ``reset_config``
+   * - R5
+     - Enabling carrier 3 while carriers 0 to 2 stream stalls the output or
+       counts an underrun in every cycle until its buffer fills, and then
+       slips on every idle cycle of its 150 MHz stream.
+     - serious
+     - Each carrier joins on its own at START_LEVEL, contributing zero and
+       counting nothing until then, without moving the others.
+     - bench ``carriers``
+   * - R6
+     - Two generators' multipliers (about 7,200 cells) in a 703 x 100 um
+       channel fill it to 160 to 200%, and sized channels no longer fit
+       below the keep-out.
+     - serious
+     - Channels hold only the SRAM pin registers and control, sized from the
+       netlist. Multipliers sit in a strip west of the east column.
+     - layout run with the floorplan check
+   * - R7
+     - An advance of 0.8 ns built from tree cells is about 0.4 ns at the
+       fast corner, so one target per group misses by 0.4 ns against the
+       150 ps tolerance.
+     - serious
+     - Targets per corner: L - 0.8 ns slow, L - 0.4 ns fast.
+     - latency script on the routed layout at both corners
+   * - R8
+     - SRAM write-port hold at the slow corner (0.85 to 1.07 ns) against a
+       0.42 ns clock-to-Q leaves about 294 pins short by 0.55 to 0.7 ns with
+       the write ports at L.
+     - minor
+     - Every SRAM port's clock pin is advanced. The remaining delay cells
+       count against the hold-buffer budget.
+     - hold-buffer area script
+   * - R9
+     - In scan shift every tree carries scan_clk, so functional crossing
+       paths are hold-checked between trees of different insertion delay
+       (about -0.35 ns in one example).
+     - minor
+     - The three trees are built to a common insertion delay, and hold
+       repair covers the rest.
+     - sign-off timing in shift at the fast corner
+   * - R10
+     - Metal1 rails and Metal5 straps over the whole core cross the
+       keep-out, where only TopMetal1 power may go.
+     - minor
+     - No rows in the keep-out, and rails and Metal5 straps stop at its
+       edges.
+     - floorplan check (no cells, rows or Metal1 to Metal5 shapes in the
+       keep-out)
+   * - R11
+     - A threshold step between the scaler start and the compare gives a
+       weight of the wrong sign for a sample between the old and new
+       thresholds.
+     - minor
+     - The threshold is registered beside each sample at the composite
+       register, and both the compare and the scaler use it.
+     - bench ``threshold``
+   * - R12
+     - The arm command reaches clk_smp in about 20 ns and a start flag can
+       swap at once, but a "writable" state returned through two clk_ring
+       flops is not usable until about 80 ns. A table write decoded two
+       ring cycles behind the arm still sees the old shadow as writable and
+       changes a tap of the pulse now in use.
+     - serious
+     - The ring node closes table and share writes in the cycle that
+       decodes the SWAP write, and reopens them only on a status report
+       that carries the sequence number of that transfer and shows the
+       copy writable.
+     - bench ``tables`` (write directly behind the SWAP frame)
+   * - R13
+     - An asynchronous assertion of rst_ring_n just before a clk_ring edge
+       changes the sources of the table write-pin registers while they are
+       sampled, so tap 0x85 can be written to 0x05 in the active copy.
+       rst_smp_n alone clears the buffer write side at any phase of
+       clk_mod, and ready can fall inside the modulator's setup window.
+     - serious
+     - Every domain that a reset enters synchronizes its assertion as well
+       as its release. Held handshake registers are never cleared by the
+       other side's reset.
+     - bench ``resets`` (ready changes only at clk_mod edges); sign-off
+       crossings
+   * - R14
+     - Plan A is active in copy 1 while copy 0 is half written, and
+       rst_smp_n alone returns the active copy to 0: traffic resumes with a
+       pulse that is half plan B, and the rest of plan B overwrites plan A.
+     - serious
+     - The ring node keeps a record of the active copy from the status
+       reports and restores it, with any armed swap, in the full reload. No
+       peak is granted before the reload, because CTRL resets to 0.
+     - bench ``reset_config``
+   * - R15
+     - A carrier in a TDMA gap for a whole window has zero signal energy,
+       yet is charged its share of the error, so the threshold rises each
+       window. With every carrier idle all budgets appear met and the
+       threshold falls about 350 steps in a 10 ms gap.
+     - serious
+     - A carrier is active when its window energy exceeds ENERGY_FLOOR
+       times 4096. Only active carriers are judged, the threshold is held
+       when none is active, and steps are clamped to THR_MIN and THR_MAX.
+     - bench ``threshold_idle``
+   * - R16
+     - rst_ring_n alone clears the energy shares in the register file while
+       the datapath keeps running, so every carrier is charged no error and
+       the threshold falls each window.
+     - serious
+     - Both copies' shares are held on the clk_smp side, loaded only by a
+       transfer while the copy is writable, and untouched by rst_ring_n.
+     - bench ``reset_config``

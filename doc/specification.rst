@@ -1,0 +1,525 @@
+Chabazite-CFR specification
+===========================
+
+Chabazite-CFR is the burst combiner and crest-factor reduction block of a
+four-carrier VSAT transmitter. It sums four carriers, already shaped and
+shifted to their offsets by the modulator cluster, into one composite stream
+of one complex sample per ``clk_smp`` cycle (144 MHz), and cuts the peaks of
+that stream by peak cancellation. It is one flat block on IHP SG13G2 with
+about 33,000 standard cells and eight 256x32 two-port SRAMs at the planned
+size of three cancellation pulse generators.
+
+The ports, the register ring and every outcome that a user can see are given
+in the interface specification (``interface.rst``). This document gives the
+function, the arithmetic, the timing of the pipeline, the resets, and the
+physical plan.
+
+Data flow
+---------
+
+Each carrier arrives as a 32-bit valid/ready stream on ``clk_mod`` (I in bits
+31:16, Q in bits 15:0, both two's complement) with a burst-start flag. It is
+written into its own two-clock elastic buffer (``cfr_carrier_buffer``), a
+256x32 SRAM with the start flags held in 256 flip-flops beside it. The read
+side of every buffer runs on ``clk_smp``.
+
+Once per ``clk_smp`` cycle one sample is taken from each carrier that has
+joined the composite (see `Carrier start, stop and underrun`_), the four are
+added and saturated (``cfr_carrier_sum``), and the result is registered as
+the composite sample x(n) together with the threshold T(n) in force, the
+table copy c(n) in force and the composite start flag s(n).
+
+The composite power p(n) is compared with T(n)\ :sup:`2` and a confirmed
+local maximum is handed in the same cycle to the lowest-numbered free
+cancellation pulse generator (``cfr_peak_detect``, ``cfr_allocator``). The
+peak scaler (``cfr_peak_scale``) computes a 12-bit complex weight w(n) for
+every sample. A granted generator (``cfr_pulse_gen``) takes the weight of
+its peak and scales the 128-tap pulse read from its own table SRAM. The
+composite waits in a two-port SRAM delay line (``cfr_delay_line``) and the
+sum of the generator outputs is subtracted from it (``cfr_output``).
+
+The threshold controller (``cfr_threshold_ctrl``) measures each carrier's
+signal energy and the cancellation error charged to it, and steps the
+threshold once per window of 4,096 samples. Configuration, tables and
+counters travel on the register ring (``cfr_ring_node``).
+
+Arithmetic
+----------
+
+All values are two's complement integers unless stated as unsigned. ``>>>``
+is an arithmetic shift right, which rounds toward minus infinity. ``sat16``
+limits a value to the range -32768 to 32767.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - definition
+     - format
+   * - carrier sample
+     - a\ :sub:`k`\ (n) = I + jQ of carrier k, or 0 when carrier k does not
+       contribute to sample n
+     - 16 + 16 bits
+   * - composite
+     - x(n) = sat16(sum over k of a\ :sub:`k`\ (n)), I and Q apart
+     - 16 + 16 bits
+   * - power
+     - p(n) = x\ :sub:`I`\ (n)\ :sup:`2` + x\ :sub:`Q`\ (n)\ :sup:`2`
+     - 32 bits unsigned
+   * - threshold
+     - T(n), the amplitude threshold registered beside x(n)
+     - 16 bits unsigned
+   * - magnitude
+     - m(n) = floor(sqrt(p(n)))
+     - 16 bits unsigned
+   * - gain
+     - q(n) = floor(4096 (m - T) / m) if m > T, else 0
+     - 12 bits unsigned
+   * - weight
+     - w\ :sub:`I`\ (n) = (x\ :sub:`I`\ q + 32768) >>> 16, and the same for Q
+     - 12 + 12 bits
+   * - pulse tap
+     - P(j) = P\ :sub:`I`\ (j) + jP\ :sub:`Q`\ (j), j = 0 to 127, from the
+       table copy of the pulse
+     - 16 + 16 bits
+   * - generator output
+     - c\ :sub:`I`\ = (w\ :sub:`I`\ P\ :sub:`I`\ - w\ :sub:`Q`\ P\ :sub:`Q`\ )
+       >>> 10, c\ :sub:`Q`\ = (w\ :sub:`I`\ P\ :sub:`Q`\ + w\ :sub:`Q`\
+       P\ :sub:`I`\ ) >>> 10
+     - 19 + 19 bits
+   * - output
+     - y(n) = sat16(x(n) - S(n)), I and Q apart, where S(n) is the sum of the
+       outputs of every generator whose pulse covers sample n
+     - 16 + 16 bits
+
+The weight is the excess of the sample over the threshold,
+(1 - T/|x|) x, in units of 16 LSB, so it always fits in 12 bits. The table
+is normalized so that the centre tap is real and positive at full scale,
+P(64) = 16384 + j0. A generator then subtracts exactly 16 w at the peak
+sample, and an isolated peak (no other pulse covering it) leaves the block
+with a magnitude within 24 LSB of T. The bound adds the floor of the square
+root (1 LSB), the 12-bit gain (|x|/4096, at most 11.3 LSB) and the rounding
+of the weight (at most 11.3 LSB). The hardware does not check the
+normalization of the table.
+
+A pulse granted for the peak at sample n\ :sub:`p` covers samples
+n\ :sub:`p` - 64 to n\ :sub:`p` + 63, and tap j = n - n\ :sub:`p` + 64 is
+applied to sample n. The pulse uses table copy c(n\ :sub:`p`).
+
+Peak detection and allocation
+-----------------------------
+
+Sample n is a peak when all three hold:
+
+- p(n) > T(n)\ :sup:`2`,
+- p(n) >= p(n-1), where p(n-1) is 0 for the first sample after reset,
+- p(n) > p(n+1).
+
+The peak is confirmed in the cycle after p(n+1) is known, and in that same
+cycle it is compared, held as the candidate and handed to a generator.
+Generators are numbered 0 to ``GENERATORS`` - 1. A generator granted for the
+peak at sample n\ :sub:`g` is busy for the peaks at samples n\ :sub:`g` to
+n\ :sub:`g` + 127, and free again for the peak at n\ :sub:`g` + 128. A peak
+goes to the lowest-numbered free generator. A peak with no free generator is
+dropped and counted in ``PEAKS_DROPPED``. Every grant is counted in
+``PEAKS_CANCELLED``. No peak is granted while ``CTRL.CFR_EN`` is 0, and
+such a peak is not counted. At most ``GENERATORS`` peaks are cancelled in
+any 128 consecutive samples.
+
+Two peaks are always at least two samples apart, because a peak must exceed
+its successor.
+
+Table copies and the plan swap
+------------------------------
+
+Every generator has its own table SRAM, and every table holds two copies of
+the pulse. Address bit 7 selects the copy and bits 6:0 the tap. A ring
+write to the tables is written into the same address of every generator's
+table, so all generators always hold the same pulses.
+
+One copy is active. Each copy also has four energy shares, one per carrier,
+which follow it through a swap. A swap is armed over the ring (``SWAP``
+register). It takes effect at the next composite sample n\ :sub:`s` whose
+start flag is set: c(n) is the new copy for every n >= n\ :sub:`s`. A
+generator keeps the copy it started a pulse with until that pulse ends.
+
+A copy is writable while it is not active, no swap is armed, and no
+generator holds it, that is, no granted pulse using that copy has read its
+last tap. Samples that were already past the composite register when the
+swap took effect are decided up to five cycles later and may still be
+granted with the old copy, so the old copy also counts as held for the
+first eight ``clk_smp`` cycles after the swap. The ring node closes table and share writes in the clock cycle in
+which it decodes the ``SWAP`` write, and opens them again only after a
+status report from the ``clk_smp`` side that was taken after the swap was
+armed there shows the copy writable. A write to a copy that is not writable
+is dropped, counted in ``WRITES_DROPPED`` and flagged in ``STATUS``.
+
+Because the tables are written only in a copy that no generator reads, a
+table address is never read and written in the same cycle.
+
+Threshold control
+-----------------
+
+The threshold in force, T(n), is registered beside every composite sample,
+so the compare and the scaler of one sample always use the same value and a
+threshold step never splits one peak.
+
+Composite samples are numbered from 0, the first sample after
+``rst_smp_n`` is released. Window m holds samples 4096m to 4096m + 4095.
+For each carrier k the controller accumulates over the window:
+
+- the signal energy E\ :sub:`k` = sum of (a\ :sub:`k,I` >>> 4)\ :sup:`2` +
+  (a\ :sub:`k,Q` >>> 4)\ :sup:`2` (36 bits),
+- the error energy R\ :sub:`k` = sum over the peaks granted at samples n of
+  the window of (|w(n)|\ :sup:`2` SHARE[c(n)][k]) >>> 8, where
+  |w|\ :sup:`2` = w\ :sub:`I`\ :sup:`2` + w\ :sub:`Q`\ :sup:`2` and the share
+  is 8 bits unsigned (32 bits).
+
+Both are in units of 256 LSB\ :sup:`2`. At the end of the window a carrier
+is active when it is enabled and E\ :sub:`k` > ``ENERGY_FLOOR`` x 4096, and
+it is over budget when it is active and R\ :sub:`k` x 65536 >
+``EVM_BUDGET``\ :sub:`k` x E\ :sub:`k`. Then, with ``CTRL.ADAPT_EN`` set:
+
+- with no active carrier, T is held,
+- with any carrier over budget, T = min(T + ``THR_STEP``, ``THR_MAX``),
+- otherwise T = max(T - ``THR_STEP``, ``THR_MIN``).
+
+The new threshold is registered beside sample 4096(m + 1) + 128 and every
+later sample. The 128 samples give the controller time to finish the error
+sums of the last peaks and to compare the four carriers one after another.
+Inactive carriers are neither charged nor judged, so a carrier in a TDMA
+gap cannot drive the threshold, and an idle block holds its threshold.
+``CTRL.ADAPT_EN`` and ``CTRL.CARRIER_EN`` are taken when the carriers are
+judged, within the first 128 samples of the next window. The clamps apply
+as written even when T lies outside ``THR_MIN`` to ``THR_MAX``, and a
+transfer that loads ``THR_INIT`` in the cycle of a step wins over the
+step.
+With ``CTRL.ADAPT_EN`` clear, T changes only by a configuration transfer
+that loads ``THR_INIT``.
+
+Carrier start, stop and underrun
+--------------------------------
+
+A carrier whose ``CTRL.CARRIER_EN`` bit is clear contributes zero, its
+``car<k>_ready`` is low, and its buffer is emptied. The read pointer
+follows the synchronized write pointer one entry per ``clk_smp`` cycle, so
+emptying a full buffer takes up to 256 cycles. A carrier enabled again
+before its buffer is empty keeps the remaining entries, and they count
+toward ``START_LEVEL``, so a carrier must stay disabled for at least 2 us
+before it is enabled again. The sample read in the cycle of the transfer
+that clears the bit is the last that contributes. An enabled carrier
+contributes zero, with no underrun counted, until the read side sees at
+least ``START_LEVEL`` entries in its buffer (a ``START_LEVEL`` of 0 counts
+as 1). From the next read it has joined: every ``clk_smp`` cycle one entry is
+read from its buffer. The other carriers and the latency do not move. When a
+joined carrier's buffer is empty at a read, the carrier contributes zero for
+that sample, its underrun counter and sticky flag are set, and it stays
+joined. The write pointer reaches the read side through a two-flop
+synchronizer, so a carrier joins two to four ``clk_smp`` cycles after the
+``clk_mod`` edge that writes its ``START_LEVEL``-th entry.
+
+Latency
+-------
+
+Latency is counted in ``clk_smp`` cycles from the edge that reads a sample
+out of its carrier buffer (edge 0) to the edge that registers it in
+``out_data``. It is 91 cycles for every sample, every carrier and every
+carrier set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - step
+   * - 0
+     - carrier buffer SRAM read
+   * - 1
+     - read-data register
+   * - 2
+     - carrier sum register
+   * - 3
+     - composite register: x(n), T(n), c(n), s(n)
+   * - 4 to 6
+     - power p(n) and T(n)\ :sup:`2`
+   * - 7
+     - p(n+1) known, candidate n held
+   * - 8
+     - compare, local-maximum decision and generator grant for peak n
+   * - 4 to 19
+     - peak scaler, w(n) registered at edge 19
+   * - 20
+     - granted generator takes w(n) and registers table address of tap 0
+   * - 21
+     - table SRAM read of tap 0
+   * - 22
+     - table read-data register
+   * - 23 to 24
+     - complex multiply
+   * - 25
+     - cancellation sum over the generators
+   * - 26
+     - subtract
+   * - 27
+     - saturation and output register
+   * - 91
+     - sample n registered in ``out_data``
+
+Tap 0 of the pulse for peak n meets sample n - 64 at the output register at
+edge 27 of sample n, which is edge 91 of sample n - 64. The delay line holds
+each composite sample from edge 3 until it is subtracted at edge 90. The
+latency is within the 96 cycles allowed, and 5 cycles are left for stages
+that the layout may need, in which case the latency moves up for every
+sample alike.
+
+After ``rst_smp_n`` is released the internal reset ends at the second
+``clk_smp`` edge, sample 0 is read at the third edge, and ``out_valid`` rises
+with sample 0 at the 94th edge. ``out_valid`` is then high in every cycle,
+so the block delivers 1,000 samples per 1,000 ``clk_smp`` cycles.
+
+Resets
+------
+
+The three reset inputs are active low and may be asserted at any time.
+Every domain that a reset enters synchronizes both its assertion and its
+release with a two-flop synchronizer (``cfr_reset_sync``), so no register
+is cleared between clock edges. An SRAM write pin, a ready output or a
+handshake flag therefore never changes between edges of its own clock, and
+an asynchronous assertion can never split a table write or make
+``car<k>_ready`` fall inside the modulator's setup window. The clocks must
+run while a reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - domains
+     - what it clears
+     - minimum length
+   * - ``rst_mod_n``
+     - clk_mod, clk_smp
+     - the write side of all four buffers and, through the clk_smp
+       synchronizer, their read side; the carriers leave the composite and
+       join again at ``START_LEVEL``
+     - 30 ns
+   * - ``rst_smp_n``
+     - clk_smp, clk_mod, clk_ring
+     - all clk_smp logic and, through synchronizers, the write side of the
+       buffers; the ring node then sends a full reload
+     - 100 ns
+   * - ``rst_ring_n``
+     - clk_ring, clk_smp
+     - the ring node and its register file; in clk_smp only the transfer
+       detectors, which are held so that no load starts
+     - 100 ns
+
+The lengths cover two edges of the slowest clock that the reset enters plus
+one edge for a metastable first stage: 3 x 6.944 ns, rounded up, for
+``rst_mod_n``. For the two others 3 x 20 ns is not enough, because the
+cleared transfer request of the ring node must reach the ``clk_smp``
+detector while that detector is still held, so they are given five
+``clk_ring`` periods.
+
+Each carrier buffer is one reset unit: ``car<k>_ready`` is low, and the
+carrier counts as not joined, until both of its sides are out of reset.
+
+``rst_smp_n`` alone clears the datapath, the counters, the active copy and
+the swap state, and loads the reset values of the configuration, in which
+``CTRL`` is 0, so no carrier contributes and no peak is granted. When the
+ring node sees the release it sends a full reload: the configuration of the
+last transfer with its ``THR_INIT`` as the threshold, both copies' energy
+shares, its record of the active copy and any swap whose transfer has
+started and whose completion it has not yet seen. The datapath resumes
+with that state, so a plan that was active stays active, and a swap that
+was armed or completing when the reset arrived takes effect at the first
+start flag after the reload. A ``SWAP`` still queued behind another
+transfer arms through its own transfer after the reload.
+
+``rst_ring_n`` alone clears the ring node and the register file to their
+reset values, and holds the ``clk_smp`` transfer detectors so that no load
+starts. The datapath keeps its configuration, its energy shares, its active
+copy and its threshold until the next configuration transfer. The
+``clk_smp`` side abandons a status report in progress and restarts the
+report handshake and its sequence number, so the first report after the
+reset is a new snapshot. Until it has arrived the node keeps table and
+share writes closed.
+
+A reload after ``rst_smp_n`` that follows ``rst_ring_n`` alone, with no
+transfer between them, carries the register file's reset values.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - period
+     - source
+   * - ``clk_smp``
+     - 144 MHz
+     - 6.944 ns
+     - chip clock generator, DAC clock divided by four
+   * - ``clk_mod``
+     - 150 MHz
+     - 6.667 ns
+     - modulator PLL, asynchronous
+   * - ``clk_ring``
+     - 50 MHz
+     - 20 ns
+     - asynchronous to both
+   * - ``scan_clk``
+     - 25 MHz
+     - 40 ns
+     - replaces all three in scan shift
+
+Each functional clock enters through ``cfr_clock_mux``, which selects
+``scan_clk`` while ``scan_mode`` is high, and then fans out to its own tree.
+Clock gates (``cfr_clock_gate``, test enable from ``scan_en``) sit on every
+generator and on the read side of every carrier buffer (``clk_smp``), and on
+the write side of every carrier buffer (``clk_mod``).
+
+.. list-table:: Crossings
+   :header-rows: 1
+
+   * - crossing
+     - scheme
+   * - reset into each domain it enters
+     - two-flop synchronizer, assertion and release
+   * - write pointer to clk_smp, read pointer to clk_mod
+     - 9-bit Gray code, two-flop synchronizers
+   * - start flags
+     - flip-flops written on clk_mod, read on clk_smp only behind the
+       synchronized write pointer
+   * - carrier enable to clk_mod
+     - two-flop synchronizer of a static bit
+   * - configuration, clk_ring to clk_smp
+     - held registers loaded under a toggle handshake
+   * - status and counters, clk_smp to clk_ring
+     - held registers loaded under a toggle handshake
+   * - table and delay data
+     - inside the SRAMs
+
+In a handshake the sender loads its held registers, toggles a request flag
+and leaves them unchanged until the acknowledge toggle returns. The
+receiver loads the held registers in the cycle in which its synchronized
+request differs from the last one seen. The held registers of both
+directions are never cleared by a reset of the other side. The status
+report carries a two-bit sequence number of the last configuration
+transfer loaded, so the ring node can tell a report taken after an armed
+swap from an older one.
+
+The SDC bounds every crossing by ``set_max_delay -ignore_clock_latency``
+of the faster period of the two clocks with ``set_false_path -hold``,
+rather than by clock groups.
+
+Skew schedule
+-------------
+
+The table read path (tap address register, SRAM clock to DOUT, read-data
+register) leaves about 1 ns for wire and logic at the slow corner, and the
+SRAM input hold of up to 1.07 ns at the slow corner exceeds the 0.42 ns
+clock-to-Q of a scan flip-flop. The clock pins of every SRAM port are
+therefore clocked early. Targets are relative to L, the mean insertion
+delay of the registers of the same clock that are outside the schedule, at
+each corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - slow target
+     - fast target
+     - reason
+   * - clock pins of every SRAM port (clk_smp read ports, both delay-line
+       ports, clk_mod write ports of the buffers, clk_ring write ports of the
+       tables)
+     - L - 0.8 ns
+     - L - 0.4 ns
+     - read data gets 0.8 ns more at the slow corner; the input hold of up
+       to 1.07 ns needs the SRAM clocked at least 0.65 ns before its
+       launching registers; address, enable and write data come straight
+       from registers and have over 4 ns to spare
+   * - read-data registers of every SRAM
+     - L
+     - L
+     - their fan-out paths keep the full period
+
+The advance is built from tree cells whose delay at the fast corner is
+about half that at the slow corner, hence the second target. Each target
+must hold within 150 ps at its own corner, insertion delay must stay at
+most 2.7 ns on every clock, and skew at most 0.6 ns among registers outside
+the schedule. The three trees are built to a common insertion delay, so
+that the functional crossing paths, which are timed between trees in scan
+shift, are covered by ordinary hold repair. The measured latencies are
+recorded here once the clock tree is built.
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - SRAM
+     - 702.83 x 136.97 um, pins on one long edge, Metal1 to Metal4
+       obstructed, 8 x 96,267 um\ :sup:`2` = 0.770 mm\ :sup:`2`
+   * - utilization
+     - 53%, counted over the core less the keep-out
+   * - aspect
+     - 1.2:1, width to height
+   * - keep-out
+     - north-east corner, 30% of the core width by 30% of its height
+
+The floorplan script derives the outline from the scan-mapped netlist. The
+placeable area is the cell and macro area over 0.53, and the core is that
+area over 0.91, because the keep-out takes 9% of the core. SRAMs keep their
+poly direction (orientations N and FS only) and stand in facing pairs with
+their pins toward a shared channel, which holds only the registers at the
+SRAM pins and the buffer or delay-line control. The script sizes each
+channel from the netlist area of that logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - contents
+   * - west column
+     - the four carrier buffers in two facing pairs, carrier pins on the
+       west edge beside their buffer
+   * - middle column
+     - carrier sum, power, peak detector, allocator, peak scaler
+   * - east column, below the keep-out
+     - the pulse tables and the delay line in two facing pairs, the output
+       stage beside the east-edge pins
+   * - strip west of the east column
+     - generator multipliers and the cancellation sum
+   * - south strip
+     - ring node, register file, threshold controller, clock and reset
+       logic
+   * - north-east keep-out
+     - no rows, cells, macros or signal routing; only TopMetal1 power
+       crosses it
+
+Metal1 rails run under every row and stop at the keep-out. Metal5 straps run
+horizontally over the core and over every SRAM, where they join its
+vertical Metal4 supply pins, and also stop at the keep-out. TopMetal1 straps
+run vertically over the whole block and carry its supply pins. TopMetal2
+belongs to the chip grid. Signals route on Metal2 to Metal5. Static IR drop
+must stay within 3% on VDD and on VSS, fed where the chip grid lands on the
+TopMetal1 straps.
+
+Test
+----
+
+The block has full scan with ``sg13g2_sdfrbpq_1`` flip-flops in eight chains,
+each inside one clock domain (about five on ``clk_smp``, two on
+``clk_mod`` and one on ``clk_ring``, balanced by length). In scan shift
+(``scan_mode`` and ``scan_en`` high) the three clock muxes select
+``scan_clk``, the reset synchronizers are bypassed, the clock gates are
+forced on, and the SRAM enables are held low. Scan inputs and outputs are
+gated by ``scan_mode``, so they are constant in functional mode. A chain
+that passes into a group clocked later does so through a lockup latch
+(``sg13g2_dllrq_1``). SRAM contents are undefined after a test and must be
+reloaded over the ring.
