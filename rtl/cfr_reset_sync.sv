@@ -1,0 +1,19 @@
+module cfr_reset_sync (
+  input  logic clk,
+  input  logic reset_in_n,
+  input  logic scan_mode,
+  output logic reset_out_n
+);
+
+  logic stage1;
+  logic stage2;
+
+  // assertion is synchronized as well, so no register is cleared between edges
+  always_ff @(posedge clk) begin
+    stage1 <= reset_in_n;
+    stage2 <= stage1;
+  end
+
+  assign reset_out_n = stage2 | scan_mode;
+
+endmodule
