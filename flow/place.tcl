@@ -1,0 +1,113 @@
+read_db $::env(RESULTS_DIR)/scan_chains.odb
+source flow/libraries.tcl
+source flow/queries.tcl
+read_sdc $::env(SDC_FILE)
+
+# timing-driven placement from the first one, so the chains keep their order
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -skip_initial_place
+
+# scan_en and scan_mode are held by case analysis in the functional mode, which would leave their nets
+# to every scan flop, gate and mux unbuffered: the analysis is lifted while the nets are repaired
+estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+detailed_placement
+global_connect
+check_placement
+
+# macros: placed, upright or flipped only, inside the core and apart
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set macros [dict values [sram_roles $block]]
+foreach inst $macros {
+    set box [$inst getBBox]
+    set name [plain_name $inst]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+        error "macro $name is not fixed"
+    }
+    if {[$inst getOrient] ni {R0 MX}} {
+        error "macro $name is turned to [$inst getOrient]"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        error "macro $name lies outside the core"
+    }
+    foreach other $macros {
+        set other_box [$other getBBox]
+        if {$other ne $inst && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+            error "macro $name overlaps [plain_name $other]"
+        }
+    }
+}
+
+# supplies: every cell on VDD and VSS, every net on the grid
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            error "[$inst getName]/[[$iterm getMTerm] getName] is on no supply"
+        }
+    }
+}
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+
+# timing at the slow corner, ideal clocks
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout} > $::env(REPORTS_DIR)/place_paths.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $::env(REPORTS_DIR)/place_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/place_electrical.rpt
+report_wns
+report_tns
+report_design_area
+
+# per path group: worst and total negative slack, and the worst paths with their depth in cells
+set summary [open $::env(REPORTS_DIR)/place_timing.txt w]
+puts $summary [format "%-14s %9s %10s %8s %8s" group wns_ns tns_ns failing ends]
+set worst {}
+foreach group [list clk_smp clk_mod clk_ring asynchronous "path delay"] {
+    set ends [find_timing_paths -path_delay max -path_group [list $group] -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack]
+    set tns 0.0
+    set failing 0
+    foreach end $ends {
+        if {[$end slack] < 0} {
+            set tns [expr {$tns + [$end slack]}]
+            incr failing
+        }
+    }
+    set wns [expr {[llength $ends] ? [[lindex $ends 0] slack] : 0.0}]
+    puts $summary [format "%-14s %9.3f %10.3f %8d %8d" $group [expr {$wns * 1e9}] [expr {$tns * 1e9}] $failing [llength $ends]]
+    foreach end [lrange $ends 0 4] {
+        lappend worst [list $group $end]
+    }
+}
+puts $summary ""
+puts $summary [format "%-14s %9s %6s  %s" group slack_ns depth "start -> end"]
+foreach entry $worst {
+    lassign $entry group end
+    set pins [[$end path] pins]
+    while {[llength $pins] > 1 && [llength [get_property [lindex $pins end] clocks]]} {
+        set pins [lrange $pins 0 end-1]
+    }
+    set depth [expr {([llength $pins] - 2) / 2}]
+    puts $summary [format "%-14s %9.3f %6d  %s -> %s" $group [expr {[$end slack] * 1e9}] $depth \
+        [get_full_name [lindex $pins end]] [get_full_name [lindex $pins 0]]]
+}
+set holds [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
+puts $summary ""
+puts $summary "hold: [llength $holds] ends below zero before the clock tree"
+close $summary
+
+write_db $::env(RESULTS_DIR)/placed.odb
+write_def $::env(RESULTS_DIR)/placed.def
+write_verilog $::env(RESULTS_DIR)/placed.v
+
+# the netlist for the equivalence check leaves out the scan outputs, which the RTL ties low
+foreach bterm [$block getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+        set net [$bterm getNet]
+        odb::dbBTerm_destroy $bterm
+        $net rename [string map {[ _ ] _} [$net getName]]
+    }
+}
+write_verilog $::env(RESULTS_DIR)/placed_functional.v
