@@ -1,0 +1,98 @@
+CHECKS_DIR := build/checks
+CHECK_DEF ?= $(RESULTS_DIR)/placed.def
+SCAN_NETLIST ?= $(RESULTS_DIR)/placed.v
+FUNCTIONAL_NETLIST ?= $(RESULTS_DIR)/placed_functional.v
+SCAN_CHAIN_LIST ?= $(REPORTS_DIR)/scan_chains.txt
+XCHECK_SEEDS ?= 1 2 3
+ROUTING_SETTINGS ?= flow/libraries.tcl
+
+CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+SRAM_MODELS := $(SRAM_DIR)/verilog/$(SRAM).v $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+MODEL_FILES = $(GATE_SIMULATION_OPTIONS) +define+FUNCTIONAL $(CELL_MODELS) $(SRAM_MODELS)
+
+.PHONY: checks check-floorplan check-reset check-scan
+.PHONY: checks-bad-input test-floorplan-check test-reset-check test-scan-check
+
+checks: check-floorplan check-reset check-scan
+checks-bad-input: test-floorplan-check test-reset-check test-scan-check
+
+# the floorplan check reads the placed DEF, since OpenROAD cannot read the database of the layout steps
+define floorplan_check
+PLACED_DEF=$(1) SYNTH_NETLIST=$(RESULTS_DIR)/synth.v SCAN_CHAIN_LIST=$(SCAN_CHAIN_LIST) ROUTING_SETTINGS=$(ROUTING_SETTINGS) \
+    openroad -exit -no_init -threads 4 checks/check_floorplan.tcl > $(2) 2>&1
+endef
+
+# a run that passes only with exit code 0 and its own PASS line: log, pass line
+define judge
+status=$$?; grep -E '^(PASS|FAIL|XCHECK|SCAN SHIFT|FLOORPLAN CHECK)' $(1) || tail -5 $(1); \
+if [ $$status -ne 0 ] || ! grep -q '^$(2)' $(1); then echo "FAIL: see $(1)"; exit 1; fi
+endef
+
+# a bad input passes only where the check failed with every expected line: expected lines, log
+define expect_failure
+status=$$?; grep -E '^(PASS|FAIL|XCHECK|SCAN SHIFT|FLOORPLAN CHECK)' $(2) || tail -5 $(2); \
+if [ $$status -eq 0 ]; then echo "FAIL: the check passed a bad input, see $(2)"; exit 1; fi; \
+while IFS= read -r line; do \
+    grep -qF -- "$$line" $(2) || { echo "FAIL: missing from $(2): $$line"; exit 1; }; \
+done < $(1); \
+echo "PASS: the check failed on the bad input as expected"
+endef
+
+define need_simulator
+@test -n '$(value SIMULATE)' || { echo "FAIL: SIMULATE is not defined, the simulator's make file is not included"; exit 1; }
+endef
+
+chain_lengths = $$(awk '/^chain / {printf "+length%d=%d ", $$2, $$4}' $(SCAN_CHAIN_LIST))
+
+check-floorplan:
+	@mkdir -p $(CHECKS_DIR)
+	@$(call floorplan_check,$(CHECK_DEF),$(CHECKS_DIR)/floorplan.log); \
+	$(call judge,$(CHECKS_DIR)/floorplan.log,FLOORPLAN CHECK PASS)
+
+test-floorplan-check:
+	@mkdir -p $(CHECKS_DIR)/floorplan_bad
+	@PLACED_DEF=$(CHECK_DEF) SCAN_CHAIN_LIST=$(SCAN_CHAIN_LIST) BAD_DEF=$(CHECKS_DIR)/floorplan_bad/placed.def \
+	    openroad -exit -no_init tests/cases/floorplan_bad_layout.tcl > $(CHECKS_DIR)/floorplan_bad/edit.log 2>&1 \
+	    || { tail -5 $(CHECKS_DIR)/floorplan_bad/edit.log; exit 1; }
+	@$(call floorplan_check,$(CHECKS_DIR)/floorplan_bad/placed.def,$(CHECKS_DIR)/floorplan_bad/check.log); \
+	$(call expect_failure,tests/cases/floorplan_bad_layout.expected,$(CHECKS_DIR)/floorplan_bad/check.log)
+
+# reset: the placed functional netlist at each seed, and the RTL
+check-reset:
+	$(need_simulator)
+	@mkdir -p $(CHECKS_DIR)
+	@printf '%s\n' $(MODEL_FILES) $(FUNCTIONAL_NETLIST) checks/xcheck_tb.sv > $(CHECKS_DIR)/xcheck_netlist.f
+	@printf '%s\n' $(MODEL_FILES) $(RTL) checks/xcheck_tb.sv > $(CHECKS_DIR)/xcheck_rtl.f
+	@for seed in $(XCHECK_SEEDS); do \
+	    echo "netlist, seed $$seed"; \
+	    $(call SIMULATE,$(CHECKS_DIR)/xcheck_netlist.f,xcheck_tb,$$seed,) > $(CHECKS_DIR)/xcheck_netlist_$$seed.log 2>&1; \
+	    $(call judge,$(CHECKS_DIR)/xcheck_netlist_$$seed.log,XCHECK PASS); \
+	done
+	@echo "RTL, seed $(firstword $(XCHECK_SEEDS))"; \
+	$(call SIMULATE,$(CHECKS_DIR)/xcheck_rtl.f,xcheck_tb,$(firstword $(XCHECK_SEEDS)),) > $(CHECKS_DIR)/xcheck_rtl.log 2>&1; \
+	$(call judge,$(CHECKS_DIR)/xcheck_rtl.log,XCHECK PASS)
+
+test-reset-check:
+	$(need_simulator)
+	@mkdir -p $(CHECKS_DIR)/reset_bad
+	@tclsh tests/cases/xcheck_broken_reset.tcl $(FUNCTIONAL_NETLIST) $(CHECKS_DIR)/reset_bad/placed_functional.v
+	@printf '%s\n' $(MODEL_FILES) $(CHECKS_DIR)/reset_bad/placed_functional.v checks/xcheck_tb.sv > $(CHECKS_DIR)/reset_bad/files.f
+	@$(call SIMULATE,$(CHECKS_DIR)/reset_bad/files.f,xcheck_tb,1,) > $(CHECKS_DIR)/reset_bad/check.log 2>&1; \
+	$(call expect_failure,tests/cases/xcheck_broken_reset.expected,$(CHECKS_DIR)/reset_bad/check.log)
+
+# scan shift through every chain of the stitched netlist, with the lengths of the chain list
+check-scan:
+	$(need_simulator)
+	@mkdir -p $(CHECKS_DIR)
+	@printf '%s\n' $(MODEL_FILES) $(SCAN_NETLIST) checks/scan_shift_tb.sv > $(CHECKS_DIR)/scan_shift.f
+	@$(call SIMULATE,$(CHECKS_DIR)/scan_shift.f,scan_shift_tb,1,$(chain_lengths)) > $(CHECKS_DIR)/scan_shift.log 2>&1; \
+	$(call judge,$(CHECKS_DIR)/scan_shift.log,SCAN SHIFT PASS)
+
+test-scan-check:
+	$(need_simulator)
+	@mkdir -p $(CHECKS_DIR)/scan_bad
+	@tclsh tests/cases/scan_shift_bad_chains.tcl $(SCAN_NETLIST) $(SCAN_CHAIN_LIST) $(CHECKS_DIR)/scan_bad/placed.v
+	@printf '%s\n' $(MODEL_FILES) $(CHECKS_DIR)/scan_bad/placed.v checks/scan_shift_tb.sv > $(CHECKS_DIR)/scan_bad/files.f
+	@$(call SIMULATE,$(CHECKS_DIR)/scan_bad/files.f,scan_shift_tb,1,$(chain_lengths)) > $(CHECKS_DIR)/scan_bad/check.log 2>&1; \
+	$(call expect_failure,tests/cases/scan_shift_bad_chains.expected,$(CHECKS_DIR)/scan_bad/check.log)
