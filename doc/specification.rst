@@ -73,7 +73,7 @@ limits a value to the range -32768 to 32767.
      - m(n) = floor(sqrt(p(n)))
      - 16 bits unsigned
    * - gain
-     - q(n) = floor(4096 (m - T) / m) if m > T, else 0
+     - q(n) = min(4095, floor(4096 (m - T) / m)) if m > T, else 0
      - 12 bits unsigned
    * - weight
      - w\ :sub:`I`\ (n) = (x\ :sub:`I`\ q + 32768) >>> 16, and the same for Q
@@ -140,8 +140,15 @@ table, so all generators always hold the same pulses.
 One copy is active. Each copy also has four energy shares, one per carrier,
 which follow it through a swap. A swap is armed over the ring (``SWAP``
 register). It takes effect at the next composite sample n\ :sub:`s` whose
-start flag is set: c(n) is the new copy for every n >= n\ :sub:`s`. A
-generator keeps the copy it started a pulse with until that pulse ends.
+start flag is set: c(n) is the new copy for every n >= n\ :sub:`s`. The
+start flag s(n) of a composite sample is the OR of the start flags of the
+carrier samples that it contains. A generator keeps the copy it started a
+pulse with until that pulse ends, at the edge that reads its tap 127, 140
+cycles after the grant. A full reload in the cycle of a swap is applied
+first, so the swap rule then acts on the reloaded state, and an arm that
+arrives in that cycle applies to later samples only. A ``SWAP`` written
+while a swap is armed, or before its arming has been reported, commits the
+configuration without arming a second swap.
 
 A copy is writable while it is not active, no swap is armed, and no
 generator holds it, that is, no granted pulse using that copy has read its

@@ -359,7 +359,8 @@ module cfr_ring_node #(
     end
   end
 
-  // commit and swap requests, one more transfer is queued while one is in progress
+  // commit and swap requests, one more transfer is queued while one is in progress.
+  // a swap written while one is armed or waiting for its report commits without arming
   assign commit_now = write_now & ((frame_address == ADDRESS_COMMIT) | ((frame_address == ADDRESS_SWAP) & port_word[0]));
   assign commit_arm = (frame_address == ADDRESS_SWAP);
   assign transfer_rst_n = ring_rst_n & smp_rst_in_ring_n;
@@ -377,7 +378,7 @@ module cfr_ring_node #(
       queued <= 1'b1;
       queued_load_threshold <= port_word[1] | (queued_load_threshold & ~take_queue);
       queued_clear <= port_word[2] | (queued_clear & ~take_queue);
-      queued_arm <= commit_arm | (queued_arm & ~take_queue);
+      queued_arm <= (commit_arm & ~(swap_waiting | record_armed)) | (queued_arm & ~take_queue);
     end else if (take_queue) begin
       queued <= 1'b0;
       queued_load_threshold <= 1'b0;
