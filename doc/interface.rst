@@ -191,7 +191,7 @@ the next configuration transfer, started by a write of ``COMMIT`` or
    * - 0x000
      - ``ID``
      - read
-     - 0xCF03
+     - 0xCF02
      - 0xCF00 plus ``GENERATORS``
    * - 0x001
      - ``CTRL``

@@ -6,8 +6,10 @@ four-carrier VSAT transmitter. It sums four carriers, already shaped and
 shifted to their offsets by the modulator cluster, into one composite stream
 of one complex sample per ``clk_smp`` cycle (144 MHz), and cuts the peaks of
 that stream by peak cancellation. It is one flat block on IHP SG13G2 with
-about 33,000 standard cells and eight 256x32 two-port SRAMs at the planned
-size of three cancellation pulse generators.
+``GENERATORS`` cancellation pulse generators (2 to 4) and 5 + ``GENERATORS``
+256x32 two-port SRAMs. The block is built with two generators, which come
+nearest the planned size of 33,000 cells: 37,800 cells against 42,100 with
+three at the first full synthesis (runs: first synthesis and size).
 
 The ports, the register ring and every outcome that a user can see are given
 in the interface specification (``interface.rst``). This document gives the
@@ -471,7 +473,8 @@ Floorplan
      - value
    * - SRAM
      - 702.83 x 136.97 um, pins on one long edge, Metal1 to Metal4
-       obstructed, 8 x 96,267 um\ :sup:`2` = 0.770 mm\ :sup:`2`
+       obstructed, 96,267 um\ :sup:`2` each, 0.674 mm\ :sup:`2` for the
+       seven of two generators
    * - utilization
      - 53%, counted over the core less the keep-out
    * - aspect
@@ -498,8 +501,9 @@ channel from the netlist area of that logic.
    * - middle column
      - carrier sum, power, peak detector, allocator, peak scaler
    * - east column, below the keep-out
-     - the pulse tables and the delay line in two facing pairs, the output
-       stage beside the east-edge pins
+     - the pulse tables in facing pairs and the delay line last, nearest
+       the south strip (with two generators one pair and the delay line
+       alone), the output stage beside the east-edge pins
    * - strip west of the east column
      - generator multipliers and the cancellation sum
    * - south strip

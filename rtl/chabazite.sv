@@ -1,5 +1,5 @@
 module chabazite #(
-  parameter int GENERATORS = 3
+  parameter int GENERATORS = 2
 ) (
   input  logic        clk_mod,
   input  logic        rst_mod_n,

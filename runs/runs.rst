@@ -1,0 +1,28 @@
+Runs
+====
+
+One row per run that decided something. Slack figures are in ns at the slow
+corner unless the record says otherwise; area is the standard-cell area in
+um2 without the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - area
+   * - `first synthesis and size <first-synthesis-and-size.rst>`_
+     - 7099c61
+     - synthesis
+     - -0.66 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 634,890
