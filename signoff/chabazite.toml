@@ -22,3 +22,39 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_carrier[*].u_buffer.read_gray", "g_carrier[*].u_buffer.write_gray"]
+reason = "buffer pointers cross in Gray code, one bit changing per entry"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.carrier_enable"]
+reason = "a static enable bit per carrier, loaded by a configuration transfer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request", "u_ring_node.request_seen", "u_ring_node.report_request", "u_ring_node.report_seen"]
+reason = "toggle request and acknowledge of the configuration transfer and of the status report"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_smp_n", "rst_mod_n", "rst_ring_n"]
+modes = ["func"]
+reason = "each reset is synchronized on assertion and release in every domain it enters"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_carrier[*].u_buffer.start_flags"]
+reason = "start flags are read only behind the synchronized write pointer, like the SRAM words beside them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.held_*"]
+reason = "configuration held on clk_ring and loaded on clk_smp in the cycle that the synchronized request toggles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.report_*"]
+reason = "status held on clk_smp and loaded on clk_ring in the cycle that the synchronized report request toggles"
