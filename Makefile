@@ -4,15 +4,21 @@ include flow/settings.mk
 include tools/tools.mk
 
 export DESIGN_NAME PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES SDC_FILE NUM_CORES PLACE_DENSITY RESULTS_DIR REPORTS_DIR
+export FAST_LIB_FILES SHIFT_SDC_FILE EXTRACTION_RULES CTS_CLUSTER_SIZE CTS_MAX_SKEW SRAM_CLOCK_ADVANCE TREE_BALANCE_CELL HOLD_MARGIN SETUP_MARGIN
+export GLOBAL_ROUTE_ADJUSTMENTS ANTENNA_CELL ANTENNA_MARGIN FILL_CELLS
 
 SHELL := bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place ci-flow equivalence early clean FORCE
+.PHONY: synth floorplan place cts route eco final layout-picture clock-report hold-area utilization signoff-own ir-drop ci-flow equivalence early clean FORCE
 
 synth: $(RESULTS_DIR)/synth.v
 floorplan: $(RESULTS_DIR)/grid.odb
 place: $(RESULTS_DIR)/placed.def
+cts: $(RESULTS_DIR)/cts.odb
+route: $(RESULTS_DIR)/route.odb
+eco: $(RESULTS_DIR)/eco.odb
+final: $(RESULTS_DIR)/final.gds
 ci-flow: place
 
 # a stage reruns when the checksum of its inputs changes, whatever their dates
@@ -29,7 +35,7 @@ $(STAMP_DIR)/synth.md5: tools/synth.tcl tools/tools.mk flow/settings.mk $(SDC_FI
 	$(call stamp,$(SYNTHESIS_VERSION) $(RTL))
 
 # layout stages: each reads the database of the one before
-STAGES := floorplan macros pins scan_cells grid place_initial scan_chains place
+STAGES := floorplan macros pins scan_cells grid place_initial scan_chains place cts route eco final
 floorplan_INPUTS := $(RESULTS_DIR)/synth.v flow/queries.tcl $(LIB_FILES) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 macros_INPUTS := $(RESULTS_DIR)/floorplan.odb flow/queries.tcl
 pins_INPUTS := $(RESULTS_DIR)/macros.odb flow/queries.tcl
@@ -39,6 +45,14 @@ place_initial_INPUTS := $(RESULTS_DIR)/grid.odb flow/libraries.tcl $(LIB_FILES)
 scan_chains_INPUTS := $(RESULTS_DIR)/place_initial.odb flow/libraries.tcl flow/queries.tcl $(SDC_FILE) /opt/signoff/sdc.tcl $(LIB_FILES)
 place_INPUTS := $(RESULTS_DIR)/scan_chains.odb flow/libraries.tcl flow/queries.tcl $(SDC_FILE) /opt/signoff/sdc.tcl $(LIB_FILES)
 place_OUTPUTS := $(RESULTS_DIR)/placed.odb $(RESULTS_DIR)/placed.def $(RESULTS_DIR)/placed.v $(RESULTS_DIR)/placed_functional.v
+BACK_END := flow/scenes.tcl flow/schedule.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) /opt/signoff/sdc.tcl $(LIB_FILES) $(FAST_LIB_FILES) $(EXTRACTION_RULES)
+cts_INPUTS := $(RESULTS_DIR)/placed.odb $(BACK_END)
+cts_OUTPUTS := $(RESULTS_DIR)/cts.odb $(RESULTS_DIR)/cts.def $(RESULTS_DIR)/cts_setup.def
+route_INPUTS := $(RESULTS_DIR)/cts.odb $(BACK_END)
+eco_INPUTS := $(RESULTS_DIR)/route.odb $(BACK_END)
+final_INPUTS := $(RESULTS_DIR)/eco.odb $(BACK_END)
+route_OUTPUTS := $(RESULTS_DIR)/route.odb $(RESULTS_DIR)/route.def
+final_OUTPUTS := $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.def $(RESULTS_DIR)/final.v
 
 define layout_stage
 $(or $($(1)_OUTPUTS),$(RESULTS_DIR)/$(1).odb) &: $(STAMP_DIR)/$(1).md5
@@ -47,6 +61,52 @@ $(STAMP_DIR)/$(1).md5: flow/$(1).tcl $($(1)_INPUTS) flow/settings.mk tools/tools
 	$$(call stamp,$$(LAYOUT_VERSION))
 endef
 $(foreach stage,$(STAGES),$(eval $(call layout_stage,$(stage))))
+
+# the final layout with the cells' own layouts, merged from the DEF
+$(RESULTS_DIR)/final.gds: $(RESULTS_DIR)/final.def flow/gds.py $(KLAYOUT_TECH) $(CELL_GDS)
+	@start=$$(date +%s); \
+	klayout -zz -r flow/gds.py -rd tech=$(KLAYOUT_TECH) -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" \
+	    -rd cells="$(CELL_GDS)" -rd def=$(RESULTS_DIR)/final.def -rd top=$(DESIGN_NAME) -rd out=$@ \
+	    > $(LOG_DIR)/gds.log 2>&1 || { tail -20 $(LOG_DIR)/gds.log; exit 1; }; \
+	echo "gds: $$(( $$(date +%s) - start )) s" | tee -a $(LOG_DIR)/times.txt
+
+# own checks on the final layout, each failing on a miss
+define own_check
+@start=$$(date +%s); \
+$(1) openroad -exit $(2) > $(LOG_DIR)/$(3).log 2>&1 || { tail -20 $(LOG_DIR)/$(3).log; exit 1; }; \
+echo "$(3): $$(( $$(date +%s) - start )) s" | tee -a $(LOG_DIR)/times.txt
+endef
+
+# clock latencies at each corner and mode, on parasitics extracted from the final layout
+CLOCK_VIEWS := slow_func fast_func slow_shift fast_shift
+clock-report: $(REPORTS_DIR)/clock_schedule.txt
+$(REPORTS_DIR)/clock_schedule.txt: $(foreach view,$(CLOCK_VIEWS),$(REPORTS_DIR)/clock_$(view).txt)
+	for view in $(CLOCK_VIEWS); do echo "$$view"; cat $(REPORTS_DIR)/clock_$$view.txt; echo; done > $@
+$(REPORTS_DIR)/clock_%.txt: $(RESULTS_DIR)/final.def scripts/clock_report.tcl flow/schedule.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) $(EXTRACTION_RULES)
+	$(call own_check,CORNER=$(word 1,$(subst _, ,$*)) MODE=$(word 2,$(subst _, ,$*)),scripts/clock_report.tcl,clock_$*)
+
+# cells added by hold repair against their budget
+hold-area: $(REPORTS_DIR)/hold_area.txt
+$(REPORTS_DIR)/hold_area.txt: $(RESULTS_DIR)/final.def scripts/hold_area.tcl
+	$(call own_check,,scripts/hold_area.tcl,hold_area)
+
+# utilization over the core less the keep-out, placed and final
+utilization: $(REPORTS_DIR)/utilization_placed.txt $(REPORTS_DIR)/utilization_final.txt
+$(REPORTS_DIR)/utilization_placed.txt: $(RESULTS_DIR)/placed.def scripts/utilization.tcl
+	$(call own_check,STAGE=placed,scripts/utilization.tcl,utilization_placed)
+$(REPORTS_DIR)/utilization_final.txt: $(RESULTS_DIR)/final.def scripts/utilization.tcl
+	$(call own_check,STAGE=final,scripts/utilization.tcl,utilization_final)
+
+signoff-own: clock-report hold-area utilization
+
+# static drop with the chip grid's landing points as sources
+ir-drop: $(RESULTS_DIR)/final.odb flow/ir_drop.tcl
+	$(call layout,flow/ir_drop.tcl,ir_drop)
+
+# a picture of the final layout, about 800 pixels wide
+layout-picture: $(REPORTS_DIR)/layout.png
+$(REPORTS_DIR)/layout.png: $(RESULTS_DIR)/final.def scripts/layout_picture.tcl
+	$(call own_check,QT_QPA_PLATFORM=offscreen DEF=$(RESULTS_DIR)/final.def PICTURE=$@,scripts/layout_picture.tcl,layout_picture)
 
 # the placed netlist against the RTL
 equivalence: $(RESULTS_DIR)/equivalence.pass
@@ -62,3 +122,7 @@ early: $(RESULTS_DIR)/placed.def
 
 clean:
 	rm -rf $(RESULTS_DIR)
+
+include tools/checks.mk
+include checks/checks.mk
+include ci.mk

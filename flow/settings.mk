@@ -21,3 +21,31 @@ RESULTS_DIR := build/flow
 REPORTS_DIR := $(RESULTS_DIR)/reports
 LOG_DIR := $(RESULTS_DIR)/logs
 STAMP_DIR := $(RESULTS_DIR)/stamps
+
+# back end: both corners, both modes
+FAST_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+SHIFT_SDC_FILE := constraints/chabazite_shift.sdc
+EXTRACTION_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# clock tree
+# IHP's Liberty limits every net to a fanout of 8, clock nets too
+CTS_CLUSTER_SIZE := 8
+CTS_MAX_SKEW := 0.3
+SRAM_CLOCK_ADVANCE := 0.8
+TREE_BALANCE_CELL := sg13g2_buf_4
+
+# repair after the tree
+# hold into the SRAMs misses at sign-off without a margin here
+HOLD_MARGIN := 0.1
+SETUP_MARGIN := 0.0
+
+# routing
+GLOBAL_ROUTE_ADJUSTMENTS := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+ANTENNA_CELL := sg13g2_antennanp
+ANTENNA_MARGIN := 10
+FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# hand-off
+KLAYOUT_TECH := $(PLATFORM_DIR)/sg13g2.lyt
+CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(SRAM).gds
+SRAM_LEF := $(SRAM_DIR)/lef/$(SRAM).lef

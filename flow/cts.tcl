@@ -1,0 +1,138 @@
+read_db $::env(RESULTS_DIR)/placed.odb
+source flow/scenes.tcl
+source flow/schedule.tcl
+define_mode func $::env(SDC_FILE)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# a buffer at every port, kept through the repairs, since sign-off wants one between each port and
+# its logic; scan_clk is no clock in this mode and gets one too, which goes again below
+set_opt_config -keep_port_buffers 1
+buffer_ports -inputs -outputs
+
+# clock muxes and the buffers ahead of them on scan_clk
+set muxes {}
+set scan_buffers {}
+set nets [list [[$block findBTerm scan_clk] getNet]]
+while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[get_property [lindex [get_lib_cells [[$inst getMaster] getName]] 0] is_buffer]} {
+            lappend scan_buffers [$inst getName]
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} {
+                    lappend nets [$output getNet]
+                }
+            }
+        } else {
+            lappend muxes $inst
+        }
+    }
+}
+if {[llength $muxes] != 3} {
+    error "scan_clk reaches [llength $muxes] cells, not the three clock muxes"
+}
+if {[llength $scan_buffers]} {
+    remove_buffers {*}$scan_buffers
+}
+
+# the muxes stand side by side in the south strip at the scan_clk pin, beside the clk_smp and
+# clk_ring pins, so that scan_clk reaches all three trees at the same time in scan shift
+set pin_box [[[$block findBTerm scan_clk] getBPins] getBBox]
+set core [$block getCoreArea]
+set x [$pin_box xMin]
+foreach inst $muxes {
+    $inst setLocation $x [expr {[$core yMin] + round(3.78 * $dbu)}]
+    $inst setPlacementStatus PLACED
+    incr x [expr {round(4.8 * $dbu)}]
+}
+detailed_placement
+
+# SRAM clock pins ahead of their registers: the tree builds the wished latency and removes it
+set sram_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_2P_256x32_c2_bm_bist"] \
+    -filter "name == A_CLK || name == B_CLK"]
+set_clock_latency -$::env(SRAM_CLOCK_ADVANCE) $sram_clocks
+
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW) -latency_as_skew \
+    -no_gate_clones
+estimate_parasitics -placement
+
+# common insertion delay: the shorter trees get buffers right behind their mux, since scan_clk
+# drives all three trees in scan shift and crossing paths are hold-checked there
+set trees {}
+foreach inst $muxes {
+    set output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+    set clock [get_name [lindex [get_property $output clocks] 0]]
+    dict set trees $clock $inst
+}
+proc tree_latency {clock mux} {
+    set output [get_pins -of_objects [get_cells [$mux getName]] -filter "direction == output"]
+    set free [dict get [schedule_groups $clock] free]
+    expr {[lindex [latency_spread $free func_slow] 1] - [pin_latency $output func_slow]}
+}
+set longest 0.0
+dict for {clock mux} $trees {
+    dict set tree_delay $clock [tree_latency $clock $mux]
+    set longest [expr {max($longest, [dict get $tree_delay $clock])}]
+}
+set balance_cells {}
+dict for {clock mux} $trees {
+    set count 0
+    set step 0.0
+    while {$longest - [tree_latency $clock $mux] > $step / 2 && $count < 20} {
+        set before [tree_latency $clock $mux]
+        set output [get_pins -of_objects [get_cells [$mux getName]] -filter "direction == output"]
+        set location [lmap value [$mux getLocation] {expr {double($value) / $dbu}}]
+        incr count
+        set cell [insert_buffer -buffer_cell $::env(TREE_BALANCE_CELL) -net [get_nets -of_objects $output] \
+            -location $location -buffer_name ${clock}_balance_$count -net_name ${clock}_balance_$count]
+        lappend balance_cells $cell
+        estimate_parasitics -placement
+        set step [expr {[tree_latency $clock $mux] - $before}]
+    }
+    puts [format "cts: %s tree %.3f ns from its mux, %d balance buffers, %.3f ns short of the longest" \
+        $clock [dict get $tree_delay $clock] $count [expr {$longest - [tree_latency $clock $mux]}]]
+}
+if {[llength $balance_cells]} {
+    set_dont_touch $balance_cells
+}
+detailed_placement
+
+# repair in both modes at both corners, on the built tree
+constrain_built_tree [both_modes]
+estimate_parasitics -placement
+repair_design -case_ports
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+write_db $::env(RESULTS_DIR)/cts_setup.odb
+write_def $::env(RESULTS_DIR)/cts_setup.def
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# the schedule as built, at both corners
+set table [open $::env(REPORTS_DIR)/cts_schedule.txt w]
+puts $table [format "%-9s %-10s %-5s %6s %8s %8s %8s" clock group scene pins mean_ns min_ns max_ns]
+foreach clock {clk_smp clk_mod clk_ring} {
+    set groups [schedule_groups $clock]
+    foreach scene {func_slow func_fast} {
+        foreach group {free read_data sram} {
+            lassign [latency_spread [dict get $groups $group] $scene] count mean least most
+            puts $table [format "%-9s %-10s %-5s %6d %8.3f %8.3f %8.3f" $clock $group [string range $scene 5 end] $count $mean $least $most]
+        }
+    }
+}
+close $table
+puts [read [set in [open $::env(REPORTS_DIR)/cts_schedule.txt]]][close $in]
+
+timing_summary $::env(REPORTS_DIR)/cts_timing.txt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $::env(REPORTS_DIR)/cts_paths.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $::env(REPORTS_DIR)/cts_paths.rpt
+report_design_area
+
+write_db $::env(RESULTS_DIR)/cts.odb
+write_def $::env(RESULTS_DIR)/cts.def

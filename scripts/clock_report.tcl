@@ -1,0 +1,89 @@
+# run as: openroad -exit scripts/clock_report.tcl, with CORNER (slow or fast) and MODE (func or shift)
+set corner $::env(CORNER)
+set mode $::env(MODE)
+set results $::env(RESULTS_DIR)
+set insertion_limit 2.7
+set skew_limit 0.6
+set schedule_tolerance 0.15
+set advance [dict get {slow 0.8 fast 0.4} $corner]
+# capacitance spread of the extraction rules, which are nominal
+set capacitance_scale [dict get {slow 1.12 fast 0.88} $corner]
+
+# layout, views of the corner, parasitics extracted from the routed layout
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+}
+set libraries [dict get [list slow $::env(LIB_FILES) fast $::env(FAST_LIB_FILES)] $corner]
+foreach lib $libraries {
+    read_liberty $lib
+}
+read_def $results/final.def
+set spef $results/reports/clock_${corner}_$mode.spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
+write_spef $spef.raw
+if {![file exists $spef.raw]} {
+    error "extraction found no routed net in $results/final.def"
+}
+set in [open $spef.raw]
+set text [read $in]
+close $in
+if {[string first "*C_UNIT 1 PF" $text] < 0} {
+    error "no capacitance unit in the extracted parasitics"
+}
+set out [open $spef w]
+puts -nonewline $out [string map [list "*C_UNIT 1 PF" "*C_UNIT $capacitance_scale PF"] $text]
+close $out
+file delete $spef.raw
+read_spef $spef
+
+set ::clock_tree_built 1
+read_sdc [dict get [list func $::env(SDC_FILE) shift $::env(SHIFT_SDC_FILE)] $mode]
+set_propagated_clock [all_clocks]
+source flow/schedule.tcl
+
+# every clock of the mode against the limits, the schedule in func only
+set misses {}
+set table [open $results/reports/clock_${corner}_$mode.txt w]
+puts $table [format "%-9s %-10s %6s %8s %8s %8s %9s %9s" clock group pins mean_ns min_ns max_ns target_ns verdict]
+foreach clock [lmap found [all_clocks] {get_name $found}] {
+    set groups [schedule_groups $clock]
+    lassign [latency_spread [dict get $groups free]] count level least most
+    set insertion $most
+    foreach group {read_data sram} {
+        if {[llength [dict get $groups $group]]} {
+            set insertion [expr {max($insertion, [lindex [latency_spread [dict get $groups $group]] 3])}]
+        }
+    }
+    set verdict [expr {$insertion <= $insertion_limit && $most - $least <= $skew_limit ? "met" : "missed"}]
+    if {$verdict eq "missed"} {
+        lappend misses "$clock: insertion [format %.3f $insertion] ns, skew [format %.3f [expr {$most - $least}]] ns"
+    }
+    puts $table [format "%-9s %-10s %6d %8.3f %8.3f %8.3f %9s %9s" $clock free $count $level $least $most "-" $verdict]
+    if {$mode ne "func"} continue
+    foreach {group target} [list read_data $level sram [expr {$level - $advance}]] {
+        if {![llength [dict get $groups $group]]} continue
+        lassign [latency_spread [dict get $groups $group]] count mean least most
+        set verdict [expr {abs($mean - $target) <= $schedule_tolerance ? "met" : "missed"}]
+        if {$verdict eq "missed"} {
+            lappend misses "$clock $group: mean [format %.3f $mean] ns against [format %.3f $target] ns"
+        }
+        puts $table [format "%-9s %-10s %6d %8.3f %8.3f %8.3f %9.3f %9s" $clock $group $count $mean $least $most $target $verdict]
+    }
+}
+puts $table ""
+puts $table "insertion delay at most $insertion_limit ns, skew among free registers at most $skew_limit ns, schedule within $schedule_tolerance ns"
+puts $table "latency is the late arrival of the rising edge, derates included, $corner corner, $mode mode"
+close $table
+puts [read [set in [open $results/reports/clock_${corner}_$mode.txt]]][close $in]
+
+if {[llength $misses]} {
+    puts "clock report: [llength $misses] misses"
+    foreach miss $misses {
+        puts "  $miss"
+    }
+    exit 1
+}
+puts "clock report: $corner $mode met"

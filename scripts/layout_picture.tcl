@@ -1,0 +1,10 @@
+# run as: openroad -exit scripts/layout_picture.tcl, with DEF and PICTURE, under QT_QPA_PLATFORM=offscreen
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+}
+read_def $::env(DEF)
+set block [ord::get_db_block]
+set width [expr {double([[$block getDieArea] dx]) / [$block getDbUnitsPerMicron]}]
+save_image -resolution [expr {$width / 800.0}] $::env(PICTURE)
