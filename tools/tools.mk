@@ -18,9 +18,25 @@ endef
 # After placement the run ends on legal placement, a connected grid, and every register clocked and every end timed;
 # setup, hold and the clock pulse widths of the untimed tree are reported, not judged.
 place_CHECKS := placement power_grid clocked timed
+# behind the tree every register must stay clocked; routing adds the router's own checks, and the
+# final database must also be free of antenna and rule violations
+cts_CHECKS := placement power_grid clocked timed
+route_CHECKS := placement power_grid clocked routed
+eco_CHECKS := placement power_grid clocked routed
+final_CHECKS := placement power_grid clocked routed route_violations antennas
+# STA-1556 is let pass behind the placement: each mode has a slow and a fast scene, and choosing a
+# mode names neither, although constraints belong to the mode as a whole
+$(foreach stage,cts route eco final,$(eval $(stage)_ALLOW := STA-1556))
+# CTS-9357 tells that the latencies wished on the SRAM clock pins are built and taken off
+cts_ALLOW += CTS-9357
+# DRT-9890 names LEF rules that the router does not hold (density, current density, preferred
+# enclosure); the kit's DRC deck and the IR analysis judge those
+route_ALLOW += DRT-9890
+eco_ALLOW += DRT-9890
+final_ALLOW += DRT-9890
 define layout
 @start=$$(date +%s); \
-LAYOUT_STEP=$(1) LAYOUT_CHECKS="$($(2)_CHECKS)" laypnr --no-guess --allow STA-9760 -exit tools/layout.tcl > $(LOG_DIR)/$(2).log 2>&1 \
+LAYOUT_STEP=$(1) LAYOUT_CHECKS="$($(2)_CHECKS)" laypnr --no-guess --allow STA-9760 $(addprefix --allow ,$($(2)_ALLOW)) -exit tools/layout.tcl > $(LOG_DIR)/$(2).log 2>&1 \
     || { tail -20 $(LOG_DIR)/$(2).log; exit 1; }; \
 echo "$(2): $$(( $$(date +%s) - start )) s" | tee -a $(LOG_DIR)/times.txt
 endef
