@@ -38,10 +38,18 @@ module cfr_pulse_gen (
   logic signed [15:0] tap_q;
   logic signed [11:0] tap_weight_i;
   logic signed [11:0] tap_weight_q;
-  logic signed [27:0] product_ii;
-  logic signed [27:0] product_qq;
-  logic signed [27:0] product_iq;
-  logic signed [27:0] product_qi;
+  logic signed [5:0]  weight_high_i;
+  logic signed [5:0]  weight_high_q;
+  logic signed [6:0]  weight_low_i;
+  logic signed [6:0]  weight_low_q;
+  logic signed [21:0] high_ii;
+  logic signed [21:0] high_qq;
+  logic signed [21:0] high_iq;
+  logic signed [21:0] high_qi;
+  logic signed [22:0] low_ii;
+  logic signed [22:0] low_qq;
+  logic signed [22:0] low_iq;
+  logic signed [22:0] low_qi;
   logic               product_valid;
   logic               cancel_valid;
   logic signed [28:0] sum_i;
@@ -177,32 +185,51 @@ module cfr_pulse_gen (
   assign tap_i = tap_data[31:16];
   assign tap_q = tap_data[15:0];
 
+  // each weight splits into a signed upper and an unsigned lower six bits, so that
+  // a cycle holds only a 6x16 multiply and the next one the sum of the partial products
+  assign weight_high_i = tap_weight_i[11:6];
+  assign weight_high_q = tap_weight_q[11:6];
+  assign weight_low_i = $signed({1'b0, tap_weight_i[5:0]});
+  assign weight_low_q = $signed({1'b0, tap_weight_q[5:0]});
+
   always_ff @(posedge smp_gated or negedge smp_rst_n) begin
     if (!smp_rst_n) begin
-      product_ii <= '0;
-      product_qq <= '0;
-      product_iq <= '0;
-      product_qi <= '0;
+      high_ii <= '0;
+      high_qq <= '0;
+      high_iq <= '0;
+      high_qi <= '0;
+      low_ii <= '0;
+      low_qq <= '0;
+      low_iq <= '0;
+      low_qi <= '0;
       product_valid <= 1'b0;
     end else begin
       product_valid <= tap_valid;
       if (tap_valid) begin
-        product_ii <= tap_weight_i * tap_i;
-        product_qq <= tap_weight_q * tap_q;
-        product_iq <= tap_weight_i * tap_q;
-        product_qi <= tap_weight_q * tap_i;
+        high_ii <= weight_high_i * tap_i;
+        high_qq <= weight_high_q * tap_q;
+        high_iq <= weight_high_i * tap_q;
+        high_qi <= weight_high_q * tap_i;
+        low_ii <= weight_low_i * tap_i;
+        low_qq <= weight_low_q * tap_q;
+        low_iq <= weight_low_i * tap_q;
+        low_qi <= weight_low_q * tap_i;
       end else begin
-        product_ii <= '0;
-        product_qq <= '0;
-        product_iq <= '0;
-        product_qi <= '0;
+        high_ii <= '0;
+        high_qq <= '0;
+        high_iq <= '0;
+        high_qi <= '0;
+        low_ii <= '0;
+        low_qq <= '0;
+        low_iq <= '0;
+        low_qi <= '0;
       end
     end
   end
 
   // complex multiply, sums
-  assign sum_i = 29'(product_ii) - 29'(product_qq);
-  assign sum_q = 29'(product_iq) + 29'(product_qi);
+  assign sum_i = (29'(high_ii) <<< 6) + 29'(low_ii) - (29'(high_qq) <<< 6) - 29'(low_qq);
+  assign sum_q = (29'(high_iq) <<< 6) + 29'(low_iq) + (29'(high_qi) <<< 6) + 29'(low_qi);
 
   always_ff @(posedge smp_gated or negedge smp_rst_n) begin
     if (!smp_rst_n) begin
