@@ -157,3 +157,12 @@ testbench are named by their ``+test`` argument.
      - Both copies' shares are held on the clk_smp side, loaded only by a
        transfer while the copy is writable, and untouched by rst_ring_n.
      - bench ``reset_config``
+   * - R17
+     - The planned Metal5 straps over the whole core, joined to every Metal1
+       rail by via arrays, wall off Metal2 to Metal4 every 37.8 um: the
+       first global route overflowed on 10,000 vertical edges.
+     - serious
+     - Metal5 straps stay over the SRAMs only, and the rails reach the
+       TopMetal1 straps through via stacks. Static drop is then checked
+       with the chip grid's landing points as sources.
+     - layout run (first layout); sign-off ``ir``

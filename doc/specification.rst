@@ -513,13 +513,17 @@ channel from the netlist area of that logic.
      - no rows, cells, macros or signal routing; only TopMetal1 power
        crosses it
 
-Metal1 rails run under every row and stop at the keep-out. Metal5 straps run
-horizontally over the core and over every SRAM, where they join its
-vertical Metal4 supply pins, and also stop at the keep-out. TopMetal1 straps
-run vertically over the whole block and carry its supply pins. TopMetal2
-belongs to the chip grid. Signals route on Metal2 to Metal5. Static IR drop
-must stay within 3% on VDD and on VSS, fed where the chip grid lands on the
-TopMetal1 straps.
+Metal1 rails run under every row and stop at the keep-out. TopMetal1 straps
+run vertically over the whole block, the keep-out included, and carry its
+supply pins. The rails reach them through via stacks. Metal5 straps run
+horizontally over every SRAM, where they join its vertical Metal4 supply
+pins (VDD!, VDDARRAY!, VSS!), and TopMetal1 crosses them. The core between
+the SRAMs has no Metal5 straps: in the first layout, straps there joined to
+every rail by via arrays walled off Metal2 to Metal4 every 37.8 um, and
+global routing overflowed (runs: first layout). TopMetal2 belongs to the
+chip grid. Signals route on Metal2 to Metal5. Static IR drop must stay
+within 3% on VDD and on VSS, fed where the chip grid lands on the TopMetal1
+straps.
 
 Test
 ----

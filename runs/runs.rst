@@ -26,3 +26,21 @@ um2 without the SRAMs.
      - n/a
      - n/a
      - 634,890
+   * - `first layout <first-layout.rst>`_, three generators
+     - aeda991
+     - GDS
+     - +0.185 (sign-off)
+     - 0
+     - +0.068 (sign-off)
+     - 3 edges
+     - 0
+     - n/a
+   * - `first layout <first-layout.rst>`_, two generators
+     - aeda991
+     - GDS
+     - -0.209 (sign-off)
+     - n/a
+     - +0.093 (flow)
+     - n/a
+     - 0
+     - n/a
