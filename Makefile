@@ -10,7 +10,7 @@ export GLOBAL_ROUTE_ADJUSTMENTS ANTENNA_CELL ANTENNA_MARGIN FILL_CELLS
 SHELL := bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts route eco final layout-picture clock-report hold-area utilization signoff-own ir-drop ci-flow equivalence early clean FORCE
+.PHONY: synth floorplan place cts route eco final layout-picture doc-picture clock-report hold-area utilization signoff-own power-sources ir-drop signoff ci-flow equivalence early clean FORCE
 
 synth: $(RESULTS_DIR)/synth.v
 floorplan: $(RESULTS_DIR)/grid.odb
@@ -99,14 +99,36 @@ $(REPORTS_DIR)/utilization_final.txt: $(RESULTS_DIR)/final.def scripts/utilizati
 
 signoff-own: clock-report hold-area utilization
 
+# the chip grid's landing points on the TopMetal1 straps, as sign-off's power sources
+power-sources: signoff/power.toml
+signoff/power.toml: $(RESULTS_DIR)/final.def scripts/power_sources.tcl
+	$(call own_check,DEF=$(RESULTS_DIR)/final.def SOURCES=$@,scripts/power_sources.tcl,power_sources)
+
 # static drop with the chip grid's landing points as sources
-ir-drop: $(RESULTS_DIR)/final.odb flow/ir_drop.tcl
+ir-drop: $(RESULTS_DIR)/final.odb flow/ir_drop.tcl signoff/power.toml
 	$(call layout,flow/ir_drop.tcl,ir_drop)
 
 # a picture of the final layout, about 800 pixels wide
 layout-picture: $(REPORTS_DIR)/layout.png
 $(REPORTS_DIR)/layout.png: $(RESULTS_DIR)/final.def scripts/layout_picture.tcl
 	$(call own_check,QT_QPA_PLATFORM=offscreen DEF=$(RESULTS_DIR)/final.def PICTURE=$@,scripts/layout_picture.tcl,layout_picture)
+
+# the picture that the documents show
+doc-picture: doc/layout.png
+doc/layout.png: $(REPORTS_DIR)/layout.png
+	cp $< $@
+
+# the whole sign-off: the layout to GDS, the sign-off command in its own folder, then the own scripts
+# and checks; every part runs, and the target fails if any of them fails
+SIGNOFF_DIR := build/signoff/$(DESIGN_NAME)
+signoff: $(RESULTS_DIR)/final.gds signoff/power.toml
+	@run=failed; own=failed; checks=failed; \
+	signoff run signoff/$(DESIGN_NAME).toml -j $(NUM_CORES) --out $(SIGNOFF_DIR) && run=passed; \
+	$(MAKE) -k signoff-own && own=passed; \
+	$(MAKE) -k checks && checks=passed; \
+	printf '%-28s %s\n' "sign-off command" $$run "own scripts (signoff-own)" $$own "checks" $$checks \
+	    | tee $(RESULTS_DIR)/signoff_summary.txt; \
+	[ $$run$$own$$checks = passedpassedpassed ]
 
 # the placed netlist against the RTL
 equivalence: $(RESULTS_DIR)/equivalence.pass

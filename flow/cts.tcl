@@ -6,9 +6,17 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # a buffer at every port, kept through the repairs, since sign-off wants one between each port and
-# its logic; scan_clk is no clock in this mode and gets one too, which goes again below
+# its logic; scan_clk is no clock in this mode and gets one too, which is replaced below
 set_opt_config -keep_port_buffers 1
 buffer_ports -inputs -outputs
+
+# scan_out is constant in this mode, so buffer_ports leaves it out
+foreach port [get_ports scan_out*] {
+    set box [[[$block findBTerm [get_name $port]] getBPins] getBBox]
+    set name [string map {[ _ ] ""} [get_name $port]]_port
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $port] -buffer_name $name -net_name $name \
+        -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+}
 
 # clock muxes and the buffers ahead of them on scan_clk
 set muxes {}
@@ -49,7 +57,20 @@ foreach inst $muxes {
     $inst setPlacementStatus PLACED
     incr x [expr {round(4.8 * $dbu)}]
 }
+
+# one buffer at the scan_clk pin drives the three muxes
+set scan_buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects [get_ports scan_clk]] \
+    -buffer_name scan_clk_port -net_name scan_clk_port \
+    -location [list [expr {double([$pin_box xMin]) / $dbu}] [expr {double([$core yMin]) / $dbu}]]]
 detailed_placement
+
+# the tree builder moves and resizes the gate at the root of each tree toward its registers, which
+# left scan_clk with 2.8 mm of wire to muxes far apart (0.9 ns at the slow corner), so the muxes and
+# the scan_clk buffer are fixed and kept as they are
+foreach inst [concat $muxes [list [$block findInst [get_full_name $scan_buffer]]]] {
+    $inst setPlacementStatus FIRM
+}
+set_dont_touch [concat [lmap inst $muxes {get_cells [$inst getName]}] [list $scan_buffer]]
 
 # SRAM clock pins ahead of their registers: the tree builds the wished latency and removes it
 set sram_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_2P_256x32_c2_bm_bist"] \
@@ -88,7 +109,9 @@ dict for {clock mux} $trees {
         set output [get_pins -of_objects [get_cells [$mux getName]] -filter "direction == output"]
         set location [lmap value [$mux getLocation] {expr {double($value) / $dbu}}]
         incr count
-        set cell [insert_buffer -buffer_cell $::env(TREE_BALANCE_CELL) -net [get_nets -of_objects $output] \
+        # the mux is kept as it is, so the buffer goes in ahead of its loads
+        set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+        set cell [insert_buffer -buffer_cell $::env(TREE_BALANCE_CELL) -load_pins $loads \
             -location $location -buffer_name ${clock}_balance_$count -net_name ${clock}_balance_$count]
         lappend balance_cells $cell
         estimate_parasitics -placement

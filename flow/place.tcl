@@ -6,8 +6,104 @@ read_sdc $::env(SDC_FILE)
 # timing-driven placement from the first one, so the chains keep their order
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -skip_initial_place
 
-# scan_en and scan_mode are held by case analysis in the functional mode, which would leave their nets
-# to every scan flop, gate and mux unbuffered: the analysis is lifted while the nets are repaired
+# scan enable tree
+# timing-driven placement buffers scan_en as chains of up to 26 buffers and inverters, whose far
+# ends broke the slew limit at sign-off. The loads are split by location into groups of at most 8
+# instead, each driven from its centre, level by level up to a buffer at the port.
+proc split_loads {loads groups} {
+    if {$groups <= 1} {
+        return [list $loads]
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set loads [lsort -real -index [expr {$wide >= $tall ? 1 : 2}] $loads]
+    set first [expr {$groups / 2}]
+    set cut [expr {round(double([llength $loads]) * $first / $groups)}]
+    concat [split_loads [lrange $loads 0 [expr {$cut - 1}]] $first] \
+        [split_loads [lrange $loads $cut end] [expr {$groups - $first}]]
+}
+
+proc pin_load {pin} {
+    global dbu
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    list $pin [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set fanout 8
+
+# timing-driven placement has buffered scan_en with buffers and inverter pairs: every load goes
+# back onto the port net, and that cone is removed
+set port_net [[$block findBTerm scan_en] getNet]
+set cone {}
+set sinks {}
+set nets [list $port_net 0]
+while {[llength $nets]} {
+    lassign $nets net inverted
+    set nets [lrange $nets 2 end]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set cell [get_lib_cells [[$inst getMaster] getName]]
+        if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+            lappend cone $inst
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} {
+                    lappend nets [$output getNet] [expr {$inverted ^ [get_property $cell is_inverter]}]
+                }
+            }
+        } elseif {$inverted} {
+            error "[$inst getName] takes scan_en inverted"
+        } else {
+            lappend sinks $iterm
+        }
+    }
+}
+foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $port_net
+}
+foreach inst $cone {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend nets [$iterm getNet]
+        }
+    }
+    odb::dbInst_destroy $inst
+    foreach net $nets {
+        odb::dbNet_destroy $net
+    }
+}
+
+set loads [lmap pin [get_pins -of_objects [get_nets -of_objects [get_ports scan_en]]] {pin_load $pin}]
+set level 0
+while {[llength $loads] > $fanout} {
+    incr level
+    set groups [expr {([llength $loads] + $fanout - 1) / $fanout}]
+    set next {}
+    set index 0
+    foreach group [split_loads $loads $groups] {
+        set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+        set name scan_en_${level}_$index
+        set buffer [insert_buffer -buffer_cell [expr {$level == 1 ? "sg13g2_buf_1" : "sg13g2_buf_4"}] -load_pins [lmap load $group {lindex $load 0}] \
+            -location [list $x $y] -buffer_name $name -net_name $name]
+        lappend next [pin_load [get_pins -of_objects $buffer -filter "direction == input"]]
+        incr index
+    }
+    puts "place: scan_en level $level, $groups buffers"
+    set loads $next
+}
+set pin_box [[[$block findBTerm scan_en] getBPins] getBBox]
+insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects [get_ports scan_en]] -buffer_name scan_en_port -net_name scan_en_port \
+    -location [list [micron $block [$pin_box xMin]] [micron $block [[$block getCoreArea] yMin]]]
+
+# scan_mode and the new scan_en nets are held by case analysis in the functional mode, which would
+# leave them unrepaired: the analysis is lifted while the nets are repaired
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
@@ -17,7 +113,6 @@ global_connect
 check_placement
 
 # macros: placed, upright or flipped only, inside the core and apart
-set block [ord::get_db_block]
 set core [$block getCoreArea]
 set macros [dict values [sram_roles $block]]
 foreach inst $macros {

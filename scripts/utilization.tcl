@@ -1,8 +1,6 @@
 # run as: openroad -exit scripts/utilization.tcl, with STAGE placed or final
 set results $::env(RESULTS_DIR)
 set stage $::env(STAGE)
-set starting 0.53
-set tolerance 0.01
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
@@ -56,10 +54,8 @@ set misses {}
 if {[llength $intruders]} {
     lappend misses "[llength $intruders] cells in the keep-out, first [lindex $intruders 0]"
 }
-# the outline is sized for the starting utilization, so the placed layout is held to it
-if {$stage eq "placed" && abs($utilization - $starting) > $tolerance} {
-    lappend misses [format "placed utilization %.2f%%, the outline is sized for %.0f%%" [expr {100 * $utilization}] [expr {100 * $starting}]]
-}
+# the 53% is a starting figure, held on the synthesized netlist by the floorplan check; here
+# the placed and final figures are only reported, since repair, ties and the tree add to them
 if {[llength $misses]} {
     puts "utilization: [join $misses {; }]"
     exit 1

@@ -1,4 +1,4 @@
-include = "signoff/chabazite.limits.toml"
+include = ["signoff/chabazite.limits.toml", "signoff/power.toml"]
 design = "design.json"
 
 [files]
