@@ -10,6 +10,7 @@ export GLOBAL_ROUTE_ADJUSTMENTS ANTENNA_CELL ANTENNA_MARGIN FILL_CELLS
 SHELL := bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
+.PHONY: handoff
 .PHONY: synth floorplan place cts route eco final layout-picture doc-picture clock-report hold-area utilization signoff-own power-sources ir-drop signoff ci-flow equivalence early clean FORCE
 
 synth: $(RESULTS_DIR)/synth.v
@@ -144,6 +145,16 @@ early: $(RESULTS_DIR)/placed.def
 
 clean:
 	rm -rf $(RESULTS_DIR)
+
+# hand-off to chip integration: layout, abstract, timing views, netlist, parasitics, constraints
+HANDOFF_DIR := build/handoff
+handoff: $(HANDOFF_DIR)/chabazite_slow.lib $(HANDOFF_DIR)/chabazite_fast.lib
+	cp $(RESULTS_DIR)/final.gds $(HANDOFF_DIR)/chabazite.gds
+	cp $(SDC_FILE) $(SHIFT_SDC_FILE) $(HANDOFF_DIR)/
+	cp $(REPORTS_DIR)/clock_schedule.txt $(HANDOFF_DIR)/
+$(HANDOFF_DIR)/chabazite_%.lib: $(RESULTS_DIR)/final.def $(RESULTS_DIR)/final.gds $(REPORTS_DIR)/clock_schedule.txt scripts/handoff_views.tcl $(SDC_FILE)
+	@mkdir -p $(HANDOFF_DIR)
+	$(call own_check,CORNER=$* OUT=$(HANDOFF_DIR),scripts/handoff_views.tcl,handoff_$*)
 
 include tools/checks.mk
 include checks/checks.mk
