@@ -157,8 +157,9 @@ if {$east_bottom < $south_top} {
 set east_x [expr {$core_llx + floor(($core_urx - $sram_width - $core_llx) / $site_width) * $site_width}]
 place_column $east_pairs $east_x $east_top
 
-# rows that touch an SRAM go too, or their rails would run along its edge with no way up
-cut_rows -halo_width_x 1.92 -halo_width_y 1.0
+# rows that touch an SRAM go too, or their rails would run along its edge with no way up.
+# the side halo keeps the cells' n-well 1.8 um from the SRAM's own (NW.b1), which 1.92 um missed by 0.12
+cut_rows -halo_width_x 2.88 -halo_width_y 1.0
 
 # every macro inside the core, clear of the keep-out and of each other
 proc overlap {a b} {
