@@ -79,8 +79,11 @@ foreach inst $cone {
     }
 }
 
+# the upper levels drive wires of up to a millimetre to their eight loads: buf_4 left the routed
+# inputs of the third level at 2.7 ns against the 2.5 ns limit
 set loads [lmap pin [get_pins -of_objects [get_nets -of_objects [get_ports scan_en]]] {pin_load $pin}]
 set level 0
+set tree_buffers {}
 while {[llength $loads] > $fanout} {
     incr level
     set groups [expr {([llength $loads] + $fanout - 1) / $fanout}]
@@ -90,14 +93,19 @@ while {[llength $loads] > $fanout} {
         set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
         set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
         set name scan_en_${level}_$index
-        set buffer [insert_buffer -buffer_cell [expr {$level == 1 ? "sg13g2_buf_1" : "sg13g2_buf_4"}] -load_pins [lmap load $group {lindex $load 0}] \
+        set buffer [insert_buffer -buffer_cell [expr {$level == 1 ? "sg13g2_buf_1" : "sg13g2_buf_8"}] -load_pins [lmap load $group {lindex $load 0}] \
             -location [list $x $y] -buffer_name $name -net_name $name]
         lappend next [pin_load [get_pins -of_objects $buffer -filter "direction == input"]]
+        lappend tree_buffers $buffer
         incr index
     }
     puts "place: scan_en level $level, $groups buffers"
     set loads $next
 }
+# kept at their size: repair sees the nets as constant and sized the upper levels down to buf_1,
+# which left 2.65 ns of slew at the routed inputs of the third level
+set_dont_touch $tree_buffers
+
 set pin_box [[[$block findBTerm scan_en] getBPins] getBBox]
 insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects [get_ports scan_en]] -buffer_name scan_en_port -net_name scan_en_port \
     -location [list [micron $block [$pin_box xMin]] [micron $block [[$block getCoreArea] yMin]]]
