@@ -1,0 +1,2557 @@
+`timescale 1ns/1ps
+
+module chabazite_tb;
+  import cfr_model_pkg::*;
+
+  localparam int ENTRIES = 65536;
+  localparam int SAMPLES = 65536;
+  localparam int READ_EDGE = 3;
+  localparam int OUTPUT_EDGE = 94;
+  localparam int RING_LATENCY = 3;
+  localparam real PI = 3.14159265358979;
+
+  localparam int REG_ID = 'h000;
+  localparam int REG_CTRL = 'h001;
+  localparam int REG_START_LEVEL = 'h002;
+  localparam int REG_THR_INIT = 'h003;
+  localparam int REG_THR_MIN = 'h004;
+  localparam int REG_THR_MAX = 'h005;
+  localparam int REG_THR_STEP = 'h006;
+  localparam int REG_ENERGY_FLOOR = 'h007;
+  localparam int REG_EVM_BUDGET = 'h008;
+  localparam int REG_COMMIT = 'h00C;
+  localparam int REG_SWAP = 'h00D;
+  localparam int REG_TABLE_I = 'h00E;
+  localparam int REG_STATUS = 'h00F;
+  localparam int REG_SHARE = 'h010;
+  localparam int REG_UNDERRUNS = 'h018;
+  localparam int REG_PEAKS_CANCELLED = 'h01C;
+  localparam int REG_PEAKS_DROPPED = 'h01D;
+  localparam int REG_WRITES_DROPPED = 'h01E;
+  localparam int REG_THRESHOLD = 'h01F;
+  localparam int REG_TABLE = 'h100;
+
+  localparam int LOAD_THR = 2;
+  localparam int CLEAR = 4;
+
+  localparam int EVENT_JOIN = 0;
+  localparam int EVENT_LEAVE = 1;
+  localparam int EVENT_RESUME = 2;
+  localparam int EVENT_CONFIG = 3;
+
+  // ports
+  logic clk_smp = 0;
+  logic clk_mod = 0;
+  logic clk_ring = 0;
+  logic scan_clk = 0;
+  logic rst_smp_n = 0;
+  logic rst_mod_n = 0;
+  logic rst_ring_n = 0;
+  logic [3:0] car_valid = 0;
+  logic [31:0] car_data[4];
+  logic [3:0] car_start = 0;
+  wire [3:0] car_ready;
+  wire out_valid;
+  wire [31:0] out_data;
+  logic ring_in_valid = 0;
+  logic [15:0] ring_in_data = 0;
+  wire ring_out_valid;
+  wire [15:0] ring_out_data;
+  logic scan_mode = 0;
+  logic scan_en = 0;
+  logic [7:0] scan_in = 0;
+  wire [7:0] scan_out;
+
+  chabazite dut (
+    .clk_mod        (clk_mod),
+    .rst_mod_n      (rst_mod_n),
+    .clk_smp        (clk_smp),
+    .rst_smp_n      (rst_smp_n),
+    .clk_ring       (clk_ring),
+    .rst_ring_n     (rst_ring_n),
+    .car0_valid     (car_valid[0]),
+    .car0_data      (car_data[0]),
+    .car0_start     (car_start[0]),
+    .car0_ready     (car_ready[0]),
+    .car1_valid     (car_valid[1]),
+    .car1_data      (car_data[1]),
+    .car1_start     (car_start[1]),
+    .car1_ready     (car_ready[1]),
+    .car2_valid     (car_valid[2]),
+    .car2_data      (car_data[2]),
+    .car2_start     (car_start[2]),
+    .car2_ready     (car_ready[2]),
+    .car3_valid     (car_valid[3]),
+    .car3_data      (car_data[3]),
+    .car3_start     (car_start[3]),
+    .car3_ready     (car_ready[3]),
+    .out_valid      (out_valid),
+    .out_data       (out_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_clk       (scan_clk),
+    .scan_mode      (scan_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // run control
+  string test_name;
+  int generators = 3;
+  int seed;
+  int failures = 0;
+  real smp_period = 6.944;
+  real mod_period = 6.667;
+  real ring_period = 20.0;
+  real watchdog_ns = 2000000.0;
+
+  function automatic void fail(string text);
+    failures++;
+    if (failures <= 12)
+      $display("BENCH FAIL at %0.3f ns: %s", $realtime, text);
+    if (failures == 12) begin
+      $display("BENCH FAIL: stopping after %0d failures", failures);
+      $finish;
+    end
+  endfunction
+
+  function automatic string complex_text(int value_i, int value_q);
+    return $sformatf("%0d%s%0dj", value_i, (value_q < 0) ? "-" : "+", (value_q < 0) ? -value_q : value_q);
+  endfunction
+
+  function automatic string word_text(logic [31:0] word);
+    if ($isunknown(word))
+      return $sformatf("%h", word);
+    return complex_text(int'(signed'(word[31:16])), int'(signed'(word[15:0])));
+  endfunction
+
+  function automatic void note(string text);
+    $display("[%0.3f ns] %s", $realtime, text);
+  endfunction
+
+  // random numbers
+  int unsigned random_state = 32'h1234_5678;
+
+  function automatic int unsigned random_word();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic real random_unit();
+    return real'(random_word()) / 4294967296.0;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random_word() % (high - low + 1));
+  endfunction
+
+  // clocks
+  initial begin
+    real offset_mod;
+    real offset_ring;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", smp_period))
+      smp_period = 6.944;
+    random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 1);
+    void'(random_word());
+    offset_mod = 0.5 + 5.0 * random_unit();
+    offset_ring = 0.5 + 15.0 * random_unit();
+    fork
+      forever #(smp_period / 2.0) clk_smp = ~clk_smp;
+      begin
+        #(offset_mod);
+        forever #(mod_period / 2.0) clk_mod = ~clk_mod;
+      end
+      begin
+        #(offset_ring);
+        forever #(ring_period / 2.0) clk_ring = ~clk_ring;
+      end
+    join_none
+  end
+
+  initial begin
+    #1;
+    #(watchdog_ns);
+    fail("watchdog expired");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // clock edges and resets
+  int smp_edges = 0;
+  int smp_reset_edges = 0;
+  bit smp_released = 0;
+  realtime smp_edge_time = 0;
+  realtime mod_edge_time = 0;
+  realtime ring_edge_time = 0;
+  int mod_reset_edges = 0;
+  int mod_release_edges = 100;
+  int mod_smp_release_edges = 100;
+
+  always @(posedge clk_smp) begin
+    smp_edge_time = $realtime;
+    smp_edges++;
+    if (!rst_smp_n)
+      smp_reset_edges++;
+  end
+
+  always @(negedge rst_smp_n)
+    smp_reset_edges = 0;
+
+  always @(posedge clk_mod) begin
+    mod_edge_time = $realtime;
+    if (!rst_mod_n)
+      mod_reset_edges++;
+    else
+      mod_release_edges++;
+    if (rst_smp_n)
+      mod_smp_release_edges++;
+  end
+
+  realtime mod_assert_time = 0;
+
+  always @(negedge rst_mod_n) begin
+    mod_reset_edges = 0;
+    mod_assert_time = $realtime;
+  end
+
+  realtime mod_release_time = -1.0;
+
+  always @(posedge rst_mod_n) begin
+    mod_release_edges = 0;
+    mod_release_time = $realtime;
+  end
+
+  // rst_smp_n may reach the write side through clk_smp, so ready is given three edges of each clock to fall
+  realtime smp_assert_time = 0;
+
+  always @(negedge rst_smp_n) begin
+    smp_assert_time = $realtime;
+  end
+
+  realtime smp_release_time = -1.0;
+
+  always @(posedge rst_smp_n) begin
+    mod_smp_release_edges = 0;
+    smp_release_time = $realtime;
+  end
+
+  // registered outputs
+  always @(out_valid or out_data)
+    if (smp_released && $realtime != smp_edge_time && $realtime > 0)
+      fail($sformatf("out_valid or out_data changed away from a clk_smp edge"));
+
+  always @(car_ready)
+    if (smp_released && $realtime != mod_edge_time && $realtime > 0)
+      fail($sformatf("car_ready %b changed away from a clk_mod edge", car_ready));
+
+  always @(ring_out_valid or ring_out_data)
+    if (smp_released && $realtime != ring_edge_time && $realtime > 0)
+      fail("ring output changed away from a clk_ring edge");
+
+  // scan_out stays low in functional mode
+  always @(negedge clk_ring) begin
+    scan_in <= random_word();
+    if (scan_out !== 8'd0 && smp_released)
+      fail($sformatf("scan_out is %h in functional mode", scan_out));
+  end
+
+  // carrier sources
+
+  real carrier_offset[4] = '{-0.30, -0.10, 0.10, 0.30};
+  real carrier_phase[4] = '{0.0, 1.0, 2.0, 3.0};
+  real carrier_amplitude[4] = '{0.0, 0.0, 0.0, 0.0};
+  real phase_noise = 0.8;
+  logic [32:0] script[4][$];
+  bit start_request[4];
+  bit carrier_drive[4];
+  logic [32:0] offered[4];
+  bit offer_valid[4];
+
+  logic [32:0] accepted[4][];
+  int accepted_count[4];
+
+  bit segment_break[4];
+  realtime segment_break_time[4];
+  bit segment_check_ready[4];
+  int segment_start[4];
+  int segment_count[4];
+  bit segment_joined[4];
+  bit resume_pending[4];
+  int datapath_start_level = 16;
+
+  // CTRL bits as last transferred
+  bit [3:0] datapath_enable = 0;
+  realtime enable_change_time[4];
+
+  function automatic logic [32:0] background_sample(int k);
+    int value_i;
+    int value_q;
+    logic [32:0] entry;
+    carrier_phase[k] += 2.0 * PI * carrier_offset[k] + phase_noise * (random_unit() - 0.5);
+    if (carrier_phase[k] > PI)
+      carrier_phase[k] -= 2.0 * PI;
+    if (carrier_phase[k] < -PI)
+      carrier_phase[k] += 2.0 * PI;
+    value_i = int'(carrier_amplitude[k] * $cos(carrier_phase[k]));
+    value_q = int'(carrier_amplitude[k] * $sin(carrier_phase[k]));
+    entry = {start_request[k], value_i[15:0], value_q[15:0]};
+    start_request[k] = 0;
+    return entry;
+  endfunction
+
+  function automatic logic [32:0] next_sample(int k);
+    if (script[k].size() > 0)
+      return script[k].pop_front();
+    return background_sample(k);
+  endfunction
+
+  always @(negedge clk_mod) begin
+    for (int k = 0; k < 4; k++) begin
+      if (!offer_valid[k] && carrier_drive[k]) begin
+        offered[k] = next_sample(k);
+        offer_valid[k] = 1;
+      end
+      car_valid[k] <= carrier_drive[k];
+      if (carrier_drive[k]) begin
+        car_data[k] <= offered[k][31:0];
+        car_start[k] <= offered[k][32];
+      end else begin
+        car_data[k] <= random_word();
+        car_start[k] <= random_word() % 2;
+      end
+    end
+  end
+
+  function automatic int start_entries();
+    return (datapath_start_level == 0) ? 1 : datapath_start_level;
+  endfunction
+
+  // the port register takes a sample at its transfer edge, so the buffer write is one clk_mod edge later
+  bit join_due[4];
+
+  always @(posedge clk_mod) begin
+    register_joins();
+    for (int k = 0; k < 4; k++) begin
+      string reason;
+      reason = "";
+      if (!rst_mod_n && mod_assert_time >= mod_release_time && mod_reset_edges >= 3)
+        reason = "rst_mod_n is asserted";
+      if (rst_mod_n && mod_release_edges >= 1 && mod_release_edges <= 3)
+        reason = "rst_mod_n was released less than three edges ago";
+      if (!rst_smp_n && smp_assert_time >= smp_release_time && $realtime > smp_assert_time + 3 * smp_period + 3 * mod_period)
+        reason = "rst_smp_n is asserted";
+      if (rst_smp_n && mod_smp_release_edges >= 1 && mod_smp_release_edges <= 3)
+        reason = "rst_smp_n was released less than three edges ago";
+      if (!datapath_enable[k] && $realtime > enable_change_time[k] + 1000.0)
+        reason = "the carrier is disabled";
+      if (segment_break[k] && segment_check_ready[k] && $realtime > segment_break_time[k]) begin
+        segment_check_ready[k] = 0;
+        if (reason == "")
+          reason = "its buffer is being emptied";
+      end
+      if (smp_released && $isunknown(car_ready[k]))
+        fail($sformatf("car%0d_ready is unknown", k));
+      if (reason != "" && car_ready[k] !== 1'b0)
+        fail($sformatf("car%0d_ready is high while %s", k, reason));
+      if (car_valid[k] && car_ready[k] === 1'b1 && smp_released)
+        accept(k);
+    end
+  end
+
+  // reference model and carrier alignment
+
+  class stream_state;
+    bit joined[4];
+    longint join_sample[4];
+    int read_index[4];
+    int gap_index[4];
+    longint underruns[4];
+    int join_index[4];
+    int joins[4];
+
+    function new();
+      for (int k = 0; k < 4; k++) begin
+        joined[k] = 0;
+        join_sample[k] = -1;
+        read_index[k] = 0;
+        gap_index[k] = -1;
+        underruns[k] = 0;
+        join_index[k] = 0;
+        joins[k] = 0;
+      end
+    endfunction
+
+    function stream_state clone();
+      stream_state copy;
+      copy = new();
+      copy.joined = joined;
+      copy.join_sample = join_sample;
+      copy.read_index = read_index;
+      copy.gap_index = gap_index;
+      copy.underruns = underruns;
+      copy.join_index = join_index;
+      copy.joins = joins;
+      return copy;
+    endfunction
+  endclass
+
+  typedef struct {
+    int kind;
+    int carrier;
+    bit [3:0] mask;
+    int index;
+    longint low;
+    longint high;
+    longint at;
+    bit resolved;
+    bit optional;
+    bit unique_match;
+    int edge_reference;
+    int settings_index;
+    bit load_threshold;
+    bit clear;
+    bit arm_swap;
+    string name;
+  } event_t;
+
+  cfr_model model;
+  stream_state stream;
+  event_t events[$];
+  cfr_config event_settings[$];
+  logic [31:0] observed[];
+  int observed_count = 0;
+  longint pushed = 0;
+  longint checked = 0;
+  longint checked_total = 0;
+  longint unchecked_total = 0;
+  bit checker_hold = 1;
+  bit checker_dead = 0;
+  int epoch = 0;
+  int tag_index[4] = '{-1, -1, -1, -1};
+  longint tag_sample[4] = '{-1, -1, -1, -1};
+
+  // reload contents after rst_smp_n
+  cfr_config last_transfer;
+  realtime ring_reset_time = -1.0e9;
+
+  initial begin
+    model = new(3);
+    stream = new();
+    last_transfer = new();
+    observed = new[SAMPLES];
+    for (int k = 0; k < 4; k++) begin
+      accepted[k] = new[ENTRIES];
+      accepted_count[k] = 0;
+      segment_break[k] = 1;
+      segment_break_time[k] = 0;
+      segment_check_ready[k] = 0;
+      segment_joined[k] = 0;
+      resume_pending[k] = 0;
+      join_due[k] = 0;
+      segment_start[k] = 0;
+      segment_count[k] = 0;
+      carrier_drive[k] = 0;
+      offer_valid[k] = 0;
+      start_request[k] = 0;
+      enable_change_time[k] = 0;
+      car_data[k] = 0;
+    end
+  end
+
+  function automatic longint sample_now();
+    return longint'(smp_edges) - READ_EDGE;
+  endfunction
+
+  function automatic longint samples_in(real nanoseconds);
+    return longint'($ceil(nanoseconds / smp_period));
+  endfunction
+
+  function automatic void add_event(event_t item);
+    if (item.low < pushed) begin
+      fail($sformatf("%s registered after its first candidate sample %0d (model at %0d)", item.name, item.low, pushed));
+      item.low = pushed;
+      if (item.high < item.low)
+        item.high = item.low;
+    end
+    item.resolved = 0;
+    item.at = -1;
+    events.push_back(item);
+  endfunction
+
+  function automatic event_t blank_event(int kind, string name);
+    event_t item;
+    item.kind = kind;
+    item.carrier = 0;
+    item.mask = 0;
+    item.index = 0;
+    item.low = 0;
+    item.high = 0;
+    item.at = -1;
+    item.resolved = 0;
+    item.optional = 0;
+    item.unique_match = 1;
+    item.edge_reference = 0;
+    item.settings_index = -1;
+    item.load_threshold = 0;
+    item.clear = 0;
+    item.arm_swap = 0;
+    item.name = name;
+    return item;
+  endfunction
+
+  function automatic void register_joins();
+    for (int k = 0; k < 4; k++)
+      if (join_due[k]) begin
+        event_t item;
+        join_due[k] = 0;
+        item = blank_event(EVENT_JOIN, $sformatf("join of carrier %0d", k));
+        item.carrier = k;
+        item.index = segment_start[k];
+        item.edge_reference = smp_edges;
+        item.low = longint'(smp_edges) + 1 - READ_EDGE;
+        item.high = longint'(smp_edges) + 8 - READ_EDGE;
+        add_event(item);
+      end
+  endfunction
+
+  function automatic void accept(int k);
+    int index;
+    event_t item;
+    index = accepted_count[k];
+    if (index >= ENTRIES) begin
+      fail($sformatf("carrier %0d accepted more than %0d samples", k, ENTRIES));
+      return;
+    end
+    accepted[k][index] = offered[k];
+    accepted_count[k] = index + 1;
+    offer_valid[k] = 0;
+
+    if (segment_break[k] && $realtime > segment_break_time[k]) begin
+      segment_break[k] = 0;
+      segment_start[k] = index;
+      segment_count[k] = 0;
+      segment_joined[k] = 0;
+    end
+
+    if (resume_pending[k]) begin
+      resume_pending[k] = 0;
+      item = blank_event(EVENT_RESUME, $sformatf("resume of carrier %0d", k));
+      item.carrier = k;
+      item.index = index;
+      item.unique_match = 0;
+      item.edge_reference = smp_edges;
+      item.low = longint'(smp_edges) + 1 - READ_EDGE;
+      item.high = longint'(smp_edges) + 8 - READ_EDGE;
+      add_event(item);
+    end
+
+    segment_count[k]++;
+    if (!segment_break[k] && !segment_joined[k] && segment_count[k] >= start_entries()) begin
+      segment_joined[k] = 1;
+      join_due[k] = 1;
+    end
+  endfunction
+
+  // one composite sample
+  function automatic bit push_sample(cfr_model target, stream_state state, bit live);
+    int value_i[4];
+    int value_q[4];
+    bit start;
+    start = 0;
+    for (int k = 0; k < 4; k++) begin
+      value_i[k] = 0;
+      value_q[k] = 0;
+      if (!state.joined[k])
+        continue;
+      if (state.gap_index[k] >= 0 && state.read_index[k] >= state.gap_index[k]) begin
+        state.underruns[k]++;
+        continue;
+      end
+      if (state.read_index[k] >= accepted_count[k]) begin
+        if (live)
+          fail($sformatf("carrier %0d: sample %0d reads entry %0d, but only %0d were accepted",
+                         k, target.sample_count, state.read_index[k], accepted_count[k]));
+        return 0;
+      end
+      begin
+        logic [32:0] entry;
+        entry = accepted[k][state.read_index[k]];
+        if (live && state.read_index[k] == tag_index[k])
+          tag_sample[k] = target.sample_count;
+        state.read_index[k]++;
+        value_i[k] = int'(signed'(entry[31:16]));
+        value_q[k] = int'(signed'(entry[15:0]));
+        start = start | entry[32];
+      end
+    end
+    target.push(value_i, value_q, start);
+    return 1;
+  endfunction
+
+  function automatic void apply_event(event_t item, cfr_model target, stream_state state);
+    case (item.kind)
+      EVENT_JOIN: begin
+        state.joined[item.carrier] = 1;
+        state.join_sample[item.carrier] = target.sample_count;
+        state.read_index[item.carrier] = item.index;
+        state.join_index[item.carrier] = item.index;
+        state.joins[item.carrier]++;
+        state.gap_index[item.carrier] = -1;
+      end
+      EVENT_LEAVE: begin
+        for (int k = 0; k < 4; k++)
+          if (item.mask[k])
+            state.joined[k] = 0;
+      end
+      EVENT_RESUME: begin
+        state.gap_index[item.carrier] = -1;
+      end
+      EVENT_CONFIG: begin
+        cfr_config values;
+        values = event_settings[item.settings_index];
+        target.transfer(values, item.load_threshold, item.clear);
+        for (int k = 0; k < 4; k++)
+          if (!values.carrier_enable[k])
+            state.joined[k] = 0;
+        if (item.clear)
+          for (int k = 0; k < 4; k++)
+            state.underruns[k] = 0;
+        if (item.arm_swap)
+          target.arm_swap();
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void apply_due(cfr_model target, stream_state state, longint n, int skip);
+    for (int e = 0; e < events.size(); e++)
+      if (e != skip && events[e].resolved && events[e].at == n)
+        apply_event(events[e], target, state);
+  endfunction
+
+  function automatic bit output_matches(cfr_model target, longint n);
+    int value_i;
+    int value_q;
+    target.output_sample(n, value_i, value_q);
+    return observed[n] === {value_i[15:0], value_q[15:0]};
+  endfunction
+
+  // event location
+  int group[$];
+  longint group_choice[8];
+  longint group_first[8];
+  longint group_low[8];
+  longint group_high[8];
+  int group_match_count;
+
+  function automatic bit run_trial(int depth, longint last_push, longint last_compare, bit verbose);
+    cfr_model trial;
+    stream_state state;
+    trial = model.clone();
+    state = stream.clone();
+    for (longint n = pushed; n <= last_push; n++) begin
+      longint output_index;
+      apply_due(trial, state, n, -1);
+      for (int g = 0; g < depth; g++)
+        if (group_choice[g] == n)
+          apply_event(events[group[g]], trial, state);
+      if (!push_sample(trial, state, 0)) begin
+        if (verbose)
+          note($sformatf("  no carrier data for sample %0d", n));
+        return 0;
+      end
+      output_index = n - LOOKAHEAD;
+      if (output_index >= checked && output_index <= last_compare && !output_matches(trial, output_index)) begin
+        if (verbose) begin
+          int value_i;
+          int value_q;
+          trial.output_sample(output_index, value_i, value_q);
+          note($sformatf("  sample %0d: expected %s, observed %s", output_index,
+                         complex_text(value_i, value_q), word_text(observed[output_index])));
+        end
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // output distance, zero on a match
+  function automatic longint trial_error(longint horizon);
+    cfr_model trial;
+    stream_state state;
+    longint error;
+    trial = model.clone();
+    state = stream.clone();
+    error = 0;
+    for (longint n = pushed; n <= horizon + LOOKAHEAD; n++) begin
+      longint output_index;
+      apply_due(trial, state, n, -1);
+      for (int g = 0; g < group.size(); g++)
+        if (group_choice[g] == n)
+          apply_event(events[group[g]], trial, state);
+      if (!push_sample(trial, state, 0))
+        return 64'h7FFF_FFFF_FFFF;
+      output_index = n - LOOKAHEAD;
+      if (output_index >= checked && output_index <= horizon) begin
+        int value_i;
+        int value_q;
+        int error_i;
+        int error_q;
+        trial.output_sample(output_index, value_i, value_q);
+        error_i = value_i - int'(signed'(observed[output_index][31:16]));
+        error_q = value_q - int'(signed'(observed[output_index][15:0]));
+        error += ((error_i < 0) ? -error_i : error_i) + ((error_q < 0) ? -error_q : error_q);
+      end
+    end
+    return error;
+  endfunction
+
+  // coordinate descent over the group
+  function automatic bit descend(longint horizon);
+    longint best_error;
+    longint best;
+    longint previous;
+    foreach (group[g]) begin
+      int e;
+      e = group[g];
+      group_choice[g] = events[e].low;
+      if (events[e].kind == EVENT_JOIN && events[e].low + 3 <= events[e].high)
+        group_choice[g] = events[e].low + 3;
+    end
+    for (int sweep = 0; sweep < 6; sweep++) begin
+      bit changed;
+      changed = 0;
+      foreach (group[g]) begin
+        longint top;
+        int e;
+        e = group[g];
+        top = events[e].optional ? events[e].high + 1 : events[e].high;
+        previous = group_choice[g];
+        best = previous;
+        best_error = -1;
+        for (longint candidate = events[e].low; candidate <= top; candidate++) begin
+          longint error;
+          group_choice[g] = (candidate > events[e].high) ? -2 : candidate;
+          error = trial_error(horizon);
+          if (best_error < 0 || error < best_error) begin
+            best_error = error;
+            best = group_choice[g];
+          end
+        end
+        if (best != previous)
+          changed = 1;
+        group_choice[g] = best;
+      end
+      if (trial_error(horizon) == 0)
+        return 1;
+      if (!changed && sweep > 0)
+        return 0;
+    end
+    return 0;
+  endfunction
+
+  function automatic void search(int level, longint horizon);
+    longint top;
+    int e;
+    if (level == group.size()) begin
+      if (run_trial(level, horizon + LOOKAHEAD, horizon, 0)) begin
+        group_match_count++;
+        for (int g = 0; g < level; g++) begin
+          if (group_match_count == 1) begin
+            group_first[g] = group_choice[g];
+            group_low[g] = group_choice[g];
+            group_high[g] = group_choice[g];
+          end
+          if (group_choice[g] < group_low[g])
+            group_low[g] = group_choice[g];
+          if (group_choice[g] > group_high[g])
+            group_high[g] = group_choice[g];
+        end
+      end
+      return;
+    end
+    e = group[level];
+    top = events[e].optional ? events[e].high + 1 : events[e].high;
+    for (longint candidate = events[e].low; candidate <= top; candidate++) begin
+      group_choice[level] = (candidate > events[e].high) ? -2 : candidate;
+      if (level + 1 < group.size()) begin
+        longint limit;
+        limit = events[group[level + 1]].low - 1;
+        if (limit - LOOKAHEAD >= checked && !run_trial(level + 1, limit, limit - LOOKAHEAD, 0))
+          continue;
+      end
+      search(level + 1, horizon);
+    end
+  endfunction
+
+  // an event that may never happen needs a longer stretch of output
+  function automatic longint settle_span(int e);
+    return events[e].optional ? 300 : 8;
+  endfunction
+
+  // 1 resolved, 0 waiting for output, -1 failed
+  function automatic int resolve_group(int first, bit flush);
+    longint horizon;
+    longint reach;
+    bit grown;
+    string names;
+    group.delete();
+    group.push_back(first);
+    reach = events[first].high + settle_span(first) + LOOKAHEAD;
+    do begin
+      grown = 0;
+      for (int e = 0; e < events.size(); e++)
+        if (!events[e].resolved && !(e inside {group}) && events[e].low <= reach) begin
+          group.push_back(e);
+          if (events[e].high + settle_span(e) + LOOKAHEAD > reach)
+            reach = events[e].high + settle_span(e) + LOOKAHEAD;
+          grown = 1;
+        end
+    end while (grown);
+    group.sort() with (events[item].low);
+    if (group.size() > 8) begin
+      fail($sformatf("%0d events too close together to locate", group.size()));
+      return -1;
+    end
+    horizon = reach - LOOKAHEAD;
+    names = "";
+    foreach (group[g])
+      names = {names, (g > 0) ? " and " : "", events[group[g]].name};
+
+    if (horizon >= observed_count) begin
+      if (!flush)
+        return 0;
+      horizon = observed_count - 1;
+      if (horizon < events[group[group.size() - 1]].high) begin
+        note($sformatf("%s left unresolved at the end of the epoch", names));
+        for (int g = group.size() - 1; g >= 0; g--)
+          events.delete(group[g]);
+        return 1;
+      end
+    end
+
+    group_match_count = 0;
+    if (descend(horizon)) begin
+      group_match_count = 1;
+      foreach (group[g]) begin
+        group_first[g] = group_choice[g];
+        group_low[g] = group_choice[g];
+        group_high[g] = group_choice[g];
+      end
+      // uniqueness
+      foreach (group[g])
+        if (events[group[g]].unique_match) begin
+          longint top;
+          top = events[group[g]].optional ? events[group[g]].high + 1 : events[group[g]].high;
+          for (longint candidate = events[group[g]].low; candidate <= top; candidate++) begin
+            group_choice[g] = (candidate > events[group[g]].high) ? -2 : candidate;
+            if (group_choice[g] != group_first[g] && run_trial(group.size(), horizon + LOOKAHEAD, horizon, 0)) begin
+              if (group_choice[g] < group_low[g])
+                group_low[g] = group_choice[g];
+              if (group_choice[g] > group_high[g])
+                group_high[g] = group_choice[g];
+            end
+          end
+          group_choice[g] = group_first[g];
+        end
+    end else if (group.size() <= 3) begin
+      search(0, horizon);
+    end
+    if (group_match_count == 0) begin
+      fail($sformatf("%s: no candidate samples match the output", names));
+      void'(descend(horizon));
+      foreach (group[g])
+        note($sformatf("  %s: candidates %0d..%0d, closest %0d", events[group[g]].name,
+                       events[group[g]].low, events[group[g]].high, group_choice[g]));
+      void'(run_trial(group.size(), horizon + LOOKAHEAD, horizon, 1));
+      return -1;
+    end
+
+    foreach (group[g]) begin
+      int e;
+      e = group[g];
+      if (events[e].unique_match && group_low[g] != group_high[g]) begin
+        fail($sformatf("%s: samples %0d to %0d all match the output", events[e].name, group_low[g], group_high[g]));
+        return -1;
+      end
+      events[e].resolved = 1;
+      events[e].at = group_first[g];
+      if (events[e].kind == EVENT_JOIN) begin
+        int delay;
+        delay = int'(events[e].at + READ_EDGE - events[e].edge_reference);
+        note($sformatf("%s at sample %0d, %0d clk_smp edges after its start level was written to the buffer",
+                       events[e].name, events[e].at, delay));
+        if (delay < 2 || delay > 4)
+          fail($sformatf("%s: first read %0d clk_smp edges after the write of its start level, not 2 to 4",
+                         events[e].name, delay));
+      end else if (events[e].at == -2) begin
+        note($sformatf("%s did not take effect", events[e].name));
+      end else begin
+        note($sformatf("%s at sample %0d", events[e].name, events[e].at));
+      end
+    end
+    for (int e = events.size() - 1; e >= 0; e--)
+      if (events[e].resolved && events[e].at == -2)
+        events.delete(e);
+    return 1;
+  endfunction
+
+  function automatic int earliest_unresolved();
+    int best;
+    best = -1;
+    for (int e = 0; e < events.size(); e++)
+      if (!events[e].resolved && (best < 0 || events[e].low < events[best].low))
+        best = e;
+    return best;
+  endfunction
+
+  function automatic void drop_applied(longint n);
+    for (int e = events.size() - 1; e >= 0; e--)
+      if (events[e].resolved && events[e].at >= 0 && events[e].at <= n)
+        events.delete(e);
+  endfunction
+
+  function automatic void checker_step(bit flush);
+    if (checker_hold || checker_dead)
+      return;
+    while (checked < observed_count) begin
+      while (pushed <= checked + LOOKAHEAD) begin
+        int e;
+        e = earliest_unresolved();
+        if (e >= 0 && events[e].low <= pushed) begin
+          int result;
+          result = resolve_group(e, flush);
+          if (result == 0)
+            return;
+          if (result < 0) begin
+            checker_dead = 1;
+            return;
+          end
+          continue;
+        end
+        apply_due(model, stream, pushed, -1);
+        drop_applied(pushed);
+        if (!push_sample(model, stream, 1)) begin
+          if (flush)
+            return;
+          checker_dead = 1;
+          return;
+        end
+        pushed++;
+      end
+      if (!output_matches(model, checked)) begin
+        int value_i;
+        int value_q;
+        model.output_sample(checked, value_i, value_q);
+        fail($sformatf("sample %0d: out_data %s, model %s (composite %s, threshold %0d)",
+                       checked, word_text(observed[checked]), complex_text(value_i, value_q),
+                       complex_text(model.composite_i(checked), model.composite_q(checked)),
+                       model.threshold_at(checked)));
+      end
+      checked++;
+      checked_total++;
+    end
+  endfunction
+
+  // composite output
+
+  int first_valid_edge = -1;
+  int output_count_window = 0;
+
+  always @(negedge clk_smp) begin
+    if (smp_released) begin
+      if ($isunknown(out_valid))
+        fail("out_valid is unknown");
+      if (out_valid !== 1'b1 && out_data !== 32'd0)
+        fail($sformatf("out_data is %h while out_valid is low", out_data));
+    end
+    if (!rst_smp_n) begin
+      if (smp_reset_edges >= 3 && out_valid !== 1'b0 && smp_released)
+        fail("out_valid is high while rst_smp_n is asserted");
+      if (out_valid === 1'b1 && smp_released && smp_edges >= OUTPUT_EDGE)
+        record_output();
+    end else if (smp_released) begin
+      if (smp_edges < OUTPUT_EDGE && out_valid !== 1'b0)
+        fail($sformatf("out_valid is high at clk_smp edge %0d after release", smp_edges));
+      if (smp_edges >= OUTPUT_EDGE && out_valid !== 1'b1)
+        fail($sformatf("out_valid is low at clk_smp edge %0d after release", smp_edges));
+      if (out_valid === 1'b1 && first_valid_edge < 0)
+        first_valid_edge = smp_edges;
+      if (out_valid === 1'b1)
+        record_output();
+    end
+    checker_step(0);
+  end
+
+  function automatic void record_output();
+    int n;
+    n = smp_edges - OUTPUT_EDGE;
+    if (n != observed_count) begin
+      fail($sformatf("output sample %0d recorded out of order (expected %0d)", n, observed_count));
+      return;
+    end
+    if (n >= SAMPLES) begin
+      fail("too many output samples for one reset epoch");
+      return;
+    end
+    observed[n] = out_data;
+    observed_count = n + 1;
+    output_count_window++;
+  endfunction
+
+  always @(posedge rst_smp_n) begin
+    checker_step(1);
+    unchecked_total += observed_count - checked;
+    if (observed_count > checked && epoch > 0)
+      note($sformatf("%0d output samples left unchecked at rst_smp_n", observed_count - checked));
+    epoch++;
+    smp_edges = 0;
+    observed_count = 0;
+    checked = 0;
+    pushed = 0;
+    events.delete();
+    begin
+      int copy;
+      bit armed;
+      copy = model.active_copy;
+      armed = model.swap_armed;
+      if (!rst_ring_n || $realtime < ring_reset_time + 1500.0) begin
+        copy = 0;
+        armed = 0;
+      end
+      model.reset();
+      model.settings.copy_from(last_transfer);
+      model.active_copy = copy;
+      model.swap_armed = armed;
+    end
+    stream = new();
+    checker_dead = 0;
+    checker_hold = 1;
+    first_valid_edge = -1;
+    smp_released = 1;
+    for (int k = 0; k < 4; k++)
+      tag_sample[k] = -1;
+  end
+
+  always @(negedge rst_mod_n)
+    if (smp_released && rst_smp_n && !checker_hold) begin
+      event_t item;
+      item = blank_event(EVENT_LEAVE, "leave at rst_mod_n");
+      item.mask = 4'b1111;
+      item.low = sample_now() - 2;
+      item.high = sample_now() + 12;
+      item.unique_match = 0;
+      add_event(item);
+    end
+
+  always @(negedge rst_smp_n or negedge rst_mod_n) begin
+    for (int k = 0; k < 4; k++) begin
+      join_due[k] = 0;
+      segment_break[k] = 1;
+      segment_break_time[k] = $realtime + (rst_smp_n ? 3.5 * mod_period : 3 * smp_period + 4 * mod_period);
+      segment_check_ready[k] = 1;
+    end
+  end
+
+  // register ring
+
+  typedef struct {
+    logic [15:0] word;
+    int cycle;
+    int frame;
+    bit header;
+    bit lossy;
+  } ring_word_t;
+
+  ring_word_t ring_pending[$];
+  logic [15:0] frame_header[int];
+  logic [15:0] frame_data[int];
+  bit frame_done[int];
+  int ring_cycles = 0;
+  int next_frame = 0;
+  bit ring_node_released = 0;
+  bit ring_judged = 0;
+
+  always @(posedge clk_ring) begin
+    ring_edge_time = $realtime;
+    ring_cycles++;
+  end
+
+  always @(negedge clk_ring) begin
+    if (ring_node_released && $isunknown(ring_out_valid))
+      fail("ring_out_valid is unknown");
+    if (ring_node_released && ring_out_valid !== 1'b1 && ring_out_data !== 16'd0)
+      fail($sformatf("ring_out_data is %h while ring_out_valid is low", ring_out_data));
+    if (ring_out_valid === 1'b1 && ring_judged) begin
+      if (ring_pending.size() == 0) begin
+        fail($sformatf("unexpected ring word %h", ring_out_data));
+      end else begin
+        ring_word_t word;
+        while (ring_pending.size() > 1 && ring_pending[0].cycle + RING_LATENCY < ring_cycles) begin
+          word = ring_pending.pop_front();
+          if (!word.lossy)
+            fail($sformatf("ring word %h did not come out", word.word));
+          if (!word.header)
+            frame_done[word.frame] = 1;
+          else
+            frame_header[word.frame] = 16'hxxxx;
+        end
+        word = ring_pending.pop_front();
+        if (ring_cycles != word.cycle + RING_LATENCY && !word.lossy)
+          fail($sformatf("ring word %h came out %0d cycles after it went in", word.word, ring_cycles - word.cycle));
+        if (word.header) begin
+          frame_header[word.frame] = ring_out_data;
+        end else begin
+          frame_data[word.frame] = ring_out_data;
+          frame_done[word.frame] = 1;
+        end
+      end
+    end else if (ring_pending.size() > 0 && ring_cycles > ring_pending[0].cycle + RING_LATENCY) begin
+      ring_word_t word;
+      word = ring_pending.pop_front();
+      if (!word.lossy)
+        fail($sformatf("ring word %h did not come out", word.word));
+      if (!word.header)
+        frame_done[word.frame] = 1;
+      else
+        frame_header[word.frame] = 16'hxxxx;
+    end
+  end
+
+  // words inside the node at rst_ring_n may be lost
+  int ring_reset_edges = 0;
+
+  always @(negedge rst_ring_n) begin
+    ring_node_released = 0;
+    ring_reset_time = $realtime;
+    last_transfer.set_reset_values();
+    ring_reset_edges = 0;
+    foreach (ring_pending[w])
+      ring_pending[w].lossy = 1;
+  end
+
+  always @(posedge clk_ring)
+    if (!rst_ring_n) begin
+      ring_reset_edges++;
+      if (ring_reset_edges >= 3)
+        ring_judged = 1;
+      if (ring_reset_edges >= 3 && ring_out_valid !== 1'b0 && smp_released)
+        fail("ring_out_valid is high while rst_ring_n is asserted");
+    end
+
+  int ring_release_cycle = 0;
+
+  always @(posedge rst_ring_n) begin
+    ring_release_cycle = ring_cycles;
+    repeat (3) @(posedge clk_ring);
+    ring_node_released = 1;
+  end
+
+  task automatic ring_word(logic [15:0] word, int frame, bit header, bit expect_out);
+    ring_word_t item;
+    @(negedge clk_ring);
+    ring_in_valid <= 1;
+    ring_in_data <= word;
+    item.word = word;
+    item.cycle = ring_cycles;
+    item.frame = frame;
+    item.header = header;
+    item.lossy = !rst_ring_n || ring_cycles < ring_release_cycle + 3;
+    if (expect_out)
+      ring_pending.push_back(item);
+  endtask
+
+  task automatic ring_idle();
+    @(negedge clk_ring);
+    ring_in_valid <= 0;
+    ring_in_data <= random_word();
+  endtask
+
+  task automatic ring_send(bit write, int node, int address, int data, output int frame, input int gap = 0);
+    logic [15:0] header;
+    header = {write, 1'b0, 1'b0, 3'(node), 10'(address)};
+    frame = next_frame++;
+    frame_done[frame] = 0;
+    ring_word(header, frame, 1, 1);
+    repeat (gap)
+      ring_idle();
+    ring_word(16'(data), frame, 0, 1);
+  endtask
+
+  task automatic ring_collect(int frame, output logic [15:0] header, output logic [15:0] data);
+    int waited;
+    waited = 0;
+    ring_idle();
+    while (!frame_done[frame] && waited < 20) begin
+      @(negedge clk_ring);
+      waited++;
+    end
+    if (!frame_done[frame]) begin
+      fail($sformatf("ring frame %0d never returned", frame));
+      header = 16'hxxxx;
+      data = 16'hxxxx;
+      return;
+    end
+    header = frame_header[frame];
+    data = frame_data[frame];
+    frame_header.delete(frame);
+    frame_data.delete(frame);
+    frame_done.delete(frame);
+  endtask
+
+  function automatic bit header_ok(logic [15:0] sent, logic [15:0] returned, bit rejected, string what);
+    logic [15:0] expected;
+    expected = sent | 16'h4000 | (rejected ? 16'h2000 : 16'h0000);
+    if (returned !== expected) begin
+      fail($sformatf("%s: header returned %h, expected %h", what, returned, expected));
+      return 0;
+    end
+    return 1;
+  endfunction
+
+  // register file mirror
+  int mirror[0:31];
+
+  function automatic int write_mask(int address);
+    case (address)
+      REG_CTRL: return 'h00F3;
+      REG_START_LEVEL: return 'h00FF;
+      REG_SHARE, REG_SHARE + 1, REG_SHARE + 2, REG_SHARE + 3,
+      REG_SHARE + 4, REG_SHARE + 5, REG_SHARE + 6, REG_SHARE + 7: return 'h00FF;
+      default: return 'hFFFF;
+    endcase
+  endfunction
+
+  function automatic void reset_mirror();
+    for (int a = 0; a < 32; a++)
+      mirror[a] = 0;
+    mirror[REG_ID] = 'hCF00 + generators;
+    mirror[REG_START_LEVEL] = 'h10;
+    mirror[REG_THR_INIT] = 'h4000;
+    mirror[REG_THR_MIN] = 'h1000;
+    mirror[REG_THR_MAX] = 'h7FFF;
+    mirror[REG_THR_STEP] = 'h40;
+    mirror[REG_ENERGY_FLOOR] = 1;
+    for (int k = 0; k < 4; k++)
+      mirror[REG_EVM_BUDGET + k] = 'h100;
+  endfunction
+
+  function automatic bit is_writable_register(int address);
+    return (address >= REG_CTRL && address <= REG_EVM_BUDGET + 3) || address == REG_TABLE_I ||
+           (address >= REG_SHARE && address <= REG_SHARE + 7);
+  endfunction
+
+  // write with a known outcome
+  task automatic ring_write(int address, int data, bit expect_rejected = 0);
+    int frame;
+    logic [15:0] header;
+    logic [15:0] returned;
+    ring_send(1, 0, address, data, frame);
+    ring_collect(frame, header, returned);
+    void'(header_ok({1'b1, 5'd0, 10'(address)}, header, expect_rejected, $sformatf("write of %03h", address)));
+    if (returned !== 16'(data))
+      fail($sformatf("write of %03h: data word returned %h, sent %h", address, returned, 16'(data)));
+    if (!expect_rejected && address < 32 && is_writable_register(address))
+      mirror[address] = data & write_mask(address);
+  endtask
+
+  // write with either outcome
+  task automatic ring_write_outcome(int address, int data, output bit rejected);
+    int frame;
+    logic [15:0] header;
+    logic [15:0] returned;
+    ring_send(1, 0, address, data, frame);
+    ring_collect(frame, header, returned);
+    rejected = header[13];
+    void'(header_ok({1'b1, 5'd0, 10'(address)}, header, rejected, $sformatf("write of %03h", address)));
+    if (returned !== 16'(data))
+      fail($sformatf("write of %03h: data word returned %h, sent %h", address, returned, 16'(data)));
+    if (!rejected && address < 32 && is_writable_register(address))
+      mirror[address] = data & write_mask(address);
+  endtask
+
+  task automatic ring_read(int address, output int value);
+    int frame;
+    logic [15:0] header;
+    logic [15:0] returned;
+    ring_send(0, 0, address, random_word(), frame);
+    ring_collect(frame, header, returned);
+    void'(header_ok({1'b0, 5'd0, 10'(address)}, header, 0, $sformatf("read of %03h", address)));
+    if ($isunknown(returned))
+      fail($sformatf("read of %03h returned %h", address, returned));
+    value = returned;
+  endtask
+
+  task automatic expect_register(int address, int expected, string what);
+    int value;
+    ring_read(address, value);
+    if (value != expected)
+      fail($sformatf("%s: register %03h reads %h, expected %h", what, address, value, expected));
+  endtask
+
+  // frames for other nodes
+  task automatic ring_pass_through();
+    int frame;
+    logic [15:0] header;
+    logic [15:0] returned;
+    logic [15:0] sent;
+    for (int node = 1; node < 8; node++) begin
+      ring_send(node % 2, node, REG_CTRL, 'h5A5A ^ node, frame);
+      ring_collect(frame, header, returned);
+      sent = {1'(node % 2), 2'b00, 3'(node), 10'(REG_CTRL)};
+      if (header !== sent || returned !== 16'('h5A5A ^ node))
+        fail($sformatf("frame for node %0d came back as %h %h", node, header, returned));
+    end
+    frame = next_frame++;
+    frame_done[frame] = 0;
+    ring_word(16'hC000 | REG_CTRL, frame, 1, 1);
+    ring_word(16'h00F3, frame, 0, 1);
+    ring_collect(frame, header, returned);
+    if (header !== (16'hC000 | REG_CTRL) || returned !== 16'h00F3)
+      fail($sformatf("served frame came back as %h %h", header, returned));
+  endtask
+
+  // idle cycles inside a frame
+  task automatic ring_gaps();
+    int frame;
+    logic [15:0] header;
+    logic [15:0] returned;
+    for (int gap = 1; gap < 4; gap++) begin
+      ring_send(1, 0, REG_THR_MIN, 'h1100 * gap, frame, gap);
+      ring_collect(frame, header, returned);
+      void'(header_ok({1'b1, 5'd0, 10'(REG_THR_MIN)}, header, 0, "write with idle cycles"));
+      ring_send(0, 0, REG_THR_MIN, 0, frame, gap + 1);
+      ring_collect(frame, header, returned);
+      if (header !== {1'b0, 1'b1, 4'd0, 10'(REG_THR_MIN)} || returned !== 16'('h1100 * gap))
+        fail($sformatf("read with %0d idle cycles came back as %h %h", gap + 1, header, returned));
+    end
+    ring_write(REG_THR_MIN, 'h1000);
+  endtask
+
+  task automatic check_register_file(string what);
+    for (int a = 0; a < 32; a++) begin
+      if (a == REG_STATUS || a == REG_THRESHOLD || (a >= REG_UNDERRUNS && a <= REG_WRITES_DROPPED))
+        continue;
+      if (a == REG_COMMIT || a == REG_SWAP)
+        expect_register(a, 0, what);
+      else
+        expect_register(a, mirror[a], what);
+    end
+  endtask
+
+  task automatic wait_ns(real nanoseconds);
+    #(nanoseconds);
+  endtask
+
+  task automatic wait_smp(int cycles);
+    repeat (cycles) @(posedge clk_smp);
+  endtask
+
+  // configuration transfers
+
+  function automatic cfr_config mirror_settings();
+    cfr_config values;
+    values = new();
+    values.set_ctrl_word(mirror[REG_CTRL]);
+    values.start_level = mirror[REG_START_LEVEL];
+    values.threshold_init = mirror[REG_THR_INIT];
+    values.threshold_min = mirror[REG_THR_MIN];
+    values.threshold_max = mirror[REG_THR_MAX];
+    values.threshold_step = mirror[REG_THR_STEP];
+    values.energy_floor = mirror[REG_ENERGY_FLOOR];
+    for (int k = 0; k < 4; k++) begin
+      values.evm_budget[k] = mirror[REG_EVM_BUDGET + k];
+      values.share[0][k] = mirror[REG_SHARE + k];
+      values.share[1][k] = mirror[REG_SHARE + 4 + k];
+    end
+    return values;
+  endfunction
+
+  function automatic void follow_enables(cfr_config values, real settle_ns);
+    for (int k = 0; k < 4; k++)
+      if (values.carrier_enable[k] != datapath_enable[k]) begin
+        enable_change_time[k] = $realtime + settle_ns;
+        if (!values.carrier_enable[k]) begin
+          segment_break[k] = 1;
+          segment_break_time[k] = $realtime + settle_ns + 4 * mod_period;
+          segment_check_ready[k] = 1;
+        end
+      end
+    for (int k = 0; k < 4; k++)
+      datapath_enable[k] = values.carrier_enable[k];
+    datapath_start_level = values.start_level;
+  endfunction
+
+  // COMMIT or SWAP, loaded within 0.4 us
+  task automatic transfer(bit swap, int options, bit optional_load = 0, bit settle = 1);
+    event_t item;
+    cfr_config values;
+    longint low;
+    values = mirror_settings();
+    low = sample_now() + 1;
+    ring_write(swap ? REG_SWAP : REG_COMMIT, options | (swap ? 1 : 0));
+    event_settings.push_back(values);
+    item = blank_event(EVENT_CONFIG, swap ? "swap transfer" : "commit transfer");
+    item.settings_index = event_settings.size() - 1;
+    item.load_threshold = (options & LOAD_THR) != 0;
+    item.clear = (options & CLEAR) != 0;
+    item.arm_swap = swap;
+    item.low = low;
+    item.high = sample_now() + samples_in(settle ? 400.0 : 800.0);
+    item.unique_match = 0;
+    item.optional = optional_load;
+    add_event(item);
+    last_transfer.copy_from(values);
+    follow_enables(values, 400.0);
+    if (settle)
+      wait_ns(400.0);
+  endtask
+
+  task automatic write_ctrl(bit cfr_enable, bit adapt_enable, bit [3:0] carriers);
+    ring_write(REG_CTRL, {carriers, 2'b00, adapt_enable, cfr_enable});
+  endtask
+
+  task automatic load_table(int copy, string file_name);
+    logic [31:0] taps[128];
+    int frames[$];
+    int frame;
+    logic [15:0] header;
+    logic [15:0] returned;
+    $readmemh(file_name, taps);
+    for (int j = 0; j < 128; j++)
+      if ($isunknown(taps[j])) begin
+        fail($sformatf("%s: tap %0d missing", file_name, j));
+        return;
+      end
+    if (taps[64] !== 32'h4000_0000)
+      fail($sformatf("%s: centre tap is %h, not 16384 + j0", file_name, taps[64]));
+    for (int j = 0; j < 128; j++) begin
+      ring_send(1, 0, REG_TABLE_I, taps[j][31:16], frame);
+      frames.push_back(frame);
+      ring_send(1, 0, REG_TABLE + copy * 128 + j, taps[j][15:0], frame);
+      frames.push_back(frame);
+    end
+    foreach (frames[f]) begin
+      ring_collect(frames[f], header, returned);
+      if (header[14:13] !== 2'b10)
+        fail($sformatf("table write frame %0d came back as %h", f, header));
+    end
+    mirror[REG_TABLE_I] = taps[127][31:16];
+    for (int j = 0; j < 128; j++)
+      model.set_tap(copy, j, int'(signed'(taps[j][31:16])), int'(signed'(taps[j][15:0])));
+  endtask
+
+  task automatic wait_status(int mask, int value, real timeout_ns, string what);
+    int status;
+    realtime limit;
+    limit = $realtime + timeout_ns;
+    do begin
+      ring_read(REG_STATUS, status);
+      if ((status & mask) == value)
+        return;
+    end while ($realtime < limit);
+    fail($sformatf("%s: STATUS stayed %h", what, status));
+  endtask
+
+  task automatic wait_joined(bit [3:0] carriers, real timeout_ns);
+    realtime limit;
+    limit = $realtime + timeout_ns;
+    while ($realtime < limit) begin
+      bit all;
+      all = 1;
+      for (int k = 0; k < 4; k++)
+        if (carriers[k] && !stream.joined[k])
+          all = 0;
+      if (all)
+        return;
+      @(posedge clk_smp);
+    end
+    fail($sformatf("carriers %b did not join", carriers));
+  endtask
+
+  task automatic expect_joined(bit [3:0] carriers, string what);
+    for (int k = 0; k < 4; k++)
+      if (stream.joined[k] != carriers[k])
+        fail($sformatf("%s: carrier %0d %s", what, k, carriers[k] ? "has not joined" : "is joined"));
+  endtask
+
+  // the threshold after rst_smp_n is read back before checking resumes
+  task automatic release_checker(bit read_threshold);
+    int value;
+    if (read_threshold) begin
+      wait_ns(1200.0);
+      ring_read(REG_THRESHOLD, value);
+      note($sformatf("threshold after the reset of clk_smp: %h", value));
+      model.threshold = value;
+    end
+    checker_hold = 0;
+  endtask
+
+  task automatic wait_resolved(real nanoseconds);
+    realtime limit;
+    limit = $realtime + nanoseconds;
+    while ($realtime < limit && !checker_dead && earliest_unresolved() >= 0)
+      @(posedge clk_smp);
+    if (earliest_unresolved() >= 0 && !checker_dead)
+      fail("an event was never located in the output");
+  endtask
+
+  task automatic wait_checked(real nanoseconds);
+    longint target;
+    realtime limit;
+    target = observed_count;
+    limit = $realtime + nanoseconds;
+    while (checked < target && $realtime < limit)
+      @(posedge clk_smp);
+  endtask
+
+  // counters after a quiet stretch
+  task automatic quiet_counters(string what);
+    real saved[4];
+    saved = carrier_amplitude;
+    for (int k = 0; k < 4; k++)
+      if (carrier_amplitude[k] > 1000.0)
+        carrier_amplitude[k] = 1000.0;
+    wait_ns(2500.0);
+    check_counters(what);
+    carrier_amplitude = saved;
+  endtask
+
+  task automatic check_counters(string what);
+    int value;
+    int status;
+    wait_checked(2000.0);
+    wait_ns(600.0);
+    ring_read(REG_PEAKS_CANCELLED, value);
+    if (value != model.saturate_count(model.peaks_cancelled))
+      fail($sformatf("%s: PEAKS_CANCELLED %0d, model %0d", what, value, model.peaks_cancelled));
+    ring_read(REG_PEAKS_DROPPED, value);
+    if (value != model.saturate_count(model.peaks_dropped))
+      fail($sformatf("%s: PEAKS_DROPPED %0d, model %0d", what, value, model.peaks_dropped));
+    for (int k = 0; k < 4; k++) begin
+      ring_read(REG_UNDERRUNS + k, value);
+      if (value != model.saturate_count(stream.underruns[k]))
+        fail($sformatf("%s: UNDERRUNS%0d %0d, model %0d", what, k, value, stream.underruns[k]));
+    end
+    ring_read(REG_THRESHOLD, value);
+    if (value != model.threshold)
+      fail($sformatf("%s: THRESHOLD %h, model %h", what, value, model.threshold));
+    ring_read(REG_STATUS, status);
+    if (status[1] != model.active_copy)
+      fail($sformatf("%s: STATUS reports copy %0d active, model %0d", what, status[1], model.active_copy));
+    if (status[12] != (model.peaks_dropped > 0))
+      fail($sformatf("%s: STATUS bit 12 is %0d with %0d peaks dropped", what, status[12], model.peaks_dropped));
+    for (int k = 0; k < 4; k++)
+      if (status[8 + k] != (stream.underruns[k] > 0))
+        fail($sformatf("%s: STATUS bit %0d is %0d with %0d underruns", what, 8 + k, status[8 + k], stream.underruns[k]));
+    note($sformatf("%s: %0d peaks cancelled, %0d dropped, threshold %h, %0d samples checked",
+                   what, model.peaks_cancelled, model.peaks_dropped, model.threshold, checked_total));
+  endtask
+
+  // resets
+
+  task automatic reset_all(real length_ns);
+    rst_smp_n <= 0;
+    rst_mod_n <= 0;
+    rst_ring_n <= 0;
+    wait_ns(length_ns);
+    rst_ring_n <= 1;
+    wait_ns(3.1);
+    rst_mod_n <= 1;
+    wait_ns(2.3);
+    rst_smp_n <= 1;
+    wait_ns(1.0);
+  endtask
+
+  // generator count from ID
+  task automatic read_generators();
+    int value;
+    ring_read(REG_ID, value);
+    if (value[15:8] != 8'hCF || value[7:0] < 2 || value[7:0] > 4)
+      fail($sformatf("ID reads %h", value));
+    generators = value[7:0];
+    model.generators = generators;
+    mirror[REG_ID] = value;
+    note($sformatf("%0d generators", generators));
+  endtask
+
+  task automatic start_run();
+    reset_mirror();
+    for (int k = 0; k < 4; k++)
+      carrier_drive[k] = 1;
+    wait_ns(20.0 + 10.0 * random_unit());
+    reset_all(200.0);
+    release_checker(0);
+    wait_ns(200.0);
+    read_generators();
+  endtask
+
+  // plan in copy 1, swapped in at the first sample of carrier 0
+  task automatic program_plan(int threshold, bit adapt, bit [3:0] carriers);
+    wait_status('h8, 'h8, 3000.0, "copy 1 writable after reset");
+    ring_write(REG_START_LEVEL, 16);
+    ring_write(REG_THR_INIT, threshold);
+    ring_write(REG_THR_MIN, 'h1000);
+    ring_write(REG_THR_MAX, 'h7000);
+    ring_write(REG_THR_STEP, 'h0200);
+    ring_write(REG_ENERGY_FLOOR, 16);
+    for (int k = 0; k < 4; k++) begin
+      ring_write(REG_EVM_BUDGET + k, 'h0020 + 'h08 * k);
+      ring_write(REG_SHARE + 4 + k, 64);
+    end
+    load_table(1, "tests/cases/pulse_plan_a.hex");
+    write_ctrl(1, adapt, 4'b0001);
+    start_request[0] = 1;
+    transfer(1, LOAD_THR | CLEAR);
+    wait_joined(4'b0001, 4000.0);
+    for (int k = 1; k < 4; k++)
+      if (carriers[k]) begin
+        write_ctrl(1, adapt, 4'(mirror[REG_CTRL] >> 4) | 4'(1 << k));
+        transfer(0, 0);
+        wait_joined(4'(1 << k), 4000.0);
+      end
+  endtask
+
+  task automatic set_amplitudes(real a0, real a1, real a2, real a3);
+    carrier_amplitude[0] = a0;
+    carrier_amplitude[1] = a1;
+    carrier_amplitude[2] = a2;
+    carrier_amplitude[3] = a3;
+  endtask
+
+  // runs
+
+  function automatic logic [32:0] sample_entry(int value_i, int value_q, bit start = 0);
+    return {start, value_i[15:0], value_q[15:0]};
+  endfunction
+
+  // buffer entry read for composite sample n
+  function automatic int entry_of_sample(int k, longint n);
+    if (!stream.joined[k])
+      fail($sformatf("carrier %0d is not joined", k));
+    return int'(longint'(stream.join_index[k]) + (n - stream.join_sample[k]));
+  endfunction
+
+  // scripted samples from a given entry on
+  task automatic place_samples(int k, int first, logic [32:0] samples[$]);
+    int next;
+    next = accepted_count[k] + (offer_valid[k] ? 1 : 0) + script[k].size();
+    if (first < next) begin
+      fail($sformatf("carrier %0d: entry %0d is already on its way (next %0d)", k, first, next));
+      return;
+    end
+    while (next < first) begin
+      script[k].push_back(background_sample(k));
+      next++;
+    end
+    foreach (samples[i])
+      script[k].push_back(samples[i]);
+  endtask
+
+  // one scripted sample on carrier 0
+  task automatic place_at_sample(longint n, int value_i, int value_q, bit start = 0);
+    logic [32:0] samples[$];
+    samples.push_back(sample_entry(value_i, value_q, start));
+    place_samples(0, entry_of_sample(0, n), samples);
+  endtask
+
+  task automatic wait_sample(longint n);
+    while (sample_now() < n)
+      @(posedge clk_smp);
+  endtask
+
+  task automatic wait_output(longint n);
+    realtime limit;
+    limit = $realtime + 20000.0;
+    while (checked <= n && $realtime < limit)
+      @(posedge clk_smp);
+    if (checked <= n)
+      fail($sformatf("output sample %0d was never checked", n));
+  endtask
+
+  task automatic wait_rejoined(bit [3:0] carriers, int joins_before[4], real timeout_ns);
+    realtime limit;
+    limit = $realtime + timeout_ns;
+    while ($realtime < limit) begin
+      bit all;
+      all = 1;
+      for (int k = 0; k < 4; k++)
+        if (carriers[k] && (stream.joins[k] <= joins_before[k] || !stream.joined[k]))
+          all = 0;
+      if (all)
+        return;
+      @(posedge clk_smp);
+    end
+    fail($sformatf("carriers %b did not join again", carriers));
+  endtask
+
+  task automatic pulse_ring_reset(real length_ns);
+    rst_ring_n = 0;
+    #(length_ns);
+    rst_ring_n = 1;
+  endtask
+
+  task automatic pulse_mod_reset(real length_ns);
+    rst_mod_n = 0;
+    #(length_ns);
+    rst_mod_n = 1;
+  endtask
+
+  task automatic pulse_smp_reset(real length_ns);
+    rst_smp_n = 0;
+    #(length_ns);
+    rst_smp_n = 1;
+    #1;
+  endtask
+
+  // register file refill after rst_ring_n
+  task automatic restore_registers(cfr_config values, bit commit);
+    ring_write(REG_CTRL, values.ctrl_word());
+    ring_write(REG_START_LEVEL, values.start_level);
+    ring_write(REG_THR_INIT, model.threshold);
+    ring_write(REG_THR_MIN, values.threshold_min);
+    ring_write(REG_THR_MAX, values.threshold_max);
+    ring_write(REG_THR_STEP, values.threshold_step);
+    ring_write(REG_ENERGY_FLOOR, values.energy_floor);
+    for (int k = 0; k < 4; k++)
+      ring_write(REG_EVM_BUDGET + k, values.evm_budget[k]);
+    if (commit)
+      transfer(0, 0);
+  endtask
+
+  // transfer that a reset may cut short
+  task automatic send_transfer(bit swap, int options);
+    event_t item;
+    cfr_config values;
+    int frame;
+    values = mirror_settings();
+    event_settings.push_back(values);
+    item = blank_event(EVENT_CONFIG, "commit under reset");
+    item.settings_index = event_settings.size() - 1;
+    item.load_threshold = (options & LOAD_THR) != 0;
+    item.clear = (options & CLEAR) != 0;
+    item.arm_swap = swap;
+    item.low = sample_now() + 1;
+    item.high = sample_now() + samples_in(600.0);
+    item.unique_match = 0;
+    item.optional = 1;
+    if (rst_smp_n && !checker_hold)
+      add_event(item);
+    last_transfer.copy_from(values);
+    follow_enables(values, 600.0);
+    ring_send(1, 0, swap ? REG_SWAP : REG_COMMIT, options | (swap ? 1 : 0), frame);
+    ring_idle();
+  endtask
+
+  task automatic run_workload();
+    set_amplitudes(4500.0, 4140.0, 4320.0, 3960.0);
+    start_run();
+    program_plan('h3400, 1, 4'b1111);
+
+    // throughput
+    wait_smp(200);
+    output_count_window = 0;
+    wait_smp(1000);
+    $display("FIGURE samples_per_kcycle %0d", output_count_window);
+    if (output_count_window != 1000)
+      fail($sformatf("%0d output samples in 1,000 cycles", output_count_window));
+
+    // burst starts without an armed swap
+    while (sample_now() < 3 * 4096 + 600) begin
+      wait_ns(2000.0);
+      start_request[random_range(0, 3)] = 1;
+    end
+
+    set_amplitudes(1500.0, 1500.0, 1500.0, 1500.0);
+    wait_ns(2000.0);
+    check_counters("workload");
+    if (model.threshold_steps_up == 0 || model.threshold_steps_down == 0)
+      fail($sformatf("workload stepped the threshold %0d times up and %0d times down",
+                     model.threshold_steps_up, model.threshold_steps_down));
+  endtask
+
+  task automatic check_register_access();
+    int value;
+    check_register_file("after reset");
+    expect_register(REG_STATUS, 'h0008, "STATUS after reset");
+
+    // masks, read-only and unused addresses
+    ring_write(REG_CTRL, 'hFFFF);
+    expect_register(REG_CTRL, 'h00F3, "CTRL write mask");
+    ring_write(REG_START_LEVEL, 'h1234);
+    expect_register(REG_START_LEVEL, 'h0034, "START_LEVEL write mask");
+    ring_write(REG_SHARE + 5, 'hABCD);
+    expect_register(REG_SHARE + 5, 'h00CD, "SHARE write mask");
+    ring_write(REG_THR_STEP, 'hFFFF);
+    expect_register(REG_THR_STEP, 'hFFFF, "THR_STEP");
+    ring_write(REG_ID, 'h1234);
+    ring_write(REG_PEAKS_DROPPED, 'h1234);
+    ring_write('h0FF, 'h1234);
+    ring_write('h3FF, 'h1234);
+    expect_register(REG_ID, 'hCF00 + generators, "ID after a write");
+    expect_register(REG_PEAKS_DROPPED, 0, "PEAKS_DROPPED after a write");
+    expect_register('h020, 0, "unused address");
+    expect_register('h0FF, 0, "unused address");
+    expect_register('h3FF, 0, "unused address");
+    expect_register(REG_TABLE + 5, 0, "TABLE read");
+    expect_register(REG_COMMIT, 0, "COMMIT read");
+    expect_register(REG_SWAP, 0, "SWAP read");
+    ring_pass_through();
+    ring_gaps();
+
+    ring_write(REG_CTRL, 0);
+    ring_write(REG_START_LEVEL, 'h10);
+    ring_write(REG_SHARE + 5, 0);
+    ring_write(REG_THR_STEP, 'h40);
+    check_register_file("after restoring");
+  endtask
+
+  task automatic run_peaks();
+    longint start;
+    logic [32:0] burst[$];
+    set_amplitudes(1200.0, 0.0, 0.0, 0.0);
+    start_run();
+    check_register_access();
+    program_plan('h3000, 0, 4'b0001);
+    wait_ns(1000.0);
+
+    // more peaks than generators, then peaks at the end of each busy span
+    start = sample_now() + 400;
+    for (int i = 0; i < 40; i++)
+      burst.push_back((i % 4 == 0) ? sample_entry(16000 + 300 * i, (i % 8 == 0) ? 2000 : -3000) : sample_entry(700, -500));
+    place_samples(0, entry_of_sample(0, start), burst);
+    burst.delete();
+    for (int i = 0; i < 14; i++)
+      burst.push_back((i % 2 == 0 && i >= 2) ? sample_entry(-17000, 9000 - 1000 * i) : sample_entry(300, 900));
+    place_samples(0, entry_of_sample(0, start + 124), burst);
+    wait_sample(start + 400);
+    check_counters("peak bursts");
+
+    // CFR_EN clear
+    write_ctrl(0, 0, 4'b0001);
+    transfer(0, 0);
+    burst.delete();
+    for (int i = 0; i < 20; i++)
+      burst.push_back((i % 5 == 0) ? sample_entry(20000, 20000) : sample_entry(500, 500));
+    start = sample_now() + 400;
+    place_samples(0, entry_of_sample(0, start), burst);
+    wait_sample(start + 300);
+    check_counters("peaks with CFR_EN clear");
+
+    // CLEAR
+    write_ctrl(1, 0, 4'b0001);
+    transfer(0, CLEAR);
+    check_counters("after CLEAR");
+
+    // COMMIT during a transfer
+    ring_write(REG_THR_INIT, 'h2800);
+    transfer(0, LOAD_THR, 0, 0);
+    ring_write(REG_THR_INIT, 'h3800);
+    transfer(0, LOAD_THR, 0, 0);
+    wait_ns(1500.0);
+    expect_register(REG_THRESHOLD, 'h3800, "threshold after two commits");
+    wait_status('h20, 0, 1000.0, "no transfer pending");
+    burst.delete();
+    for (int i = 0; i < 30; i++)
+      burst.push_back((i % 10 == 0) ? sample_entry(14000 + 300 * i, 0) : sample_entry(500, 500));
+    start = sample_now() + 400;
+    place_samples(0, entry_of_sample(0, start), burst);
+    wait_sample(start + 300);
+    check_counters("threshold 3800");
+  endtask
+
+  task automatic run_resets();
+    bit rejected;
+    int value;
+    int joins_before[4];
+    cfr_config saved;
+    set_amplitudes(4500.0, 4140.0, 4320.0, 3960.0);
+    start_run();
+    program_plan('h3400, 0, 4'b1111);
+    wait_ns(2000.0 + 100.0 * random_unit());
+
+    // rst_ring_n alone, frames during and right after it
+    saved = model.settings.clone();
+    rst_ring_n = 0;
+    wait_ns(40.0);
+    ring_word({1'b0, 5'd0, 10'(REG_ID)}, -1, 1, 0);
+    ring_word(16'h0000, -1, 0, 0);
+    wait_ns(60.0);
+    rst_ring_n = 1;
+    ring_in_valid = 1;
+    ring_in_data = {1'b0, 5'd0, 10'(REG_ID)};
+    @(posedge clk_ring);
+    @(negedge clk_ring);
+    ring_in_data = 16'h0000;
+    @(negedge clk_ring);
+    ring_in_valid = 0;
+    repeat (6) @(negedge clk_ring);
+    reset_mirror();
+    ring_write_outcome(REG_SHARE + 1, 'h55, rejected);
+    note($sformatf("share write right after rst_ring_n %s", rejected ? "rejected" : "accepted"));
+    expect_register(REG_SHARE + 1, rejected ? 0 : 'h55, "share after its write");
+    expect_register(REG_WRITES_DROPPED, rejected ? 1 : 0, "WRITES_DROPPED after rst_ring_n");
+    check_register_file("after rst_ring_n");
+    wait_ns(1000.0);
+    expect_register(REG_THRESHOLD, model.threshold, "datapath threshold kept through rst_ring_n");
+    wait_status('h2, model.active_copy << 1, 100.0, "active copy kept through rst_ring_n");
+    for (int k = 0; k < 4; k++)
+      ring_write(REG_SHARE + k, 0);
+    restore_registers(saved, 1);
+    wait_ns(1000.0);
+
+    // rst_mod_n alone
+    for (int k = 0; k < 4; k++)
+      joins_before[k] = stream.joins[k];
+    wait_ns(100.0 * random_unit());
+    pulse_mod_reset(100.0);
+    wait_rejoined(4'b1111, joins_before, 4000.0);
+    wait_ns(1000.0);
+
+    // rst_smp_n alone, a frame right after it
+    wait_ns(100.0 * random_unit());
+    rst_smp_n = 0;
+    wait_ns(100.0);
+    rst_smp_n = 1;
+    ring_read(REG_CTRL, value);
+    if (value != mirror[REG_CTRL])
+      fail($sformatf("CTRL reads %h right after rst_smp_n", value));
+    release_checker(1);
+    wait_joined(4'b1111, 4000.0);
+    quiet_counters("after rst_smp_n");
+    check_register_file("after rst_smp_n");
+  endtask
+
+  task automatic run_reset_sweep_config();
+    int value;
+    cfr_config saved;
+    set_amplitudes(5200.0, 5000.0, 5100.0, 0.0);
+    reset_mirror();
+    for (int k = 0; k < 4; k++)
+      carrier_drive[k] = 1;
+
+    // all three at minimum length from power-up
+    wait_ns(10.0 + 10.0 * random_unit());
+    rst_smp_n = 0;
+    rst_mod_n = 0;
+    rst_ring_n = 0;
+    fork
+      begin
+        wait_ns(30.0);
+        rst_mod_n = 1;
+      end
+      begin
+        wait_ns(80.0);
+        rst_ring_n = 1;
+      end
+      begin
+        wait_ns(80.0);
+        rst_smp_n = 1;
+      end
+    join
+    wait_ns(1.0);
+    release_checker(0);
+    wait_ns(300.0);
+    read_generators();
+    program_plan('h3400, 0, 4'b0111);
+    wait_ns(1000.0);
+
+    // rst_ring_n across a configuration transfer
+    for (int offset = 0; offset < 18; offset++) begin
+      saved = model.settings.clone();
+      ring_write(REG_THR_INIT, (offset % 2) ? 'h3000 : 'h3800);
+      wait_ns(50.0 * random_unit());
+      fork
+        send_transfer(0, LOAD_THR);
+        begin
+          repeat (offset) @(posedge clk_ring);
+          wait_ns(19.0 * random_unit());
+          pulse_ring_reset(80.0);
+        end
+      join
+      wait_ns(200.0);
+      reset_mirror();
+      expect_register(REG_CTRL, 0, "CTRL after rst_ring_n");
+      expect_register(REG_THR_INIT, 'h4000, "THR_INIT after rst_ring_n");
+      wait_resolved(5000.0);
+      expect_register(REG_THRESHOLD, model.threshold, $sformatf("threshold, rst_ring_n %0d cycles into a transfer", offset));
+      restore_registers(saved, 1);
+    end
+
+    // rst_smp_n across a configuration transfer
+    for (int offset = 0; offset < 44; offset++) begin
+      bit [3:0] carriers;
+      carriers = (offset % 2) ? 4'b0011 : 4'b0111;
+      write_ctrl(1, 0, carriers);
+      ring_write(REG_THR_INIT, (offset % 2) ? 'h3200 : 'h3600);
+      fork
+        send_transfer(0, LOAD_THR);
+        begin
+          repeat (offset) @(posedge clk_smp);
+          wait_ns(6.0 * random_unit());
+          pulse_smp_reset(80.0);
+        end
+      join
+      release_checker(1);
+      wait_joined(carriers, 4000.0);
+      wait_ns(300.0);
+      expect_joined(carriers, $sformatf("rst_smp_n %0d cycles into a transfer", offset));
+      expect_register(REG_CTRL, mirror[REG_CTRL], "CTRL after rst_smp_n");
+      expect_register(REG_THR_INIT, mirror[REG_THR_INIT], "THR_INIT after rst_smp_n");
+      wait_status('h22, 'h02, 1000.0, "after rst_smp_n");
+    end
+    quiet_counters("end of the sweep");
+  endtask
+
+  task automatic run_reset_sweep_crossing();
+    int joins_before[4];
+    cfr_config saved;
+    set_amplitudes(4500.0, 4140.0, 4320.0, 3960.0);
+    start_run();
+    program_plan('h3400, 0, 4'b1111);
+    wait_ns(1000.0);
+
+    // rst_mod_n across a write pointer crossing
+    for (int offset = 0; offset < 24; offset++) begin
+      for (int k = 0; k < 4; k++)
+        joins_before[k] = stream.joins[k];
+      @(posedge clk_smp);
+      wait_ns(offset * 3.0 * smp_period / 24.0);
+      pulse_mod_reset(30.0);
+      wait_rejoined(4'b1111, joins_before, 4000.0);
+      wait_ns(200.0 * random_unit());
+    end
+    quiet_counters("after rst_mod_n sweep");
+
+    // rst_ring_n across status reports
+    for (int offset = 0; offset < 25; offset++) begin
+      saved = model.settings.clone();
+      repeat (offset) @(posedge clk_ring);
+      wait_ns(19.0 * random_unit());
+      pulse_ring_reset(80.0);
+      wait_ns(100.0);
+      reset_mirror();
+      wait_ns(1000.0);
+      wait_status('h2, model.active_copy << 1, 100.0, "active copy after rst_ring_n");
+      expect_register(REG_THRESHOLD, model.threshold, "threshold after rst_ring_n");
+      restore_registers(saved, offset == 24);
+    end
+
+    // rst_smp_n across status reports
+    for (int offset = 0; offset < 8; offset++) begin
+      @(posedge clk_ring);
+      wait_ns(offset * 60.0 + 19.0 * random_unit());
+      pulse_smp_reset(80.0);
+      release_checker(1);
+      wait_joined(4'b1111, 4000.0);
+      quiet_counters($sformatf("rst_smp_n %0d", offset));
+    end
+
+    // all three together in traffic
+    for (int round = 0; round < 2; round++) begin
+      wait_ns(500.0 * random_unit());
+      rst_smp_n = 0;
+      rst_mod_n = 0;
+      rst_ring_n = 0;
+      fork
+        begin
+          wait_ns(30.0);
+          rst_mod_n = 1;
+        end
+        begin
+          wait_ns(80.0);
+          rst_ring_n = 1;
+        end
+        begin
+          wait_ns(80.0);
+          rst_smp_n = 1;
+        end
+      join
+      wait_ns(1.0);
+      release_checker(0);
+      reset_mirror();
+      datapath_enable = 0;
+      wait_ns(300.0);
+      check_register_file("after all three resets");
+      wait_ns(1000.0);
+      expect_joined(4'b0000, "after all three resets");
+      program_plan('h3400, 0, 4'b1111);
+      quiet_counters($sformatf("all three resets, round %0d", round));
+    end
+  endtask
+
+  task automatic check_cut(longint n, int threshold, string what);
+    int value_i;
+    int value_q;
+    real magnitude;
+    wait_output(n);
+    value_i = int'(signed'(observed[n][31:16]));
+    value_q = int'(signed'(observed[n][15:0]));
+    magnitude = $sqrt(real'(value_i) * value_i + real'(value_q) * value_q);
+    note($sformatf("%s: sample %0d leaves as %s, magnitude %0.1f against threshold %0d",
+                   what, n, complex_text(value_i, value_q), magnitude, threshold));
+    if (magnitude > threshold + 24.0 || magnitude < threshold - 24.0)
+      fail($sformatf("%s: peak left with magnitude %0.1f, threshold %0d", what, magnitude, threshold));
+  endtask
+
+  task automatic run_isolated_peak();
+    int peak_i[5] = '{24576, -20000, 30000, 12000, 20000};
+    int peak_q[5] = '{0, 15000, -30000, 12000, -9000};
+    longint n;
+    logic [32:0] pair[$];
+    set_amplitudes(900.0, 0.0, 0.0, 0.0);
+    start_run();
+    program_plan('h4000, 0, 4'b0001);
+    wait_ns(1000.0);
+
+    for (int p = 0; p < 5; p++) begin
+      n = sample_now() + 400;
+      place_at_sample(n, peak_i[p], peak_q[p]);
+      check_cut(n, 'h4000, $sformatf("isolated peak %0d", p));
+    end
+
+    // equal neighbours, the second is the peak
+    n = sample_now() + 400;
+    pair.push_back(sample_entry(21000, 7000));
+    pair.push_back(sample_entry(21000, 7000));
+    place_samples(0, entry_of_sample(0, n), pair);
+    check_cut(n + 1, 'h4000, "second of two equal samples");
+    check_counters("isolated peaks");
+  endtask
+
+  task automatic write_table_word(int copy, int tap, int value_i, int value_q, bit expect_rejected);
+    ring_write(REG_TABLE_I, value_i);
+    ring_write(REG_TABLE + copy * 128 + tap, value_q, expect_rejected);
+    if (!expect_rejected)
+      model.set_tap(copy, tap, int'(signed'(16'(value_i))), int'(signed'(16'(value_q))));
+  endtask
+
+  task automatic run_swap();
+    int frames[$];
+    int frame;
+    logic [15:0] header;
+    logic [15:0] returned;
+    int dropped;
+    longint n;
+    logic [32:0] samples[$];
+    set_amplitudes(1200.0, 1000.0, 0.0, 0.0);
+    start_run();
+    program_plan('h3000, 0, 4'b0011);
+    wait_status('h4, 'h4, 2000.0, "copy 0 writable");
+    load_table(0, "tests/cases/pulse_plan_b.hex");
+    for (int k = 0; k < 4; k++)
+      ring_write(REG_SHARE + k, 40 + k);
+    dropped = 0;
+
+    // writes right behind SWAP
+    begin
+      event_t item;
+      cfr_config values;
+      values = mirror_settings();
+      event_settings.push_back(values);
+      item = blank_event(EVENT_CONFIG, "swap");
+      item.settings_index = event_settings.size() - 1;
+      item.arm_swap = 1;
+      item.low = sample_now() + 1;
+      item.high = sample_now() + samples_in(700.0);
+      item.unique_match = 0;
+      add_event(item);
+      last_transfer.copy_from(values);
+    end
+    ring_send(1, 0, REG_SWAP, 1, frame);
+    frames.push_back(frame);
+    ring_send(1, 0, REG_TABLE_I, 'h0123, frame);
+    frames.push_back(frame);
+    ring_send(1, 0, REG_TABLE + 5, 'h0456, frame);
+    frames.push_back(frame);
+    ring_send(1, 0, REG_SHARE + 1, 'h77, frame);
+    frames.push_back(frame);
+    ring_send(1, 0, REG_TABLE + 128 + 5, 'h0789, frame);
+    frames.push_back(frame);
+    foreach (frames[f]) begin
+      ring_collect(frames[f], header, returned);
+      if (header[14] !== 1'b1 || header[13] !== (f >= 2))
+        fail($sformatf("frame %0d behind SWAP came back as %h", f, header));
+    end
+    mirror[REG_TABLE_I] = 'h0123;
+    dropped += 3;
+    expect_register(REG_SHARE + 1, 41, "share after a dropped write");
+
+    // armed, before the start flag
+    wait_ns(1000.0);
+    wait_status('h0F, 'h03, 100.0, "swap armed");
+    write_table_word(0, 9, 'h1111, 'h2222, 1);
+    ring_write(REG_SHARE + 2, 'h12, 1);
+    write_table_word(1, 9, 'h1111, 'h2222, 1);
+    dropped += 3;
+    expect_register(REG_WRITES_DROPPED, dropped, "WRITES_DROPPED while armed");
+
+    // a pulse on copy 1 across the swap
+    n = sample_now() + 300;
+    samples.push_back(sample_entry(20000, -4000));
+    samples.push_back(sample_entry(300, 300));
+    samples.push_back(sample_entry(300, 300));
+    samples.push_back(sample_entry(300, 300));
+    samples.push_back(sample_entry(300, 300, 1));
+    place_samples(0, entry_of_sample(0, n), samples);
+    wait_sample(n + 6);
+    write_table_word(1, 9, 'h3333, 'h4444, 1);
+    dropped++;
+    wait_status('h2, 'h0, 1000.0, "copy 0 active");
+
+    // old copy free again
+    wait_status('h0D, 'h08, 3000.0, "copy 1 writable after the swap");
+    write_table_word(1, 9, 'h0055, 'h0066, 0);
+    expect_register(REG_WRITES_DROPPED, dropped, "WRITES_DROPPED after the swap");
+    wait_status('h10, 'h10, 100.0, "write dropped flag");
+
+    // peaks on plan B
+    for (int p = 0; p < 3; p++) begin
+      n = sample_now() + 300;
+      place_at_sample(n, 18000 - 3000 * p, 9000 + 2000 * p);
+      wait_output(n + 70);
+    end
+
+    // SWAP while armed
+    transfer(1, 0, 0, 0);
+    transfer(1, 0);
+    wait_ns(600.0);
+    start_request[1] = 1;
+    wait_ns(3000.0);
+    wait_status('h03, 'h02, 1000.0, "one swap back to copy 1");
+    start_request[0] = 1;
+    wait_ns(3000.0);
+    wait_status('h03, 'h02, 1000.0, "no second swap");
+    for (int p = 0; p < 3; p++) begin
+      n = sample_now() + 300;
+      place_at_sample(n, -16000 - 2000 * p, 12000);
+      wait_output(n + 70);
+    end
+
+    // CLEAR
+    transfer(0, CLEAR);
+    expect_register(REG_WRITES_DROPPED, 0, "WRITES_DROPPED after CLEAR");
+    wait_status('h10, 'h00, 1000.0, "write dropped flag after CLEAR");
+    check_counters("swap");
+  endtask
+
+  task automatic run_single_domain();
+    int frames[$];
+    int kinds[$];
+    int frame;
+    logic [15:0] header;
+    logic [15:0] returned;
+    logic [31:0] taps[128];
+    int accepted_writes;
+    cfr_config saved;
+    longint window_end;
+    set_amplitudes(4500.0, 4140.0, 4320.0, 3960.0);
+    start_run();
+    program_plan('h3400, 1, 4'b1111);
+    wait_status('h4, 'h4, 2000.0, "copy 0 writable");
+
+    // rst_smp_n while copy 0 is written
+    $readmemh("tests/cases/pulse_plan_b.hex", taps);
+    fork
+      begin
+        for (int j = 0; j < 128; j++) begin
+          ring_send(1, 0, REG_TABLE_I, taps[j][31:16], frame);
+          frames.push_back(frame);
+          ring_send(1, 0, REG_TABLE + j, taps[j][15:0], frame);
+          frames.push_back(frame);
+        end
+      end
+      begin
+        wait_ns(2000.0 + 500.0 * random_unit());
+        pulse_smp_reset(80.0);
+      end
+    join
+    accepted_writes = 0;
+    foreach (frames[f]) begin
+      ring_collect(frames[f], header, returned);
+      if (header[14] !== 1'b1 || (f % 2 == 0 && header[13] !== 1'b0))
+        fail($sformatf("table frame %0d came back as %h", f, header));
+      if (f % 2 == 1 && header[13] === 1'b0) begin
+        model.set_tap(0, f / 2, int'(signed'(taps[f / 2][31:16])), int'(signed'(taps[f / 2][15:0])));
+        accepted_writes++;
+      end
+    end
+    mirror[REG_TABLE_I] = taps[127][31:16];
+    note($sformatf("%0d of 128 table writes accepted across rst_smp_n", accepted_writes));
+    release_checker(1);
+    wait_joined(4'b1111, 4000.0);
+    wait_status('h2, 'h2, 1000.0, "copy 1 still active after rst_smp_n");
+    check_register_file("after rst_smp_n");
+    quiet_counters("after rst_smp_n");
+
+    // rst_ring_n while copy 0 is written
+    for (int k = 0; k < 4; k++)
+      ring_write(REG_EVM_BUDGET + k, 8);
+    transfer(0, 0);
+    wait_sample(((sample_now() / 4096) + 1) * 4096 + 300);
+    saved = model.settings.clone();
+    frames.delete();
+    fork
+      begin
+        for (int j = 0; j < 40 && rst_ring_n; j++) begin
+          ring_send(1, 0, REG_TABLE_I, taps[j][31:16], frame);
+          ring_send(1, 0, REG_TABLE + j, taps[j][15:0], frame);
+        end
+        ring_idle();
+      end
+      begin
+        wait_ns(300.0 + 300.0 * random_unit());
+        pulse_ring_reset(80.0);
+      end
+    join
+    wait_ns(200.0);
+    reset_mirror();
+    check_register_file("after rst_ring_n");
+    wait_ns(1000.0);
+    expect_register(REG_THRESHOLD, model.threshold, "threshold kept through rst_ring_n");
+    wait_status('h2, 'h2, 100.0, "copy 1 kept through rst_ring_n");
+    window_end = ((sample_now() / 4096) + 1) * 4096 + 128;
+    wait_sample(window_end + 200);
+    wait_ns(1000.0);
+    expect_register(REG_THRESHOLD, model.threshold, "threshold step with the kept shares");
+    note($sformatf("threshold %h after the window that ended at sample %0d", model.threshold, window_end));
+
+    // copy 0 rewritten and swapped in
+    restore_registers(saved, 0);
+    wait_status('h4, 'h4, 2000.0, "copy 0 writable");
+    load_table(0, "tests/cases/pulse_plan_b.hex");
+    for (int k = 0; k < 4; k++)
+      ring_write(REG_SHARE + k, 64);
+    transfer(1, 0);
+    wait_ns(1000.0);
+    start_request[2] = 1;
+    wait_ns(3000.0);
+    wait_status('h2, 'h0, 1000.0, "copy 0 active");
+    quiet_counters("single-domain resets");
+  endtask
+
+  task automatic run_carrier_join();
+    event_t item;
+    set_amplitudes(3000.0, 3000.0, 3000.0, 3000.0);
+    start_run();
+    program_plan('h3000, 0, 4'b0111);
+    wait_ns(2000.0);
+
+    // carrier 3 joins
+    write_ctrl(1, 0, 4'b1111);
+    transfer(0, 0);
+    wait_joined(4'b1111, 4000.0);
+    wait_ns(2000.0);
+
+    // carrier 2 leaves
+    write_ctrl(1, 0, 4'b1011);
+    transfer(0, 0);
+    events[events.size() - 1].unique_match = 1;
+    wait_ns(3000.0);
+    expect_joined(4'b1011, "carrier 2 disabled");
+
+    // START_LEVEL 0
+    ring_write(REG_START_LEVEL, 0);
+    write_ctrl(1, 0, 4'b1111);
+    transfer(0, 0);
+    wait_joined(4'b1111, 4000.0);
+    wait_ns(2000.0);
+
+    // START_LEVEL 100
+    write_ctrl(1, 0, 4'b1101);
+    transfer(0, 0);
+    wait_ns(2000.0);
+    ring_write(REG_START_LEVEL, 100);
+    write_ctrl(1, 0, 4'b1111);
+    transfer(0, 0);
+    wait_joined(4'b1111, 4000.0);
+    wait_ns(3000.0);
+    check_counters("carrier join and leave");
+  endtask
+
+  task automatic run_threshold_step();
+    logic [32:0] samples[$];
+    set_amplitudes(1000.0, 0.0, 0.0, 0.0);
+    start_run();
+    program_plan('h3000, 1, 4'b0001);
+    ring_write(REG_THR_STEP, 'h400);
+    ring_write(REG_EVM_BUDGET, 1);
+    transfer(0, 0);
+    if (sample_now() > 3600)
+      fail("setup ran past the planned peak in window 0");
+
+    // window 0 over budget
+    place_at_sample(3800, 20000, 4000);
+
+    // samples between old and new threshold at each step
+    samples.delete();
+    samples.push_back(sample_entry(12800, 0));
+    samples.push_back(sample_entry(400, 0));
+    samples.push_back(sample_entry(400, 0));
+    samples.push_back(sample_entry(12800, 0));
+    samples.push_back(sample_entry(400, 0));
+    samples.push_back(sample_entry(400, 0));
+    samples.push_back(sample_entry(0, 12800));
+    samples.push_back(sample_entry(400, 0));
+    samples.push_back(sample_entry(400, 0));
+    samples.push_back(sample_entry(-16000, 12000));
+    place_samples(0, entry_of_sample(0, 4096 + 128 - 3), samples);
+    for (int i = 0; i < 10; i++)
+      samples[i] = (i % 3 == 0) ? sample_entry(-9800, 9800) : sample_entry(400, 0);
+    samples[9] = sample_entry(20000, 0);
+    place_samples(0, entry_of_sample(0, 2 * 4096 + 128 - 3), samples);
+
+    // third step, down after the budget is raised
+    for (int i = 0; i < 10; i++)
+      samples[i] = (i % 3 == 0) ? sample_entry(14000, 0) : sample_entry(400, 0);
+    samples[9] = sample_entry(0, -20000);
+    place_samples(0, entry_of_sample(0, 3 * 4096 + 128 - 3), samples);
+
+    wait_sample(4096 + 400);
+    wait_ns(1000.0);
+    expect_register(REG_THRESHOLD, 'h3400, "first step");
+    wait_sample(2 * 4096 + 400);
+    wait_ns(1000.0);
+    expect_register(REG_THRESHOLD, 'h3800, "second step");
+    ring_write(REG_EVM_BUDGET, 'hFFFF);
+    transfer(0, 0);
+    wait_sample(3 * 4096 + 400);
+    wait_ns(1000.0);
+    expect_register(REG_THRESHOLD, 'h3400, "third step");
+    check_counters("threshold steps");
+  endtask
+
+  task automatic silence(int first_sample, int last_sample, bit [3:0] carriers);
+    logic [32:0] zeros[$];
+    for (int i = first_sample; i <= last_sample; i++)
+      zeros.push_back(33'd0);
+    for (int k = 0; k < 4; k++)
+      if (carriers[k])
+        place_samples(k, entry_of_sample(k, first_sample), zeros);
+  endtask
+
+  task automatic run_threshold_idle();
+    int threshold;
+    set_amplitudes(3000.0, 3000.0, 3000.0, 40.0);
+    start_run();
+    program_plan('h3000, 1, 4'b1111);
+    for (int k = 0; k < 3; k++)
+      ring_write(REG_EVM_BUDGET + k, 'hFFFF);
+    ring_write(REG_EVM_BUDGET + 3, 1);
+    ring_write(REG_THR_STEP, 'h300);
+    transfer(0, 0);
+    if (sample_now() > 3500)
+      fail("setup ran past the planned peaks in window 0");
+
+    // window 0, carrier 3 charged but silent
+    place_at_sample(3700, 20000, 0);
+    place_at_sample(3900, 0, 20000);
+    silence(4096 - 20, 2 * 4096 + 20, 4'b1111);
+    wait_sample(4096 + 400);
+    wait_ns(1000.0);
+    expect_register(REG_THRESHOLD, 'h3000 - 'h300, "idle carrier does not drive the threshold");
+
+    // window 1, all carriers idle
+    wait_sample(2 * 4096 + 400);
+    wait_ns(1000.0);
+    expect_register(REG_THRESHOLD, 'h3000 - 'h300, "idle block holds its threshold");
+
+    // window 2, THR_MIN
+    ring_write(REG_THR_MIN, 'h3000 - 'h300 - 'h100);
+    transfer(0, 0);
+    wait_sample(3 * 4096 + 400);
+    wait_ns(1000.0);
+    expect_register(REG_THRESHOLD, 'h3000 - 'h400, "clamped at THR_MIN");
+
+    // window 3, THR_MAX
+    ring_write(REG_THR_MAX, 'h3000 - 'h400 + 'h100);
+    ring_write(REG_EVM_BUDGET, 1);
+    transfer(0, 0);
+    place_at_sample(3 * 4096 + 2000, 22000, 0);
+    wait_sample(4 * 4096 + 400);
+    wait_ns(1000.0);
+    expect_register(REG_THRESHOLD, 'h3000 - 'h300, "clamped at THR_MAX");
+    check_counters("threshold control");
+  endtask
+
+  task automatic stall(int k, real length_ns);
+    @(negedge clk_mod);
+    carrier_drive[k] = 0;
+    @(posedge clk_mod);
+    @(negedge clk_mod);
+    stream.gap_index[k] = accepted_count[k];
+    resume_pending[k] = 1;
+    wait_ns(length_ns);
+    carrier_drive[k] = 1;
+  endtask
+
+  task automatic run_underrun();
+    set_amplitudes(3000.0, 3000.0, 0.0, 0.0);
+    start_run();
+    program_plan('h3800, 0, 4'b0011);
+    wait_ns(2000.0);
+
+    // long stall
+    stall(1, 4000.0);
+    wait_ns(3000.0);
+    check_counters("long stall");
+    if (stream.underruns[1] == 0)
+      fail("the long stall caused no underrun");
+
+    // short stall
+    stall(0, 300.0);
+    wait_ns(3000.0);
+    check_counters("short stall");
+
+    // CLEAR
+    transfer(0, CLEAR);
+    check_counters("after CLEAR");
+  endtask
+
+  initial begin
+    #0.1;
+    case (test_name)
+      "workload": run_workload();
+      "peaks": run_peaks();
+      "resets": run_resets();
+      "reset_sweep_config": run_reset_sweep_config();
+      "reset_sweep_crossing": run_reset_sweep_crossing();
+      "isolated_peak": run_isolated_peak();
+      "swap": run_swap();
+      "single_domain": run_single_domain();
+      "carrier_join": run_carrier_join();
+      "threshold_step": run_threshold_step();
+      "threshold_idle": run_threshold_idle();
+      "underrun": run_underrun();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  task automatic finish_run();
+    wait_checked(3000.0);
+    if (first_valid_edge > 0)
+      $display("FIGURE latency_cycles %0d", first_valid_edge - READ_EDGE);
+    note($sformatf("%0d output samples checked against the model, %0d left unchecked",
+                   checked_total, unchecked_total + observed_count - checked));
+    if (checked_total < 1000)
+      fail($sformatf("only %0d output samples were checked", checked_total));
+    if (checker_dead)
+      fail("the model check stopped early");
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d failures", failures);
+    $finish;
+  endtask
+
+endmodule
