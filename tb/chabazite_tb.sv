@@ -2517,24 +2517,120 @@ module chabazite_tb;
     check_counters("after CLEAR");
   endtask
 
+  // one process per run, so that each is compiled apart from the others
   initial begin
     #0.1;
-    case (test_name)
-      "workload": run_workload();
-      "peaks": run_peaks();
-      "resets": run_resets();
-      "reset_sweep_config": run_reset_sweep_config();
-      "reset_sweep_crossing": run_reset_sweep_crossing();
-      "isolated_peak": run_isolated_peak();
-      "swap": run_swap();
-      "single_domain": run_single_domain();
-      "carrier_join": run_carrier_join();
-      "threshold_step": run_threshold_step();
-      "threshold_idle": run_threshold_idle();
-      "underrun": run_underrun();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
-    finish_run();
+    if (test_name == "workload") begin
+      run_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.1;
+    if (test_name == "peaks") begin
+      run_peaks();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.1;
+    if (test_name == "resets") begin
+      run_resets();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.1;
+    if (test_name == "reset_sweep_config") begin
+      run_reset_sweep_config();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.1;
+    if (test_name == "reset_sweep_crossing") begin
+      run_reset_sweep_crossing();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.1;
+    if (test_name == "isolated_peak") begin
+      run_isolated_peak();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.1;
+    if (test_name == "swap") begin
+      run_swap();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.1;
+    if (test_name == "single_domain") begin
+      run_single_domain();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.1;
+    if (test_name == "carrier_join") begin
+      run_carrier_join();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.1;
+    if (test_name == "threshold_step") begin
+      run_threshold_step();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.1;
+    if (test_name == "threshold_idle") begin
+      run_threshold_idle();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.1;
+    if (test_name == "underrun") begin
+      run_underrun();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.1;
+    if (test_name != "workload" &&
+        test_name != "peaks" &&
+        test_name != "resets" &&
+        test_name != "reset_sweep_config" &&
+        test_name != "reset_sweep_crossing" &&
+        test_name != "isolated_peak" &&
+        test_name != "swap" &&
+        test_name != "single_domain" &&
+        test_name != "carrier_join" &&
+        test_name != "threshold_step" &&
+        test_name != "threshold_idle" &&
+        test_name != "underrun") begin
+      fail($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
   end
 
   task automatic finish_run();
