@@ -460,11 +460,72 @@ must hold within 150 ps at its own corner, insertion delay must stay at
 most 2.7 ns on every clock, and skew at most 0.6 ns among registers outside
 the schedule. The three trees are built to a common insertion delay, so
 that the functional crossing paths, which are timed between trees in scan
-shift, are covered by ordinary hold repair. The measured latencies are
-recorded here once the clock tree is built.
+shift, are covered by ordinary hold repair.
+
+The latencies measured on the routed layout of commit 29e8b83 (own clock
+report, late rising edge with derates, parasitics extracted at each corner)
+are below, in ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - group
+     - slow mean
+     - slow target
+     - fast mean
+     - fast target
+   * - clk_smp
+     - free registers (L)
+     - 1.994
+     -
+     - 0.886
+     -
+   * - clk_smp
+     - read-data registers
+     - 2.050
+     - 1.994
+     - 0.929
+     - 0.886
+   * - clk_smp
+     - SRAM ports
+     - 1.124
+     - 1.194
+     - 0.517
+     - 0.486
+   * - clk_mod
+     - free registers (L)
+     - 2.066
+     -
+     - 0.918
+     -
+   * - clk_mod
+     - SRAM write ports
+     - 1.190
+     - 1.266
+     - 0.521
+     - 0.518
+   * - clk_ring
+     - free registers (L)
+     - 2.010
+     -
+     - 0.857
+     -
+   * - clk_ring
+     - SRAM write ports
+     - 1.055
+     - 1.210
+     - 0.445
+     - 0.457
+
+Every group is within 150 ps of its target but the clk_ring write ports at
+the slow corner, which are 155 ps early.
 
 Floorplan
 ---------
+
+The RTL is frozen at commit 29e8b83. The outline derived from it at 53%
+starting utilization and 1.2:1 is a die of 1854.24 x 1549.80 um.
 
 .. list-table::
    :header-rows: 1

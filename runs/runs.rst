@@ -44,3 +44,12 @@ um2 without the SRAMs.
      - n/a
      - 0
      - n/a
+   * - `closure and sign-off <closure-and-sign-off.rst>`_
+     - 29e8b83
+     - GDS, whole sign-off
+     - +0.73 (sign-off)
+     - 0
+     - +0.062 (sign-off)
+     - 0
+     - 0
+     - 747,765
