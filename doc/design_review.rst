@@ -23,7 +23,7 @@ testbench are named by their ``+test`` argument.
      - serious
      - w = (1 - T/|x|) x, subtracted; the centre tap is real and positive at
        16384; an isolated peak leaves within 24 LSB of T.
-     - bench ``r1_peak``; model check of every sample in ``workload``
+     - bench ``isolated_peak``; model check of every sample in ``workload``
    * - R2
      - After a swap a generator still reads the old copy for up to 146
        cycles, and a ring write can land in it mid-pulse or on the address
@@ -32,7 +32,7 @@ testbench are named by their ``+test`` argument.
      - serious
      - A copy is writable only when it is not active, no swap is armed and
        no pulse holds it. Other writes are dropped, counted and flagged.
-     - bench ``tables``
+     - bench ``swap``
    * - R3
      - rst_mod_n alone with write pointer 200 and read pointer 140 leaves
        372 entries in a 256-entry buffer. rst_smp_n alone replays 90 samples
@@ -40,7 +40,7 @@ testbench are named by their ``+test`` argument.
      - serious
      - Each buffer is one reset unit, cleared on both sides through
        synchronizers, with ready low until both sides are out of reset.
-     - bench ``resets``, ``reset_min``
+     - bench ``resets``, ``reset_sweep_crossing``
    * - R4
      - rst_ring_n alone clears the request toggle, so the clk_smp side loads
        reset values or not depending on history. rst_smp_n alone leaves the
@@ -50,7 +50,7 @@ testbench are named by their ``+test`` argument.
      - rst_ring_n holds the clk_smp transfer detector without a load. The
        release of rst_smp_n brings a full reload. Resets are synchronized
        on assertion too, so no SRAM write pin changes between edges.
-     - bench ``reset_config``
+     - bench ``reset_sweep_config``, ``single_domain``
    * - R5
      - Enabling carrier 3 while carriers 0 to 2 stream stalls the output or
        counts an underrun in every cycle until its buffer fills, and then
@@ -58,7 +58,7 @@ testbench are named by their ``+test`` argument.
      - serious
      - Each carrier joins on its own at START_LEVEL, contributing zero and
        counting nothing until then, without moving the others.
-     - bench ``carriers``
+     - bench ``carrier_join``, ``underrun``
    * - R6
      - Two generators' multipliers (about 7,200 cells) in a 703 x 100 um
        channel fill it to 160 to 200%, and sized channels no longer fit
@@ -105,7 +105,7 @@ testbench are named by their ``+test`` argument.
      - minor
      - The threshold is registered beside each sample at the composite
        register, and both the compare and the scaler use it.
-     - bench ``threshold``
+     - bench ``threshold_step``
    * - R12
      - The arm command reaches clk_smp in about 20 ns and a start flag can
        swap at once, but a "writable" state returned through two clk_ring
@@ -117,7 +117,7 @@ testbench are named by their ``+test`` argument.
        decodes the SWAP write, and reopens them only on a status report
        that carries the sequence number of that transfer and shows the
        copy writable.
-     - bench ``tables`` (write directly behind the SWAP frame)
+     - bench ``swap`` (writes directly behind the SWAP frame)
    * - R13
      - An asynchronous assertion of rst_ring_n just before a clk_ring edge
        changes the sources of the table write-pin registers while they are
@@ -138,7 +138,7 @@ testbench are named by their ``+test`` argument.
      - The ring node keeps a record of the active copy from the status
        reports and restores it, with any armed swap, in the full reload. No
        peak is granted before the reload, because CTRL resets to 0.
-     - bench ``reset_config``
+     - bench ``single_domain``
    * - R15
      - A carrier in a TDMA gap for a whole window has zero signal energy,
        yet is charged its share of the error, so the threshold rises each
@@ -156,7 +156,8 @@ testbench are named by their ``+test`` argument.
      - serious
      - Both copies' shares are held on the clk_smp side, loaded only by a
        transfer while the copy is writable, and untouched by rst_ring_n.
-     - bench ``reset_config``
+     - bench ``single_domain`` (a threshold step after rst_ring_n with the
+       kept shares)
    * - R17
      - The planned Metal5 straps over the whole core, joined to every Metal1
        rail by via arrays, wall off Metal2 to Metal4 every 37.8 um: the
