@@ -18,7 +18,7 @@ ci:
 	[ $$failed -eq 0 ]
 
 ci-signoff:
-	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,mutants --out build/signoff/ci -j 8
+	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8
 
 ci-early: $(RESULTS_DIR)/placed.def
 	signoff run signoff/$(DESIGN_NAME).toml --early $(RESULTS_DIR)/placed.def --out build/signoff/ci-early -j 8
