@@ -3,6 +3,11 @@
 module chabazite_tb;
   import cfr_model_pkg::*;
 
+  // minimum reset lengths of the specification
+  localparam real MOD_RESET_NS = 30.0;
+  localparam real SMP_RESET_NS = 100.0;
+  localparam real RING_RESET_NS = 100.0;
+
   localparam int ENTRIES = 65536;
   localparam int SAMPLES = 65536;
   localparam int READ_EDGE = 3;
@@ -632,9 +637,9 @@ module chabazite_tb;
     endcase
   endfunction
 
-  function automatic void apply_due(cfr_model target, stream_state state, longint n, int skip);
+  function automatic void apply_due(cfr_model target, stream_state state, longint n);
     for (int e = 0; e < events.size(); e++)
-      if (e != skip && events[e].resolved && events[e].at == n)
+      if (events[e].resolved && events[e].at == n)
         apply_event(events[e], target, state);
   endfunction
 
@@ -660,7 +665,7 @@ module chabazite_tb;
     state = stream.clone();
     for (longint n = pushed; n <= last_push; n++) begin
       longint output_index;
-      apply_due(trial, state, n, -1);
+      apply_due(trial, state, n);
       for (int g = 0; g < depth; g++)
         if (group_choice[g] == n)
           apply_event(events[group[g]], trial, state);
@@ -694,7 +699,7 @@ module chabazite_tb;
     error = 0;
     for (longint n = pushed; n <= horizon + LOOKAHEAD; n++) begin
       longint output_index;
-      apply_due(trial, state, n, -1);
+      apply_due(trial, state, n);
       for (int g = 0; g < group.size(); g++)
         if (group_choice[g] == n)
           apply_event(events[group[g]], trial, state);
@@ -938,7 +943,7 @@ module chabazite_tb;
           end
           continue;
         end
-        apply_due(model, stream, pushed, -1);
+        apply_due(model, stream, pushed);
         drop_applied(pushed);
         if (!push_sample(model, stream, 1)) begin
           if (flush)
@@ -1831,7 +1836,7 @@ module chabazite_tb;
     place_samples(0, entry_of_sample(0, start), burst);
     burst.delete();
     for (int i = 0; i < 14; i++)
-      burst.push_back((i % 2 == 0 && i >= 2) ? sample_entry(-17000, 9000 - 1000 * i) : sample_entry(300, 900));
+      burst.push_back((i % 2 == 1 && i >= 3) ? sample_entry(-17000, 9000 - 1000 * i) : sample_entry(300, 900));
     place_samples(0, entry_of_sample(0, start + 124), burst);
     wait_sample(start + 400);
     check_counters("peak bursts");
@@ -1946,15 +1951,15 @@ module chabazite_tb;
     rst_ring_n = 0;
     fork
       begin
-        wait_ns(30.0);
+        wait_ns(MOD_RESET_NS);
         rst_mod_n = 1;
       end
       begin
-        wait_ns(80.0);
+        wait_ns(RING_RESET_NS);
         rst_ring_n = 1;
       end
       begin
-        wait_ns(80.0);
+        wait_ns(SMP_RESET_NS);
         rst_smp_n = 1;
       end
     join
@@ -1975,7 +1980,7 @@ module chabazite_tb;
         begin
           repeat (offset) @(posedge clk_ring);
           wait_ns(19.0 * random_unit());
-          pulse_ring_reset(80.0);
+          pulse_ring_reset(RING_RESET_NS);
         end
       join
       wait_ns(200.0);
@@ -1998,7 +2003,7 @@ module chabazite_tb;
         begin
           repeat (offset) @(posedge clk_smp);
           wait_ns(6.0 * random_unit());
-          pulse_smp_reset(80.0);
+          pulse_smp_reset(SMP_RESET_NS);
         end
       join
       release_checker(1);
@@ -2026,7 +2031,7 @@ module chabazite_tb;
         joins_before[k] = stream.joins[k];
       @(posedge clk_smp);
       wait_ns(offset * 3.0 * smp_period / 24.0);
-      pulse_mod_reset(30.0);
+      pulse_mod_reset(MOD_RESET_NS);
       wait_rejoined(4'b1111, joins_before, 4000.0);
       wait_ns(200.0 * random_unit());
     end
@@ -2037,7 +2042,7 @@ module chabazite_tb;
       saved = model.settings.clone();
       repeat (offset) @(posedge clk_ring);
       wait_ns(19.0 * random_unit());
-      pulse_ring_reset(80.0);
+      pulse_ring_reset(RING_RESET_NS);
       wait_ns(100.0);
       reset_mirror();
       wait_ns(1000.0);
@@ -2050,7 +2055,7 @@ module chabazite_tb;
     for (int offset = 0; offset < 8; offset++) begin
       @(posedge clk_ring);
       wait_ns(offset * 60.0 + 19.0 * random_unit());
-      pulse_smp_reset(80.0);
+      pulse_smp_reset(SMP_RESET_NS);
       release_checker(1);
       wait_joined(4'b1111, 4000.0);
       quiet_counters($sformatf("rst_smp_n %0d", offset));
@@ -2064,15 +2069,15 @@ module chabazite_tb;
       rst_ring_n = 0;
       fork
         begin
-          wait_ns(30.0);
+          wait_ns(MOD_RESET_NS);
           rst_mod_n = 1;
         end
         begin
-          wait_ns(80.0);
+          wait_ns(RING_RESET_NS);
           rst_ring_n = 1;
         end
         begin
-          wait_ns(80.0);
+          wait_ns(SMP_RESET_NS);
           rst_smp_n = 1;
         end
       join
@@ -2104,8 +2109,8 @@ module chabazite_tb;
   endtask
 
   task automatic run_isolated_peak();
-    int peak_i[5] = '{24576, -20000, 30000, 12000, 20000};
-    int peak_q[5] = '{0, 15000, -30000, 12000, -9000};
+    int peak_i[6] = '{24576, -20000, 30000, 12000, 20000, -22784};
+    int peak_q[6] = '{0, 15000, -30000, 12000, -9000, 742};
     longint n;
     logic [32:0] pair[$];
     set_amplitudes(900.0, 0.0, 0.0, 0.0);
@@ -2113,7 +2118,8 @@ module chabazite_tb;
     program_plan('h4000, 0, 4'b0001);
     wait_ns(1000.0);
 
-    for (int p = 0; p < 5; p++) begin
+    // the last peak has a weight that lands exactly on a half before rounding
+    for (int p = 0; p < 6; p++) begin
       n = sample_now() + 400;
       place_at_sample(n, peak_i[p], peak_q[p]);
       check_cut(n, 'h4000, $sformatf("isolated peak %0d", p));
@@ -2272,7 +2278,7 @@ module chabazite_tb;
       end
       begin
         wait_ns(2000.0 + 500.0 * random_unit());
-        pulse_smp_reset(80.0);
+        pulse_smp_reset(SMP_RESET_NS);
       end
     join
     accepted_writes = 0;
@@ -2310,7 +2316,7 @@ module chabazite_tb;
       end
       begin
         wait_ns(300.0 + 300.0 * random_unit());
-        pulse_ring_reset(80.0);
+        pulse_ring_reset(RING_RESET_NS);
       end
     join
     wait_ns(200.0);
