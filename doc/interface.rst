@@ -259,7 +259,8 @@ the next configuration transfer, started by a write of ``COMMIT`` or
      - ``STATUS``
      - read
      - 0x0000
-     - see below
+     - see below; 0x0008 after reset once the first status report has
+       arrived (copy 0 active, copy 1 writable)
    * - 0x010 to 0x013
      - ``SHARE0_0`` to ``SHARE0_3``
      - read, write

@@ -225,7 +225,10 @@ joined carrier's buffer is empty at a read, the carrier contributes zero for
 that sample, its underrun counter and sticky flag are set, and it stays
 joined. The write pointer reaches the read side through a two-flop
 synchronizer, so a carrier joins two to four ``clk_smp`` cycles after the
-``clk_mod`` edge that writes its ``START_LEVEL``-th entry.
+``clk_mod`` edge that writes its ``START_LEVEL``-th entry into the SRAM,
+which is the edge after the one that takes the sample at the port. After
+``rst_mod_n`` a carrier leaves the composite within two samples of the
+assertion as seen on ``clk_smp``.
 
 Latency
 -------
