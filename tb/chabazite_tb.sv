@@ -2132,6 +2132,15 @@ module chabazite_tb;
     place_samples(0, entry_of_sample(0, n), pair);
     check_cut(n + 1, 'h4000, "second of two equal samples");
     check_counters("isolated peaks");
+
+    // a threshold with its low bits set: a sample 4 LSB under it is no peak, one 4 LSB over it is
+    ring_write(REG_THR_INIT, 'h3FF8);
+    transfer(0, LOAD_THR);
+    n = sample_now() + 400;
+    place_at_sample(n, 16372, 0);
+    place_at_sample(n + 200, 0, 16380);
+    wait_output(n + 200);
+    check_counters("threshold with low bits set");
   endtask
 
   task automatic write_table_word(int copy, int tap, int value_i, int value_q, bit expect_rejected);
