@@ -1564,6 +1564,27 @@ module chabazite_tb;
 
   // resets
 
+  // all three asserted together, each released after its minimum length
+  task automatic pulse_minimum_resets();
+    rst_smp_n = 0;
+    rst_mod_n = 0;
+    rst_ring_n = 0;
+    fork
+      begin
+        wait_ns(MOD_RESET_NS);
+        rst_mod_n = 1;
+      end
+      begin
+        wait_ns(RING_RESET_NS);
+        rst_ring_n = 1;
+      end
+      begin
+        wait_ns(SMP_RESET_NS);
+        rst_smp_n = 1;
+      end
+    join
+  endtask
+
   task automatic reset_all(real length_ns);
     rst_smp_n <= 0;
     rst_mod_n <= 0;
@@ -1946,23 +1967,7 @@ module chabazite_tb;
 
     // all three at minimum length from power-up
     wait_ns(10.0 + 10.0 * random_unit());
-    rst_smp_n = 0;
-    rst_mod_n = 0;
-    rst_ring_n = 0;
-    fork
-      begin
-        wait_ns(MOD_RESET_NS);
-        rst_mod_n = 1;
-      end
-      begin
-        wait_ns(RING_RESET_NS);
-        rst_ring_n = 1;
-      end
-      begin
-        wait_ns(SMP_RESET_NS);
-        rst_smp_n = 1;
-      end
-    join
+    pulse_minimum_resets();
     wait_ns(1.0);
     release_checker(0);
     wait_ns(300.0);
@@ -2064,23 +2069,7 @@ module chabazite_tb;
     // all three together in traffic
     for (int round = 0; round < 2; round++) begin
       wait_ns(500.0 * random_unit());
-      rst_smp_n = 0;
-      rst_mod_n = 0;
-      rst_ring_n = 0;
-      fork
-        begin
-          wait_ns(MOD_RESET_NS);
-          rst_mod_n = 1;
-        end
-        begin
-          wait_ns(RING_RESET_NS);
-          rst_ring_n = 1;
-        end
-        begin
-          wait_ns(SMP_RESET_NS);
-          rst_smp_n = 1;
-        end
-      join
+      pulse_minimum_resets();
       wait_ns(1.0);
       release_checker(0);
       reset_mirror();
