@@ -72,3 +72,8 @@ max = 96
 [[goal]]
 figure = "bench_samples_per_kcycle"
 min = 1000
+
+[[goal]]
+figure = "die_area_um2"
+min = 2873690
+max = 2873710
