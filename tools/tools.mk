@@ -34,6 +34,10 @@ cts_ALLOW += CTS-9357
 route_ALLOW += DRT-9890
 eco_ALLOW += DRT-9890
 final_ALLOW += DRT-9890
+# the eco stage sources this hook for the repair of the routed database, a command of the router's own
+ECO_REPAIR_TCL := tools/eco_repair.tcl
+export ECO_REPAIR_TCL
+
 define layout
 @start=$$(date +%s); \
 LAYOUT_STEP=$(1) LAYOUT_CHECKS="$($(2)_CHECKS)" laypnr --no-guess --allow STA-9760 $(addprefix --allow ,$($(2)_ALLOW)) -exit tools/layout.tcl > $(LOG_DIR)/$(2).log 2>&1 \
