@@ -16,8 +16,7 @@ foreach scene [lmap found [get_scenes] {get_name $found}] {
     }
 }
 if {$misses || [sta::max_slew_violation_count] || [sta::max_capacitance_violation_count] || [sta::max_fanout_violation_count]} {
-    repair_routed_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin 0.0 -design_args -case_ports \
-        -route_args [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt]
+    source $::env(ECO_REPAIR_TCL)
     extract_parasitics -for_timing
     constrain_built_tree [both_modes]
 }
