@@ -297,9 +297,25 @@ item "keep-out contents" {
     }
 }
 
-# utilization: the outline is sized for the synthesized netlist with every register in its
-# scan form, so that is what the 53% is held to; the placed figure, repair buffers and tie
-# cells included, is printed beside it
+# outline: the die and core frozen with the RTL, exactly
+item outline {
+    set die_target {0 0 1854.24 1549.80}
+    set core_target {7.68 7.56 1846.56 1542.24}
+    set die_um [lmap value $die {um $value}]
+    set core_um [lmap value $core {um $value}]
+    set matches 1
+    foreach value [concat $die_um $core_um] target [concat $die_target $core_target] {
+        if {round($value * $dbu) != round($target * $dbu)} {
+            set matches 0
+        }
+    }
+    set text [format "die (%.2f %.2f %.2f %.2f), core (%.2f %.2f %.2f %.2f) um, frozen (%s), (%s)" \
+        {*}$die_um {*}$core_um $die_target $core_target]
+    result $matches outline $text
+}
+
+# utilization is a measured figure since the outline is frozen
+# the synthesized netlist is counted with every register in its scan form
 item utilization {
     set netlist [env_or SYNTH_NETLIST build/flow/synth.v]
     set channel [open $netlist]
@@ -341,15 +357,8 @@ item utilization {
     set free_area [expr {[um $core_width] * [um $core_height] - $keepout_area}]
     set start [expr {100.0 * ($start_area + $macro_area) / $free_area}]
     set placed [expr {100.0 * ($cell_area + $macro_area) / $free_area}]
-    set text [format "starting %.2f%%, target 53 +/- 1 (%d synthesized cells in scan form %.0f um2 and %d macros %.0f um2 over the core %.0f um2 less the keep-out %.0f um2); placed %.2f%% with %d cells %.0f um2" \
+    puts [format "FIGURE utilization: synthesized %.2f%% (%d cells in scan form %.0f um2 and %d macros %.0f um2 over the core %.0f um2 less the keep-out %.0f um2), placed %.2f%% (%d cells %.0f um2)" \
         $start $start_cells $start_area $macros $macro_area [expr {[um $core_width] * [um $core_height]}] $keepout_area $placed $cells $cell_area]
-    result [expr {abs($start - 53.0) <= 1.0}] utilization $text
-}
-
-item aspect {
-    set aspect [expr {double($core_width) / $core_height}]
-    set text [format "core %.2f x %.2f um, %.3f:1 width to height, target 1.2:1 +/- 2%%" [um $core_width] [um $core_height] $aspect]
-    result [expr {abs($aspect / 1.2 - 1.0) <= 0.02}] aspect $text
 }
 
 # pin sides

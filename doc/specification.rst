@@ -528,7 +528,11 @@ Floorplan
 ---------
 
 The RTL is frozen at commit 29e8b83. The outline derived from it at 53%
-starting utilization and 1.2:1 is a die of 1854.24 x 1549.80 um.
+starting utilization and 1.2:1 is a die of 1854.24 x 1549.80 um, with the
+core 7.68 um inside it at the west and east edges and 7.56 um at the south
+and north edges (1838.88 x 1534.68 um, 3831 sites by 406 rows). Since the
+freeze the die and core are inputs of the floorplan, so a later netlist
+change cannot move them, and utilization is a measured figure.
 
 .. list-table::
    :header-rows: 1
@@ -546,7 +550,7 @@ starting utilization and 1.2:1 is a die of 1854.24 x 1549.80 um.
    * - keep-out
      - north-east corner, 30% of the core width by 30% of its height
 
-The floorplan script derives the outline from the scan-mapped netlist. The
+The outline was derived from the scan-mapped netlist of the frozen RTL. The
 placeable area is the cell and macro area over 0.53, and the core is that
 area over 0.91, because the keep-out takes 9% of the core. SRAMs keep their
 poly direction (orientations N and FS only) and stand in facing pairs with

@@ -24,22 +24,15 @@ foreach inst [$block getInsts] {
 set dbu [$block getDbUnitsPerMicron]
 
 # outline
-# the keep-out takes 0.3 x 0.3 of the core and is not counted in the utilization
-set utilization 0.53
-set aspect 1.2
-set keepout_share 0.3
-set core_area [expr {($cell_area + $macro_area) / $utilization / (1.0 - $keepout_share * $keepout_share)}]
-set site_width 0.48
-set row_height 3.78
-set core_width [expr {ceil(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $aspect / $row_height) * $row_height}]
-set margin_x [expr {16 * $site_width}]
-set margin_y [expr {2 * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-initialize_floorplan -site CoreSite \
-    -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+# frozen with the RTL: the die and core were derived from the netlist at 53% and 1.2:1
+# and are now inputs, so that a later netlist change cannot move them
+set die_area $::env(DIE_AREA)
+set core_area $::env(CORE_AREA)
+lassign $die_area die_llx die_lly die_urx die_ury
+lassign $core_area margin_x margin_y core_urx core_ury
+set core_width [expr {$core_urx - $margin_x}]
+set core_height [expr {$core_ury - $margin_y}]
+initialize_floorplan -site CoreSite -die_area $die_area -core_area $core_area
 
 # tracks on the cell grid
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -49,8 +42,9 @@ make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # north-east keep-out for the DAC PLL
-set core_urx [expr {$margin_x + $core_width}]
-set core_ury [expr {$margin_y + $core_height}]
+set keepout_share 0.3
+set site_width 0.48
+set row_height 3.78
 set keepout_x [expr {$core_urx - ceil($keepout_share * $core_width / $site_width) * $site_width}]
 set keepout_y [expr {$core_ury - ceil($keepout_share * $core_height / $row_height) * $row_height}]
 # the row right under the keep-out is cut too, since its upper rail would lie half inside
@@ -70,12 +64,12 @@ set tech [ord::get_db_tech]
 odb::dbBlockage_create $block {*}[lmap value [list $keepout_x $keepout_y $core_urx $core_ury] { expr {round($value * $dbu)} }]
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     odb::dbObstruction_create $block [$tech findLayer $layer] \
-        {*}[lmap value [list $keepout_x $keepout_y $die_width $die_height] { expr {round($value * $dbu)} }]
+        {*}[lmap value [list $keepout_x $keepout_y $die_urx $die_ury] { expr {round($value * $dbu)} }]
 }
 
 puts [format "floorplan: cells %.0f um2 with registers as scan flops, macros %.0f um2" $cell_area $macro_area]
 puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um, keep-out from (%.2f, %.2f)" \
-    $core_width $core_height $die_width $die_height $keepout_x $keepout_y]
+    $core_width $core_height [expr {$die_urx - $die_llx}] [expr {$die_ury - $die_lly}] $keepout_x $keepout_y]
 puts [format "floorplan: utilization %.1f%% of the core less the keep-out" \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height - ($core_urx - $keepout_x) * ($core_ury - $keepout_y))}]]
 

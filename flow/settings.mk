@@ -12,6 +12,10 @@ LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/
 # synthesis and placement time the functional mode
 SDC_FILE := constraints/chabazite_func.sdc
 
+# floorplan, frozen with the RTL
+DIE_AREA := 0 0 1854.24 1549.80
+CORE_AREA := 7.68 7.56 1846.56 1542.24
+
 # placement
 NUM_CORES := 8
 PLACE_DENSITY := 0.6

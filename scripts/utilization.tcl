@@ -54,10 +54,9 @@ set misses {}
 if {[llength $intruders]} {
     lappend misses "[llength $intruders] cells in the keep-out, first [lindex $intruders 0]"
 }
-# the 53% is a starting figure, held on the synthesized netlist by the floorplan check; here
-# the placed and final figures are only reported, since repair, ties and the tree add to them
+# utilization is a measured figure: the outline is frozen, and repair, ties and the tree add to it
 if {[llength $misses]} {
     puts "utilization: [join $misses {; }]"
     exit 1
 }
-puts "utilization: met"
+puts "utilization: no cell in the keep-out"

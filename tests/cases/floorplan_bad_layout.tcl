@@ -63,4 +63,13 @@ $second disconnect
 $first connect $second_net
 $second connect $first_net
 
+# bottom row removed, which moves the core edge off the frozen outline
+set bottom ""
+foreach row [$block getRows] {
+    if {$bottom eq "" || [[$row getBBox] yMin] < [[$bottom getBBox] yMin]} {
+        set bottom $row
+    }
+}
+odb::dbRow_destroy $bottom
+
 write_def $::env(BAD_DEF)
