@@ -11,7 +11,7 @@ SHELL := bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: handoff
-.PHONY: synth floorplan place cts route eco final layout-picture doc-picture clock-report hold-area utilization signoff-own power-sources ir-drop signoff ci-flow equivalence early clean FORCE
+.PHONY: doc-excerpts synth floorplan place cts route eco final layout-picture doc-picture clock-report hold-area utilization signoff-own power-sources ir-drop signoff ci-flow equivalence early clean FORCE
 
 synth: $(RESULTS_DIR)/synth.v
 floorplan: $(RESULTS_DIR)/grid.odb
@@ -83,7 +83,9 @@ CLOCK_VIEWS := slow_func fast_func slow_shift fast_shift
 clock-report: $(REPORTS_DIR)/clock_schedule.txt
 $(REPORTS_DIR)/clock_schedule.txt: $(foreach view,$(CLOCK_VIEWS),$(REPORTS_DIR)/clock_$(view).txt)
 	for view in $(CLOCK_VIEWS); do echo "$$view"; cat $(REPORTS_DIR)/clock_$$view.txt; echo; done > $@
+# a view that misses leaves no table behind, so the schedule of an earlier layout is removed first
 $(REPORTS_DIR)/clock_%.txt: $(RESULTS_DIR)/final.def scripts/clock_report.tcl flow/schedule.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) $(EXTRACTION_RULES)
+	@rm -f $(REPORTS_DIR)/clock_schedule.txt
 	$(call own_check,CORNER=$(word 1,$(subst _, ,$*)) MODE=$(word 2,$(subst _, ,$*)),scripts/clock_report.tcl,clock_$*)
 
 # cells added by hold repair against their budget
@@ -124,12 +126,16 @@ doc/layout.png: $(REPORTS_DIR)/layout.png
 SIGNOFF_DIR := build/signoff/$(DESIGN_NAME)
 signoff: $(RESULTS_DIR)/final.gds signoff/power.toml
 	@run=failed; own=failed; checks=failed; \
-	signoff run signoff/$(DESIGN_NAME).toml -j $(NUM_CORES) --out $(SIGNOFF_DIR) && run=passed; \
-	$(MAKE) -k signoff-own && own=passed; \
-	$(MAKE) -k checks && checks=passed; \
+	signoff run signoff/$(DESIGN_NAME).toml -j $(NUM_CORES) --out $(SIGNOFF_DIR) 2>&1 | tee $(RESULTS_DIR)/signoff_run.txt && run=passed; \
+	$(MAKE) -k signoff-own 2>&1 | tee $(RESULTS_DIR)/signoff_own.txt && own=passed; \
+	$(MAKE) -k checks 2>&1 | tee $(RESULTS_DIR)/checks.txt && checks=passed; \
 	printf '%-28s %s\n' "sign-off command" $$run "own scripts (signoff-own)" $$own "checks" $$checks \
 	    | tee $(RESULTS_DIR)/signoff_summary.txt; \
 	[ $$run$$own$$checks = passedpassedpassed ]
+
+# excerpts of the last make signoff for the documents
+doc-excerpts:
+	RESULTS_DIR=$(RESULTS_DIR) SIGNOFF_DIR=$(SIGNOFF_DIR) LOG_DIR=$(LOG_DIR) scripts/signoff_excerpts.sh
 
 # the placed netlist against the RTL
 equivalence: $(RESULTS_DIR)/equivalence.pass
