@@ -146,15 +146,131 @@ early: $(RESULTS_DIR)/placed.def
 clean:
 	rm -rf $(RESULTS_DIR)
 
-# hand-off to chip integration: layout, abstract, timing views, netlist, parasitics, constraints
+# hand-off to chip integration: layout, abstract, netlist, parasitics by corner, self-contained
+# constraints by mode, timing views by mode and corner, the skew schedule and the figures of the
+# integration notes; every part runs, and the target fails if any of them fails
 HANDOFF_DIR := build/handoff
-handoff: $(HANDOFF_DIR)/chabazite_slow.lib $(HANDOFF_DIR)/chabazite_fast.lib
-	cp $(RESULTS_DIR)/final.gds $(HANDOFF_DIR)/chabazite.gds
-	cp $(SDC_FILE) $(SHIFT_SDC_FILE) $(HANDOFF_DIR)/
-	cp $(REPORTS_DIR)/clock_schedule.txt $(HANDOFF_DIR)/
-$(HANDOFF_DIR)/chabazite_%.lib: $(RESULTS_DIR)/final.def $(RESULTS_DIR)/final.gds $(REPORTS_DIR)/clock_schedule.txt scripts/handoff_views.tcl $(SDC_FILE)
-	@mkdir -p $(HANDOFF_DIR)
-	$(call own_check,CORNER=$* OUT=$(HANDOFF_DIR),scripts/handoff_views.tcl,handoff_$*)
+HANDOFF_REPORTS := $(HANDOFF_DIR)/reports
+HANDOFF_VIEWS := func_slow func_fast shift_slow shift_fast
+LAYOUT_COMMIT := commit $(shell git rev-parse --short HEAD)$(shell git status --porcelain | grep -q . && echo ' with uncommitted changes')
+SIGNOFF_REPORTS = $(wildcard $(SIGNOFF_DIR)/report.json)
+
+.PHONY: handoff-views handoff-schedule handoff-doc check-abstract test-abstract-check test-handoff-timing
+
+handoff:
+	@views=failed; clocks=failed; schedule=failed; abstract=failed; \
+	$(MAKE) --no-print-directory handoff-views && views=passed; \
+	$(MAKE) --no-print-directory -k clock-report && clocks=passed; \
+	$(MAKE) --no-print-directory handoff-schedule && schedule=passed; \
+	$(MAKE) --no-print-directory check-abstract && abstract=passed; \
+	mkdir -p $(HANDOFF_REPORTS); \
+	{ echo "hand-off of the layout of $(LAYOUT_COMMIT)"; \
+	  printf '%-28s %s\n' "views and timing read-back" $$views "clock report" $$clocks \
+	    "skew schedule" $$schedule "abstract check" $$abstract; } | tee $(HANDOFF_REPORTS)/summary.txt; \
+	[ $$views$$clocks$$schedule$$abstract = passedpassedpassedpassed ]
+
+handoff-views: $(HANDOFF_DIR)/chabazite.gds $(HANDOFF_DIR)/chabazite.lef $(HANDOFF_DIR)/chabazite.v \
+    $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_DIR)/chabazite_$(view).lib $(HANDOFF_REPORTS)/timing_$(view).txt) handoff-doc
+
+$(HANDOFF_DIR)/chabazite.gds: $(RESULTS_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# parasitics by corner, extracted from the final layout; the slow session also writes the abstract and netlist
+HANDOFF_LAYOUT := $(RESULTS_DIR)/final.def scripts/handoff_views.tcl $(EXTRACTION_RULES) $(LIB_FILES) $(FAST_LIB_FILES)
+$(HANDOFF_DIR)/chabazite_slow.spef $(HANDOFF_DIR)/chabazite.lef $(HANDOFF_DIR)/chabazite.v &: $(HANDOFF_LAYOUT)
+	@mkdir -p $(HANDOFF_REPORTS)
+	$(call own_check,CORNER=slow OUT=$(HANDOFF_DIR),scripts/handoff_views.tcl,handoff_views_slow)
+$(HANDOFF_DIR)/chabazite_fast.spef: $(HANDOFF_LAYOUT)
+	@mkdir -p $(HANDOFF_REPORTS)
+	$(call own_check,CORNER=fast OUT=$(HANDOFF_DIR),scripts/handoff_views.tcl,handoff_views_fast)
+
+# constraints by mode, resolved on the final layout with both corners loaded
+$(HANDOFF_DIR)/chabazite_%.sdc $(HANDOFF_REPORTS)/constraints_%.txt: $(HANDOFF_DIR)/chabazite_slow.spef \
+    $(HANDOFF_DIR)/chabazite_fast.spef scripts/handoff_constraints.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) /opt/signoff/sdc.tcl
+	$(call own_check,MODE=$* OUT=$(HANDOFF_DIR),scripts/handoff_constraints.tcl,handoff_constraints_$*)
+
+# timing views by mode and corner, one session each
+HANDOFF_CONSTRAINTS := $(HANDOFF_DIR)/chabazite_slow.spef $(HANDOFF_DIR)/chabazite_fast.spef \
+    $(HANDOFF_DIR)/chabazite_func.sdc $(HANDOFF_DIR)/chabazite_shift.sdc
+$(HANDOFF_DIR)/chabazite_%.lib: $(HANDOFF_CONSTRAINTS) scripts/handoff_timing_model.tcl
+	$(call own_check,MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) OUT=$(HANDOFF_DIR),scripts/handoff_timing_model.tcl,handoff_model_$*)
+
+# the hand-off netlist, parasitics and constraints alone in sta, against the session that wrote the constraints
+define handoff_timing
+MODE=$(1) CORNER=$(2) OUT=$(3) sta -no_splash -exit scripts/handoff_timing.tcl > $(4) 2>&1
+endef
+
+$(HANDOFF_REPORTS)/timing_%.txt: $(HANDOFF_CONSTRAINTS) $(HANDOFF_DIR)/chabazite.v $(HANDOFF_REPORTS)/constraints_func.txt \
+    $(HANDOFF_REPORTS)/constraints_shift.txt scripts/handoff_timing.tcl
+	@start=$$(date +%s); \
+	$(call handoff_timing,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(HANDOFF_DIR),$(LOG_DIR)/handoff_timing_$*.log) \
+	    || { tail -5 $(LOG_DIR)/handoff_timing_$*.log; exit 1; }; \
+	grep '^PASS' $(LOG_DIR)/handoff_timing_$*.log; \
+	echo "handoff_timing_$*: $$(( $$(date +%s) - start )) s" >> $(LOG_DIR)/times.txt
+
+# two bad inputs: the committed constraints, which source the sign-off command's SDC procedures, and the fast parasitics
+# given as the slow ones
+test-handoff-timing: $(HANDOFF_CONSTRAINTS) $(HANDOFF_DIR)/chabazite.v $(HANDOFF_REPORTS)/constraints_func.txt
+	@for case in sourced corner; do \
+	    bad=$(HANDOFF_REPORTS)/timing_bad_$$case; \
+	    rm -rf $$bad && mkdir -p $$bad/reports; \
+	    cp $(HANDOFF_DIR)/chabazite.v $(HANDOFF_REPORTS)/constraints_func.txt $$bad/; \
+	    mv $$bad/constraints_func.txt $$bad/reports/; \
+	    if [ $$case = sourced ]; then \
+	        cp $(SDC_FILE) $$bad/chabazite_func.sdc; cp $(HANDOFF_DIR)/chabazite_slow.spef $$bad/; \
+	    else \
+	        cp $(HANDOFF_DIR)/chabazite_func.sdc $$bad/; cp $(HANDOFF_DIR)/chabazite_fast.spef $$bad/chabazite_slow.spef; \
+	    fi; \
+	    echo "bad input: $$case"; \
+	    $(call handoff_timing,func,slow,$$bad,$$bad/check.log); \
+	    $(call expect_failure,tests/cases/handoff_timing_$$case.expected,$$bad/check.log) || exit 1; \
+	done
+
+# tables of the integration notes, copied into doc/handoff
+$(HANDOFF_DIR)/doc/scan_chains.rst: $(REPORTS_DIR)/scan_chains.txt $(HANDOFF_DIR)/chabazite.v scripts/handoff_scan.tcl
+	@mkdir -p $(@D)
+	LAYOUT_COMMIT="$(LAYOUT_COMMIT)" tclsh scripts/handoff_scan.tcl $(REPORTS_DIR)/scan_chains.txt $(HANDOFF_DIR)/chabazite.v $@
+$(HANDOFF_DIR)/doc/timing.rst: $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_REPORTS)/timing_$(view).txt) $(SIGNOFF_REPORTS) scripts/handoff_compare.tcl
+	@mkdir -p $(@D)
+	LAYOUT_COMMIT="$(LAYOUT_COMMIT)" tclsh scripts/handoff_compare.tcl $(HANDOFF_REPORTS) $(RESULTS_DIR)/final.def $@ $(SIGNOFF_REPORTS)
+
+# static drop against the pitch at which the chip grid lands, power at the typical corner
+# signoff/power.toml is read but not a prerequisite, since make would write it again from the layout
+TYPICAL_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+$(HANDOFF_DIR)/doc/ir_drop.rst: $(RESULTS_DIR)/final.def $(HANDOFF_DIR)/chabazite_func.sdc \
+    $(TYPICAL_LIB_FILES) $(EXTRACTION_RULES) $(SIGNOFF_REPORTS) scripts/handoff_ir_drop.tcl
+	@mkdir -p $(@D)
+	$(call own_check,OUT=$(HANDOFF_DIR) SOURCES=signoff/power.toml TYPICAL_LIB_FILES="$(TYPICAL_LIB_FILES)" \
+	    SIGNOFF_REPORTS="$(SIGNOFF_REPORTS)" LAYOUT_COMMIT="$(LAYOUT_COMMIT)",scripts/handoff_ir_drop.tcl,handoff_ir_drop)
+
+handoff-doc: $(HANDOFF_DIR)/doc/scan_chains.rst $(HANDOFF_DIR)/doc/timing.rst $(HANDOFF_DIR)/doc/ir_drop.rst
+	@mkdir -p doc/handoff
+	cp $^ doc/handoff/
+
+# the skew schedule from the clock report's four views, which are read even where the report failed
+handoff-schedule:
+	@mkdir -p $(HANDOFF_DIR)/doc doc/handoff
+	LAYOUT_COMMIT="$(LAYOUT_COMMIT)" tclsh scripts/handoff_schedule.tcl $(REPORTS_DIR) $(RESULTS_DIR)/final.def \
+	    $(HANDOFF_DIR)/chabazite_schedule.txt $(HANDOFF_DIR)/doc/schedule.rst
+	cp $(HANDOFF_DIR)/doc/schedule.rst doc/handoff/
+
+# the abstract against the floorplan and the pin table of the integration notes
+define abstract_check
+ABSTRACT=$(1) DEF=$(RESULTS_DIR)/final.def PIN_TABLE=doc/integration.rst \
+    openroad -exit -no_init scripts/check_abstract.tcl > $(2) 2>&1
+endef
+
+check-abstract: $(HANDOFF_DIR)/chabazite.lef
+	@mkdir -p $(HANDOFF_REPORTS)
+	@$(call abstract_check,$<,$(HANDOFF_REPORTS)/check_abstract.log); \
+	$(call judge,$(HANDOFF_REPORTS)/check_abstract.log,ABSTRACT CHECK PASS)
+
+test-abstract-check: $(HANDOFF_DIR)/chabazite.lef
+	@mkdir -p $(HANDOFF_REPORTS)/abstract_bad
+	@tclsh tests/cases/abstract_bad_pins.tcl $< $(HANDOFF_REPORTS)/abstract_bad/chabazite.lef
+	@$(call abstract_check,$(HANDOFF_REPORTS)/abstract_bad/chabazite.lef,$(HANDOFF_REPORTS)/abstract_bad/check.log); \
+	$(call expect_failure,tests/cases/abstract_bad_pins.expected,$(HANDOFF_REPORTS)/abstract_bad/check.log)
 
 include tools/checks.mk
 include checks/checks.mk

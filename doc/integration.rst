@@ -1,35 +1,12 @@
 Chabazite-CFR integration notes
 ===============================
 
-Chabazite-CFR is delivered as a hard block for the transmitter chip. This
-note gives what chip integration needs beyond the interface specification.
-
-Hand-off views
---------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - view
-     - file after ``make handoff``
-   * - layout
-     - ``build/handoff/chabazite.gds``
-   * - abstract
-     - ``build/handoff/chabazite.lef``
-   * - timing, slow and fast
-     - ``build/handoff/chabazite_slow.lib``, ``build/handoff/chabazite_fast.lib``
-   * - netlist with scan
-     - ``build/handoff/chabazite.v``
-   * - parasitics, slow and fast
-     - ``build/handoff/chabazite_slow.spef``, ``build/handoff/chabazite_fast.spef``
-   * - constraints by mode
-     - ``constraints/chabazite_func.sdc``, ``constraints/chabazite_shift.sdc``
-   * - skew schedule with measured latencies
-     - ``build/flow/reports/clock_schedule.txt``
-
-Each timing view is written in a session with one corner loaded, from the
-constraints without the driving cell of the ports, so that the fast view
-carries the fast clock-to-output.
+Chabazite-CFR is delivered as a hard block for the transmitter chip, a
+die of 1854.24 x 1549.80 um on IHP SG13G2 with seven 256x32 SRAMs and full
+scan. This note gives what chip integration needs beyond the interface
+specification. Figures that come from a run name the layout they were
+measured on. The tables marked as written by a script are refreshed by
+``make handoff`` on each layout.
 
 Placement in the chip
 ---------------------
@@ -40,18 +17,268 @@ signal wire. Only TopMetal1 power crosses it. The carrier ports and
 ``clk_mod`` face the modulator cluster on the west edge, the composite
 output faces the interpolator on the east edge below the keep-out, and the
 register ring, the other clocks, the resets and the test ports are on the
-south edge.
+south edge. The north edge has no pin.
 
-Power
------
+Pins
+----
 
-The block's supply pins are its TopMetal1 straps, which run north to south
-over the whole block. The chip grid is expected on TopMetal2 and lands on
-those straps. The sign-off of static drop takes one source at every
-crossing of a TopMetal2 strap with a TopMetal1 strap, at the pitch listed in
-``signoff/power.toml``. The 3% limit is the block's share. A chip grid that
-lands more sparsely must recheck the drop, because the drops of the two
-levels add.
+Every signal pin is a rectangle on the block edge, on Metal3 on the west
+and east edges and on Metal2 on the south edge. The clock column gives the
+clock that the constraints of each mode time the port against. In the
+shift mode every input that is not held by case analysis has its delay on
+``scan_clk``, and so has every output.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - edge
+     - layer
+     - clock, func
+     - clock, shift
+   * - ``car<k>_valid``, ``car<k>_data[31:0]``, ``car<k>_start``
+     - in
+     - west
+     - Metal3
+     - clk_mod
+     - scan_clk
+   * - ``car<k>_ready``
+     - out
+     - west
+     - Metal3
+     - clk_mod
+     - scan_clk
+   * - ``clk_mod``
+     - in
+     - west
+     - Metal3
+     - clock
+     - not used
+   * - ``rst_mod_n``
+     - in
+     - west
+     - Metal3
+     - clk_mod, asynchronous
+     - held high
+   * - ``out_valid``, ``out_data[31:0]``
+     - out
+     - east, below the keep-out
+     - Metal3
+     - clk_smp
+     - scan_clk
+   * - ``clk_smp``, ``clk_ring``
+     - in
+     - south
+     - Metal2
+     - clock
+     - not used
+   * - ``scan_clk``
+     - in
+     - south
+     - Metal2
+     - not used
+     - clock
+   * - ``rst_smp_n``
+     - in
+     - south
+     - Metal2
+     - clk_smp, asynchronous
+     - held high
+   * - ``rst_ring_n``
+     - in
+     - south
+     - Metal2
+     - clk_ring, asynchronous
+     - held high
+   * - ``ring_in_valid``, ``ring_in_data[15:0]``
+     - in
+     - south
+     - Metal2
+     - clk_ring
+     - scan_clk
+   * - ``ring_out_valid``, ``ring_out_data[15:0]``
+     - out
+     - south
+     - Metal2
+     - clk_ring
+     - scan_clk
+   * - ``scan_mode``, ``scan_en``
+     - in
+     - south
+     - Metal2
+     - held low
+     - held high
+   * - ``scan_in[7:0]``
+     - in
+     - south
+     - Metal2
+     - not read
+     - scan_clk
+   * - ``scan_out[7:0]``
+     - out
+     - south
+     - Metal2
+     - held low
+     - scan_clk
+   * - ``VDD``, ``VSS``
+     - inout
+     - straps over the whole block
+     - TopMetal1
+     -
+     -
+
+Carrier k of the ports is k = 0 to 3, carrier 0 northmost. ``make
+handoff`` checks the abstract against this table and against the final
+layout (``make check-abstract``): every signal pin on its edge and layer
+where the layout has it, the keep-out obstructed on Metal1 to Metal5 and
+open on TopMetal1, and the supply pins exactly the TopMetal1 straps of the
+layout.
+
+Hand-off views
+--------------
+
+``make handoff`` writes every view into ``build/handoff`` from the final
+layout. The slow corner is the kit's ``slow_1p08V_125C`` (SRAM
+``slow_1p08V_125C``), the fast corner ``fast_1p32V_m40C`` (SRAM
+``fast_1p32V_m55C``). Both take the kit's nominal extraction rules, with
+capacitance 12% higher at the slow corner and 12% lower at the fast
+corner and resistance as extracted, which are the corners of the sign-off.
+The parasitics are written with standard SPEF units (1 PF, 1 OHM), the
+scaling applied to the values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - mode
+     - corner
+     - file in ``build/handoff``
+   * - layout
+     -
+     -
+     - ``chabazite.gds``
+   * - abstract
+     -
+     -
+     - ``chabazite.lef``
+   * - netlist with scan
+     -
+     -
+     - ``chabazite.v``
+   * - parasitics
+     - func, shift
+     - slow
+     - ``chabazite_slow.spef``
+   * - parasitics
+     - func, shift
+     - fast
+     - ``chabazite_fast.spef``
+   * - constraints
+     - func
+     - slow, fast
+     - ``chabazite_func.sdc``
+   * - constraints
+     - shift
+     - slow, fast
+     - ``chabazite_shift.sdc``
+   * - timing view
+     - func
+     - slow
+     - ``chabazite_func_slow.lib``
+   * - timing view
+     - func
+     - fast
+     - ``chabazite_func_fast.lib``
+   * - timing view
+     - shift
+     - slow
+     - ``chabazite_shift_slow.lib``
+   * - timing view
+     - shift
+     - fast
+     - ``chabazite_shift_fast.lib``
+   * - skew schedule with measured latencies
+     - func, shift
+     - slow, fast
+     - ``chabazite_schedule.txt``
+
+Each timing view is written in a session with one corner loaded, because
+with both loaded the fast view takes the slow clock-to-output, which hides
+hold misses at the chip. The views model the block as the cell
+``chabazite``, with the ports' driving cell left out of the constraints, so
+that the chip's own drivers and loads set the slew. The shift views give
+the setup and hold of ``scan_in`` and of the other data inputs and the
+clock-to-output of ``scan_out`` and the other outputs, all against
+``scan_clk``. ``scan_en`` and ``scan_mode`` have no arc in any view,
+because both modes hold them constant, so the chip must settle a change of
+``scan_en`` before the next rising edge of ``scan_clk`` without the views'
+help.
+
+Timed alone in a fresh session of the static timer, the hand-off netlist,
+parasitics and constraints give the worst slacks below. The hand-off check
+fails unless they equal those of the session that wrote the constraints.
+
+.. include:: handoff/timing.rst
+
+Constraints
+-----------
+
+The constraints in ``build/handoff`` are the ones to use. They are
+resolved from the committed constraints on the final layout with its
+parasitics at both corners and source no other file. Every clock is
+propagated, so they apply only to the routed netlist with its clock trees,
+timed with the parasitics above.
+
+Every port delay counts from the clock's arrival at one register of the
+block, named by ``-reference_pin`` in the file. That register is the one
+whose latency lies nearest the mean latency L of the clock's registers
+(see the skew schedule below) at both corners together. An input budget of
+2.8 ns therefore allows the data to settle at the pin up to 2.8 ns after
+the clock edge reaches the block's registers, not after it reaches the
+clock pin. The budgets are the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - clock
+     - input delay, min and max (ns)
+     - output delay, min and max (ns)
+   * - carrier inputs, ``car<k>_ready``
+     - func
+     - clk_mod
+     - 0.3, 2.8
+     - 0.0, 2.8
+   * - ``out_valid``, ``out_data``
+     - func
+     - clk_smp
+     -
+     - -0.3, 2.8
+   * - ring inputs and outputs
+     - func
+     - clk_ring
+     - 0.0, 10.0
+     - 0.0, 10.0
+   * - every port but the clocks
+     - shift
+     - scan_clk
+     - 0.0, 10.0
+     - 0.0, 10.0
+
+The resets are asynchronous. Each has a zero input delay on the clock of
+its own domain, a maximum delay of 6.667 ns (``rst_mod_n``,
+``rst_smp_n``) or 6.944 ns (``rst_ring_n``) from the pin with the clock
+latency ignored, and no hold check. Outputs are loaded with 20 fF, inputs
+driven by ``sg13g2_buf_4``. The clock uncertainty is 0.21 ns for setup and
+0.05 ns for hold, and cell and net delays are derated by 5% early and
+late.
+
+At the chip level the block is the cell of the timing views, whose arcs
+already include the block's insertion delay. The chip's own constraints
+then time the paths to and from the block's pins against the chip's
+clocks, and the budgets above give what each side is allowed.
 
 Clocks and resets
 -----------------
@@ -68,6 +295,98 @@ synchronized on assertion as well as release. The minimum reset lengths are
 in the specification. After power-up all three resets are asserted
 together for at least 100 ns.
 
+Skew schedule
+-------------
+
+The clock pins of every SRAM port are clocked ahead of the registers of
+their clock, by 0.8 ns at the slow corner and 0.4 ns at the fast corner,
+and the registers behind the SRAM read data are clocked with the others
+(specification, skew schedule). ``build/handoff/chabazite_schedule.txt``
+lists every SRAM clock pin and register group with its target at each
+corner, its reason and the latency measured on the final layout (mean,
+earliest and latest over its pins). It is written from the clock report
+(``make clock-report``), which fails the hand-off where a group misses its
+target by more than 0.15 ns.
+
+.. include:: handoff/schedule.rst
+
+Scan test
+---------
+
+The block has full scan in eight chains. Each chain stays inside one clock
+tree, and in scan shift all three trees are clocked by ``scan_clk``
+through their multiplexers at a common insertion delay. No chain passes
+between trees, so no lockup latch is needed, and the netlist has none. A
+chip that
+joins these chains to others must put its own lockup latch at each
+joint where the next segment is clocked later.
+
+.. include:: handoff/scan_chains.rst
+
+A scan test runs as follows.
+
+#. Stop the three functional clocks and ``scan_clk`` low. The clock
+   multiplexers are plain multiplexer cells, so ``scan_mode`` must change
+   only while both of their clock inputs are low.
+#. Raise ``scan_mode``. Every tree now runs on ``scan_clk``, the reset
+   synchronizers are bypassed, the SRAM enables are held low, and the scan
+   inputs and outputs are enabled.
+#. Hold ``rst_smp_n``, ``rst_mod_n`` and ``rst_ring_n`` high, as the shift
+   constraints assume.
+#. Raise ``scan_en``, which also forces every clock gate on, and shift at
+   25 MHz. The chains shift at the rising edge of ``scan_clk``, so the
+   tester drives ``scan_in`` after the falling edge and reads ``scan_out``
+   before the next rising edge. The longest chain
+   needs the number of cycles of the table above.
+#. Lower ``scan_en`` for the capture pulses of ``scan_clk``, and raise it
+   again to shift the response out while the next pattern shifts in.
+#. To leave the test, stop ``scan_clk`` low and the functional clocks low,
+   lower ``scan_en`` and ``scan_mode``, start the functional clocks and
+   assert all three resets as after power-up.
+
+The capture cycles have no constraints of their own, since the shift mode
+holds ``scan_en`` high. The SRAM contents are lost in a scan test, and the
+pulse tables, shares and configuration must be written again over the ring
+(see `Bringing up the block`_).
+
+Power
+-----
+
+The sign-off's power check gives 92.5 mW for the whole run of the layout of
+commit 29e8b83. It simulates the testbench's ``workload`` run
+(``+test=workload +seed=1``) on the final netlist with every clock at its
+period, and computes power at the typical corner (``typ_1p20V_25C``) in the
+functional mode, with parasitics extracted and the ports' loads and drivers
+from the constraints. The simulation has no cell delays, so glitch power
+is left out.
+
+The block's supply pins are its TopMetal1 straps, 2.2 um wide, which run
+north to south over the whole block, the keep-out included. VDD straps
+repeat every 75.6 um from x = 59.08 um and VSS straps every 75.6 um from
+x = 21.28 um, 24 and 25 of them. The rails reach the straps through via
+stacks, and TopMetal2 is left to the chip grid.
+
+The chip grid is expected on TopMetal2, running east to west over the
+block with one VDD and one VSS strap in every 100 um (VDD at
+y = 25 um + 100 um x n, VSS at y = 75 um + 100 um x n). Each chip strap
+lands by vias on every TopMetal1 strap of its own net that it crosses,
+which gives 384 landing points on VDD and 375 on VSS. The sign-off of
+static drop feeds the block at exactly these points (``make
+power-sources`` writes them), and holds each net within 3% of the supply.
+
+The table below gives the block's drop against the pitch of the chip grid,
+with the landing points found as above at each pitch. It takes the timer's
+default activity rather than the workload's, so its drops are read against
+its own row at 100 um.
+
+.. include:: handoff/ir_drop.rst
+
+The 3% is the block's own share. A chip grid that lands more sparsely
+lengthens the current's path along the TopMetal1 straps and raises the
+block's drop, and the drop of the chip grid itself adds to it. A chip that
+lands more sparsely than every 100 um must recheck the block's drop with
+its own landing points as sources.
+
 Bringing up the block
 ---------------------
 
@@ -76,9 +395,41 @@ writes over the ring, in this order: both copies of the pulse table and
 their energy shares while they are writable, the threshold and budget
 registers, ``CTRL`` with the carriers and ``CFR_EN``, then ``COMMIT`` with
 ``LOAD_THR``. The pulse table must have its centre tap at 16384 + j0, or
-cancelled peaks do not fall to the threshold. The SRAM contents are lost in
-a scan test and must be written again.
+cancelled peaks do not fall to the threshold.
 
 Burst timing upstream subtracts the constant latency of 91 ``clk_smp``
 cycles from the buffer read to the output, plus the buffer residency set by
 ``START_LEVEL``.
+
+Changes to the released layout
+------------------------------
+
+The flow ends in three stages that read the routed database. The ECO
+stage (``make eco``, ``flow/eco.tcl``) extracts the routed layout, reads
+the constraints of both modes on the extracted wires, repairs any setup,
+hold, slew, capacitance or fanout miss with incremental routing, and
+extracts again. The final stage (``make final``) then writes the database,
+DEF and netlist, and the GDS is merged from the DEF. Each stage reruns
+only when the checksum of its inputs changes. An edit to the ECO stage
+therefore reruns the ECO and final stages from the released routed
+database, and every earlier stage stays as released.
+
+A change is written into the ECO stage ahead of its repair, between
+``global_route -start_incremental`` and ``global_route -end_incremental``.
+The wires of every net whose pins change are removed
+(``odb::dbWire_destroy``), so that the incremental global route and the
+detailed route that follows rebuild them, and the stage's own repair and
+extraction run on the result.
+
+- A metal-only change can only reconnect cells that are already placed,
+  because the layout has no spare cells. The tie cells give constants.
+- A functional change adds cells in the place of filler cells, which
+  changes the base layers. No tool computes the patch. The changed RTL is
+  synthesized, the cells of the changed logic are created and connected by
+  database commands, and ``detailed_placement`` legalizes them before the
+  incremental route.
+
+After either kind the whole sign-off must run again, since its
+equivalence check compares the final netlist with the RTL, and ``make
+handoff`` refreshes every view. Neither kind of change has been tried on
+this block.

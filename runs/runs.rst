@@ -53,3 +53,12 @@ um2 without the SRAMs.
      - 0
      - 0
      - 747,765
+   * - `hand-off views <hand-off-views.rst>`_
+     - 810a980
+     - hand-off views
+     - +0.73 (sign-off)
+     - n/a
+     - +0.062 (sign-off)
+     - n/a
+     - n/a
+     - n/a

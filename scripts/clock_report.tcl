@@ -44,9 +44,20 @@ read_sdc [dict get [list func $::env(SDC_FILE) shift $::env(SHIFT_SDC_FILE)] $mo
 set_propagated_clock [all_clocks]
 source flow/schedule.tcl
 
+# rows of the hand-off schedule, written before the verdict so that a miss still shows there
+proc schedule_row {clock group pin count target mean least most verdict} {
+    global schedule mode
+    set times [lmap value [list $target $mean $least $most] {
+        if {$value eq "-"} { set value } else { format %.3f $value }
+    }]
+    puts $schedule [join [list $mode $clock $group $pin $count {*}$times $verdict] \t]
+}
+
 # every clock of the mode against the limits, the schedule in func only
 set misses {}
 set table [open $results/reports/clock_${corner}_$mode.txt w]
+set schedule [open $results/reports/schedule_${corner}_$mode.txt w]
+puts $schedule [join {mode clock group pin pins target_ns mean_ns earliest_ns latest_ns verdict} \t]
 puts $table [format "%-9s %-10s %6s %8s %8s %8s %9s %9s" clock group pins mean_ns min_ns max_ns target_ns verdict]
 foreach clock [lmap found [all_clocks] {get_name $found}] {
     set groups [schedule_groups $clock]
@@ -62,6 +73,7 @@ foreach clock [lmap found [all_clocks] {get_name $found}] {
         lappend misses "$clock: insertion [format %.3f $insertion] ns, skew [format %.3f [expr {$most - $least}]] ns"
     }
     puts $table [format "%-9s %-10s %6d %8.3f %8.3f %8.3f %9s %9s" $clock free $count $level $least $most "-" $verdict]
+    schedule_row $clock free - $count - $level $least $most $verdict
     if {$mode ne "func"} continue
     foreach {group target} [list read_data $level sram [expr {$level - $advance}]] {
         if {![llength [dict get $groups $group]]} continue
@@ -71,8 +83,19 @@ foreach clock [lmap found [all_clocks] {get_name $found}] {
             lappend misses "$clock $group: mean [format %.3f $mean] ns against [format %.3f $target] ns"
         }
         puts $table [format "%-9s %-10s %6d %8.3f %8.3f %8.3f %9.3f %9s" $clock $group $count $mean $least $most $target $verdict]
+        schedule_row $clock $group - $count $target $mean $least $most $verdict
+        if {$group ne "sram"} continue
+        set sram_pins {}
+        foreach pin [dict get $groups sram] {
+            dict set sram_pins [get_full_name $pin] $pin
+        }
+        foreach name [lsort -dictionary [dict keys $sram_pins]] {
+            set latency [pin_latency [dict get $sram_pins $name]]
+            schedule_row $clock sram_pin $name 1 $target $latency $latency $latency -
+        }
     }
 }
+close $schedule
 puts $table ""
 puts $table "insertion delay at most $insertion_limit ns, skew among free registers at most $skew_limit ns, schedule within $schedule_tolerance ns"
 puts $table "latency is the late arrival of the rising edge, derates included, $corner corner, $mode mode"

@@ -1,0 +1,98 @@
+# run as: tclsh scripts/handoff_schedule.tcl REPORTS DEF SCHEDULE TABLE
+lassign $argv reports def schedule_file table_file
+set layout $::env(LAYOUT_COMMIT)
+set views {slow_func fast_func slow_shift fast_shift}
+
+set reasons {
+    free {the reference L, mean latency of the registers outside the schedule, with an insertion of at most 2.7 ns and a skew of at most 0.6 ns}
+    read_data {clocked at L, so that the paths from the SRAM read data keep the full period}
+    sram {clocked ahead of the registers of its clock, so that read data gains the advance and the SRAM input hold of up to 1.07 ns is covered}
+    sram_pin {a clock pin of the group sram, whose mean the target binds}
+}
+
+# rows of each view; a view older than the layout is stale
+set rows {}
+set keys {}
+foreach view $views {
+    set file $reports/schedule_$view.txt
+    if {![file exists $file]} {
+        puts stderr "handoff schedule: $file is missing; run make clock-report"
+        exit 1
+    }
+    if {[file mtime $file] < [file mtime $def]} {
+        puts stderr "handoff schedule: $file is older than $def; run make clock-report"
+        exit 1
+    }
+    lassign [split $view _] corner mode
+    set in [open $file]
+    gets $in
+    while {[gets $in line] >= 0} {
+        lassign [split $line \t] row_mode clock group pin count target mean earliest latest verdict
+        set key [list $row_mode $clock $group $pin]
+        if {$key ni $keys} {
+            lappend keys $key
+        }
+        dict set rows $key $corner [list $count $target $mean $earliest $latest $verdict]
+    }
+    close $in
+}
+
+set out [open $schedule_file w]
+puts $out "# skew schedule of chabazite, measured on the routed layout of $layout"
+puts $out "# written by scripts/handoff_schedule.tcl from the clock report (scripts/clock_report.tcl)"
+puts $out "# latency: late arrival of the rising clock edge at the pin, derates included, parasitics extracted"
+puts $out "# at the corner; mean, earliest and latest are taken over the pins of the row, in ns"
+puts $out "# verdict: a group mean within 0.15 ns of its target; free registers within the insertion and skew limits"
+puts $out "#"
+foreach {group reason} $reasons {
+    puts $out [format "# %-9s %s" $group $reason]
+}
+puts $out ""
+set format "%-5s %-8s %-9s %-48s %5s %11s %9s %13s %11s %-7s %11s %9s %13s %11s %s"
+puts $out [format $format mode clock group pin pins \
+    slow_target slow_mean slow_earliest slow_latest verdict fast_target fast_mean fast_earliest fast_latest verdict]
+foreach key $keys {
+    set values {}
+    set count ""
+    foreach corner {slow fast} {
+        if {![dict exists $rows $key $corner]} {
+            puts stderr "handoff schedule: [join $key { }] is missing at the $corner corner"
+            exit 1
+        }
+        lassign [dict get $rows $key $corner] count target mean earliest latest verdict
+        lappend values $target $mean $earliest $latest $verdict
+    }
+    puts $out [format $format {*}$key $count {*}$values]
+}
+close $out
+
+# group means against their targets, for the integration notes
+set out [open $table_file w]
+puts $out ".. written by scripts/handoff_schedule.tcl (make handoff) from the clock report of the layout of $layout"
+puts $out ""
+puts $out ".. list-table:: clock latency by group, in ns, layout of $layout"
+puts $out "   :header-rows: 1"
+puts $out ""
+foreach heading {mode clock group pins "slow mean" "slow target" "fast mean" "fast target" verdict} {
+    puts $out [expr {$heading eq "mode" ? "   * - $heading" : "     - $heading"}]
+}
+foreach key $keys {
+    lassign $key mode clock group pin
+    if {$group eq "sram_pin"} continue
+    lassign [dict get $rows $key slow] count slow_target slow_mean - - slow_verdict
+    lassign [dict get $rows $key fast] - fast_target fast_mean - - fast_verdict
+    set missed [lmap {corner verdict} [list slow $slow_verdict fast $fast_verdict] {
+        if {$verdict eq "met"} continue
+        set corner
+    }]
+    set verdict [expr {[llength $missed] ? "missed at [join $missed { and }]" : "met"}]
+    set cells [list $mode $clock [string map {_ " "} $group] $count $slow_mean $slow_target $fast_mean $fast_target $verdict]
+    set cells [lmap cell $cells {
+        if {$cell eq "-"} { set cell "" } else { set cell }
+    }]
+    puts $out "   * - [lindex $cells 0]"
+    foreach cell [lrange $cells 1 end] {
+        puts $out [string trimright "     - $cell"]
+    }
+}
+close $out
