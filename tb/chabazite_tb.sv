@@ -9,7 +9,7 @@ module chabazite_tb;
   localparam real RING_RESET_NS = 100.0;
 
   localparam int ENTRIES = 65536;
-  localparam int SAMPLES = 65536;
+  localparam int SAMPLES = 262144;
   localparam int READ_EDGE = 3;
   localparam int OUTPUT_EDGE = 94;
   localparam int RING_LATENCY = 3;
@@ -43,6 +43,7 @@ module chabazite_tb;
   localparam int EVENT_LEAVE = 1;
   localparam int EVENT_RESUME = 2;
   localparam int EVENT_CONFIG = 3;
+  localparam int EVENT_HICCUP = 4;
 
   // ports
   logic clk_smp = 0;
@@ -113,6 +114,9 @@ module chabazite_tb;
   real ring_period = 20.0;
   real watchdog_ns = 2000000.0;
 
+  // extra clk cycles that a synchronizer may take, one where the simulation models metastability
+  int sync_slack = 0;
+
   function automatic void fail(string text);
     failures++;
     if (failures <= 12)
@@ -165,6 +169,8 @@ module chabazite_tb;
       seed = 1;
     if (!$value$plusargs("period_ns=%f", smp_period))
       smp_period = 6.944;
+    if (!$value$plusargs("sync_slack=%d", sync_slack))
+      sync_slack = 0;
     random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 1);
     void'(random_word());
     offset_mod = 0.5 + 5.0 * random_unit();
@@ -348,7 +354,7 @@ module chabazite_tb;
     for (int k = 0; k < 4; k++) begin
       string reason;
       reason = "";
-      if (!rst_mod_n && mod_assert_time >= mod_release_time && mod_reset_edges >= 3)
+      if (!rst_mod_n && mod_assert_time >= mod_release_time && mod_reset_edges >= 3 + sync_slack)
         reason = "rst_mod_n is asserted";
       if (rst_mod_n && mod_release_edges >= 1 && mod_release_edges <= 3)
         reason = "rst_mod_n was released less than three edges ago";
@@ -382,6 +388,7 @@ module chabazite_tb;
     longint underruns[4];
     int join_index[4];
     int joins[4];
+    bit hiccup[4];
 
     function new();
       for (int k = 0; k < 4; k++) begin
@@ -392,6 +399,7 @@ module chabazite_tb;
         underruns[k] = 0;
         join_index[k] = 0;
         joins[k] = 0;
+        hiccup[k] = 0;
       end
     endfunction
 
@@ -405,6 +413,7 @@ module chabazite_tb;
       copy.underruns = underruns;
       copy.join_index = join_index;
       copy.joins = joins;
+      copy.hiccup = hiccup;
       return copy;
     endfunction
   endclass
@@ -524,8 +533,29 @@ module chabazite_tb;
         item.edge_reference = smp_edges;
         item.low = longint'(smp_edges) + 1 - READ_EDGE;
         item.high = longint'(smp_edges) + 8 - READ_EDGE;
+        // a carrier whose disable is on its way may be left before it joins
+        item.optional = !datapath_enable[k];
         add_event(item);
+        if (start_entries() <= 2)
+          add_hiccups(k, item.low, item.high);
       end
+  endfunction
+
+  // Where the simulation lets the write pointer's synchronizer take a cycle more, a carrier that
+  // reads with one entry to spare or none may underrun once or twice more, each time slipping a sample.
+  function automatic void add_hiccups(int k, longint low, longint high);
+    if (sync_slack == 0)
+      return;
+    for (int h = 0; h < 2; h++) begin
+      event_t item;
+      item = blank_event(EVENT_HICCUP, $sformatf("extra underrun %0d of carrier %0d", h, k));
+      item.carrier = k;
+      item.optional = 1;
+      item.unique_match = 0;
+      item.low = low + 1;
+      item.high = high + 40;
+      add_event(item);
+    end
   endfunction
 
   function automatic void accept(int k);
@@ -557,6 +587,7 @@ module chabazite_tb;
       item.low = longint'(smp_edges) + 1 - READ_EDGE;
       item.high = longint'(smp_edges) + 8 - READ_EDGE;
       add_event(item);
+      add_hiccups(k, item.low, item.high);
     end
 
     segment_count[k]++;
@@ -577,6 +608,11 @@ module chabazite_tb;
       value_q[k] = 0;
       if (!state.joined[k])
         continue;
+      if (state.hiccup[k]) begin
+        state.hiccup[k] = 0;
+        state.underruns[k]++;
+        continue;
+      end
       if (state.gap_index[k] >= 0 && state.read_index[k] >= state.gap_index[k]) begin
         state.underruns[k]++;
         continue;
@@ -619,6 +655,9 @@ module chabazite_tb;
       end
       EVENT_RESUME: begin
         state.gap_index[item.carrier] = -1;
+      end
+      EVENT_HICCUP: begin
+        state.hiccup[item.carrier] = 1;
       end
       EVENT_CONFIG: begin
         cfr_config values;
@@ -731,6 +770,8 @@ module chabazite_tb;
       group_choice[g] = events[e].low;
       if (events[e].kind == EVENT_JOIN && events[e].low + 3 <= events[e].high)
         group_choice[g] = events[e].low + 3;
+      if (events[e].kind == EVENT_HICCUP)
+        group_choice[g] = -2;
     end
     for (int sweep = 0; sweep < 6; sweep++) begin
       bit changed;
@@ -758,10 +799,53 @@ module chabazite_tb;
       end
       if (trial_error(horizon) == 0)
         return 1;
-      if (!changed && sweep > 0)
+      if (!changed && sweep > 0 && !move_pairs(horizon))
         return 0;
     end
     return 0;
+  endfunction
+
+  // An extra underrun right behind a join or resume looks, one event at a time, like a join or resume
+  // a sample later, so it is also moved together with that join or resume. 1 where the error fell.
+  function automatic bit move_pairs(longint horizon);
+    longint current;
+    bit moved;
+    current = trial_error(horizon);
+    moved = 0;
+    foreach (group[h]) begin
+      if (events[group[h]].kind != EVENT_HICCUP)
+        continue;
+      foreach (group[g]) begin
+        longint best_error;
+        longint best_h;
+        longint best_g;
+        if (events[group[g]].carrier != events[group[h]].carrier ||
+            !(events[group[g]].kind inside {EVENT_JOIN, EVENT_RESUME}))
+          continue;
+        best_error = current;
+        best_h = group_choice[h];
+        best_g = group_choice[g];
+        for (longint candidate_g = events[group[g]].low; candidate_g <= events[group[g]].high; candidate_g++)
+          for (longint candidate_h = events[group[h]].low; candidate_h <= events[group[h]].high + 1; candidate_h++) begin
+            longint error;
+            group_choice[g] = candidate_g;
+            group_choice[h] = (candidate_h > events[group[h]].high) ? -2 : candidate_h;
+            error = trial_error(horizon);
+            if (error < best_error) begin
+              best_error = error;
+              best_h = group_choice[h];
+              best_g = group_choice[g];
+            end
+          end
+        group_choice[h] = best_h;
+        group_choice[g] = best_g;
+        if (best_error < current) begin
+          current = best_error;
+          moved = 1;
+        end
+      end
+    end
+    return moved;
   endfunction
 
   function automatic void search(int level, longint horizon);
@@ -890,16 +974,16 @@ module chabazite_tb;
       end
       events[e].resolved = 1;
       events[e].at = group_first[g];
-      if (events[e].kind == EVENT_JOIN) begin
+      if (events[e].at == -2) begin
+        note($sformatf("%s did not take effect", events[e].name));
+      end else if (events[e].kind == EVENT_JOIN) begin
         int delay;
         delay = int'(events[e].at + READ_EDGE - events[e].edge_reference);
         note($sformatf("%s at sample %0d, %0d clk_smp edges after its start level was written to the buffer",
                        events[e].name, events[e].at, delay));
-        if (delay < 2 || delay > 4)
-          fail($sformatf("%s: first read %0d clk_smp edges after the write of its start level, not 2 to 4",
-                         events[e].name, delay));
-      end else if (events[e].at == -2) begin
-        note($sformatf("%s did not take effect", events[e].name));
+        if (delay < 2 || delay > 4 + sync_slack)
+          fail($sformatf("%s: first read %0d clk_smp edges after the write of its start level, not 2 to %0d",
+                         events[e].name, delay, 4 + sync_slack));
       end else begin
         note($sformatf("%s at sample %0d", events[e].name, events[e].at));
       end
@@ -970,6 +1054,7 @@ module chabazite_tb;
   // composite output
 
   int first_valid_edge = -1;
+  int epoch_delay = 0;
   int output_count_window = 0;
 
   always @(negedge clk_smp) begin
@@ -980,15 +1065,25 @@ module chabazite_tb;
         fail($sformatf("out_data is %h while out_valid is low", out_data));
     end
     if (!rst_smp_n) begin
-      if (smp_reset_edges >= 3 && out_valid !== 1'b0 && smp_released)
+      if (smp_reset_edges >= 3 + sync_slack && out_valid !== 1'b0 && smp_released)
         fail("out_valid is high while rst_smp_n is asserted");
       if (out_valid === 1'b1 && smp_released && smp_edges >= OUTPUT_EDGE)
         record_output();
     end else if (smp_released) begin
       if (smp_edges < OUTPUT_EDGE && out_valid !== 1'b0)
         fail($sformatf("out_valid is high at clk_smp edge %0d after release", smp_edges));
-      if (smp_edges >= OUTPUT_EDGE && out_valid !== 1'b1)
+      // a reset synchronizer that releases late moves the whole epoch, events already placed too
+      if (smp_edges >= OUTPUT_EDGE && out_valid !== 1'b1 && first_valid_edge < 0 && epoch_delay < sync_slack) begin
+        smp_edges--;
+        epoch_delay++;
+        foreach (events[e]) begin
+          events[e].low--;
+          events[e].high--;
+          events[e].edge_reference--;
+        end
+      end else if (smp_edges >= OUTPUT_EDGE && out_valid !== 1'b1) begin
         fail($sformatf("out_valid is low at clk_smp edge %0d after release", smp_edges));
+      end
       if (out_valid === 1'b1 && first_valid_edge < 0)
         first_valid_edge = smp_edges;
       if (out_valid === 1'b1)
@@ -1020,6 +1115,7 @@ module chabazite_tb;
       note($sformatf("%0d output samples left unchecked at rst_smp_n", observed_count - checked));
     epoch++;
     smp_edges = 0;
+    epoch_delay = 0;
     observed_count = 0;
     checked = 0;
     pushed = 0;
@@ -1149,7 +1245,7 @@ module chabazite_tb;
       ring_reset_edges++;
       if (ring_reset_edges >= 3)
         ring_judged = 1;
-      if (ring_reset_edges >= 3 && ring_out_valid !== 1'b0 && smp_released)
+      if (ring_reset_edges >= 3 + sync_slack && ring_out_valid !== 1'b0 && smp_released)
         fail("ring_out_valid is high while rst_ring_n is asserted");
     end
 
@@ -1170,7 +1266,7 @@ module chabazite_tb;
     item.cycle = ring_cycles;
     item.frame = frame;
     item.header = header;
-    item.lossy = !rst_ring_n || ring_cycles < ring_release_cycle + 3;
+    item.lossy = !rst_ring_n || ring_cycles < ring_release_cycle + 3 + sync_slack;
     if (expect_out)
       ring_pending.push_back(item);
   endtask
@@ -1960,6 +2056,13 @@ module chabazite_tb;
   task automatic run_reset_sweep_config();
     int value;
     cfr_config saved;
+    real ring_reset_ns;
+    real smp_reset_ns;
+    // shorter pulses only to show that a check catches them
+    if (!$value$plusargs("ring_reset_ns=%f", ring_reset_ns))
+      ring_reset_ns = RING_RESET_NS;
+    if (!$value$plusargs("smp_reset_ns=%f", smp_reset_ns))
+      smp_reset_ns = SMP_RESET_NS;
     set_amplitudes(5200.0, 5000.0, 5100.0, 0.0);
     reset_mirror();
     for (int k = 0; k < 4; k++)
@@ -1985,7 +2088,7 @@ module chabazite_tb;
         begin
           repeat (offset) @(posedge clk_ring);
           wait_ns(19.0 * random_unit());
-          pulse_ring_reset(RING_RESET_NS);
+          pulse_ring_reset(ring_reset_ns);
         end
       join
       wait_ns(200.0);
@@ -2008,7 +2111,7 @@ module chabazite_tb;
         begin
           repeat (offset) @(posedge clk_smp);
           wait_ns(6.0 * random_unit());
-          pulse_smp_reset(SMP_RESET_NS);
+          pulse_smp_reset(smp_reset_ns);
         end
       join
       release_checker(1);
@@ -2019,12 +2122,66 @@ module chabazite_tb;
       expect_register(REG_THR_INIT, mirror[REG_THR_INIT], "THR_INIT after rst_smp_n");
       wait_status('h22, 'h02, 1000.0, "after rst_smp_n");
     end
+
+    // STATUS bit 5 while rst_smp_n holds the reload back, then until the reload is in; the
+    // reload may start only once the release has passed the reset synchronizers
+    fork
+      pulse_smp_reset(1000.0);
+      begin
+        wait_ns(500.0);
+        ring_read(REG_STATUS, value);
+        if (value[5] !== 1'b1)
+          fail($sformatf("STATUS %h while rst_smp_n holds the reload back", value));
+      end
+    join
+    begin
+      int frames[$];
+      real edges[$];
+      int frame;
+      logic [15:0] header;
+      logic [15:0] returned;
+      real released;
+      real fallen;
+      released = smp_release_time;
+      for (int i = 0; i < 14; i++) begin
+        ring_send(0, 0, REG_STATUS, random_word(), frame);
+        frames.push_back(frame);
+        edges.push_back($realtime + ring_period / 2.0);
+      end
+      fallen = -1.0;
+      foreach (frames[f]) begin
+        ring_collect(frames[f], header, returned);
+        void'(header_ok({1'b0, 5'd0, 10'(REG_STATUS)}, header, 0, "STATUS read after rst_smp_n"));
+        if (returned[5] === 1'b1 && fallen >= 0.0)
+          fail($sformatf("STATUS bit 5 set again %0.0f ns after rst_smp_n", edges[f] - released));
+        if (returned[5] === 1'b1 && edges[f] - released >= 300.0 + 3.0 * ring_period + 3.0 * smp_period)
+          fail($sformatf("STATUS bit 5 still set %0.0f ns after rst_smp_n", edges[f] - released));
+        if (returned[5] !== 1'b1 && fallen < 0.0)
+          fallen = edges[f] - released;
+      end
+      if (fallen < 0.0)
+        fail("STATUS bit 5 never fell after rst_smp_n");
+      else
+        note($sformatf("STATUS bit 5 fell %0.0f ns after the release of rst_smp_n", fallen));
+    end
+    release_checker(1);
+    wait_joined(4'b0011, 4000.0);
+    wait_ns(300.0);
     quiet_counters("end of the sweep");
   endtask
 
   task automatic run_reset_sweep_crossing();
     int joins_before[4];
     cfr_config saved;
+    real mod_reset_ns;
+    real ring_reset_ns;
+    real smp_reset_ns;
+    if (!$value$plusargs("mod_reset_ns=%f", mod_reset_ns))
+      mod_reset_ns = MOD_RESET_NS;
+    if (!$value$plusargs("ring_reset_ns=%f", ring_reset_ns))
+      ring_reset_ns = RING_RESET_NS;
+    if (!$value$plusargs("smp_reset_ns=%f", smp_reset_ns))
+      smp_reset_ns = SMP_RESET_NS;
     set_amplitudes(4500.0, 4140.0, 4320.0, 3960.0);
     start_run();
     program_plan('h3400, 0, 4'b1111);
@@ -2036,7 +2193,7 @@ module chabazite_tb;
         joins_before[k] = stream.joins[k];
       @(posedge clk_smp);
       wait_ns(offset * 3.0 * smp_period / 24.0);
-      pulse_mod_reset(MOD_RESET_NS);
+      pulse_mod_reset(mod_reset_ns);
       wait_rejoined(4'b1111, joins_before, 4000.0);
       wait_ns(200.0 * random_unit());
     end
@@ -2047,7 +2204,7 @@ module chabazite_tb;
       saved = model.settings.clone();
       repeat (offset) @(posedge clk_ring);
       wait_ns(19.0 * random_unit());
-      pulse_ring_reset(RING_RESET_NS);
+      pulse_ring_reset(ring_reset_ns);
       wait_ns(100.0);
       reset_mirror();
       wait_ns(1000.0);
@@ -2060,7 +2217,7 @@ module chabazite_tb;
     for (int offset = 0; offset < 8; offset++) begin
       @(posedge clk_ring);
       wait_ns(offset * 60.0 + 19.0 * random_unit());
-      pulse_smp_reset(SMP_RESET_NS);
+      pulse_smp_reset(smp_reset_ns);
       release_checker(1);
       wait_joined(4'b1111, 4000.0);
       quiet_counters($sformatf("rst_smp_n %0d", offset));
@@ -2137,6 +2294,346 @@ module chabazite_tb;
     ring_write(REG_TABLE + copy * 128 + tap, value_q, expect_rejected);
     if (!expect_rejected)
       model.set_tap(copy, tap, int'(signed'(16'(value_i))), int'(signed'(16'(value_q))));
+  endtask
+
+  // clk_smp edge that reads sample n, and the last sample read by a given time
+  function automatic real sample_read_time(longint n);
+    return smp_edge_time + real'(n + READ_EDGE - smp_edges) * smp_period;
+  endfunction
+
+  function automatic longint sample_read_by(real moment);
+    return longint'(smp_edges) - READ_EDGE + longint'($floor((moment - smp_edge_time) / smp_period));
+  endfunction
+
+  real timed_write_time;
+
+  // COMMIT or SWAP with STATUS reads right behind it. Bit 5 must be set at the first read and
+  // clear within 0.3 us of the write, and the load must show in the output by then.
+  task automatic timed_transfer(bit swap, int options, int writes = 1, bit unique_load = 0);
+    int frames[$];
+    real edges[$];
+    bit is_write[$];
+    int frame;
+    logic [15:0] header;
+    logic [15:0] returned;
+    cfr_config values;
+    real first_write;
+    real last_write;
+    real cleared;
+    bit pending;
+    longint low;
+    string what;
+    if (swap)
+      what = "SWAP";
+    else
+      what = "COMMIT";
+    values = mirror_settings();
+
+    // the first data word reaches the node 40 ns after this clk_ring edge
+    @(posedge clk_ring);
+    first_write = $realtime + 2.0 * ring_period;
+    timed_write_time = first_write;
+    low = sample_now() + 1;
+    for (int w = 0; w < writes; w++) begin
+      event_t item;
+      event_settings.push_back(values);
+      item = blank_event(EVENT_CONFIG, $sformatf("timed %s transfer", what));
+      item.settings_index = event_settings.size() - 1;
+      item.load_threshold = (options & LOAD_THR) != 0;
+      item.clear = (options & CLEAR) != 0;
+      item.arm_swap = swap && w == 0;
+      item.low = low;
+      item.high = sample_read_by(first_write + 300.0 * writes) + 1;
+      item.unique_match = unique_load;
+      add_event(item);
+    end
+    last_transfer.copy_from(values);
+    follow_enables(values, 400.0);
+
+    for (int w = 0; w < writes; w++) begin
+      ring_send(1, 0, swap ? REG_SWAP : REG_COMMIT, options | (swap ? 1 : 0), frame);
+      last_write = $realtime + ring_period / 2.0;
+      frames.push_back(frame);
+      edges.push_back(last_write);
+      is_write.push_back(1);
+      ring_send(0, 0, REG_STATUS, random_word(), frame);
+      frames.push_back(frame);
+      edges.push_back($realtime + ring_period / 2.0);
+      is_write.push_back(0);
+    end
+    for (int i = 0; i < 2 + 8 * writes; i++) begin
+      ring_send(0, 0, REG_STATUS, random_word(), frame);
+      frames.push_back(frame);
+      edges.push_back($realtime + ring_period / 2.0);
+      is_write.push_back(0);
+    end
+    if (edges[0] < first_write - 0.5 || edges[0] > first_write + 0.5)
+      fail($sformatf("%s reached the node at %0.3f ns, not at %0.3f ns", what, edges[0], first_write));
+
+    pending = 1;
+    cleared = -1.0;
+    foreach (frames[f]) begin
+      real elapsed;
+      ring_collect(frames[f], header, returned);
+      if (is_write[f]) begin
+        void'(header_ok({1'b1, 5'd0, 10'(swap ? REG_SWAP : REG_COMMIT)}, header, 0, what));
+        if (returned !== 16'(options | (swap ? 1 : 0)))
+          fail($sformatf("%s: data word returned %h", what, returned));
+        continue;
+      end
+      void'(header_ok({1'b0, 5'd0, 10'(REG_STATUS)}, header, 0, $sformatf("STATUS read behind %s", what)));
+      elapsed = edges[f] - first_write;
+      if (f == 1 && returned[5] !== 1'b1)
+        fail($sformatf("STATUS bit 5 is clear right behind %s (%h)", what, returned));
+      if (returned[5] === 1'b1 && elapsed >= 300.0 * writes)
+        fail($sformatf("STATUS bit 5 still set %0.0f ns after %s", elapsed, what));
+      if (returned[5] === 1'b1 && !pending && edges[f] > last_write)
+        fail($sformatf("STATUS bit 5 set again %0.0f ns after %s", elapsed, what));
+      if (returned[5] !== 1'b1 && pending && edges[f] > last_write) begin
+        pending = 0;
+        cleared = elapsed;
+      end
+    end
+    if (pending)
+      fail($sformatf("STATUS bit 5 never cleared after %s", what));
+    else
+      note($sformatf("%s transfers: %0d, STATUS bit 5 fell %0.0f to %0.0f ns after the write", what, writes,
+                     cleared - 2.0 * ring_period, cleared));
+  endtask
+
+  // A second SWAP swept one clk_ring edge at a time across the end of an armed swap, which takes
+  // effect at the start flag of sample n, read at edge E. A SWAP that reaches the node before E arms
+  // nothing. One that reaches it three clk_smp and three clk_ring cycles after E or later must arm,
+  // since the node can learn of the swap only through the composite register and a synchronizer.
+  task automatic swap_window();
+    int offsets[$];
+    real settle;
+    int status;
+    int copy;
+    bit armed;
+    int wrong;
+    settle = 3.0 * smp_period + 3.0 * ring_period;
+    for (int offset = -4; offset <= 12; offset++)
+      offsets.push_back(offset);
+
+    // edges 4 and 5 again, where the last report may still show the swap armed
+    repeat (4) begin
+      offsets.push_back(4);
+      offsets.push_back(5);
+    end
+    ring_read(REG_STATUS, status);
+    copy = status[1];
+    armed = status[0];
+    if (armed)
+      fail("a swap is armed before the window sweep");
+    wrong = 0;
+
+    foreach (offsets[trial]) begin
+      int offset;
+      int frames[$];
+      real edges[$];
+      bit is_swap[$];
+      int frame;
+      logic [15:0] header;
+      logic [15:0] returned;
+      longint n;
+      real swap_time;
+      real target;
+      real stream_start;
+      real write_time;
+      real shown_after;
+      real shown_before;
+      real delay;
+      event_t item;
+      cfr_config values;
+      string name;
+      bit now_armed;
+      offset = offsets[trial];
+
+      if (!armed) begin
+        timed_transfer(1, 0);
+        armed = 1;
+      end
+      n = sample_now() + 300 + random_range(0, 15);
+      place_at_sample(n, 300, 300, 1);
+      wait_sample(n - 60);
+      wait_ns(0.5);
+
+      // the chosen edge, with four reads ahead of it
+      swap_time = sample_read_time(n);
+      target = ring_edge_time + ring_period * ($floor((swap_time - ring_edge_time) / ring_period) + 1.0 + offset);
+      stream_start = target - 10.0 * ring_period;
+      if (stream_start <= $realtime) begin
+        fail("window sweep: no time left before the chosen edge");
+        continue;
+      end
+      do
+        @(posedge clk_ring);
+      while ($realtime < stream_start - 1.0);
+
+      values = mirror_settings();
+      name = $sformatf("second SWAP %0d, edge %0d", trial, offset);
+      for (int i = 0; i < 21; i++) begin
+        if (i == 4) begin
+          event_settings.push_back(values);
+          item = blank_event(EVENT_CONFIG, name);
+          item.settings_index = event_settings.size() - 1;
+          item.low = sample_read_by(target) + 2;
+          item.high = item.low + samples_in(800.0);
+          item.unique_match = 0;
+          add_event(item);
+          last_transfer.copy_from(values);
+          ring_send(1, 0, REG_SWAP, 1, frame);
+        end else begin
+          ring_send(0, 0, REG_STATUS, random_word(), frame);
+        end
+        frames.push_back(frame);
+        edges.push_back($realtime + ring_period / 2.0);
+        is_swap.push_back(i == 4);
+      end
+      write_time = edges[4];
+      delay = write_time - swap_time;
+      if (write_time < target - 1.0 || write_time > target + 1.0)
+        fail($sformatf("window sweep: SWAP reached the node at %0.3f ns, not at %0.3f ns", write_time, target));
+
+      // the active copy in STATUS, and bit 5 behind the SWAP
+      shown_before = -1.0e9;
+      shown_after = 1.0e9;
+      foreach (frames[f]) begin
+        real leaves;
+        ring_collect(frames[f], header, returned);
+        if (is_swap[f]) begin
+          void'(header_ok({1'b1, 5'd0, 10'(REG_SWAP)}, header, 0, name));
+          continue;
+        end
+        void'(header_ok({1'b0, 5'd0, 10'(REG_STATUS)}, header, 0, $sformatf("STATUS read near %s", name)));
+        leaves = edges[f] + 2.0 * ring_period;
+        if (returned[1] === 1'(copy))
+          shown_before = edges[f] - swap_time;
+        else if (shown_after > 1.0e8)
+          shown_after = edges[f] - swap_time;
+        if (returned[1] !== 1'(copy) && leaves < swap_time)
+          fail($sformatf("%s: STATUS shows the swap %0.0f ns before it took effect", name, swap_time - leaves));
+        if (returned[1] === 1'(copy) && leaves > swap_time + 500.0 + 3.0 * smp_period)
+          fail($sformatf("%s: STATUS still shows copy %0d %0.0f ns after the swap", name, copy, leaves - swap_time));
+        if (f == 5 && returned[5] !== 1'b1)
+          fail($sformatf("%s: STATUS bit 5 is clear right behind the SWAP", name));
+        if (f > 4 && returned[5] === 1'b1 && edges[f] - write_time >= 300.0)
+          fail($sformatf("%s: STATUS bit 5 still set %0.0f ns after the SWAP", name, edges[f] - write_time));
+        if (f < 4 && returned[5] !== 1'b0)
+          fail($sformatf("%s: STATUS bit 5 set before the SWAP", name));
+      end
+
+      // outcome, once the SWAP's transfer and a report after it are in
+      if ($realtime < write_time + 800.0)
+        wait_ns(write_time + 800.0 - $realtime);
+      ring_read(REG_STATUS, status);
+      now_armed = status[0];
+      if (status[1] == copy)
+        fail($sformatf("%s: the armed swap never took effect (STATUS %h)", name, status));
+      if (delay < 0.0 && now_armed) begin
+        fail($sformatf("%s: a SWAP %0.1f ns before the swap took effect armed a second swap", name, -delay));
+        wrong++;
+      end
+      if (delay >= settle && !now_armed) begin
+        fail($sformatf("%s: a SWAP %0.1f ns after the swap took effect armed nothing", name, delay));
+        wrong++;
+      end
+      note($sformatf("%s: SWAP %0.1f ns after the swap, armed %0d, STATUS showed the swap from %0.0f to %0.0f ns after it",
+                     name, delay, now_armed, shown_before, shown_after));
+
+      // the model arms as the node did, the rule above judges it
+      begin
+        bit found;
+        found = 0;
+        foreach (events[e])
+          if (events[e].name == name && !events[e].resolved) begin
+            events[e].arm_swap = now_armed;
+            found = 1;
+          end
+        if (!found)
+          fail($sformatf("%s was located before its outcome was read", name));
+      end
+      copy = 1 - copy;
+      armed = now_armed;
+    end
+
+    // the last arm, if any, swaps back
+    if (armed) begin
+      longint n;
+      n = sample_now() + 300;
+      place_at_sample(n, 300, 300, 1);
+      wait_sample(n);
+      copy = 1 - copy;
+      wait_status('h03, copy << 1, 1000.0, "after the window sweep");
+    end
+    note($sformatf("window sweep: %0d SWAPs, %0d with the wrong outcome", offsets.size(), wrong));
+  endtask
+
+  // A swap armed before rst_smp_n is armed again by the reload, so a SWAP written while the reset
+  // holds the clk_smp side must not arm a second one: after the next start flag no swap is armed.
+  task automatic swap_across_reset();
+    int status;
+    int copy;
+    int frame;
+    logic [15:0] header;
+    logic [15:0] returned;
+    longint n;
+    timed_transfer(1, 0);
+    wait_ns(1000.0);
+    ring_read(REG_STATUS, status);
+    copy = status[1];
+    if (status[0] !== 1'b1)
+      fail($sformatf("STATUS %h with a swap armed before rst_smp_n", status));
+
+    fork
+      pulse_smp_reset(600.0);
+      begin
+        wait_ns(250.0);
+        ring_send(1, 0, REG_SWAP, 1, frame);
+        if (rst_smp_n !== 1'b0)
+          fail("the SWAP under rst_smp_n came after the release");
+        ring_collect(frame, header, returned);
+        void'(header_ok({1'b1, 5'd0, 10'(REG_SWAP)}, header, 0, "SWAP under rst_smp_n"));
+      end
+    join
+    release_checker(1);
+    wait_joined(4'b0011, 4000.0);
+    wait_ns(300.0);
+
+    // one swap, then none
+    for (int flag = 0; flag < 2; flag++) begin
+      n = sample_now() + 300;
+      place_at_sample(n, 300, 300, 1);
+      wait_sample(n);
+      wait_ns(1000.0);
+      ring_read(REG_STATUS, status);
+      if (status[1] !== 1'(1 - copy) || status[0] !== 1'b0)
+        fail($sformatf("STATUS %h after start flag %0d behind a SWAP under rst_smp_n, copy %0d was active before",
+                       status, flag, copy));
+    end
+  endtask
+
+  // Two SWAPs one frame apart while every sample carries a start flag. The first swap takes effect
+  // before the second SWAP's transfer can load, so a second arm would swap straight back.
+  task automatic swap_behind_swap();
+    logic [32:0] flags[$];
+    int status;
+    int copy;
+    longint n;
+    ring_read(REG_STATUS, status);
+    copy = status[1];
+    n = sample_now() + 300;
+    for (int i = 0; i < 200; i++)
+      flags.push_back(sample_entry(300, 300, 1));
+    place_samples(0, entry_of_sample(0, n), flags);
+    wait_sample(n + 20);
+    timed_transfer(1, 0, 2);
+    wait_sample(n + 200);
+    wait_ns(1000.0);
+    ring_read(REG_STATUS, status);
+    if (status[1] !== 1'(1 - copy) || status[0] !== 1'b0)
+      fail($sformatf("STATUS %h after two SWAPs one frame apart, copy %0d was active before", status, copy));
   endtask
 
   task automatic run_swap();
@@ -2240,6 +2737,11 @@ module chabazite_tb;
       place_at_sample(n, -16000 - 2000 * p, 12000);
       wait_output(n + 70);
     end
+
+    // SWAP at the end of an armed swap, right behind another, and under rst_smp_n
+    swap_window();
+    swap_behind_swap();
+    swap_across_reset();
 
     // CLEAR
     transfer(0, CLEAR);
@@ -2498,11 +3000,153 @@ module chabazite_tb;
     carrier_drive[k] = 1;
   endtask
 
+  // read whose data word leaves the node at the returned time
+  task automatic timed_read(int address, output int value, output real leaves);
+    int frame;
+    logic [15:0] header;
+    logic [15:0] returned;
+    ring_send(0, 0, address, random_word(), frame);
+    leaves = $realtime + ring_period / 2.0 + 2.0 * ring_period;
+    ring_collect(frame, header, returned);
+    void'(header_ok({1'b0, 5'd0, 10'(address)}, header, 0, $sformatf("read of %03h", address)));
+    value = returned;
+  endtask
+
+  // All four carriers stall until their underrun counters saturate. While every read of a carrier
+  // is an underrun, a count tells the sample behind which the snapshot was taken, so each read
+  // gives the age of the snapshot. The count is taken to follow the read of a sample within three
+  // clk_smp cycles.
+  task automatic saturate_underruns();
+    longint first[4];
+    int base[4];
+    real oldest;
+    real youngest;
+    real limit;
+    real cleared;
+    int reads;
+    int value;
+    int status;
+    real leaves;
+
+    for (int k = 0; k < 4; k++)
+      base[k] = int'(stream.underruns[k]);
+    @(negedge clk_mod);
+    for (int k = 0; k < 4; k++)
+      carrier_drive[k] = 0;
+    @(posedge clk_mod);
+    @(negedge clk_mod);
+    for (int k = 0; k < 4; k++) begin
+      stream.gap_index[k] = accepted_count[k];
+      resume_pending[k] = 1;
+    end
+
+    // first underrun of each carrier, from the model
+    limit = $realtime + 20000.0;
+    forever begin
+      bit all;
+      all = 1;
+      for (int k = 0; k < 4; k++)
+        if (stream.underruns[k] <= base[k])
+          all = 0;
+      if (all || $realtime > limit)
+        break;
+      @(posedge clk_smp);
+    end
+    for (int k = 0; k < 4; k++) begin
+      first[k] = pushed - (stream.underruns[k] - base[k]);
+      note($sformatf("carrier %0d underruns from sample %0d", k, first[k]));
+    end
+
+    // snapshot age on the way up
+    reads = 0;
+    oldest = -1.0e9;
+    youngest = 1.0e9;
+    while (base[0] + sample_read_by($realtime) - first[0] + 1 < 'hFFFF + 2000 && !checker_dead) begin
+      int k;
+      int counted;
+      real age;
+      k = reads % 4;
+      wait_ns(3000.0);
+      timed_read(REG_UNDERRUNS + k, value, leaves);
+      reads++;
+      counted = value - base[k];
+      if (value == 'hFFFF) begin
+        if (base[k] + sample_read_by(leaves) - first[k] + 1 < 'hFFFF)
+          fail($sformatf("UNDERRUNS%0d reads FFFF after %0d underruns", k, sample_read_by(leaves) - first[k] + 1));
+        continue;
+      end
+      if (counted <= 0 || sample_read_time(first[k] + counted - 1) > leaves) begin
+        fail($sformatf("UNDERRUNS%0d reads %0d, more than the underruns read by then", k, value));
+        continue;
+      end
+      age = leaves - sample_read_time(first[k] + counted) - 3.0 * smp_period;
+      if (age > 500.0)
+        fail($sformatf("UNDERRUNS%0d reads %0d, a snapshot at least %0.0f ns old", k, value, age));
+      if (age > oldest)
+        oldest = age;
+      if (age < youngest)
+        youngest = age;
+    end
+    note($sformatf("%0d UNDERRUNS reads on the way up, snapshots at least %0.0f to %0.0f ns old", reads, youngest, oldest));
+
+    // saturated, and held there
+    for (int round = 0; round < 2; round++) begin
+      for (int k = 0; k < 4; k++) begin
+        timed_read(REG_UNDERRUNS + k, value, leaves);
+        if (value != 'hFFFF)
+          fail($sformatf("UNDERRUNS%0d reads %h after %0d underruns", k, value, sample_read_by(leaves) - first[k] + 1));
+      end
+      ring_read(REG_STATUS, status);
+      if (status[11:8] != 4'b1111)
+        fail($sformatf("STATUS %h with every carrier underrunning", status));
+      wait_ns(20000.0);
+    end
+    note($sformatf("UNDERRUNS0 to 3 read FFFF after %0d underruns", sample_read_by($realtime) - first[0] + 1));
+
+    // CLEAR while the underruns go on: counting restarts from the load, which lies in the 0.3 us
+    // after the write
+    timed_transfer(0, CLEAR);
+    cleared = timed_write_time;
+    for (int round = 0; round < 2; round++)
+      for (int k = 0; k < 4; k++) begin
+        longint most;
+        longint least;
+        timed_read(REG_UNDERRUNS + k, value, leaves);
+        most = sample_read_by(leaves) - sample_read_by(cleared);
+        least = sample_read_by(leaves - 500.0 - 3.0 * smp_period) - sample_read_by(cleared + 300.0);
+        if (value > most || value < least)
+          fail($sformatf("UNDERRUNS%0d reads %0d %0.0f ns after CLEAR, not %0d to %0d", k, value, leaves - cleared,
+                         (least < 0) ? 0 : least, most));
+        if (round == 1)
+          wait_ns(1000.0);
+      end
+
+    // carriers resume one at a time, so that each resume is located apart, then the counters clear
+    for (int k = 0; k < 4; k++) begin
+      carrier_drive[k] = 1;
+      wait_ns(4000.0);
+    end
+    transfer(0, CLEAR);
+    check_counters("after saturation and CLEAR");
+  endtask
+
   task automatic run_underrun();
-    set_amplitudes(3000.0, 3000.0, 0.0, 0.0);
+    set_amplitudes(3000.0, 3000.0, 1500.0, 1500.0);
     start_run();
-    program_plan('h3800, 0, 4'b0011);
+    program_plan('h3800, 0, 4'b1111);
     wait_ns(2000.0);
+
+    // transfer times, with carrier 3 leaving at the load of the first
+    write_ctrl(1, 0, 4'b0111);
+    timed_transfer(0, 0, 1, 1);
+    wait_ns(2500.0);
+    write_ctrl(1, 0, 4'b1111);
+    timed_transfer(0, 0);
+    wait_joined(4'b1000, 4000.0);
+    ring_write(REG_THR_INIT, 'h3600);
+    timed_transfer(0, LOAD_THR);
+    timed_transfer(0, 0, 2);
+    wait_ns(1000.0);
 
     // long stall
     stall(1, 4000.0);
@@ -2519,6 +3163,9 @@ module chabazite_tb;
     // CLEAR
     transfer(0, CLEAR);
     check_counters("after CLEAR");
+
+    // saturation
+    saturate_underruns();
   endtask
 
   // one process per run, so that each is compiled apart from the others
