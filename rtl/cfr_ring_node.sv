@@ -140,6 +140,8 @@ module cfr_ring_node #(
   logic                 swap_started;
   logic [1:0]           swap_sequence;
   logic [1:0]           copy_writable;
+  logic                 swap_armed_ring;
+  logic                 armed_seen;
 
   // status report, ring side
   logic                 report_request;
@@ -359,6 +361,17 @@ module cfr_ring_node #(
     end
   end
 
+  // A swap counts as armed from its SWAP until the clk_smp side has taken it. The armed state comes
+  // through its own synchronizer, because the last status report lags that side by up to one report.
+  cfr_sync u_sync_armed (
+    .clk   (clk_ring),
+    .rst_n (ring_rst_n),
+    .d     (swap_armed),
+    .q     (swap_armed_ring)
+  );
+
+  assign armed_seen = swap_waiting | swap_armed_ring;
+
   // commit and swap requests, one more transfer is queued while one is in progress.
   // a swap written while one is armed or waiting for its report commits without arming
   assign commit_now = write_now & ((frame_address == ADDRESS_COMMIT) | ((frame_address == ADDRESS_SWAP) & port_word[0]));
@@ -378,7 +391,7 @@ module cfr_ring_node #(
       queued <= 1'b1;
       queued_load_threshold <= port_word[1] | (queued_load_threshold & ~take_queue);
       queued_clear <= port_word[2] | (queued_clear & ~take_queue);
-      queued_arm <= (commit_arm & ~(swap_waiting | record_armed)) | (queued_arm & ~take_queue);
+      queued_arm <= (commit_arm & ~armed_seen) | (queued_arm & ~take_queue);
     end else if (take_queue) begin
       queued <= 1'b0;
       queued_load_threshold <= 1'b0;

@@ -39,6 +39,11 @@ from = ["u_ring_node.request", "u_ring_node.request_seen", "u_ring_node.report_r
 reason = "toggle request and acknowledge of the configuration transfer and of the status report"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_carrier_sum.swap_armed"]
+reason = "the armed swap as a level, read on clk_ring only to decide whether a SWAP arms another"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_smp_n", "rst_mod_n", "rst_ring_n"]
 modes = ["func"]
