@@ -11,11 +11,11 @@ CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_std
 SRAM_MODELS := $(SRAM_DIR)/verilog/$(SRAM).v $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 MODEL_FILES = $(GATE_SIMULATION_OPTIONS) +define+FUNCTIONAL $(CELL_MODELS) $(SRAM_MODELS)
 
-.PHONY: checks check-floorplan check-reset check-scan
-.PHONY: checks-bad-input test-floorplan-check test-reset-check test-scan-check
+.PHONY: checks check-floorplan check-reset check-scan check-uncertainty
+.PHONY: checks-bad-input test-floorplan-check test-reset-check test-scan-check test-uncertainty-check
 
-checks: check-floorplan check-reset check-scan
-checks-bad-input: test-floorplan-check test-reset-check test-scan-check
+checks: check-floorplan check-reset check-scan check-uncertainty
+checks-bad-input: test-floorplan-check test-reset-check test-scan-check test-uncertainty-check
 
 # the floorplan check reads the placed DEF, since OpenROAD cannot read the database of the layout steps
 define floorplan_check
@@ -96,3 +96,44 @@ test-scan-check:
 	@printf '%s\n' $(MODEL_FILES) $(CHECKS_DIR)/scan_bad/placed.v checks/scan_shift_tb.sv > $(CHECKS_DIR)/scan_bad/files.f
 	@$(call SIMULATE,$(CHECKS_DIR)/scan_bad/files.f,scan_shift_tb,1,$(chain_lengths)) > $(CHECKS_DIR)/scan_bad/check.log 2>&1; \
 	$(call expect_failure,tests/cases/scan_shift_bad_chains.expected,$(CHECKS_DIR)/scan_bad/check.log)
+
+# the bench's runs with CFR_SYNC_UNCERTAINTY, where every synchronizer may take one clk cycle more.
+# +sync_slack=1 widens by that cycle the bench's latency limits that rest on a synchronizer.
+UNCERTAINTY_SEEDS ?= 1 2 3 4
+UNCERTAINTY_RUNS ?= resets reset_sweep_config reset_sweep_crossing single_domain carrier_join swap underrun \
+    workload peaks isolated_peak threshold_step threshold_idle
+BENCH_FILES := model/cfr_model.sv tb/chabazite_tb.sv
+
+# a bench run that passes only with exit code 0, BENCH PASS and no BENCH FAIL: file list, log, seed, plusargs
+define bench_run
+$(call SIMULATE,$(1),chabazite_tb,$(3),+seed=$(3) +sync_slack=1 $(4)) > $(2) 2>&1 \
+    && grep -q '^BENCH PASS' $(2) && ! grep -q '^BENCH FAIL' $(2)
+endef
+
+check-uncertainty:
+	$(need_simulator)
+	@mkdir -p $(CHECKS_DIR)/uncertainty
+	@printf '%s\n' +define+CFR_SYNC_UNCERTAINTY $(MODEL_FILES) $(RTL) $(BENCH_FILES) > $(CHECKS_DIR)/uncertainty/files.f
+	@start=$$(date +%s); failed=0; total=0; \
+	for seed in $(UNCERTAINTY_SEEDS); do \
+	    for run in $(UNCERTAINTY_RUNS); do \
+	        log=$(CHECKS_DIR)/uncertainty/$${run}_$$seed.log; \
+	        total=$$((total + 1)); \
+	        if $(call bench_run,$(CHECKS_DIR)/uncertainty/files.f,$$log,$$seed,+test=$$run); then \
+	            echo "PASS $$run, seed $$seed"; \
+	        else \
+	            failed=$$((failed + 1)); echo "FAIL $$run, seed $$seed: see $$log"; grep -m 3 '^BENCH FAIL' $$log; \
+	        fi; \
+	    done; \
+	done; \
+	echo "uncertainty runs: $$(( $$(date +%s) - start )) s"; \
+	if [ $$failed -ne 0 ]; then echo "UNCERTAINTY FAIL: $$failed of $$total runs"; exit 1; fi; \
+	echo "UNCERTAINTY PASS: $$total runs"
+
+# rst_ring_n of 25 ns, shorter than two clk_ring periods, is lost wherever its synchronizer takes the extra cycle
+test-uncertainty-check:
+	$(need_simulator)
+	@mkdir -p $(CHECKS_DIR)/uncertainty_bad
+	@printf '%s\n' +define+CFR_SYNC_UNCERTAINTY $(MODEL_FILES) $(RTL) $(BENCH_FILES) > $(CHECKS_DIR)/uncertainty_bad/files.f
+	@$(call bench_run,$(CHECKS_DIR)/uncertainty_bad/files.f,$(CHECKS_DIR)/uncertainty_bad/check.log,1,+test=reset_sweep_config +ring_reset_ns=25); \
+	$(call expect_failure,tests/cases/uncertainty_short_reset.expected,$(CHECKS_DIR)/uncertainty_bad/check.log)
