@@ -12,51 +12,98 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt
 estimate_parasitics -global_routing
 timing_summary $::env(REPORTS_DIR)/global_route_timing.txt
 
-# SRAM branches that come out early on the global routes get a buffer ahead of their pins, kept
-# only where it brings the branch nearer its target. The tree is built on placement estimates, and
-# routing lengthens the short wires of the register tree more than the long branch to the SRAMs
-# (the clk_ring branch came out 110 ps early after routing in the first layouts).
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set schedule_table [open $::env(REPORTS_DIR)/global_route_schedule.txt w]
-puts $schedule_table [format "%-9s %-30s %4s %9s %9s %8s %7s" clock net pins target_ns before_ns after_ns buffers]
+# Each SRAM clock branch is brought to its target on the global routes, by the size of the cell that
+# drives its pins and an optional buffer ahead of them, whichever combination lands nearest. The tree
+# is built on placement estimates, and routing lengthens the short wires of the register trees more
+# than the branches to the SRAMs; after detailed routing the branches came out another 35 to 65 ps
+# earlier against their registers than on the global routes, so the branches aim that much late.
+# A trial changes the global routes' latency by what it changes on placement estimates, since an
+# edit leaves the global routes of its nets out of date.
+proc pin_location {pin} {
+    set box [[[ord::get_db_block] findITerm [get_full_name $pin]] getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]
+}
+
+proc branch_driver {pins} {
+    set net [get_nets -of_objects [lindex $pins 0]]
+    get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]
+}
+
+proc placed_latency {pins} {
+    estimate_parasitics -placement
+    lindex [latency_spread $pins func_slow] 1
+}
+
+# targets and branches on the global routes
+set branches {}
 foreach clock {clk_smp clk_mod clk_ring} {
     set groups [schedule_groups $clock]
-    set target [expr {[lindex [latency_spread [dict get $groups free] func_slow] 1] - $::env(SRAM_CLOCK_ADVANCE)}]
-    set branches [dict create]
+    set aim [expr {[lindex [latency_spread [dict get $groups free] func_slow] 1] - $::env(SRAM_CLOCK_ADVANCE) + $::env(SRAM_ROUTE_DRIFT)}]
+    set nets [dict create]
     foreach pin [dict get $groups sram] {
-        dict lappend branches [get_full_name [get_nets -of_objects $pin]] $pin
+        dict lappend nets [get_full_name [get_nets -of_objects $pin]] $pin
     }
-    dict for {net pins} $branches {
-        set before [lindex [latency_spread $pins func_slow] 1]
-        set latency $before
-        set kept 0
-        while {$latency < $target && $kept < 3} {
-            set box [[$block findITerm [get_full_name [lindex $pins 0]]] getBBox]
-            set location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]]
-            set name ${clock}_sram_delay_[llength [get_cells -quiet ${clock}_sram_delay_*]]
-            set cell [insert_buffer -buffer_cell $::env(TREE_BALANCE_CELL) -load_pins $pins -location $location \
-                -buffer_name $name -net_name $name]
-            estimate_parasitics -placement
-            estimate_parasitics -global_routing
-            set trial [lindex [latency_spread $pins func_slow] 1]
-            if {abs($trial - $target) >= abs($latency - $target)} {
-                remove_buffers [get_full_name $cell]
-                estimate_parasitics -global_routing
-                break
-            }
-            set_dont_touch $cell
-            set latency $trial
-            incr kept
-        }
-        puts $schedule_table [format "%-9s %-30s %4d %9.3f %9.3f %8.3f %7d" $clock $net [llength $pins] $target $before $latency $kept]
+    dict for {net pins} $nets {
+        lappend branches [list $clock $net $pins $aim [lindex [latency_spread $pins func_slow] 1]]
     }
 }
-close $schedule_table
-puts [read [set in [open $::env(REPORTS_DIR)/global_route_schedule.txt]]][close $in]
+
+# every buffer with every size of the driver, each taken back after it is measured
+set changes {}
+foreach branch $branches {
+    lassign $branch clock net pins aim before
+    set driver [branch_driver $pins]
+    set driver_cell [get_property $driver ref_name]
+    regexp {^(.*_)\d+$} $driver_cell -> family
+    set base [placed_latency $pins]
+    set best [list [expr {abs($before - $aim)}] none $driver_cell]
+    foreach buffer {none sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4} {
+        if {$buffer ne "none"} {
+            set cell [insert_buffer -buffer_cell $buffer -load_pins $pins -location [pin_location [lindex $pins 0]] \
+                -buffer_name ${clock}_sram_trial -net_name ${clock}_sram_trial]
+        }
+        foreach size {1 2 4 8} {
+            replace_cell $driver ${family}$size
+            set predicted [expr {$before + [placed_latency $pins] - $base}]
+            if {abs($predicted - $aim) < [lindex $best 0]} {
+                set best [list [expr {abs($predicted - $aim)}] $buffer ${family}$size]
+            }
+        }
+        replace_cell $driver $driver_cell
+        if {$buffer ne "none"} {
+            remove_buffers [get_full_name $cell]
+        }
+    }
+
+    lassign $best error buffer size
+    set change {}
+    if {$size ne $driver_cell} {
+        replace_cell $driver $size
+        lappend change "$driver_cell to $size"
+    }
+    set_dont_touch $driver
+    if {$buffer ne "none"} {
+        set name ${clock}_sram_delay_[llength [get_cells -quiet ${clock}_sram_delay_*]]
+        set_dont_touch [insert_buffer -buffer_cell $buffer -load_pins $pins -location [pin_location [lindex $pins 0]] \
+            -buffer_name $name -net_name $name]
+        lappend change "$buffer added"
+    }
+    lappend changes [expr {[llength $change] ? [join $change ", "] : "none"}]
+}
 detailed_placement
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt
 estimate_parasitics -global_routing
+
+set schedule_table [open $::env(REPORTS_DIR)/global_route_schedule.txt w]
+puts $schedule_table [format "%-9s %-26s %4s %7s %7s %7s  %s" clock net pins aim_ns before after change]
+foreach branch $branches change $changes {
+    lassign $branch clock net pins aim before
+    puts $schedule_table [format "%-9s %-26s %4d %7.3f %7.3f %7.3f  %s" $clock $net [llength $pins] $aim $before \
+        [lindex [latency_spread $pins func_slow] 1] $change]
+}
+close $schedule_table
+puts [read [set in [open $::env(REPORTS_DIR)/global_route_schedule.txt]]][close $in]
 
 # repair on the global routes
 global_route -start_incremental
