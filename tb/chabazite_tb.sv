@@ -113,6 +113,11 @@ module chabazite_tb;
   real ring_period = 20.0;
   real watchdog_ns = 2000000.0;
 
+  // the functional clocks stop low while a scan case runs, and scan_clk runs only then
+  localparam real SCAN_PERIOD = 40.0;
+  bit functional_clocks_stopped = 0;
+  bit scan_clock_running = 0;
+
   function automatic void fail(string text);
     failures++;
     if (failures <= 12)
@@ -170,15 +175,16 @@ module chabazite_tb;
     offset_mod = 0.5 + 5.0 * random_unit();
     offset_ring = 0.5 + 15.0 * random_unit();
     fork
-      forever #(smp_period / 2.0) clk_smp = ~clk_smp;
+      forever #(smp_period / 2.0) clk_smp = ~clk_smp & ~functional_clocks_stopped;
       begin
         #(offset_mod);
-        forever #(mod_period / 2.0) clk_mod = ~clk_mod;
+        forever #(mod_period / 2.0) clk_mod = ~clk_mod & ~functional_clocks_stopped;
       end
       begin
         #(offset_ring);
-        forever #(ring_period / 2.0) clk_ring = ~clk_ring;
+        forever #(ring_period / 2.0) clk_ring = ~clk_ring & ~functional_clocks_stopped;
       end
+      forever #(SCAN_PERIOD / 2.0) scan_clk = ~scan_clk & scan_clock_running;
     join_none
   end
 
@@ -251,16 +257,30 @@ module chabazite_tb;
 
   // registered outputs
   always @(out_valid or out_data)
-    if (smp_released && $realtime != smp_edge_time && $realtime > 0)
+    if (smp_released && !functional_clocks_stopped && $realtime != smp_edge_time && $realtime > 0)
       fail($sformatf("out_valid or out_data changed away from a clk_smp edge"));
 
   always @(car_ready)
-    if (smp_released && $realtime != mod_edge_time && $realtime > 0)
+    if (smp_released && !functional_clocks_stopped && $realtime != mod_edge_time && $realtime > 0)
       fail($sformatf("car_ready %b changed away from a clk_mod edge", car_ready));
 
   always @(ring_out_valid or ring_out_data)
-    if (smp_released && $realtime != ring_edge_time && $realtime > 0)
+    if (smp_released && !functional_clocks_stopped && $realtime != ring_edge_time && $realtime > 0)
       fail("ring output changed away from a clk_ring edge");
+
+  // in scan mode every output moves only at a scan_clk edge
+  realtime scan_edge_time = -1.0;
+  int scan_edges = 0;
+  bit scan_outputs_checked = 0;
+
+  always @(posedge scan_clk) begin
+    scan_edge_time = $realtime;
+    scan_edges++;
+  end
+
+  always @(out_valid or out_data or car_ready or ring_out_valid or ring_out_data)
+    if (scan_outputs_checked && $realtime != scan_edge_time)
+      fail("an output changed away from a scan_clk edge in scan mode");
 
   // scan_out stays low in functional mode
   always @(negedge clk_ring) begin
@@ -1895,12 +1915,191 @@ module chabazite_tb;
     check_counters("threshold 3800");
   endtask
 
+  // ring words back to back on scan_clk, started between edges. each word comes back three edges
+  // after it went in, and one that does not come back reads as 0
+  task automatic scan_words(logic [15:0] words[$], output logic [15:0] returned[$]);
+    returned.delete();
+    for (int j = 0; j < words.size() + 3; j++) begin
+      if (j >= 3)
+        returned.push_back((ring_out_valid === 1'b1) ? ring_out_data : 16'h0000);
+      ring_in_valid = (j < words.size());
+      ring_in_data = (j < words.size()) ? words[j] : 16'h0000;
+      @(posedge scan_clk);
+      @(negedge scan_clk);
+    end
+  endtask
+
+  // header as the serving node returns it
+  function automatic logic [15:0] served(bit write, int address, bit rejected = 0);
+    return {write, 1'b1, rejected, 3'd0, 10'(address)};
+  endfunction
+
+  // scan_mode low for part of a low phase of scan_clk: every domain whose reset input has been
+  // asserted for two edges is cleared and released again, with no clock edge
+  task automatic scan_mode_dip();
+    @(negedge scan_clk);
+    scan_outputs_checked = 0;
+    #(SCAN_PERIOD / 8.0);
+    scan_mode = 0;
+    #(SCAN_PERIOD / 8.0);
+    scan_mode = 1;
+    @(negedge scan_clk);
+    scan_outputs_checked = 1;
+  endtask
+
+  // scan_mode high and scan_en low with the functional clocks stopped: every domain runs on
+  // scan_clk, and no reset synchronizer delays the release
+  task automatic scan_mode_case();
+    logic [15:0] words[$];
+    logic [15:0] returned[$];
+    int release_edge;
+    int commit_edge;
+    int active;
+    int dropped;
+
+    // resets act with the functional clocks running, which then stop before the release
+    wait_ns(150.0);
+    functional_clocks_stopped = 1;
+    wait_ns(20.0);
+    rst_smp_n = 1;
+    rst_mod_n = 1;
+    rst_ring_n = 1;
+    scan_clock_running = 1;
+    @(negedge scan_clk);
+    scan_mode = 1;
+    scan_outputs_checked = 1;
+    release_edge = scan_edges;
+
+    // the node serves a header taken at the first scan_clk edge
+    scan_words('{{1'b0, 5'd0, 10'(REG_ID)}, 16'h0000}, returned);
+    if (returned[0] !== served(0, REG_ID) || returned[1][15:8] !== 8'hCF)
+      fail($sformatf("scan mode: read of ID at the first scan_clk edge came back as %h %h", returned[0], returned[1]));
+
+    // carrier 0 enabled by a transfer, then ready on the clk_mod side
+    scan_words('{{1'b1, 5'd0, 10'(REG_CTRL)}, 16'h0010, {1'b1, 5'd0, 10'(REG_COMMIT)}, 16'h0000}, returned);
+    if (returned[0] !== served(1, REG_CTRL) || returned[1] !== 16'h0010 || returned[2] !== served(1, REG_COMMIT))
+      fail($sformatf("scan mode: writes of CTRL and COMMIT came back as %h %h %h", returned[0], returned[1], returned[2]));
+    commit_edge = scan_edges;
+    while (car_ready[0] !== 1'b1 && scan_edges < commit_edge + 40) begin
+      @(negedge scan_clk);
+      if (car_ready[3:1] !== 3'b000)
+        fail($sformatf("scan mode: car_ready is %b with carrier 0 alone enabled", car_ready));
+    end
+    if (car_ready[0] !== 1'b1)
+      fail("scan mode: car0_ready did not rise after the transfer");
+    else
+      note($sformatf("scan mode: car0_ready rose %0d scan_clk edges after the COMMIT frame", scan_edges - commit_edge));
+
+    // every sample of carrier 0 starts a burst, so an armed swap takes effect at once
+    car_valid[0] = 1;
+    car_start[0] = 1;
+    car_data[0] = 32'd0;
+
+    // sample 0 is read at the first edge instead of the third, so out_valid rises two edges early
+    while (scan_edges < release_edge + OUTPUT_EDGE - 2) begin
+      if (out_valid !== 1'b0 || out_data !== 32'd0)
+        fail($sformatf("scan mode: out_valid %b, out_data %h after %0d scan_clk edges", out_valid, out_data, scan_edges - release_edge));
+      @(negedge scan_clk);
+    end
+    if (out_valid !== 1'b1)
+      fail($sformatf("scan mode: out_valid is %b after %0d scan_clk edges", out_valid, scan_edges - release_edge));
+
+    // SWAP with share writes to the inactive copy right behind it. the copy is closed while the
+    // swap is armed and then because it is active, so every write is rejected. the status report
+    // loop takes six edges here, two synchronizer stages and a load on each side, and the rounds
+    // are 49 edges apart, so the SWAP meets each of its six phases once
+    active = 0;
+    dropped = 0;
+    for (int round = 0; round < 6; round++) begin
+      repeat (26) @(negedge scan_clk);
+      words.delete();
+      words.push_back({1'b1, 5'd0, 10'(REG_SWAP)});
+      words.push_back(16'h0001);
+      for (int i = 0; i < 8; i++) begin
+        words.push_back({1'b1, 5'd0, 10'(REG_SHARE + 4 * (1 - active) + i % 4)});
+        words.push_back(16'(i));
+      end
+      scan_words(words, returned);
+      if (returned[0] !== served(1, REG_SWAP) || returned[1] !== 16'h0001)
+        fail($sformatf("scan mode: SWAP in round %0d came back as %h %h", round, returned[0], returned[1]));
+      for (int i = 0; i < 8; i++)
+        if (returned[2 + 2 * i] !== served(1, REG_SHARE + 4 * (1 - active) + i % 4, 1))
+          fail($sformatf("scan mode: share write %0d behind SWAP in round %0d came back as %h", i, round, returned[2 + 2 * i]));
+        else
+          dropped++;
+      active = 1 - active;
+    end
+    repeat (24) @(negedge scan_clk);
+    scan_words('{{1'b0, 5'd0, 10'(REG_STATUS)}, 16'h0000, {1'b0, 5'd0, 10'(REG_WRITES_DROPPED)}, 16'h0000}, returned);
+    if (returned[1][1] !== 1'(active) || returned[1][0] !== 1'b0 || returned[3] !== 16'(dropped))
+      fail($sformatf("scan mode: STATUS %h and WRITES_DROPPED %0d after the swaps, expected copy %0d active and %0d dropped",
+                     returned[1], returned[3], active, dropped));
+
+    // the four carriers get the same samples at the same edges, run dry together and are reset
+    // together between two edges while their buffers are empty, so they count the same underruns
+    car_valid[0] = 0;
+    car_start[0] = 0;
+    rst_mod_n = 0;
+    repeat (3) @(negedge scan_clk);
+    scan_mode_dip();
+    rst_mod_n = 1;
+    repeat (3) @(negedge scan_clk);
+    scan_words('{{1'b1, 5'd0, 10'(REG_CTRL)}, 16'h00F0, {1'b1, 5'd0, 10'(REG_COMMIT)}, 16'(CLEAR)}, returned);
+    if (returned[0] !== served(1, REG_CTRL) || returned[2] !== served(1, REG_COMMIT))
+      fail($sformatf("scan mode: writes of CTRL and COMMIT came back as %h %h", returned[0], returned[2]));
+    commit_edge = scan_edges;
+    while (car_ready !== 4'b1111 && scan_edges < commit_edge + 40)
+      @(negedge scan_clk);
+    if (car_ready !== 4'b1111)
+      fail($sformatf("scan mode: car_ready is %b with all four carriers enabled", car_ready));
+    for (int k = 0; k < 4; k++)
+      car_data[k] = 32'd0;
+    car_valid = 4'b1111;
+    repeat (20) @(negedge scan_clk);
+    car_valid = 4'b0000;
+    repeat (40) @(negedge scan_clk);
+    rst_mod_n = 0;
+    repeat (3) @(negedge scan_clk);
+    scan_mode_dip();
+    rst_mod_n = 1;
+    repeat (24) @(negedge scan_clk);
+    words.delete();
+    for (int k = 0; k < 4; k++) begin
+      words.push_back({1'b0, 5'd0, 10'(REG_UNDERRUNS + k)});
+      words.push_back(16'h0000);
+    end
+    words.push_back({1'b0, 5'd0, 10'(REG_STATUS)});
+    words.push_back(16'h0000);
+    scan_words(words, returned);
+    note($sformatf("scan mode: UNDERRUNS0 to 3 read %0d %0d %0d %0d, STATUS %h",
+                   returned[1], returned[3], returned[5], returned[7], returned[9]));
+    if (returned[1] == 16'd0 || returned[3] !== returned[1] || returned[5] !== returned[1] || returned[7] !== returned[1]
+        || returned[9][11:8] !== 4'hF)
+      fail("scan mode: four carriers with the same history counted different underruns");
+
+    // resets asserted in scan mode have acted once scan_mode has fallen, with no clock edge
+    scan_outputs_checked = 0;
+    rst_smp_n = 0;
+    rst_mod_n = 0;
+    rst_ring_n = 0;
+    repeat (3) @(negedge scan_clk);
+    scan_clock_running = 0;
+    wait_ns(SCAN_PERIOD);
+    scan_mode = 0;
+    #1;
+    if (out_valid !== 1'b0 || out_data !== 32'd0 || car_ready !== 4'd0 || ring_out_valid !== 1'b0)
+      fail($sformatf("scan mode left with the resets asserted: out_valid %b, out_data %h, car_ready %b, ring_out_valid %b",
+                     out_valid, out_data, car_ready, ring_out_valid));
+    functional_clocks_stopped = 0;
+  endtask
+
   task automatic run_resets();
     bit rejected;
     int value;
     int joins_before[4];
     cfr_config saved;
     set_amplitudes(4500.0, 4140.0, 4320.0, 3960.0);
+    scan_mode_case();
     start_run();
     program_plan('h3400, 0, 4'b1111);
     wait_ns(2000.0 + 100.0 * random_unit());
@@ -2130,6 +2329,31 @@ module chabazite_tb;
     place_at_sample(n + 200, 0, 16380);
     wait_output(n + 200);
     check_counters("threshold with low bits set");
+
+    // output saturation at both rails of I and Q. tap 69 of plan A is -8143, so a full-scale
+    // peak pushes a sample of 29000, five after it and under the threshold, past the rail
+    ring_write(REG_THR_INIT, 30000);
+    transfer(0, LOAD_THR);
+    for (int r = 0; r < 4; r++) begin
+      int rail;
+      int level;
+      logic [15:0] word;
+      rail = (r % 2) ? -32768 : 32767;
+      level = (r % 2) ? -29000 : 29000;
+      pair.delete();
+      pair.push_back(sample_entry(rail, rail));
+      for (int i = 0; i < 4; i++)
+        pair.push_back(sample_entry(500, -500));
+      pair.push_back((r < 2) ? sample_entry(level, 0) : sample_entry(0, level));
+      n = sample_now() + 400;
+      place_samples(0, entry_of_sample(0, n), pair);
+      wait_output(n + 5);
+      word = (r < 2) ? observed[n + 5][31:16] : observed[n + 5][15:0];
+      note($sformatf("%s saturated at sample %0d: %s", (r < 2) ? "I" : "Q", n + 5, word_text(observed[n + 5])));
+      if (word !== 16'(rail))
+        fail($sformatf("sample %0d leaves with %s %h, expected the rail %h", n + 5, (r < 2) ? "I" : "Q", word, 16'(rail)));
+    end
+    check_counters("output saturation");
   endtask
 
   task automatic write_table_word(int copy, int tap, int value_i, int value_q, bit expect_rejected);
@@ -2248,6 +2472,49 @@ module chabazite_tb;
     check_counters("swap");
   endtask
 
+  // share writes to one copy, back to back until a sample. every write must be accepted, or every
+  // write whose header was sent before sample closed_until must be rejected
+  task automatic stream_share_writes(int copy, longint until_sample, bit all_accepted, longint closed_until, output int rejected);
+    int frames[$];
+    longint sent[$];
+    int addresses[$];
+    int frame;
+    logic [15:0] header;
+    rejected = 0;
+    while (sample_now() < until_sample) begin
+      addresses.push_back(REG_SHARE + 4 * copy + frames.size() % 4);
+      sent.push_back(sample_now());
+      ring_send(1, 0, addresses[$], frames.size() % 256, frame);
+      frames.push_back(frame);
+    end
+    ring_idle();
+    repeat (8) @(negedge clk_ring);
+    foreach (frames[f]) begin
+      if (!frame_done[frames[f]]) begin
+        fail($sformatf("share write %0d to copy %0d never returned", f, copy));
+        continue;
+      end
+      header = frame_header[frames[f]];
+      void'(header_ok({1'b1, 5'd0, 10'(addresses[f])}, header, header[13], $sformatf("write of %03h", addresses[f])));
+      if (frame_data[frames[f]] !== 16'(f % 256))
+        fail($sformatf("write of %03h: data word returned %h, sent %h", addresses[f], frame_data[frames[f]], 16'(f % 256)));
+      if (header[13] === 1'b1) begin
+        rejected++;
+        if (all_accepted)
+          fail($sformatf("share write to copy %0d sent at sample %0d was rejected", copy, sent[f]));
+      end else begin
+        mirror[addresses[f]] = f % 256;
+        if (sent[f] < closed_until)
+          fail($sformatf("share write to copy %0d sent at sample %0d was accepted, the copy is closed until sample %0d",
+                         copy, sent[f], closed_until));
+      end
+      frame_header.delete(frames[f]);
+      frame_data.delete(frames[f]);
+      frame_done.delete(frames[f]);
+    end
+    note($sformatf("%0d share writes to copy %0d, %0d rejected", frames.size(), copy, rejected));
+  endtask
+
   task automatic run_single_domain();
     int frames[$];
     int kinds[$];
@@ -2258,6 +2525,11 @@ module chabazite_tb;
     int accepted_writes;
     cfr_config saved;
     longint window_end;
+    longint n;
+    logic [32:0] samples[$];
+    int dropped;
+    int rejected;
+    longint peaks_before;
     set_amplitudes(4500.0, 4140.0, 4320.0, 3960.0);
     start_run();
     program_plan('h3400, 1, 4'b1111);
@@ -2341,6 +2613,48 @@ module chabazite_tb;
     wait_ns(3000.0);
     wait_status('h2, 'h0, 1000.0, "copy 0 active");
     quiet_counters("single-domain resets");
+
+    // copy 1 stays open while a stream of pulses runs on the active copy 0
+    ring_write(REG_THR_INIT, 'h3000);
+    write_ctrl(1, 0, 4'b1111);
+    transfer(0, LOAD_THR);
+    ring_read(REG_WRITES_DROPPED, dropped);
+    peaks_before = model.peaks_cancelled;
+    stream_share_writes(1, sample_now() + 6000, 1, -1, rejected);
+    write_table_word(1, 9, 'h0123, 'h0456, 0);
+    write_table_word(0, 9, 'h0123, 'h0456, 1);
+    ring_write(REG_SHARE + 1, 'h12, 1);
+    dropped += rejected + 2;
+    expect_register(REG_WRITES_DROPPED, dropped, "WRITES_DROPPED with copy 0 in use");
+    wait_checked(2000.0);
+    note($sformatf("%0d peaks granted around the writes to copy 1", model.peaks_cancelled - peaks_before));
+
+    // swap to copy 1 across a pulse on copy 0, which keeps copy 0 closed until its last tap is
+    // read 140 cycles after the grant, and the grant is eight cycles after the peak is read. a
+    // header reaches the node up to two ring cycles after it is sent, so the last ten samples
+    // before the end are not judged
+    set_amplitudes(1000.0, 1000.0, 1000.0, 1000.0);
+    wait_ns(1000.0);
+    transfer(1, 0);
+    n = sample_now() + 300;
+    samples.delete();
+    samples.push_back(sample_entry(30000, 0));
+    samples.push_back(sample_entry(300, 300));
+    samples.push_back(sample_entry(300, 300));
+    samples.push_back(sample_entry(300, 300));
+    samples.push_back(sample_entry(300, 300, 1));
+    place_samples(0, entry_of_sample(0, n), samples);
+    wait_sample(n + 5);
+    write_table_word(0, 9, 'h0789, 'h0ABC, 1);
+    stream_share_writes(0, n + 400, 0, n + 8 + 140 - 10, rejected);
+    if (rejected == 0)
+      fail("no share write to copy 0 was rejected while its last pulse ran");
+    dropped += rejected + 1;
+    wait_status('h7, 'h6, 2000.0, "copy 0 writable after its last pulse");
+    write_table_word(0, 9, 'h0789, 'h0ABC, 0);
+    ring_write(REG_SHARE + 1, 'h34);
+    expect_register(REG_WRITES_DROPPED, dropped, "WRITES_DROPPED after the pulse on copy 0");
+    check_counters("write gate");
   endtask
 
   task automatic run_carrier_join();
@@ -2384,6 +2698,9 @@ module chabazite_tb;
 
   task automatic run_threshold_step();
     logic [32:0] samples[$];
+    logic [32:0] peak[$];
+    longint window;
+    int threshold_before;
     set_amplitudes(1000.0, 0.0, 0.0, 0.0);
     start_run();
     program_plan('h3000, 1, 4'b0001);
@@ -2432,6 +2749,51 @@ module chabazite_tb;
     wait_ns(1000.0);
     expect_register(REG_THRESHOLD, 'h3400, "third step");
     check_counters("threshold steps");
+
+    // all four carriers, copy 0 with the shares 255, 255, 16 and 16
+    set_amplitudes(3000.0, 3000.0, 3000.0, 3000.0);
+    for (int k = 1; k < 4; k++) begin
+      write_ctrl(1, 1, 4'(mirror[REG_CTRL] >> 4) | 4'(1 << k));
+      transfer(0, 0);
+      wait_joined(4'(1 << k), 4000.0);
+    end
+    wait_status('h4, 'h4, 2000.0, "copy 0 writable");
+    load_table(0, "tests/cases/pulse_plan_a.hex");
+    for (int k = 0; k < 4; k++) begin
+      ring_write(REG_SHARE + k, (k < 2) ? 255 : 16);
+      ring_write(REG_EVM_BUDGET + k, 'hFFFF);
+    end
+    ring_write(REG_THR_INIT, 'h3800);
+    ring_write(REG_THR_STEP, 'h40);
+    transfer(1, LOAD_THR);
+    start_request[0] = 1;
+    wait_status('h3, 'h0, 2000.0, "copy 0 active");
+
+    // one window per carrier, with a single full-scale peak on carrier 0 alone. only carrier k
+    // has a budget that its own share exceeds, and for carriers 0 and 1 that budget is above
+    // what the share of carrier k + 2 would charge
+    window = sample_now() / 4096 + 1;
+    for (int k = 0; k < 4; k++) begin
+      int value;
+      for (int c = 0; c < 4; c++) begin
+        peak.delete();
+        peak.push_back((c == 0) ? sample_entry(32767, 32767) : 33'd0);
+        place_samples(c, entry_of_sample(c, (window + k) * 4096 + 2000), peak);
+      end
+      wait_sample((window + k) * 4096 + 128);
+      wait_ns(1000.0);
+      ring_read(REG_THRESHOLD, value);
+      if (k > 0 && value != threshold_before + 'h40)
+        fail($sformatf("carrier %0d alone over its budget: THRESHOLD %h, expected %h", k - 1, value, threshold_before + 'h40));
+      threshold_before = value;
+      for (int c = 0; c < 4; c++)
+        ring_write(REG_EVM_BUDGET + c, (c != k) ? 'hFFFF : (k < 2) ? 430 : 16);
+      transfer(0, 0);
+    end
+    wait_sample((window + 4) * 4096 + 128);
+    wait_ns(1000.0);
+    expect_register(REG_THRESHOLD, threshold_before + 'h40, "carrier 3 alone over its budget");
+    check_counters("charge rule");
   endtask
 
   task automatic silence(int first_sample, int last_sample, bit [3:0] carriers);
@@ -2441,6 +2803,16 @@ module chabazite_tb;
     for (int k = 0; k < 4; k++)
       if (carriers[k])
         place_samples(k, entry_of_sample(k, first_sample), zeros);
+  endtask
+
+  // one sample over the energy floor on every carrier, in phases that cancel in the composite
+  task automatic energy_mark(int n);
+    logic [32:0] sample[$];
+    for (int k = 0; k < 4; k++) begin
+      sample.delete();
+      sample.push_back(sample_entry((k % 2) ? -6000 : 6000, (k == 1 || k == 2) ? -6000 : 6000));
+      place_samples(k, entry_of_sample(k, n), sample);
+    end
   endtask
 
   task automatic run_threshold_idle();
@@ -2481,9 +2853,31 @@ module chabazite_tb;
     ring_write(REG_EVM_BUDGET, 1);
     transfer(0, 0);
     place_at_sample(3 * 4096 + 2000, 22000, 0);
+
+    // windows 4 to 6 silent but for the last sample of window 4 and the first of window 6
+    silence(4 * 4096 - 20, 5 * 4096 - 2, 4'b1111);
+    energy_mark(5 * 4096 - 1);
+    silence(5 * 4096, 6 * 4096 - 1, 4'b1111);
+    energy_mark(6 * 4096);
+    silence(6 * 4096 + 1, 7 * 4096 + 20, 4'b1111);
+
     wait_sample(4 * 4096 + 400);
     wait_ns(1000.0);
     expect_register(REG_THRESHOLD, 'h3000 - 'h300, "clamped at THR_MAX");
+
+    // a window holds samples 4096m to 4096m + 4095 of every carrier, no more and no fewer
+    ring_write(REG_THR_MIN, 'h1000);
+    ring_write(REG_THR_STEP, 'h100);
+    transfer(0, 0);
+    wait_sample(5 * 4096 + 400);
+    wait_ns(1000.0);
+    expect_register(REG_THRESHOLD, 'h3000 - 'h400, "energy in the last sample of window 4 only");
+    wait_sample(6 * 4096 + 400);
+    wait_ns(1000.0);
+    expect_register(REG_THRESHOLD, 'h3000 - 'h400, "window 5 silent between two samples with energy");
+    wait_sample(7 * 4096 + 400);
+    wait_ns(1000.0);
+    expect_register(REG_THRESHOLD, 'h3000 - 'h500, "energy in the first sample of window 6 only");
     check_counters("threshold control");
   endtask
 
