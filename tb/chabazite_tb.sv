@@ -2169,9 +2169,12 @@ module chabazite_tb;
     scan_words(words, returned);
     note($sformatf("scan mode: UNDERRUNS0 to 3 read %0d %0d %0d %0d, STATUS %h",
                    returned[1], returned[3], returned[5], returned[7], returned[9]));
-    if (returned[1] == 16'd0 || returned[3] !== returned[1] || returned[5] !== returned[1] || returned[7] !== returned[1]
-        || returned[9][11:8] !== 4'hF)
+    // each synchronizer that takes a cycle more under +sync_slack can count one underrun more
+    if (returned[1] == 16'd0 || returned[9][11:8] !== 4'hF)
       fail("scan mode: four carriers with the same history counted different underruns");
+    for (int k = 1; k < 4; k++)
+      if (returned[2 * k + 1] > returned[1] + sync_slack || returned[1] > returned[2 * k + 1] + sync_slack)
+        fail("scan mode: four carriers with the same history counted different underruns");
 
     // resets asserted in scan mode have acted once scan_mode has fallen, with no clock edge
     scan_outputs_checked = 0;
