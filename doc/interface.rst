@@ -325,7 +325,9 @@ the next configuration transfer, started by a write of ``COMMIT`` or
      - a peak was dropped (sticky)
 
 The counters, ``THRESHOLD`` and the bits of ``STATUS`` that come from the
-``clk_smp`` side are a snapshot no older than 0.5 us. ``WRITES_DROPPED``
+``clk_smp`` side are a snapshot no older than 0.5 us: a read shows every
+event of that side that happened 0.5 us or more before the ``clk_ring`` edge
+at which the read word leaves on ``ring_out_data``. ``WRITES_DROPPED``
 and bit 4 are kept in the ring node itself. All counters and sticky flags
 are cleared by a transfer with ``CLEAR`` and by the reset of the domain
 that keeps them.
@@ -339,8 +341,20 @@ side, where they are loaded in one cycle. A copy's shares are loaded only
 while that copy is writable on the ``clk_smp`` side, so a transfer never
 changes the shares of a copy in use. A ``COMMIT`` or ``SWAP`` written while
 a transfer is in progress starts one more transfer when it ends, with the
-values and options of that moment. A ``SWAP`` while a swap is armed arms
-nothing more. A transfer takes at most 0.3 us.
+values and options of that moment. A transfer takes at most 0.3 us,
+counted from the ``clk_ring`` edge at which the node takes the data word of
+the ``COMMIT`` or ``SWAP``, and ``STATUS`` bit 5 is set over that time. A
+transfer queued behind another ends within 0.6 us of the first write. The
+reload after ``rst_smp_n`` counts as a transfer for bit 5.
+
+A ``SWAP`` while a swap is armed arms nothing more. The armed state lives on
+the ``clk_smp`` side and crosses to the node through a synchronizer, so a
+``SWAP`` whose data word reaches the node before the ``clk_smp`` edge at
+which the armed swap takes effect arms nothing, one that reaches it 3
+``clk_smp`` and 3 ``clk_ring`` cycles (80.8 ns) or more after that edge
+arms a new swap, and either outcome can occur in between. A swap armed
+before ``rst_smp_n`` is restored by the reload, so a ``SWAP`` written
+during that reset arms nothing more either.
 
 Table writes
 ------------

@@ -598,11 +598,15 @@ Test
 
 The block has full scan with ``sg13g2_sdfrbpq_1`` flip-flops in eight chains,
 each inside one clock domain (about five on ``clk_smp``, two on
-``clk_mod`` and one on ``clk_ring``, balanced by length). In scan shift
-(``scan_mode`` and ``scan_en`` high) the three clock muxes select
-``scan_clk``, the reset synchronizers are bypassed, the clock gates are
-forced on, and the SRAM enables are held low. Scan inputs and outputs are
-gated by ``scan_mode``, so they are constant in functional mode. A chain
-that passes into a group clocked later does so through a lockup latch
-(``sg13g2_dllrq_1``). SRAM contents are undefined after a test and must be
-reloaded over the ring.
+``clk_mod`` and one on ``clk_ring``, balanced by length). While
+``scan_mode`` is high the three clock muxes select ``scan_clk``, the SRAM
+enables are held low, and every internal reset is held released, so the
+reset inputs have no effect. A reset input that is asserted when
+``scan_mode`` falls clears its domains at once, without a clock edge, and
+its release is then synchronized as in functional mode. ``scan_en`` forces
+the clock gates on and selects the scan path of every flip-flop. Scan
+inputs and outputs are gated by ``scan_mode``, so they are constant in
+functional mode. Each chain stays inside one clock tree, and in scan shift
+all three trees are clocked by ``scan_clk`` at a common insertion delay, so
+no chain needs a lockup latch. SRAM contents are undefined after a test and
+must be reloaded over the ring.
