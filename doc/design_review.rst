@@ -167,3 +167,15 @@ testbench are named by their ``+test`` argument.
        TopMetal1 straps through via stacks. Static drop is then checked
        with the chip grid's landing points as sources.
      - layout run (first layout); sign-off ``ir``
+   * - R18
+     - A SWAP written shortly after an armed swap took effect was judged
+       against the ring node's record of STATUS, which lagged the clk_smp
+       side by up to 143 ns, so it armed nothing where it had to arm a new
+       swap. Found after the RTL freeze by a testbench case that places the
+       second SWAP in each clk_ring cycle of that window.
+     - serious
+     - The armed state crosses to clk_ring through its own synchronizer,
+       and the node decides the arming from it and from a swap it is still
+       sending. The case failed on the frozen RTL and passes since.
+     - bench ``swap`` (the window sweep); own check under synchronizer
+       uncertainty
