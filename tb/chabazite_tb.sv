@@ -8,7 +8,7 @@ module chabazite_tb;
   localparam real SMP_RESET_NS = 100.0;
   localparam real RING_RESET_NS = 100.0;
 
-  localparam int ENTRIES = 65536;
+  localparam int ENTRIES = 131072;
   localparam int SAMPLES = 262144;
   localparam int READ_EDGE = 3;
   localparam int OUTPUT_EDGE = 94;
@@ -2636,6 +2636,132 @@ module chabazite_tb;
       fail($sformatf("STATUS %h after two SWAPs one frame apart, copy %0d was active before", status, copy));
   endtask
 
+  // rst_smp_n swept across the moment an armed swap takes effect at the start flag of sample n,
+  // read at edge E. A reset asserted before E reaches the composite register ahead of the start
+  // flag, so the reload must arm the swap again. One asserted three clk_smp and two clk_ring cycles
+  // after E or later must bring back the new copy with nothing armed, although the last status
+  // report may still show the swap armed. In between either outcome may occur, and the model
+  // follows the one that STATUS shows.
+  task automatic reset_after_swap();
+    int offsets[$];
+    real settle;
+    int status;
+    int value;
+    int copy;
+    int wrong;
+    settle = 3.0 * smp_period + (2.0 + sync_slack) * ring_period;
+    for (int offset = -4; offset <= 22; offset++)
+      offsets.push_back(offset);
+    offsets.push_back(26);
+    offsets.push_back(32);
+    offsets.push_back(43);
+
+    // 66 and 73 ns again, where the last report may have been taken in the cycle of the swap
+    repeat (10) begin
+      offsets.push_back(9);
+      offsets.push_back(10);
+    end
+    ring_read(REG_STATUS, status);
+    copy = status[1];
+    if (status[0] !== 1'b0)
+      fail($sformatf("STATUS %h: a swap is armed before the reset sweep", status));
+    wrong = 0;
+
+    foreach (offsets[trial]) begin
+      longint n;
+      longint m;
+      int first;
+      real swap_time;
+      real delay;
+      bit kept;
+      bit taken;
+      string name;
+      logic [32:0] samples[$];
+
+      // armed, and the arming reported, well before the start flag
+      n = sample_now() + 300 + random_range(0, 15);
+      place_at_sample(n, 300, 300, 1);
+      timed_transfer(1, 0);
+      wait_ns(600.0);
+      ring_read(REG_STATUS, status);
+      if (status[1] !== 1'(copy) || status[0] !== 1'b1)
+        fail($sformatf("STATUS %h with a swap armed from copy %0d", status, copy));
+      if (sample_now() > n - 20) begin
+        fail("reset sweep: the start flag came before the swap was armed");
+        continue;
+      end
+
+      // reset in the middle of a clk_smp cycle, offset cycles after E
+      wait_sample(n - 20);
+      swap_time = sample_read_time(n);
+      delay = (real'(offsets[trial]) + 0.5) * smp_period;
+      name = $sformatf("rst_smp_n %0.1f ns after the swap", delay);
+      wait_ns(swap_time + delay - $realtime);
+      pulse_smp_reset(SMP_RESET_NS);
+
+      // after the reload, a peak on the restored copy, a start flag, and a peak on the new copy
+      first = accepted_count[0] + (offer_valid[0] ? 1 : 0) + script[0].size();
+      repeat (150)
+        samples.push_back(sample_entry(300, 300));
+      samples.push_back(sample_entry(17000 - 500 * (trial % 5), 9000));
+      repeat (49)
+        samples.push_back(sample_entry(300, 300));
+      samples.push_back(sample_entry(300, 300, 1));
+      repeat (29)
+        samples.push_back(sample_entry(300, 300));
+      samples.push_back(sample_entry(-15000, 11000 + 400 * (trial % 5)));
+      place_samples(0, first, samples);
+
+      // state restored by the reload, before the start flag
+      wait_ns(1000.0);
+      ring_read(REG_STATUS, status);
+      kept = status[1] === 1'(copy) && status[0] === 1'b1;
+      taken = status[1] === 1'(1 - copy) && status[0] === 1'b0;
+      if (status[5] !== 1'b0)
+        fail($sformatf("%s: STATUS %h, the reload is still pending", name, status));
+      if (!kept && !taken)
+        fail($sformatf("%s: STATUS %h, copy %0d was active with a swap armed", name, status, copy));
+      if (delay < 0.0 && !kept) begin
+        fail($sformatf("%s: STATUS %h, the swap armed from copy %0d was not armed again", name, status, copy));
+        wrong++;
+      end
+      if (delay >= settle && !taken) begin
+        fail($sformatf("%s: STATUS %h, the reload undid the swap from copy %0d", name, status, copy));
+        wrong++;
+      end
+      if (delay < 0.0) begin
+        model.active_copy = copy;
+        model.swap_armed = 1;
+      end else if (delay >= settle) begin
+        model.active_copy = 1 - copy;
+        model.swap_armed = 0;
+      end else begin
+        model.active_copy = status[1];
+        model.swap_armed = status[0];
+      end
+      ring_read(REG_THRESHOLD, value);
+      model.threshold = value;
+      release_checker(0);
+      wait_joined(4'b0011, 4000.0);
+
+      m = stream.join_sample[0] + (first - stream.join_index[0]) + 150;
+      if (m <= sample_now())
+        fail($sformatf("%s: the peak on the restored copy came before the reload was checked", name));
+      wait_output(m + 100);
+      ring_read(REG_STATUS, status);
+      if (status[1] !== 1'(1 - copy) || status[0] !== 1'b0)
+        fail($sformatf("%s: STATUS %h after the next start flag, copy %0d was active before the swap",
+                       name, status, copy));
+      ring_read(REG_PEAKS_CANCELLED, value);
+      if (value != 2 || model.peaks_cancelled != 2)
+        fail($sformatf("%s: PEAKS_CANCELLED %0d, model %0d, both peaks must be granted", name, value,
+                       model.peaks_cancelled));
+      note($sformatf("%s: reload %s", name, kept ? "armed the swap again" : (taken ? "kept the new copy" : "failed")));
+      copy = 1 - copy;
+    end
+    note($sformatf("reset sweep across a swap: %0d resets, %0d with the wrong outcome", offsets.size(), wrong));
+  endtask
+
   task automatic run_swap();
     int frames[$];
     int frame;
@@ -2742,6 +2868,9 @@ module chabazite_tb;
     swap_window();
     swap_behind_swap();
     swap_across_reset();
+
+    // rst_smp_n swept across a swap taking effect
+    reset_after_swap();
 
     // CLEAR
     transfer(0, CLEAR);
