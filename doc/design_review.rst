@@ -136,9 +136,12 @@ testbench are named by their ``+test`` argument.
        pulse that is half plan B, and the rest of plan B overwrites plan A.
      - serious
      - The ring node keeps a record of the active copy from the status
-       reports and restores it, with any armed swap, in the full reload. No
-       peak is granted before the reload, because CTRL resets to 0.
-     - bench ``single_domain``
+       reports and restores it, with any armed swap, in the full reload. A
+       swap that takes effect after the last report is applied to that
+       record from the synchronized armed state. No peak is granted before
+       the reload, because CTRL resets to 0.
+     - bench ``single_domain``; bench ``swap`` (rst_smp_n swept across a
+       swap)
    * - R15
      - A carrier in a TDMA gap for a whole window has zero signal energy,
        yet is charged its share of the error, so the threshold rises each

@@ -346,6 +346,16 @@ was armed or completing when the reset arrived takes effect at the first
 start flag after the reload. A ``SWAP`` still queued behind another
 transfer arms through its own transfer after the reload.
 
+The node learns that an armed swap has taken effect from the synchronized
+armed state of the ``clk_smp`` side, ahead of the next status report. It
+counts a fall of that state only if its own synchronized ``rst_smp_n`` is
+still released one ``clk_ring`` cycle later, because the reset clears the
+armed state as well. A reset asserted before the sample with the start
+flag is read leaves the swap armed for the reload. A reset
+asserted three ``clk_smp`` periods plus two ``clk_ring`` periods (61 ns)
+or more after that read edge brings back the new copy with no swap armed.
+In between, either outcome can occur.
+
 ``rst_ring_n`` alone clears the ring node and the register file to their
 reset values, and holds the ``clk_smp`` transfer detectors so that no load
 starts. The datapath keeps its configuration, its energy shares, its active

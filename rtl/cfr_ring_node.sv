@@ -142,6 +142,14 @@ module cfr_ring_node #(
   logic [1:0]           copy_writable;
   logic                 swap_armed_ring;
   logic                 armed_seen;
+  logic                 swap_arming;
+
+  // swap state known to the ring side
+  logic                 armed_ring_previous;
+  logic                 armed_fell;
+  logic                 swap_taken;
+  logic                 known_active;
+  logic                 known_armed;
 
   // status report, ring side
   logic                 report_request;
@@ -244,7 +252,7 @@ module cfr_ring_node #(
   assign read_now = data_arrives & frame_mine & ~frame_write;
 
   // register reads
-  assign status_word = {3'd0, record_dropped_flag, record_underrun_flags, 2'd0, busy | queued | reload_pending, write_dropped_flag, copy_writable, record_active, swap_waiting | record_armed};
+  assign status_word = {3'd0, record_dropped_flag, record_underrun_flags, 2'd0, busy | queued | reload_pending, write_dropped_flag, copy_writable, known_active, swap_waiting | known_armed};
 
   always_comb begin
     read_value = 16'd0;
@@ -440,15 +448,16 @@ module cfr_ring_node #(
   end
 
   // held registers, stable while the transfer is in progress; a reload resends the last transfer and its threshold.
-  // a reload re-arms only a swap whose transfer has started, a queued one arms itself later
+  // a reload re-arms only a swap whose transfer has started, a queued one arms itself later. Once a
+  // swap is seen to have taken effect, a started transfer re-arms only if it arms a new swap.
   always_ff @(posedge clk_ring) begin
     if (start) begin
       held_load_threshold <= reload_pending | (take_queue & queued_load_threshold);
       held_clear <= take_queue & queued_clear;
       held_arm <= take_queue & queued_arm;
       held_reload <= reload_pending;
-      held_reload_active <= record_active;
-      held_reload_armed <= (swap_waiting & swap_started) | record_armed;
+      held_reload_active <= known_active;
+      held_reload_armed <= (swap_waiting & swap_started & (swap_arming | ~swap_taken)) | known_armed;
       held_sequence <= sequence_number + 2'd1;
     end
     if (start && (take_queue || !held_valid)) begin
@@ -472,6 +481,7 @@ module cfr_ring_node #(
       report_received <= 1'b0;
       swap_waiting <= 1'b0;
       swap_started <= 1'b0;
+      swap_arming <= 1'b0;
       swap_sequence <= '0;
     end else begin
       if (report_arrives) begin
@@ -483,6 +493,7 @@ module cfr_ring_node #(
       end else begin
         if (start && swap_waiting) begin
           swap_started <= 1'b1;
+          swap_arming <= take_queue & queued_arm;
           swap_sequence <= sequence_number + 2'd1;
         end
         if (report_arrives && swap_started && report_sequence == swap_sequence) begin
@@ -493,6 +504,31 @@ module cfr_ring_node #(
   end
 
   assign copy_writable = (report_received & ~swap_waiting) ? record_writable : 2'b00;
+
+  // A swap that takes effect after the last report was taken shows here first as a fall of the
+  // synchronized armed state. rst_smp_n clears that state too, and its own synchronizer here may be
+  // a cycle slower, so a fall counts only if the clk_smp side is still out of reset a cycle later.
+  // A report that arrives in that cycle is judged with it, since it may still be older than the swap.
+  always_ff @(posedge clk_ring or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      armed_ring_previous <= 1'b0;
+      armed_fell <= 1'b0;
+      swap_taken <= 1'b0;
+    end else begin
+      armed_ring_previous <= swap_armed_ring;
+      armed_fell <= armed_ring_previous & ~swap_armed_ring;
+      if (armed_fell && smp_rst_in_ring_n) begin
+        swap_taken <= report_arrives ? report_armed : record_armed;
+      end else if (report_arrives && (report_active != record_active || !report_armed)) begin
+        swap_taken <= 1'b0;
+      end
+    end
+  end
+
+  // the record with the swap applied; a repeat of the last report, as rst_smp_n clears the report
+  // request, leaves it as it is
+  assign known_active = record_active ^ swap_taken;
+  assign known_armed = record_armed & ~swap_taken;
 
   // status report arrival
   cfr_sync u_sync_report_request (

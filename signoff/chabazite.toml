@@ -41,7 +41,7 @@ reason = "toggle request and acknowledge of the configuration transfer and of th
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_carrier_sum.swap_armed"]
-reason = "the armed swap as a level, read on clk_ring only to decide whether a SWAP arms another"
+reason = "the armed swap as a level, read on clk_ring to decide whether a SWAP arms another and to see a swap take effect before the next report"
 
 [[crossing]]
 scheme = "reset"
