@@ -2,4 +2,5 @@
 if {$::env(LAYOUT_CHECKS) ne ""} {
     check_run $::env(LAYOUT_CHECKS)
 }
+source tools/layout_steps.tcl
 source $::env(LAYOUT_STEP)

@@ -1,0 +1,16 @@
+# steps whose options belong to laypnr alone; the flow scripts call them by these names
+
+# every port keeps a buffer of its own through the repairs
+proc keep_port_buffers {} {
+    set_opt_config -keep_port_buffers 1
+}
+
+# clock trees with the latencies wished on pins built as skew, and no copies of clock gates
+proc build_clock_trees {cluster_size max_skew} {
+    clock_tree_synthesis -sink_clustering_size $cluster_size -max_skew $max_skew -latency_as_skew -no_gate_clones
+}
+
+# extraction handed to the timer without coupling lists
+proc extract_for_timing {} {
+    extract_parasitics -for_timing
+}
