@@ -4,7 +4,7 @@ include flow/settings.mk
 include tools/tools.mk
 
 export DIE_AREA CORE_AREA DESIGN_NAME PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES SDC_FILE NUM_CORES PLACE_DENSITY RESULTS_DIR REPORTS_DIR
-export FAST_LIB_FILES SHIFT_SDC_FILE EXTRACTION_RULES CTS_CLUSTER_SIZE CTS_MAX_SKEW SRAM_CLOCK_ADVANCE SRAM_ROUTE_DRIFT TREE_BALANCE_CELL HOLD_MARGIN SETUP_MARGIN
+export FAST_LIB_FILES SHIFT_SDC_FILE EXTRACTION_RULES CTS_CLUSTER_SIZE CTS_MAX_SKEW LEAF_REACH SRAM_CLOCK_ADVANCE SRAM_ROUTE_DRIFT TREE_BALANCE_CELL HOLD_MARGIN SETUP_MARGIN
 export GLOBAL_ROUTE_ADJUSTMENTS ANTENNA_CELL ANTENNA_MARGIN FILL_CELLS
 
 SHELL := bash
@@ -58,7 +58,7 @@ final_OUTPUTS := $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.def $(RESULTS_DIR
 define layout_stage
 $(or $($(1)_OUTPUTS),$(RESULTS_DIR)/$(1).odb) &: $(STAMP_DIR)/$(1).md5
 	$$(call layout,flow/$(1).tcl,$(1))
-$(STAMP_DIR)/$(1).md5: flow/$(1).tcl $($(1)_INPUTS) flow/settings.mk tools/tools.mk tools/layout.tcl FORCE
+$(STAMP_DIR)/$(1).md5: flow/$(1).tcl $($(1)_INPUTS) flow/settings.mk tools/tools.mk tools/layout.tcl tools/layout_steps.tcl FORCE
 	$$(call stamp,$$(LAYOUT_VERSION))
 endef
 $(foreach stage,$(STAGES),$(eval $(call layout_stage,$(stage))))
@@ -123,10 +123,11 @@ doc/layout.png: $(REPORTS_DIR)/layout.png
 
 # the whole sign-off: the layout to GDS, the sign-off command in its own folder, then the own scripts
 # and checks; every part runs, and the target fails if any of them fails
+# SIGNOFF_ARGS=--record renews runs/signoff.csv, whose figures later runs are held to
 SIGNOFF_DIR := build/signoff/$(DESIGN_NAME)
 signoff: $(RESULTS_DIR)/final.gds signoff/power.toml
 	@run=failed; own=failed; checks=failed; \
-	signoff run signoff/$(DESIGN_NAME).toml -j $(NUM_CORES) --out $(SIGNOFF_DIR) 2>&1 | tee $(RESULTS_DIR)/signoff_run.txt && run=passed; \
+	signoff run signoff/$(DESIGN_NAME).toml -j $(NUM_CORES) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) 2>&1 | tee $(RESULTS_DIR)/signoff_run.txt && run=passed; \
 	$(MAKE) -k signoff-own 2>&1 | tee $(RESULTS_DIR)/signoff_own.txt && own=passed; \
 	$(MAKE) -k checks 2>&1 | tee $(RESULTS_DIR)/checks.txt && checks=passed; \
 	printf '%-28s %s\n' "sign-off command" $$run "own scripts (signoff-own)" $$own "checks" $$checks \

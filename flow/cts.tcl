@@ -7,7 +7,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 # a buffer at every port, kept through the repairs, since sign-off wants one between each port and
 # its logic; scan_clk is no clock in this mode and gets one too, which is replaced below
-set_opt_config -keep_port_buffers 1
+keep_port_buffers
 buffer_ports -inputs -outputs
 
 # scan_out is constant in this mode, so buffer_ports leaves it out
@@ -78,8 +78,44 @@ set sram_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name
 set_clock_latency -$::env(SRAM_CLOCK_ADVANCE) $sram_clocks
 
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW) -latency_as_skew \
-    -no_gate_clones
+build_clock_trees $::env(CTS_CLUSTER_SIZE) $::env(CTS_MAX_SKEW)
+
+# The tree builder can leave a leaf buffer far from the registers it clocks: one stood 500 um from
+# its only register, and the routed net (0.31 pF) gave 420 ps of clock slew at the typical corner
+# against 150. Leaf drivers are moved to the middle of their sinks when any sink is farther than
+# LEAF_REACH.
+set moved {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {![regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} {
+            lappend sinks $iterm
+        }
+    }
+    if {$driver eq "" || [llength $sinks] != [llength [$net getITerms]] - 1} continue
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]] || [$inst isFixed]} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set far 0
+    set sum_x 0
+    set sum_y 0
+    foreach sink $sinks {
+        lassign [$sink getAvgXY] found x y
+        set far [expr {max($far, abs($x - $driver_x) + abs($y - $driver_y))}]
+        incr sum_x $x
+        incr sum_y $y
+    }
+    if {$far > $::env(LEAF_REACH) * $dbu} {
+        $inst setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+        lappend moved [$inst getName]
+    }
+}
+puts "cts: [llength $moved] leaf drivers moved to their sinks: [join $moved {, }]"
+detailed_placement
 estimate_parasitics -placement
 
 # common insertion delay: the shorter trees get buffers right behind their mux, since scan_clk
@@ -128,7 +164,7 @@ detailed_placement
 # repair in both modes at both corners, on the built tree
 constrain_built_tree [both_modes]
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design_unheld
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 write_db $::env(RESULTS_DIR)/cts_setup.odb
 write_def $::env(RESULTS_DIR)/cts_setup.def

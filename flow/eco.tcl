@@ -4,7 +4,7 @@ source flow/scenes.tcl
 # scenes first, since parasitics go to the scenes that exist; the constraints are read again on the
 # extracted wires, which move the mean clock arrival that the port budgets count from
 constrain_built_tree [both_modes]
-extract_parasitics -for_timing
+extract_for_timing
 constrain_built_tree [both_modes]
 timing_summary $::env(REPORTS_DIR)/eco_before.txt
 
@@ -17,7 +17,7 @@ foreach scene [lmap found [get_scenes] {get_name $found}] {
 }
 if {$misses || [sta::max_slew_violation_count] || [sta::max_capacitance_violation_count] || [sta::max_fanout_violation_count]} {
     source $::env(ECO_REPAIR_TCL)
-    extract_parasitics -for_timing
+    extract_for_timing
     constrain_built_tree [both_modes]
 }
 timing_summary $::env(REPORTS_DIR)/eco_after.txt

@@ -8,7 +8,7 @@ write_def $::env(RESULTS_DIR)/final.def
 write_verilog $::env(RESULTS_DIR)/final.v
 
 constrain_built_tree [both_modes]
-extract_parasitics -for_timing
+extract_for_timing
 constrain_built_tree [both_modes]
 timing_summary $::env(REPORTS_DIR)/final_timing.txt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $::env(REPORTS_DIR)/final_paths.rpt

@@ -4,7 +4,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 set_extraction_rules_file $::env(EXTRACTION_RULES)
-extract_parasitics -for_timing
+extract_for_timing
 
 # fed at the chip grid's landing points, as sign-off is
 set in [open signoff/power.toml]

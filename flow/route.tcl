@@ -107,10 +107,9 @@ puts [read [set in [open $::env(REPORTS_DIR)/global_route_schedule.txt]]][close 
 
 # repair on the global routes
 global_route -start_incremental
-# scan_en and scan_mode are held by case analysis in both modes, and their nets still need buffers.
 # the routed scan_en wires came out 5% slower than their global routes, past the 2.5 ns slew limit,
 # and the repair after extraction passes over nets held constant, so the margins are taken here
-repair_design -case_ports -slew_margin 15 -cap_margin 15
+repair_design_unheld -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement

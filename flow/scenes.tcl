@@ -34,6 +34,21 @@ proc constrain_built_tree {modes} {
     set_mode [lindex $modes 0]
 }
 
+# Nets held constant by case analysis (behind scan_mode and scan_en, and the resets in shift) get no
+# slew in the timer, so repair passes over them, while sign-off holds every net to the slew limit: an
+# inverter behind scan_mode was sized down to inv_1 and left SRAM enables at 0.98 ns against 0.60.
+# The electrical repair therefore runs with the case analysis lifted, and the constraints are read
+# again after it.
+proc repair_design_unheld {args} {
+    foreach {mode ports} {func {scan_mode scan_en} shift {scan_mode scan_en rst_smp_n rst_mod_n rst_ring_n}} {
+        set_mode $mode
+        unset_case_analysis [get_ports $ports]
+    }
+    set_mode func
+    repair_design {*}$args
+    constrain_built_tree [both_modes]
+}
+
 proc both_modes {} {
     list func $::env(SDC_FILE) shift $::env(SHIFT_SDC_FILE)
 }

@@ -35,6 +35,7 @@ EXTRACTION_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_p
 # IHP's Liberty limits every net to a fanout of 8, clock nets too
 CTS_CLUSTER_SIZE := 8
 CTS_MAX_SKEW := 0.3
+LEAF_REACH := 150
 SRAM_CLOCK_ADVANCE := 0.8
 # SRAM branches aim this late on the global routes, which detailed routing takes back
 SRAM_ROUTE_DRIFT := 0.05
