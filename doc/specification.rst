@@ -475,9 +475,9 @@ the schedule. The three trees are built to a common insertion delay, so
 that the functional crossing paths, which are timed between trees in scan
 shift, are covered by ordinary hold repair.
 
-The latencies measured on the routed layout of commit 29e8b83 (own clock
-report, late rising edge with derates, parasitics extracted at each corner)
-are below, in ns.
+The latencies measured on the routed layout of commit ddf0b7e (own clock
+report of its closing run, late rising edge with derates, parasitics
+extracted at each corner) are below, in ns.
 
 .. list-table::
    :header-rows: 1
@@ -490,59 +490,65 @@ are below, in ns.
      - fast target
    * - clk_smp
      - free registers (L)
-     - 1.994
+     - 2.060
      -
-     - 0.886
+     - 0.884
      -
    * - clk_smp
      - read-data registers
-     - 2.050
-     - 1.994
-     - 0.929
-     - 0.886
+     - 2.094
+     - 2.060
+     - 0.890
+     - 0.884
    * - clk_smp
      - SRAM ports
-     - 1.124
-     - 1.194
-     - 0.517
-     - 0.486
+     - 1.275
+     - 1.260
+     - 0.539
+     - 0.484
    * - clk_mod
      - free registers (L)
-     - 2.066
+     - 2.159
      -
-     - 0.918
+     - 0.949
      -
    * - clk_mod
      - SRAM write ports
-     - 1.190
-     - 1.266
-     - 0.521
-     - 0.518
+     - 1.422
+     - 1.359
+     - 0.613
+     - 0.549
    * - clk_ring
      - free registers (L)
-     - 2.010
+     - 1.964
      -
-     - 0.857
+     - 0.861
      -
    * - clk_ring
      - SRAM write ports
-     - 1.055
-     - 1.210
-     - 0.445
-     - 0.457
+     - 1.199
+     - 1.164
+     - 0.522
+     - 0.461
 
-Every group is within 150 ps of its target but the clk_ring write ports at
-the slow corner, which are 155 ps early.
+Every group is within 64 ps of its target. The tree is built on placement
+estimates, and routing lengthens the short wires of the register trees
+more than the long branches to the SRAMs, so the route stage sets each
+SRAM branch on the global routes by the size of its driver and an optional
+buffer, aiming 50 ps late, which detailed routing takes back.
 
 Floorplan
 ---------
 
-The RTL is frozen at commit 29e8b83. The outline derived from it at 53%
+The RTL was frozen at commit 29e8b83. The outline derived from it at 53%
 starting utilization and 1.2:1 is a die of 1854.24 x 1549.80 um, with the
 core 7.68 um inside it at the west and east edges and 7.56 um at the south
 and north edges (1838.88 x 1534.68 um, 3831 sites by 406 rows). Since the
 freeze the die and core are inputs of the floorplan, so a later netlist
-change cannot move them, and utilization is a measured figure.
+change cannot move them, and utilization is a measured figure. The ring
+node changed twice after the freeze, each time for a testbench case that
+failed on the frozen RTL (design review R14 and R18), and the layout was
+rebuilt into the same outline at 52.99% starting utilization.
 
 .. list-table::
    :header-rows: 1

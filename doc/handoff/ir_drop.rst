@@ -1,8 +1,8 @@
-.. written by scripts/handoff_ir_drop.tcl (make handoff), layout of commit 810a980 with uncommitted changes
+.. written by scripts/handoff_ir_drop.tcl (make handoff), layout of commit ddf0b7e
 
-Sign-off's own static drop at the 100 um landing is 0.18% (2.15 mV) with its own activity (build/signoff/power/report.json).
+Sign-off's own static drop at the 100 um landing is 0.11% (1.34 mV) with its own activity (build/signoff/chabazite/report.json).
 
-.. list-table:: static drop against the chip grid's pitch, 84.3 mW at the typical corner with the timer's default activity
+.. list-table:: static drop against the chip grid's pitch, 92.3 mW at the typical corner with the timer's default activity
    :header-rows: 1
 
    * - pitch (um)
@@ -13,31 +13,31 @@ Sign-off's own static drop at the 100 um landing is 0.18% (2.15 mV) with its own
      - against 100 um
    * - 100
      - 384
-     - 0.214%
+     - 0.265%
      - 375
-     - 0.334%
+     - 0.273%
      - 1.0 x
    * - 200
      - 192
-     - 0.215%
+     - 0.268%
      - 200
-     - 0.349%
+     - 0.279%
      - 1.0 x
    * - 400
      - 96
-     - 0.235%
+     - 0.345%
      - 100
-     - 0.358%
-     - 1.1 x
+     - 0.331%
+     - 1.3 x
    * - 800
      - 48
-     - 0.475%
+     - 0.907%
      - 50
-     - 0.581%
-     - 1.7 x
+     - 0.863%
+     - 3.3 x
    * - 1600
      - 24
-     - 1.557%
+     - 2.348%
      - 25
-     - 1.522%
-     - 4.7 x
+     - 2.160%
+     - 8.6 x

@@ -1,6 +1,6 @@
-.. written by scripts/handoff_scan.tcl (make handoff) from the scan chain report and netlist of the layout of commit 810a980 with uncommitted changes
+.. written by scripts/handoff_scan.tcl (make handoff) from the scan chain report and netlist of the layout of commit ddf0b7e
 
-.. list-table:: scan chains, layout of commit 810a980 with uncommitted changes
+.. list-table:: scan chains, layout of commit ddf0b7e
    :header-rows: 1
 
    * - chain
@@ -10,23 +10,23 @@
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
      - clk_smp
-     - 775
+     - 773
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
      - clk_smp
-     - 775
+     - 772
    * - 2
      - ``scan_in[2]``, ``scan_out[2]``
      - clk_smp
-     - 772
+     - 773
    * - 3
      - ``scan_in[3]``, ``scan_out[3]``
      - clk_smp
-     - 769
+     - 772
    * - 4
      - ``scan_in[4]``, ``scan_out[4]``
      - clk_smp
-     - 772
+     - 773
    * - 5
      - ``scan_in[5]``, ``scan_out[5]``
      - clk_mod
@@ -38,6 +38,6 @@
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - clk_ring
-     - 818
+     - 824
 
-The chains hold 6033 scan flip-flops. The longest takes 818 shift cycles, 32.7 us at 25 MHz. The netlist contains 0 latch cells.
+The chains hold 6039 scan flip-flops. The longest takes 824 shift cycles, 33.0 us at 25 MHz. The netlist contains 0 latch cells.

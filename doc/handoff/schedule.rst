@@ -1,6 +1,6 @@
-.. written by scripts/handoff_schedule.tcl (make handoff) from the clock report of the layout of commit 810a980 with uncommitted changes
+.. written by scripts/handoff_schedule.tcl (make handoff) from the clock report of the layout of commit ddf0b7e with uncommitted changes
 
-.. list-table:: clock latency by group, in ns, layout of commit 810a980 with uncommitted changes
+.. list-table:: clock latency by group, in ns, layout of commit ddf0b7e with uncommitted changes
    :header-rows: 1
 
    * - mode
@@ -16,71 +16,71 @@
      - clk_smp
      - free
      - 3639
-     - 1.994
+     - 2.060
      -
-     - 0.886
+     - 0.884
      -
      - met
    * - func
      - clk_smp
      - read data
      - 224
-     - 2.050
-     - 1.994
-     - 0.929
-     - 0.886
+     - 2.094
+     - 2.060
+     - 0.890
+     - 0.884
      - met
    * - func
      - clk_smp
      - sram
      - 8
-     - 1.124
-     - 1.194
-     - 0.517
-     - 0.486
+     - 1.275
+     - 1.260
+     - 0.539
+     - 0.484
      - met
    * - func
      - clk_mod
      - free
      - 1352
-     - 2.066
+     - 2.159
      -
-     - 0.918
+     - 0.949
      -
      - met
    * - func
      - clk_mod
      - sram
      - 4
-     - 1.190
-     - 1.266
-     - 0.521
-     - 0.518
+     - 1.422
+     - 1.359
+     - 0.613
+     - 0.549
      - met
    * - func
      - clk_ring
      - free
-     - 818
-     - 2.010
+     - 824
+     - 1.964
      -
-     - 0.857
+     - 0.861
      -
      - met
    * - func
      - clk_ring
      - sram
      - 2
-     - 1.055
-     - 1.210
-     - 0.445
-     - 0.457
-     - missed at slow
+     - 1.199
+     - 1.164
+     - 0.522
+     - 0.461
+     - met
    * - shift
      - scan_clk
      - free
-     - 5809
-     - 2.102
+     - 5815
+     - 2.159
      -
-     - 0.930
+     - 0.937
      -
      - met

@@ -1,6 +1,6 @@
-.. written by scripts/handoff_compare.tcl (make handoff), layout of commit 810a980 with uncommitted changes
+.. written by scripts/handoff_compare.tcl (make handoff), layout of commit ddf0b7e
 
-Sign-off figures from ``build/signoff/slack/report.json``.
+Sign-off figures from ``build/signoff/chabazite/report.json``.
 
 .. list-table:: worst slack in ns, hand-off views in sta and sign-off
    :header-rows: 1
@@ -14,29 +14,29 @@ Sign-off figures from ``build/signoff/slack/report.json``.
      - largest difference
    * - func
      - slow
-     - 0.7299
-     - 0.7299
-     - 0.2392
-     - 0.2392
+     - 0.6789
+     - 0.6789
+     - 0.1771
+     - 0.1771
      - 0.0 ps
    * - func
      - fast
-     - 2.7955
-     - 2.7955
-     - 0.0619
-     - 0.0619
-     - 0.0 ps
+     - 2.6608
+     - 2.6548
+     - 0.0769
+     - 0.0769
+     - 6.0 ps
    * - shift
      - slow
-     - 27.3996
-     - 27.4000
-     - 0.2355
-     - 0.2355
-     - 0.4 ps
+     - 27.0947
+     - 27.0970
+     - 0.2403
+     - 0.2403
+     - 2.3 ps
    * - shift
      - fast
-     - 28.8832
-     - 28.8829
-     - 0.0619
-     - 0.0619
-     - 0.3 ps
+     - 28.7875
+     - 28.7836
+     - 0.0899
+     - 0.0934
+     - 3.9 ps
