@@ -190,3 +190,18 @@ and a change of ``scan_en`` are timed by neither mode. The ECO procedure of
 the integration notes has not been tried. The hand-off names the commit of
 the work tree it runs in, which is the layout's commit only where the
 layout was built from that tree.
+
+Release layout
+--------------
+
+On the layout of commit ddf0b7e, the one of release 1.0, ``make handoff``
+in the clean checkout of its closing run passes every part::
+
+    hand-off of the layout of commit ddf0b7e
+    views and timing read-back   passed
+    clock report                 passed
+    skew schedule                passed
+    abstract check               passed
+
+The tables in ``doc/handoff``, which the integration notes include, are
+from that run.

@@ -62,3 +62,12 @@ um2 without the SRAMs.
      - n/a
      - n/a
      - n/a
+   * - `closure to sign-off pass <closure-to-pass.rst>`_
+     - ddf0b7e
+     - GDS, whole sign-off (SIGNOFF PASS)
+     - +0.679 (sign-off)
+     - 0
+     - +0.077 (sign-off)
+     - 0
+     - 0
+     - 750,991
