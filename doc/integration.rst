@@ -352,8 +352,8 @@ pulse tables, shares and configuration must be written again over the ring
 Power
 -----
 
-The sign-off's power check gives 93.4 mW for the whole run of the layout of
-commit ddf0b7e (release 1.0). It simulates the testbench's ``workload`` run
+The sign-off's power check gives 93.4 mW in the release run of commit
+ed955b3 (release 1.0). It simulates the testbench's ``workload`` run
 (``+test=workload +seed=1``) on the final netlist with every clock at its
 period, and computes power at the typical corner (``typ_1p20V_25C``) in the
 functional mode, with parasitics extracted and the ports' loads and drivers

@@ -3,11 +3,15 @@ Chabazite-CFR release 1.0
 
 Release 1.0 is the first signed-off layout of Chabazite-CFR: the block with
 two pulse generators and seven SRAMs in the frozen outline of 1854.24 x
-1549.80 um on IHP SG13G2. Its layout is built from commit ddf0b7e, whose
-whole sign-off run ends ``SIGNOFF PASS chabazite: 29 passed`` with every
-own script and check passing. The release run repeated ``make signoff`` and
-``make handoff`` in a clean checkout at eight threads; its verdict and the
-hand-off figures are in ``doc/signoff`` and ``doc/handoff``.
+1549.80 um on IHP SG13G2. It is commit ed955b3. Its release run, ``make
+signoff NUM_CORES=8 SIGNOFF_ARGS=--release`` in a clean checkout, ends
+``SIGNOFF PASS chabazite: 30 passed`` with every own script and check
+passing, and ``make handoff`` in the same checkout passes its views,
+timing read-back, clock report, skew schedule and abstract check. The
+layout is built from the same inputs as that of commit ddf0b7e, whose
+closing run recorded the figures, and the release run reproduced them.
+The excerpts in ``doc/signoff`` and the tables in ``doc/handoff`` are from
+the release run.
 
 Contents
 --------

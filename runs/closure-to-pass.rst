@@ -173,6 +173,17 @@ Before and after
      - none
      - 48 of 48 (12 runs, seeds 1 to 4)
 
+Release run
+-----------
+
+The release run repeated the whole sign-off with ``SIGNOFF_ARGS=--release``
+in a clean checkout of commit ed955b3, which adds only documents to
+ddf0b7e. It ends ``SIGNOFF PASS chabazite: 30 passed``, its record check
+finds every figure of ``runs/signoff.csv`` unchanged, and the own scripts,
+the checks and ``make handoff`` pass. At a release the kit's extra DRC
+rules are left out for a design of this size, so its DRC took 539 s
+against 1508 s in the closing run.
+
 Unchecked and open
 ------------------
 

@@ -71,3 +71,12 @@ um2 without the SRAMs.
      - 0
      - 0
      - 750,991
+   * - `release run <closure-to-pass.rst>`_
+     - ed955b3
+     - GDS, whole sign-off with --release (SIGNOFF PASS), hand-off
+     - +0.679 (sign-off)
+     - 0
+     - +0.077 (sign-off)
+     - 0
+     - 0
+     - 750,991

@@ -1,4 +1,4 @@
-.. written by scripts/handoff_ir_drop.tcl (make handoff), layout of commit ddf0b7e
+.. written by scripts/handoff_ir_drop.tcl (make handoff), layout of commit ed955b3
 
 Sign-off's own static drop at the 100 um landing is 0.11% (1.34 mV) with its own activity (build/signoff/chabazite/report.json).
 

@@ -1,6 +1,6 @@
-.. written by scripts/handoff_scan.tcl (make handoff) from the scan chain report and netlist of the layout of commit ddf0b7e
+.. written by scripts/handoff_scan.tcl (make handoff) from the scan chain report and netlist of the layout of commit ed955b3
 
-.. list-table:: scan chains, layout of commit ddf0b7e
+.. list-table:: scan chains, layout of commit ed955b3
    :header-rows: 1
 
    * - chain

@@ -1,6 +1,6 @@
-.. written by scripts/handoff_schedule.tcl (make handoff) from the clock report of the layout of commit ddf0b7e with uncommitted changes
+.. written by scripts/handoff_schedule.tcl (make handoff) from the clock report of the layout of commit ed955b3 with uncommitted changes
 
-.. list-table:: clock latency by group, in ns, layout of commit ddf0b7e with uncommitted changes
+.. list-table:: clock latency by group, in ns, layout of commit ed955b3 with uncommitted changes
    :header-rows: 1
 
    * - mode

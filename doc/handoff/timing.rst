@@ -1,4 +1,4 @@
-.. written by scripts/handoff_compare.tcl (make handoff), layout of commit ddf0b7e
+.. written by scripts/handoff_compare.tcl (make handoff), layout of commit ed955b3
 
 Sign-off figures from ``build/signoff/chabazite/report.json``.
 
