@@ -204,4 +204,7 @@ in the clean checkout of its closing run passes every part::
     abstract check               passed
 
 The tables in ``doc/handoff``, which the integration notes include, are
-from that run.
+from the release run of commit ed955b3 on the same layout, where ``make
+handoff`` passed as well. There the hand-off views timed alone in sta stay
+within 6.0 ps of the sign-off's worst slacks (func fast setup, 2.6608
+against 2.6548 ns), where the first hand-off above matched within 0.4 ps.
