@@ -1,33 +1,5 @@
-set failures 0
-set items 0
-
-proc result {passed item text} {
-    global failures items
-    incr items
-    if {$passed} {
-        puts "PASS $item: $text"
-    } else {
-        puts "FAIL $item: $text"
-        incr failures
-    }
-}
-
-proc finish {} {
-    global failures items
-    if {$failures == 0} {
-        puts "FLOORPLAN CHECK PASS: $items items"
-        exit 0
-    }
-    puts "FLOORPLAN CHECK FAIL: $failures of $items items"
-    exit 1
-}
-
-# an item that stops on an error fails with that error
-proc item {name body} {
-    if {[catch {uplevel 1 $body} message]} {
-        result 0 $name "could not be checked: [lindex [split $message \n] 0]"
-    }
-}
+set check_name "FLOORPLAN CHECK"
+source checks/check_results.tcl
 
 proc env_or {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -36,22 +8,9 @@ proc env_or {name default} {
     return $default
 }
 
-proc overlap {a b} {
-    expr {[lindex $a 0] < [lindex $b 2] && [lindex $b 0] < [lindex $a 2] &&
-          [lindex $a 1] < [lindex $b 3] && [lindex $b 1] < [lindex $a 3]}
-}
-
-proc box {object} {
-    list [$object xMin] [$object yMin] [$object xMax] [$object yMax]
-}
-
 proc um {value} {
     global dbu
     expr {double($value) / $dbu}
-}
-
-proc count {number noun} {
-    expr {$number == 1 ? "1 $noun" : "$number ${noun}s"}
 }
 
 proc names {objects {count 4}} {

@@ -1,51 +1,11 @@
 # run as: openroad -exit scripts/check_abstract.tcl, with ABSTRACT (the LEF), DEF (the final layout)
 # and PIN_TABLE (the document whose list-table "Pins" gives each port's edge and layer)
-set failures 0
-set items 0
-
-proc result {passed item text} {
-    global failures items
-    incr items
-    if {$passed} {
-        puts "PASS $item: $text"
-    } else {
-        puts "FAIL $item: $text"
-        incr failures
-    }
-}
-
-proc item {name body} {
-    if {[catch {uplevel 1 $body} message]} {
-        result 0 $name "could not be checked: [lindex [split $message \n] 0]"
-    }
-}
-
-proc finish {} {
-    global failures items
-    if {$failures == 0} {
-        puts "ABSTRACT CHECK PASS: $items items"
-        exit 0
-    }
-    puts "ABSTRACT CHECK FAIL: $failures of $items items"
-    exit 1
-}
-
-proc box {object} {
-    list [$object xMin] [$object yMin] [$object xMax] [$object yMax]
-}
+set check_name "ABSTRACT CHECK"
+source checks/check_results.tcl
 
 proc um {value} {
     global dbu
     format %.2f [expr {double($value) / $dbu}]
-}
-
-proc count {number noun} {
-    expr {$number == 1 ? "1 $noun" : "$number ${noun}s"}
-}
-
-proc overlap {a b} {
-    expr {[lindex $a 0] < [lindex $b 2] && [lindex $b 0] < [lindex $a 2] &&
-          [lindex $a 1] < [lindex $b 3] && [lindex $b 1] < [lindex $a 3]}
 }
 
 proc inside {inner outer} {
