@@ -282,3 +282,4 @@ test-abstract-check: $(HANDOFF_DIR)/chabazite.lef
 include tools/checks.mk
 include checks/checks.mk
 include ci.mk
+include eco/eco.mk
