@@ -1,5 +1,8 @@
 # release 1.1: the reset bypass in scan mode, as an ECO on the routed database of release 1.0
 # the patches apply to a copy of the sources, so the released build stays as it is
+include tools/eco.mk
+
+RELEASE_RESULTS := $(RESULTS_DIR)
 ECO_DIR := build/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_RESULTS := $(ECO_DIR)/flow
@@ -22,3 +25,90 @@ $(ECO_RTL) $(ECO_BENCH): $(ECO_SRC)/applied
 # (the stage runs in a make of its own whose results folder is the ECO's)
 eco-synth: $(ECO_SRC)/applied
 	$(MAKE) --no-print-directory RESULTS_DIR=$(ECO_RESULTS) RTL="$(ECO_RTL)" synth
+
+# the ECO's layout stages, on the routed database of release 1.0: the patch, placed and routed, then
+# the repair in all three modes and the final database
+CAPTURE_SDC_FILE := constraints/chabazite_capture.sdc
+export CAPTURE_SDC_FILE START_ODB
+ECO_STAGES := patch final
+ECO_BACK_END := flow/scenes.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) $(CAPTURE_SDC_FILE) /opt/signoff/sdc.tcl \
+    $(LIB_FILES) $(FAST_LIB_FILES) $(EXTRACTION_RULES)
+eco_patch_INPUTS := $(RELEASE_RESULTS)/final.odb $(ECO_BACK_END)
+eco_final_INPUTS := $(ECO_RESULTS)/patch.odb $(ECO_BACK_END)
+eco_final_OUTPUTS := $(ECO_RESULTS)/final.odb $(ECO_RESULTS)/final.def $(ECO_RESULTS)/final.v
+ECO_STAGE_TARGETS := $(ECO_RESULTS)/patch.odb $(eco_final_OUTPUTS) $(foreach stage,$(ECO_STAGES),$(ECO_RESULTS)/stamps/eco_$(stage).md5)
+
+$(ECO_STAGE_TARGETS): private RESULTS_DIR := $(ECO_RESULTS)
+$(ECO_STAGE_TARGETS): private REPORTS_DIR := $(ECO_RESULTS)/reports
+$(ECO_STAGE_TARGETS): private LOG_DIR := $(ECO_RESULTS)/logs
+$(ECO_STAGE_TARGETS): private START_ODB := $(RELEASE_RESULTS)/final.odb
+
+define eco_stage
+$(or $(eco_$(1)_OUTPUTS),$(ECO_RESULTS)/$(1).odb) &: $(ECO_RESULTS)/stamps/eco_$(1).md5
+	$$(call layout,eco/$(1).tcl,eco_$(1))
+$(ECO_RESULTS)/stamps/eco_$(1).md5: eco/$(1).tcl $(eco_$(1)_INPUTS) flow/settings.mk tools/tools.mk tools/eco.mk tools/layout.tcl tools/layout_steps.tcl FORCE
+	$$(call stamp,$$(LAYOUT_VERSION))
+endef
+$(foreach stage,$(ECO_STAGES),$(eval $(call eco_stage,$(stage))))
+
+.PHONY: eco-patch eco-final eco-gds
+eco-patch: $(ECO_RESULTS)/patch.odb
+eco-final: $(ECO_RESULTS)/final.def
+
+# hold repair of the ECO aims at this slack; nothing is added where every scene meets it
+ECO_HOLD_MARGIN := 0.0
+# percent: sign-off's slow corner scales the extracted capacitance by 1.12
+ECO_CAP_MARGIN := 12
+export ECO_HOLD_MARGIN ECO_CAP_MARGIN
+
+# the ECO's GDS, merged as the released one
+eco-gds: $(ECO_RESULTS)/final.gds
+$(ECO_RESULTS)/final.gds: $(ECO_RESULTS)/final.def flow/gds.py $(KLAYOUT_TECH) $(CELL_GDS)
+	klayout -zz -r flow/gds.py -rd tech=$(KLAYOUT_TECH) -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" \
+	    -rd cells="$(CELL_GDS)" -rd def=$< -rd top=$(DESIGN_NAME) -rd out=$@ \
+	    > $(ECO_RESULTS)/logs/gds.log 2>&1 || { tail -20 $(ECO_RESULTS)/logs/gds.log; exit 1; }
+
+# own scripts on the ECO's layout, in all three modes
+ECO_REPORTS := $(ECO_RESULTS)/reports
+ECO_CLOCK_VIEWS := $(foreach mode,func shift capture,slow_$(mode) fast_$(mode))
+.PHONY: eco-clock-report eco-hold-area eco-utilization eco-signoff-own eco-checks signoff-eco
+
+eco-clock-report: $(ECO_REPORTS)/clock_schedule.txt
+$(ECO_REPORTS)/clock_schedule.txt: $(foreach view,$(ECO_CLOCK_VIEWS),$(ECO_REPORTS)/clock_$(view).txt)
+	for view in $(ECO_CLOCK_VIEWS); do echo "$$view"; cat $(ECO_REPORTS)/clock_$$view.txt; echo; done > $@
+$(ECO_REPORTS)/clock_%.txt: $(ECO_RESULTS)/final.def scripts/clock_report.tcl flow/schedule.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) \
+    $(CAPTURE_SDC_FILE) $(EXTRACTION_RULES)
+	@rm -f $(ECO_REPORTS)/clock_schedule.txt
+	$(call own_check,RESULTS_DIR=$(ECO_RESULTS) CORNER=$(word 1,$(subst _, ,$*)) MODE=$(word 2,$(subst _, ,$*)),scripts/clock_report.tcl,eco_clock_$*)
+
+eco-hold-area: $(ECO_REPORTS)/hold_area.txt
+$(ECO_REPORTS)/hold_area.txt: $(ECO_RESULTS)/final.def scripts/hold_area.tcl
+	$(call own_check,RESULTS_DIR=$(ECO_RESULTS),scripts/hold_area.tcl,eco_hold_area)
+
+eco-utilization: $(ECO_REPORTS)/utilization_final.txt
+$(ECO_REPORTS)/utilization_final.txt: $(ECO_RESULTS)/final.def scripts/utilization.tcl
+	$(call own_check,RESULTS_DIR=$(ECO_RESULTS) STAGE=final,scripts/utilization.tcl,eco_utilization_final)
+
+eco-signoff-own: eco-clock-report eco-hold-area eco-utilization
+
+# the own checks on the ECO's final netlist, and the bench under synchronizer uncertainty on the patched
+# sources; the chains are those of release 1.0. The floorplan check judges a placed design, whose chain
+# links hold no delay cells yet, and the frozen check holds the ECO to release 1.0's floorplan.
+ECO_CHECKS_DIR := $(ECO_DIR)/checks
+ECO_CHECK_VARIABLES := CHECKS_DIR=$(ECO_CHECKS_DIR) SCAN_NETLIST=$(ECO_RESULTS)/final.v \
+    FUNCTIONAL_NETLIST=$(ECO_RESULTS)/final.v RESET_NETLIST=$(ECO_RESULTS)/final.v RTL="$(ECO_RTL)" \
+    BENCH_FILES="model/cfr_model.sv $(ECO_BENCH)"
+eco-checks: $(ECO_RESULTS)/final.def $(ECO_SRC)/applied
+	$(MAKE) --no-print-directory -k $(ECO_CHECK_VARIABLES) check-reset check-scan check-scan-reset \
+	    check-uncertainty test-scan-reset-check
+
+# the ECO's sign-off, as make signoff does it for release 1.0
+ECO_SIGNOFF_DIR := build/signoff/$(DESIGN_NAME)_eco
+signoff-eco: $(ECO_RESULTS)/final.gds $(ECO_SRC)/applied signoff/power.toml
+	@run=failed; own=failed; checks=failed; \
+	signoff run signoff/$(DESIGN_NAME)_eco.toml -j $(NUM_CORES) --out $(ECO_SIGNOFF_DIR) $(SIGNOFF_ARGS) 2>&1 | tee $(ECO_RESULTS)/signoff_run.txt && run=passed; \
+	$(MAKE) -k eco-signoff-own 2>&1 | tee $(ECO_RESULTS)/signoff_own.txt && own=passed; \
+	$(MAKE) -k eco-checks 2>&1 | tee $(ECO_RESULTS)/checks.txt && checks=passed; \
+	printf '%-28s %s\n' "sign-off command" $$run "own scripts (eco-signoff-own)" $$own "checks" $$checks \
+	    | tee $(ECO_RESULTS)/signoff_summary.txt; \
+	[ $$run$$own$$checks = passedpassedpassed ]

@@ -1,4 +1,4 @@
-# run as: openroad -exit scripts/clock_report.tcl, with CORNER (slow or fast) and MODE (func or shift)
+# run as: openroad -exit scripts/clock_report.tcl, with CORNER (slow or fast) and MODE (func, shift or capture)
 set corner $::env(CORNER)
 set mode $::env(MODE)
 set results $::env(RESULTS_DIR)
@@ -40,7 +40,7 @@ file delete $spef.raw
 read_spef $spef
 
 set ::clock_tree_built 1
-read_sdc [dict get [list func $::env(SDC_FILE) shift $::env(SHIFT_SDC_FILE)] $mode]
+read_sdc [dict get [list func $::env(SDC_FILE) shift $::env(SHIFT_SDC_FILE) capture $::env(CAPTURE_SDC_FILE)] $mode]
 set_propagated_clock [all_clocks]
 source flow/schedule.tcl
 

@@ -82,4 +82,10 @@ reason = "status held on clk_smp and loaded on clk_ring in the cycle that the sy
 [frozen]
 start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "release 1.1 changes only the reset logic behind the seven synchronizers of release 1.0"
+except = [
+    # gates that joined a synchronizer's last stage with scan_mode, replaced by the bypass
+    "_34319_", "_48078_", "_48636_", "_48738_", "_48739_", "_50850_", "_60845_",
+    # buffers that drove only those gates, left without a load
+    "rebuffer2417", "load_slew9853", "load_slew9854", "load_slew12354",
+]
+reason = "release 1.1 removes only the reset gates that held every reset released in scan mode, and the buffers that fed them alone; eco/patch.tcl lists each in its changes report"
