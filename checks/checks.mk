@@ -11,8 +11,8 @@ CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_std
 SRAM_MODELS := $(SRAM_DIR)/verilog/$(SRAM).v $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 MODEL_FILES = $(GATE_SIMULATION_OPTIONS) +define+FUNCTIONAL $(CELL_MODELS) $(SRAM_MODELS)
 
-.PHONY: checks check-floorplan check-reset check-scan check-uncertainty
-.PHONY: checks-bad-input test-floorplan-check test-reset-check test-scan-check test-uncertainty-check
+.PHONY: checks check-floorplan check-reset check-scan check-scan-reset check-uncertainty
+.PHONY: checks-bad-input test-floorplan-check test-reset-check test-scan-check test-scan-reset-check test-uncertainty-check
 
 checks: check-floorplan check-reset check-scan check-uncertainty
 checks-bad-input: test-floorplan-check test-reset-check test-scan-check test-uncertainty-check
@@ -25,13 +25,13 @@ endef
 
 # a run that passes only with exit code 0 and its own PASS line: log, pass line
 define judge
-status=$$?; grep -E '^(PASS|FAIL|XCHECK|SCAN SHIFT|FLOORPLAN CHECK)' $(1) || tail -5 $(1); \
+status=$$?; grep -E '^(PASS|FAIL|XCHECK|SCAN SHIFT|RESET IN TEST|FLOORPLAN CHECK)' $(1) || tail -5 $(1); \
 if [ $$status -ne 0 ] || ! grep -q '^$(2)' $(1); then echo "FAIL: see $(1)"; exit 1; fi
 endef
 
 # a bad input passes only where the check failed with every expected line: expected lines, log
 define expect_failure
-status=$$?; grep -E '^(PASS|FAIL|XCHECK|SCAN SHIFT|FLOORPLAN CHECK)' $(2) || tail -5 $(2); \
+status=$$?; grep -E '^(PASS|FAIL|XCHECK|SCAN SHIFT|RESET IN TEST|FLOORPLAN CHECK)' $(2) || tail -5 $(2); \
 if [ $$status -eq 0 ]; then echo "FAIL: the check passed a bad input, see $(2)"; exit 1; fi; \
 while IFS= read -r line; do \
     grep -qF -- "$$line" $(2) || { echo "FAIL: missing from $(2): $$line"; exit 1; }; \
@@ -43,7 +43,7 @@ define need_simulator
 @test -n '$(value SIMULATE)' || { echo "FAIL: SIMULATE is not defined, the simulator's make file is not included"; exit 1; }
 endef
 
-chain_lengths = $$(awk '/^chain / {printf "+length%d=%d ", $$2, $$4}' $(SCAN_CHAIN_LIST))
+chain_lengths = $$(awk '/^chain / {printf "+length%d=%d ", $$2, $$4}' $(1))
 
 check-floorplan:
 	@mkdir -p $(CHECKS_DIR)
@@ -86,7 +86,7 @@ check-scan:
 	$(need_simulator)
 	@mkdir -p $(CHECKS_DIR)
 	@printf '%s\n' $(MODEL_FILES) $(SCAN_NETLIST) checks/scan_shift_tb.sv > $(CHECKS_DIR)/scan_shift.f
-	@$(call SIMULATE,$(CHECKS_DIR)/scan_shift.f,scan_shift_tb,1,$(chain_lengths)) > $(CHECKS_DIR)/scan_shift.log 2>&1; \
+	@$(call SIMULATE,$(CHECKS_DIR)/scan_shift.f,scan_shift_tb,1,$(call chain_lengths,$(SCAN_CHAIN_LIST))) > $(CHECKS_DIR)/scan_shift.log 2>&1; \
 	$(call judge,$(CHECKS_DIR)/scan_shift.log,SCAN SHIFT PASS)
 
 test-scan-check:
@@ -94,8 +94,35 @@ test-scan-check:
 	@mkdir -p $(CHECKS_DIR)/scan_bad
 	@tclsh tests/cases/scan_shift_bad_chains.tcl $(SCAN_NETLIST) $(SCAN_CHAIN_LIST) $(CHECKS_DIR)/scan_bad/placed.v
 	@printf '%s\n' $(MODEL_FILES) $(CHECKS_DIR)/scan_bad/placed.v checks/scan_shift_tb.sv > $(CHECKS_DIR)/scan_bad/files.f
-	@$(call SIMULATE,$(CHECKS_DIR)/scan_bad/files.f,scan_shift_tb,1,$(chain_lengths)) > $(CHECKS_DIR)/scan_bad/check.log 2>&1; \
+	@$(call SIMULATE,$(CHECKS_DIR)/scan_bad/files.f,scan_shift_tb,1,$(call chain_lengths,$(SCAN_CHAIN_LIST))) > $(CHECKS_DIR)/scan_bad/check.log 2>&1; \
 	$(call expect_failure,tests/cases/scan_shift_bad_chains.expected,$(CHECKS_DIR)/scan_bad/check.log)
+
+# resets in scan mode: each reset input must clear, through the chains, exactly the registers that it
+# clears in functional mode, as traced on the synthesized netlist of release 1.0
+RESET_REFERENCE ?= $(RESULTS_DIR)/synth.v
+RESET_NETLIST ?= $(RESULTS_DIR)/final.v
+RESET_CHAIN_LIST ?= $(SCAN_CHAIN_LIST)
+
+# the registers of each reset input, then the run: netlist, folder
+define scan_reset_run
+tclsh checks/scan_reset_sets.tcl $(RESET_REFERENCE) $(firstword $(LIB_FILES)) $(RESET_CHAIN_LIST) $(2)/expected.txt \
+    > $(2)/sets.log 2>&1 || { tail -5 $(2)/sets.log; exit 1; }; \
+printf '%s\n' $(MODEL_FILES) $(1) checks/scan_reset_tb.sv > $(2)/files.f; \
+$(call SIMULATE,$(2)/files.f,scan_reset_tb,1,$(call chain_lengths,$(RESET_CHAIN_LIST)) +expected=$(2)/expected.txt) > $(2)/check.log 2>&1
+endef
+
+check-scan-reset:
+	$(need_simulator)
+	@mkdir -p $(CHECKS_DIR)/scan_reset
+	@$(call scan_reset_run,$(RESET_NETLIST),$(CHECKS_DIR)/scan_reset); \
+	$(call judge,$(CHECKS_DIR)/scan_reset/check.log,RESET IN TEST PASS)
+
+test-scan-reset-check:
+	$(need_simulator)
+	@mkdir -p $(CHECKS_DIR)/scan_reset_bad
+	@tclsh tests/cases/scan_reset_missing_bypass.tcl $(RESET_NETLIST) $(CHECKS_DIR)/scan_reset_bad/final.v
+	@$(call scan_reset_run,$(CHECKS_DIR)/scan_reset_bad/final.v,$(CHECKS_DIR)/scan_reset_bad); \
+	$(call expect_failure,tests/cases/scan_reset_missing_bypass.expected,$(CHECKS_DIR)/scan_reset_bad/check.log)
 
 # the bench's runs with CFR_SYNC_UNCERTAINTY, where every synchronizer may take one clk cycle more.
 # +sync_slack=1 widens by that cycle the bench's latency limits that rest on a synchronizer.
