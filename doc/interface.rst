@@ -37,7 +37,8 @@ Every input and output port is registered right behind the pin.
      - in
      - 1
      - none
-     - resets, active low
+     - resets, active low; synchronized in functional mode, direct in scan
+       mode
    * - ``car<k>_valid``, k = 0 to 3
      - in
      - 1
@@ -405,3 +406,20 @@ Conflicts and their outcomes
      - one more transfer follows; the order of the writes is kept
    * - ring word during ``rst_ring_n``
      - lost
+
+Scan mode
+---------
+
+While ``scan_mode`` is high every port is clocked by ``scan_clk``, and each
+reset input acts on its domains directly, without its synchronizer. A reset
+asserted between two rising edges of ``scan_clk`` clears its domains at
+once, exactly as the reset table of the specification gives for functional
+mode, and they run again from the first rising edge after its release. The
+ports of a domain in reset behave as in functional mode: ``car<k>_ready``,
+``out_valid`` and ``ring_out_valid`` are low, ``out_data`` and
+``ring_out_data`` are 0, and ring words are lost. In release 1.0 the reset
+inputs had no effect while ``scan_mode`` was high.
+
+A test must end with the three resets asserted through two capture pulses
+before ``scan_mode`` falls, followed by a power-up reset (specification,
+test).

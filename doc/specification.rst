@@ -291,14 +291,15 @@ so the block delivers 1,000 samples per 1,000 ``clk_smp`` cycles.
 Resets
 ------
 
-The three reset inputs are active low and may be asserted at any time.
-Every domain that a reset enters synchronizes both its assertion and its
-release with a two-flop synchronizer (``cfr_reset_sync``), so no register
-is cleared between clock edges. An SRAM write pin, a ready output or a
-handshake flag therefore never changes between edges of its own clock, and
-an asynchronous assertion can never split a table write or make
+The three reset inputs are active low and may be asserted at any time. In
+functional mode every domain that a reset enters synchronizes both its
+assertion and its release with a two-flop synchronizer (``cfr_reset_sync``),
+so no register is cleared between clock edges. An SRAM write pin, a ready
+output or a handshake flag therefore never changes between edges of its own
+clock, and an asynchronous assertion can never split a table write or make
 ``car<k>_ready`` fall inside the modulator's setup window. The clocks must
-run while a reset is asserted.
+run while a reset is asserted. In scan mode the synchronizers are bypassed
+(see `Test`_).
 
 .. list-table::
    :header-rows: 1
@@ -612,17 +613,56 @@ straps.
 Test
 ----
 
-The block has full scan with ``sg13g2_sdfrbpq_1`` flip-flops in eight chains,
-each inside one clock domain (about five on ``clk_smp``, two on
+The block has full scan with ``sg13g2_sdfrbpq_1`` flip-flops in eight
+chains, each inside one clock domain (about five on ``clk_smp``, two on
 ``clk_mod`` and one on ``clk_ring``, balanced by length). While
 ``scan_mode`` is high the three clock muxes select ``scan_clk``, the SRAM
-enables are held low, and every internal reset is held released, so the
-reset inputs have no effect. A reset input that is asserted when
-``scan_mode`` falls clears its domains at once, without a clock edge, and
-its release is then synchronized as in functional mode. ``scan_en`` forces
-the clock gates on and selects the scan path of every flip-flop. Scan
-inputs and outputs are gated by ``scan_mode``, so they are constant in
-functional mode. Each chain stays inside one clock tree, and in scan shift
-all three trees are clocked by ``scan_clk`` at a common insertion delay, so
-no chain needs a lockup latch. SRAM contents are undefined after a test and
-must be reloaded over the ring.
+enables are held low, and each internal reset follows its reset input
+directly. The two flip-flops of every synchronizer stay in the scan chains,
+and in a capture cycle they take their reset input as in functional mode,
+but the internal reset bypasses them. The tester holds the three resets
+inactive in shift and may assert any of them in a capture cycle. A reset
+asserted in scan mode clears at once, without a clock edge, exactly what it
+clears in functional mode, and its domains run again from the first rising
+edge of ``scan_clk`` after its release. In release 1.0 every internal reset
+was held released while ``scan_mode`` was high, so the reset inputs had no
+effect in a capture cycle and acted only when ``scan_mode`` fell.
+``scan_en`` forces the clock gates on and selects the scan path of every
+flip-flop. Scan inputs and outputs are gated by ``scan_mode``, so they are
+constant in functional mode. Each chain stays inside one clock tree, and in
+scan shift all three trees are clocked by ``scan_clk`` at a common insertion
+delay, so no chain needs a lockup latch. SRAM contents are undefined after a
+test and must be reloaded over the ring.
+
+When ``scan_mode`` falls, each internal reset changes over from its reset
+input to the last stage of its synchronizer, which holds whatever the last
+shift or capture left there. A domain whose last stage holds 1 would leave
+reset at once, unsynchronized, and the synchronizers of one reset input,
+which are in different chains, could disagree. A test therefore ends as
+follows:
+
+#. The three resets are asserted through at least two capture pulses of
+   ``scan_clk``, which load 0 into both stages of all seven
+   synchronizers.
+#. ``scan_mode`` falls with the resets still asserted, so every domain
+   stays in reset.
+#. A power-up reset follows. The functional clocks are started and the
+   three resets are released after the minimum lengths of the reset
+   table, counted from the start of the clocks.
+
+The block then starts as after power-up, and no port takes or gives a
+transfer from the assertion of the resets until the release of its domain
+has passed its synchronizer.
+
+The two capture pulses are required. Without them the power-up reset still
+returns the block to its reset state, but only once its assertion has
+passed the synchronizer of each domain, two edges of that domain's clock.
+Until then a domain whose last stage held 1 runs on its functional clock
+from the scan data. It can raise ``car<k>_ready`` and take carrier
+samples, drive ``out_valid`` and ``out_data``, send ring words that no
+frame asked for, write the pulse tables and load a configuration into the
+datapath. A domain whose last stage held 0 is cleared when ``scan_mode``
+falls and, if its reset input is inactive, leaves reset one or two edges
+later, out of step with the other domains of the same reset input. The
+write side of a carrier buffer can then run while its read side is held,
+or the reverse.
