@@ -624,7 +624,14 @@ but the internal reset bypasses them. The tester holds the three resets
 inactive in shift and may assert any of them in a capture cycle. A reset
 asserted in scan mode clears at once, without a clock edge, exactly what it
 clears in functional mode, and its domains run again from the first rising
-edge of ``scan_clk`` after its release. In release 1.0 every internal reset
+edge of ``scan_clk`` after its release. A reset that is released in scan mode
+must have been held through at least three capture pulses of ``scan_clk``,
+the counterpart of the functional minimum lengths. ``rst_ring_n`` needs them for the same
+reason as its 100 ns: it clears the transfer request of the ring node at
+once, and the cleared request takes three ``scan_clk`` edges to pass the
+request synchronizer of the ``clk_smp`` side, which ``rst_ring_n`` does not
+clear. Released sooner, the ``clk_smp`` detector takes the request that it
+still holds for a new one and loads the last configuration transfer again. In release 1.0 every internal reset
 was held released while ``scan_mode`` was high, so the reset inputs had no
 effect in a capture cycle and acted only when ``scan_mode`` fell.
 ``scan_en`` forces the clock gates on and selects the scan path of every

@@ -118,7 +118,7 @@
 +    scan_registers(values);
 +    compare_registers(values, recorded, "scan mode, after rst_mod_n");
 +
-+    // rst_ring_n through two capture pulses, in a stream of frames for node 1
++    // rst_ring_n through three capture pulses, the minimum in scan mode, in a stream of frames for node 1
 +    ring_in_valid = 1;
 +    for (int i = 0; i < 4; i++) begin
 +      ring_in_data = (i % 2) ? 16'(random_word()) : {1'b0, 5'd1, 10'(REG_ID)};
@@ -131,7 +131,7 @@
 +    #1;
 +    if (ring_out_valid !== 1'b0 || ring_out_data !== 16'd0)
 +      fail($sformatf("scan mode: ring_out_valid %b, ring_out_data %h as rst_ring_n is asserted", ring_out_valid, ring_out_data));
-+    repeat (2) begin
++    repeat (3) begin
 +      @(negedge scan_clk);
 +      if (ring_out_valid !== 1'b0 || car_ready !== 4'b1111 || out_valid !== 1'b1)
 +        fail($sformatf("scan mode: ring_out_valid %b, car_ready %b, out_valid %b under rst_ring_n", ring_out_valid, car_ready, out_valid));
