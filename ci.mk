@@ -1,7 +1,8 @@
-# continuous integration: the sign-off groups that need only the sources, the
-# flow through global placement, equivalence of its netlist, the early
-# sign-off of the placed design and the floorplan check
-CI_STEPS := ci-signoff ci-flow equivalence ci-early ci-floorplan
+# continuous integration: the sign-off groups that need only the sources, for
+# release 1.0 and for the patched copy of its ECO, the flow through global
+# placement, equivalence of its netlist, the early sign-off of the placed
+# design and the floorplan check
+CI_STEPS := ci-signoff ci-signoff-eco ci-flow equivalence ci-early ci-floorplan
 
 .PHONY: ci $(CI_STEPS)
 
@@ -19,6 +20,9 @@ ci:
 
 ci-signoff:
 	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8
+
+ci-signoff-eco: $(ECO_SRC)/applied
+	signoff run signoff/$(DESIGN_NAME)_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-eco -j 8
 
 ci-early: $(RESULTS_DIR)/placed.def
 	signoff run signoff/$(DESIGN_NAME).toml --early $(RESULTS_DIR)/placed.def --out build/signoff/ci-early -j 8
