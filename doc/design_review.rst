@@ -182,3 +182,68 @@ testbench are named by their ``+test`` argument.
        sending. The case failed on the frozen RTL and passes since.
      - bench ``swap`` (the window sweep); own check under synchronizer
        uncertainty
+   * - R19
+     - The crossing paths were given their hold check in shift, but shift
+       holds ``scan_en`` high, so the functional paths and the crossings
+       between the three trees are timed in no mode where ``scan_clk``
+       drives them all.
+     - serious
+     - Release 1.1 adds the capture mode: ``scan_mode`` high, ``scan_en``
+       and the three resets free on ``scan_clk``.
+     - sign-off of the ECO configuration, capture mode, both corners
+   * - R20
+     - Changing ``cfr_reset_sync``, the mode list or the flow's settings in
+       place changes the inputs of every stage, so a clean build
+       resynthesizes and lays out the block again and no ECO takes place.
+     - serious
+     - The released RTL, constraints and flow stay as they are. The change
+       is a patch in ``eco/`` applied to a copy, the ECO stages start from
+       the released routed database, and the ECO has its own sign-off
+       configuration with a ``[frozen]`` table.
+     - ``make signoff`` of release 1.0, then ``make signoff-eco``
+   * - R21
+     - Equivalence holds ``scan_mode`` at 0, where the bypass and the old
+       ``stage2 | scan_mode`` agree, so an unpatched netlist passes against
+       the new RTL.
+     - serious
+     - The ECO configuration holds only ``scan_en`` at 0, so the bypass is
+       proved with ``scan_mode`` free, and the gate-level reset check
+       stays.
+     - sign-off ``equiv`` and ``rtl`` of the ECO; ``check-scan-reset`` and
+       its bad input
+   * - R22
+     - In capture the reset inputs reach the reset pins through the bypass,
+       and the only reset crossing entry is for ``func``, so the crossings
+       check fails.
+     - serious
+     - A crossing entry of scheme ``other`` for the three resets in
+       capture, with its reason.
+     - sign-off ``crossings`` of the ECO
+   * - R23
+     - A repair that resizes or moves a cell of release 1.0 fails the frozen
+       placement check, while ``except`` names only the ECO's own cells.
+     - serious
+     - The ECO's repair adds buffers only, with every other cell held. The
+       removed cells are listed under ``except``.
+     - sign-off ``frozen`` of the ECO
+   * - R24
+     - ``scan_mode`` falls with a reset asserted but no capture pulse since
+       the shift. The domain's reset then follows the last stage, which
+       holds scan data, so it can leave reset at once, unsynchronized, and
+       the synchronizers of one reset input can disagree.
+     - serious
+     - A test ends with the three resets asserted through two capture
+       pulses, held while ``scan_mode`` falls, then a power-up reset.
+     - bench ``resets`` (scan exits with the last stages loaded 1 and 0)
+   * - R25
+     - ``rst_ring_n`` held through two capture pulses clears the ring
+       node's transfer request at once, while the ``clk_smp`` request
+       synchronizer still holds it. Released then, the ``clk_smp`` side
+       loads the last configuration transfer again. Found on the patched
+       RTL by the bench.
+     - serious
+     - A reset released in scan mode must have been held through three
+       capture pulses, the counterpart of the functional 100 ns. The case
+       at two pulses failed and is recorded in the run record of release
+       1.1.
+     - bench ``resets`` (rst_ring_n at three pulses)
