@@ -33,7 +33,7 @@ export CAPTURE_SDC_FILE START_ODB
 ECO_STAGES := patch final
 ECO_BACK_END := flow/scenes.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) $(CAPTURE_SDC_FILE) /opt/signoff/sdc.tcl \
     $(LIB_FILES) $(FAST_LIB_FILES) $(EXTRACTION_RULES)
-eco_patch_INPUTS := $(RELEASE_RESULTS)/final.odb $(ECO_BACK_END)
+eco_patch_INPUTS := $(RELEASE_RESULTS)/final.odb $(ECO_RESULTS)/start.ok $(ECO_BACK_END)
 eco_final_INPUTS := $(ECO_RESULTS)/patch.odb $(ECO_BACK_END)
 eco_final_OUTPUTS := $(ECO_RESULTS)/final.odb $(ECO_RESULTS)/final.def $(ECO_RESULTS)/final.v
 ECO_STAGE_TARGETS := $(ECO_RESULTS)/patch.odb $(eco_final_OUTPUTS) $(foreach stage,$(ECO_STAGES),$(ECO_RESULTS)/stamps/eco_$(stage).md5)
@@ -42,6 +42,13 @@ $(ECO_STAGE_TARGETS): private RESULTS_DIR := $(ECO_RESULTS)
 $(ECO_STAGE_TARGETS): private REPORTS_DIR := $(ECO_RESULTS)/reports
 $(ECO_STAGE_TARGETS): private LOG_DIR := $(ECO_RESULTS)/logs
 $(ECO_STAGE_TARGETS): private START_ODB := $(RELEASE_RESULTS)/final.odb
+
+# the ECO starts only from release 1.0's layout as its release run wrote it: eco/release_1.0.md5 holds
+# the checksums of that run's final DEF and netlist (md5sum, release run of commit ed955b3)
+$(ECO_RESULTS)/start.ok: $(RELEASE_RESULTS)/final.def $(RELEASE_RESULTS)/final.v eco/release_1.0.md5
+	@mkdir -p $(@D)
+	md5sum -c eco/release_1.0.md5 > $@.log || { cat $@.log; exit 1; }
+	cp $@.log $@
 
 define eco_stage
 $(or $(eco_$(1)_OUTPUTS),$(ECO_RESULTS)/$(1).odb) &: $(ECO_RESULTS)/stamps/eco_$(1).md5
@@ -112,3 +119,4 @@ signoff-eco: $(ECO_RESULTS)/final.gds $(ECO_SRC)/applied signoff/power.toml
 	printf '%-28s %s\n' "sign-off command" $$run "own scripts (eco-signoff-own)" $$own "checks" $$checks \
 	    | tee $(ECO_RESULTS)/signoff_summary.txt; \
 	[ $$run$$own$$checks = passedpassedpassed ]
+include eco/handoff.mk
