@@ -120,3 +120,10 @@ signoff-eco: $(ECO_RESULTS)/final.gds $(ECO_SRC)/applied signoff/power.toml
 	    | tee $(ECO_RESULTS)/signoff_summary.txt; \
 	[ $$run$$own$$checks = passedpassedpassed ]
 include eco/handoff.mk
+
+# excerpts of the last make signoff-eco for the documents
+.PHONY: eco-doc-excerpts
+eco-doc-excerpts:
+	RESULTS_DIR=$(ECO_RESULTS) SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) LOG_DIR=$(LOG_DIR) EXCERPT_DIR=doc/signoff-1.1 \
+	    UTILIZATION_STAGES=final MODES="func shift capture" LOG_PREFIX=eco_ SIGNOFF_TARGET="make signoff-eco" \
+	    scripts/signoff_excerpts.sh
