@@ -111,7 +111,7 @@ eco-checks: $(ECO_RESULTS)/final.def $(ECO_SRC)/applied
 
 # the ECO's sign-off, as make signoff does it for release 1.0
 ECO_SIGNOFF_DIR := build/signoff/$(DESIGN_NAME)_eco
-signoff-eco: $(ECO_RESULTS)/final.gds $(ECO_SRC)/applied signoff/power.toml
+signoff-eco: $(ECO_RESULTS)/final.gds $(ECO_SRC)/applied signoff/power.toml eco-synth
 	@run=failed; own=failed; checks=failed; \
 	signoff run signoff/$(DESIGN_NAME)_eco.toml -j $(NUM_CORES) --out $(ECO_SIGNOFF_DIR) $(SIGNOFF_ARGS) 2>&1 | tee $(ECO_RESULTS)/signoff_run.txt && run=passed; \
 	$(MAKE) -k eco-signoff-own 2>&1 | tee $(ECO_RESULTS)/signoff_own.txt && own=passed; \
