@@ -14,3 +14,18 @@ chabazite,setup_slack_ns,0.678866
 chabazite,synth_cells,38843
 chabazite,timed_endpoints,28819
 chabazite,wire_length_um,2.11641e+06
+chabazite_eco,bench_latency_cycles,91
+chabazite_eco,bench_samples_per_kcycle,1000
+chabazite_eco,cell_area_um2,751428
+chabazite_eco,core_area_um2,2.82209e+06
+chabazite_eco,die_area_um2,2.8737e+06
+chabazite_eco,excepted_endpoints,1114
+chabazite_eco,exceptions,20
+chabazite_eco,hold_slack_ns,0.029923
+chabazite_eco,max_delays_ns,13.611
+chabazite_eco,period_ns,6.944
+chabazite_eco,power_mw,93.3604
+chabazite_eco,setup_slack_ns,0.67922
+chabazite_eco,synth_cells,38731
+chabazite_eco,timed_endpoints,51211
+chabazite_eco,wire_length_um,2.11782e+06
