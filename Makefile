@@ -156,69 +156,123 @@ clean:
 # hand-off to chip integration: layout, abstract, netlist, parasitics by corner, self-contained
 # constraints by mode, timing views by mode and corner, the skew schedule and the figures of the
 # integration notes; every part runs, and the target fails if any of them fails
-HANDOFF_DIR := build/handoff
-HANDOFF_REPORTS := $(HANDOFF_DIR)/reports
-HANDOFF_VIEWS := func_slow func_fast shift_slow shift_fast
 LAYOUT_COMMIT := commit $(shell git rev-parse --short HEAD)$(shell git status --porcelain | grep -q . && echo ' with uncommitted changes')
-SIGNOFF_REPORTS = $(wildcard $(SIGNOFF_DIR)/report.json)
+TYPICAL_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+SDC_FILE_func := $(SDC_FILE)
+SDC_FILE_shift := $(SHIFT_SDC_FILE)
 
-.PHONY: handoff-views handoff-schedule handoff-doc check-abstract test-abstract-check test-handoff-timing
-
-handoff:
-	@views=failed; clocks=failed; schedule=failed; abstract=failed; \
-	$(MAKE) --no-print-directory handoff-views && views=passed; \
-	$(MAKE) --no-print-directory -k clock-report && clocks=passed; \
-	$(MAKE) --no-print-directory handoff-schedule && schedule=passed; \
-	$(MAKE) --no-print-directory check-abstract && abstract=passed; \
-	mkdir -p $(HANDOFF_REPORTS); \
-	{ echo "hand-off of the layout of $(LAYOUT_COMMIT)"; \
-	  printf '%-28s %s\n' "views and timing read-back" $$views "clock report" $$clocks \
-	    "skew schedule" $$schedule "abstract check" $$abstract; } | tee $(HANDOFF_REPORTS)/summary.txt; \
-	[ $$views$$clocks$$schedule$$abstract = passedpassedpassedpassed ]
-
-handoff-views: $(HANDOFF_DIR)/chabazite.gds $(HANDOFF_DIR)/chabazite.lef $(HANDOFF_DIR)/chabazite.v \
-    $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_DIR)/chabazite_$(view).lib $(HANDOFF_REPORTS)/timing_$(view).txt) handoff-doc
-
-$(HANDOFF_DIR)/chabazite.gds: $(RESULTS_DIR)/final.gds
-	@mkdir -p $(@D)
-	cp $< $@
-
-# parasitics by corner, extracted from the final layout; the slow session also writes the abstract and netlist
-HANDOFF_LAYOUT := $(RESULTS_DIR)/final.def scripts/handoff_views.tcl $(EXTRACTION_RULES) $(LIB_FILES) $(FAST_LIB_FILES)
-$(HANDOFF_DIR)/chabazite_slow.spef $(HANDOFF_DIR)/chabazite.lef $(HANDOFF_DIR)/chabazite.v &: $(HANDOFF_LAYOUT)
-	@mkdir -p $(HANDOFF_REPORTS)
-	$(call own_check,CORNER=slow OUT=$(HANDOFF_DIR),scripts/handoff_views.tcl,handoff_views_slow)
-$(HANDOFF_DIR)/chabazite_fast.spef: $(HANDOFF_LAYOUT)
-	@mkdir -p $(HANDOFF_REPORTS)
-	$(call own_check,CORNER=fast OUT=$(HANDOFF_DIR),scripts/handoff_views.tcl,handoff_views_fast)
-
-# constraints by mode, resolved on the final layout with both corners loaded
-$(HANDOFF_DIR)/chabazite_%.sdc $(HANDOFF_REPORTS)/constraints_%.txt: $(HANDOFF_DIR)/chabazite_slow.spef \
-    $(HANDOFF_DIR)/chabazite_fast.spef scripts/handoff_constraints.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) /opt/signoff/sdc.tcl
-	$(call own_check,MODE=$* OUT=$(HANDOFF_DIR),scripts/handoff_constraints.tcl,handoff_constraints_$*)
-
-# timing views by mode and corner, one session each
-HANDOFF_CONSTRAINTS := $(HANDOFF_DIR)/chabazite_slow.spef $(HANDOFF_DIR)/chabazite_fast.spef \
-    $(HANDOFF_DIR)/chabazite_func.sdc $(HANDOFF_DIR)/chabazite_shift.sdc
-$(HANDOFF_DIR)/chabazite_%.lib: $(HANDOFF_CONSTRAINTS) scripts/handoff_timing_model.tcl
-	$(call own_check,MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) OUT=$(HANDOFF_DIR),scripts/handoff_timing_model.tcl,handoff_model_$*)
-
-# the hand-off netlist, parasitics and constraints alone in sta, against the session that wrote the constraints
 define handoff_timing
 MODE=$(1) CORNER=$(2) OUT=$(3) sta -no_splash -exit scripts/handoff_timing.tcl > $(4) 2>&1
 endef
 
-$(HANDOFF_REPORTS)/timing_%.txt: $(HANDOFF_CONSTRAINTS) $(HANDOFF_DIR)/chabazite.v $(HANDOFF_REPORTS)/constraints_func.txt \
-    $(HANDOFF_REPORTS)/constraints_shift.txt scripts/handoff_timing.tcl
-	@start=$$(date +%s); \
-	$(call handoff_timing,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(HANDOFF_DIR),$(LOG_DIR)/handoff_timing_$*.log) \
-	    || { tail -5 $(LOG_DIR)/handoff_timing_$*.log; exit 1; }; \
-	grep '^PASS' $(LOG_DIR)/handoff_timing_$*.log; \
-	echo "handoff_timing_$*: $$(( $$(date +%s) - start )) s" >> $(LOG_DIR)/times.txt
+define abstract_check
+ABSTRACT=$(1) DEF=$(3) PIN_TABLE=doc/integration.rst \
+    openroad -exit -no_init scripts/check_abstract.tcl > $(2) 2>&1
+endef
+
+# the hand-off rules of one layout, whose targets take the prefix $(1):
+# $(2) hand-off folder, $(3) layout results, $(4) logs, $(5) modes, $(6) document tables,
+# $(7) sign-off reports, $(8) what the summary calls the layout
+define handoff_rules
+.PHONY: $(1)handoff $(1)handoff-views $(1)handoff-schedule $(1)handoff-doc $(1)check-abstract
+$(2)/%: private LOG_DIR := $(4)
+
+$(1)handoff:
+	@views=failed; clocks=failed; schedule=failed; abstract=failed; \
+	$$(MAKE) --no-print-directory $(1)handoff-views && views=passed; \
+	$$(MAKE) --no-print-directory -k $(1)clock-report && clocks=passed; \
+	$$(MAKE) --no-print-directory $(1)handoff-schedule && schedule=passed; \
+	$$(MAKE) --no-print-directory $(1)check-abstract && abstract=passed; \
+	mkdir -p $(2)/reports; \
+	{ echo "hand-off of the $(8) of $$(LAYOUT_COMMIT)"; \
+	  printf '%-28s %s\n' "views and timing read-back" $$$$views "clock report" $$$$clocks \
+	    "skew schedule" $$$$schedule "abstract check" $$$$abstract; } | tee $(2)/reports/summary.txt; \
+	[ $$$$views$$$$clocks$$$$schedule$$$$abstract = passedpassedpassedpassed ]
+
+$(1)handoff-views: $(2)/chabazite.gds $(2)/chabazite.lef $(2)/chabazite.v \
+    $(foreach mode,$(5),$(foreach corner,slow fast,$(2)/chabazite_$(mode)_$(corner).lib $(2)/reports/timing_$(mode)_$(corner).txt)) \
+    $(1)handoff-doc
+
+$(2)/chabazite.gds: $(3)/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+# parasitics by corner, extracted from the final layout; the slow session also writes the abstract and netlist
+$(2)/chabazite_slow.spef $(2)/chabazite.lef $(2)/chabazite.v &: $(3)/final.def scripts/handoff_views.tcl \
+    $(EXTRACTION_RULES) $(LIB_FILES) $(FAST_LIB_FILES)
+	@mkdir -p $(2)/reports
+	$$(call own_check,RESULTS_DIR=$(3) CORNER=slow OUT=$(2),scripts/handoff_views.tcl,handoff_views_slow)
+$(2)/chabazite_fast.spef: $(3)/final.def scripts/handoff_views.tcl $(EXTRACTION_RULES) $(LIB_FILES) $(FAST_LIB_FILES)
+	@mkdir -p $(2)/reports
+	$$(call own_check,RESULTS_DIR=$(3) CORNER=fast OUT=$(2),scripts/handoff_views.tcl,handoff_views_fast)
+
+# constraints by mode, resolved on the final layout with both corners loaded
+$(2)/chabazite_%.sdc $(2)/reports/constraints_%.txt: $(2)/chabazite_slow.spef $(2)/chabazite_fast.spef \
+    scripts/handoff_constraints.tcl $(foreach mode,$(5),$(SDC_FILE_$(mode))) /opt/signoff/sdc.tcl
+	$$(call own_check,RESULTS_DIR=$(3) MODE=$$* OUT=$(2),scripts/handoff_constraints.tcl,handoff_constraints_$$*)
+
+# timing views by mode and corner, one session each
+$(2)/chabazite_%.lib: $(2)/chabazite_slow.spef $(2)/chabazite_fast.spef $(foreach mode,$(5),$(2)/chabazite_$(mode).sdc) \
+    scripts/handoff_timing_model.tcl
+	$$(call own_check,RESULTS_DIR=$(3) MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) OUT=$(2),scripts/handoff_timing_model.tcl,handoff_model_$$*)
+
+# the hand-off netlist, parasitics and constraints alone in sta, against the session that wrote the constraints
+$(2)/reports/timing_%.txt: $(2)/chabazite_slow.spef $(2)/chabazite_fast.spef $(2)/chabazite.v \
+    $(foreach mode,$(5),$(2)/chabazite_$(mode).sdc $(2)/reports/constraints_$(mode).txt) scripts/handoff_timing.tcl
+	@start=$$$$(date +%s); \
+	$$(call handoff_timing,$$(word 1,$$(subst _, ,$$*)),$$(word 2,$$(subst _, ,$$*)),$(2),$(4)/handoff_timing_$$*.log) \
+	    || { tail -5 $(4)/handoff_timing_$$*.log; exit 1; }; \
+	grep '^PASS' $(4)/handoff_timing_$$*.log; \
+	echo "handoff_timing_$$*: $$$$(( $$$$(date +%s) - start )) s" >> $(4)/times.txt
+
+# tables of the integration notes, copied into $(6)
+$(2)/doc/scan_chains.rst: $(REPORTS_DIR)/scan_chains.txt $(2)/chabazite.v scripts/handoff_scan.tcl
+	@mkdir -p $$(@D)
+	HANDOFF_TARGET=$(1)handoff LAYOUT_COMMIT="$$(LAYOUT_COMMIT)" tclsh scripts/handoff_scan.tcl $(REPORTS_DIR)/scan_chains.txt $(2)/chabazite.v $$@
+$(2)/doc/timing.rst: $(foreach mode,$(5),$(foreach corner,slow fast,$(2)/reports/timing_$(mode)_$(corner).txt)) $(7) \
+    scripts/handoff_compare.tcl
+	@mkdir -p $$(@D)
+	HANDOFF_TARGET=$(1)handoff HANDOFF_MODES="$(5)" LAYOUT_COMMIT="$$(LAYOUT_COMMIT)" \
+	    tclsh scripts/handoff_compare.tcl $(2)/reports $(3)/final.def $$@ $(7)
+
+# static drop against the pitch at which the chip grid lands, power at the typical corner
+# signoff/power.toml is read but not a prerequisite, since make would write it again from the layout
+$(2)/doc/ir_drop.rst: $(3)/final.def $(2)/chabazite_func.sdc $(TYPICAL_LIB_FILES) $(EXTRACTION_RULES) $(7) \
+    scripts/handoff_ir_drop.tcl
+	@mkdir -p $$(@D)
+	$$(call own_check,RESULTS_DIR=$(3) OUT=$(2) SOURCES=signoff/power.toml TYPICAL_LIB_FILES="$(TYPICAL_LIB_FILES)" \
+	    SIGNOFF_REPORTS="$(7)" HANDOFF_TARGET=$(1)handoff LAYOUT_COMMIT="$$(LAYOUT_COMMIT)",scripts/handoff_ir_drop.tcl,handoff_ir_drop)
+
+$(1)handoff-doc: $(2)/doc/scan_chains.rst $(2)/doc/timing.rst $(2)/doc/ir_drop.rst
+	@mkdir -p $(6)
+	cp $$^ $(6)/
+
+# the skew schedule from the clock report's views, which are read even where the report failed
+$(1)handoff-schedule:
+	@mkdir -p $(2)/doc $(6)
+	HANDOFF_TARGET=$(1)handoff HANDOFF_MODES="$(5)" LAYOUT_COMMIT="$$(LAYOUT_COMMIT)" \
+	    tclsh scripts/handoff_schedule.tcl $(3)/reports $(3)/final.def $(2)/chabazite_schedule.txt $(2)/doc/schedule.rst
+	cp $(2)/doc/schedule.rst $(6)/
+
+# the abstract against the floorplan and the pin table of the integration notes
+$(1)check-abstract: $(2)/chabazite.lef
+	@mkdir -p $(2)/reports
+	@$$(call abstract_check,$$<,$(2)/reports/check_abstract.log,$(3)/final.def); \
+	$$(call judge,$(2)/reports/check_abstract.log,ABSTRACT CHECK PASS)
+endef
+
+# release 1.0
+HANDOFF_DIR := build/handoff
+HANDOFF_REPORTS := $(HANDOFF_DIR)/reports
+SIGNOFF_REPORTS := $(wildcard $(SIGNOFF_DIR)/report.json)
+$(eval $(call handoff_rules,,$(HANDOFF_DIR),$(RESULTS_DIR),$(LOG_DIR),func shift,doc/handoff,$(SIGNOFF_REPORTS),layout))
+
+.PHONY: test-abstract-check test-handoff-timing
 
 # two bad inputs: the committed constraints, which source the sign-off command's SDC procedures, and the fast parasitics
 # given as the slow ones
-test-handoff-timing: $(HANDOFF_CONSTRAINTS) $(HANDOFF_DIR)/chabazite.v $(HANDOFF_REPORTS)/constraints_func.txt
+test-handoff-timing: $(HANDOFF_DIR)/chabazite_slow.spef $(HANDOFF_DIR)/chabazite_fast.spef $(HANDOFF_DIR)/chabazite_func.sdc \
+    $(HANDOFF_DIR)/chabazite_shift.sdc $(HANDOFF_DIR)/chabazite.v $(HANDOFF_REPORTS)/constraints_func.txt
 	@for case in sourced corner; do \
 	    bad=$(HANDOFF_REPORTS)/timing_bad_$$case; \
 	    rm -rf $$bad && mkdir -p $$bad/reports; \
@@ -234,49 +288,10 @@ test-handoff-timing: $(HANDOFF_CONSTRAINTS) $(HANDOFF_DIR)/chabazite.v $(HANDOFF
 	    $(call expect_failure,tests/cases/handoff_timing_$$case.expected,$$bad/check.log) || exit 1; \
 	done
 
-# tables of the integration notes, copied into doc/handoff
-$(HANDOFF_DIR)/doc/scan_chains.rst: $(REPORTS_DIR)/scan_chains.txt $(HANDOFF_DIR)/chabazite.v scripts/handoff_scan.tcl
-	@mkdir -p $(@D)
-	LAYOUT_COMMIT="$(LAYOUT_COMMIT)" tclsh scripts/handoff_scan.tcl $(REPORTS_DIR)/scan_chains.txt $(HANDOFF_DIR)/chabazite.v $@
-$(HANDOFF_DIR)/doc/timing.rst: $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_REPORTS)/timing_$(view).txt) $(SIGNOFF_REPORTS) scripts/handoff_compare.tcl
-	@mkdir -p $(@D)
-	LAYOUT_COMMIT="$(LAYOUT_COMMIT)" tclsh scripts/handoff_compare.tcl $(HANDOFF_REPORTS) $(RESULTS_DIR)/final.def $@ $(SIGNOFF_REPORTS)
-
-# static drop against the pitch at which the chip grid lands, power at the typical corner
-# signoff/power.toml is read but not a prerequisite, since make would write it again from the layout
-TYPICAL_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
-$(HANDOFF_DIR)/doc/ir_drop.rst: $(RESULTS_DIR)/final.def $(HANDOFF_DIR)/chabazite_func.sdc \
-    $(TYPICAL_LIB_FILES) $(EXTRACTION_RULES) $(SIGNOFF_REPORTS) scripts/handoff_ir_drop.tcl
-	@mkdir -p $(@D)
-	$(call own_check,OUT=$(HANDOFF_DIR) SOURCES=signoff/power.toml TYPICAL_LIB_FILES="$(TYPICAL_LIB_FILES)" \
-	    SIGNOFF_REPORTS="$(SIGNOFF_REPORTS)" LAYOUT_COMMIT="$(LAYOUT_COMMIT)",scripts/handoff_ir_drop.tcl,handoff_ir_drop)
-
-handoff-doc: $(HANDOFF_DIR)/doc/scan_chains.rst $(HANDOFF_DIR)/doc/timing.rst $(HANDOFF_DIR)/doc/ir_drop.rst
-	@mkdir -p doc/handoff
-	cp $^ doc/handoff/
-
-# the skew schedule from the clock report's four views, which are read even where the report failed
-handoff-schedule:
-	@mkdir -p $(HANDOFF_DIR)/doc doc/handoff
-	LAYOUT_COMMIT="$(LAYOUT_COMMIT)" tclsh scripts/handoff_schedule.tcl $(REPORTS_DIR) $(RESULTS_DIR)/final.def \
-	    $(HANDOFF_DIR)/chabazite_schedule.txt $(HANDOFF_DIR)/doc/schedule.rst
-	cp $(HANDOFF_DIR)/doc/schedule.rst doc/handoff/
-
-# the abstract against the floorplan and the pin table of the integration notes
-define abstract_check
-ABSTRACT=$(1) DEF=$(RESULTS_DIR)/final.def PIN_TABLE=doc/integration.rst \
-    openroad -exit -no_init scripts/check_abstract.tcl > $(2) 2>&1
-endef
-
-check-abstract: $(HANDOFF_DIR)/chabazite.lef
-	@mkdir -p $(HANDOFF_REPORTS)
-	@$(call abstract_check,$<,$(HANDOFF_REPORTS)/check_abstract.log); \
-	$(call judge,$(HANDOFF_REPORTS)/check_abstract.log,ABSTRACT CHECK PASS)
-
 test-abstract-check: $(HANDOFF_DIR)/chabazite.lef
 	@mkdir -p $(HANDOFF_REPORTS)/abstract_bad
 	@tclsh tests/cases/abstract_bad_pins.tcl $< $(HANDOFF_REPORTS)/abstract_bad/chabazite.lef
-	@$(call abstract_check,$(HANDOFF_REPORTS)/abstract_bad/chabazite.lef,$(HANDOFF_REPORTS)/abstract_bad/check.log); \
+	@$(call abstract_check,$(HANDOFF_REPORTS)/abstract_bad/chabazite.lef,$(HANDOFF_REPORTS)/abstract_bad/check.log,$(RESULTS_DIR)/final.def); \
 	$(call expect_failure,tests/cases/abstract_bad_pins.expected,$(HANDOFF_REPORTS)/abstract_bad/check.log)
 
 include tools/checks.mk

@@ -3,6 +3,7 @@ package require json
 lassign $argv reports def table_file
 set signoff_reports [lrange $argv 3 end]
 set layout $::env(LAYOUT_COMMIT)
+set make_target $::env(HANDOFF_TARGET)
 
 proc signoff_figure {figures kind mode corner} {
     foreach {name value} $figures {
@@ -30,7 +31,7 @@ foreach file $signoff_reports {
 }
 
 set out [open $table_file w]
-puts $out ".. written by scripts/handoff_compare.tcl (make handoff), layout of $layout"
+puts $out ".. written by scripts/handoff_compare.tcl (make $make_target), layout of $layout"
 puts $out ""
 if {$source eq ""} {
     puts $out "No sign-off report of this layout was found, so the hand-off slacks stand alone."
@@ -44,7 +45,7 @@ puts $out ""
 foreach heading {mode corner "setup, hand-off" "setup, sign-off" "hold, hand-off" "hold, sign-off" "largest difference"} {
     puts $out [expr {$heading eq "mode" ? "   * - $heading" : "     - $heading"}]
 }
-foreach mode {func shift} {
+foreach mode $::env(HANDOFF_MODES) {
     foreach corner {slow fast} {
         set file $reports/timing_${mode}_$corner.txt
         if {![file exists $file]} {

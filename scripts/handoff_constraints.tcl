@@ -1,4 +1,4 @@
-# run as: openroad -exit scripts/handoff_constraints.tcl, with MODE (func or shift) and OUT
+# run as: openroad -exit scripts/handoff_constraints.tcl, with MODE (func, shift or capture) and OUT
 # the hand-off SPEFs of both corners must be in OUT
 set mode $::env(MODE)
 set out $::env(OUT)
@@ -22,15 +22,15 @@ read_spef -corner fast $out/chabazite_fast.spef
 # both corners are loaded, so each port budget counts from the register nearest the mean
 # arrival at both corners together, and one file serves the chip's slow and fast scenes
 set ::clock_tree_built 1
-read_sdc [dict get [list func $::env(SDC_FILE) shift $::env(SHIFT_SDC_FILE)] $mode]
+read_sdc [dict get [list func $::env(SDC_FILE) shift $::env(SHIFT_SDC_FILE) capture $::env(CAPTURE_SDC_FILE)] $mode]
 set_propagated_clock [all_clocks]
 write_sdc -no_timestamp -digits 6 $out/chabazite_$mode.sdc
 
 # worst slack of each corner, for the read-back in a fresh session
 set table [open $out/reports/constraints_$mode.txt w]
-puts $table [format "%-6s %-5s %10s %10s" mode corner setup_ns hold_ns]
+puts $table [format "%-7s %-5s %10s %10s" mode corner setup_ns hold_ns]
 foreach corner {slow fast} {
-    puts $table [format "%-6s %-5s %10.4f %10.4f" $mode $corner \
+    puts $table [format "%-7s %-5s %10.4f %10.4f" $mode $corner \
         [worst_slack -max -scene $corner] [worst_slack -min -scene $corner]]
 }
 close $table

@@ -3,6 +3,7 @@
 package require json
 set out $::env(OUT)
 set layout $::env(LAYOUT_COMMIT)
+set make_target $::env(HANDOFF_TARGET)
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
@@ -114,7 +115,7 @@ foreach file $::env(SIGNOFF_REPORTS) {
 }
 
 set table [open $out/doc/ir_drop.rst w]
-puts $table ".. written by scripts/handoff_ir_drop.tcl (make handoff), layout of $layout"
+puts $table ".. written by scripts/handoff_ir_drop.tcl (make $make_target), layout of $layout"
 puts $table ""
 if {$signoff ne ""} {
     puts $table $signoff

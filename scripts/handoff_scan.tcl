@@ -1,6 +1,7 @@
 # run as: tclsh scripts/handoff_scan.tcl CHAINS NETLIST TABLE
 lassign $argv chain_file netlist table_file
 set layout $::env(LAYOUT_COMMIT)
+set make_target $::env(HANDOFF_TARGET)
 set scan_period 40.0
 
 set chains {}
@@ -30,7 +31,7 @@ if {$chained != $scan_flops} {
 set longest [tcl::mathfunc::max {*}[lmap chain $chains {lindex $chain 2}]]
 
 set out [open $table_file w]
-puts $out ".. written by scripts/handoff_scan.tcl (make handoff) from the scan chain report and netlist of the layout of $layout"
+puts $out ".. written by scripts/handoff_scan.tcl (make $make_target) from the scan chain report and netlist of the layout of $layout"
 puts $out ""
 puts $out ".. list-table:: scan chains, layout of $layout"
 puts $out "   :header-rows: 1"

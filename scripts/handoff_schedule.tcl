@@ -1,7 +1,11 @@
 # run as: tclsh scripts/handoff_schedule.tcl REPORTS DEF SCHEDULE TABLE
 lassign $argv reports def schedule_file table_file
 set layout $::env(LAYOUT_COMMIT)
-set views {slow_func fast_func slow_shift fast_shift}
+set make_target $::env(HANDOFF_TARGET)
+set views {}
+foreach mode $::env(HANDOFF_MODES) {
+    lappend views slow_$mode fast_$mode
+}
 
 set reasons {
     free {the reference L, mean latency of the registers outside the schedule, with an insertion of at most 2.7 ns and a skew of at most 0.6 ns}
@@ -16,11 +20,11 @@ set keys {}
 foreach view $views {
     set file $reports/schedule_$view.txt
     if {![file exists $file]} {
-        puts stderr "handoff schedule: $file is missing; run make clock-report"
+        puts stderr "handoff schedule: $file is missing; run the clock report of this layout"
         exit 1
     }
     if {[file mtime $file] < [file mtime $def]} {
-        puts stderr "handoff schedule: $file is older than $def; run make clock-report"
+        puts stderr "handoff schedule: $file is older than $def; run the clock report of this layout"
         exit 1
     }
     lassign [split $view _] corner mode
@@ -48,7 +52,7 @@ foreach {group reason} $reasons {
     puts $out [format "# %-9s %s" $group $reason]
 }
 puts $out ""
-set format "%-5s %-8s %-9s %-48s %5s %11s %9s %13s %11s %-7s %11s %9s %13s %11s %s"
+set format "%-7s %-8s %-9s %-48s %5s %11s %9s %13s %11s %-7s %11s %9s %13s %11s %s"
 puts $out [format $format mode clock group pin pins \
     slow_target slow_mean slow_earliest slow_latest verdict fast_target fast_mean fast_earliest fast_latest verdict]
 foreach key $keys {
@@ -68,7 +72,7 @@ close $out
 
 # group means against their targets, for the integration notes
 set out [open $table_file w]
-puts $out ".. written by scripts/handoff_schedule.tcl (make handoff) from the clock report of the layout of $layout"
+puts $out ".. written by scripts/handoff_schedule.tcl (make $make_target) from the clock report of the layout of $layout"
 puts $out ""
 puts $out ".. list-table:: clock latency by group, in ns, layout of $layout"
 puts $out "   :header-rows: 1"

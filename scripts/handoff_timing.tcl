@@ -41,7 +41,7 @@ foreach clock [all_clocks] {
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 set table [open $out/reports/timing_${mode}_$corner.txt w]
-puts $table [format "%-6s %-5s %10.4f %10.4f" $mode $corner $setup $hold]
+puts $table [format "%-7s %-5s %10.4f %10.4f" $mode $corner $setup $hold]
 close $table
 
 # the same slacks as the session that wrote the constraints
