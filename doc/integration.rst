@@ -210,10 +210,32 @@ hold misses at the chip. The views model the block as the cell
 that the chip's own drivers and loads set the slew. The shift views give
 the setup and hold of ``scan_in`` and of the other data inputs and the
 clock-to-output of ``scan_out`` and the other outputs, all against
-``scan_clk``. ``scan_en`` and ``scan_mode`` have no arc in any view,
-because both modes hold them constant, so the chip must settle a change of
-``scan_en`` before the next rising edge of ``scan_clk`` without the views'
-help.
+``scan_clk``. In release 1.0 ``scan_en`` and ``scan_mode`` have no arc in
+any view, because both of its modes hold them constant.
+
+Release 1.1 adds the capture views (``make eco-handoff``, in
+``build/eco/handoff``). They give the setup and hold of ``scan_en`` and of
+every data input, and the recovery and removal of ``rst_smp_n``,
+``rst_mod_n`` and ``rst_ring_n``, all against ``scan_clk``. The ports are
+constrained there as in shift, with an input delay of at most 10 ns and at
+least 0 ns from the mean clock arrival at the registers. The views divide
+a scan test as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - times
+   * - func
+     - functional operation on the three functional clocks
+   * - shift
+     - shift cycles, ``scan_en`` high and the resets inactive
+   * - capture
+     - capture cycles, changes of ``scan_en`` and the resets asserted or
+       released between capture pulses
+
+``scan_mode`` has no arc in any view. It must stay constant for a whole
+test and change only while every clock is stopped low.
 
 Timed alone in a fresh session of the static timer, the hand-off netlist,
 parasitics and constraints give the worst slacks below. The hand-off check
@@ -331,22 +353,30 @@ A scan test runs as follows.
 #. Raise ``scan_mode``. Every tree now runs on ``scan_clk``, the reset
    synchronizers are bypassed, the SRAM enables are held low, and the scan
    inputs and outputs are enabled.
-#. Hold ``rst_smp_n``, ``rst_mod_n`` and ``rst_ring_n`` high, as the shift
-   constraints assume.
+#. Hold ``rst_smp_n``, ``rst_mod_n`` and ``rst_ring_n`` high while the
+   chains shift, as the shift constraints assume.
 #. Raise ``scan_en``, which also forces every clock gate on, and shift at
    25 MHz. The chains shift at the rising edge of ``scan_clk``, so the
    tester drives ``scan_in`` after the falling edge and reads ``scan_out``
    before the next rising edge. The longest chain
    needs the number of cycles of the table above.
 #. Lower ``scan_en`` for the capture pulses of ``scan_clk``, and raise it
-   again to shift the response out while the next pattern shifts in.
-#. To leave the test, stop ``scan_clk`` low and the functional clocks low,
-   lower ``scan_en`` and ``scan_mode``, start the functional clocks and
-   assert all three resets as after power-up.
+   again to shift the response out while the next pattern shifts in. In
+   release 1.1 any reset may be asserted in a capture cycle. Each internal
+   reset then follows its reset input directly, and clears its domains
+   without a clock edge. A reset released in scan mode must have been held
+   through at least three capture pulses.
+#. To leave the test, assert all three resets and give at least two
+   capture pulses, which load 0 into every synchronizer. Stop
+   ``scan_clk`` low, lower ``scan_en`` and ``scan_mode`` with the resets
+   still asserted, start the functional clocks, and release the resets as
+   after power-up (specification, Test).
 
-The capture cycles have no constraints of their own, since the shift mode
-holds ``scan_en`` high. The SRAM contents are lost in a scan test, and the
-pulse tables, shares and configuration must be written again over the ring
+In release 1.0 the resets are held released while ``scan_mode`` is high,
+and the capture cycles have no constraints of their own. In release 1.1
+the capture views time them. The SRAM contents are lost in a scan test,
+and the pulse tables, shares and configuration must be written again over
+the ring
 (see `Bringing up the block`_).
 
 Power
@@ -404,32 +434,43 @@ cycles from the buffer read to the output, plus the buffer residency set by
 Changes to the released layout
 ------------------------------
 
-The flow ends in three stages that read the routed database. The ECO
-stage (``make eco``, ``flow/eco.tcl``) extracts the routed layout, reads
-the constraints of both modes on the extracted wires, repairs any setup,
-hold, slew, capacitance or fanout miss with incremental routing, and
-extracts again. The final stage (``make final``) then writes the database,
-DEF and netlist, and the GDS is merged from the DEF. Each stage reruns
-only when the checksum of its inputs changes. An edit to the ECO stage
-therefore reruns the ECO and final stages from the released routed
-database, and every earlier stage stays as released.
+A change to a released layout is made as an ECO on its routed database,
+so that every earlier stage stays as released. Release 1.1 is such a
+change, and its stages are the procedure. The released RTL, testbench,
+constraints, flow and sign-off configuration stay as they are, and ``make
+signoff`` still rebuilds release 1.0. The change lives in ``eco/``:
 
-A change is written into the ECO stage ahead of its repair, between
-``global_route -start_incremental`` and ``global_route -end_incremental``.
-The wires of every net whose pins change are removed
-(``odb::dbWire_destroy``), so that the incremental global route and the
-detailed route that follows rebuild them, and the stage's own repair and
-extraction run on the result.
+- ``eco/rtl.patch`` and ``eco/tb.patch`` are applied to a copy of the
+  sources (``make eco-source``), which ``make eco-synth`` synthesizes with
+  the released script. That netlist is what the ECO's equivalence check
+  compares with.
+- ``eco/patch.tcl`` (``make eco-patch``) starts from ``build/flow/final.odb``
+  only after ``md5sum -c eco/release_1.0.md5`` has shown the rebuilt DEF
+  and netlist equal to those of release 1.0. It finds the cells to change
+  by query, creates and connects the new cells by database commands,
+  removes the old cells and any buffer left without a load, and takes out
+  the fill cells within 12 um of each new cell. ``detailed_placement`` then
+  legalizes the new cells with every other cell locked, and fill is put
+  back. Between ``global_route -start_incremental`` and ``global_route
+  -end_incremental`` the wires of every net whose pins changed are removed
+  (``odb::dbWire_destroy``), and ``detailed_route`` routes them again.
+- ``eco/final.tcl`` (``make eco-final``) extracts the layout, reads func,
+  shift and capture, and repairs with every existing cell under
+  ``set_dont_touch``, so that repair only adds buffers, which are
+  legalized and routed the same way. It writes the final database, DEF and
+  netlist, and ``make eco-gds`` merges the GDS.
+- ``signoff/chabazite_eco.toml`` signs the ECO off against the same
+  limits with the capture mode added. Its ``[frozen]`` table holds ports,
+  pins, pin order, outline, clock tree and placement to release 1.0 and
+  lists under ``except`` every cell that the ECO removed. ``make
+  signoff-eco`` runs it with the own scripts in all three modes and the
+  checks, and ``make eco-handoff`` writes the views.
 
-- A metal-only change can only reconnect cells that are already placed,
-  because the layout has no spare cells. The tie cells give constants.
-- A functional change adds cells in the place of filler cells, which
-  changes the base layers. No tool computes the patch. The changed RTL is
-  synthesized, the cells of the changed logic are created and connected by
-  database commands, and ``detailed_placement`` legalizes them before the
-  incremental route.
-
-After either kind the whole sign-off must run again, since its
-equivalence check compares the final netlist with the RTL, and ``make
-handoff`` refreshes every view. Neither kind of change has been tried on
-this block.
+For release 1.1 the patch stage added 13 cells (seven bypass
+multiplexers, four inverters, two ``sg13g2_nor2b_1``), removed seven reset
+gates and four buffers, and routed 37 nets again. The repair added 24
+buffers to the ``scan_en`` and reset nets for the capacitance limit in
+capture. The frozen check found 37 cells added, 11 removed, none resized
+or moved, and 80 nets rerouted. The two stages took 80 s and 131 s at
+eight threads (``runs/``, release 1.1). A metal-only change would follow
+the same stages without new cells, since the layout has no spare cells.

@@ -1,5 +1,73 @@
-Chabazite-CFR release 1.0
-=========================
+Chabazite-CFR releases
+======================
+
+Release 1.1
+-----------
+
+Release 1.1 makes the three resets controllable in a scan test and times
+the capture cycles. While ``scan_mode`` is high, each internal reset now
+follows its reset input directly, the reset synchronizers being bypassed,
+so a capture cycle can clear any domain and the reset pins and reset trees
+can be tested. The capture mode (``constraints/chabazite_capture.sdc``)
+holds ``scan_mode`` high and times ``scan_en`` and the three resets as
+inputs on ``scan_clk``, with recovery and removal at every reset pin.
+Functional behaviour is unchanged. A reset released in scan mode must have
+been held through three capture pulses, and a test ends with the three
+resets asserted through two capture pulses before ``scan_mode`` falls and
+a power-up reset after it (specification, Test).
+
+Release 1.1 is an ECO on the routed database of release 1.0. The patches
+in ``eco/`` apply to a copy of the sources, and two layout stages change
+only the seven reset gates behind the synchronizers and add buffers. The
+frozen check holds ports, pins, pin order, outline, clock tree and
+placement to release 1.0: 37 cells added, 11 removed (listed), none
+resized or moved, 80 nets rerouted. Its release run, ``make signoff-eco NUM_CORES=8
+SIGNOFF_ARGS=--release`` in a clean checkout of commit e3c5661, ends
+``SIGNOFF PASS chabazite_eco: 31 passed`` with every own script and check
+passing in all three modes, after ``make signoff`` of release 1.0 passed
+unchanged in the same checkout. The excerpts in ``doc/signoff-1.1`` and
+the tables in ``doc/handoff-1.1`` are from that run and its layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - release 1.1
+   * - setup and hold, func, shift and capture, slow, typical and fast
+     - slack at least 0
+     - +0.679 ns and +0.030 ns worst (hold: capture fast)
+   * - recovery and removal, capture
+     - slack at least 0
+     - +23.465 ns and +0.228 ns
+   * - insertion delay and skew, slow corner, every mode
+     - at most 2.7 ns and 0.6 ns
+     - 2.42 ns and 0.36 ns worst (scan_clk)
+   * - scheduled latencies
+     - within 150 ps at both corners
+     - within 64 ps
+   * - hold buffers
+     - under 8% of standard-cell area
+     - 0.59%
+   * - mutants caught, coverage
+     - 85% of 30, 70% of 20; 90%
+     - 100%, 100%; 100%, 99.68%
+
+The hand-off views of release 1.1 are written by ``make eco-handoff`` into
+``build/eco/handoff``, with constraints and timing views for all three
+modes.
+
+Known limitations of release 1.1, beyond those of release 1.0 below that
+still hold:
+
+* A test that ends without the two capture pulses is specified but not
+  simulated.
+* The gate-level reset check reads asynchronous clears only. The bypass
+  of ``u_reset_sync_ring_in_smp``, whose output the ``clk_smp`` side
+  samples, rests on the bench and on the equivalence proof.
+
+Release 1.0
+-----------
 
 Release 1.0 is the first signed-off layout of Chabazite-CFR: the block with
 two pulse generators and seven SRAMs in the frozen outline of 1854.24 x
@@ -14,7 +82,7 @@ The excerpts in ``doc/signoff`` and the tables in ``doc/handoff`` are from
 the release run.
 
 Contents
---------
+~~~~~~~~
 
 ``make handoff`` writes the release views into ``build/handoff``. The
 integration notes name each view by mode and corner and give the pin
@@ -41,7 +109,7 @@ power, the IR-drop assumption and the ECO procedure.
      - ``chabazite_schedule.txt``
 
 Targets
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -84,13 +152,15 @@ Targets
      - 93.4 mW
 
 Known limitations
------------------
+~~~~~~~~~~~~~~~~~
 
 * SRAM contents are lost in a scan test and must be reloaded over the ring.
   While ``scan_mode`` is high the resets are held released, so reset logic
-  is not exercised by scan patterns.
+  is not exercised by scan patterns (release 1.1 bypasses the
+  synchronizers in scan mode).
 * Scan capture cycles and changes of ``scan_en`` are timed by neither
-  mode, and ``scan_en`` and ``scan_mode`` have no arc in the timing views.
+  mode, and ``scan_en`` and ``scan_mode`` have no arc in the timing views
+  (the capture mode of release 1.1 times them).
 * There is no view at the typical corner.
 * The counters ``PEAKS_DROPPED``, ``WRITES_DROPPED`` and
   ``PEAKS_CANCELLED`` saturate by design but are not driven to saturation
@@ -99,5 +169,5 @@ Known limitations
   arm a new swap or not, and an ``rst_smp_n`` within 61 ns after it may
   restore either copy; both windows are specified and rest on testbench
   sweeps.
-* The ECO procedure of the integration notes has not been tried on the
-  release database.
+* The ECO procedure of the integration notes had not been tried on the
+  release database. Release 1.1 was the first ECO.

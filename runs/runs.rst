@@ -80,3 +80,21 @@ um2 without the SRAMs.
      - 0
      - 0
      - 750,991
+   * - `capture read on release 1.0 <release-1.1-eco.rst>`_
+     - 81972be
+     - sign-off slack and clocks, three modes
+     - +23.731 (capture)
+     - 0
+     - +0.026 (capture fast)
+     - n/a
+     - n/a
+     - 750,991
+   * - `ECO release run, release 1.1 <release-1.1-eco.rst>`_
+     - e3c5661
+     - ECO to GDS, whole sign-off with --release (SIGNOFF PASS), hand-off
+     - +0.679 (sign-off)
+     - 0
+     - +0.030 (sign-off, capture fast)
+     - 0
+     - 0
+     - 751,428
