@@ -21,7 +21,7 @@ ci:
 ci-signoff:
 	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8
 
-ci-signoff-eco: $(ECO_SRC)/applied
+ci-signoff-eco: eco-source
 	signoff run signoff/$(DESIGN_NAME)_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-eco -j 8
 
 ci-early: $(RESULTS_DIR)/placed.def
