@@ -161,7 +161,12 @@ chabazite_eco: 31 passed; not applicable: rebuilt, levels, faults`` in 15
 minutes. The ECO layout of the clean checkout equals the one read before,
 by checksum of its DEF. The frozen check gave cells added 37, removed 11,
 resized 0, moved 0, and 80 nets rerouted. The two ECO stages took 80 s
-(patch) and 131 s (repair and final) at eight threads.
+(patch) and 131 s (repair and final) at eight threads. In the same
+checkout, after the hand-off rules were shared between the two layouts
+(commit d4e4f61), ``make eco-handoff`` passed in 8 minutes with every
+view of the three modes timed as the session that wrote its constraints
+(capture fast hold 0.0263 ns in the views, 0.0299 ns at sign-off), and
+``make handoff`` of release 1.0 passed again in 6 minutes.
 
 .. list-table::
    :header-rows: 1
