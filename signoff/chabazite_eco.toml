@@ -89,3 +89,22 @@ except = [
     "rebuffer2417", "load_slew9853", "load_slew9854", "load_slew12354",
 ]
 reason = "release 1.1 removes only the reset gates that held every reset released in scan mode, and the buffers that fed them alone; eco/patch.tcl lists each in its changes report"
+
+# the ECO's own targets on the frozen figures: the repair adds buffers only, so nothing of release 1.0
+# is resized or moved; the patch removes the seven reset gates and four buffers that fed them alone
+# and adds 13 cells, with room for 27 repair buffers
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 11
+
+[[goal]]
+figure = "cells_added"
+max = 40
