@@ -25,7 +25,10 @@ resized or moved, 80 nets rerouted. Its release run, ``make signoff-eco NUM_CORE
 SIGNOFF_ARGS=--release`` in a clean checkout of commit e3c5661, ends
 ``SIGNOFF PASS chabazite_eco: 31 passed`` with every own script and check
 passing in all three modes, after ``make signoff`` of release 1.0 passed
-unchanged in the same checkout. The excerpts in ``doc/signoff-1.1`` and
+unchanged in the same checkout. The ECO's goals on the frozen figures (none
+resized or moved, at most 11 removed and 40 added) were added after that
+run, and a second release run at commit 9ed4e9a passed them with the same
+verdict. The excerpts in ``doc/signoff-1.1`` and
 the tables in ``doc/handoff-1.1`` are from that run and its layout.
 
 .. list-table::
