@@ -215,10 +215,12 @@ any view, because both of its modes hold them constant.
 
 Release 1.1 adds the capture views (``make eco-handoff``, in
 ``build/eco/handoff``). They give the setup and hold of ``scan_en`` and of
-every data input, and the recovery and removal of ``rst_smp_n``,
-``rst_mod_n`` and ``rst_ring_n``, all against ``scan_clk``. The ports are
-constrained there as in shift, with an input delay of at most 10 ns and at
-least 0 ns from the mean clock arrival at the registers. The views divide
+every data input against ``scan_clk``. The recovery and removal of
+``rst_smp_n``, ``rst_mod_n`` and ``rst_ring_n`` at the reset pins are
+written by the timing-model writer as ``setup_rising`` and ``hold_rising``
+arcs of those ports, and must be read as recovery and removal. The ports
+are constrained there as in shift, with an input delay of at most 10 ns
+and at least 0 ns from the mean clock arrival at the registers. The views divide
 a scan test as follows.
 
 .. list-table::

@@ -65,6 +65,9 @@ still hold:
 
 * A test that ends without the two capture pulses is specified but not
   simulated.
+* The capture timing views carry the resets' recovery and removal checks
+  as ``setup_rising`` and ``hold_rising`` arcs, as the timing-model writer
+  labels them. The integration notes say so.
 * The gate-level reset check reads asynchronous clears only. The bypass
   of ``u_reset_sync_ring_in_smp``, whose output the ``clk_smp`` side
   samples, rests on the bench and on the equivalence proof.
