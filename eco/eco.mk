@@ -31,7 +31,7 @@ eco-synth: $(ECO_SRC)/applied
 CAPTURE_SDC_FILE := constraints/chabazite_capture.sdc
 export CAPTURE_SDC_FILE START_ODB
 ECO_STAGES := patch final
-ECO_BACK_END := flow/scenes.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) $(CAPTURE_SDC_FILE) /opt/signoff/sdc.tcl \
+ECO_BACK_END := eco/modes.tcl eco/placement.tcl flow/scenes.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) $(CAPTURE_SDC_FILE) /opt/signoff/sdc.tcl \
     $(LIB_FILES) $(FAST_LIB_FILES) $(EXTRACTION_RULES)
 eco_patch_INPUTS := $(RELEASE_RESULTS)/final.odb $(ECO_RESULTS)/start.ok $(ECO_BACK_END)
 eco_final_INPUTS := $(ECO_RESULTS)/patch.odb $(ECO_BACK_END)

@@ -1,5 +1,6 @@
 read_db $::env(RESULTS_DIR)/patch.odb
 source eco/modes.tcl
+source eco/placement.tcl
 set block [ord::get_db_block]
 
 constrain_built_tree [all_modes]
@@ -41,31 +42,8 @@ foreach buffer $buffers {
 close $report
 
 if {[llength $buffers]} {
-    set reach [expr {round(12.0 * [$block getDbUnitsPerMicron])}]
-    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-    foreach buffer $buffers {
-        lassign [$buffer getLocation] x y
-        foreach filler [$block getInsts] {
-            if {[string match sg13g2_fill_* [[$filler getMaster] getName]]} {
-                lassign [$filler getLocation] fx fy
-                if {abs($fx - $x) <= $reach && abs($fy - $y) <= $row_height} {
-                    odb::dbInst_destroy $filler
-                }
-            }
-        }
-    }
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getName] in $held && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    filler_placement -prefix ECO_REPAIR_FILLER_ $::env(FILL_CELLS)
+    clear_fill $buffers ""
+    legalize_among_locked $buffers ECO_REPAIR_FILLER_
 }
 global_route -end_incremental
 global_connect

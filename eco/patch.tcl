@@ -1,5 +1,6 @@
 read_db $::env(START_ODB)
 source eco/modes.tcl
+source eco/placement.tcl
 constrain_built_tree [all_modes]
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -127,12 +128,11 @@ foreach stage2 [lsort [lmap inst [$block getInsts] {
         # the bypass: scan_mode selects the reset input in place of the synchronizer
         set bypass [new_cell sg13g2_mux2_1 $name $location]
         # where the gate takes scan_mode inverted, the bypass selects on that net with its inputs swapped
+        connect $bypass S $mode_net
         if {$mode_inverted} {
-            connect $bypass S $mode_net
             connect $bypass A0 $reset_input
             connect $bypass A1 $synchronized
         } else {
-            connect $bypass S $mode_net
             connect $bypass A0 $synchronized
             connect $bypass A1 $reset_input
         }
@@ -201,39 +201,14 @@ while {$swept} {
     }
 }
 
-# room for the new cells: the fill cells around each one are taken out and put back after legalization
+# room for the new cells, whose fill is put back after legalization
 set added [lmap inst [$block getInsts] {expr {[$inst getName] in $start_cells ? [continue] : $inst}}]
-set reach [expr {round(12.0 * [$block getDbUnitsPerMicron])}]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-foreach inst $added {
-    lassign [$inst getLocation] x y
-    foreach filler [$block getInsts] {
-        if {![string match sg13g2_fill_* [[$filler getMaster] getName]]} continue
-        lassign [$filler getLocation] fx fy
-        if {abs($fx - $x) <= $reach && abs($fy - $y) <= $row_height} {
-            puts $report "removed [$filler getName] [[$filler getMaster] getName] (fill around [$inst getName])"
-            odb::dbInst_destroy $filler
-        }
-    }
-}
-
+clear_fill $added $report
 close $report
 
 # the incremental router follows every net that changes from here on
 global_route -start_incremental
-
-set held {}
-foreach inst [$block getInsts] {
-    if {$inst ni $added && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
-    }
-}
-detailed_placement
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
-filler_placement -prefix ECO_FILLER_ $::env(FILL_CELLS)
+legalize_among_locked $added ECO_FILLER_
 
 # wires of every net whose pins changed are taken out and routed again
 foreach inst $added {
