@@ -89,9 +89,36 @@ um2 without the SRAMs.
      - n/a
      - n/a
      - 750,991
+   * - `bench of the ECO, rst_ring_n at two pulses <release-1.1-eco.rst>`_ (failed)
+     - 2a9e748
+     - bench on the patched RTL: test=resets failed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `first ECO record run <release-1.1-eco.rst>`_ (stopped)
+     - 92d5755
+     - sign-off of the ECO: size and equiv could not run (no synth.v)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
    * - `ECO release run, release 1.1 <release-1.1-eco.rst>`_
      - e3c5661
      - ECO to GDS, whole sign-off with --release (SIGNOFF PASS), hand-off
+     - +0.679 (sign-off)
+     - 0
+     - +0.030 (sign-off, capture fast)
+     - 0
+     - 0
+     - 751,428
+   * - `second ECO release run, with goals <release-1.1-eco.rst>`_
+     - 9ed4e9a
+     - whole sign-off with --release (SIGNOFF PASS, goals 8 of 8)
      - +0.679 (sign-off)
      - 0
      - +0.030 (sign-off, capture fast)
