@@ -62,6 +62,13 @@ $(foreach stage,$(ECO_STAGES),$(eval $(call eco_stage,$(stage))))
 eco-patch: $(ECO_RESULTS)/patch.odb
 eco-final: $(ECO_RESULTS)/final.def
 
+# release 1.1's layout must stay as its release build wrote it whatever changes in the shared scripts:
+# eco/release_1.1.md5 holds the checksums of the final DEF and netlist of a clean checkout of 12a8296
+# at eight threads, checked before the GDS and before sign-off judges
+$(ECO_RESULTS)/release_1.1.ok: $(ECO_RESULTS)/final.def $(ECO_RESULTS)/final.v eco/release_1.1.md5
+	md5sum -c eco/release_1.1.md5 > $@.log || { cat $@.log; exit 1; }
+	cp $@.log $@
+
 # hold repair of the ECO aims at this slack; nothing is added where every scene meets it
 ECO_HOLD_MARGIN := 0.0
 # percent: sign-off's slow corner scales the extracted capacitance by 1.12
@@ -69,7 +76,7 @@ ECO_CAP_MARGIN := 12
 export ECO_HOLD_MARGIN ECO_CAP_MARGIN
 
 # the ECO's GDS, merged as the released one
-eco-gds: $(ECO_RESULTS)/final.gds
+eco-gds: $(ECO_RESULTS)/release_1.1.ok $(ECO_RESULTS)/final.gds
 $(ECO_RESULTS)/final.gds: $(ECO_RESULTS)/final.def flow/gds.py $(KLAYOUT_TECH) $(CELL_GDS)
 	klayout -zz -r flow/gds.py -rd tech=$(KLAYOUT_TECH) -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" \
 	    -rd cells="$(CELL_GDS)" -rd def=$< -rd top=$(DESIGN_NAME) -rd out=$@ \
@@ -111,7 +118,7 @@ eco-checks: $(ECO_RESULTS)/final.def $(ECO_SRC)/applied
 
 # the ECO's sign-off, as make signoff does it for release 1.0
 ECO_SIGNOFF_DIR := build/signoff/$(DESIGN_NAME)_eco
-signoff-eco: $(ECO_RESULTS)/final.gds $(ECO_SRC)/applied signoff/power.toml eco-synth
+signoff-eco: $(ECO_RESULTS)/release_1.1.ok $(ECO_RESULTS)/final.gds $(ECO_SRC)/applied signoff/power.toml eco-synth
 	@run=failed; own=failed; checks=failed; \
 	signoff run signoff/$(DESIGN_NAME)_eco.toml -j $(NUM_CORES) --out $(ECO_SIGNOFF_DIR) $(SIGNOFF_ARGS) 2>&1 | tee $(ECO_RESULTS)/signoff_run.txt && run=passed; \
 	$(MAKE) -k eco-signoff-own 2>&1 | tee $(ECO_RESULTS)/signoff_own.txt && own=passed; \
