@@ -1,6 +1,13 @@
-RTL := $(sort $(wildcard rtl/*.sv))
+# the released sources; a patched copy is built with RTL set to its files
+RELEASED_RTL := $(sort $(wildcard rtl/*.sv))
+RTL := $(RELEASED_RTL)
 
 include flow/settings.mk
+# a derivative's settings over the released ones, named by its own make file
+LAYOUT_SETTINGS := flow/settings.mk $(LAYOUT_OVERLAY)
+ifneq ($(LAYOUT_OVERLAY),)
+include $(LAYOUT_OVERLAY)
+endif
 include tools/tools.mk
 
 export DIE_AREA CORE_AREA DESIGN_NAME PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES SDC_FILE NUM_CORES PLACE_DENSITY RESULTS_DIR REPORTS_DIR
@@ -32,7 +39,7 @@ endef
 
 $(RESULTS_DIR)/synth.v: $(STAMP_DIR)/synth.md5
 	$(synthesize)
-$(STAMP_DIR)/synth.md5: tools/synth.tcl tools/tools.mk flow/settings.mk $(SDC_FILE) /opt/signoff/sdc.tcl $(RTL) $(LIB_FILES) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) FORCE
+$(STAMP_DIR)/synth.md5: tools/synth.tcl tools/tools.mk $(LAYOUT_SETTINGS) $(SDC_FILE) /opt/signoff/sdc.tcl $(RTL) $(LIB_FILES) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) FORCE
 	$(call stamp,$(SYNTHESIS_VERSION) $(RTL))
 
 # layout stages: each reads the database of the one before
@@ -58,7 +65,7 @@ final_OUTPUTS := $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.def $(RESULTS_DIR
 define layout_stage
 $(or $($(1)_OUTPUTS),$(RESULTS_DIR)/$(1).odb) &: $(STAMP_DIR)/$(1).md5
 	$$(call layout,flow/$(1).tcl,$(1))
-$(STAMP_DIR)/$(1).md5: flow/$(1).tcl $($(1)_INPUTS) flow/settings.mk tools/tools.mk tools/layout.tcl tools/layout_steps.tcl FORCE
+$(STAMP_DIR)/$(1).md5: flow/$(1).tcl $($(1)_INPUTS) $(LAYOUT_SETTINGS) tools/tools.mk tools/layout.tcl tools/layout_steps.tcl FORCE
 	$$(call stamp,$$(LAYOUT_VERSION))
 endef
 $(foreach stage,$(STAGES),$(eval $(call layout_stage,$(stage))))
@@ -298,3 +305,4 @@ include tools/checks.mk
 include checks/checks.mk
 include ci.mk
 include eco/eco.mk
+include g3/g3.mk

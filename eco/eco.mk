@@ -7,13 +7,13 @@ ECO_DIR := build/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_RESULTS := $(ECO_DIR)/flow
 ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
-ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
+ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RELEASED_RTL))
 ECO_BENCH := $(ECO_SRC)/tb/chabazite_tb.sv
 
 .PHONY: eco-source eco-synth
 
 eco-source: $(ECO_SRC)/applied
-$(ECO_SRC)/applied: $(ECO_PATCHES) $(RTL) tb/chabazite_tb.sv
+$(ECO_SRC)/applied: $(ECO_PATCHES) $(RELEASED_RTL) tb/chabazite_tb.sv
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	cp -r rtl tb $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done

@@ -24,10 +24,26 @@ foreach inst [$block getInsts] {
 set dbu [$block getDbUnitsPerMicron]
 
 # outline
-# frozen with the RTL: the die and core were derived from the netlist at 53% and 1.2:1
-# and are now inputs, so that a later netlist change cannot move them
-set die_area $::env(DIE_AREA)
-set core_area $::env(CORE_AREA)
+# frozen with the RTL as inputs, so that a later netlist change cannot move them; until the freeze
+# they are derived from the netlist at 53% of the core less the keep-out and 1.2:1
+set keepout_share 0.3
+set site_width 0.48
+set row_height 3.78
+if {$::env(DIE_AREA) eq ""} {
+    set utilization 0.53
+    set aspect 1.2
+    set area [expr {($cell_area + $macro_area) / $utilization / (1.0 - $keepout_share * $keepout_share)}]
+    set width [expr {ceil(sqrt($area * $aspect) / $site_width) * $site_width}]
+    set height [expr {ceil($width / $aspect / $row_height) * $row_height}]
+    set margin_x [expr {16 * $site_width}]
+    set margin_y [expr {2 * $row_height}]
+    set die_area [lmap value [list 0 0 [expr {$width + 2 * $margin_x}] [expr {$height + 2 * $margin_y}]] {format %.2f $value}]
+    set core_area [lmap value [list $margin_x $margin_y [expr {$margin_x + $width}] [expr {$margin_y + $height}]] {format %.2f $value}]
+    puts "floorplan: outline from the netlist, DIE_AREA = $die_area, CORE_AREA = $core_area"
+} else {
+    set die_area $::env(DIE_AREA)
+    set core_area $::env(CORE_AREA)
+}
 lassign $die_area die_llx die_lly die_urx die_ury
 lassign $core_area margin_x margin_y core_urx core_ury
 set core_width [expr {$core_urx - $margin_x}]
@@ -42,9 +58,6 @@ make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # north-east keep-out for the DAC PLL
-set keepout_share 0.3
-set site_width 0.48
-set row_height 3.78
 set keepout_x [expr {$core_urx - ceil($keepout_share * $core_width / $site_width) * $site_width}]
 set keepout_y [expr {$core_ury - ceil($keepout_share * $core_height / $row_height) * $row_height}]
 # the row right under the keep-out is cut too, since its upper rail would lie half inside
