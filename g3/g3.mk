@@ -1,0 +1,70 @@
+# the derivative with three generators: release 1.1's sources with one more patch, laid out by the
+# released flow in a results folder of its own, with the settings of g3/settings.mk over the released ones
+G3_DIR := build/g3
+G3_SRC := $(G3_DIR)/src
+G3_RESULTS := $(G3_DIR)/flow
+G3_PATCHES := eco/rtl.patch eco/tb.patch $(sort $(wildcard g3/rtl*.patch)) $(wildcard g3/tb.patch)
+G3_RTL := $(patsubst rtl/%,$(G3_SRC)/rtl/%,$(RELEASED_RTL))
+G3_BENCH := $(G3_SRC)/tb/chabazite_tb.sv
+G3_CLOCK_VIEWS := $(foreach mode,func shift capture,slow_$(mode) fast_$(mode))
+
+.PHONY: g3-source
+
+g3-source: $(G3_SRC)/applied
+$(G3_SRC)/applied: $(G3_PATCHES) $(RELEASED_RTL) tb/chabazite_tb.sv
+	rm -rf $(G3_SRC) && mkdir -p $(G3_SRC)
+	cp -r rtl tb $(G3_SRC)/
+	for patch in $(G3_PATCHES); do patch -d $(G3_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+$(G3_RTL) $(G3_BENCH): $(G3_SRC)/applied
+
+# the released targets, made in a make of their own whose results folder and sources are the derivative's
+G3_MAKE = $(MAKE) --no-print-directory RESULTS_DIR=$(G3_RESULTS) RTL="$(G3_RTL)" LAYOUT_OVERLAY=g3/settings.mk \
+    CLOCK_VIEWS="$(G3_CLOCK_VIEWS)"
+G3_TARGETS := synth floorplan place cts route eco final equivalence clock-report hold-area utilization layout-picture
+.PHONY: $(addprefix g3-,$(G3_TARGETS))
+$(addprefix g3-,$(G3_TARGETS)): g3-%: $(G3_SRC)/applied
+	$(G3_MAKE) $*
+
+# the derivative's layout with the cells' own layouts
+.PHONY: g3-gds
+g3-gds: $(G3_SRC)/applied
+	$(G3_MAKE) $(G3_RESULTS)/final.gds
+
+# the chip grid's landing points on the derivative's straps
+g3-power-sources: signoff/power_g3.toml
+signoff/power_g3.toml: $(G3_RESULTS)/final.def scripts/power_sources.tcl
+	$(call own_check,DEF=$(G3_RESULTS)/final.def SOURCES=$@,scripts/power_sources.tcl,g3_power_sources)
+
+g3-signoff-own: $(G3_SRC)/applied
+	$(G3_MAKE) -k signoff-own
+
+# constraints against the sign-off limits, on the placed derivative
+G3_SIGNOFF_DIR := build/signoff/$(DESIGN_NAME)_g3
+.PHONY: g3-early g3-signoff-own g3-checks g3-floorplan-checks g3-signoff g3-power-sources
+g3-early: $(G3_SRC)/applied
+	$(G3_MAKE) $(G3_RESULTS)/placed.def
+	signoff run signoff/$(DESIGN_NAME)_g3.toml --early $(G3_RESULTS)/placed.def --out build/signoff/g3-early -j $(NUM_CORES)
+
+# the own checks on the derivative's netlists and sources
+G3_CHECK_VARIABLES := CHECKS_DIR=$(G3_DIR)/checks BENCH_FILES="model/cfr_model.sv $(G3_BENCH)"
+g3-floorplan-checks: $(G3_SRC)/applied
+	$(G3_MAKE) $(G3_CHECK_VARIABLES) check-floorplan test-floorplan-check
+
+g3-checks: $(G3_SRC)/applied
+	$(G3_MAKE) -k $(G3_CHECK_VARIABLES) SCAN_NETLIST=$(G3_RESULTS)/final.v FUNCTIONAL_NETLIST=$(G3_RESULTS)/final.v \
+	    RESET_NETLIST=$(G3_RESULTS)/final.v CHECK_DEF=$(G3_RESULTS)/final.def \
+	    check-floorplan check-reset check-scan check-scan-reset check-uncertainty test-scan-reset-check
+
+# the derivative's sign-off, as make signoff does it for release 1.0
+g3-signoff: $(G3_SRC)/applied
+	$(G3_MAKE) $(G3_RESULTS)/final.gds
+	$(MAKE) --no-print-directory signoff/power_g3.toml
+	@run=failed; own=failed; checks=failed; \
+	signoff run signoff/$(DESIGN_NAME)_g3.toml -j $(NUM_CORES) --out $(G3_SIGNOFF_DIR) $(SIGNOFF_ARGS) 2>&1 | tee $(G3_RESULTS)/signoff_run.txt && run=passed; \
+	$(MAKE) --no-print-directory g3-signoff-own 2>&1 | tee $(G3_RESULTS)/signoff_own.txt && own=passed; \
+	$(MAKE) --no-print-directory g3-checks 2>&1 | tee $(G3_RESULTS)/checks.txt && checks=passed; \
+	printf '%-28s %s\n' "sign-off command" $$run "own scripts (g3-signoff-own)" $$own "checks" $$checks \
+	    | tee $(G3_RESULTS)/signoff_summary.txt; \
+	[ $$run$$own$$checks = passedpassedpassed ]
