@@ -257,20 +257,29 @@ item "keep-out contents" {
 }
 
 # outline: the die and core frozen with the RTL, exactly
+# a derivative names its own in FROZEN_DIE_AREA and FROZEN_CORE_AREA, which are empty until its freeze
 item outline {
     set die_target {0 0 1854.24 1549.80}
     set core_target {7.68 7.56 1846.56 1542.24}
-    set die_um [lmap value $die {um $value}]
-    set core_um [lmap value $core {um $value}]
-    set matches 1
-    foreach value [concat $die_um $core_um] target [concat $die_target $core_target] {
-        if {round($value * $dbu) != round($target * $dbu)} {
-            set matches 0
-        }
+    if {[info exists ::env(FROZEN_DIE_AREA)]} {
+        set die_target $::env(FROZEN_DIE_AREA)
+        set core_target [env_or FROZEN_CORE_AREA ""]
     }
-    set text [format "die (%.2f %.2f %.2f %.2f), core (%.2f %.2f %.2f %.2f) um, frozen (%s), (%s)" \
-        {*}$die_um {*}$core_um $die_target $core_target]
-    result $matches outline $text
+    if {[llength $die_target] != 4 || [llength $core_target] != 4} {
+        result 0 outline "no outline is frozen: FROZEN_DIE_AREA and FROZEN_CORE_AREA must give four values each"
+    } else {
+        set die_um [lmap value $die {um $value}]
+        set core_um [lmap value $core {um $value}]
+        set matches 1
+        foreach value [concat $die_um $core_um] target [concat $die_target $core_target] {
+            if {round($value * $dbu) != round($target * $dbu)} {
+                set matches 0
+            }
+        }
+        set text [format "die (%.2f %.2f %.2f %.2f), core (%.2f %.2f %.2f %.2f) um, frozen (%s), (%s)" \
+            {*}$die_um {*}$core_um $die_target $core_target]
+        result $matches outline $text
+    }
 }
 
 # utilization is a measured figure since the outline is frozen
@@ -499,8 +508,9 @@ proc clock_ports {net} {
 }
 
 # scan elements after a net, each with the inversions on the way: SCD pins and scan_out ports,
-# through buffers, inverters, lockup latches and the gates that scan_mode holds open
+# through buffers, delay cells, inverters, lockup latches and the gates that scan_mode holds open
 # repair splits the Q net of a chain link into buffer and inverter trees, so the whole tree is searched
+# hold repair puts delay cells on some links of a routed layout
 proc scan_loads {net {inversions 0}} {
     set loads {}
     foreach bterm [$net getBTerms] {
@@ -518,7 +528,7 @@ proc scan_loads {net {inversions 0}} {
             if {$pin eq "SCD"} {
                 lappend loads [list $iterm $inversions]
             }
-        } elseif {[regexp {^sg13g2_buf_} $master]} {
+        } elseif {[regexp {^sg13g2_(buf|dlygate4sd\d)_} $master]} {
             set through X
         } elseif {[regexp {^sg13g2_inv_} $master]} {
             set through Y

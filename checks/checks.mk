@@ -12,12 +12,12 @@ SRAM_MODELS := $(SRAM_DIR)/verilog/$(SRAM).v $(SRAM_DIR)/verilog/RM_IHPSG13_2P_c
 MODEL_FILES = $(GATE_SIMULATION_OPTIONS) +define+FUNCTIONAL $(CELL_MODELS) $(SRAM_MODELS)
 
 .PHONY: checks check-floorplan check-reset check-scan check-scan-reset check-uncertainty
-.PHONY: checks-bad-input test-floorplan-check test-reset-check test-scan-check test-scan-reset-check test-uncertainty-check
+.PHONY: checks-bad-input test-floorplan-check test-floorplan-routed-check test-reset-check test-scan-check test-scan-reset-check test-uncertainty-check
 
 checks: check-floorplan check-reset check-scan check-uncertainty
-checks-bad-input: test-floorplan-check test-reset-check test-scan-check test-uncertainty-check
+checks-bad-input: test-floorplan-check test-floorplan-routed-check test-reset-check test-scan-check test-uncertainty-check
 
-# the floorplan check reads the placed DEF, since OpenROAD cannot read the database of the layout steps
+# the floorplan check reads a placed or routed DEF, since OpenROAD cannot read the database of the layout steps
 define floorplan_check
 PLACED_DEF=$(1) SYNTH_NETLIST=$(RESULTS_DIR)/synth.v SCAN_CHAIN_LIST=$(SCAN_CHAIN_LIST) ROUTING_SETTINGS=$(ROUTING_SETTINGS) \
     openroad -exit -no_init -threads 4 checks/check_floorplan.tcl > $(2) 2>&1
@@ -57,6 +57,16 @@ test-floorplan-check:
 	    || { tail -5 $(CHECKS_DIR)/floorplan_bad/edit.log; exit 1; }
 	@$(call floorplan_check,$(CHECKS_DIR)/floorplan_bad/placed.def,$(CHECKS_DIR)/floorplan_bad/check.log); \
 	$(call expect_failure,tests/cases/floorplan_bad_layout.expected,$(CHECKS_DIR)/floorplan_bad/check.log)
+
+# chain links through hold delay cells, broken on the final DEF or another routed one given as CHECK_DEF
+test-floorplan-routed-check: CHECK_DEF = $(RESULTS_DIR)/final.def
+test-floorplan-routed-check:
+	@mkdir -p $(CHECKS_DIR)/floorplan_routed_bad
+	@ROUTED_DEF=$(CHECK_DEF) SCAN_CHAIN_LIST=$(SCAN_CHAIN_LIST) BAD_DEF=$(CHECKS_DIR)/floorplan_routed_bad/final.def \
+	    openroad -exit -no_init tests/cases/floorplan_broken_delay_link.tcl > $(CHECKS_DIR)/floorplan_routed_bad/edit.log 2>&1 \
+	    || { tail -5 $(CHECKS_DIR)/floorplan_routed_bad/edit.log; exit 1; }
+	@$(call floorplan_check,$(CHECKS_DIR)/floorplan_routed_bad/final.def,$(CHECKS_DIR)/floorplan_routed_bad/check.log); \
+	$(call expect_failure,tests/cases/floorplan_broken_delay_link.expected,$(CHECKS_DIR)/floorplan_routed_bad/check.log)
 
 # reset: the placed functional netlist at each seed, and the RTL
 check-reset:

@@ -106,8 +106,7 @@ $(ECO_REPORTS)/utilization_final.txt: $(ECO_RESULTS)/final.def scripts/utilizati
 eco-signoff-own: eco-clock-report eco-hold-area eco-utilization
 
 # the own checks on the ECO's final netlist, and the bench under synchronizer uncertainty on the patched
-# sources; the chains are those of release 1.0. The floorplan check judges a placed design, whose chain
-# links hold no delay cells yet, and the frozen check holds the ECO to release 1.0's floorplan.
+# sources; the chains are those of release 1.0. The frozen check holds the ECO to release 1.0's floorplan.
 ECO_CHECKS_DIR := $(ECO_DIR)/checks
 ECO_CHECK_VARIABLES := CHECKS_DIR=$(ECO_CHECKS_DIR) SCAN_NETLIST=$(ECO_RESULTS)/final.v \
     FUNCTIONAL_NETLIST=$(ECO_RESULTS)/final.v RESET_NETLIST=$(ECO_RESULTS)/final.v RTL="$(ECO_RTL)" \
