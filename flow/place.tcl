@@ -8,100 +8,15 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY) -skip_initial_pla
 
 # scan enable tree
 # timing-driven placement buffers scan_en as chains of up to 26 buffers and inverters, whose far
-# ends broke the slew limit at sign-off. The loads are split by location into groups of at most 8
-# instead, each driven from its centre, level by level up to a buffer at the port.
-proc split_loads {loads groups} {
-    if {$groups <= 1} {
-        return [list $loads]
-    }
-    set xs [lmap load $loads {lindex $load 1}]
-    set ys [lmap load $loads {lindex $load 2}]
-    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set loads [lsort -real -index [expr {$wide >= $tall ? 1 : 2}] $loads]
-    set first [expr {$groups / 2}]
-    set cut [expr {round(double([llength $loads]) * $first / $groups)}]
-    concat [split_loads [lrange $loads 0 [expr {$cut - 1}]] $first] \
-        [split_loads [lrange $loads $cut end] [expr {$groups - $first}]]
-}
-
-proc pin_load {pin} {
-    global dbu
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    list $pin [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
-}
-
+# ends broke the slew limit at sign-off. Those chains are removed and the loads are split by location
+# into groups of at most 8 instead, each driven from its centre, level by level up to a buffer at the port.
+# The upper levels drive wires of up to a millimetre to their eight loads: buf_4 left the routed
+# inputs of the third level at 2.7 ns against the 2.5 ns limit.
+source flow/trees.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set fanout 8
-
-# timing-driven placement has buffered scan_en with buffers and inverter pairs: every load goes
-# back onto the port net, and that cone is removed
-set port_net [[$block findBTerm scan_en] getNet]
-set cone {}
-set sinks {}
-set nets [list $port_net 0]
-while {[llength $nets]} {
-    lassign $nets net inverted
-    set nets [lrange $nets 2 end]
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        set cell [get_lib_cells [[$inst getMaster] getName]]
-        if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
-            lappend cone $inst
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal]} {
-                    lappend nets [$output getNet] [expr {$inverted ^ [get_property $cell is_inverter]}]
-                }
-            }
-        } elseif {$inverted} {
-            error "[$inst getName] takes scan_en inverted"
-        } else {
-            lappend sinks $iterm
-        }
-    }
-}
-foreach iterm $sinks {
-    $iterm disconnect
-    $iterm connect $port_net
-}
-foreach inst $cone {
-    set nets {}
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            lappend nets [$iterm getNet]
-        }
-    }
-    odb::dbInst_destroy $inst
-    foreach net $nets {
-        odb::dbNet_destroy $net
-    }
-}
-
-# the upper levels drive wires of up to a millimetre to their eight loads: buf_4 left the routed
-# inputs of the third level at 2.7 ns against the 2.5 ns limit
-set loads [lmap pin [get_pins -of_objects [get_nets -of_objects [get_ports scan_en]]] {pin_load $pin}]
-set level 0
-set tree_buffers {}
-while {[llength $loads] > $fanout} {
-    incr level
-    set groups [expr {([llength $loads] + $fanout - 1) / $fanout}]
-    set next {}
-    set index 0
-    foreach group [split_loads $loads $groups] {
-        set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
-        set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
-        set name scan_en_${level}_$index
-        set buffer [insert_buffer -buffer_cell [expr {$level == 1 ? "sg13g2_buf_1" : "sg13g2_buf_8"}] -load_pins [lmap load $group {lindex $load 0}] \
-            -location [list $x $y] -buffer_name $name -net_name $name]
-        lappend next [pin_load [get_pins -of_objects $buffer -filter "direction == input"]]
-        lappend tree_buffers $buffer
-        incr index
-    }
-    puts "place: scan_en level $level, $groups buffers"
-    set loads $next
-}
+remove_buffer_cone [[$block findBTerm scan_en] getNet]
+set tree_buffers [build_load_tree [get_nets -of_objects [get_ports scan_en]] scan_en sg13g2_buf_1 sg13g2_buf_8]
 # kept at their size: repair sees the nets as constant and sized the upper levels down to buf_1,
 # which left 2.65 ns of slew at the routed inputs of the third level
 set_dont_touch $tree_buffers
@@ -109,6 +24,55 @@ set_dont_touch $tree_buffers
 set pin_box [[[$block findBTerm scan_en] getBPins] getBBox]
 insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects [get_ports scan_en]] -buffer_name scan_en_port -net_name scan_en_port \
     -location [list [micron $block [$pin_box xMin]] [micron $block [[$block getCoreArea] yMin]]]
+
+# reset trees, where the settings ask for them
+# Timing-driven placement and repair string the reset nets along the die: the worst recovery path of
+# release 1.0 ran through 24 cells. Each net that drives reset pins from a synchronizer or from a gate
+# that joins two resets gets a tree built by the register groups that it serves instead. Constant nets
+# (a tie cell on the reset pins of registers without reset) are left as they are.
+if {[info exists ::env(RESET_TREES)] && $::env(RESET_TREES) eq "1"} {
+    set roots {}
+    foreach inst [$block getInsts] {
+        set pin [$inst findITerm RESET_B]
+        if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+        set net [$pin getNet]
+        while {[set driver [$net getFirstOutput]] ne "NULL"} {
+            set cell [get_lib_cells [[[$driver getInst] getMaster] getName]]
+            if {![get_property $cell is_buffer] && ![get_property $cell is_inverter]} break
+            foreach input [[$driver getInst] getITerms] {
+                if {[$input isInputSignal]} {
+                    set net [$input getNet]
+                }
+            }
+        }
+        dict set roots [$net getName] $net
+    }
+    set reset_buffers {}
+    set tree 0
+    dict for {name net} $roots {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set constant 1
+        foreach iterm [[$driver getInst] getITerms] {
+            if {[$iterm isInputSignal]} {
+                set constant 0
+            }
+        }
+        if {$constant} continue
+        remove_buffer_cone $net
+        if {[llength [$net getITerms]] <= 9} continue
+        set buffers [build_load_tree [get_nets $name] reset_tree_$tree sg13g2_buf_8 sg13g2_buf_8]
+        lassign [$driver getAvgXY] found x y
+        lappend buffers [insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets $name] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name reset_tree_${tree}_trunk -net_name reset_tree_${tree}_trunk]
+        # the nets are kept as built too: repair strung up to seven buffers behind one leaf of the tree,
+        # across nets that it judged open to crosstalk from their neighbours
+        set_dont_touch $buffers
+        set_dont_touch [get_nets -of_objects [get_pins -of_objects $buffers -filter "direction == output"]]
+        lappend reset_buffers {*}$buffers
+        incr tree
+    }
+}
 
 # scan_mode and the new scan_en nets are held by case analysis in the functional mode, which would
 # leave them unrepaired: the analysis is lifted while the nets are repaired
