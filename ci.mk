@@ -1,8 +1,10 @@
 # continuous integration: the sign-off groups that need only the sources, for
-# release 1.0 and for the patched copy of its ECO, the flow through global
-# placement, equivalence of its netlist, the early sign-off of the placed
-# design and the floorplan check
-CI_STEPS := ci-signoff ci-signoff-eco ci-flow equivalence ci-early ci-floorplan
+# release 1.0, the patched copy of its ECO and the derivative with three
+# generators; then, on the derivative, the flow through global placement,
+# equivalence of its netlist, the early sign-off of the placed design and the
+# floorplan check. Release 1.0's layout is no longer rebuilt here: its rebuild
+# is held to the committed checksums by make eco-gds.
+CI_STEPS := ci-signoff ci-signoff-eco ci-signoff-g3 ci-flow ci-equivalence ci-early ci-floorplan
 
 .PHONY: ci $(CI_STEPS)
 
@@ -24,8 +26,13 @@ ci-signoff:
 ci-signoff-eco: eco-source
 	signoff run signoff/$(DESIGN_NAME)_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-eco -j 8
 
-ci-early: $(RESULTS_DIR)/placed.def
-	signoff run signoff/$(DESIGN_NAME).toml --early $(RESULTS_DIR)/placed.def --out build/signoff/ci-early -j 8
+ci-signoff-g3: g3-source
+	signoff run signoff/$(DESIGN_NAME)_g3.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-g3 -j 8
 
-ci-floorplan: $(RESULTS_DIR)/placed.def
-	$(MAKE) --no-print-directory check-floorplan test-floorplan-check
+ci-flow: g3-place
+
+ci-equivalence: g3-equivalence
+
+ci-early: g3-early
+
+ci-floorplan: g3-floorplan-checks
