@@ -155,26 +155,41 @@ while {[gets $stream line] >= 0} {
 }
 close $stream
 
-# a register cleared with every reset input high would never leave reset
-set known [dict create scan_mode 0]
-dict for {net source} $synchronizers {
-    dict set known $net 1
+# the reset pins with the synchronizer outputs given and scan_mode low, once with the reset inputs
+# low and once high: a design with the scan-mode bypass reaches the inputs through the bypass, which
+# scan_mode low deselects, and a reset pin that follows an input directly there is a fault
+proc reset_pin_values {synchronizer_values} {
+    global known flops connections resets
+    set runs {}
+    foreach level {0 1} {
+        set known [dict merge [dict create scan_mode 0] $synchronizer_values]
+        foreach reset $resets {
+            dict set known $reset $level
+        }
+        lappend runs [lmap flop $flops {value [dict get $connections $flop RESET_B]}]
+    }
+    foreach flop $flops low [lindex $runs 0] high [lindex $runs 1] {
+        if {$low != $high} {
+            fail "$flop follows a reset input directly with scan_mode low"
+        }
+    }
+    lindex $runs 0
 }
-foreach flop $flops {
-    if {![value [dict get $connections $flop RESET_B]]} {
+
+# a register cleared with every reset input high would never leave reset
+set values [reset_pin_values [dict map {net source} $synchronizers {expr 1}]]
+foreach flop $flops value $values {
+    if {!$value} {
         fail "$flop is cleared with every reset input inactive"
     }
 }
 
 # clearing per reset input
 foreach reset $resets {
-    set known [dict create scan_mode 0]
-    dict for {net source} $synchronizers {
-        dict set known $net [expr {$source ne $reset}]
-    }
+    set values [reset_pin_values [dict map {net source} $synchronizers {expr {$source ne $reset}}]]
     set count 0
-    foreach flop $flops {
-        set cleared [expr {![value [dict get $connections $flop RESET_B]]}]
+    foreach flop $flops value $values {
+        set cleared [expr {!$value}]
         dict set clears $flop $reset $cleared
         incr count $cleared
     }
