@@ -68,3 +68,16 @@ g3-signoff: $(G3_SRC)/applied
 	printf '%-28s %s\n' "sign-off command" $$run "own scripts (g3-signoff-own)" $$own "checks" $$checks \
 	    | tee $(G3_RESULTS)/signoff_summary.txt; \
 	[ $$run$$own$$checks = passedpassedpassed ]
+
+# excerpts of the last make g3-signoff for the documents
+.PHONY: g3-doc-excerpts
+g3-doc-excerpts:
+	RESULTS_DIR=$(G3_RESULTS) SIGNOFF_DIR=$(G3_SIGNOFF_DIR) LOG_DIR=$(G3_RESULTS)/logs EXCERPT_DIR=doc/signoff-g3 \
+	    MODES="func shift capture" SIGNOFF_TARGET="make g3-signoff" scripts/signoff_excerpts.sh
+include g3/bench.mk
+
+# hand-off of the derivative's layout by the rules of release 1.0; the first pass writes only the
+# skew schedule, whose table goes to doc/handoff-g3
+G3_HANDOFF_DIR := $(G3_DIR)/handoff
+G3_SIGNOFF_REPORTS ?= $(wildcard $(G3_SIGNOFF_DIR)/report.json)
+$(eval $(call handoff_rules,g3-,$(G3_HANDOFF_DIR),$(G3_RESULTS),$(G3_RESULTS)/logs,func shift capture,doc/handoff-g3,$(G3_SIGNOFF_REPORTS),layout of the derivative))
