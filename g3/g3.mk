@@ -55,7 +55,8 @@ g3-floorplan-checks: $(G3_SRC)/applied
 g3-checks: $(G3_SRC)/applied
 	$(G3_MAKE) -k $(G3_CHECK_VARIABLES) SCAN_NETLIST=$(G3_RESULTS)/final.v FUNCTIONAL_NETLIST=$(G3_RESULTS)/final.v \
 	    RESET_NETLIST=$(G3_RESULTS)/final.v CHECK_DEF=$(G3_RESULTS)/final.def \
-	    check-floorplan check-reset check-scan check-scan-reset check-uncertainty test-scan-reset-check
+	    check-floorplan check-reset check-scan check-scan-reset check-uncertainty test-floorplan-routed-check \
+	    test-scan-reset-check
 
 # the derivative's sign-off, as make signoff does it for release 1.0
 g3-signoff: $(G3_SRC)/applied
