@@ -3,10 +3,12 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it
 and worked from the requirements and the plan alone. A second review of the
-plan and the specification followed. Each row is a failing case that was
-shown, its severity, the fix now in the specification or the reason for
-none, and the testbench run or layout run that covers it. Runs of the
-testbench are named by their ``+test`` argument.
+plan and the specification followed, and a third review took the plan's
+section on the derivative with three generators, its order of work and its
+locked limits (rows R26 to R30). Each row is a failing case that was shown,
+its severity, the fix now in the specification or the reason for none, and
+the testbench run or layout run that covers it. Runs of the testbench are
+named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -247,3 +249,50 @@ testbench are named by their ``+test`` argument.
        at two pulses failed and is recorded in the run record of release
        1.1.
      - bench ``resets`` (rst_ring_n at three pulses)
+   * - R26
+     - The generator count is set by a define that the synthesis script
+       never passes, and the testbench reads the count from the ID register
+       and sets its model to match, so a build with two generators and seven
+       SRAMs passes every check as the derivative with three.
+     - serious
+     - The count is set only by a patch on the derivative's copied sources.
+       The derivative's testbench fails unless ``ID`` reads 0xCF03, and the
+       locked limits hold the macro area to eight SRAMs (8 x 96,266.6 um2).
+     - bench of the derivative (the ID case); sign-off goal
+       ``macro_area_um2`` of ``chabazite_g3``
+   * - R27
+     - A script shared with the releases changes for the derivative, and
+       release 1.1's layout is then compared with checksums taken after that
+       change, since only release 1.0's were recorded.
+     - serious
+     - The checksums of release 1.1's final DEF and netlist from a clean
+       build of its released commit are committed before any shared script
+       changes, and ``make eco-gds`` and ``make signoff-eco`` check them.
+     - ``make eco-gds`` on a clean checkout after each shared change
+       (run record of the derivative's first pass)
+   * - R28
+     - The outline is fixed at the first placement, then placed reports call
+       for RTL patches, and the outline goal sits in the project's own
+       configuration, where it can be edited.
+     - serious
+     - The derivative's floorplan derives the outline from its netlist until
+       the RTL freeze, which comes after the placed-timing patches. The
+       outline then joins the locked limits as a ``die_area_um2`` goal.
+     - run record of the derivative's first pass (freeze and outline);
+       sign-off goals of ``chabazite_g3`` once the outline is locked
+   * - R29
+     - CI runs the flow, equivalence, the early sign-off and the floorplan
+       check on release 1.0 only, so a fourth macro in the keep-out or an
+       unconstrained third generator stays green until the full sign-off.
+     - serious
+     - CI runs those steps on the derivative in place of release 1.0, whose
+       rebuild the checksums guard, and its measured time is stated.
+     - CI
+   * - R30
+     - One release run with ``--record`` and ``--release`` together renews
+       the record that it is judged against, so nothing shows that the
+       figures reproduce.
+     - serious
+     - A run with ``--record``, a commit of its figures, then a run with
+       ``--release`` from a clean checkout of that commit.
+     - release run of 1.2

@@ -192,7 +192,7 @@ the next configuration transfer, started by a write of ``COMMIT`` or
    * - 0x000
      - ``ID``
      - read
-     - 0xCF02
+     - 0xCF02, 0xCF03 in the derivative with three generators
      - 0xCF00 plus ``GENERATORS``
    * - 0x001
      - ``CTRL``

@@ -673,3 +673,63 @@ falls and, if its reset input is inactive, leaves reset one or two edges
 later, out of step with the other domains of the same reset input. The
 write side of a carrier buffer can then run while its read side is held,
 or the reverse.
+
+Derivative with three generators
+--------------------------------
+
+A second product of the block, built and signed off as ``chabazite_g3``,
+has three generators and eight SRAMs: four carrier buffers, three pulse
+tables and the delay line. It cancels up to three peaks in any 128 samples
+for carrier plans with a higher crest factor. Its top module, ports,
+registers, clocks, modes, resets and test are those of release 1.1, and its
+sources are release 1.1's with two patches applied to a copy: the first sets
+``GENERATORS`` to 3, so ``ID`` reads 0xCF03, and the second gives the complex
+multiply a second cycle. The function and the latency of 91 cycles are
+unchanged. A third peak inside 128 samples is cancelled, and a fourth is
+dropped and counted in ``PEAKS_DROPPED``.
+
+The table read data is registered at the SRAM pins and again beside the
+multiplier, because at the first placement of the derivative the wires from
+the pins to the multiplier took 2.4 ns of the 6.94 ns period at the slow
+corner. The cycle that this costs is taken from the output stage, where the
+subtract, the saturation and the output register now share one cycle, and
+the delay line reads each sample one cycle later.
+
+.. list-table:: pipeline of the derivative from the grant, for peak n
+   :header-rows: 1
+
+   * - edge
+     - step
+   * - 20
+     - granted generator takes w(n) and registers table address of tap 0
+   * - 21
+     - table SRAM read of tap 0
+   * - 22
+     - table read-data register at the SRAM pins
+   * - 23
+     - operand register beside the multiplier
+   * - 24
+     - partial products
+   * - 25
+     - complex sum, generator output register
+   * - 26
+     - cancellation sum over the three generators
+   * - 27
+     - subtract, saturation and output register
+
+The delay line holds each composite sample from edge 3 until edge 91, where
+it is subtracted in the cycle of the output register.
+
+In the floorplan the east column below the keep-out holds two facing
+pairs: tables 0 and 1, then table 2 facing the delay line, whose channel
+holds the output stage beside the east-edge pins. Each reset that drives
+reset pins from a synchronizer, or from a gate that joins two resets,
+reaches them through a buffer tree built by location at placement: groups of
+at most eight loads, each driven from its centre, level by level up to a
+trunk buffer at the driver. The tree's buffers and nets are kept as built,
+so later repairs add no chains to them. The derivative's RTL was frozen at
+commit 1a139e1. The outline derived from its scan-mapped netlist at 53%
+and 1.2:1 is a die of 1961.28 x 1636.74 um with the core 7.68 um inside it
+at the west and east edges and 7.56 um at the south and north edges
+(1945.92 x 1621.62 um), and it is an input of the floorplan since the
+freeze. The east column ends 348 um above the south strip.
