@@ -125,3 +125,48 @@ um2 without the SRAMs.
      - 0
      - 0
      - 751,428
+   * - `derivative, first synthesis <derivative-synthesis-and-placement.rst>`_
+     - 1b765de
+     - synthesis, 43,257 cells
+     - -1.27 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 655,055
+   * - `derivative, first placement <derivative-synthesis-and-placement.rst>`_ (failed)
+     - 1b765de
+     - placement: clk_smp 0.857 ns past the period, 5% allowed
+     - -0.857 (placed)
+     - -11.725
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `derivative, multiply in two cycles <derivative-synthesis-and-placement.rst>`_
+     - 1a139e1
+     - placement
+     - +0.026 (placed)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `derivative, first layout without reset trees <derivative-first-pass.rst>`_
+     - 1a139e1
+     - GDS
+     - +0.349 (flow)
+     - 0
+     - +0.068 (flow)
+     - 768 edges
+     - 0
+     - 832,786
+   * - `derivative, first full pass <derivative-first-pass.rst>`_ (failed)
+     - 74a3dda
+     - GDS, whole sign-off: slack, electrical, record
+     - -0.135 (sign-off)
+     - -0.414
+     - +0.029 (sign-off, capture fast)
+     - 756 edges
+     - 0
+     - 840,495
