@@ -4,13 +4,32 @@
 # equivalence of its netlist, the early sign-off of the placed design and the
 # floorplan check. Release 1.0's layout is no longer rebuilt here: its rebuild
 # is held to the committed checksums by make eco-gds.
-CI_STEPS := ci-signoff ci-signoff-eco ci-signoff-g3 ci-flow ci-equivalence ci-early ci-floorplan
+CI_SOURCE_STEPS := ci-signoff ci-signoff-eco ci-signoff-g3
+CI_LAYOUT_STEPS := ci-flow ci-equivalence ci-early ci-floorplan
+CI_STEPS := $(CI_SOURCE_STEPS) $(CI_LAYOUT_STEPS)
+CI_LOGS := build/ci
+
+# the three source groups run side by side, five threads each, each into its own log that is shown
+# when it ends; the patched copies are made first so that the groups do not race to make them
+CI_THREADS := 8
 
 .PHONY: ci $(CI_STEPS)
 
-ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+ci: eco-source g3-source
+	@mkdir -p $(CI_LOGS); passed=0; failed=0; \
+	for step in $(CI_SOURCE_STEPS); do \
+	    ( $(MAKE) --no-print-directory $$step CI_THREADS=5 > $(CI_LOGS)/$$step.log 2>&1; echo $$? > $(CI_LOGS)/$$step.status ) & \
+	done; \
+	wait; \
+	for step in $(CI_SOURCE_STEPS); do \
+	    cat $(CI_LOGS)/$$step.log; \
+	    if [ "$$(cat $(CI_LOGS)/$$step.status 2>/dev/null)" = 0 ]; then \
+	        passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	    else \
+	        failed=$$((failed + 1)); echo "ci: $$step FAILED"; \
+	    fi; \
+	done; \
+	for step in $(CI_LAYOUT_STEPS); do \
 	    if $(MAKE) --no-print-directory $$step; then \
 	        passed=$$((passed + 1)); echo "ci: $$step passed"; \
 	    else \
@@ -21,13 +40,13 @@ ci:
 	[ $$failed -eq 0 ]
 
 ci-signoff:
-	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8
+	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(CI_THREADS)
 
 ci-signoff-eco: eco-source
-	signoff run signoff/$(DESIGN_NAME)_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-eco -j 8
+	signoff run signoff/$(DESIGN_NAME)_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-eco -j $(CI_THREADS)
 
 ci-signoff-g3: g3-source
-	signoff run signoff/$(DESIGN_NAME)_g3.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-g3 -j 8
+	signoff run signoff/$(DESIGN_NAME)_g3.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-g3 -j $(CI_THREADS)
 
 ci-flow: g3-place
 

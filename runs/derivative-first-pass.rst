@@ -169,6 +169,41 @@ and 56.11% final.
      - +0.207
      - +0.029
 
+Testbench of the derivative
+---------------------------
+
+The derivative's bench patch (``g3/tb.patch``, commit a9a158a) expects
+three generators and fails unless ``ID`` reads 0xCF03; release 1.1's bench
+read the count from ``ID`` and set its model to match. Its new cases sit
+inside the runs: three peaks and a fourth inside 128 samples and a peak for
+each set of free generators (``peaks``), a swap armed under three pulses
+(``swap``), and the latency of a peak split over each of the 15 carrier
+sets (``carrier_join``). On the frozen RTL the bench, coverage and mutants
+pass (``signoff run signoff/chabazite_g3.toml --only
+lock,design,bench,coverage,mutants``: 18 of 18, 100% lines and 99.68%
+branches, 30 of 30 and 20 of 20 mutants), as do the 12 runs at seeds 1 to 6
+and 48 runs under synchronizer uncertainty. ``make g3-test-bench`` runs
+them on three bad copies of the RTL and passed, each failing with the
+lines below among others:
+
+::
+
+    generator 2's grant tied off, peaks:
+    BENCH FAIL at 41764.688 ns: peak 2 of four inside 128 samples: peak left with magnitude 16456.0, threshold 12288
+    generator 2's grant tied off, swap:
+    BENCH FAIL at 438909.408 ns: SWAP under three pulses: no candidate samples match the output
+    GENERATORS = 2, peaks:
+    BENCH FAIL at 544.337 ns: ID reads 0000cf02, expected 0000cf03 for 3 generators
+    carriers 1 and 3 together a cycle late, carrier_join:
+    BENCH FAIL at 99872.080 ns: carriers 1010: peak left with magnitude 2930.5, threshold 12288
+
+The pick of the lowest free generator
+cannot be seen at the ports, since every generator holds the same tables
+and nothing reports which one took a peak: the bench checks that each peak
+that meets a free generator is cancelled and that the counters move as
+specified, not which generator took it. The saturation of
+``WRITES_DROPPED`` (``cfr_ring_node.sv`` line 365) is still not reached.
+
 RTL freeze
 ----------
 
