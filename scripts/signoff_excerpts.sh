@@ -12,7 +12,7 @@ prefix=${LOG_PREFIX:-}
 command=${SIGNOFF_TARGET:-make signoff}
 
 for file in "$results/signoff_run.txt" "$results/signoff_own.txt" "$results/checks.txt" \
-    "$results/signoff_summary.txt" "$results/reports/clock_schedule.txt" "$results/reports/hold_area.txt" \
+    "$results/signoff_summary.txt" "$results/reports/hold_area.txt" \
     $(for stage in $stages; do echo "$results/reports/utilization_$stage.txt"; done) "$run/report.json"; do
     [ -s "$file" ] || { echo "signoff_excerpts: $file is missing or empty"; exit 1; }
 done
@@ -36,9 +36,27 @@ mkdir -p "$out"
     grep -E '^(figures|SIGNOFF) ' "$results/signoff_run.txt"
 } > "$out/whole_run.txt"
 
+# a view that missed leaves no table and no schedule behind, so its table is taken from its log
 {
     header "the clock report (make clock-report)"
-    cat "$results/reports/clock_schedule.txt"
+    if [ -s "$results/reports/clock_schedule.txt" ]; then
+        cat "$results/reports/clock_schedule.txt"
+    else
+        for mode in $modes; do
+            for corner in slow fast; do
+                view=${corner}_$mode
+                log="$logs/${prefix}clock_$view.log"
+                [ -s "$log" ] || { echo "signoff_excerpts: $log is missing or empty" >&2; exit 1; }
+                echo "$view"
+                if [ -s "$results/reports/clock_$view.txt" ]; then
+                    cat "$results/reports/clock_$view.txt"
+                else
+                    sed -n '/^clock  *group/,$p' "$log"
+                fi
+                echo
+            done
+        done
+    fi
 } > "$out/clock_schedule.txt"
 
 {
