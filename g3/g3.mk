@@ -82,3 +82,8 @@ include g3/bench.mk
 G3_HANDOFF_DIR := $(G3_DIR)/handoff
 G3_SIGNOFF_REPORTS ?= $(wildcard $(G3_SIGNOFF_DIR)/report.json)
 $(eval $(call handoff_rules,g3-,$(G3_HANDOFF_DIR),$(G3_RESULTS),$(G3_RESULTS)/logs,func shift capture,doc/handoff-g3,$(G3_SIGNOFF_REPORTS),layout of the derivative))
+
+# the picture of the derivative's layout that its run record shows
+.PHONY: g3-doc-picture
+g3-doc-picture: g3-layout-picture
+	cp $(G3_RESULTS)/reports/layout.png doc/layout-g3.png

@@ -58,6 +58,10 @@ placement estimate.
 Layout
 ------
 
+.. image:: ../doc/layout-g3.png
+   :width: 480
+
+
 .. list-table:: flow's own timing on the final database (ns)
    :header-rows: 1
 
@@ -203,6 +207,33 @@ and nothing reports which one took a peak: the bench checks that each peak
 that meets a free generator is cancelled and that the counters move as
 specified, not which generator took it. The saturation of
 ``WRITES_DROPPED`` (``cfr_ring_node.sv`` line 365) is still not reached.
+
+Second pass at the frozen outline
+--------------------------------
+
+With the outline an input, the layout came out with the same placed and
+final DEF and netlist. ``make g3-signoff`` on a clean checkout of 1736df3
+(eight threads, 43 min), which has the derivative's bench patch and the
+mended scan-mode reset check, ended with the same verdict and figures:
+``SIGNOFF FAIL chabazite_g3 (not signed off): 27 passed; failed: slack,
+electrical, record``, setup -0.13547 ns, the same three capacitance pins.
+The own scripts missed only the ``scan_clk`` insertion delay (2.759 ns,
+slow corner, shift and capture), and every check passed: floorplan (9
+items), four-state reset (three seeds and the RTL), scan shift (8 chains),
+scan-mode reset (6,463 registers, 4 cases), 48 runs under synchronizer
+uncertainty, and each bad input failed as expected. The excerpts in
+``doc/signoff-g3`` and the schedule in ``doc/handoff-g3/schedule.rst`` come
+from this run; every scheduled pin lies within 127 ps of its target at both
+corners, the worst being table 2's write port on ``clk_ring``.
+
+The equivalence of RTL and synthesized netlist passed with 747 of 21,904
+compare points, the generators' products and sums, resting on 20,000
+random cycles and not on a proof, as 580 of 20,326 did in release 1.0.
+
+In the same checkout, ``make eco-gds`` rebuilt releases 1.0 and 1.1 from
+the shared scripts after their last change, and both matched their
+committed checksums (1.0: final DEF 0fa17133, netlist 644c362a; 1.1: final
+DEF c3b827be, netlist 8eef0768).
 
 RTL freeze
 ----------

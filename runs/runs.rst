@@ -170,3 +170,12 @@ um2 without the SRAMs.
      - 756 edges
      - 0
      - 840,495
+   * - `derivative, second pass at the frozen outline <derivative-first-pass.rst>`_ (failed)
+     - 1736df3
+     - GDS, whole sign-off: slack, electrical, record; checks passed
+     - -0.135 (sign-off)
+     - -0.414
+     - +0.029 (sign-off, capture fast)
+     - 756 edges
+     - 0
+     - 840,495
