@@ -47,7 +47,6 @@ if {[info exists ::env(RESET_TREES)] && $::env(RESET_TREES) eq "1"} {
         }
         dict set roots [$net getName] $net
     }
-    set reset_buffers {}
     set tree 0
     dict for {name net} $roots {
         set driver [$net getFirstOutput]
@@ -69,7 +68,6 @@ if {[info exists ::env(RESET_TREES)] && $::env(RESET_TREES) eq "1"} {
         # across nets that it judged open to crosstalk from their neighbours
         set_dont_touch $buffers
         set_dont_touch [get_nets -of_objects [get_pins -of_objects $buffers -filter "direction == output"]]
-        lappend reset_buffers {*}$buffers
         incr tree
     }
 }
