@@ -132,14 +132,19 @@ doc/layout.png: $(REPORTS_DIR)/layout.png
 # and checks; every part runs, and the target fails if any of them fails
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, whose figures later runs are held to
 SIGNOFF_DIR := build/signoff/$(DESIGN_NAME)
+# configuration, sign-off folder, results folder, own-scripts target, checks target
+define whole_signoff
+@run=failed; own=failed; checks=failed; \
+signoff run $(1) -j $(NUM_CORES) --out $(2) $(SIGNOFF_ARGS) 2>&1 | tee $(3)/signoff_run.txt && run=passed; \
+$(MAKE) -k $(4) 2>&1 | tee $(3)/signoff_own.txt && own=passed; \
+$(MAKE) -k $(5) 2>&1 | tee $(3)/checks.txt && checks=passed; \
+printf '%-28s %s\n' "sign-off command" $$run "own scripts ($(4))" $$own "checks" $$checks \
+    | tee $(3)/signoff_summary.txt; \
+[ $$run$$own$$checks = passedpassedpassed ]
+endef
+
 signoff: $(RESULTS_DIR)/final.gds signoff/power.toml
-	@run=failed; own=failed; checks=failed; \
-	signoff run signoff/$(DESIGN_NAME).toml -j $(NUM_CORES) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) 2>&1 | tee $(RESULTS_DIR)/signoff_run.txt && run=passed; \
-	$(MAKE) -k signoff-own 2>&1 | tee $(RESULTS_DIR)/signoff_own.txt && own=passed; \
-	$(MAKE) -k checks 2>&1 | tee $(RESULTS_DIR)/checks.txt && checks=passed; \
-	printf '%-28s %s\n' "sign-off command" $$run "own scripts (signoff-own)" $$own "checks" $$checks \
-	    | tee $(RESULTS_DIR)/signoff_summary.txt; \
-	[ $$run$$own$$checks = passedpassedpassed ]
+	$(call whole_signoff,signoff/$(DESIGN_NAME).toml,$(SIGNOFF_DIR),$(RESULTS_DIR),signoff-own,checks)
 
 # excerpts of the last make signoff for the documents
 doc-excerpts:

@@ -12,12 +12,17 @@ ECO_BENCH := $(ECO_SRC)/tb/chabazite_tb.sv
 
 .PHONY: eco-source eco-synth
 
+# a copy of the released RTL and bench with patches applied in order: folder, patches
+define patched_copy
+rm -rf $(1) && mkdir -p $(1)
+cp -r rtl tb $(1)/
+for patch in $(2); do patch -d $(1) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+touch $(1)/applied
+endef
+
 eco-source: $(ECO_SRC)/applied
 $(ECO_SRC)/applied: $(ECO_PATCHES) $(RELEASED_RTL) tb/chabazite_tb.sv
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
-	touch $@
+	$(call patched_copy,$(ECO_SRC),$(ECO_PATCHES))
 
 $(ECO_RTL) $(ECO_BENCH): $(ECO_SRC)/applied
 
@@ -118,13 +123,7 @@ eco-checks: $(ECO_RESULTS)/final.def $(ECO_SRC)/applied
 # the ECO's sign-off, as make signoff does it for release 1.0
 ECO_SIGNOFF_DIR := build/signoff/$(DESIGN_NAME)_eco
 signoff-eco: $(ECO_RESULTS)/release_1.1.ok $(ECO_RESULTS)/final.gds $(ECO_SRC)/applied signoff/power.toml eco-synth
-	@run=failed; own=failed; checks=failed; \
-	signoff run signoff/$(DESIGN_NAME)_eco.toml -j $(NUM_CORES) --out $(ECO_SIGNOFF_DIR) $(SIGNOFF_ARGS) 2>&1 | tee $(ECO_RESULTS)/signoff_run.txt && run=passed; \
-	$(MAKE) -k eco-signoff-own 2>&1 | tee $(ECO_RESULTS)/signoff_own.txt && own=passed; \
-	$(MAKE) -k eco-checks 2>&1 | tee $(ECO_RESULTS)/checks.txt && checks=passed; \
-	printf '%-28s %s\n' "sign-off command" $$run "own scripts (eco-signoff-own)" $$own "checks" $$checks \
-	    | tee $(ECO_RESULTS)/signoff_summary.txt; \
-	[ $$run$$own$$checks = passedpassedpassed ]
+	$(call whole_signoff,signoff/$(DESIGN_NAME)_eco.toml,$(ECO_SIGNOFF_DIR),$(ECO_RESULTS),eco-signoff-own,eco-checks)
 include eco/handoff.mk
 
 # excerpts of the last make signoff-eco for the documents

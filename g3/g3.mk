@@ -12,10 +12,7 @@ G3_CLOCK_VIEWS := $(foreach mode,func shift capture,slow_$(mode) fast_$(mode))
 
 g3-source: $(G3_SRC)/applied
 $(G3_SRC)/applied: $(G3_PATCHES) $(RELEASED_RTL) tb/chabazite_tb.sv
-	rm -rf $(G3_SRC) && mkdir -p $(G3_SRC)
-	cp -r rtl tb $(G3_SRC)/
-	for patch in $(G3_PATCHES); do patch -d $(G3_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
-	touch $@
+	$(call patched_copy,$(G3_SRC),$(G3_PATCHES))
 
 $(G3_RTL) $(G3_BENCH): $(G3_SRC)/applied
 
@@ -62,13 +59,7 @@ g3-checks: $(G3_SRC)/applied
 g3-signoff: $(G3_SRC)/applied
 	$(G3_MAKE) $(G3_RESULTS)/final.gds
 	$(MAKE) --no-print-directory signoff/power_g3.toml
-	@run=failed; own=failed; checks=failed; \
-	signoff run signoff/$(DESIGN_NAME)_g3.toml -j $(NUM_CORES) --out $(G3_SIGNOFF_DIR) $(SIGNOFF_ARGS) 2>&1 | tee $(G3_RESULTS)/signoff_run.txt && run=passed; \
-	$(MAKE) --no-print-directory g3-signoff-own 2>&1 | tee $(G3_RESULTS)/signoff_own.txt && own=passed; \
-	$(MAKE) --no-print-directory g3-checks 2>&1 | tee $(G3_RESULTS)/checks.txt && checks=passed; \
-	printf '%-28s %s\n' "sign-off command" $$run "own scripts (g3-signoff-own)" $$own "checks" $$checks \
-	    | tee $(G3_RESULTS)/signoff_summary.txt; \
-	[ $$run$$own$$checks = passedpassedpassed ]
+	$(call whole_signoff,signoff/$(DESIGN_NAME)_g3.toml,$(G3_SIGNOFF_DIR),$(G3_RESULTS),g3-signoff-own,g3-checks)
 
 # excerpts of the last make g3-signoff for the documents
 .PHONY: g3-doc-excerpts
