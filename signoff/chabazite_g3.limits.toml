@@ -77,3 +77,8 @@ min = 1000
 figure = "macro_area_um2"
 min = 770100
 max = 770200
+
+[[goal]]
+figure = "die_area_um2"
+min = 3210095
+max = 3210115
