@@ -174,3 +174,15 @@ test-uncertainty-check:
 	@printf '%s\n' +define+CFR_SYNC_UNCERTAINTY $(MODEL_FILES) $(RTL) $(BENCH_FILES) > $(CHECKS_DIR)/uncertainty_bad/files.f
 	@$(call bench_run,$(CHECKS_DIR)/uncertainty_bad/files.f,$(CHECKS_DIR)/uncertainty_bad/check.log,1,+test=reset_sweep_config +ring_reset_ns=25); \
 	$(call expect_failure,tests/cases/uncertainty_short_reset.expected,$(CHECKS_DIR)/uncertainty_bad/check.log)
+
+# the clock report on the final layout with one SRAM clock pin moved two buffers up its tree.
+# The expected line holds that pin's figures on release 1.0's layout.
+.PHONY: test-clock-report
+test-clock-report:
+	@mkdir -p $(CHECKS_DIR)/clock_report_bad/reports
+	@ROUTED_DEF=$(RESULTS_DIR)/final.def EARLY_PIN=u_delay_line.u_sram.u_macro/A_CLK BAD_DEF=$(CHECKS_DIR)/clock_report_bad/final.def \
+	    openroad -exit -no_init tests/cases/clock_report_early_sram_pin.tcl > $(CHECKS_DIR)/clock_report_bad/edit.log 2>&1 \
+	    || { tail -5 $(CHECKS_DIR)/clock_report_bad/edit.log; exit 1; }
+	@RESULTS_DIR=$(CHECKS_DIR)/clock_report_bad CORNER=slow MODE=func openroad -exit scripts/clock_report.tcl \
+	    > $(CHECKS_DIR)/clock_report_bad/check.log 2>&1; \
+	$(call expect_failure,tests/cases/clock_report_early_sram_pin.expected,$(CHECKS_DIR)/clock_report_bad/check.log)

@@ -53,8 +53,27 @@ proc schedule_row {clock group pin count target mean least most verdict} {
     puts $schedule [join [list $mode $clock $group $pin $count {*}$times $verdict] \t]
 }
 
+# difference in whole picoseconds, so that a verdict agrees with the printed figures
+proc offset_ps {latency target} {
+    expr {round($latency * 1000) - round($target * 1000)}
+}
+
+proc pin_line {clock group name latency target verdict {note ""}} {
+    string trimright [format "%-9s %-10s %-56s %9.3f %9.3f %+8.3f %9s  %s" \
+        $clock $group $name $latency $target [expr {[offset_ps $latency $target] / 1000.0}] $verdict $note]
+}
+
+proc miss_text {latency target} {
+    set offset [offset_ps $latency $target]
+    format "%.3f ns against %.3f ns, %.3f ns %s" $latency $target [expr {abs($offset) / 1000.0}] \
+        [expr {$offset < 0 ? "early" : "late"}]
+}
+
 # every clock of the mode against the limits, the schedule in func only
 set misses {}
+set pin_lines {}
+set scheduled 0
+set off 0
 set table [open $results/reports/clock_${corner}_$mode.txt w]
 set schedule [open $results/reports/schedule_${corner}_$mode.txt w]
 puts $schedule [join {mode clock group pin pins target_ns mean_ns earliest_ns latest_ns verdict} \t]
@@ -75,29 +94,73 @@ foreach clock [lmap found [all_clocks] {get_name $found}] {
     puts $table [format "%-9s %-10s %6d %8.3f %8.3f %8.3f %9s %9s" $clock free $count $level $least $most "-" $verdict]
     schedule_row $clock free - $count - $level $least $most $verdict
     if {$mode ne "func"} continue
+
+    # each scheduled pin against its target
     foreach {group target} [list read_data $level sram [expr {$level - $advance}]] {
         if {![llength [dict get $groups $group]]} continue
-        lassign [latency_spread [dict get $groups $group]] count mean least most
-        set verdict [expr {abs($mean - $target) <= $schedule_tolerance ? "met" : "missed"}]
-        if {$verdict eq "missed"} {
-            lappend misses "$clock $group: mean [format %.3f $mean] ns against [format %.3f $target] ns"
+        set latencies {}
+        foreach pin [dict get $groups $group] {
+            dict set latencies [get_full_name $pin] [pin_latency $pin]
         }
+        set names [lsort -dictionary [dict keys $latencies]]
+        set values [dict values $latencies]
+        set count [llength $values]
+        set mean [expr {[tcl::mathop::+ {*}$values] / $count}]
+        set worst [lindex $names 0]
+        set missed {}
+        foreach name $names {
+            set offset [expr {abs([offset_ps [dict get $latencies $name] $target])}]
+            if {$offset > round($schedule_tolerance * 1000)} {
+                lappend missed $name
+            }
+            if {$offset > abs([offset_ps [dict get $latencies $worst] $target])} {
+                set worst $name
+            }
+        }
+        incr scheduled $count
+        incr off [llength $missed]
+        set verdict [expr {[llength $missed] ? "missed" : "met"}]
+        set least [tcl::mathfunc::min {*}$values]
+        set most [tcl::mathfunc::max {*}$values]
         puts $table [format "%-9s %-10s %6d %8.3f %8.3f %8.3f %9.3f %9s" $clock $group $count $mean $least $most $target $verdict]
         schedule_row $clock $group - $count $target $mean $least $most $verdict
-        if {$group ne "sram"} continue
-        set sram_pins {}
-        foreach pin [dict get $groups sram] {
-            dict set sram_pins [get_full_name $pin] $pin
+        foreach name $names {
+            set latency [dict get $latencies $name]
+            set pin_verdict [expr {$name in $missed ? "missed" : "met"}]
+            schedule_row $clock ${group}_pin $name 1 $target $latency $latency $latency $pin_verdict
+            if {$group eq "sram"} {
+                lappend pin_lines [pin_line $clock $group $name $latency $target $pin_verdict]
+                if {$pin_verdict eq "missed"} {
+                    lappend misses "$clock sram $name: [miss_text $latency $target]"
+                }
+            }
         }
-        foreach name [lsort -dictionary [dict keys $sram_pins]] {
-            set latency [pin_latency [dict get $sram_pins $name]]
-            schedule_row $clock sram_pin $name 1 $target $latency $latency $latency -
+
+        # read data registers in one line, by the pin farthest from the target
+        if {$group eq "read_data"} {
+            set latency [dict get $latencies $worst]
+            lappend pin_lines [pin_line $clock $group $worst $latency $target $verdict \
+                "worst of $count, [llength $missed] off"]
+            if {[llength $missed]} {
+                lappend misses "$clock read_data: [llength $missed] of $count pins off, worst $worst: [miss_text $latency $target]"
+            }
         }
     }
 }
 close $schedule
+
+if {$mode eq "func"} {
+    puts $table ""
+    puts $table [format "%-9s %-10s %-56s %9s %9s %8s %9s" clock group pin latency_ns target_ns off_ns verdict]
+    foreach line $pin_lines {
+        puts $table $line
+    }
+    puts $table ""
+    puts $table "$off of $scheduled scheduled pins more than $schedule_tolerance ns off their targets"
+}
 puts $table ""
-puts $table "insertion delay at most $insertion_limit ns, skew among free registers at most $skew_limit ns, schedule within $schedule_tolerance ns"
+puts $table "insertion delay at most $insertion_limit ns, skew among free registers at most $skew_limit ns,\
+    every scheduled pin within $schedule_tolerance ns of its target"
 puts $table "latency is the late arrival of the rising edge, derates included, $corner corner, $mode mode"
 close $table
 puts [read [set in [open $results/reports/clock_${corner}_$mode.txt]]][close $in]

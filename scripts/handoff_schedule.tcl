@@ -11,7 +11,8 @@ set reasons {
     free {the reference L, mean latency of the registers outside the schedule, with an insertion of at most 2.7 ns and a skew of at most 0.6 ns}
     read_data {clocked at L, so that the paths from the SRAM read data keep the full period}
     sram {clocked ahead of the registers of its clock, so that read data gains the advance and the SRAM input hold of up to 1.07 ns is covered}
-    sram_pin {a clock pin of the group sram, whose mean the target binds}
+    sram_pin {a clock pin of the group sram, held to the target of its group}
+    read_data_pin {a register of the group read_data, listed where it is the one farthest from the target at a corner}
 }
 
 # rows of each view; a view older than the layout is stale
@@ -41,21 +42,48 @@ foreach view $views {
     close $in
 }
 
+# the pin of each scheduled group farthest from its target at each corner, in whole picoseconds as the
+# clock report judges it, and the first in the report's order where several are as far
+set worst {}
+foreach key $keys {
+    lassign $key mode clock group pin
+    if {![string match *_pin $group]} continue
+    set owner [list $mode $clock [string range $group 0 end-4]]
+    dict for {corner values} [dict get $rows $key] {
+        lassign $values - target latency
+        set offset [expr {round($latency * 1000) - round($target * 1000)}]
+        if {![dict exists $worst $owner $corner] || abs($offset) > abs([lindex [dict get $worst $owner $corner] 2])} {
+            dict set worst $owner $corner [list $pin $latency $offset]
+        }
+    }
+}
+
+# pins kept in the schedule: every SRAM pin, and of the read data registers the worst at either corner
+set listed {}
+foreach key $keys {
+    lassign $key mode clock group pin
+    if {$group eq "read_data_pin"} {
+        set owner [list $mode $clock read_data]
+        if {$pin ni [lmap corner {slow fast} {lindex [dict get $worst $owner $corner] 0}]} continue
+    }
+    lappend listed $key
+}
+
 set out [open $schedule_file w]
 puts $out "# skew schedule of chabazite, measured on the routed layout of $layout"
 puts $out "# written by scripts/handoff_schedule.tcl from the clock report (scripts/clock_report.tcl)"
 puts $out "# latency: late arrival of the rising clock edge at the pin, derates included, parasitics extracted"
 puts $out "# at the corner; mean, earliest and latest are taken over the pins of the row, in ns"
-puts $out "# verdict: a group mean within 0.15 ns of its target; free registers within the insertion and skew limits"
+puts $out "# verdict: every pin of a scheduled group within 0.15 ns of its target, free registers within the insertion and skew limits"
 puts $out "#"
 foreach {group reason} $reasons {
-    puts $out [format "# %-9s %s" $group $reason]
+    puts $out [format "# %-13s %s" $group $reason]
 }
 puts $out ""
-set format "%-7s %-8s %-9s %-48s %5s %11s %9s %13s %11s %-7s %11s %9s %13s %11s %s"
+set format "%-7s %-8s %-13s %-56s %5s %11s %9s %13s %11s %-7s %11s %9s %13s %11s %s"
 puts $out [format $format mode clock group pin pins \
     slow_target slow_mean slow_earliest slow_latest verdict fast_target fast_mean fast_earliest fast_latest verdict]
-foreach key $keys {
+foreach key $listed {
     set values {}
     set count ""
     foreach corner {slow fast} {
@@ -82,7 +110,7 @@ foreach heading {mode clock group pins "slow mean" "slow target" "fast mean" "fa
 }
 foreach key $keys {
     lassign $key mode clock group pin
-    if {$group eq "sram_pin"} continue
+    if {[string match *_pin $group]} continue
     lassign [dict get $rows $key slow] count slow_target slow_mean - - slow_verdict
     lassign [dict get $rows $key fast] - fast_target fast_mean - - fast_verdict
     set missed [lmap {corner verdict} [list slow $slow_verdict fast $fast_verdict] {
@@ -97,6 +125,28 @@ foreach key $keys {
     puts $out "   * - [lindex $cells 0]"
     foreach cell [lrange $cells 1 end] {
         puts $out [string trimright "     - $cell"]
+    }
+}
+
+# the worst pin of each scheduled group against its target
+puts $out ""
+puts $out ".. list-table:: scheduled pin farthest from its target, by group and corner, in ns, layout of $layout"
+puts $out "   :header-rows: 1"
+puts $out ""
+foreach heading {mode clock group corner pin latency target difference verdict} {
+    puts $out [expr {$heading eq "mode" ? "   * - $heading" : "     - $heading"}]
+}
+dict for {owner by_corner} $worst {
+    lassign $owner mode clock group
+    foreach corner {slow fast} {
+        lassign [dict get $by_corner $corner] pin latency offset
+        lassign [dict get $rows [list $mode $clock ${group}_pin $pin] $corner] - target - - - verdict
+        set cells [list $mode $clock [string map {_ " "} $group] $corner "``$pin``" $latency $target \
+            [format %+.3f [expr {$offset / 1000.0}]] $verdict]
+        puts $out "   * - [lindex $cells 0]"
+        foreach cell [lrange $cells 1 end] {
+            puts $out "     - $cell"
+        }
     }
 }
 close $out
