@@ -392,6 +392,12 @@ Conflicts and their outcomes
        entries that the synchronized write pointer shows written
    * - peak with no free generator
      - dropped and counted in ``PEAKS_DROPPED``
+   * - peak with several free generators
+     - taken by the lowest-numbered free generator. The ports do not show
+       which generator took a peak, because every generator runs from the
+       same tables, so the order is free there. The specification keeps the
+       lowest-free rule, and an assertion in ``cfr_allocator`` checks it on
+       every grant in RTL simulation.
    * - two peaks in the same cycle
      - cannot occur, one sample is decided per cycle
    * - joined carrier with an empty buffer

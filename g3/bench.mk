@@ -1,7 +1,8 @@
 # bad inputs of the derivative's bench: each patch goes on a copy of the derivative's RTL, and the
 # run named beside it must fail with every line of tests/cases/g3_PATCH[_RUN].expected
 G3_BENCH_CHECKS := $(G3_DIR)/bench_checks
-G3_BAD_BENCH := grant_tied_off:peaks grant_tied_off:swap two_generators:peaks carrier_set_latency:carrier_join
+G3_BAD_BENCH := grant_tied_off:peaks grant_tied_off:swap two_generators:peaks carrier_set_latency:carrier_join \
+    allocator_reversed:peaks
 
 # a run of the derivative's bench that passes only with exit code 0, BENCH PASS and no BENCH FAIL:
 # file list, log, plusargs
@@ -27,6 +28,7 @@ g3-test-bench: $(G3_SRC)/applied
 	    echo "bad input: $$bad, run $$run"; \
 	    ( $(call g3_bench_run,$$dir/files.f,$$dir/$$run.log,+test=$$run +failure_limit=5000); \
 	      $(call expect_failure,$$expected,$$dir/$$run.log) ) || failed=$$((failed + 1)); \
+	    grep -m 1 -F -f $$expected $$dir/$$run.log | sed 's/^/first expected line: /'; \
 	done; \
 	if [ $$failed -ne 0 ]; then echo "FAIL: the bench passed or failed otherwise on $$failed bad inputs"; exit 1; fi; \
 	echo "PASS: the bench failed on every bad input as expected"

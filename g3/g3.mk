@@ -3,7 +3,7 @@
 G3_DIR := build/g3
 G3_SRC := $(G3_DIR)/src
 G3_RESULTS := $(G3_DIR)/flow
-G3_PATCHES := eco/rtl.patch eco/tb.patch g3/rtl.patch g3/rtl-multiply.patch $(wildcard g3/tb.patch)
+G3_PATCHES := eco/rtl.patch eco/tb.patch g3/rtl.patch g3/rtl-multiply.patch g3/rtl-allocator-check.patch $(wildcard g3/tb.patch)
 G3_RTL := $(patsubst rtl/%,$(G3_SRC)/rtl/%,$(RELEASED_RTL))
 G3_BENCH := $(G3_SRC)/tb/chabazite_tb.sv
 G3_CLOCK_VIEWS := $(foreach mode,func shift capture,slow_$(mode) fast_$(mode))
