@@ -184,7 +184,8 @@ endef
 
 # the hand-off rules of one layout, whose targets take the prefix $(1):
 # $(2) hand-off folder, $(3) layout results, $(4) logs, $(5) modes, $(6) document tables,
-# $(7) sign-off reports, $(8) what the summary calls the layout
+# $(7) sign-off reports, $(8) what the summary calls the layout, and for a layout of its own
+# $(9) its power sources and $(10) its scan chain report (release 1.0's if left empty)
 define handoff_rules
 .PHONY: $(1)handoff $(1)handoff-views $(1)handoff-schedule $(1)handoff-doc $(1)check-abstract
 $(2)/%: private LOG_DIR := $(4)
@@ -238,21 +239,21 @@ $(2)/reports/timing_%.txt: $(2)/chabazite_slow.spef $(2)/chabazite_fast.spef $(2
 	echo "handoff_timing_$$*: $$$$(( $$$$(date +%s) - start )) s" >> $(4)/times.txt
 
 # tables of the integration notes, copied into $(6)
-$(2)/doc/scan_chains.rst: $(REPORTS_DIR)/scan_chains.txt $(2)/chabazite.v scripts/handoff_scan.tcl
+$(2)/doc/scan_chains.rst: $(or $(10),$(REPORTS_DIR)/scan_chains.txt) $(2)/chabazite.v scripts/handoff_scan.tcl
 	@mkdir -p $$(@D)
-	HANDOFF_TARGET=$(1)handoff LAYOUT_COMMIT="$$(LAYOUT_COMMIT)" tclsh scripts/handoff_scan.tcl $(REPORTS_DIR)/scan_chains.txt $(2)/chabazite.v $$@
+	HANDOFF_TARGET=$(1)handoff LAYOUT_COMMIT="$$(LAYOUT_COMMIT)" tclsh scripts/handoff_scan.tcl $(or $(10),$(REPORTS_DIR)/scan_chains.txt) $(2)/chabazite.v $$@
 $(2)/doc/timing.rst: $(foreach mode,$(5),$(foreach corner,slow fast,$(2)/reports/timing_$(mode)_$(corner).txt)) $(7) \
-    scripts/handoff_compare.tcl
+    $(foreach mode,$(5),$(foreach corner,slow fast,$(2)/chabazite_$(mode)_$(corner).lib)) scripts/handoff_compare.tcl
 	@mkdir -p $$(@D)
 	HANDOFF_TARGET=$(1)handoff HANDOFF_MODES="$(5)" LAYOUT_COMMIT="$$(LAYOUT_COMMIT)" \
 	    tclsh scripts/handoff_compare.tcl $(2)/reports $(3)/final.def $$@ $(7)
 
 # static drop against the pitch at which the chip grid lands, power at the typical corner
-# signoff/power.toml is read but not a prerequisite, since make would write it again from the layout
+# the power sources are read but not a prerequisite, since make would write them again from the layout
 $(2)/doc/ir_drop.rst: $(3)/final.def $(2)/chabazite_func.sdc $(TYPICAL_LIB_FILES) $(EXTRACTION_RULES) $(7) \
     scripts/handoff_ir_drop.tcl
 	@mkdir -p $$(@D)
-	$$(call own_check,RESULTS_DIR=$(3) OUT=$(2) SOURCES=signoff/power.toml TYPICAL_LIB_FILES="$(TYPICAL_LIB_FILES)" \
+	$$(call own_check,RESULTS_DIR=$(3) OUT=$(2) SOURCES=$(or $(9),signoff/power.toml) TYPICAL_LIB_FILES="$(TYPICAL_LIB_FILES)" \
 	    SIGNOFF_REPORTS="$(7)" HANDOFF_TARGET=$(1)handoff LAYOUT_COMMIT="$$(LAYOUT_COMMIT)",scripts/handoff_ir_drop.tcl,handoff_ir_drop)
 
 $(1)handoff-doc: $(2)/doc/scan_chains.rst $(2)/doc/timing.rst $(2)/doc/ir_drop.rst

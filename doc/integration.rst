@@ -476,3 +476,134 @@ capture. The frozen check found 37 cells added, 11 removed, none resized
 or moved, and 80 nets rerouted. The two stages took 80 s and 131 s at
 eight threads (``runs/``, release 1.1). A metal-only change would follow
 the same stages without new cells, since the layout has no spare cells.
+
+Derivative with three generators
+--------------------------------
+
+The derivative, signed off as ``chabazite_g3``, is delivered as a hard
+block of its own. Its cell in every view is ``chabazite``, as for the
+releases. It has three generators and eight 256x32 SRAMs (four carrier
+buffers, three pulse tables and the delay line), and its ``ID`` register
+reads 0xCF03. Its top module, ports, clocks, modes, resets, port budgets and scan test are
+those of release 1.1, so the sections above hold for it with the capture
+views included. The latency from the buffer read to the output stays at 91
+``clk_smp`` cycles, and burst timing upstream is the same as for the
+releases. A third peak within 128 samples is cancelled, and a fourth is
+dropped and counted in ``PEAKS_DROPPED``.
+
+The die is 1961.28 x 1636.74 um, an outline that was frozen with the
+derivative's RTL, with the keep-out in the north-east corner as in the
+releases. The chip must therefore reserve a larger site than for the
+releases, and the pin positions differ from theirs.
+
+Every figure below comes from a table that ``make g3-handoff`` writes into
+``doc/handoff-g3`` from the derivative's final layout, and each table names
+the layout it was measured on.
+
+Derivative pins
+~~~~~~~~~~~~~~~
+
+The pins keep the edges and layers of the releases. ``make g3-handoff``
+checks the abstract against the table below and against the final layout,
+in the same way as ``make check-abstract`` does for release 1.0. The clocks
+that time each port are those of the release pin table, with the capture
+mode timing every port as the shift mode does.
+
+.. list-table:: Pins of the derivative
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - edge
+     - layer
+   * - ``car<k>_valid``, ``car<k>_data[31:0]``, ``car<k>_start``
+     - in
+     - west
+     - Metal3
+   * - ``car<k>_ready``
+     - out
+     - west
+     - Metal3
+   * - ``clk_mod``, ``rst_mod_n``
+     - in
+     - west
+     - Metal3
+   * - ``out_valid``, ``out_data[31:0]``
+     - out
+     - east, below the keep-out
+     - Metal3
+   * - ``clk_smp``, ``clk_ring``, ``scan_clk``
+     - in
+     - south
+     - Metal2
+   * - ``rst_smp_n``, ``rst_ring_n``
+     - in
+     - south
+     - Metal2
+   * - ``ring_in_valid``, ``ring_in_data[15:0]``
+     - in
+     - south
+     - Metal2
+   * - ``ring_out_valid``, ``ring_out_data[15:0]``
+     - out
+     - south
+     - Metal2
+   * - ``scan_mode``, ``scan_en``, ``scan_in[7:0]``
+     - in
+     - south
+     - Metal2
+   * - ``scan_out[7:0]``
+     - out
+     - south
+     - Metal2
+   * - ``VDD``, ``VSS``
+     - inout
+     - straps over the whole block
+     - TopMetal1
+
+The positions of the pins, by port, are the following.
+
+.. include:: handoff-g3/pins.rst
+
+Derivative views and timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make g3-handoff`` writes the same views as ``make eco-handoff``, with the
+same file names, into ``build/g3/handoff``. It uses the corners and
+extraction of the releases, and the parasitics of the derivative's own
+layout. Each timing view is again written in a session that holds only its
+own corner's libraries and parasitics, and the hand-off fails unless every
+clock-to-output arc of a fast view is faster than the same arc of the slow
+view of that mode. The hand-off netlist, parasitics and constraints, timed
+alone, give the worst slacks below, beside those of the derivative's
+sign-off where its report read the same layout.
+
+.. include:: handoff-g3/timing.rst
+
+The SRAM clock pins are advanced as in the releases, by 0.8 ns at the slow
+corner and 0.4 ns at the fast corner. The skew schedule with the measured
+latencies is ``build/g3/handoff/chabazite_schedule.txt``, and the group
+means are the following. The insertion delay that the chip's scan clock
+sees is the latency of the free registers of ``scan_clk``.
+
+.. include:: handoff-g3/schedule.rst
+
+Derivative scan chains
+~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative has eight chains on the same scan ports, each inside one
+clock tree, and no lockup latch. The third generator adds registers, so
+the chain lengths and the shift time differ from those of the releases.
+
+.. include:: handoff-g3/scan_chains.rst
+
+Derivative power
+~~~~~~~~~~~~~~~~
+
+The chip grid is expected at the same pitch and offsets as for the
+releases. ``make g3-power-sources`` writes the landing points on the
+derivative's straps into ``signoff/power_g3.toml``, which the derivative's
+sign-off and the table below use. The 3% limit on the block's own drop is
+the same.
+
+.. include:: handoff-g3/ir_drop.rst

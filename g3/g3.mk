@@ -68,11 +68,26 @@ g3-doc-excerpts:
 	    MODES="func shift capture" SIGNOFF_TARGET="make g3-signoff" scripts/signoff_excerpts.sh
 include g3/bench.mk
 
-# hand-off of the derivative's layout by the rules of release 1.0; the first pass writes only the
-# skew schedule, whose table goes to doc/handoff-g3
+# hand-off of the derivative's layout by the rules of release 1.0, in all three modes, with its own
+# power sources and scan chains; the tables of the integration notes go to doc/handoff-g3
 G3_HANDOFF_DIR := $(G3_DIR)/handoff
 G3_SIGNOFF_REPORTS ?= $(wildcard $(G3_SIGNOFF_DIR)/report.json)
-$(eval $(call handoff_rules,g3-,$(G3_HANDOFF_DIR),$(G3_RESULTS),$(G3_RESULTS)/logs,func shift capture,doc/handoff-g3,$(G3_SIGNOFF_REPORTS),layout of the derivative))
+$(eval $(call handoff_rules,g3-,$(G3_HANDOFF_DIR),$(G3_RESULTS),$(G3_RESULTS)/logs,func shift capture,doc/handoff-g3,$(G3_SIGNOFF_REPORTS),layout of the derivative,signoff/power_g3.toml,$(G3_RESULTS)/reports/scan_chains.txt))
+
+# the abstract against the derivative's own pin table, whose pin positions go to the integration notes
+G3_PIN_POSITIONS := $(G3_HANDOFF_DIR)/doc/pins.rst
+g3-check-abstract $(G3_PIN_POSITIONS): export PIN_TABLE_TITLE := Pins of the derivative
+g3-check-abstract: doc/handoff-g3/pins.rst
+
+$(G3_PIN_POSITIONS): $(G3_HANDOFF_DIR)/chabazite.lef $(G3_RESULTS)/final.def doc/integration.rst scripts/check_abstract.tcl
+	@mkdir -p $(@D) $(G3_HANDOFF_DIR)/reports
+	@PIN_POSITIONS=$@ HANDOFF_TARGET=g3-handoff LAYOUT_COMMIT="$(LAYOUT_COMMIT)" \
+	    $(call abstract_check,$<,$(G3_HANDOFF_DIR)/reports/pin_positions.log,$(G3_RESULTS)/final.def); \
+	$(call judge,$(G3_HANDOFF_DIR)/reports/pin_positions.log,ABSTRACT CHECK PASS)
+
+doc/handoff-g3/pins.rst: $(G3_PIN_POSITIONS)
+	@mkdir -p $(@D)
+	cp $< $@
 
 # the picture of the derivative's layout that its run record shows
 .PHONY: g3-doc-picture

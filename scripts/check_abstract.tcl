@@ -1,5 +1,6 @@
 # run as: openroad -exit scripts/check_abstract.tcl, with ABSTRACT (the LEF), DEF (the final layout)
-# and PIN_TABLE (the document whose list-table "Pins" gives each port's edge and layer)
+# and PIN_TABLE (the document whose list-table "Pins", or PIN_TABLE_TITLE, gives each port's edge and layer)
+# PIN_POSITIONS, if set, names a table of the abstract's pin positions to write
 set check_name "ABSTRACT CHECK"
 source checks/check_results.tcl
 
@@ -207,13 +208,17 @@ foreach {name use} {VDD POWER VSS GROUND} {
 }
 
 # pin table of the integration notes
-proc pin_table {file} {
+proc pin_table {file title} {
     set in [open $file]
     set lines [split [read $in] \n]
     close $in
-    set start [lsearch -regexp $lines {^\.\. list-table:: Pins\s*$}]
-    if {$start < 0} {
-        error "$file has no list-table Pins"
+    set start -1
+    foreach line $lines {
+        incr start
+        if {[regexp {^\.\. list-table::\s*(.*?)\s*$} $line -> found] && $found eq $title} break
+    }
+    if {![info exists found] || $found ne $title} {
+        error "$file has no list-table $title"
     }
     set rows {}
     set row {}
@@ -245,7 +250,8 @@ proc port_pattern {name} {
 
 item pins {
     set rows {}
-    foreach row [pin_table $::env(PIN_TABLE)] {
+    set title [expr {[info exists ::env(PIN_TABLE_TITLE)] ? $::env(PIN_TABLE_TITLE) : "Pins"}]
+    foreach row [pin_table $::env(PIN_TABLE) $title] {
         lassign $row names direction edge layer
         if {$layer eq "TopMetal1"} continue
         foreach {- name} [regexp -all -inline {``([^`]+)``} $names] {
@@ -342,6 +348,66 @@ item pins {
         set shown [lrange $faults 0 5]
         if {[llength $faults] > 6} { lappend shown "[expr {[llength $faults] - 6}] more" }
         result 0 pins [join $shown "; "]
+    }
+}
+
+# pin positions for the integration notes, along each edge from the die's south-west corner
+if {[info exists ::env(PIN_POSITIONS)]} {
+    item "pin positions" {
+        set groups {}
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] in {POWER GROUND}} continue
+            regsub {\[\d+\]$} [$mterm getName] {} group
+            foreach shape [shapes $mterm] {
+                lassign $shape layer llx lly urx ury
+                if {$llx <= $die_llx} {
+                    set edge west
+                } elseif {$urx >= $die_urx} {
+                    set edge east
+                } elseif {$lly <= $die_lly} {
+                    set edge south
+                } else {
+                    set edge north
+                }
+                set along [expr {$edge in {west east} ? ($lly + $ury) / 2.0 : ($llx + $urx) / 2.0}]
+                dict lappend groups [list $group $edge $layer] [list [$mterm getName] $along]
+            }
+        }
+        set rows {}
+        dict for {key pins} $groups {
+            set places [lmap pin $pins {lindex $pin 1}]
+            lappend rows [list {*}$key [llength [lsort -unique [lmap pin $pins {lindex $pin 0}]]] \
+                [tcl::mathfunc::min {*}$places] [tcl::mathfunc::max {*}$places]]
+        }
+        set rows [lsort -command {apply {{a b} {
+            set edges {west 0 south 1 east 2 north 3}
+            set by [expr {[dict get $edges [lindex $a 1]] - [dict get $edges [lindex $b 1]]}]
+            expr {$by ? $by : ([lindex $a 4] < [lindex $b 4] ? -1 : [lindex $a 4] > [lindex $b 4])}
+        }}} $rows]
+
+        set channel [open $::env(PIN_POSITIONS) w]
+        puts $channel ".. written by scripts/check_abstract.tcl (make $::env(HANDOFF_TARGET)) from the abstract of the layout of $::env(LAYOUT_COMMIT)"
+        puts $channel ""
+        puts $channel [format "The abstract is %s x %s um, and the keep-out runs from (%s, %s) um to the die corner.\
+            Pin positions are the centres of the pin shapes, in um along the edge from the south-west corner\
+            of the die (y on the west and east edges, x on the south edge)." \
+            [um [$master getWidth]] [um [$master getHeight]] [um [lindex $keepout 0]] [um [lindex $keepout 1]]]
+        puts $channel ""
+        puts $channel ".. list-table:: pin positions, layout of $::env(LAYOUT_COMMIT)"
+        puts $channel "   :header-rows: 1"
+        puts $channel ""
+        foreach heading {ports edge layer pins "from (um)" "to (um)"} {
+            puts $channel [expr {$heading eq "ports" ? "   * - $heading" : "     - $heading"}]
+        }
+        foreach row $rows {
+            lassign $row group edge layer count first last
+            puts $channel "   * - ``$group``"
+            foreach cell [list $edge $layer $count [um $first] [um $last]] {
+                puts $channel "     - $cell"
+            }
+        }
+        close $channel
+        result 1 "pin positions" "[llength $rows] port groups written to $::env(PIN_POSITIONS)"
     }
 }
 

@@ -110,6 +110,9 @@ foreach file $::env(SIGNOFF_REPORTS) {
         [dict exists $report figures ir_drop_pct]} {
         set signoff [format "Sign-off's own static drop at the 100 um landing is %.2f%% (%.2f mV) with its own activity (%s)." \
             [dict get $report figures ir_drop_pct] [dict get $report figures ir_drop_mv] $file]
+        if {[dict exists $report figures power_mw]} {
+            set signoff "[format {Sign-off's power check gives %.1f mW.} [dict get $report figures power_mw]] $signoff"
+        }
         break
     }
 }

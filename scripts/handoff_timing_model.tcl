@@ -9,11 +9,22 @@ read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
     read_lef $lef
 }
-foreach lib [dict get [list slow $::env(LIB_FILES) fast $::env(FAST_LIB_FILES)] $corner] {
+set corner_libraries [dict get [list slow $::env(LIB_FILES) fast $::env(FAST_LIB_FILES)] $corner]
+foreach lib $corner_libraries {
     read_liberty $lib
 }
 read_def $::env(RESULTS_DIR)/final.def
 read_spef $out/chabazite_$corner.spef
+
+# the view takes its delays from whatever the session holds, so nothing of another corner may be loaded
+if {[llength [sta::scenes]] != 1} {
+    error "[llength [sta::scenes]] scenes loaded, the $corner corner alone expected"
+}
+set expected [lsort [lmap file $corner_libraries {file normalize $file}]]
+set loaded [lsort [lmap lib [get_libs *] {file normalize [get_property $lib filename]}]]
+if {$loaded ne $expected} {
+    error "libraries loaded: $loaded; the $corner corner has $expected"
+}
 
 # the hand-off constraints without the ports' driving cell, which would enter every arc
 set in [open $out/chabazite_$mode.sdc]
