@@ -11,7 +11,7 @@ endif
 include tools/tools.mk
 
 export DIE_AREA CORE_AREA DESIGN_NAME PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES SDC_FILE NUM_CORES PLACE_DENSITY RESULTS_DIR REPORTS_DIR
-export FAST_LIB_FILES SHIFT_SDC_FILE EXTRACTION_RULES CTS_CLUSTER_SIZE CTS_MAX_SKEW LEAF_REACH SRAM_CLOCK_ADVANCE SRAM_ROUTE_DRIFT TREE_BALANCE_CELL HOLD_MARGIN SETUP_MARGIN
+export FAST_LIB_FILES SHIFT_SDC_FILE EXTRACTION_RULES CTS_CLUSTER_SIZE CTS_MAX_SKEW LEAF_REACH SRAM_CLOCK_ADVANCE SRAM_ROUTE_DRIFT TREE_BALANCE_CELL HOLD_MARGIN SETUP_MARGIN GLOBAL_ROUTE_SETUP_MARGIN
 export GLOBAL_ROUTE_ADJUSTMENTS ANTENNA_CELL ANTENNA_MARGIN FILL_CELLS
 
 SHELL := bash
@@ -53,7 +53,8 @@ place_initial_INPUTS := $(RESULTS_DIR)/grid.odb flow/libraries.tcl $(LIB_FILES)
 scan_chains_INPUTS := $(RESULTS_DIR)/place_initial.odb flow/libraries.tcl flow/queries.tcl $(SDC_FILE) /opt/signoff/sdc.tcl $(LIB_FILES)
 place_INPUTS := $(RESULTS_DIR)/scan_chains.odb flow/libraries.tcl flow/queries.tcl flow/trees.tcl $(SDC_FILE) /opt/signoff/sdc.tcl $(LIB_FILES)
 place_OUTPUTS := $(RESULTS_DIR)/placed.odb $(RESULTS_DIR)/placed.def $(RESULTS_DIR)/placed.v $(RESULTS_DIR)/placed_functional.v
-BACK_END := flow/scenes.tcl flow/schedule.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) /opt/signoff/sdc.tcl $(LIB_FILES) $(FAST_LIB_FILES) $(EXTRACTION_RULES)
+BACK_END := flow/scenes.tcl flow/schedule.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) $(if $(filter 1,$(BACK_END_CAPTURE)),$(CAPTURE_SDC_FILE)) \
+    /opt/signoff/sdc.tcl $(LIB_FILES) $(FAST_LIB_FILES) $(EXTRACTION_RULES)
 cts_INPUTS := $(RESULTS_DIR)/placed.odb $(BACK_END)
 cts_OUTPUTS := $(RESULTS_DIR)/cts.odb $(RESULTS_DIR)/cts.def $(RESULTS_DIR)/cts_setup.def
 route_INPUTS := $(RESULTS_DIR)/cts.odb $(BACK_END)

@@ -33,7 +33,6 @@ eco-synth: $(ECO_SRC)/applied
 
 # the ECO's layout stages, on the routed database of release 1.0: the patch, placed and routed, then
 # the repair in all three modes and the final database
-CAPTURE_SDC_FILE := constraints/chabazite_capture.sdc
 export CAPTURE_SDC_FILE START_ODB
 ECO_STAGES := patch final
 ECO_BACK_END := eco/modes.tcl eco/placement.tcl flow/scenes.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) $(CAPTURE_SDC_FILE) /opt/signoff/sdc.tcl \

@@ -78,7 +78,8 @@ set sram_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name
 set_clock_latency -$::env(SRAM_CLOCK_ADVANCE) $sram_clocks
 
 estimate_parasitics -placement
-build_clock_trees $::env(CTS_CLUSTER_SIZE) $::env(CTS_MAX_SKEW)
+set tree_cells [expr {[info exists ::env(CTS_CELLS)] ? $::env(CTS_CELLS) : ""}]
+build_clock_trees $::env(CTS_CLUSTER_SIZE) $::env(CTS_MAX_SKEW) $tree_cells
 
 # The tree builder can leave a leaf buffer far from the registers it clocks: one stood 500 um from
 # its only register, and the routed net (0.31 pF) gave 420 ps of clock slew at the typical corner
@@ -116,6 +117,131 @@ foreach net [$block getNets] {
 }
 puts "cts: [llength $moved] leaf drivers moved to their sinks: [join $moved {, }]"
 detailed_placement
+
+# A register on the far side of an SRAM from its leaf driver is wired round the macro: two delay line
+# registers 150 um below their leaf, across the delay line SRAM, came out at 201 ps of clock slew at the
+# typical corner against 150. Where the settings ask for it, such a register moves to the nearest leaf
+# of the same branch (same gate or mux, same polarity) on its own side that has room. Only leaves that
+# clock flip-flops alone take part, since the leaves of gates and SRAMs sit at other latencies.
+proc across_macro {boxes ax ay bx by} {
+    foreach box $boxes {
+        if {[$box yMin] >= min($ay, $by) && [$box yMax] <= max($ay, $by) && [$box xMax] > min($ax, $bx) && [$box xMin] < max($ax, $bx)} {
+            return 1
+        }
+        if {[$box xMin] >= min($ax, $bx) && [$box xMax] <= max($ax, $bx) && [$box yMax] > min($ay, $by) && [$box yMin] < max($ay, $by)} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc branch_of {net} {
+    set inverters 0
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+            return [list [$inst getName] [expr {$inverters % 2}]]
+        }
+        if {[string match sg13g2_inv_* $master]} {
+            incr inverters
+        }
+        set net [[lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
+    }
+    return [list [$net getName] [expr {$inverters % 2}]]
+}
+
+if {[info exists ::env(LEAF_ACROSS_MACROS)] && $::env(LEAF_ACROSS_MACROS) eq "1"} {
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend boxes [$inst getBBox]
+        }
+    }
+    set leaves {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [set driver [$net getFirstOutput]] eq "NULL"} continue
+        if {![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} continue
+        set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength [lmap iterm $sinks {expr {[regexp {^sg13g2_s?df} [[[$iterm getInst] getMaster] getName]] ? [continue] : $iterm}}]]} continue
+        dict set leaves [$net getName] [list $net [lrange [$driver getAvgXY] 1 2] [branch_of $net] [llength $sinks]]
+    }
+    set rewired {}
+    set stranded {}
+    dict for {name leaf} $leaves {
+        lassign $leaf net location branch
+        lassign $location driver_x driver_y
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [lrange [$iterm getAvgXY] 1 2] x y
+            if {![across_macro $boxes $driver_x $driver_y $x $y]} continue
+            set best ""
+            set best_distance 0
+            dict for {other candidate} $leaves {
+                lassign $candidate other_net other_location other_branch count
+                lassign $other_location other_x other_y
+                if {$other eq $name || $other_branch ne $branch || $count >= $::env(CTS_CLUSTER_SIZE)} continue
+                if {[across_macro $boxes $other_x $other_y $x $y]} continue
+                set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best $other
+                    set best_distance $distance
+                }
+            }
+            if {$best eq ""} {
+                dict lappend stranded $name $iterm
+                continue
+            }
+            set target [lindex [dict get $leaves $best] 0]
+            $iterm disconnect
+            $iterm connect $target
+            set entry [dict get $leaves $best]
+            lset entry 3 [expr {[lindex $entry 3] + 1}]
+            dict set leaves $best $entry
+            lappend rewired "[[$iterm getInst] getName] from $name to $best"
+        }
+    }
+
+    # registers with no leaf on their side get a copy of their leaf driver beside them, on the same
+    # input net, where that net has room for another load
+    dict for {name iterms} $stranded {
+        set driver [[lindex [dict get $leaves $name] 0] getFirstOutput]
+        set inst [$driver getInst]
+        set input [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+        set parent [$input getNet]
+        if {[llength [$parent getITerms]] > $::env(CTS_CLUSTER_SIZE)} {
+            puts "cts: [llength $iterms] registers lie across a macro from [$inst getName], whose input net has no room"
+            continue
+        }
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $iterms {
+            lassign [lrange [$iterm getAvgXY] 1 2] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_side]
+        set net [odb::dbNet_create $block [$inst getName]_side]
+        $net setSigType CLOCK
+        [$copy findITerm [[$input getMTerm] getName]] connect $parent
+        [$copy findITerm [[$driver getMTerm] getName]] connect $net
+        foreach iterm [$copy getITerms] {
+            if {[$iterm getSigType] eq "POWER"} { $iterm connect [$block findNet VDD] }
+            if {[$iterm getSigType] eq "GROUND"} { $iterm connect [$block findNet VSS] }
+        }
+        $copy setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+        $copy setPlacementStatus PLACED
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $net
+            lappend rewired "[[$iterm getInst] getName] from $name to [$net getName]"
+        }
+    }
+    puts "cts: [llength $rewired] registers moved to a leaf on their side of a macro"
+    foreach line $rewired {
+        puts "cts:   $line"
+    }
+}
 estimate_parasitics -placement
 
 # common insertion delay: the shorter trees get buffers right behind their mux, since scan_clk
@@ -162,7 +288,7 @@ if {[llength $balance_cells]} {
 detailed_placement
 
 # repair in both modes at both corners, on the built tree
-constrain_built_tree [both_modes]
+constrain_built_tree [back_end_modes]
 estimate_parasitics -placement
 repair_design_unheld
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)

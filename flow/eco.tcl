@@ -3,9 +3,9 @@ source flow/scenes.tcl
 
 # scenes first, since parasitics go to the scenes that exist; the constraints are read again on the
 # extracted wires, which move the mean clock arrival that the port budgets count from
-constrain_built_tree [both_modes]
-extract_for_timing
-constrain_built_tree [both_modes]
+constrain_built_tree [back_end_modes]
+extract_for_scenes
+constrain_built_tree [back_end_modes]
 timing_summary $::env(REPORTS_DIR)/eco_before.txt
 
 # last setup, hold and slew misses on the extracted layout: repaired, routed and extracted again
@@ -17,8 +17,8 @@ foreach scene [lmap found [get_scenes] {get_name $found}] {
 }
 if {$misses || [sta::max_slew_violation_count] || [sta::max_capacitance_violation_count] || [sta::max_fanout_violation_count]} {
     source $::env(ECO_REPAIR_TCL)
-    extract_for_timing
-    constrain_built_tree [both_modes]
+    extract_for_scenes
+    constrain_built_tree [back_end_modes]
 }
 timing_summary $::env(REPORTS_DIR)/eco_after.txt
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.rpt

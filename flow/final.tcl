@@ -7,9 +7,9 @@ write_db $::env(RESULTS_DIR)/final.odb
 write_def $::env(RESULTS_DIR)/final.def
 write_verilog $::env(RESULTS_DIR)/final.v
 
-constrain_built_tree [both_modes]
-extract_for_timing
-constrain_built_tree [both_modes]
+constrain_built_tree [back_end_modes]
+extract_for_scenes
+constrain_built_tree [back_end_modes]
 timing_summary $::env(REPORTS_DIR)/final_timing.txt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $::env(REPORTS_DIR)/final_paths.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $::env(REPORTS_DIR)/final_paths.rpt

@@ -57,6 +57,47 @@ proc channel_rows {area} {
     expr {max($channel_least, int(ceil($area / ($sram_width * $channel_density) / $row_height)))}
 }
 
+# Where the settings give a track usage, a channel is also tall enough for the wires of its two
+# SRAMs' signal pins to leave through its open end on the horizontal layers, at that usage of the
+# tracks that global routing leaves free. Pins tied to a constant end at their tie cell.
+proc signal_pins {sram} {
+    set count 0
+    foreach iterm [$sram getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [string match *tie* [[[$driver getInst] getMaster] getName]]} continue
+        incr count
+    }
+    return $count
+}
+
+proc horizontal_tracks_per_micron {block} {
+    set tracks 0.0
+    foreach name {Metal3 Metal5} {
+        set adjustment 0.0
+        if {[dict exists $::env(GLOBAL_ROUTE_ADJUSTMENTS) $name]} {
+            set adjustment [dict get $::env(GLOBAL_ROUTE_ADJUSTMENTS) $name]
+        }
+        set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $name]]
+        set pitch [micron $block [expr {[lindex [$grid getGridY] 1] - [lindex [$grid getGridY] 0]}]]
+        set tracks [expr {$tracks + (1.0 - $adjustment) / $pitch}]
+    }
+    return $tracks
+}
+
+proc pair_rows {area upper lower} {
+    global block row_height
+    set rows [channel_rows $area]
+    if {![info exists ::env(CHANNEL_TRACK_USAGE)] || $::env(CHANNEL_TRACK_USAGE) eq ""} {
+        return $rows
+    }
+    set pins [expr {[signal_pins $upper] + ($lower eq "" ? 0 : [signal_pins $lower])}]
+    set height [expr {$pins / ([horizontal_tracks_per_micron $block] * $::env(CHANNEL_TRACK_USAGE))}]
+    puts [format "macros: %d signal pins at %s need %.1f um of channel" $pins [plain_name $upper] $height]
+    expr {max($rows, int(ceil($height / $row_height)))}
+}
+
 set carrier_area {}
 for {set k 0} {$k < 4} {incr k} {
     set sram [dict get $roles carrier$k]
@@ -130,7 +171,8 @@ proc place_sram {inst x y orient} {
 # west column: the carrier buffers, carrier 0 to the north
 set west_pairs {}
 foreach {upper lower} {0 1 2 3} {
-    set rows [channel_rows [expr {[dict get $carrier_area $upper] + [dict get $carrier_area $lower]}]]
+    set rows [pair_rows [expr {[dict get $carrier_area $upper] + [dict get $carrier_area $lower]}] \
+        [dict get $roles carrier$upper] [dict get $roles carrier$lower]]
     lappend west_pairs [list [dict get $roles carrier$upper] [dict get $roles carrier$lower] $rows]
 }
 set west_rows [column_rows $west_pairs]
@@ -145,7 +187,7 @@ place_column $west_pairs $core_llx $west_top
 set east_pairs {}
 foreach {upper lower} $east {upper_area lower_area} $east_area {
     set area [expr {$upper_area + ($lower_area eq "" ? 0.0 : $lower_area)}]
-    lappend east_pairs [list $upper $lower [channel_rows $area]]
+    lappend east_pairs [list $upper $lower [pair_rows $area $upper $lower]]
 }
 set east_rows [column_rows $east_pairs]
 set east_top [expr {$keepout_y - 2 * $row_height}]

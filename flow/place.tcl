@@ -48,6 +48,7 @@ if {[info exists ::env(RESET_TREES)] && $::env(RESET_TREES) eq "1"} {
         dict set roots [$net getName] $net
     }
     set tree 0
+    set reset_nets {}
     dict for {name net} $roots {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} continue
@@ -68,8 +69,17 @@ if {[info exists ::env(RESET_TREES)] && $::env(RESET_TREES) eq "1"} {
         # across nets that it judged open to crosstalk from their neighbours
         set_dont_touch $buffers
         set_dont_touch [get_nets -of_objects [get_pins -of_objects $buffers -filter "direction == output"]]
+        lappend reset_nets {*}[get_nets -of_objects [get_pins -of_objects $buffers -filter "direction == output"]]
         incr tree
     }
+
+    # The router's repair found leaf nets that switching neighbours could pull 0.68 of the supply
+    # ahead of the reset pins, so every tree net is routed at twice the spacing.
+    create_ndr -name reset_spacing -spacing *2 -width *1
+    foreach net $reset_nets {
+        assign_ndr -ndr reset_spacing -net [get_full_name $net]
+    }
+    puts "place: [llength $reset_nets] reset tree nets at twice the spacing"
 }
 
 # scan_mode and the new scan_en nets are held by case analysis in the functional mode, which would
@@ -78,6 +88,12 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+# setup with ideal clocks, where the settings hold placement to a margin for what the clock tree and
+# the wires will take later
+if {[info exists ::env(PLACE_SETUP_MARGIN)] && $::env(PLACE_SETUP_MARGIN) ne ""} {
+    repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN)
+}
 detailed_placement
 global_connect
 check_placement

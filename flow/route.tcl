@@ -2,7 +2,7 @@ read_db $::env(RESULTS_DIR)/cts.odb
 source flow/scenes.tcl
 source flow/schedule.tcl
 estimate_parasitics -placement
-constrain_built_tree [both_modes]
+constrain_built_tree [back_end_modes]
 
 # global route with room left on the crowded lower layers
 foreach {layer adjustment} $::env(GLOBAL_ROUTE_ADJUSTMENTS) {
@@ -35,6 +35,43 @@ proc placed_latency {pins} {
     lindex [latency_spread $pins func_slow] 1
 }
 
+# A weak driver on a long branch met the aim on estimates and left 0.69 ns of slew at an SRAM clock pin
+# after routing, against the SRAM's limit of 0.6, so where the settings give a slew limit for the
+# branches, a trial that passes it at any SRAM pin is not taken.
+proc branch_slew_met {pins} {
+    if {![info exists ::env(SRAM_CLOCK_SLEW)] || $::env(SRAM_CLOCK_SLEW) eq ""} {
+        return 1
+    }
+    foreach pin $pins {
+        if {[get_property $pin slew_max] > $::env(SRAM_CLOCK_SLEW)} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# A branch that reaches several SRAMs, 250 um apart, cannot bring them all to one latency, so where the
+# settings ask for it each of its SRAM pins gets a buffer of its own at the pin, aimed on its own.
+if {[info exists ::env(SRAM_BRANCH_SPLIT)] && $::env(SRAM_BRANCH_SPLIT) eq "1"} {
+    foreach clock {clk_smp clk_mod clk_ring} {
+        set nets [dict create]
+        foreach pin [dict get [schedule_groups $clock] sram] {
+            dict lappend nets [get_full_name [get_nets -of_objects $pin]] $pin
+        }
+        dict for {net pins} $nets {
+            if {[llength $pins] < 2} continue
+            foreach pin $pins {
+                set name ${clock}_sram_split_[llength [get_cells -quiet ${clock}_sram_split_*]]
+                insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] -location [pin_location $pin] \
+                    -buffer_name $name -net_name $name
+            }
+        }
+    }
+    detailed_placement
+    global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt
+    estimate_parasitics -global_routing
+}
+
 # targets and branches on the global routes
 set branches {}
 foreach clock {clk_smp clk_mod clk_ring} {
@@ -49,24 +86,47 @@ foreach clock {clk_smp clk_mod clk_ring} {
     }
 }
 
+# A branch aimed by a driver of size 1 or 2 on placement estimates came out 0.3 to 0.4 ns late after
+# routing where it reaches several SRAMs, so the settings can narrow the sizes, and a buffer can stand
+# at the middle of the branch's pins instead of at its first pin.
+set driver_sizes {1 2 4 8}
+if {[info exists ::env(SRAM_BRANCH_SIZES)] && $::env(SRAM_BRANCH_SIZES) ne ""} {
+    set driver_sizes $::env(SRAM_BRANCH_SIZES)
+}
+proc branch_location {pins} {
+    if {![info exists ::env(SRAM_BRANCH_AT_MIDDLE)] || $::env(SRAM_BRANCH_AT_MIDDLE) ne "1"} {
+        return [pin_location [lindex $pins 0]]
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $pins {
+        lassign [pin_location $pin] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+}
+
 # every buffer with every size of the driver, each taken back after it is measured
-set changes {}
-foreach branch $branches {
-    lassign $branch clock net pins aim before
+proc aim_branch {clock pins aim before {again 0}} {
+    global driver_sizes
     set driver [branch_driver $pins]
+    if {$again} {
+        unset_dont_touch $driver
+    }
     set driver_cell [get_property $driver ref_name]
     regexp {^(.*_)\d+$} $driver_cell -> family
     set base [placed_latency $pins]
     set best [list [expr {abs($before - $aim)}] none $driver_cell]
     foreach buffer {none sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4} {
         if {$buffer ne "none"} {
-            set cell [insert_buffer -buffer_cell $buffer -load_pins $pins -location [pin_location [lindex $pins 0]] \
+            set cell [insert_buffer -buffer_cell $buffer -load_pins $pins -location [branch_location $pins] \
                 -buffer_name ${clock}_sram_trial -net_name ${clock}_sram_trial]
         }
-        foreach size {1 2 4 8} {
+        foreach size $driver_sizes {
             replace_cell $driver ${family}$size
             set predicted [expr {$before + [placed_latency $pins] - $base}]
-            if {abs($predicted - $aim) < [lindex $best 0]} {
+            if {abs($predicted - $aim) < [lindex $best 0] && [branch_slew_met $pins]} {
                 set best [list [expr {abs($predicted - $aim)}] $buffer ${family}$size]
             }
         }
@@ -85,15 +145,39 @@ foreach branch $branches {
     set_dont_touch $driver
     if {$buffer ne "none"} {
         set name ${clock}_sram_delay_[llength [get_cells -quiet ${clock}_sram_delay_*]]
-        set_dont_touch [insert_buffer -buffer_cell $buffer -load_pins $pins -location [pin_location [lindex $pins 0]] \
+        set_dont_touch [insert_buffer -buffer_cell $buffer -load_pins $pins -location [branch_location $pins] \
             -buffer_name $name -net_name $name]
         lappend change "$buffer added"
     }
-    lappend changes [expr {[llength $change] ? [join $change ", "] : "none"}]
+    expr {[llength $change] ? [join $change ", "] : "none"}
+}
+
+set changes {}
+foreach branch $branches {
+    lassign $branch clock net pins aim before
+    lappend changes [aim_branch $clock $pins $aim $before]
 }
 detailed_placement
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt
 estimate_parasitics -global_routing
+
+# A second round, where the settings ask for it, starts from the latencies on the new global routes:
+# multi-pin branches came out 0.1 to 0.2 ns off their aim on the global routes after the first.
+if {[info exists ::env(SRAM_BRANCH_ROUNDS)] && $::env(SRAM_BRANCH_ROUNDS) > 1} {
+    set second {}
+    foreach branch $branches change $changes {
+        lassign $branch clock net pins aim before
+        set after [lindex [latency_spread $pins func_slow] 1]
+        if {abs($after - $aim) > 0.03} {
+            set change "$change; then [aim_branch $clock $pins $aim $after 1]"
+        }
+        lappend second $change
+    }
+    set changes $second
+    detailed_placement
+    global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt
+    estimate_parasitics -global_routing
+}
 
 set schedule_table [open $::env(REPORTS_DIR)/global_route_schedule.txt w]
 puts $schedule_table [format "%-9s %-26s %4s %7s %7s %7s  %s" clock net pins aim_ns before after change]
@@ -110,7 +194,7 @@ global_route -start_incremental
 # the routed scan_en wires came out 5% slower than their global routes, past the 2.5 ns slew limit,
 # and the repair after extraction passes over nets held constant, so the margins are taken here
 repair_design_unheld -slew_margin 15 -cap_margin 15
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(GLOBAL_ROUTE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental

@@ -29,6 +29,7 @@ STAMP_DIR := $(RESULTS_DIR)/stamps
 # back end: both corners, both modes
 FAST_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
 SHIFT_SDC_FILE := constraints/chabazite_shift.sdc
+CAPTURE_SDC_FILE := constraints/chabazite_capture.sdc
 EXTRACTION_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 # clock tree
@@ -45,6 +46,7 @@ TREE_BALANCE_CELL := sg13g2_buf_4
 # hold into the SRAMs misses at sign-off without a margin here
 HOLD_MARGIN := 0.1
 SETUP_MARGIN := 0.0
+GLOBAL_ROUTE_SETUP_MARGIN := $(SETUP_MARGIN)
 
 # routing
 GLOBAL_ROUTE_ADJUSTMENTS := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15

@@ -93,3 +93,4 @@ doc/handoff-g3/pins.rst: $(G3_PIN_POSITIONS)
 .PHONY: g3-doc-picture
 g3-doc-picture: g3-layout-picture
 	cp $(G3_RESULTS)/reports/layout.png doc/layout-g3.png
+include g3/correlation.mk

@@ -5,9 +5,44 @@
 DIE_AREA := 0 0 1961.28 1636.74
 CORE_AREA := 7.68 7.56 1953.60 1629.18
 
-# placement: reset nets through trees built by the register groups that they serve
-export RESET_TREES := 1
-
 # the floorplan check holds the layout to the frozen outline
 export FROZEN_DIE_AREA := $(DIE_AREA)
 export FROZEN_CORE_AREA := $(CORE_AREA)
+
+# macros: each facing pair's channel also holds the wires of its SRAMs' signal pins at 70% of the
+# free horizontal tracks; at the first pass the 12 rows under table 2 overflowed at their open end
+export CHANNEL_TRACK_USAGE := 0.7
+
+# placement: reset nets through trees built by the register groups that they serve
+# The placement estimates of the first pass were up to 0.66 ns more optimistic than sign-off, but a
+# setup repair at placement to a margin of 0.7 ns (PLACE_SETUP_MARGIN) made the clk_smp tree 0.46 ns
+# longer at the tree step and its routed insertion over 2.7 ns, so placement is not held to it.
+export RESET_TREES := 1
+
+# back end: the capture mode is timed and repaired beside func and shift
+export BACK_END_CAPTURE := 1
+
+# parasitics of the routed stages as sign-off takes them: the LEF's cut resistances, and one
+# extraction scaled in capacitance for each corner
+export CORNER_RC := 1
+export CUT_RESISTANCE := Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2
+export CORNER_CAPACITANCE := slow 1.12 fast 0.88
+
+# clock tree: gated branches came out up to 0.36 ns after the free registers at a skew limit of 0.3
+CTS_MAX_SKEW := 0.15
+
+# registers across an SRAM from their leaf driver move to a leaf on their own side, or to a copy of
+# their driver beside them
+export LEAF_ACROSS_MACROS := 1
+
+# SRAM clock branches: one buffer at each SRAM pin, aimed in two rounds on the global routes with
+# drivers of size 4 to 16, a buffer at the middle of the pins, and at most 0.45 ns of slew at slow
+export SRAM_BRANCH_SPLIT := 1
+export SRAM_BRANCH_ROUNDS := 2
+export SRAM_BRANCH_SIZES := 4 8 16
+export SRAM_BRANCH_AT_MIDDLE := 1
+export SRAM_CLOCK_SLEW := 0.45
+
+# global route: setup margin for what the wires take later (the global routes of the first pass
+# were up to 0.67 ns more optimistic than sign-off)
+GLOBAL_ROUTE_SETUP_MARGIN := 0.7
