@@ -31,6 +31,7 @@ g3-gds: $(G3_SRC)/applied
 
 # the chip grid's landing points on the derivative's straps
 g3-power-sources: signoff/power_g3.toml
+signoff/power_g3.toml: private LOG_DIR := $(G3_RESULTS)/logs
 signoff/power_g3.toml: $(G3_RESULTS)/final.def scripts/power_sources.tcl
 	$(call own_check,DEF=$(G3_RESULTS)/final.def SOURCES=$@ SOURCES_TARGET=g3-power-sources,scripts/power_sources.tcl,g3_power_sources)
 
