@@ -221,7 +221,7 @@ if {[info exists ::env(LEAF_ACROSS_MACROS)] && $::env(LEAF_ACROSS_MACROS) eq "1"
             incr sum_y $y
         }
         set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_side]
-        set net [odb::dbNet_create $block [$inst getName]_side]
+        set net [odb::dbNet_create $block ${name}_side]
         $net setSigType CLOCK
         [$copy findITerm [[$input getMTerm] getName]] connect $parent
         [$copy findITerm [[$driver getMTerm] getName]] connect $net
