@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had no part in it
 and worked from the requirements and the plan alone. A second review of the
 plan and the specification followed, and a third review took the plan's
 section on the derivative with three generators, its order of work and its
-locked limits (rows R26 to R30). Each row is a failing case that was shown,
+locked limits (rows R26 to R30). A fourth review took the derivative's
+first full pass and its closure (rows R31 to R35). Each row is a failing case that was shown,
 its severity, the fix now in the specification or the reason for none, and
 the testbench run or layout run that covers it. Runs of the testbench are
 named by their ``+test`` argument.
@@ -296,3 +297,48 @@ named by their ``+test`` argument.
      - A run with ``--record``, a commit of its figures, then a run with
        ``--release`` from a clean checkout of that commit.
      - release run of 1.2
+   * - R31
+     - The back end builds func and shift scenes only, so the clock tree,
+       routing and the routed repair never see capture, where the tightest
+       hold of the block is and where ``scan_en`` is loaded.
+     - serious
+     - The derivative's back end times and repairs capture beside func and
+       shift (``BACK_END_CAPTURE``), and every clock change is judged by
+       capture fast hold too.
+     - closure runs of the derivative (``runs/derivative-closure.rst``); the
+       record and release runs of 1.2
+   * - R32
+     - The clock report judges a scheduled group by its mean, so read-data
+       registers 339 ps late pass as met.
+     - serious
+     - Each SRAM clock pin and each read-data register gets its own verdict
+       against its target, at each corner.
+     - ``make test-clock-report`` (one SRAM pin moved two buffers up its
+       tree fails); the clock report of every release
+   * - R33
+     - A late group is cured with a skew group of its own, which would need
+       its own target, lockup latches on the chain links into it and
+       insertion margin that ``clk_smp`` and ``scan_clk`` do not have.
+     - serious
+     - No new skew group. Late branches are cured where they are built: the
+       tree's skew limit, registers moved to a leaf on their side of an
+       SRAM, and one buffer at each SRAM clock pin.
+     - closure runs of the derivative
+   * - R34
+     - The flow's routed timing was 0.21 ns more optimistic than sign-off,
+       so a layout that the flow passes fails sign-off.
+     - serious
+     - The routed stages take the LEF's cut resistance and capacitance per
+       corner as sign-off does, and the global-route repair keeps a setup
+       margin above the gap measured there.
+     - ``make g3-correlation`` (``runs/derivative-correlation.rst``)
+   * - R35
+     - Which free generator takes a peak cannot be seen at the ports, and a
+       reversed allocator passes every bench run.
+     - moderate
+     - The lowest-free rule stays in the specification and is checked by an
+       assertion inside the allocator (``g3/rtl-allocator-check.patch``),
+       which synthesis drops; the interface notes list the order as not
+       observable.
+     - ``make g3-test-bench`` (the reversed allocator fails on the
+       assertion)

@@ -480,7 +480,7 @@ the same stages without new cells, since the layout has no spare cells.
 Derivative with three generators
 --------------------------------
 
-The derivative, signed off as ``chabazite_g3``, is delivered as a hard
+The derivative, judged by sign-off as ``chabazite_g3``, is delivered as a hard
 block of its own. Its cell in every view is ``chabazite``, as for the
 releases. It has three generators and eight 256x32 SRAMs (four carrier
 buffers, three pulse tables and the delay line), and its ``ID`` register

@@ -47,8 +47,9 @@ the tables in ``doc/handoff-1.1`` are from that run and its layout.
      - at most 2.7 ns and 0.6 ns
      - 2.42 ns and 0.36 ns worst (scan_clk)
    * - scheduled latencies
-     - within 150 ps at both corners
-     - within 64 ps
+     - every scheduled pin within 150 ps at both corners
+     - missed at slow: 21 read-data registers up to 233 ps late (SRAM pins
+       within 64 ps), found after the release by the per-pin clock report
    * - hold buffers
      - under 8% of standard-cell area
      - 0.59%
@@ -136,8 +137,9 @@ Targets
      - at most 2.7 ns and 0.6 ns
      - 2.42 ns and 0.36 ns worst (scan_clk)
    * - scheduled latencies
-     - within 150 ps at both corners
-     - within 64 ps
+     - every scheduled pin within 150 ps at both corners
+     - missed at slow: 21 read-data registers up to 233 ps late (SRAM pins
+       within 64 ps), found after the release by the per-pin clock report
    * - hold buffers
      - under 8% of standard-cell area
      - 0.59%

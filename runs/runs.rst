@@ -179,3 +179,21 @@ um2 without the SRAMs.
      - 756 edges
      - 0
      - 840,495
+   * - `derivative, closure <derivative-closure.rst>`_, record run
+     - 0d28d6e
+     - GDS, whole sign-off passed; own clock report failed
+     - +0.271 (sign-off)
+     - 0
+     - +0.073 (sign-off, fast)
+     - 0 over free tracks, 1,453 edges over adjusted capacity
+     - 0
+     - 847,220
+   * - `derivative, flow against sign-off <derivative-correlation.rst>`_
+     - 0d28d6e
+     - correlation of the record run's layout
+     - +0.271 (sign-off)
+     - 0
+     - +0.073 (sign-off, fast)
+     - n/a
+     - n/a
+     - n/a
