@@ -88,6 +88,66 @@ warning fell to one or two nets per run, because global routing dropped the
 rule on 73 nets in crowded cells. The remaining nets are listed with their
 figures below.
 
+Worst setup paths
+-----------------
+
+The ten worst setup ends at sign-off, func mode, slow corner, before (first
+pass, sign-off's ``sta.tsv`` of commit 1736df3) and after (record run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - first pass: end, from
+     - slack (ns)
+     - record run: end, from
+     - slack (ns)
+   * - ``g_generator[2].u_pulse_gen.low_qi[21]``, ``operand[22]``
+     - -0.135
+     - ``u_output.out_data[26]``, ``u_delay_line.delayed_i[10]``
+     - +0.271
+   * - ``g_generator[2].u_pulse_gen.low_qi[22]``, ``operand[22]``
+     - -0.135
+     - ``u_output.out_data[16]``, ``u_delay_line.delayed_i[10]``
+     - +0.307
+   * - ``g_generator[2].u_pulse_gen.low_ii[21]``, ``operand[22]``
+     - -0.059
+     - ``u_output.out_data[17]``, ``u_delay_line.delayed_i[10]``
+     - +0.378
+   * - ``g_generator[2].u_pulse_gen.low_ii[22]``, ``operand[22]``
+     - -0.059
+     - ``u_output.out_data[18]``, ``u_delay_line.delayed_i[10]``
+     - +0.390
+   * - ``g_generator[2].u_pulse_gen.low_qi[20]``, ``operand[22]``
+     - -0.016
+     - ``u_threshold_ctrl.charge[19]``, ``second_pending``
+     - +0.586
+   * - ``g_generator[1].u_pulse_gen.tap_data[16]``, table 1 ``B_DOUT[16]``
+     - -0.009
+     - ``u_threshold_ctrl.charge[22]``, ``magnitude[19]``
+     - +0.594
+   * - ``g_generator[2].u_pulse_gen.high_qi[20]``, ``operand[22]``
+     - +0.005
+     - ``u_delay_line.delayed_q[7]``, delay line ``B_DOUT[7]``
+     - +0.594
+   * - ``g_generator[2].u_pulse_gen.low_qi[19]``, ``operand[22]``
+     - +0.028
+     - ``u_delay_line.delayed_q[14]``, delay line ``B_DOUT[14]``
+     - +0.599
+   * - ``g_generator[2].u_pulse_gen.high_ii[20]``, ``operand[22]``
+     - +0.057
+     - ``u_threshold_ctrl.charge[23]``, ``magnitude[19]``
+     - +0.601
+   * - ``g_generator[2].u_pulse_gen.high_qi[21]``, ``operand[22]``
+     - +0.062
+     - ``u_threshold_ctrl.charge[47]``, ``second_pending``
+     - +0.659
+
+Generator 2's partial products left the list. At the first pass they were
+launched from its late gated branch, whose read-data registers reached
+2.598 ns against a free mean of 2.259 ns. The new worst ends start at ``u_delay_line.delayed_i[10]``, one of
+the registers that the tree step moved to a copy of its leaf driver below
+the delay line SRAM.
+
 Runs
 ----
 
