@@ -1,6 +1,62 @@
 Chabazite-CFR releases
 ======================
 
+Derivative with three generators (release 1.2 withheld)
+-------------------------------------------------------
+
+The derivative ``chabazite_g3`` has three generators and eight SRAMs, with
+the ports, modes and function of release 1.1, its RTL frozen at commit
+1a139e1 and its die at 1961.28 x 1636.74 um. Its record run, ``make
+g3-signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` on a clean checkout of commit
+0d28d6e, ended ``SIGNOFF PASS chabazite_g3: 29 passed; not applicable:
+frozen, rebuilt, levels, faults, record``. Its figures were committed in
+``runs/signoff.csv`` at commit 58a76e7, and the release run, ``make
+g3-signoff NUM_CORES=8 SIGNOFF_ARGS=--release`` on a clean checkout of that
+commit, ended ``SIGNOFF PASS chabazite_g3: 30 passed; not applicable:
+frozen, rebuilt, levels, faults`` on a layout identical to the record run's
+(final DEF md5 37ea886c, netlist 094b0e09). In both runs every own check
+passed and the own clock report failed, so release 1.2 is withheld:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - derivative
+   * - setup and hold, func, shift and capture, slow, typical and fast
+     - slack at least 0
+     - +0.271 ns and +0.073 ns worst
+   * - insertion delay, slow corner
+     - at most 2.7 ns
+     - missed: ``clk_smp`` 2.834 ns (func), ``scan_clk`` 2.977 ns (shift and
+       capture)
+   * - skew outside the schedule, slow corner
+     - at most 0.6 ns
+     - 0.547 ns worst (``scan_clk``)
+   * - scheduled latencies
+     - every scheduled pin within 150 ps at both corners
+     - missed at slow: 8 read-data registers up to 205 ps late; fast met
+   * - hold buffers
+     - under 8% of standard-cell area
+     - 0.86%
+   * - static IR drop
+     - at most 3% per rail
+     - 0.18%
+   * - power, typical corner, workload run
+     - reported
+     - 99.93 mW
+
+Both misses come from gated clock branches whose nodes lie on both sides of
+the pulse tables and are wired round the SRAM column
+(``runs/derivative-closure.rst``). The hand-off views are written by ``make
+g3-handoff`` into ``build/g3/handoff`` and their tables are in
+``doc/handoff-g3``, from the record run's build. Releases 1.0 and 1.1 were
+rebuilt on clean checkouts of commits 808c7ac and 80d8b4e, the latter after
+the last change to the shared flow scripts, to their committed checksums (1.0: final DEF 0fa17133, netlist
+644c362a; 1.1: c3b827be, 8eef0768). Their own scripts then failed on the
+per-pin clock report only, at the slow corner (21 read-data registers up to
+233 ps late), which ``signoff/pending`` lists.
+
 Release 1.1
 -----------
 

@@ -197,3 +197,12 @@ um2 without the SRAMs.
      - n/a
      - n/a
      - n/a
+   * - `derivative, closure <derivative-closure.rst>`_, release run
+     - 58a76e7
+     - GDS, whole sign-off passed with --release; own clock report failed
+     - +0.271 (sign-off)
+     - 0
+     - +0.073 (sign-off, fast)
+     - 0 over free tracks, 1,453 edges over adjusted capacity
+     - 0
+     - 847,220
