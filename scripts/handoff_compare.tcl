@@ -15,6 +15,24 @@ proc signoff_figure {figures kind mode corner} {
     return ""
 }
 
+proc required {file} {
+    if {![file exists $file]} {
+        puts stderr "handoff compare: $file is missing"
+        exit 1
+    }
+    return $file
+}
+
+# an RST list-table: caption line, header option and one header row
+proc table_head {out caption headings} {
+    puts $out ".. list-table:: $caption"
+    puts $out "   :header-rows: 1"
+    puts $out ""
+    foreach heading $headings {
+        puts $out [expr {$heading eq [lindex $headings 0] ? "   * - $heading" : "     - $heading"}]
+    }
+}
+
 # clock-to-output arcs of a timing view: pin, clock, edge and rise or fall to the load index and delays
 proc output_arcs {file} {
     set arcs {}
@@ -67,12 +85,7 @@ set outputs {}
 set faults {}
 foreach mode $::env(HANDOFF_MODES) {
     foreach corner {slow fast} {
-        set file $views/chabazite_${mode}_$corner.lib
-        if {![file exists $file]} {
-            puts stderr "handoff compare: $file is missing"
-            exit 1
-        }
-        set arcs($corner) [output_arcs $file]
+        set arcs($corner) [output_arcs [required $views/chabazite_${mode}_$corner.lib]]
     }
     if {![dict size $arcs(slow)]} {
         lappend faults "$mode: the slow view has no clock-to-output arc"
@@ -131,20 +144,11 @@ if {$source eq ""} {
     puts $out "Sign-off figures from ``$source``."
 }
 puts $out ""
-puts $out ".. list-table:: worst slack in ns, hand-off views in sta and sign-off"
-puts $out "   :header-rows: 1"
-puts $out ""
-foreach heading {mode corner "setup, hand-off" "setup, sign-off" "hold, hand-off" "hold, sign-off" "largest difference"} {
-    puts $out [expr {$heading eq "mode" ? "   * - $heading" : "     - $heading"}]
-}
+table_head $out "worst slack in ns, hand-off views in sta and sign-off" \
+    {mode corner "setup, hand-off" "setup, sign-off" "hold, hand-off" "hold, sign-off" "largest difference"}
 foreach mode $::env(HANDOFF_MODES) {
     foreach corner {slow fast} {
-        set file $reports/timing_${mode}_$corner.txt
-        if {![file exists $file]} {
-            puts stderr "handoff compare: $file is missing"
-            exit 1
-        }
-        set in [open $file]
+        set in [open [required $reports/timing_${mode}_$corner.txt]]
         lassign [read $in] - - setup hold
         close $in
         set signoff_setup [signoff_figure $figures setup $mode $corner]
@@ -164,12 +168,8 @@ foreach mode $::env(HANDOFF_MODES) {
 
 set loads [lsort -unique [lmap row [concat {*}[dict values $outputs]] {lindex $row 3}]]
 puts $out ""
-puts $out ".. list-table:: clock-to-output of the timing views in ns, at the smallest load of their tables ([join $loads {, }] pF)"
-puts $out "   :header-rows: 1"
-puts $out ""
-foreach heading {mode clock outputs slow fast "largest fast to slow"} {
-    puts $out [expr {$heading eq "mode" ? "   * - $heading" : "     - $heading"}]
-}
+table_head $out "clock-to-output of the timing views in ns, at the smallest load of their tables ([join $loads {, }] pF)" \
+    {mode clock outputs slow fast "largest fast to slow"}
 dict for {key rows} $outputs {
     set slow [lmap row $rows {lindex $row 1}]
     set fast [lmap row $rows {lindex $row 2}]
