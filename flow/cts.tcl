@@ -77,9 +77,139 @@ set sram_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name
     -filter "name == A_CLK || name == B_CLK"]
 set_clock_latency -$::env(SRAM_CLOCK_ADVANCE) $sram_clocks
 
+# Channels between two SRAMs of a column that stands on the core's edge are open at one end only, so
+# a clock wire between a channel and any place beyond its SRAMs is routed round them, while the tree
+# builder balances the straight distance. In the derivative a gated branch stepped from its gate in the
+# table 1 channel to a node in the table 2 channel and back (2.7 mm of wire for 0.75 mm between its
+# pins), and its registers came out up to 0.4 ns after the others at sign-off. Where the settings ask
+# for it, the registers of each clock net inside such a channel hang from a buffer of their own at the
+# channel's open end, and each SRAM clock pin on the channel's edge from one of its own, so that the
+# tree reaches the channel there and builds the rest inside it.
+proc edge_channels {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set dbu [$block getDbUnitsPerMicron]
+    set columns {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        dict lappend columns [list [$box xMin] [$box xMax]] [list [$box yMin] [$box yMax]]
+    }
+    set channels {}
+    dict for {span rows} $columns {
+        lassign $span x_min x_max
+        if {$x_max >= [$core xMax] - $dbu} {
+            set mouth $x_min
+            set side -1
+        } elseif {$x_min <= [$core xMin] + $dbu} {
+            set mouth $x_max
+            set side 1
+        } else {
+            continue
+        }
+        set rows [lsort -integer -index 0 $rows]
+        foreach lower [lrange $rows 0 end-1] upper [lrange $rows 1 end] {
+            if {[lindex $upper 0] - [lindex $lower 1] < $::env(CHANNEL_CLOCK_MIN_WIDTH) * $dbu} continue
+            lappend channels [list $x_min [lindex $lower 1] $x_max [lindex $upper 0] $mouth $side]
+        }
+    }
+    return $channels
+}
+
+if {[info exists ::env(CHANNEL_CLOCK_ROOTS)] && $::env(CHANNEL_CLOCK_ROOTS) eq "1"} {
+    set channels [edge_channels]
+
+    # a clock gate inside a channel moves to its open end, since its branch leaves the channel there,
+    # and every clock gate keeps its place while the tree is built: the tree builder moved generator
+    # 1's gate from beside the SRAM column into the table 1 channel, with most of its registers beyond
+    # the SRAMs, and generator 0's branch went into its channel to the SRAM pin and out again
+    set fixed {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^sg13g2_s?lgcp_} [[$inst getMaster] getName]]} continue
+        lappend fixed $inst
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        foreach channel $channels {
+            lassign $channel x_min y_min x_max y_max mouth side
+            if {$x >= $x_min && $x <= $x_max && $y >= $y_min && $y <= $y_max} {
+                $inst setLocation [expr {round($mouth + $side * $::env(CHANNEL_CLOCK_OFFSET) * $dbu)}] [expr {($y_min + $y_max) / 2}]
+                puts [format "cts: clock gate %s moved from (%.0f, %.0f) to the open end of its channel" [$inst getName] \
+                    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+                break
+            }
+        }
+    }
+
+    # SRAM clock pins stand on a channel's edge and get a buffer each, since their branches are aimed
+    # one by one later
+    set groups {}
+    foreach pin [all_registers -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        set sram [expr {[get_property $cell ref_name] eq "RM_IHPSG13_2P_256x32_c2_bm_bist"}]
+        set iterm [[sta::sta_to_db_inst $cell] findITerm [get_property $pin lib_pin_name]]
+        lassign [lrange [$iterm getAvgXY] 1 2] x y
+        set reach [expr {$sram ? 2 * $dbu : 0}]
+        foreach channel $channels {
+            lassign $channel x_min y_min x_max y_max
+            if {$x >= $x_min && $x <= $x_max && $y >= $y_min - $reach && $y <= $y_max + $reach} {
+                set key [list [[$iterm getNet] getName] $channel]
+                if {$sram} {
+                    lappend key [get_full_name $pin]
+                }
+                dict lappend groups $key $pin
+                break
+            }
+        }
+    }
+    set roots {}
+    dict for {key pins} $groups {
+        lassign $key net channel sram_pin
+        lassign $channel x_min y_min x_max y_max mouth side
+        if {[llength $pins] < 2 && $sram_pin eq ""} continue
+        set x [expr {double($mouth) / $dbu + $side * $::env(CHANNEL_CLOCK_OFFSET)}]
+        set y [expr {($y_min + $y_max) / 2.0 / $dbu}]
+        set cell [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list $x $y] \
+            -buffer_name channel_clock -net_name channel_clock]
+        lappend roots $cell
+        puts [format "cts: %d clock pins of %s in the channel at y %.0f to %.0f um hang from %s at (%.0f, %.0f)" \
+            [llength $pins] $net [expr {double($y_min) / $dbu}] [expr {double($y_max) / $dbu}] [get_full_name $cell] $x $y]
+    }
+    detailed_placement
+
+    # the tree builder moves a root that it is given toward its registers, back into the channel, so
+    # roots and gates are fixed and the roots kept as they are while the tree is built
+    foreach cell $roots {
+        lappend fixed [$block findInst [get_full_name $cell]]
+    }
+    foreach inst $fixed {
+        $inst setPlacementStatus FIRM
+    }
+    if {[llength $roots]} {
+        set_dont_touch $roots
+    }
+}
+
 estimate_parasitics -placement
 set tree_cells [expr {[info exists ::env(CTS_CELLS)] ? $::env(CTS_CELLS) : ""}]
 build_clock_trees $::env(CTS_CLUSTER_SIZE) $::env(CTS_MAX_SKEW) $tree_cells
+if {[info exists roots]} {
+    # once the tree stands, roots and gates are placed cells again, which later steps may size and
+    # legalize like the rest of the tree (a fixed root that the SRAM branch step resized overlapped
+    # its neighbours)
+    if {[llength $roots]} {
+        unset_dont_touch $roots
+    }
+    foreach inst $fixed {
+        $inst setPlacementStatus PLACED
+    }
+    foreach cell $roots {
+        set inst [$block findInst [get_full_name $cell]]
+        lassign [$inst getLocation] x y
+        puts [format "cts: %s %s at (%.0f, %.0f) after the tree" [$inst getName] [[$inst getMaster] getName] \
+            [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+}
 
 # The tree builder can leave a leaf buffer far from the registers it clocks: one stood 500 um from
 # its only register, and the routed net (0.31 pF) gave 420 ps of clock slew at the typical corner

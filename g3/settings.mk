@@ -35,6 +35,15 @@ CTS_MAX_SKEW := 0.15
 # their driver beside them
 export LEAF_ACROSS_MACROS := 1
 
+# clock tree: the registers of each clock net and each SRAM clock pin inside a channel that is open at
+# one end only hang from a buffer at that end, 5 um outside the SRAM column; clock gates in such a
+# channel move there, and every clock gate keeps its place while the tree is built (gated branches were
+# wired round the SRAM column and came out up to 0.4 ns late); gaps under 20 um, such as the 10 um between
+# tables 1 and 2, are not taken as channels
+export CHANNEL_CLOCK_ROOTS := 1
+export CHANNEL_CLOCK_MIN_WIDTH := 20
+export CHANNEL_CLOCK_OFFSET := 5
+
 # SRAM clock branches: one buffer at each SRAM pin, aimed in two rounds on the global routes with
 # drivers of size 4 to 16, a buffer at the middle of the pins, and at most 0.45 ns of slew at slow
 export SRAM_BRANCH_SPLIT := 1
