@@ -203,6 +203,7 @@ if {[info exists roots]} {
     foreach inst $fixed {
         $inst setPlacementStatus PLACED
     }
+    set root_names [lmap cell $roots {get_full_name $cell}]
     foreach cell $roots {
         set inst [$block findInst [get_full_name $cell]]
         lassign [$inst getLocation] x y
@@ -230,6 +231,9 @@ foreach net [$block getNets] {
     if {$driver eq "" || [llength $sinks] != [llength [$net getITerms]] - 1} continue
     set inst [$driver getInst]
     if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]] || [$inst isFixed]} continue
+    # a channel's root stays at the channel's open end, where the tree was built to reach it; moved to
+    # its SRAM pin, a root lengthened the wire of the gated branch's shared inverter by 0.4 mm
+    if {[info exists roots] && [lsearch -exact $root_names [$inst getName]] >= 0} continue
     lassign [$driver getAvgXY] found driver_x driver_y
     set far 0
     set sum_x 0

@@ -9,9 +9,11 @@ CORE_AREA := 7.68 7.56 1953.60 1629.18
 export FROZEN_DIE_AREA := $(DIE_AREA)
 export FROZEN_CORE_AREA := $(CORE_AREA)
 
-# macros: each facing pair's channel also holds the wires of its SRAMs' signal pins at 70% of the
-# free horizontal tracks; at the first pass the 12 rows under table 2 overflowed at their open end
-export CHANNEL_TRACK_USAGE := 0.7
+# macros: each facing pair's channel also holds the wires of its SRAMs' signal pins at 45% of the
+# free horizontal tracks; at the first pass the 12 rows under table 2 overflowed at their open end, and
+# at 70% (28 rows) the global routes still passed the adjusted capacity on 1,364 gcell edges there,
+# with 30 to 35 wires where 19 to 24 tracks are left for them
+export CHANNEL_TRACK_USAGE := 0.45
 
 # placement: reset nets through trees built by the register groups that they serve, and a setup
 # margin for what the clock tree and the wires take later (the placement estimates of the first
@@ -21,6 +23,11 @@ export PLACE_SETUP_MARGIN := 0.7
 
 # back end: the capture mode is timed and repaired beside func and shift
 export BACK_END_CAPTURE := 1
+
+# the repair on the global routes keeps 25% of the slew and capacitance limits in hand: the slow scenes
+# read 1.12 times the nominal capacitance that it prices, and routing lengthened a register's output
+# net past its limit (0.31 pF against 0.30 at sign-off's scaling) where 15% was kept
+export GLOBAL_ROUTE_ELECTRICAL_MARGIN := 25
 
 # parasitics of the routed stages as sign-off takes them: the LEF's cut resistances, and one
 # extraction scaled in capacitance for each corner
