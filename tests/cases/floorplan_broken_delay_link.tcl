@@ -35,6 +35,29 @@ dict for {chain flops} $chains {
         }
     }
 }
+# a layout whose hold repair put fewer than two delay cells on chain links gets them first, as hold
+# repair makes them: a delay cell between a flop's Q net and the next flop's SCD
+if {[llength $links] < 2} {
+    set made 0
+    dict for {chain flops} $chains {
+        foreach flop [lrange $flops 0 end-1] next [lrange $flops 1 end] {
+            if {[llength $links] >= 2} break
+            set q_net [[$flop findITerm Q] getNet]
+            if {[[$next findITerm SCD] getNet] ne $q_net} continue
+            set delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] bad_link_delay_$made]
+            [$delay findITerm A] connect $q_net
+            set delayed [odb::dbNet_create $block bad_link_delayed_$made]
+            [$delay findITerm X] connect $delayed
+            [$next findITerm SCD] disconnect
+            [$next findITerm SCD] connect $delayed
+            $delay setLocation {*}[$next getLocation]
+            $delay setPlacementStatus PLACED
+            lappend links [list $flop $delay $next]
+            incr made
+        }
+    }
+    puts "$made chain links given a delay cell"
+}
 if {[llength $links] < 2} {
     error "[llength $links] chain links through a delay cell in $::env(ROUTED_DEF), two needed"
 }
