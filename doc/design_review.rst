@@ -322,8 +322,13 @@ named by their ``+test`` argument.
      - serious
      - No new skew group. Late branches are cured where they are built: the
        tree's skew limit, registers moved to a leaf on their side of an
-       SRAM, and one buffer at each SRAM clock pin.
-     - closure runs of the derivative
+       SRAM, one buffer at each SRAM clock pin, and a root at the open end
+       of each SRAM channel for the registers and SRAM pins inside it
+       (``CHANNEL_CLOCK_ROOTS``), with the clock gates kept out of the
+       channels.
+     - closure runs of the derivative, runs 15 to 24
+       (``runs/derivative-closure.rst``); the clock report of the record
+       and release runs of 1.2
    * - R34
      - The flow's routed timing was 0.21 ns more optimistic than sign-off,
        so a layout that the flow passes fails sign-off.

@@ -1,61 +1,65 @@
 Chabazite-CFR releases
 ======================
 
-Derivative with three generators (release 1.2 withheld)
--------------------------------------------------------
+Release 1.2: the derivative with three generators
+-------------------------------------------------
 
-The derivative ``chabazite_g3`` has three generators and eight SRAMs, with
-the ports, modes and function of release 1.1, its RTL frozen at commit
-1a139e1 and its die at 1961.28 x 1636.74 um. Its record run, ``make
-g3-signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` on a clean checkout of commit
-0d28d6e, ended ``SIGNOFF PASS chabazite_g3: 29 passed; not applicable:
-frozen, rebuilt, levels, faults, record``. Its figures were committed in
-``runs/signoff.csv`` at commit 58a76e7, and the release run, ``make
-g3-signoff NUM_CORES=8 SIGNOFF_ARGS=--release`` on a clean checkout of that
-commit, ended ``SIGNOFF PASS chabazite_g3: 30 passed; not applicable:
-frozen, rebuilt, levels, faults`` on a layout identical to the record run's
-(final DEF md5 37ea886c, netlist 094b0e09). In both runs every own check
-passed and the own clock report failed, so release 1.2 is withheld:
+Release 1.2 is the derivative ``chabazite_g3``: three generators and eight
+SRAMs, with the ports, modes and function of release 1.1, its RTL frozen at
+commit 1a139e1 and its die at 1961.28 x 1636.74 um. Tags do not land, so the
+release is named by commit, as stated below.
+
+Its record run, ``make g3-signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` on a
+clean checkout of commit cc5eb72, ended ``SIGNOFF PASS chabazite_g3: 29
+passed; not applicable: frozen, rebuilt, levels, faults, record``, with every
+own script and check passing, the per-pin clock report included. Its
+figures, excerpts, layout picture and hand-off tables were committed after
+it.
 
 .. list-table::
    :header-rows: 1
 
    * - target
      - limit
-     - derivative
+     - release 1.2
    * - setup and hold, func, shift and capture, slow, typical and fast
      - slack at least 0
-     - +0.271 ns and +0.073 ns worst
+     - +0.903 ns and +0.085 ns worst
    * - insertion delay, slow corner
      - at most 2.7 ns
-     - missed: ``clk_smp`` 2.834 ns (func), ``scan_clk`` 2.977 ns (shift and
-       capture)
+     - 2.554 ns worst (``clk_mod``); ``clk_smp`` 2.132 ns, ``scan_clk``
+       2.515 ns
    * - skew outside the schedule, slow corner
      - at most 0.6 ns
-     - 0.547 ns worst (``scan_clk``)
+     - 0.391 ns worst (``scan_clk``)
    * - scheduled latencies
      - every scheduled pin within 150 ps at both corners
-     - missed at slow: 8 read-data registers up to 205 ps late; fast met
+     - 56 ps worst at slow, 79 ps at fast
    * - hold buffers
      - under 8% of standard-cell area
-     - 0.86%
+     - 0.55%
    * - static IR drop
      - at most 3% per rail
-     - 0.18%
+     - 0.13%
    * - power, typical corner, workload run
      - reported
-     - 99.93 mW
+     - 100.27 mW
 
-Both misses come from gated clock branches whose nodes lie on both sides of
-the pulse tables and are wired round the SRAM column
-(``runs/derivative-closure.rst``). The hand-off views are written by ``make
-g3-handoff`` into ``build/g3/handoff`` and their tables are in
-``doc/handoff-g3``, from the record run's build. Releases 1.0 and 1.1 were
-rebuilt on clean checkouts of commits 808c7ac and 80d8b4e, the latter after
-the last change to the shared flow scripts, to their committed checksums (1.0: final DEF 0fa17133, netlist
-644c362a; 1.1: c3b827be, 8eef0768). Their own scripts then failed on the
-per-pin clock report only, at the slow corner (21 read-data registers up to
-233 ps late), which ``signoff/pending`` lists.
+What differs for chip integration (eight SRAMs, ID 0xCF03, outline, pin
+positions, latency, power, IR drop and the schedule) is in the derivative's
+section of ``doc/integration.rst``. ``make g3-handoff`` writes the views
+into ``build/g3/handoff``, with the same file names as release 1.1 and the
+capture mode included, and its tables are in ``doc/handoff-g3``; on the
+record run's build it passed its views and timing read-back, clock report,
+skew schedule and abstract check. Each timing view is written in a session
+that holds its own corner alone.
+
+Still open in release 1.2: the last global route passes the adjusted
+capacity on 107 gcell edges by 288 tracks, none over its free tracks, with
+detailed routing clean (``signoff/pending``); one reset tree net is flagged
+by the router as open to crosstalk, which sign-off does not check; the
+counters' saturation is not reached in simulation. The closure is recorded
+in ``runs/derivative-closure.rst`` and ``runs/derivative-correlation.rst``.
 
 Release 1.1
 -----------

@@ -31,16 +31,16 @@ chabazite_eco,timed_endpoints,51211
 chabazite_eco,wire_length_um,2.11782e+06
 chabazite_g3,bench_latency_cycles,91
 chabazite_g3,bench_samples_per_kcycle,1000
-chabazite_g3,cell_area_um2,847220
+chabazite_g3,cell_area_um2,840709
 chabazite_g3,core_area_um2,3.15554e+06
 chabazite_g3,die_area_um2,3.21011e+06
 chabazite_g3,excepted_endpoints,1114
 chabazite_g3,exceptions,20
-chabazite_g3,hold_slack_ns,0.073299
+chabazite_g3,hold_slack_ns,0.084612
 chabazite_g3,max_delays_ns,13.611
 chabazite_g3,period_ns,6.944
-chabazite_g3,power_mw,99.9304
-chabazite_g3,setup_slack_ns,0.271435
+chabazite_g3,power_mw,100.269
+chabazite_g3,setup_slack_ns,0.903241
 chabazite_g3,synth_cells,43424
 chabazite_g3,timed_endpoints,55001
-chabazite_g3,wire_length_um,2.60357e+06
+chabazite_g3,wire_length_um,2.53483e+06

@@ -1,8 +1,8 @@
-.. written by scripts/handoff_ir_drop.tcl (make g3-handoff), layout of commit 0d28d6e with uncommitted changes
+.. written by scripts/handoff_ir_drop.tcl (make g3-handoff), layout of commit cc5eb72 with uncommitted changes
 
-Sign-off's power check gives 99.9 mW. Sign-off's own static drop at the 100 um landing is 0.18% (2.16 mV) with its own activity (build/signoff/chabazite_g3/report.json).
+Sign-off's power check gives 100.3 mW. Sign-off's own static drop at the 100 um landing is 0.13% (1.54 mV) with its own activity (build/signoff/chabazite_g3/report.json).
 
-.. list-table:: static drop against the chip grid's pitch, 93.0 mW at the typical corner with the timer's default activity
+.. list-table:: static drop against the chip grid's pitch, 95.3 mW at the typical corner with the timer's default activity
    :header-rows: 1
 
    * - pitch (um)
@@ -13,31 +13,31 @@ Sign-off's power check gives 99.9 mW. Sign-off's own static drop at the 100 um l
      - against 100 um
    * - 100
      - 442
-     - 0.194%
+     - 0.208%
      - 416
-     - 0.257%
+     - 0.260%
      - 1.0 x
    * - 200
      - 234
-     - 0.219%
+     - 0.211%
      - 208
-     - 0.268%
-     - 1.0 x
+     - 0.276%
+     - 1.1 x
    * - 400
      - 130
-     - 0.241%
+     - 0.266%
      - 104
-     - 0.288%
+     - 0.287%
      - 1.1 x
    * - 800
      - 78
-     - 0.359%
+     - 0.342%
      - 52
-     - 0.668%
-     - 2.6 x
+     - 0.508%
+     - 1.9 x
    * - 1600
      - 52
-     - 0.658%
+     - 0.661%
      - 26
-     - 1.789%
-     - 6.9 x
+     - 1.572%
+     - 6.0 x

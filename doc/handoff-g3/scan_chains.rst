@@ -1,6 +1,6 @@
-.. written by scripts/handoff_scan.tcl (make g3-handoff) from the scan chain report and netlist of the layout of commit 0d28d6e with uncommitted changes
+.. written by scripts/handoff_scan.tcl (make g3-handoff) from the scan chain report and netlist of the layout of commit cc5eb72 with uncommitted changes
 
-.. list-table:: scan chains, layout of commit 0d28d6e with uncommitted changes
+.. list-table:: scan chains, layout of commit cc5eb72 with uncommitted changes
    :header-rows: 1
 
    * - chain
@@ -10,19 +10,19 @@
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
      - clk_smp
-     - 850
+     - 861
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
      - clk_smp
-     - 852
+     - 837
    * - 2
      - ``scan_in[2]``, ``scan_out[2]``
      - clk_smp
-     - 846
+     - 857
    * - 3
      - ``scan_in[3]``, ``scan_out[3]``
      - clk_smp
-     - 849
+     - 842
    * - 4
      - ``scan_in[4]``, ``scan_out[4]``
      - clk_smp

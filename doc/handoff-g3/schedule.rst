@@ -1,6 +1,6 @@
-.. written by scripts/handoff_schedule.tcl (make g3-handoff) from the clock report of the layout of commit 0d28d6e with uncommitted changes
+.. written by scripts/handoff_schedule.tcl (make g3-handoff) from the clock report of the layout of commit cc5eb72 with uncommitted changes
 
-.. list-table:: clock latency by group, in ns, layout of commit 0d28d6e with uncommitted changes
+.. list-table:: clock latency by group, in ns, layout of commit cc5eb72 with uncommitted changes
    :header-rows: 1
 
    * - mode
@@ -16,85 +16,85 @@
      - clk_smp
      - free
      - 3990
-     - 2.425
+     - 2.067
      -
-     - 1.021
+     - 0.901
      -
-     - missed at slow
+     - met
    * - func
      - clk_smp
      - read data
      - 256
-     - 2.443
-     - 2.425
-     - 1.029
-     - 1.021
-     - missed at slow
+     - 2.090
+     - 2.067
+     - 0.912
+     - 0.901
+     - met
    * - func
      - clk_smp
      - sram
      - 9
-     - 1.642
-     - 1.625
-     - 0.681
-     - 0.621
+     - 1.297
+     - 1.267
+     - 0.559
+     - 0.501
      - met
    * - func
      - clk_mod
      - free
      - 1352
-     - 2.528
+     - 2.204
      -
-     - 1.136
+     - 0.955
      -
      - met
    * - func
      - clk_mod
      - sram
      - 4
-     - 1.699
-     - 1.728
-     - 0.760
-     - 0.736
+     - 1.437
+     - 1.404
+     - 0.617
+     - 0.555
      - met
    * - func
      - clk_ring
      - free
      - 865
-     - 2.404
+     - 2.015
      -
-     - 1.072
+     - 0.874
      -
      - met
    * - func
      - clk_ring
      - sram
      - 3
-     - 1.689
-     - 1.604
-     - 0.752
-     - 0.672
+     - 1.240
+     - 1.215
+     - 0.536
+     - 0.474
      - met
    * - shift
      - scan_clk
      - free
      - 6207
-     - 2.545
+     - 2.183
      -
-     - 1.099
+     - 0.953
      -
-     - missed at slow
+     - met
    * - capture
      - scan_clk
      - free
      - 6207
-     - 2.545
+     - 2.183
      -
-     - 1.099
+     - 0.953
      -
-     - missed at slow
+     - met
 
-.. list-table:: scheduled pin farthest from its target, by group and corner, in ns, layout of commit 0d28d6e with uncommitted changes
+.. list-table:: scheduled pin farthest from its target, by group and corner, in ns, layout of commit cc5eb72 with uncommitted changes
    :header-rows: 1
 
    * - mode
@@ -110,71 +110,71 @@
      - clk_smp
      - read data
      - slow
-     - ``u_delay_line.delayed_i[0]$_DFF_PP0_/CLK``
-     - 2.630
-     - 2.425
-     - +0.205
-     - missed
+     - ``g_generator[1].u_pulse_gen.tap_data[16]$_DFF_PP0_/CLK``
+     - 2.123
+     - 2.067
+     - +0.056
+     - met
    * - func
      - clk_smp
      - read data
      - fast
-     - ``u_delay_line.delayed_i[4]$_DFF_PP0_/CLK``
-     - 1.148
-     - 1.021
-     - +0.127
-     - met
-   * - func
-     - clk_smp
-     - sram
-     - slow
-     - ``g_carrier[0].u_buffer.u_sram.u_macro/B_CLK``
-     - 1.700
-     - 1.625
-     - +0.075
-     - met
-   * - func
-     - clk_smp
-     - sram
-     - fast
-     - ``g_carrier[0].u_buffer.u_sram.u_macro/B_CLK``
-     - 0.728
-     - 0.621
-     - +0.107
-     - met
-   * - func
-     - clk_mod
-     - sram
-     - slow
-     - ``g_carrier[0].u_buffer.u_sram.u_macro/A_CLK``
-     - 1.690
-     - 1.728
+     - ``g_generator[0].u_pulse_gen.tap_data[0]$_DFF_PP0_/CLK``
+     - 0.863
+     - 0.901
      - -0.038
      - met
    * - func
+     - clk_smp
+     - sram
+     - slow
+     - ``g_generator[1].u_pulse_gen.u_sram.u_macro/B_CLK``
+     - 1.323
+     - 1.267
+     - +0.056
+     - met
+   * - func
+     - clk_smp
+     - sram
+     - fast
+     - ``g_carrier[0].u_buffer.u_sram.u_macro/B_CLK``
+     - 0.580
+     - 0.501
+     - +0.079
+     - met
+   * - func
+     - clk_mod
+     - sram
+     - slow
+     - ``g_carrier[1].u_buffer.u_sram.u_macro/A_CLK``
+     - 1.450
+     - 1.404
+     - +0.046
+     - met
+   * - func
      - clk_mod
      - sram
      - fast
-     - ``g_carrier[3].u_buffer.u_sram.u_macro/A_CLK``
-     - 0.769
-     - 0.736
-     - +0.033
+     - ``g_carrier[1].u_buffer.u_sram.u_macro/A_CLK``
+     - 0.627
+     - 0.555
+     - +0.072
      - met
    * - func
      - clk_ring
      - sram
      - slow
-     - ``g_generator[1].u_pulse_gen.u_sram.u_macro/A_CLK``
-     - 1.692
-     - 1.604
-     - +0.088
+     - ``g_generator[2].u_pulse_gen.u_sram.u_macro/A_CLK``
+     - 1.254
+     - 1.215
+     - +0.039
      - met
    * - func
      - clk_ring
      - sram
      - fast
      - ``g_generator[2].u_pulse_gen.u_sram.u_macro/A_CLK``
-     - 0.764
-     - 0.672
-     - +0.092
+     - 0.544
+     - 0.474
+     - +0.070
      - met

@@ -1,4 +1,4 @@
-.. written by scripts/handoff_compare.tcl (make g3-handoff), layout of commit 0d28d6e with uncommitted changes
+.. written by scripts/handoff_compare.tcl (make g3-handoff), layout of commit cc5eb72 with uncommitted changes
 
 Sign-off figures from ``build/signoff/chabazite_g3/report.json``.
 
@@ -14,46 +14,46 @@ Sign-off figures from ``build/signoff/chabazite_g3/report.json``.
      - largest difference
    * - func
      - slow
-     - 0.2714
-     - 0.2714
-     - 0.1897
-     - 0.1897
+     - 0.9032
+     - 0.9032
+     - 0.2173
+     - 0.2173
      - 0.0 ps
    * - func
      - fast
-     - 2.7040
-     - 2.6975
-     - 0.0733
-     - 0.0733
-     - 6.5 ps
+     - 2.7965
+     - 2.7947
+     - 0.0846
+     - 0.0846
+     - 1.8 ps
    * - shift
      - slow
-     - 27.0734
-     - 27.0658
-     - 0.2405
-     - 0.2405
-     - 7.6 ps
+     - 27.1640
+     - 27.1649
+     - 0.3159
+     - 0.3159
+     - 0.9 ps
    * - shift
      - fast
-     - 28.6999
-     - 28.7076
-     - 0.0733
-     - 0.0733
-     - 7.7 ps
+     - 28.8228
+     - 28.8234
+     - 0.0846
+     - 0.0846
+     - 0.6 ps
    * - capture
      - slow
-     - 24.1808
-     - 24.1884
-     - 0.2405
-     - 0.2405
-     - 7.6 ps
+     - 24.5467
+     - 24.5458
+     - 0.3159
+     - 0.3159
+     - 0.9 ps
    * - capture
      - fast
-     - 27.6663
-     - 27.6586
-     - 0.0733
-     - 0.0733
-     - 7.7 ps
+     - 27.5604
+     - 27.5597
+     - 0.0846
+     - 0.0846
+     - 0.7 ps
 
 .. list-table:: clock-to-output of the timing views in ns, at the smallest load of their tables (0.00100 pF)
    :header-rows: 1
@@ -67,30 +67,30 @@ Sign-off figures from ``build/signoff/chabazite_g3/report.json``.
    * - func
      - clk_mod
      - 4
-     - 3.043 to 3.322
-     - 1.366 to 1.479
-     - 0.45
+     - 2.653 to 2.962
+     - 1.141 to 1.232
+     - 0.43
    * - func
      - clk_smp
      - 33
-     - 3.672 to 4.736
-     - 1.527 to 1.970
-     - 0.43
+     - 3.346 to 3.893
+     - 1.364 to 1.579
+     - 0.44
    * - func
      - clk_ring
      - 17
-     - 2.844 to 3.083
-     - 1.242 to 1.317
-     - 0.44
+     - 2.749 to 3.033
+     - 1.137 to 1.225
+     - 0.41
    * - shift
      - scan_clk
      - 62
-     - 2.977 to 4.869
-     - 1.298 to 2.027
-     - 0.45
+     - 2.752 to 4.455
+     - 1.174 to 1.779
+     - 0.44
    * - capture
      - scan_clk
      - 62
-     - 2.977 to 4.869
-     - 1.298 to 2.027
-     - 0.45
+     - 2.752 to 4.455
+     - 1.174 to 1.779
+     - 0.44
