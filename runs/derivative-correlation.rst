@@ -403,11 +403,65 @@ the largest optimistic setup gaps (0.535 and 0.536 ns) stay below the
 ``cts.odb``, before the route step's own repairs, so the output-stage ends
 read up to 3.4 ns pessimistic there.
 
+On the second record layout
+---------------------------
+
+``make g3-correlation NUM_CORES=8`` was run again in the second record run's
+build (clean checkout of commit cc5eb72), on its final layout and sign-off
+parasitics, after the channel roots and the wider channels. It took 118 s.
+The columns that the flow acts on are marked.
+
+.. list-table:: gap to sign-off on the second record run's layout: most optimistic, mean, most pessimistic (ns)
+   :header-rows: 1
+
+   * - stage
+     - check
+     - nominal
+     - corner
+   * - placed
+     - setup, func slow
+     - +0.065, -0.095, -0.272 (flow)
+     - -0.035, -0.225, -0.572
+   * - placed
+     - hold, func fast
+     - +0.111, -0.117, -0.342 (flow)
+     - +0.108, -0.124, -0.346
+   * - global route
+     - setup, func slow
+     - +0.120, -0.006, -0.461 (flow)
+     - +0.045, -0.126, -0.768
+   * - global route
+     - hold, func fast
+     - +0.070, +0.035, +0.006 (flow)
+     - +0.053, +0.029, -0.006
+   * - routed
+     - setup, func slow
+     - +0.111, +0.044, -0.008
+     - -0.043, -0.067, -0.095 (flow)
+   * - routed
+     - hold, func fast
+     - +0.044, +0.008, -0.013
+     - +0.006, +0.002, -0.002 (flow)
+   * - routed
+     - hold, shift and capture fast
+     - +0.044, +0.028, +0.012
+     - +0.004, +0.000, -0.002 (flow)
+
+After routing the flow reads setup 43 to 95 ps pessimistic of sign-off on
+the 20 worst ends, and hold within 6 ps in every mode. The largest
+optimistic setup gaps at placement and global route fell to 0.065 and
+0.120 ns, far below the 0.7 ns margins that those stages are held to; the
+margins were kept, since they were set from the first pass and the record
+layout, and the setup slack left at sign-off (+0.903 ns) does not call for
+a change. Placement hold reads up to 0.34 ns pessimistic on SRAM inputs,
+before the tree and its advance of the SRAM clocks.
+
 Not checked
 -----------
 
-- The tables above were timed on the first pass's layout. The closure runs
-  then used the switch (``runs/derivative-closure.rst``).
+- The tables of the cause and fix sections were timed on the first pass's
+  layout; the closure runs then used the switch
+  (``runs/derivative-closure.rst``).
 - The eco stage's routed repair extracts at nominal capacitance inside the
   repair and is not covered by the switch.
 - A smaller slow scale for the flow's own extraction closes the remaining
