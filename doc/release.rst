@@ -7,14 +7,19 @@ Release 1.2: the derivative with three generators
 Release 1.2 is the derivative ``chabazite_g3``: three generators and eight
 SRAMs, with the ports, modes and function of release 1.1, its RTL frozen at
 commit 1a139e1 and its die at 1961.28 x 1636.74 um. Tags do not land, so the
-release is named by commit, as stated below.
+release is named by commit: release 1.2 is commit ad438ea, the layout of
+final DEF md5 db6f5666 and netlist md5 eee17212.
 
 Its record run, ``make g3-signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` on a
 clean checkout of commit cc5eb72, ended ``SIGNOFF PASS chabazite_g3: 29
 passed; not applicable: frozen, rebuilt, levels, faults, record``, with every
 own script and check passing, the per-pin clock report included. Its
-figures, excerpts, layout picture and hand-off tables were committed after
-it.
+figures, excerpts, layout picture and hand-off tables were committed at
+ad438ea. The release run, ``make g3-signoff NUM_CORES=8
+SIGNOFF_ARGS=--release`` on a clean checkout of ad438ea, ended ``SIGNOFF PASS
+chabazite_g3: 30 passed; not applicable: frozen, rebuilt, levels, faults``,
+with the own scripts and checks passing, on a layout identical to the record
+run's (final DEF md5 db6f5666, netlist eee17212).
 
 .. list-table::
    :header-rows: 1
@@ -60,6 +65,16 @@ detailed routing clean (``signoff/pending``); one reset tree net is flagged
 by the router as open to crosstalk, which sign-off does not check; the
 counters' saturation is not reached in simulation. The closure is recorded
 in ``runs/derivative-closure.rst`` and ``runs/derivative-correlation.rst``.
+
+Releases 1.0 and 1.1 were rebuilt by ``make eco-gds NUM_CORES=4`` on a clean
+checkout of commit ad438ea, the release run's commit and after the last
+change to the shared flow scripts (2775843), to their committed checksums
+(1.0: final DEF 0fa17133, netlist 644c362a; 1.1: c3b827be, 8eef0768). Their
+own scripts fail on the per-pin clock report only, at the slow corner in
+func, as listed in ``signoff/pending``: 21 read-data registers more than
+150 ps late, worst ``g_generator[1].u_pulse_gen.tap_data[2]`` at 2.292 ns
+(1.0) and 2.293 ns (1.1) against 2.060 ns; their hold buffers (0.59%) and
+utilization (55.50% and 55.51%) pass.
 
 Release 1.1
 -----------
