@@ -206,3 +206,30 @@ um2 without the SRAMs.
      - 0 over free tracks, 1,453 edges over adjusted capacity
      - 0
      - 847,220
+   * - `derivative, closure <derivative-closure.rst>`_, second record run
+     - cc5eb72
+     - GDS, whole sign-off passed; own scripts and checks passed
+     - +0.903 (sign-off)
+     - 0
+     - +0.085 (sign-off, fast)
+     - 0 over free tracks, 107 edges over adjusted capacity
+     - 0
+     - 840,709
+   * - `derivative, flow against sign-off <derivative-correlation.rst>`_, second record layout
+     - cc5eb72
+     - correlation of the second record run's layout
+     - +0.903 (sign-off)
+     - 0
+     - +0.085 (sign-off, fast)
+     - n/a
+     - n/a
+     - n/a
+   * - `derivative, closure <derivative-closure.rst>`_, release 1.2
+     - ad438ea
+     - GDS, whole sign-off passed with --release; own scripts and checks passed
+     - +0.903 (sign-off)
+     - 0
+     - +0.085 (sign-off, fast)
+     - 0 over free tracks, 107 edges over adjusted capacity
+     - 0
+     - 840,709
