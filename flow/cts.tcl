@@ -116,6 +116,17 @@ proc edge_channels {} {
     return $channels
 }
 
+# the first channel that holds a point, its edges widened by reach (database units), or nothing
+proc channel_at {channels x y {reach 0}} {
+    foreach channel $channels {
+        lassign $channel x_min y_min x_max y_max
+        if {$x >= $x_min && $x <= $x_max && $y >= $y_min - $reach && $y <= $y_max + $reach} {
+            return $channel
+        }
+    }
+    return ""
+}
+
 if {[info exists ::env(CHANNEL_CLOCK_ROOTS)] && $::env(CHANNEL_CLOCK_ROOTS) eq "1"} {
     set channels [edge_channels]
 
@@ -130,15 +141,12 @@ if {[info exists ::env(CHANNEL_CLOCK_ROOTS)] && $::env(CHANNEL_CLOCK_ROOTS) eq "
         set box [$inst getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        foreach channel $channels {
-            lassign $channel x_min y_min x_max y_max mouth side
-            if {$x >= $x_min && $x <= $x_max && $y >= $y_min && $y <= $y_max} {
-                $inst setLocation [expr {round($mouth + $side * $::env(CHANNEL_CLOCK_OFFSET) * $dbu)}] [expr {($y_min + $y_max) / 2}]
-                puts [format "cts: clock gate %s moved from (%.0f, %.0f) to the open end of its channel" [$inst getName] \
-                    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-                break
-            }
-        }
+        set channel [channel_at $channels $x $y]
+        if {$channel eq ""} continue
+        lassign $channel x_min y_min x_max y_max mouth side
+        $inst setLocation [expr {round($mouth + $side * $::env(CHANNEL_CLOCK_OFFSET) * $dbu)}] [expr {($y_min + $y_max) / 2}]
+        puts [format "cts: clock gate %s moved from (%.0f, %.0f) to the open end of its channel" [$inst getName] \
+            [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     }
 
     # SRAM clock pins stand on a channel's edge and get a buffer each, since their branches are aimed
@@ -149,18 +157,13 @@ if {[info exists ::env(CHANNEL_CLOCK_ROOTS)] && $::env(CHANNEL_CLOCK_ROOTS) eq "
         set sram [expr {[get_property $cell ref_name] eq "RM_IHPSG13_2P_256x32_c2_bm_bist"}]
         set iterm [[sta::sta_to_db_inst $cell] findITerm [get_property $pin lib_pin_name]]
         lassign [lrange [$iterm getAvgXY] 1 2] x y
-        set reach [expr {$sram ? 2 * $dbu : 0}]
-        foreach channel $channels {
-            lassign $channel x_min y_min x_max y_max
-            if {$x >= $x_min && $x <= $x_max && $y >= $y_min - $reach && $y <= $y_max + $reach} {
-                set key [list [[$iterm getNet] getName] $channel]
-                if {$sram} {
-                    lappend key [get_full_name $pin]
-                }
-                dict lappend groups $key $pin
-                break
-            }
+        set channel [channel_at $channels $x $y [expr {$sram ? 2 * $dbu : 0}]]
+        if {$channel eq ""} continue
+        set key [list [[$iterm getNet] getName] $channel]
+        if {$sram} {
+            lappend key [get_full_name $pin]
         }
+        dict lappend groups $key $pin
     }
     set roots {}
     dict for {key pins} $groups {
