@@ -193,11 +193,7 @@ puts [read [set in [open $::env(REPORTS_DIR)/global_route_schedule.txt]]][close 
 global_route -start_incremental
 # the routed scan_en wires came out 5% slower than their global routes, past the 2.5 ns slew limit,
 # and the repair after extraction passes over nets held constant, so the margins are taken here
-set electrical_margin 15
-if {[info exists ::env(GLOBAL_ROUTE_ELECTRICAL_MARGIN)] && $::env(GLOBAL_ROUTE_ELECTRICAL_MARGIN) ne ""} {
-    set electrical_margin $::env(GLOBAL_ROUTE_ELECTRICAL_MARGIN)
-}
-repair_design_unheld -slew_margin $electrical_margin -cap_margin $electrical_margin
+repair_design_unheld -slew_margin $::env(GLOBAL_ROUTE_ELECTRICAL_MARGIN) -cap_margin $::env(GLOBAL_ROUTE_ELECTRICAL_MARGIN)
 repair_timing -setup -setup_margin $::env(GLOBAL_ROUTE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement

@@ -47,6 +47,8 @@ TREE_BALANCE_CELL := sg13g2_buf_4
 HOLD_MARGIN := 0.1
 SETUP_MARGIN := 0.0
 GLOBAL_ROUTE_SETUP_MARGIN := $(SETUP_MARGIN)
+# slew and capacitance limits kept in hand (percent) by the repair on the global routes
+GLOBAL_ROUTE_ELECTRICAL_MARGIN := 15
 
 # routing
 GLOBAL_ROUTE_ADJUSTMENTS := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15

@@ -27,7 +27,7 @@ export BACK_END_CAPTURE := 1
 # the repair on the global routes keeps 25% of the slew and capacitance limits in hand: the slow scenes
 # read 1.12 times the nominal capacitance that it prices, and routing lengthened a register's output
 # net past its limit (0.31 pF against 0.30 at sign-off's scaling) where 15% was kept
-export GLOBAL_ROUTE_ELECTRICAL_MARGIN := 25
+GLOBAL_ROUTE_ELECTRICAL_MARGIN := 25
 
 # parasitics of the routed stages as sign-off takes them: the LEF's cut resistances, and one
 # extraction scaled in capacitance for each corner
