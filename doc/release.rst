@@ -74,7 +74,11 @@ own scripts fail on the per-pin clock report only, at the slow corner in
 func, as listed in ``signoff/pending``: 21 read-data registers more than
 150 ps late, worst ``g_generator[1].u_pulse_gen.tap_data[2]`` at 2.292 ns
 (1.0) and 2.293 ns (1.1) against 2.060 ns; their hold buffers (0.59%) and
-utilization (55.50% and 55.51%) pass.
+utilization (55.50% and 55.51%) pass. The flow scripts of commit 0b5f010,
+which restructure ``flow/cts.tcl`` and move a default into
+``flow/settings.mk``, rebuilt releases 1.0 and 1.1 from synthesis to the
+same checksums and the derivative to the release 1.2 layout (final DEF
+db6f5666, netlist eee17212), in a working copy that held those files.
 
 Release 1.1
 -----------
