@@ -28,6 +28,14 @@ $(addprefix g3-,$(G3_TARGETS)): g3-%: $(G3_SRC)/applied
 .PHONY: g3-gds
 g3-gds: $(G3_SRC)/applied
 	$(G3_MAKE) $(G3_RESULTS)/final.gds
+	$(MAKE) --no-print-directory $(G3_RESULTS)/release_1.2.ok
+
+# release 1.2's layout must stay as its release build wrote it whatever changes in the shared scripts:
+# eco/release_1.2.md5 holds the checksums of the final DEF and netlist of a clean checkout of ad438ea
+# at eight threads, checked after the GDS and before sign-off judges
+$(G3_RESULTS)/release_1.2.ok: $(G3_RESULTS)/final.def $(G3_RESULTS)/final.v eco/release_1.2.md5
+	md5sum -c eco/release_1.2.md5 > $@.log || { cat $@.log; exit 1; }
+	cp $@.log $@
 
 # the chip grid's landing points on the derivative's straps
 g3-power-sources: signoff/power_g3.toml
@@ -59,6 +67,7 @@ g3-checks: $(G3_SRC)/applied
 # the derivative's sign-off, as make signoff does it for release 1.0
 g3-signoff: $(G3_SRC)/applied
 	$(G3_MAKE) $(G3_RESULTS)/final.gds
+	$(MAKE) --no-print-directory $(G3_RESULTS)/release_1.2.ok
 	$(MAKE) --no-print-directory signoff/power_g3.toml
 	$(call whole_signoff,signoff/$(DESIGN_NAME)_g3.toml,$(G3_SIGNOFF_DIR),$(G3_RESULTS),g3-signoff-own,g3-checks)
 
