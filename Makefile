@@ -45,8 +45,8 @@ $(STAMP_DIR)/synth.md5: tools/synth.tcl tools/tools.mk $(LAYOUT_SETTINGS) $(SDC_
 # layout stages: each reads the database of the one before
 STAGES := floorplan macros pins scan_cells grid place_initial scan_chains place cts route eco final
 floorplan_INPUTS := $(RESULTS_DIR)/synth.v flow/queries.tcl $(LIB_FILES) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
-macros_INPUTS := $(RESULTS_DIR)/floorplan.odb flow/queries.tcl
-pins_INPUTS := $(RESULTS_DIR)/macros.odb flow/queries.tcl
+macros_INPUTS := $(RESULTS_DIR)/floorplan.odb flow/queries.tcl $(FLOORPLAN_TABLE)
+pins_INPUTS := $(RESULTS_DIR)/macros.odb flow/queries.tcl $(FLOORPLAN_TABLE)
 scan_cells_INPUTS := $(RESULTS_DIR)/pins.odb
 grid_INPUTS := $(RESULTS_DIR)/scan_cells.odb
 place_initial_INPUTS := $(RESULTS_DIR)/grid.odb flow/libraries.tcl $(LIB_FILES)
@@ -312,4 +312,7 @@ include tools/checks.mk
 include checks/checks.mk
 include ci.mk
 include eco/eco.mk
+include tb/saturation.mk
+include configuration.mk
 include g3/g3.mk
+include g2/g2.mk

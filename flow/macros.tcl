@@ -199,6 +199,33 @@ if {$east_bottom < $south_top} {
 set east_x [expr {$core_llx + floor(($core_urx - $sram_width - $core_llx) / $site_width) * $site_width}]
 place_column $east_pairs $east_x $east_top
 
+# a layout that replaces a released one keeps the released layout's macros where its table puts them
+if {[info exists ::env(FLOORPLAN_TABLE)] && $::env(FLOORPLAN_TABLE) ne ""} {
+    set table [open $::env(FLOORPLAN_TABLE)]
+    set moved {}
+    set listed 0
+    while {[gets $table line] >= 0} {
+        if {[lindex $line 0] ne "macro"} continue
+        lassign $line kind name x y orient
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "macro $name of $::env(FLOORPLAN_TABLE) is not in the netlist"
+        }
+        incr listed
+        if {[$inst getOrient] ne $orient || [$inst getLocation] ne [list $x $y]} {
+            $inst setOrient $orient
+            $inst setLocation $x $y
+            $inst setPlacementStatus FIRM
+            lappend moved [plain_name $inst]
+        }
+    }
+    close $table
+    if {$listed != [llength [dict values $roles]]} {
+        error "$::env(FLOORPLAN_TABLE) lists $listed macros, the netlist has [llength [dict values $roles]]"
+    }
+    puts "macros: [llength $moved] of $listed moved to $::env(FLOORPLAN_TABLE) [join $moved {, }]"
+}
+
 # rows that touch an SRAM go too, or their rails would run along its edge with no way up.
 # the side halo keeps the cells' n-well 1.8 um from the SRAM's own (NW.b1), which 1.92 um missed by 0.12
 cut_rows -halo_width_x 2.88 -halo_width_y 1.0

@@ -81,7 +81,37 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-exclude_io_pin_region -region top:*
-place_pins -hor_layers Metal3 -ver_layers Metal2
+# a layout that replaces a released one takes every signal pin from the released layout's table,
+# so that the two abstracts have the same pins
+if {[info exists ::env(FLOORPLAN_TABLE)] && $::env(FLOORPLAN_TABLE) ne ""} {
+    set tech [ord::get_db_tech]
+    set table [open $::env(FLOORPLAN_TABLE)]
+    set from_table {}
+    while {[gets $table line] >= 0} {
+        if {[lindex $line 0] ne "pin"} continue
+        lassign $line kind name layer xmin ymin xmax ymax
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            error "port $name of $::env(FLOORPLAN_TABLE) is not in the netlist"
+        }
+        foreach bpin [$bterm getBPins] {
+            odb::dbBPin_destroy $bpin
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [$tech findLayer $layer] $xmin $ymin $xmax $ymax
+        $bpin setPlacementStatus PLACED
+        lappend from_table $name
+    }
+    close $table
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $from_table} {
+            error "port [$bterm getName] is not in $::env(FLOORPLAN_TABLE)"
+        }
+    }
+    puts "pins: [llength $from_table] pins from $::env(FLOORPLAN_TABLE)"
+} else {
+    exclude_io_pin_region -region top:*
+    place_pins -hor_layers Metal3 -ver_layers Metal2
+}
 
 write_db $::env(RESULTS_DIR)/pins.odb

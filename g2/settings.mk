@@ -1,0 +1,51 @@
+# release 1.3: settings that differ from the released ones
+
+# floorplan: release 1.0's frozen outline and core, which the floorplan check holds the layout to
+export FROZEN_DIE_AREA := $(DIE_AREA)
+export FROZEN_CORE_AREA := $(CORE_AREA)
+
+# macros and signal pins exactly where release 1.1 has them, which routed with no overflow there, so that
+# the abstract of release 1.3 has the same pins as release 1.1's
+export FLOORPLAN_TABLE := g2/floorplan_1.1.txt
+
+# placement: reset nets through trees built by the register groups that they serve, in place of the
+# repair chains of release 1.0, and a setup margin for what the clock tree and the wires take later
+export RESET_TREES := 1
+export PLACE_SETUP_MARGIN := 0.7
+
+# back end: the capture mode is timed and repaired beside func and shift
+export BACK_END_CAPTURE := 1
+
+# the repair on the global routes keeps 25% of the slew and capacitance limits in hand, since the slow
+# scenes read 1.12 times the nominal capacitance that it prices
+GLOBAL_ROUTE_ELECTRICAL_MARGIN := 25
+
+# parasitics of the routed stages as sign-off takes them: the LEF's cut resistances, and one
+# extraction scaled in capacitance for each corner
+export CORNER_RC := 1
+export CUT_RESISTANCE := Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2
+export CORNER_CAPACITANCE := slow 1.12 fast 0.88
+
+# clock tree
+CTS_MAX_SKEW := 0.15
+
+# registers across an SRAM from their leaf driver move to a leaf on their own side, or to a copy of
+# their driver beside them
+export LEAF_ACROSS_MACROS := 1
+
+# clock tree: the registers of each clock net and each SRAM clock pin inside a channel that is open at
+# one end only hang from a buffer at that end, 5 um outside the SRAM column
+export CHANNEL_CLOCK_ROOTS := 1
+export CHANNEL_CLOCK_MIN_WIDTH := 20
+export CHANNEL_CLOCK_OFFSET := 5
+
+# SRAM clock branches: one buffer at each SRAM pin, aimed in two rounds on the global routes with
+# drivers of size 4 to 16, a buffer at the middle of the pins, and at most 0.45 ns of slew at slow
+export SRAM_BRANCH_SPLIT := 1
+export SRAM_BRANCH_ROUNDS := 2
+export SRAM_BRANCH_SIZES := 4 8 16
+export SRAM_BRANCH_AT_MIDDLE := 1
+export SRAM_CLOCK_SLEW := 0.45
+
+# global route: setup margin for what the wires take later
+GLOBAL_ROUTE_SETUP_MARGIN := 0.7
