@@ -142,6 +142,19 @@ if {[info exists ::env(CHANNEL_CLOCK_ROOTS)] && $::env(CHANNEL_CLOCK_ROOTS) eq "
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
         set channel [channel_at $channels $x $y]
+
+        # Where the settings ask for it, a gate that clocks an SRAM inside a channel moves to that
+        # channel's open end too. Left in the south strip, generator 1's gate fed its SRAM pin from a
+        # node at the open end first, and the rest of its branch came back south 450 um from there and
+        # up again to its registers in the channel, 0.21 ns after their target.
+        if {$channel eq "" && [info exists ::env(SRAM_GATES_AT_CHANNELS)] && $::env(SRAM_GATES_AT_CHANNELS) eq "1"} {
+            foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+                if {![[[$iterm getInst] getMaster] isBlock]} continue
+                lassign [lrange [$iterm getAvgXY] 1 2] pin_x pin_y
+                set channel [channel_at $channels $pin_x $pin_y [expr {2 * $dbu}]]
+                if {$channel ne ""} break
+            }
+        }
         if {$channel eq ""} continue
         lassign $channel x_min y_min x_max y_max mouth side
         $inst setLocation [expr {round($mouth + $side * $::env(CHANNEL_CLOCK_OFFSET) * $dbu)}] [expr {($y_min + $y_max) / 2}]
@@ -177,6 +190,24 @@ if {[info exists ::env(CHANNEL_CLOCK_ROOTS)] && $::env(CHANNEL_CLOCK_ROOTS) eq "
         lappend roots $cell
         puts [format "cts: %d clock pins of %s in the channel at y %.0f to %.0f um hang from %s at (%.0f, %.0f)" \
             [llength $pins] $net [expr {double($y_min) / $dbu}] [expr {double($y_max) / $dbu}] [get_full_name $cell] $x $y]
+    }
+
+    # Where the settings ask for it, the SRAM clock pins outside the channels get a buffer each at the
+    # pin as well, so that the tree is built with the stage that the branch aiming needs. The delay
+    # line's two pins got theirs only on the global routes, a stage that the tree had not allowed for,
+    # and came out 0.136 ns after their target.
+    if {[info exists ::env(SRAM_PIN_ROOTS)] && $::env(SRAM_PIN_ROOTS) eq "1"} {
+        set rooted [lmap cell $roots {get_full_name [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]}]
+        foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_2P_256x32_c2_bm_bist"] \
+                -filter "name == A_CLK || name == B_CLK"] {
+            if {[get_full_name [get_nets -of_objects $pin]] in $rooted} continue
+            set box [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm [get_property $pin lib_pin_name]] getBBox]
+            set location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]]
+            set cell [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $pin] -location $location \
+                -buffer_name sram_clock -net_name sram_clock]
+            lappend roots $cell
+            puts "cts: [get_full_name $pin] hangs from [get_full_name $cell] at its pin"
+        }
     }
     detailed_placement
 
