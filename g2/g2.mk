@@ -31,3 +31,9 @@ g2-test-pin-comparison: $(RELEASE_1.1_ABSTRACT) scripts/compare_pins.tcl
 	@tclsh tests/cases/pins_one_moved.tcl $< $(G2_HANDOFF_DIR)/reports/pins_bad/chabazite.lef
 	@tclsh scripts/compare_pins.tcl $(G2_HANDOFF_DIR)/reports/pins_bad/chabazite.lef $< > $(G2_HANDOFF_DIR)/reports/pins_bad/check.log 2>&1; \
 	$(call expect_failure,tests/cases/pins_one_moved.expected,$(G2_HANDOFF_DIR)/reports/pins_bad/check.log)
+
+# the small picture of the release 1.3 layout at the head of the README, 480 pixels wide
+.PHONY: g2-readme-picture
+g2-readme-picture: private LOG_DIR := $(G2_RESULTS)/logs
+g2-readme-picture: $(G2_RESULTS)/final.def scripts/layout_picture.tcl
+	$(call own_check,QT_QPA_PLATFORM=offscreen DEF=$< PICTURE=doc/layout-1.3-small.png PICTURE_WIDTH=480,scripts/layout_picture.tcl,readme_picture)

@@ -7,4 +7,5 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 read_def $::env(DEF)
 set block [ord::get_db_block]
 set width [expr {double([[$block getDieArea] dx]) / [$block getDbUnitsPerMicron]}]
-save_image -resolution [expr {$width / 800.0}] $::env(PICTURE)
+set pixels [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 800}]
+save_image -resolution [expr {$width / double($pixels)}] $::env(PICTURE)
