@@ -6,7 +6,9 @@ and worked from the requirements and the plan alone. A second review of the
 plan and the specification followed, and a third review took the plan's
 section on the derivative with three generators, its order of work and its
 locked limits (rows R26 to R30). A fourth review took the derivative's
-first full pass and its closure (rows R31 to R35). Each row is a failing case that was shown,
+first full pass and its closure (rows R31 to R35), and a fifth the plan to
+lay release 1.1's sources out again as release 1.3 (rows R36 to R38). Each
+row is a failing case that was shown,
 its severity, the fix now in the specification or the reason for none, and
 the testbench run or layout run that covers it. Runs of the testbench are
 named by their ``+test`` argument.
@@ -347,3 +349,42 @@ named by their ``+test`` argument.
        observable.
      - ``make g3-test-bench`` (the reversed allocator fails on the
        assertion)
+   * - R36
+     - Pins identical to release 1.1 and channels sized by pin count cannot
+       both hold in the east column: at the derivative's 45% track usage
+       the table pair needs 44 channel rows and the delay line 22, which
+       drops the delay line's pin edge from 616.14 to 480.06 um and takes
+       ``out_*`` down with it, or leaves all 33 output pins facing the SRAM
+       body and rising through the 8 um strip east of it.
+     - serious
+     - Macros and pins keep release 1.0's positions, taken from release
+       1.1's layout (``g2/floorplan_1.1.txt``), and the clock tree is where
+       the fix lies. No macro was moved. The generator pair's 37 um channel
+       and the strip east of the column stay over their adjusted capacity,
+       as in release 1.0, and are listed.
+     - ``make g2-handoff`` (every pin of the 1.3 abstract against release
+       1.1's, and ``out_data[0]`` moved by a track fails); global-route
+       overflow of 1.3 (``signoff/pending``)
+   * - R37
+     - A counter saturation run in the released bench cannot finish:
+       ``PEAKS_CANCELLED`` needs at least 65,535 x 64 = 4,194,240
+       ``clk_smp`` cycles in one reset epoch with two generators (2,796,160
+       with three), while the bench fails at 262,144 output samples per
+       epoch, and ``make checks`` is also release 1.0's sign-off step.
+     - serious
+     - A long-run bench of its own (``tb/saturation_tb.sv``) checks the
+       output against the reference model in a bounded window and reads
+       the three counters at 0xFFFF and held there, by port traffic alone.
+       It runs from ``make g2-saturation`` and ``make g3-saturation``,
+       named in ``make g2-checks`` and ``make g3-checks`` and not in
+       release 1.0's ``make checks``, and not in CI.
+     - ``make g2-test-saturation-check`` and ``make
+       g3-test-saturation-check`` (each counter made to wrap fails)
+   * - R38
+     - Release 1.2's layout is guarded by nothing, so a shared change made
+       for 1.3 could move it unseen.
+     - minor
+     - The checksums of release 1.2's final DEF and netlist from the release
+       build of ad438ea are in ``eco/release_1.2.md5``, checked by ``make
+       g3-gds`` and ``make g3-signoff`` before any shared script changed.
+     - ``make g3-gds`` after every shared change (``runs/`` release 1.3)

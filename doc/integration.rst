@@ -607,3 +607,75 @@ sign-off and the table below use. The 3% limit on the block's own drop is
 the same.
 
 .. include:: handoff-g3/ir_drop.rst
+
+Release 1.3: release 1.1 laid out again
+---------------------------------------
+
+Release 1.3, judged by sign-off as ``chabazite_g2``, is release 1.1's
+design laid out again from synthesis with the derivative's back end. Its
+sources are those of release 1.1, so the ``ID`` register reads 0xCF02, the
+latency stays at 91 ``clk_smp`` cycles and the function, register map,
+ports, clocks, modes, resets, port budgets and scan ports are unchanged. It
+replaces release 1.1 in a chip floorplanned for it: the outline
+(1854.24 x 1549.80 um), the keep-out, the seven SRAMs and every pin are
+where release 1.1 has them. ``make g2-handoff`` compares every pin of the
+1.3 abstract, by name, layer and rectangle, with release 1.1's abstract,
+and its abstract check fails on any difference. On the release layout all
+234 pins and their 379 shapes are equal.
+
+Every figure below comes from a table that ``make g2-handoff`` writes into
+``doc/handoff-1.3`` from the final layout of release 1.3, and each table
+names the layout it was measured on.
+
+What the chip keeps and what it replaces
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pin table of the releases, the placement of the block, the supply
+straps and the landing points of the chip grid stay as they are. The LEF
+that ``make g2-handoff`` writes is identical to release 1.1's, byte for
+byte, since it holds the pins, the straps and whole-layer obstructions
+only. Every other view must be replaced, because the cells, wires and clock
+tree inside the outline are new:
+
+- the GDS;
+- the netlist and the SPEF of each corner;
+- the constraints of each mode, whose port delays count from the new
+  clock arrivals, and the Liberty views of each mode and corner;
+- the skew schedule with its measured latencies;
+- the scan chains, whose members and lengths differ from release 1.1's, so
+  scan patterns must be generated again;
+- the power and IR drop figures.
+
+Release 1.3 views and timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The views have the file names of release 1.1 and include the capture mode.
+Each timing view is written in a session that holds only its own corner.
+The hand-off netlist, parasitics and constraints, timed alone, give the
+worst slacks below, beside those of sign-off on the same layout.
+
+.. include:: handoff-1.3/timing.rst
+
+The SRAM clock pins are advanced as in the releases. Every SRAM clock pin
+and every read-data register is within 150 ps of its target at both
+corners, which releases 1.0 and 1.1 missed at the slow corner by up to
+233 ps. The group means are the following, and the measured latency of
+every scheduled pin is in ``build/g2/handoff/chabazite_schedule.txt``.
+
+.. include:: handoff-1.3/schedule.rst
+
+Release 1.3 scan chains
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The eight chains use the same scan ports and clock trees as in release 1.1.
+
+.. include:: handoff-1.3/scan_chains.rst
+
+Release 1.3 power
+~~~~~~~~~~~~~~~~~
+
+The chip grid is expected at the same pitch and offsets as for release 1.1.
+``make g2-power-sources`` writes the landing points into
+``signoff/power_g2.toml``, which sign-off and the table below use.
+
+.. include:: handoff-1.3/ir_drop.rst

@@ -1,6 +1,68 @@
 Chabazite-CFR releases
 ======================
 
+Release 1.3: release 1.1 laid out again
+---------------------------------------
+
+Release 1.3 is ``chabazite_g2``: the design of release 1.1, with its ID
+0xCF02, latency, function and register map, laid out again from synthesis
+with the derivative's back end. Its outline, macros and pins are release
+1.1's, and its abstract is identical to release 1.1's, so it replaces
+release 1.1 at chip level. It supersedes releases 1.0 and 1.1 for new
+integrations, because their layouts miss the per-pin clock report. Tags do
+not land, so the release is named by the commit that holds its figures.
+
+Its record run, ``make g2-signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` on a
+clean checkout of commit ba4f15b, ended ``SIGNOFF PASS chabazite_g2: 29
+passed; not applicable: frozen, rebuilt, levels, faults, record``, with every
+own script and check passing, the per-pin clock report and the saturation
+run included. The layout has final DEF md5 3a29aaa3 and netlist md5
+cca8a193.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - release 1.3 (record run)
+   * - setup and hold, func, shift and capture, slow, typical and fast
+     - slack at least 0
+     - +0.656 ns (func slow) and +0.076 ns (func fast) worst
+   * - insertion delay, slow corner
+     - at most 2.7 ns
+     - 2.154 ns worst (``clk_mod``); ``clk_smp`` 1.986 ns, ``clk_ring``
+       1.755 ns, ``scan_clk`` 2.116 ns
+   * - skew outside the schedule, slow corner
+     - at most 0.6 ns
+     - 0.301 ns worst (``scan_clk``)
+   * - scheduled latencies
+     - every scheduled pin within 150 ps at both corners
+     - 138 ps worst at slow, 97 ps at fast
+   * - hold buffers
+     - under 8% of standard-cell area
+     - 0.59%
+   * - static IR drop
+     - at most 3% per rail
+     - 0.13% (VDD), 0.11% (VSS)
+   * - power, typical corner, workload run
+     - reported
+     - 91.69 mW
+
+``make g2-handoff`` writes the views into ``build/g2/handoff``, with the
+file names of release 1.1 and the capture mode included, and its tables
+are in ``doc/handoff-1.3``. On the record build it passed its views and
+timing read-back, clock report, skew schedule and abstract check, the
+comparison of every pin with release 1.1's abstract included. What chip
+integration replaces is in the release 1.3 section of
+``doc/integration.rst``.
+
+Still open in release 1.3: the last global route passes the adjusted
+capacity on 138 gcell edges by 398 tracks, none over its free tracks, with
+detailed routing clean, where release 1.0's layout passes it on 151 edges
+(``signoff/pending``); one reset tree net, routed at twice the spacing, is
+flagged by the router's repair as open to crosstalk, which sign-off does
+not check. The run record is ``runs/release-1.3.rst``.
+
 Release 1.2: the derivative with three generators
 -------------------------------------------------
 

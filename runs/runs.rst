@@ -233,3 +233,21 @@ um2 without the SRAMs.
      - 0 over free tracks, 107 edges over adjusted capacity
      - 0
      - 840,709
+   * - `release 1.3 <release-1.3.rst>`_, first layout
+     - e00d034
+     - GDS, ``signoff run --only slack``; clock report missed (5 read-data pins)
+     - +0.985 (sign-off)
+     - 0
+     - +0.073 (sign-off, fast)
+     - 0 over free tracks, 101 edges over adjusted capacity
+     - n/a
+     - 764,467
+   * - `release 1.3 <release-1.3.rst>`_, record run
+     - ba4f15b
+     - GDS, whole sign-off passed; own scripts and checks passed
+     - +0.656 (sign-off)
+     - 0
+     - +0.076 (sign-off, fast)
+     - 0 over free tracks, 138 edges over adjusted capacity
+     - 0
+     - 759,637
