@@ -10,14 +10,26 @@ with the derivative's back end. Its outline, macros and pins are release
 1.1's, and its abstract is identical to release 1.1's, so it replaces
 release 1.1 at chip level. It supersedes releases 1.0 and 1.1 for new
 integrations, because their layouts miss the per-pin clock report. Tags do
-not land, so the release is named by the commit that holds its figures.
+not land, so the release is named by the commit that holds its figures:
+release 1.3 is commit eca0e14, the layout of final DEF md5 3a29aaa3 and
+netlist md5 cca8a193, whose checksums are in ``eco/release_1.3.md5`` and are
+checked by ``make g2-gds`` and ``make g2-signoff``.
 
 Its record run, ``make g2-signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` on a
 clean checkout of commit ba4f15b, ended ``SIGNOFF PASS chabazite_g2: 29
 passed; not applicable: frozen, rebuilt, levels, faults, record``, with every
 own script and check passing, the per-pin clock report and the saturation
-run included. The layout has final DEF md5 3a29aaa3 and netlist md5
-cca8a193.
+run included. Its figures, excerpts, picture and hand-off tables were
+committed at eca0e14. The release run, ``make g2-signoff NUM_CORES=8
+SIGNOFF_ARGS=--release`` on a clean checkout of eca0e14, ended ``SIGNOFF
+PASS chabazite_g2: 30 passed; not applicable: frozen, rebuilt, levels,
+faults`` in 20 minutes, with the own scripts and checks passing, on a layout
+identical to the record run's (final DEF md5 3a29aaa3, netlist cca8a193).
+In the same checkout ``make g2-handoff`` passed, and ``make eco-gds`` and
+``make g3-gds`` rebuilt releases 1.0 (0fa17133, 644c362a), 1.1 (c3b827be,
+8eef0768) and 1.2 (db6f5666, eee17212) from synthesis to their committed
+checksums. The hand-off tables in ``doc/handoff-1.3`` are from that
+checkout.
 
 .. list-table::
    :header-rows: 1
@@ -52,7 +64,8 @@ cca8a193.
 file names of release 1.1 and the capture mode included, and its tables
 are in ``doc/handoff-1.3``. On the record build it passed its views and
 timing read-back, clock report, skew schedule and abstract check, the
-comparison of every pin with release 1.1's abstract included. What chip
+comparison of every pin with release 1.1's abstract included, and did so
+again on the release build. What chip
 integration replaces is in the release 1.3 section of
 ``doc/integration.rst``.
 

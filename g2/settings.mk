@@ -47,7 +47,8 @@ export CHANNEL_CLOCK_OFFSET := 5
 export SRAM_GATES_AT_CHANNELS := 1
 
 # SRAM clock branches: a buffer at every SRAM pin before the tree, aimed in two rounds on the global
-# routes with drivers of size 4 to 16, and at most 0.45 ns of slew at slow
+# routes with drivers of size 4 to 16, and at most 0.45 ns of slew at slow. With a buffer at every pin
+# the split finds no branch with two SRAM pins; it still routes globally once more before the aim.
 export SRAM_PIN_ROOTS := 1
 export SRAM_BRANCH_SPLIT := 1
 export SRAM_BRANCH_ROUNDS := 2

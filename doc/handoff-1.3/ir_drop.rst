@@ -1,4 +1,4 @@
-.. written by scripts/handoff_ir_drop.tcl (make g2-handoff), layout of commit ba4f15b with uncommitted changes
+.. written by scripts/handoff_ir_drop.tcl (make g2-handoff), layout of commit eca0e14
 
 Sign-off's power check gives 91.7 mW. Sign-off's own static drop at the 100 um landing is 0.13% (1.50 mV) with its own activity (build/signoff/chabazite_g2/report.json).
 

@@ -1,6 +1,6 @@
-.. written by scripts/handoff_scan.tcl (make g2-handoff) from the scan chain report and netlist of the layout of commit ba4f15b with uncommitted changes
+.. written by scripts/handoff_scan.tcl (make g2-handoff) from the scan chain report and netlist of the layout of commit eca0e14
 
-.. list-table:: scan chains, layout of commit ba4f15b with uncommitted changes
+.. list-table:: scan chains, layout of commit eca0e14
    :header-rows: 1
 
    * - chain

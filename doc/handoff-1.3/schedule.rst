@@ -1,6 +1,6 @@
-.. written by scripts/handoff_schedule.tcl (make g2-handoff) from the clock report of the layout of commit ba4f15b with uncommitted changes
+.. written by scripts/handoff_schedule.tcl (make g2-handoff) from the clock report of the layout of commit eca0e14 with uncommitted changes
 
-.. list-table:: clock latency by group, in ns, layout of commit ba4f15b with uncommitted changes
+.. list-table:: clock latency by group, in ns, layout of commit eca0e14 with uncommitted changes
    :header-rows: 1
 
    * - mode
@@ -94,7 +94,7 @@
      -
      - met
 
-.. list-table:: scheduled pin farthest from its target, by group and corner, in ns, layout of commit ba4f15b with uncommitted changes
+.. list-table:: scheduled pin farthest from its target, by group and corner, in ns, layout of commit eca0e14 with uncommitted changes
    :header-rows: 1
 
    * - mode

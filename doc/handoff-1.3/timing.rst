@@ -1,4 +1,4 @@
-.. written by scripts/handoff_compare.tcl (make g2-handoff), layout of commit ba4f15b with uncommitted changes
+.. written by scripts/handoff_compare.tcl (make g2-handoff), layout of commit eca0e14
 
 Sign-off figures from ``build/signoff/chabazite_g2/report.json``.
 
