@@ -658,8 +658,8 @@ worst slacks below, beside those of sign-off on the same layout.
 
 The SRAM clock pins are advanced as in the releases. Every SRAM clock pin
 and every read-data register is within 150 ps of its target at both
-corners, which releases 1.0 and 1.1 missed at the slow corner by up to
-233 ps. The group means are the following, and the measured latency of
+corners, where releases 1.0 and 1.1 have read-data registers up to 233 ps
+after their target at the slow corner. The group means are the following, and the measured latency of
 every scheduled pin is in ``build/g2/handoff/chabazite_schedule.txt``.
 
 .. include:: handoff-1.3/schedule.rst
