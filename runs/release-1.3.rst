@@ -168,3 +168,10 @@ The worst read-data register stands 12 ps inside the 150 ps window at
 slow. The channel trees that the tree builder builds under each root are
 not aimed, and the trials show that runs with other settings can land up
 to 0.2 ns late there.
+
+The saturation bench drives one traffic pattern: all four carriers join in
+the same sample, one strong carrier and three weak ones, one table copy,
+no threshold adaptation, no reset or underrun during the run. Below
+saturation it judges the ``PEAKS_*`` reads against the model within a window
+of 16 samples each way, so a count a few events off would pass there; at
+0xFFFF the check is exact.
