@@ -198,12 +198,9 @@ if {[info exists ::env(CHANNEL_CLOCK_ROOTS)] && $::env(CHANNEL_CLOCK_ROOTS) eq "
     # and came out 0.136 ns after their target.
     if {[info exists ::env(SRAM_PIN_ROOTS)] && $::env(SRAM_PIN_ROOTS) eq "1"} {
         set rooted [lmap cell $roots {get_full_name [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]}]
-        foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_2P_256x32_c2_bm_bist"] \
-                -filter "name == A_CLK || name == B_CLK"] {
+        foreach pin $sram_clocks {
             if {[get_full_name [get_nets -of_objects $pin]] in $rooted} continue
-            set box [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm [get_property $pin lib_pin_name]] getBBox]
-            set location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]]
-            set cell [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $pin] -location $location \
+            set cell [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $pin] -location [pin_location $pin] \
                 -buffer_name sram_clock -net_name sram_clock]
             lappend roots $cell
             puts "cts: [get_full_name $pin] hangs from [get_full_name $cell] at its pin"

@@ -201,12 +201,10 @@ place_column $east_pairs $east_x $east_top
 
 # a layout that replaces a released one keeps the released layout's macros where its table puts them
 if {[info exists ::env(FLOORPLAN_TABLE)] && $::env(FLOORPLAN_TABLE) ne ""} {
-    set table [open $::env(FLOORPLAN_TABLE)]
     set moved {}
     set listed 0
-    while {[gets $table line] >= 0} {
-        if {[lindex $line 0] ne "macro"} continue
-        lassign $line kind name x y orient
+    foreach row [floorplan_table macro] {
+        lassign $row name x y orient
         set inst [$block findInst $name]
         if {$inst eq "NULL"} {
             error "macro $name of $::env(FLOORPLAN_TABLE) is not in the netlist"
@@ -219,7 +217,6 @@ if {[info exists ::env(FLOORPLAN_TABLE)] && $::env(FLOORPLAN_TABLE) ne ""} {
             lappend moved [plain_name $inst]
         }
     }
-    close $table
     if {$listed != [llength [dict values $roles]]} {
         error "$::env(FLOORPLAN_TABLE) lists $listed macros, the netlist has [llength [dict values $roles]]"
     }

@@ -85,11 +85,9 @@ foreach bterm [$block getBTerms] {
 # so that the two abstracts have the same pins
 if {[info exists ::env(FLOORPLAN_TABLE)] && $::env(FLOORPLAN_TABLE) ne ""} {
     set tech [ord::get_db_tech]
-    set table [open $::env(FLOORPLAN_TABLE)]
     set from_table {}
-    while {[gets $table line] >= 0} {
-        if {[lindex $line 0] ne "pin"} continue
-        lassign $line kind name layer xmin ymin xmax ymax
+    foreach row [floorplan_table pin] {
+        lassign $row name layer xmin ymin xmax ymax
         set bterm [$block findBTerm $name]
         if {$bterm eq "NULL"} {
             error "port $name of $::env(FLOORPLAN_TABLE) is not in the netlist"
@@ -102,7 +100,6 @@ if {[info exists ::env(FLOORPLAN_TABLE)] && $::env(FLOORPLAN_TABLE) ne ""} {
         $bpin setPlacementStatus PLACED
         lappend from_table $name
     }
-    close $table
     foreach bterm [$block getBTerms] {
         if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $from_table} {
             error "port [$bterm getName] is not in $::env(FLOORPLAN_TABLE)"

@@ -35,3 +35,16 @@ proc cell_area {inst} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}
 }
+
+# the rows of one kind (macro or pin) of the released layout's table that FLOORPLAN_TABLE names
+proc floorplan_table {kind} {
+    set table [open $::env(FLOORPLAN_TABLE)]
+    set rows {}
+    while {[gets $table line] >= 0} {
+        if {[lindex $line 0] eq $kind} {
+            lappend rows [lrange $line 1 end]
+        }
+    }
+    close $table
+    return $rows
+}

@@ -19,12 +19,6 @@ timing_summary $::env(REPORTS_DIR)/global_route_timing.txt
 # earlier against their registers than on the global routes, so the branches aim that much late.
 # A trial changes the global routes' latency by what it changes on placement estimates, since an
 # edit leaves the global routes of its nets out of date.
-proc pin_location {pin} {
-    set box [[[ord::get_db_block] findITerm [get_full_name $pin]] getBBox]
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]
-}
-
 proc branch_driver {pins} {
     set net [get_nets -of_objects [lindex $pins 0]]
     get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]

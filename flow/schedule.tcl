@@ -44,3 +44,10 @@ proc latency_spread {pins {scene ""}} {
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     list [llength $values] $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
 }
+
+# centre of a pin, in um
+proc pin_location {pin} {
+    set box [[[ord::get_db_block] findITerm [get_full_name $pin]] getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]
+}
