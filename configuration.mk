@@ -3,7 +3,8 @@
 # three generators (g3) and release 1.3 (g2)
 # $(1) is the name and $(2) the prefix of its variables; the including make file sets $(2)_PATCHES,
 # $(2)_DOC (the suffix of its document folders and picture), $(2)_LAYOUT (what its summaries call
-# the layout) and $(2)_GENERATORS (the pulse generators that its ID register reports), and may set $(2)_RELEASE_MD5 (its release build's checksums) and $(2)_EXTRA_CHECKS
+# the layout) and $(2)_GENERATORS (the pulse generators that its ID register reports), and may set
+# $(2)_RELEASE_MD5 (its release build's checksums)
 define layout_configuration
 $(2)_DIR := build/$(1)
 $(2)_SRC := $$($(2)_DIR)/src
@@ -59,7 +60,8 @@ $(2)_CHECK_VARIABLES := CHECKS_DIR=$$($(2)_DIR)/checks BENCH_FILES="model/cfr_mo
 $(1)-floorplan-checks: $$($(2)_SRC)/applied
 	$$($(2)_MAKE) $$($(2)_CHECK_VARIABLES) check-floorplan test-floorplan-check
 
-# and the long run that drives the status counters to saturation, with its bad inputs
+# the own checks on the final netlist, then the long run that drives the status counters to
+# saturation, with its bad inputs
 $(1)-checks: $$($(2)_SRC)/applied
 	status=0; \
 	$$($(2)_MAKE) -k $$($(2)_CHECK_VARIABLES) SCAN_NETLIST=$$($(2)_RESULTS)/final.v FUNCTIONAL_NETLIST=$$($(2)_RESULTS)/final.v \
@@ -74,8 +76,7 @@ $$(eval $$(call saturation_bad_inputs,$(1)-test-saturation-check,$$($(2)_SRC),$$
 
 # the sign-off, as make signoff does it for release 1.0
 $(1)-signoff: $$($(2)_SRC)/applied
-	$$($(2)_MAKE) $$($(2)_RESULTS)/final.gds
-	$$(if $$($(2)_RELEASE_MD5),$$(MAKE) --no-print-directory $$($(2)_RESULTS)/release.ok)
+	$$(MAKE) --no-print-directory $(1)-gds
 	$$(MAKE) --no-print-directory signoff/power_$(1).toml
 	$$(call whole_signoff,signoff/$$(DESIGN_NAME)_$(1).toml,$$($(2)_SIGNOFF_DIR),$$($(2)_RESULTS),$(1)-signoff-own,$(1)-checks)
 
@@ -86,7 +87,7 @@ $(1)-doc-excerpts:
 	    MODES="func shift capture" SIGNOFF_TARGET="make $(1)-signoff" scripts/signoff_excerpts.sh
 
 # hand-off by the rules of release 1.0, in all three modes, with the configuration's own power sources and
-# scan chains; the tables of the integration notes go to doc/handoff-$(2)_DOC
+# scan chains; the tables of the integration notes go to the document folder handoff-DOC
 $(2)_HANDOFF_DIR := $$($(2)_DIR)/handoff
 $(2)_SIGNOFF_REPORTS ?= $$(wildcard $$($(2)_SIGNOFF_DIR)/report.json)
 $$(eval $$(call handoff_rules,$(1)-,$$($(2)_HANDOFF_DIR),$$($(2)_RESULTS),$$($(2)_RESULTS)/logs,func shift capture,doc/handoff-$$($(2)_DOC),$$($(2)_SIGNOFF_REPORTS),$$($(2)_LAYOUT),signoff/power_$(1).toml,$$($(2)_RESULTS)/reports/scan_chains.txt))
