@@ -242,6 +242,15 @@ um2 without the SRAMs.
      - 0 over free tracks, 101 edges over adjusted capacity
      - n/a
      - 764,467
+   * - `release 1.3 <release-1.3.rst>`_, clock trials in working copies
+     - from e00d034
+     - GDS and clock report; four of six trials dropped, worst read-data pin +0.079 to +0.201
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - `release 1.3 <release-1.3.rst>`_, record run
      - ba4f15b
      - GDS, whole sign-off passed; own scripts and checks passed
