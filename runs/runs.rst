@@ -244,7 +244,7 @@ um2 without the SRAMs.
      - 764,467
    * - `release 1.3 <release-1.3.rst>`_, clock trials in working copies
      - from e00d034
-     - GDS and clock report; four of six trials dropped, worst read-data pin +0.079 to +0.201
+     - GDS and clock report of six trials; three dropped (up to 0.63 ns late), the kept settings +0.101 ns worst
      - n/a
      - n/a
      - n/a
