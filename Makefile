@@ -10,6 +10,9 @@ include $(LAYOUT_OVERLAY)
 endif
 include tools/tools.mk
 
+# the functional constraints with the files that they source, as inputs of the stages that read them
+SDC_FILES := $(SDC_FILE) $(SDC_INCLUDES)
+
 export DIE_AREA CORE_AREA DESIGN_NAME PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES SDC_FILE NUM_CORES PLACE_DENSITY RESULTS_DIR REPORTS_DIR
 export FAST_LIB_FILES SHIFT_SDC_FILE EXTRACTION_RULES CTS_CLUSTER_SIZE CTS_MAX_SKEW LEAF_REACH SRAM_CLOCK_ADVANCE SRAM_ROUTE_DRIFT TREE_BALANCE_CELL HOLD_MARGIN SETUP_MARGIN GLOBAL_ROUTE_SETUP_MARGIN GLOBAL_ROUTE_ELECTRICAL_MARGIN
 export GLOBAL_ROUTE_ADJUSTMENTS ANTENNA_CELL ANTENNA_MARGIN FILL_CELLS
@@ -39,7 +42,7 @@ endef
 
 $(RESULTS_DIR)/synth.v: $(STAMP_DIR)/synth.md5
 	$(synthesize)
-$(STAMP_DIR)/synth.md5: tools/synth.tcl tools/tools.mk $(LAYOUT_SETTINGS) $(SDC_FILE) /opt/signoff/sdc.tcl $(RTL) $(LIB_FILES) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) FORCE
+$(STAMP_DIR)/synth.md5: tools/synth.tcl tools/tools.mk $(LAYOUT_SETTINGS) $(SDC_FILES) /opt/signoff/sdc.tcl $(RTL) $(LIB_FILES) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) FORCE
 	$(call stamp,$(SYNTHESIS_VERSION) $(RTL))
 
 # layout stages: each reads the database of the one before
@@ -50,10 +53,10 @@ pins_INPUTS := $(RESULTS_DIR)/macros.odb flow/queries.tcl $(FLOORPLAN_TABLE)
 scan_cells_INPUTS := $(RESULTS_DIR)/pins.odb
 grid_INPUTS := $(RESULTS_DIR)/scan_cells.odb
 place_initial_INPUTS := $(RESULTS_DIR)/grid.odb flow/libraries.tcl $(LIB_FILES)
-scan_chains_INPUTS := $(RESULTS_DIR)/place_initial.odb flow/libraries.tcl flow/queries.tcl $(SDC_FILE) /opt/signoff/sdc.tcl $(LIB_FILES)
-place_INPUTS := $(RESULTS_DIR)/scan_chains.odb flow/libraries.tcl flow/queries.tcl flow/trees.tcl $(SDC_FILE) /opt/signoff/sdc.tcl $(LIB_FILES)
+scan_chains_INPUTS := $(RESULTS_DIR)/place_initial.odb flow/libraries.tcl flow/queries.tcl $(SDC_FILES) /opt/signoff/sdc.tcl $(LIB_FILES)
+place_INPUTS := $(RESULTS_DIR)/scan_chains.odb flow/libraries.tcl flow/queries.tcl flow/trees.tcl $(SDC_FILES) /opt/signoff/sdc.tcl $(LIB_FILES)
 place_OUTPUTS := $(RESULTS_DIR)/placed.odb $(RESULTS_DIR)/placed.def $(RESULTS_DIR)/placed.v $(RESULTS_DIR)/placed_functional.v
-BACK_END := flow/scenes.tcl flow/schedule.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) $(if $(filter 1,$(BACK_END_CAPTURE)),$(CAPTURE_SDC_FILE)) \
+BACK_END := flow/scenes.tcl flow/schedule.tcl $(SDC_FILES) $(SHIFT_SDC_FILE) $(if $(filter 1,$(BACK_END_CAPTURE)),$(CAPTURE_SDC_FILE)) \
     /opt/signoff/sdc.tcl $(LIB_FILES) $(FAST_LIB_FILES) $(EXTRACTION_RULES)
 cts_INPUTS := $(RESULTS_DIR)/placed.odb $(BACK_END)
 cts_OUTPUTS := $(RESULTS_DIR)/cts.odb $(RESULTS_DIR)/cts.def $(RESULTS_DIR)/cts_setup.def
@@ -92,7 +95,7 @@ clock-report: $(REPORTS_DIR)/clock_schedule.txt
 $(REPORTS_DIR)/clock_schedule.txt: $(foreach view,$(CLOCK_VIEWS),$(REPORTS_DIR)/clock_$(view).txt)
 	for view in $(CLOCK_VIEWS); do echo "$$view"; cat $(REPORTS_DIR)/clock_$$view.txt; echo; done > $@
 # a view that misses leaves no table behind, so the schedule of an earlier layout is removed first
-$(REPORTS_DIR)/clock_%.txt: $(RESULTS_DIR)/final.def scripts/clock_report.tcl flow/schedule.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) $(EXTRACTION_RULES)
+$(REPORTS_DIR)/clock_%.txt: $(RESULTS_DIR)/final.def scripts/clock_report.tcl flow/schedule.tcl $(SDC_FILES) $(SHIFT_SDC_FILE) $(EXTRACTION_RULES)
 	@rm -f $(REPORTS_DIR)/clock_schedule.txt
 	$(call own_check,CORNER=$(word 1,$(subst _, ,$*)) MODE=$(word 2,$(subst _, ,$*)),scripts/clock_report.tcl,clock_$*)
 
@@ -171,7 +174,7 @@ clean:
 # integration notes; every part runs, and the target fails if any of them fails
 LAYOUT_COMMIT := commit $(shell git rev-parse --short HEAD)$(shell git status --porcelain | grep -q . && echo ' with uncommitted changes')
 TYPICAL_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
-SDC_FILE_func := $(SDC_FILE)
+SDC_FILE_func := $(SDC_FILES)
 SDC_FILE_shift := $(SHIFT_SDC_FILE)
 
 define handoff_timing
@@ -316,3 +319,4 @@ include tb/saturation.mk
 include configuration.mk
 include g3/g3.mk
 include g2/g2.mk
+include s160/s160.mk

@@ -105,7 +105,7 @@ $(2)_CORRELATION_FILES := $$(foreach variant,$$(CORRELATION_VARIANTS),$$(foreach
 $$($(2)_CORRELATION)/nominal/%.tsv: export CORNER_RC := 0
 $$($(2)_CORRELATION)/corner/%.tsv: export CORNER_RC := 1
 $$($(2)_CORRELATION)/%.tsv: export CORRELATION_SIGNOFF := $$($(2)_SIGNOFF_DIR)
-$$($(2)_CORRELATION)/%.tsv: scripts/correlation.tcl flow/scenes.tcl $$(SDC_FILE) $$(SHIFT_SDC_FILE) $$(CAPTURE_SDC_FILE) \
+$$($(2)_CORRELATION)/%.tsv: scripts/correlation.tcl flow/scenes.tcl $$(SDC_FILES) $$(SHIFT_SDC_FILE) $$(CAPTURE_SDC_FILE) \
         $$(wildcard $$($(2)_SIGNOFF_DIR)/parasitics/*.spef)
 	$$(call correlate,$$(notdir $$*),$$($(2)_RESULTS),$$(@D))
 
