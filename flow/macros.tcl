@@ -211,6 +211,8 @@ if {[info exists ::env(FLOORPLAN_TABLE)] && $::env(FLOORPLAN_TABLE) ne ""} {
         }
         incr listed
         if {[$inst getOrient] ne $orient || [$inst getLocation] ne [list $x $y]} {
+            # the column placement above fixed it, and a fixed instance does not move
+            $inst setPlacementStatus PLACED
             $inst setOrient $orient
             $inst setLocation $x $y
             $inst setPlacementStatus FIRM
