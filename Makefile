@@ -14,14 +14,14 @@ include tools/tools.mk
 SDC_FILES := $(SDC_FILE) $(SDC_INCLUDES)
 
 export DIE_AREA CORE_AREA DESIGN_NAME PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES SDC_FILE NUM_CORES PLACE_DENSITY RESULTS_DIR REPORTS_DIR
-export FAST_LIB_FILES SHIFT_SDC_FILE EXTRACTION_RULES CTS_CLUSTER_SIZE CTS_MAX_SKEW LEAF_REACH SRAM_CLOCK_ADVANCE SRAM_ROUTE_DRIFT TREE_BALANCE_CELL HOLD_MARGIN SETUP_MARGIN GLOBAL_ROUTE_SETUP_MARGIN GLOBAL_ROUTE_ELECTRICAL_MARGIN
+export FAST_LIB_FILES SHIFT_SDC_FILE EXTRACTION_RULES CTS_CLUSTER_SIZE CTS_MAX_SKEW LEAF_REACH SCHEDULE_TABLE SRAM_ROUTE_DRIFT TREE_BALANCE_CELL HOLD_MARGIN SETUP_MARGIN GLOBAL_ROUTE_SETUP_MARGIN GLOBAL_ROUTE_ELECTRICAL_MARGIN
 export GLOBAL_ROUTE_ADJUSTMENTS ANTENNA_CELL ANTENNA_MARGIN FILL_CELLS
 
 SHELL := bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: handoff
-.PHONY: doc-excerpts synth floorplan place cts route eco final layout-picture doc-picture clock-report hold-area utilization signoff-own power-sources ir-drop signoff ci-flow equivalence early clean FORCE
+.PHONY: doc-excerpts synth floorplan place cts route eco final layout-picture doc-picture clock-report schedule-paths hold-area utilization signoff-own power-sources ir-drop signoff ci-flow equivalence early clean FORCE
 
 synth: $(RESULTS_DIR)/synth.v
 floorplan: $(RESULTS_DIR)/grid.odb
@@ -56,7 +56,7 @@ place_initial_INPUTS := $(RESULTS_DIR)/grid.odb flow/libraries.tcl $(LIB_FILES)
 scan_chains_INPUTS := $(RESULTS_DIR)/place_initial.odb flow/libraries.tcl flow/queries.tcl $(SDC_FILES) /opt/signoff/sdc.tcl $(LIB_FILES)
 place_INPUTS := $(RESULTS_DIR)/scan_chains.odb flow/libraries.tcl flow/queries.tcl flow/trees.tcl $(SDC_FILES) /opt/signoff/sdc.tcl $(LIB_FILES)
 place_OUTPUTS := $(RESULTS_DIR)/placed.odb $(RESULTS_DIR)/placed.def $(RESULTS_DIR)/placed.v $(RESULTS_DIR)/placed_functional.v
-BACK_END := flow/scenes.tcl flow/schedule.tcl $(SDC_FILES) $(SHIFT_SDC_FILE) $(if $(filter 1,$(BACK_END_CAPTURE)),$(CAPTURE_SDC_FILE)) \
+BACK_END := flow/scenes.tcl flow/schedule.tcl $(SCHEDULE_TABLE) $(SDC_FILES) $(SHIFT_SDC_FILE) $(if $(filter 1,$(BACK_END_CAPTURE)),$(CAPTURE_SDC_FILE)) \
     /opt/signoff/sdc.tcl $(LIB_FILES) $(FAST_LIB_FILES) $(EXTRACTION_RULES)
 cts_INPUTS := $(RESULTS_DIR)/placed.odb $(BACK_END)
 cts_OUTPUTS := $(RESULTS_DIR)/cts.odb $(RESULTS_DIR)/cts.def $(RESULTS_DIR)/cts_setup.def
@@ -95,9 +95,14 @@ clock-report: $(REPORTS_DIR)/clock_schedule.txt
 $(REPORTS_DIR)/clock_schedule.txt: $(foreach view,$(CLOCK_VIEWS),$(REPORTS_DIR)/clock_$(view).txt)
 	for view in $(CLOCK_VIEWS); do echo "$$view"; cat $(REPORTS_DIR)/clock_$$view.txt; echo; done > $@
 # a view that misses leaves no table behind, so the schedule of an earlier layout is removed first
-$(REPORTS_DIR)/clock_%.txt: $(RESULTS_DIR)/final.def scripts/clock_report.tcl flow/schedule.tcl $(SDC_FILES) $(SHIFT_SDC_FILE) $(EXTRACTION_RULES)
+$(REPORTS_DIR)/clock_%.txt: $(RESULTS_DIR)/final.def scripts/clock_report.tcl flow/schedule.tcl $(SCHEDULE_TABLE) $(SDC_FILES) $(SHIFT_SDC_FILE) $(EXTRACTION_RULES)
 	@rm -f $(REPORTS_DIR)/clock_schedule.txt
 	$(call own_check,CORNER=$(word 1,$(subst _, ,$*)) MODE=$(word 2,$(subst _, ,$*)),scripts/clock_report.tcl,clock_$*)
+
+# paths out of and into each SRAM port on the placed layout, from which a schedule's advance is derived
+schedule-paths: $(REPORTS_DIR)/schedule_paths.txt
+$(REPORTS_DIR)/schedule_paths.txt: $(RESULTS_DIR)/placed.def scripts/schedule_paths.tcl $(SDC_FILES)
+	$(call own_check,PATHS=$@,scripts/schedule_paths.tcl,schedule_paths)
 
 # cells added by hold repair against their budget
 hold-area: $(REPORTS_DIR)/hold_area.txt

@@ -94,7 +94,7 @@ ECO_CLOCK_VIEWS := $(foreach mode,func shift capture,slow_$(mode) fast_$(mode))
 eco-clock-report: $(ECO_REPORTS)/clock_schedule.txt
 $(ECO_REPORTS)/clock_schedule.txt: $(foreach view,$(ECO_CLOCK_VIEWS),$(ECO_REPORTS)/clock_$(view).txt)
 	for view in $(ECO_CLOCK_VIEWS); do echo "$$view"; cat $(ECO_REPORTS)/clock_$$view.txt; echo; done > $@
-$(ECO_REPORTS)/clock_%.txt: $(ECO_RESULTS)/final.def scripts/clock_report.tcl flow/schedule.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) \
+$(ECO_REPORTS)/clock_%.txt: $(ECO_RESULTS)/final.def scripts/clock_report.tcl flow/schedule.tcl $(SCHEDULE_TABLE) $(SDC_FILE) $(SHIFT_SDC_FILE) \
     $(CAPTURE_SDC_FILE) $(EXTRACTION_RULES)
 	@rm -f $(ECO_REPORTS)/clock_schedule.txt
 	$(call own_check,RESULTS_DIR=$(ECO_RESULTS) CORNER=$(word 1,$(subst _, ,$*)) MODE=$(word 2,$(subst _, ,$*)),scripts/clock_report.tcl,eco_clock_$*)

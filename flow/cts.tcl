@@ -72,10 +72,24 @@ foreach inst [concat $muxes [list [$block findInst [get_full_name $scan_buffer]]
 }
 set_dont_touch [concat [lmap inst $muxes {get_cells [$inst getName]}] [list $scan_buffer]]
 
-# SRAM clock pins ahead of their registers: the tree builds the wished latency and removes it
+# SRAM clock pins ahead of their registers by the schedule's slow targets: the tree builds the wished
+# latency and removes it. Only SRAM pins can be built ahead of L.
+foreach row [schedule_rows] {
+    lassign $row clock group pin slow
+    if {$group ne "sram" && $slow != 0.0} {
+        error "$::env(SCHEDULE_TABLE): the tree builds no offset for the group $group"
+    }
+}
 set sram_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_2P_256x32_c2_bm_bist"] \
     -filter "name == A_CLK || name == B_CLK"]
-set_clock_latency -$::env(SRAM_CLOCK_ADVANCE) $sram_clocks
+set advances [dict create]
+foreach pin $sram_clocks {
+    set clock [get_name [lindex [get_property $pin clocks] 0]]
+    dict lappend advances [schedule_offset $clock sram [get_full_name $pin] slow] $pin
+}
+dict for {offset pins} $advances {
+    set_clock_latency $offset $pins
+}
 
 # Channels between two SRAMs of a column that stands on the core's edge are open at one end only, so
 # a clock wire between a channel and any place beyond its SRAMs is routed round them, while the tree

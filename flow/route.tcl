@@ -19,6 +19,25 @@ timing_summary $::env(REPORTS_DIR)/global_route_timing.txt
 # earlier against their registers than on the global routes, so the branches aim that much late.
 # A trial changes the global routes' latency by what it changes on placement estimates, since an
 # edit leaves the global routes of its nets out of date.
+# clock pins below a net, through the buffers and inverters of the tree
+proc clock_sinks {net} {
+    set sinks {}
+    set nets [list [get_nets $net]]
+    while {[llength $nets]} {
+        set nets [lassign $nets current]
+        foreach pin [get_pins -of_objects $current -filter "direction == input"] {
+            set cell [get_cells -of_objects $pin]
+            set master [lindex [get_lib_cells [get_property $cell ref_name]] 0]
+            if {[get_property $master is_buffer] || [get_property $master is_inverter]} {
+                lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+            } else {
+                lappend sinks $pin
+            }
+        }
+    }
+    return $sinks
+}
+
 proc branch_driver {pins} {
     set net [get_nets -of_objects [lindex $pins 0]]
     get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]
@@ -66,16 +85,23 @@ if {[info exists ::env(SRAM_BRANCH_SPLIT)] && $::env(SRAM_BRANCH_SPLIT) eq "1"} 
     estimate_parasitics -global_routing
 }
 
-# targets and branches on the global routes
+# targets and branches on the global routes: a branch aims at the schedule's slow target of its pins,
+# the mean of their targets where they differ
 set branches {}
 foreach clock {clk_smp clk_mod clk_ring} {
     set groups [schedule_groups $clock]
-    set aim [expr {[lindex [latency_spread [dict get $groups free] func_slow] 1] - $::env(SRAM_CLOCK_ADVANCE) + $::env(SRAM_ROUTE_DRIFT)}]
+    set level [lindex [latency_spread [dict get $groups free] func_slow] 1]
     set nets [dict create]
     foreach pin [dict get $groups sram] {
         dict lappend nets [get_full_name [get_nets -of_objects $pin]] $pin
     }
     dict for {net pins} $nets {
+        set offsets [lmap pin $pins {schedule_offset $clock sram [get_full_name $pin] slow}]
+        set offset [lindex $offsets 0]
+        if {[llength [lsort -unique -real $offsets]] > 1} {
+            set offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+        }
+        set aim [expr {$level + $offset + $::env(SRAM_ROUTE_DRIFT)}]
         lappend branches [list $clock $net $pins $aim [lindex [latency_spread $pins func_slow] 1]]
     }
 }
@@ -101,26 +127,26 @@ proc branch_location {pins} {
     list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
 }
 
-# every buffer with every size of the driver, each taken back after it is measured
-proc aim_branch {clock pins aim before {again 0}} {
+# every buffer ahead of the loads with every size of the driver, each taken back after it is measured;
+# the measured pins are the loads' own or, for a root, those of the registers below it
+proc aim_driver {prefix driver loads measured location aim before again} {
     global driver_sizes
-    set driver [branch_driver $pins]
     if {$again} {
         unset_dont_touch $driver
     }
     set driver_cell [get_property $driver ref_name]
     regexp {^(.*_)\d+$} $driver_cell -> family
-    set base [placed_latency $pins]
+    set base [placed_latency $measured]
     set best [list [expr {abs($before - $aim)}] none $driver_cell]
     foreach buffer {none sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4} {
         if {$buffer ne "none"} {
-            set cell [insert_buffer -buffer_cell $buffer -load_pins $pins -location [branch_location $pins] \
-                -buffer_name ${clock}_sram_trial -net_name ${clock}_sram_trial]
+            set cell [insert_buffer -buffer_cell $buffer -load_pins $loads -location $location \
+                -buffer_name ${prefix}_trial -net_name ${prefix}_trial]
         }
         foreach size $driver_sizes {
             replace_cell $driver ${family}$size
-            set predicted [expr {$before + [placed_latency $pins] - $base}]
-            if {abs($predicted - $aim) < [lindex $best 0] && [branch_slew_met $pins]} {
+            set predicted [expr {$before + [placed_latency $measured] - $base}]
+            if {abs($predicted - $aim) < [lindex $best 0] && [branch_slew_met $loads]} {
                 set best [list [expr {abs($predicted - $aim)}] $buffer ${family}$size]
             }
         }
@@ -138,18 +164,89 @@ proc aim_branch {clock pins aim before {again 0}} {
     }
     set_dont_touch $driver
     if {$buffer ne "none"} {
-        set name ${clock}_sram_delay_[llength [get_cells -quiet ${clock}_sram_delay_*]]
-        set_dont_touch [insert_buffer -buffer_cell $buffer -load_pins $pins -location [branch_location $pins] \
+        set name ${prefix}_delay_[llength [get_cells -quiet ${prefix}_delay_*]]
+        set_dont_touch [insert_buffer -buffer_cell $buffer -load_pins $loads -location $location \
             -buffer_name $name -net_name $name]
         lappend change "$buffer added"
     }
     expr {[llength $change] ? [join $change ", "] : "none"}
 }
 
+proc aim_branch {clock pins aim before {again 0}} {
+    aim_driver ${clock}_sram [branch_driver $pins] $pins $pins [branch_location $pins] $aim $before $again
+}
+
+# A channel root is aimed by its own size and a buffer ahead of its input. Neither makes a late root
+# much earlier, so a root is first moved up the tree to the input of the buffer that drives it, where
+# that brings it nearer its aim, the buffer keeps other loads and the net there has room.
+proc aim_root {clock root sinks aim before {again 0}} {
+    if {$again} {
+        unset_dont_touch $root
+    }
+    set input [get_pins -of_objects $root -filter "direction == input"]
+    set change {}
+    set iterm [[sta::sta_to_db_inst $root] findITerm [get_property $input lib_pin_name]]
+    set parent [[$iterm getNet] getFirstOutput]
+    if {$parent ne "NULL"} {
+        set parent_inst [$parent getInst]
+        set parent_input [lindex [lmap term [$parent_inst getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0]
+        set upper [$parent_input getNet]
+        set loads [llength [lmap term [[$iterm getNet] getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]]
+        set upper_loads [llength [lmap term [$upper getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]]
+        if {[regexp {^sg13g2_buf_} [[$parent_inst getMaster] getName]] && $loads > 1 && $upper_loads < $::env(CTS_CLUSTER_SIZE)} {
+            set base [placed_latency $sinks]
+            set net [$iterm getNet]
+            $iterm disconnect
+            $iterm connect $upper
+            set moved [expr {$before + [placed_latency $sinks] - $base}]
+            if {abs($moved - $aim) < abs($before - $aim)} {
+                lappend change "moved up past [$parent_inst getName]"
+                set before $moved
+            } else {
+                $iterm disconnect
+                $iterm connect $net
+            }
+        }
+    }
+    lappend change [aim_driver ${clock}_root $root [list $input] $sinks [pin_location $input] $aim $before 0]
+    join $change ", "
+}
+
+# Where the settings ask for it, each channel root of registers is aimed at the mean target of the
+# registers below it, as the SRAM branches are. The tree builder balances a root's subtree only
+# roughly against the rest of its clock, and on release 1.3's layout a read-data register below the
+# generator channel's root came out 138 ps after its target of 150.
+if {[info exists ::env(CHANNEL_ROOT_AIM)] && $::env(CHANNEL_ROOT_AIM) eq "1"} {
+    set levels [dict create]
+    set pin_group [dict create]
+    foreach clock {clk_smp clk_mod clk_ring} {
+        set groups [schedule_groups $clock]
+        dict set levels $clock [lindex [latency_spread [dict get $groups free] func_slow] 1]
+        foreach group {free read_data} {
+            foreach pin [dict get $groups $group] {
+                dict set pin_group [get_full_name $pin] $group
+            }
+        }
+    }
+    foreach root [get_cells -quiet channel_clock*] {
+        set sinks [clock_sinks [get_full_name [get_nets -of_objects [get_pins -of_objects $root -filter "direction == output"]]]]
+        set sinks [lmap pin $sinks {expr {[dict exists $pin_group [get_full_name $pin]] ? $pin : [continue]}}]
+        if {[llength $sinks] < 2} continue
+        set clock [get_name [lindex [get_property [lindex $sinks 0] clocks] 0]]
+        set offsets [lmap pin $sinks {schedule_offset $clock [dict get $pin_group [get_full_name $pin]] [get_full_name $pin] slow}]
+        set aim [expr {[dict get $levels $clock] + [tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+        lappend branches [list $clock [get_full_name $root] $sinks $aim [lindex [latency_spread $sinks func_slow] 1] root]
+    }
+}
+
 set changes {}
 foreach branch $branches {
-    lassign $branch clock net pins aim before
-    lappend changes [aim_branch $clock $pins $aim $before]
+    lassign $branch clock net pins aim before kind
+    if {$kind eq "root"} {
+        lappend changes [aim_root $clock [get_cells $net] $pins $aim $before]
+    } else {
+        lappend changes [aim_branch $clock $pins $aim $before]
+    }
 }
 detailed_placement
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt
@@ -160,10 +257,14 @@ estimate_parasitics -global_routing
 if {[info exists ::env(SRAM_BRANCH_ROUNDS)] && $::env(SRAM_BRANCH_ROUNDS) > 1} {
     set second {}
     foreach branch $branches change $changes {
-        lassign $branch clock net pins aim before
+        lassign $branch clock net pins aim before kind
         set after [lindex [latency_spread $pins func_slow] 1]
         if {abs($after - $aim) > 0.03} {
-            set change "$change; then [aim_branch $clock $pins $aim $after 1]"
+            if {$kind eq "root"} {
+                set change "$change; then [aim_root $clock [get_cells $net] $pins $aim $after 1]"
+            } else {
+                set change "$change; then [aim_branch $clock $pins $aim $after 1]"
+            }
         }
         lappend second $change
     }

@@ -51,3 +51,60 @@ proc pin_location {pin} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]
 }
+
+# rows of the schedule table: clock, group, pin, slow and fast offsets from L in ns, and the reason
+proc schedule_rows {} {
+    if {[info exists ::schedule_table_rows]} {
+        return $::schedule_table_rows
+    }
+    set rows {}
+    set in [open $::env(SCHEDULE_TABLE)]
+    while {[gets $in line] >= 0} {
+        if {[regexp {^\s*(#|$)} $line]} continue
+        if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(.+)$} $line -> clock group pin slow fast reason]
+            || ![string is double -strict $slow] || ![string is double -strict $fast]} {
+            close $in
+            error "$::env(SCHEDULE_TABLE): unreadable row: $line"
+        }
+        lappend rows [list $clock $group $pin $slow $fast $reason]
+    }
+    close $in
+    set ::schedule_table_rows $rows
+}
+
+# the row that sets a pin's target: of the rows of its group, one that names the pin wins over one whose
+# pin pattern matches it, and that over one for any pin; a row of its clock wins over one for any clock,
+# and the first of equals
+proc schedule_row_of {clock group pin} {
+    set best ""
+    set best_score 0
+    foreach row [schedule_rows] {
+        lassign $row row_clock row_group row_pin
+        if {$row_group ne $group || ($row_clock ne $clock && $row_clock ne "*")} continue
+        if {$row_pin eq $pin} {
+            set score 6
+        } elseif {$row_pin ne "*" && [string match $row_pin $pin]} {
+            set score 4
+        } elseif {$row_pin eq "*"} {
+            set score 2
+        } else {
+            continue
+        }
+        if {$row_clock eq $clock} {
+            incr score
+        }
+        if {$score > $best_score} {
+            set best $row
+            set best_score $score
+        }
+    }
+    if {$best eq ""} {
+        error "$::env(SCHEDULE_TABLE) has no target for $group pin $pin of $clock"
+    }
+    return $best
+}
+
+# target of a pin as an offset from L at a corner (slow or fast), as the table writes it
+proc schedule_offset {clock group pin corner} {
+    lindex [schedule_row_of $clock $group $pin] [dict get {slow 3 fast 4} $corner]
+}

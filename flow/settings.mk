@@ -37,7 +37,8 @@ EXTRACTION_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_p
 CTS_CLUSTER_SIZE := 8
 CTS_MAX_SKEW := 0.3
 LEAF_REACH := 150
-SRAM_CLOCK_ADVANCE := 0.8
+# targets of the SRAM clock pins and register groups at each corner, with their reasons
+SCHEDULE_TABLE := flow/schedule.txt
 # SRAM branches aim this late on the global routes, which detailed routing takes back
 SRAM_ROUTE_DRIFT := 0.05
 TREE_BALANCE_CELL := sg13g2_buf_4

@@ -5,7 +5,6 @@ set results $::env(RESULTS_DIR)
 set insertion_limit 2.7
 set skew_limit 0.6
 set schedule_tolerance 0.15
-set advance [dict get {slow 0.8 fast 0.4} $corner]
 # capacitance spread of the extraction rules, which are nominal
 set capacitance_scale [dict get {slow 1.12 fast 0.88} $corner]
 
@@ -72,6 +71,7 @@ proc miss_text {latency target} {
 # every clock of the mode against the limits, the schedule in func only
 set misses {}
 set pin_lines {}
+set within_lines {}
 set scheduled 0
 set off 0
 set table [open $results/reports/clock_${corner}_$mode.txt w]
@@ -95,28 +95,40 @@ foreach clock [lmap found [all_clocks] {get_name $found}] {
     schedule_row $clock free - $count - $level $least $most $verdict
     if {$mode ne "func"} continue
 
-    # each scheduled pin against its target
-    foreach {group target} [list read_data $level sram [expr {$level - $advance}]] {
+    # each scheduled pin against its target, L and the schedule table's offset at this corner
+    foreach group {read_data sram} {
         if {![llength [dict get $groups $group]]} continue
         set latencies {}
+        set targets {}
         foreach pin [dict get $groups $group] {
-            dict set latencies [get_full_name $pin] [pin_latency $pin]
+            set name [get_full_name $pin]
+            dict set latencies $name [pin_latency $pin]
+            dict set targets $name [expr {$level + [schedule_offset $clock $group $name $corner]}]
         }
         set names [lsort -dictionary [dict keys $latencies]]
         set values [dict values $latencies]
         set count [llength $values]
         set mean [expr {[tcl::mathop::+ {*}$values] / $count}]
+        set target_values [lsort -unique -real [dict values $targets]]
+        set target [expr {[llength $target_values] == 1 ? [lindex $target_values 0] : [tcl::mathop::+ {*}[dict values $targets]] / $count}]
         set worst [lindex $names 0]
         set missed {}
+        set within {50 0 100 0 150 0}
         foreach name $names {
-            set offset [expr {abs([offset_ps [dict get $latencies $name] $target])}]
+            set offset [expr {abs([offset_ps [dict get $latencies $name] [dict get $targets $name]])}]
             if {$offset > round($schedule_tolerance * 1000)} {
                 lappend missed $name
             }
-            if {$offset > abs([offset_ps [dict get $latencies $worst] $target])} {
+            if {$offset > abs([offset_ps [dict get $latencies $worst] [dict get $targets $worst]])} {
                 set worst $name
             }
+            foreach bound {50 100 150} {
+                if {$offset <= $bound} {
+                    dict incr within $bound
+                }
+            }
         }
+        lappend within_lines [format "%-9s %-10s %6d %6d %6d %6d" $clock $group $count {*}[dict values $within]]
         incr scheduled $count
         incr off [llength $missed]
         set verdict [expr {[llength $missed] ? "missed" : "met"}]
@@ -126,23 +138,25 @@ foreach clock [lmap found [all_clocks] {get_name $found}] {
         schedule_row $clock $group - $count $target $mean $least $most $verdict
         foreach name $names {
             set latency [dict get $latencies $name]
+            set pin_target [dict get $targets $name]
             set pin_verdict [expr {$name in $missed ? "missed" : "met"}]
-            schedule_row $clock ${group}_pin $name 1 $target $latency $latency $latency $pin_verdict
+            schedule_row $clock ${group}_pin $name 1 $pin_target $latency $latency $latency $pin_verdict
             if {$group eq "sram"} {
-                lappend pin_lines [pin_line $clock $group $name $latency $target $pin_verdict]
+                lappend pin_lines [pin_line $clock $group $name $latency $pin_target $pin_verdict]
                 if {$pin_verdict eq "missed"} {
-                    lappend misses "$clock sram $name: [miss_text $latency $target]"
+                    lappend misses "$clock sram $name: [miss_text $latency $pin_target]"
                 }
             }
         }
 
-        # read data registers in one line, by the pin farthest from the target
+        # read data registers in one line, by the pin farthest from its target
         if {$group eq "read_data"} {
             set latency [dict get $latencies $worst]
-            lappend pin_lines [pin_line $clock $group $worst $latency $target $verdict \
+            set pin_target [dict get $targets $worst]
+            lappend pin_lines [pin_line $clock $group $worst $latency $pin_target $verdict \
                 "worst of $count, [llength $missed] off"]
             if {[llength $missed]} {
-                lappend misses "$clock read_data: [llength $missed] of $count pins off, worst $worst: [miss_text $latency $target]"
+                lappend misses "$clock read_data: [llength $missed] of $count pins off, worst $worst: [miss_text $latency $pin_target]"
             }
         }
     }
@@ -157,6 +171,12 @@ if {$mode eq "func"} {
     }
     puts $table ""
     puts $table "$off of $scheduled scheduled pins more than $schedule_tolerance ns off their targets"
+    puts $table ""
+    puts $table [format "%-9s %-10s %6s %6s %6s %6s" clock group pins 50ps 100ps 150ps]
+    foreach line $within_lines {
+        puts $table $line
+    }
+    puts $table "scheduled pins within 50, 100 and 150 ps of their targets"
 }
 puts $table ""
 puts $table "insertion delay at most $insertion_limit ns, skew among free registers at most $skew_limit ns,\

@@ -7,12 +7,10 @@ foreach mode $::env(HANDOFF_MODES) {
     lappend views slow_$mode fast_$mode
 }
 
-set reasons {
-    free {the reference L, mean latency of the registers outside the schedule, with an insertion of at most 2.7 ns and a skew of at most 0.6 ns}
-    read_data {clocked at L, so that the paths from the SRAM read data keep the full period}
-    sram {clocked ahead of the registers of its clock, so that read data gains the advance and the SRAM input hold of up to 1.07 ns is covered}
-    sram_pin {a clock pin of the group sram, held to the target of its group}
-    read_data_pin {a register of the group read_data, listed where it is the one farthest from the target at a corner}
+source [file join [file dirname [info script]] .. flow schedule.tcl]
+set kinds {
+    sram_pin {a clock pin of the group sram, held to its target}
+    read_data_pin {a register of the group read_data, listed where it is the one farthest from its target at a corner}
 }
 
 # rows of each view; a view older than the layout is stale
@@ -76,8 +74,14 @@ puts $out "# latency: late arrival of the rising clock edge at the pin, derates 
 puts $out "# at the corner; mean, earliest and latest are taken over the pins of the row, in ns"
 puts $out "# verdict: every pin of a scheduled group within 0.15 ns of its target, free registers within the insertion and skew limits"
 puts $out "#"
-foreach {group reason} $reasons {
-    puts $out [format "# %-13s %s" $group $reason]
+puts $out "# targets from the schedule table $::env(SCHEDULE_TABLE), as offsets from L at the slow and fast corners, in ns"
+foreach row [schedule_rows] {
+    lassign $row clock group pin slow fast reason
+    puts $out [format "# %-8s %-10s %-4s %6s %6s  %s" $clock $group $pin $slow $fast $reason]
+}
+puts $out "#"
+foreach {kind text} $kinds {
+    puts $out [format "# %-13s %s" $kind $text]
 }
 puts $out ""
 set format "%-7s %-8s %-13s %-56s %5s %11s %9s %13s %11s %-7s %11s %9s %13s %11s %s"
