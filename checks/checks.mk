@@ -4,6 +4,9 @@ SCAN_NETLIST ?= $(RESULTS_DIR)/placed.v
 FUNCTIONAL_NETLIST ?= $(RESULTS_DIR)/placed_functional.v
 SCAN_CHAIN_LIST ?= $(REPORTS_DIR)/scan_chains.txt
 XCHECK_SEEDS ?= 1 2 3
+# clock periods of the testbench and xcheck_tb runs, which a speed grade sets and the released runs leave
+# empty: +period_ns= sets clk_smp, and +mod_period_ns= sets the clk_mod of xcheck_tb
+BENCH_PLUSARGS ?=
 ROUTING_SETTINGS ?= flow/libraries.tcl
 
 CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -76,11 +79,11 @@ check-reset:
 	@printf '%s\n' $(MODEL_FILES) $(RTL) checks/xcheck_tb.sv > $(CHECKS_DIR)/xcheck_rtl.f
 	@for seed in $(XCHECK_SEEDS); do \
 	    echo "netlist, seed $$seed"; \
-	    $(call SIMULATE,$(CHECKS_DIR)/xcheck_netlist.f,xcheck_tb,$$seed,) > $(CHECKS_DIR)/xcheck_netlist_$$seed.log 2>&1; \
+	    $(call SIMULATE,$(CHECKS_DIR)/xcheck_netlist.f,xcheck_tb,$$seed,$(BENCH_PLUSARGS)) > $(CHECKS_DIR)/xcheck_netlist_$$seed.log 2>&1; \
 	    $(call judge,$(CHECKS_DIR)/xcheck_netlist_$$seed.log,XCHECK PASS); \
 	done
 	@echo "RTL, seed $(firstword $(XCHECK_SEEDS))"; \
-	$(call SIMULATE,$(CHECKS_DIR)/xcheck_rtl.f,xcheck_tb,$(firstword $(XCHECK_SEEDS)),) > $(CHECKS_DIR)/xcheck_rtl.log 2>&1; \
+	$(call SIMULATE,$(CHECKS_DIR)/xcheck_rtl.f,xcheck_tb,$(firstword $(XCHECK_SEEDS)),$(BENCH_PLUSARGS)) > $(CHECKS_DIR)/xcheck_rtl.log 2>&1; \
 	$(call judge,$(CHECKS_DIR)/xcheck_rtl.log,XCHECK PASS)
 
 test-reset-check:
@@ -88,7 +91,7 @@ test-reset-check:
 	@mkdir -p $(CHECKS_DIR)/reset_bad
 	@tclsh tests/cases/xcheck_broken_reset.tcl $(FUNCTIONAL_NETLIST) $(CHECKS_DIR)/reset_bad/placed_functional.v
 	@printf '%s\n' $(MODEL_FILES) $(CHECKS_DIR)/reset_bad/placed_functional.v checks/xcheck_tb.sv > $(CHECKS_DIR)/reset_bad/files.f
-	@$(call SIMULATE,$(CHECKS_DIR)/reset_bad/files.f,xcheck_tb,1,) > $(CHECKS_DIR)/reset_bad/check.log 2>&1; \
+	@$(call SIMULATE,$(CHECKS_DIR)/reset_bad/files.f,xcheck_tb,1,$(BENCH_PLUSARGS)) > $(CHECKS_DIR)/reset_bad/check.log 2>&1; \
 	$(call expect_failure,tests/cases/xcheck_broken_reset.expected,$(CHECKS_DIR)/reset_bad/check.log)
 
 # scan shift through every chain of the stitched netlist, with the lengths of the chain list
@@ -143,7 +146,7 @@ BENCH_FILES := model/cfr_model.sv tb/chabazite_tb.sv
 
 # a bench run that passes only with exit code 0, BENCH PASS and no BENCH FAIL: file list, log, seed, plusargs
 define bench_run
-$(call SIMULATE,$(1),chabazite_tb,$(3),+seed=$(3) +sync_slack=1 $(4)) > $(2) 2>&1 \
+$(call SIMULATE,$(1),chabazite_tb,$(3),+seed=$(3) +sync_slack=1 $(4) $(BENCH_PLUSARGS)) > $(2) 2>&1 \
     && grep -q '^BENCH PASS' $(2) && ! grep -q '^BENCH FAIL' $(2)
 endef
 
@@ -174,6 +177,82 @@ test-uncertainty-check:
 	@printf '%s\n' +define+CFR_SYNC_UNCERTAINTY $(MODEL_FILES) $(RTL) $(BENCH_FILES) > $(CHECKS_DIR)/uncertainty_bad/files.f
 	@$(call bench_run,$(CHECKS_DIR)/uncertainty_bad/files.f,$(CHECKS_DIR)/uncertainty_bad/check.log,1,+test=reset_sweep_config +ring_reset_ns=25); \
 	$(call expect_failure,tests/cases/uncertainty_short_reset.expected,$(CHECKS_DIR)/uncertainty_bad/check.log)
+
+# reset-length margins: each reset in turn at every length of its ladder, the other two at their specified
+# minimum, in the reset sweep runs with the synchronizer model, at every seed
+RESET_MARGIN_SEEDS ?= 1 2 3 4
+RESET_MARGIN_STEP ?= 5
+RESET_MARGIN_LADDERS ?= ring:20:60 smp:20:60 mod:5:30
+
+# a sweep: folder, ladders (reset:shortest:longest in ns), defines
+# A length fails where any of its runs fails. The table gives the longest failing and the shortest passing
+# length, and the length from which every longer one passes. The sweep fails where a ladder has no failing
+# length or ends on one, since it then holds no margin.
+define reset_margin_sweep
+( mkdir -p $(1); \
+printf '%s\n' $(3) $(MODEL_FILES) $(RTL) $(BENCH_FILES) > $(1)/files.f; \
+start=$$(date +%s); problems=; \
+{ echo "reset margins, seeds $(RESET_MARGIN_SEEDS), bench plusargs: $(or $(BENCH_PLUSARGS),none)"; \
+  printf '%-12s %-14s %-17s %-18s %s\n' reset ladder "longest failing" "shortest passing" "passes from"; } > $(1)/margins.txt; \
+for ladder in $(2); do \
+    reset=$${ladder%%:*}; range=$${ladder#*:}; low=$${range%%:*}; high=$${range#*:}; \
+    name=rst_$${reset}_n; failing=; passing=; from=; \
+    case $$reset in \
+        mod) runs=reset_sweep_crossing;; \
+        *) runs="reset_sweep_config reset_sweep_crossing";; \
+    esac; \
+    for length in $$(seq $$low $(RESET_MARGIN_STEP) $$high); do \
+        failed=0; total=0; first=; \
+        for seed in $(RESET_MARGIN_SEEDS); do \
+            for run in $$runs; do \
+                log=$(1)/$${name}_$${length}_$${run}_$$seed.log; \
+                total=$$((total + 1)); \
+                $(call bench_run,$(1)/files.f,$$log,$$seed,+test=$$run +$${reset}_reset_ns=$$length) && continue; \
+                grep -q '^BENCH \(PASS\|FAIL\)' $$log || { echo "RESET MARGINS FAIL: no verdict in $$log"; exit 1; }; \
+                failed=$$((failed + 1)); \
+                [ -n "$$first" ] || first="$$run seed $$seed: $$(grep -m 1 '^BENCH FAIL' $$log)"; \
+            done; \
+        done; \
+        if [ $$failed -eq 0 ]; then \
+            echo "$$name $$length ns: all $$total runs pass"; \
+            [ -n "$$passing" ] || passing=$$length; \
+            [ -n "$$from" ] || from=$$length; \
+        else \
+            echo "$$name $$length ns: $$failed of $$total runs fail, first $$first"; \
+            failing=$$length; from=; \
+        fi; \
+    done; \
+    printf '%-12s %-14s %-17s %-18s %s\n' $$name "$$low to $$high ns" "$${failing:-none}" "$${passing:-none}" "$${from:-none}" \
+        >> $(1)/margins.txt; \
+    [ -n "$$failing" ] || problems="$$problems|$$name: no length from $$low to $$high ns fails"; \
+    [ -n "$$from" ] || problems="$$problems|$$name: the longest length of the ladder, $$high ns, fails"; \
+done; \
+echo "reset margins: $$(( $$(date +%s) - start )) s"; \
+cat $(1)/margins.txt; \
+if [ -n "$$problems" ]; then \
+    echo "$${problems#|}" | tr '|' '\n' | sed 's/^/RESET MARGINS FAIL: /'; exit 1; \
+fi; \
+echo "RESET MARGINS PASS: every ladder runs from failing lengths to passing ones" )
+endef
+
+.PHONY: reset-margins test-reset-margins
+reset-margins:
+	$(need_simulator)
+	@mkdir -p $(CHECKS_DIR)
+	@$(call reset_margin_sweep,$(CHECKS_DIR)/reset_margins,$(RESET_MARGIN_LADDERS),+define+CFR_SYNC_UNCERTAINTY) 2>&1 \
+	    | tee $(CHECKS_DIR)/reset_margins.log
+
+# bad inputs: a ladder of rst_ring_n that ends below its margin, and one that reaches it with the
+# synchronizer model left out, where no length fails
+test-reset-margins:
+	$(need_simulator)
+	@mkdir -p $(CHECKS_DIR)/reset_margins_bad
+	@$(call reset_margin_sweep,$(CHECKS_DIR)/reset_margins_bad/below,ring:20:30,+define+CFR_SYNC_UNCERTAINTY) \
+	    > $(CHECKS_DIR)/reset_margins_bad/below.log 2>&1; \
+	$(call expect_failure,tests/cases/reset_margins_below.expected,$(CHECKS_DIR)/reset_margins_bad/below.log)
+	@$(call reset_margin_sweep,$(CHECKS_DIR)/reset_margins_bad/no_model,ring:25:35,) \
+	    > $(CHECKS_DIR)/reset_margins_bad/no_model.log 2>&1; \
+	$(call expect_failure,tests/cases/reset_margins_no_model.expected,$(CHECKS_DIR)/reset_margins_bad/no_model.log)
 
 # the clock report on the final layout with one SRAM clock pin moved two buffers up its tree.
 # The expected line holds that pin's figures on release 1.0's layout.

@@ -2,8 +2,6 @@
 
 module xcheck_tb;
 
-  localparam real SMP_PERIOD = 6.944;
-  localparam real MOD_PERIOD = 6.667;
   localparam real RING_PERIOD = 20.0;
   localparam int CYCLES_AFTER_RESET = 500;
 
@@ -60,6 +58,10 @@ module xcheck_tb;
     .scan_in        (8'd0)
   );
 
+  // clk_smp and clk_mod at the released periods unless a speed grade gives its own
+  real smp_period;
+  real mod_period;
+
   // clocks start at random phases, so that each seed meets the resets at other edges
   // resets are asserted together from the start and released one by one after at least 100 ns
   real smp_start;
@@ -70,8 +72,14 @@ module xcheck_tb;
   bit done = 0;
 
   initial begin
-    smp_start = $urandom_range(6944) / 1000.0;
-    mod_start = $urandom_range(6667) / 1000.0;
+    if (!$value$plusargs("period_ns=%f", smp_period))
+      smp_period = 6.944;
+    if (!$value$plusargs("mod_period_ns=%f", mod_period))
+      mod_period = 6.667;
+    $display("clock periods smp %0.3f mod %0.3f ring %0.3f ns", smp_period, mod_period, RING_PERIOD);
+
+    smp_start = $urandom_range(int'(smp_period * 1000.0)) / 1000.0;
+    mod_start = $urandom_range(int'(mod_period * 1000.0)) / 1000.0;
     ring_start = $urandom_range(20000) / 1000.0;
     for (int i = 0; i < 3; i++)
       release_ns[i] = 100.0 + $urandom_range(200000) / 1000.0;
@@ -81,11 +89,11 @@ module xcheck_tb;
     fork
       begin
         #(smp_start);
-        forever #(SMP_PERIOD / 2) clk_smp = ~clk_smp;
+        forever #(smp_period / 2) clk_smp = ~clk_smp;
       end
       begin
         #(mod_start);
-        forever #(MOD_PERIOD / 2) clk_mod = ~clk_mod;
+        forever #(mod_period / 2) clk_mod = ~clk_mod;
       end
       begin
         #(ring_start);
