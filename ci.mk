@@ -1,28 +1,30 @@
 # continuous integration: the sign-off groups that need only the sources, for
-# release 1.0, the patched copy of its ECO, release 1.3 and the derivative with
-# three generators; then, on release 1.3 and on the derivative, the flow through
-# global placement, equivalence of the netlist, the early sign-off of the placed
-# design and the floorplan check. Releases 1.0, 1.1 and 1.2 are not rebuilt
+# release 1.0, the patched copy of its ECO, release 1.3, the derivative with
+# three generators and the 160 MHz speed grade; then, on release 1.3, on the
+# derivative and on the speed grade, the flow through global placement,
+# equivalence of the netlist, the early sign-off of the placed design and the
+# floorplan check. Releases 1.0, 1.1 and 1.2 are not rebuilt
 # here: their rebuilds are held to the committed checksums by make eco-gds and
 # make g3-gds.
 # Release 1.3 builds exactly the source files of release 1.1's ECO, whose bench,
 # coverage and mutants run in full under ci-signoff-eco, so its own group runs
-# the lock and the design file only.
-CI_SOURCE_STEPS := ci-signoff ci-signoff-eco ci-signoff-g2 ci-signoff-g3
+# the lock and the design file only. The speed grade builds them too, with its
+# bench at 6.25 and 6.0 ns, so its group adds the bench.
+CI_SOURCE_STEPS := ci-signoff ci-signoff-eco ci-signoff-g2 ci-signoff-g3 ci-signoff-s160
 CI_LAYOUT_STEPS := ci-flow ci-equivalence ci-early ci-floorplan
 CI_STEPS := $(CI_SOURCE_STEPS) $(CI_LAYOUT_STEPS)
 CI_LOGS := build/ci
 
-# the source groups run side by side, five threads each, each into its own log that is shown
+# the source groups run side by side, three threads each, each into its own log that is shown
 # when it ends; the patched copies are made first so that the groups do not race to make them
 CI_THREADS := 8
 
 .PHONY: ci $(CI_STEPS)
 
-ci: eco-source g2-source g3-source
+ci: eco-source g2-source g3-source s160-source
 	@mkdir -p $(CI_LOGS); passed=0; failed=0; \
 	for step in $(CI_SOURCE_STEPS); do \
-	    ( $(MAKE) --no-print-directory $$step CI_THREADS=5 > $(CI_LOGS)/$$step.log 2>&1; echo $$? > $(CI_LOGS)/$$step.status ) & \
+	    ( $(MAKE) --no-print-directory $$step CI_THREADS=3 > $(CI_LOGS)/$$step.log 2>&1; echo $$? > $(CI_LOGS)/$$step.status ) & \
 	done; \
 	wait; \
 	for step in $(CI_SOURCE_STEPS); do \
@@ -55,10 +57,13 @@ ci-signoff-g2: g2-source
 ci-signoff-g3: g3-source
 	signoff run signoff/$(DESIGN_NAME)_g3.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-g3 -j $(CI_THREADS)
 
-ci-flow: g2-place g3-place
+ci-signoff-s160: s160-source
+	signoff run signoff/$(DESIGN_NAME)_s160.toml --only lock,design,bench --out build/signoff/ci-s160 -j $(CI_THREADS)
 
-ci-equivalence: g2-equivalence g3-equivalence
+ci-flow: g2-place g3-place s160-place
 
-ci-early: g2-early g3-early
+ci-equivalence: g2-equivalence g3-equivalence s160-equivalence
 
-ci-floorplan: g2-floorplan-checks g3-floorplan-checks
+ci-early: g2-early g3-early s160-early
+
+ci-floorplan: g2-floorplan-checks g3-floorplan-checks s160-floorplan-checks

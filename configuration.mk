@@ -4,7 +4,8 @@
 # $(1) is the name and $(2) the prefix of its variables; the including make file sets $(2)_PATCHES,
 # $(2)_DOC (the suffix of its document folders and picture), $(2)_LAYOUT (what its summaries call
 # the layout) and $(2)_GENERATORS (the pulse generators that its ID register reports), and may set
-# $(2)_RELEASE_MD5 (its release build's checksums)
+# $(2)_RELEASE_MD5 (its release build's checksums) and $(2)_BENCH_PLUSARGS (the clock periods of its
+# own bench runs, which are otherwise the released ones)
 define layout_configuration
 $(2)_DIR := build/$(1)
 $(2)_SRC := $$($(2)_DIR)/src
@@ -24,7 +25,7 @@ $$($(2)_RTL) $$($(2)_BENCH): $$($(2)_SRC)/applied
 # the released targets, made in a make of their own whose results folder and sources are the configuration's
 $(2)_MAKE = $$(MAKE) --no-print-directory RESULTS_DIR=$$($(2)_RESULTS) RTL="$$($(2)_RTL)" LAYOUT_OVERLAY=$(1)/settings.mk \
     CLOCK_VIEWS="$$($(2)_CLOCK_VIEWS)"
-$(2)_TARGETS := synth floorplan place cts route eco final equivalence clock-report hold-area utilization layout-picture
+$(2)_TARGETS := synth floorplan place cts route eco final equivalence clock-report schedule-paths hold-area utilization layout-picture
 .PHONY: $$(addprefix $(1)-,$$($(2)_TARGETS))
 $$(addprefix $(1)-,$$($(2)_TARGETS)): $(1)-%: $$($(2)_SRC)/applied
 	$$($(2)_MAKE) $$*
@@ -55,24 +56,37 @@ $(1)-early: $$($(2)_SRC)/applied
 	$$($(2)_MAKE) $$($(2)_RESULTS)/placed.def
 	signoff run signoff/$$(DESIGN_NAME)_$(1).toml --early $$($(2)_RESULTS)/placed.def --out build/signoff/$(1)-early -j $$(NUM_CORES)
 
-# the own checks on the configuration's netlists and sources
-$(2)_CHECK_VARIABLES := CHECKS_DIR=$$($(2)_DIR)/checks BENCH_FILES="model/cfr_model.sv $$($(2)_BENCH)"
+# the own checks on the configuration's netlists and sources, at its clocks where $(2)_BENCH_PLUSARGS gives them
+$(2)_CHECK_VARIABLES := CHECKS_DIR=$$($(2)_DIR)/checks BENCH_FILES="model/cfr_model.sv $$($(2)_BENCH)" \
+    BENCH_PLUSARGS="$$($(2)_BENCH_PLUSARGS)"
 $(1)-floorplan-checks: $$($(2)_SRC)/applied
 	$$($(2)_MAKE) $$($(2)_CHECK_VARIABLES) check-floorplan test-floorplan-check
 
 # the own checks on the final netlist, then the long run that drives the status counters to
-# saturation, with its bad inputs
+# saturation, with its bad inputs, unless the configuration sets $(2)_SATURATION to 0 and says in
+# $(2)_SATURATION_NOTE which run of the same sources stands for it. The saturation bench has clk_smp
+# and clk_mod written in at 6.944 and 6.667 ns, so it is a 144 MHz run at every speed grade.
 $(1)-checks: $$($(2)_SRC)/applied
 	status=0; \
 	$$($(2)_MAKE) -k $$($(2)_CHECK_VARIABLES) SCAN_NETLIST=$$($(2)_RESULTS)/final.v FUNCTIONAL_NETLIST=$$($(2)_RESULTS)/final.v \
 	    RESET_NETLIST=$$($(2)_RESULTS)/final.v CHECK_DEF=$$($(2)_RESULTS)/final.def \
 	    check-floorplan check-reset check-scan check-scan-reset check-uncertainty test-floorplan-routed-check \
 	    test-scan-reset-check || status=1; \
-	$$(MAKE) --no-print-directory -k $(1)-saturation $(1)-test-saturation-check || status=1; \
+	$$(if $$(filter 0,$$($(2)_SATURATION)),echo "$(1)-checks: $$($(2)_SATURATION_NOTE)";, \
+	$$(MAKE) --no-print-directory -k $(1)-saturation $(1)-test-saturation-check || status=1;) \
 	exit $$$$status
 
 $$(eval $$(call saturation_run,$(1),$$($(2)_SRC),$$($(2)_DIR)/saturation,$$($(2)_GENERATORS)))
 $$(eval $$(call saturation_bad_inputs,$(1)-test-saturation-check,$$($(2)_SRC),$$($(2)_DIR)/saturation_bad,$$($(2)_GENERATORS)))
+
+# the bench under synchronizer uncertainty with its bad input, and the reset-length margins, on the
+# configuration's sources alone
+.PHONY: $(1)-uncertainty $(1)-reset-margins
+$(1)-uncertainty: $$($(2)_SRC)/applied
+	$$($(2)_MAKE) -k $$($(2)_CHECK_VARIABLES) check-uncertainty test-uncertainty-check
+
+$(1)-reset-margins: $$($(2)_SRC)/applied
+	$$($(2)_MAKE) -k $$($(2)_CHECK_VARIABLES) reset-margins test-reset-margins
 
 # the sign-off, as make signoff does it for release 1.0
 $(1)-signoff: $$($(2)_SRC)/applied
@@ -91,6 +105,16 @@ $(1)-doc-excerpts:
 $(2)_HANDOFF_DIR := $$($(2)_DIR)/handoff
 $(2)_SIGNOFF_REPORTS ?= $$(wildcard $$($(2)_SIGNOFF_DIR)/report.json)
 $$(eval $$(call handoff_rules,$(1)-,$$($(2)_HANDOFF_DIR),$$($(2)_RESULTS),$$($(2)_RESULTS)/logs,func shift capture,doc/handoff-$$($(2)_DOC),$$($(2)_SIGNOFF_REPORTS),$$($(2)_LAYOUT),signoff/power_$(1).toml,$$($(2)_RESULTS)/reports/scan_chains.txt))
+
+# the hand-off runs in this make, which reads the released settings, so a configuration with functional
+# constraints or a schedule table of its own names them here too; the hand-off's timing table sets its
+# slacks beside sign-off's on the same layout, where a wrong file shows
+ifneq ($$($(2)_SDC_FILE),)
+$$($(2)_HANDOFF_DIR)/%: export SDC_FILE := $$($(2)_SDC_FILE)
+endif
+ifneq ($$($(2)_SCHEDULE_TABLE),)
+$(1)-handoff-schedule: export SCHEDULE_TABLE := $$($(2)_SCHEDULE_TABLE)
+endif
 
 # the picture of the layout that its run record shows
 .PHONY: $(1)-doc-picture
@@ -125,3 +149,22 @@ CORRELATION_VARIANTS := nominal corner
 export SIGNOFF_CORNERS := slow slow_1p08V_125C fast fast_1p32V_m40C
 export CORRELATION_ENDS := 20
 export CORRELATION_PATHS := 5
+
+# every pin of a configuration's abstract (name, layer, rectangles) against release 1.1's, whose layout is
+# first held to its checksums; the abstract check fails where a pin differs, and its bad input is release
+# 1.1's abstract with one pin moved by a track
+RELEASE_1.1_ABSTRACT = $(ECO_HANDOFF_DIR)/chabazite.lef
+define release_1.1_pins
+.PHONY: $(1)-compare-pins $(1)-test-pin-comparison
+$(1)-check-abstract: $(1)-compare-pins $(1)-test-pin-comparison
+$(1)-compare-pins: $$($(2)_HANDOFF_DIR)/chabazite.lef $$(ECO_RESULTS)/release_1.1.ok $$(RELEASE_1.1_ABSTRACT) scripts/compare_pins.tcl
+	@mkdir -p $$($(2)_HANDOFF_DIR)/reports
+	@tclsh scripts/compare_pins.tcl $$< $$(RELEASE_1.1_ABSTRACT) > $$($(2)_HANDOFF_DIR)/reports/compare_pins.log 2>&1; \
+	$$(call judge,$$($(2)_HANDOFF_DIR)/reports/compare_pins.log,PIN COMPARISON PASS)
+
+$(1)-test-pin-comparison: $$(RELEASE_1.1_ABSTRACT) scripts/compare_pins.tcl
+	@mkdir -p $$($(2)_HANDOFF_DIR)/reports/pins_bad
+	@tclsh tests/cases/pins_one_moved.tcl $$< $$($(2)_HANDOFF_DIR)/reports/pins_bad/chabazite.lef
+	@tclsh scripts/compare_pins.tcl $$($(2)_HANDOFF_DIR)/reports/pins_bad/chabazite.lef $$< > $$($(2)_HANDOFF_DIR)/reports/pins_bad/check.log 2>&1; \
+	$$(call expect_failure,tests/cases/pins_one_moved.expected,$$($(2)_HANDOFF_DIR)/reports/pins_bad/check.log)
+endef

@@ -19,22 +19,8 @@ g2-floorplan-table: $(ECO_RESULTS)/release_1.1.ok scripts/floorplan_table.tcl
 	$(call own_check,DEF=$(ECO_RESULTS)/final.def SRAM_LEF=$(SRAM_LEF) TABLE=g2/floorplan_1.1.txt TABLE_TARGET=$@ \
 	    SOURCE_NAME="release 1.1's final DEF (md5 $$(md5sum < $(ECO_RESULTS)/final.def | cut -c1-8))",scripts/floorplan_table.tcl,floorplan_table)
 
-# every pin of the abstract (name, layer, rectangles) against release 1.1's, whose layout is first held to
-# its checksums; the abstract check fails where a pin differs
-.PHONY: g2-compare-pins g2-test-pin-comparison
-g2-check-abstract: g2-compare-pins g2-test-pin-comparison
-RELEASE_1.1_ABSTRACT := $(ECO_HANDOFF_DIR)/chabazite.lef
-g2-compare-pins: $(G2_HANDOFF_DIR)/chabazite.lef $(ECO_RESULTS)/release_1.1.ok $(RELEASE_1.1_ABSTRACT) scripts/compare_pins.tcl
-	@mkdir -p $(G2_HANDOFF_DIR)/reports
-	@tclsh scripts/compare_pins.tcl $< $(RELEASE_1.1_ABSTRACT) > $(G2_HANDOFF_DIR)/reports/compare_pins.log 2>&1; \
-	$(call judge,$(G2_HANDOFF_DIR)/reports/compare_pins.log,PIN COMPARISON PASS)
-
-# the bad input: release 1.1's abstract with one pin moved by a track
-g2-test-pin-comparison: $(RELEASE_1.1_ABSTRACT) scripts/compare_pins.tcl
-	@mkdir -p $(G2_HANDOFF_DIR)/reports/pins_bad
-	@tclsh tests/cases/pins_one_moved.tcl $< $(G2_HANDOFF_DIR)/reports/pins_bad/chabazite.lef
-	@tclsh scripts/compare_pins.tcl $(G2_HANDOFF_DIR)/reports/pins_bad/chabazite.lef $< > $(G2_HANDOFF_DIR)/reports/pins_bad/check.log 2>&1; \
-	$(call expect_failure,tests/cases/pins_one_moved.expected,$(G2_HANDOFF_DIR)/reports/pins_bad/check.log)
+# every pin of the abstract against release 1.1's, with its bad input
+$(eval $(call release_1.1_pins,g2,G2))
 
 # the small picture of the release 1.3 layout at the head of the README, 480 pixels wide
 .PHONY: g2-readme-picture

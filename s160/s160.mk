@@ -4,4 +4,15 @@ S160_PATCHES := eco/rtl.patch eco/tb.patch s160/tb.patch
 S160_DOC := 1.4
 S160_LAYOUT := layout of release 1.4
 S160_GENERATORS := 2
+S160_BENCH_PLUSARGS := +period_ns=6.25 +mod_period_ns=6.0
+# the counter saturation run is a run of the sources at 144 MHz, and the speed grade's sources are
+# release 1.3's, so it is not repeated here
+S160_SATURATION := 0
+S160_SATURATION_NOTE := no saturation run at 160 MHz; make g2-saturation runs the same sources at 144 MHz
+# the constraints and schedule of s160/settings.mk, for the hand-off
+S160_SDC_FILE := constraints/chabazite_s160_func.sdc
+S160_SCHEDULE_TABLE := s160/schedule.txt
 $(eval $(call layout_configuration,s160,S160))
+
+# macros and pins of release 1.3, which are release 1.1's
+$(eval $(call release_1.1_pins,s160,S160))
