@@ -7,7 +7,9 @@ plan and the specification followed, and a third review took the plan's
 section on the derivative with three generators, its order of work and its
 locked limits (rows R26 to R30). A fourth review took the derivative's
 first full pass and its closure (rows R31 to R35), and a fifth the plan to
-lay release 1.1's sources out again as release 1.3 (rows R36 to R38). Each
+lay release 1.1's sources out again as release 1.3 (rows R36 to R38). A
+sixth review took the plan of the 160 MHz speed grade, release 1.4 (rows
+R39 to R41). Each
 row is a failing case that was shown,
 its severity, the fix now in the specification or the reason for none, and
 the testbench run or layout run that covers it. Runs of the testbench are
@@ -388,3 +390,54 @@ named by their ``+test`` argument.
        build of ad438ea are in ``eco/release_1.2.md5``, checked by ``make
        g3-gds`` and ``make g3-signoff`` before any shared script changed.
      - ``make g3-gds`` after every shared change (``runs/`` release 1.3)
+   * - R39
+     - The functional constraints write their crossing and reset-input
+       bounds as numbers (6.667 ns between ``clk_mod`` and ``clk_smp`` and
+       for ``rst_mod_n`` and ``rst_smp_n``, 6.944 ns between ``clk_ring``
+       and ``clk_smp`` and for ``rst_ring_n``), so a speed grade with only
+       its clocks changed signs off with a Gray pointer that changes every
+       6.0 ns bounded at 6.667 ns.
+     - serious
+     - The released constraints take the three periods as variables whose
+       defaults are the released values, and derive every bound from them:
+       the faster period of each pair, and for ``rst_smp_n`` the fastest of
+       the three. The speed grade's constraints set 6.25, 6.0 and 20 ns and
+       read the released file, which gives 6.0 and 6.25 ns. Releases 1.0 to
+       1.3 rebuild to their checksums.
+     - sign-off of ``chabazite_s160`` (its limits allow no maximum delay
+       over 6.25 ns); ``make eco-gds``, ``make g3-gds`` and ``make g2-gds``;
+       integration notes, release 1.4
+   * - R40
+     - The own bench runs start the bench without ``+period_ns``, so with
+       the speed grade's ``clk_mod`` of 6.0 ns ``clk_smp`` falls back to
+       6.944 ns; ``clk_ring``, reset pulses and windows are in nanoseconds,
+       so the tests do not see the same cycles at both speeds, and the reset
+       margins and the reload window rest on runs at 144 MHz.
+     - serious
+     - Every own bench run of the speed grade passes ``+period_ns=6.25``
+       with ``clk_mod`` at 6.0 ns. The synchronizer-uncertainty sweep and
+       the reset-length margins are run at 160 MHz and recorded beside the
+       144 MHz figures, and the specification gives its nanosecond windows
+       for both speeds. The saturation run stays a 144 MHz run of the same
+       sources (``make g2-saturation``).
+     - ``make s160-checks`` (the sweep at 160 MHz and its too-short
+       ``rst_ring_n`` failing); reset-length margins of release 1.4
+       (``runs/``)
+   * - R41
+     - One SRAM advance of 0.8 ns aimed at slow only, and a clock report
+       that writes in 0.8 ns at slow and 0.4 ns at fast for the groups
+       ``read_data`` and ``sram``, so a schedule for 6.25 ns cannot be
+       derived without moving release 1.3's layout, and the trees below the
+       channel roots meet their targets by chance.
+     - serious
+     - A schedule table per configuration gives each group or pin a target
+       at each corner and its reason, and the tree step, the aim on the
+       global routes, the clock report and the hand-off's schedule read it.
+       The released configurations read a table of 0.8 and 0.4 ns and
+       rebuild to their checksums. The speed grade's advance was derived
+       from its first placement's SRAM paths (0.8 ns at slow, 0.35 ns at
+       fast), no group was added, and its channel roots are aimed at their
+       registers' targets.
+     - clock report of ``chabazite_s160`` (pins within 50, 100 and 150 ps
+       by group and corner); ``make s160-schedule-paths``; ``make eco-gds``,
+       ``make g3-gds`` and ``make g2-gds``

@@ -679,3 +679,99 @@ The chip grid is expected at the same pitch and offsets as for release 1.1.
 ``signoff/power_g2.toml``, which sign-off and the table below use.
 
 .. include:: handoff-1.3/ir_drop.rst
+
+Release 1.4: the 160 MHz speed grade
+------------------------------------
+
+Release 1.4, judged by sign-off as ``chabazite_s160``, is release 1.3's
+design closed at faster clocks, for a transmitter whose DAC converts
+640 Msps behind the same 4x interpolator. Its sources are release 1.3's,
+so the ``ID`` register, the register map, the ports, the modes, the scan
+ports and the function are unchanged cycle for cycle. It drops into a chip
+floorplanned for release 1.3: the outline, the keep-out, the seven SRAMs and
+every pin are where release 1.1 has them, and ``make s160-handoff`` compares
+every pin of its abstract with release 1.1's. Every figure below comes from
+a table that ``make s160-handoff`` writes into ``doc/handoff-1.4`` from the
+final layout of release 1.4.
+
+What differs from release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.3
+     - release 1.4
+   * - ``clk_smp``
+     - 6.944 ns (144 MHz)
+     - 6.25 ns (160 MHz)
+   * - ``clk_mod``
+     - 6.667 ns (150 MHz)
+     - 6.0 ns (166.67 MHz), the same 25:24 ratio to ``clk_smp``
+   * - ``clk_ring`` and ``scan_clk``
+     - 20 ns and 40 ns
+     - unchanged
+   * - crossings between ``clk_mod`` and ``clk_smp``, ``rst_mod_n`` and
+       ``rst_smp_n``
+     - maximum delay 6.667 ns
+     - maximum delay 6.0 ns
+   * - crossings between ``clk_ring`` and ``clk_smp``, ``rst_ring_n``
+     - maximum delay 6.944 ns
+     - maximum delay 6.25 ns
+   * - group delay, buffer read to output
+     - 91 ``clk_smp`` cycles, 631.9 ns
+     - 91 ``clk_smp`` cycles, 568.75 ns
+   * - SRAM clock pins ahead of the registers of their clock
+     - 0.8 ns at slow, 0.4 ns at fast
+     - 0.8 ns at slow, 0.35 ns at fast
+   * - port budgets
+     - as in the table of the constraints above, in nanoseconds
+     - unchanged in nanoseconds, so the chip's side of each budget shrinks
+       with the period
+
+The constraints of release 1.4 are ``constraints/chabazite_s160_func.sdc``,
+which sets the periods and reads the released functional constraints, and
+the hand-off's self-contained SDC of each mode. The shift and capture modes
+are those of release 1.3.
+
+What the chip must supply
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``clk_smp`` at 160 MHz and ``clk_mod`` at 166.67 MHz, each with the
+  uncertainty allowed for above, and ``clk_ring`` at 50 MHz as before.
+- Reset pulses of the lengths that the specification gives for the
+  160 MHz grade.
+- The chip grid at the pitch and offsets of the releases: ``make
+  s160-power-sources`` writes its landing points into
+  ``signoff/power_s160.toml``, which sign-off and the table below use.
+- New views throughout, as for release 1.3: GDS, netlist, SPEF per corner,
+  SDC per mode, Liberty per mode and corner, the skew schedule and the scan
+  chains, whose members and lengths differ from release 1.3's. The LEF
+  holds only pins, straps and obstructions, and equals release 1.1's pins.
+
+Release 1.4 views and timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hand-off netlist, parasitics and constraints, timed alone, give the
+worst slacks below, beside those of sign-off on the same layout.
+
+.. include:: handoff-1.4/timing.rst
+
+The schedule targets come from ``s160/schedule.txt``, whose rows and
+reasons head ``build/s160/handoff/chabazite_schedule.txt``. The group means
+are the following.
+
+.. include:: handoff-1.4/schedule.rst
+
+Release 1.4 scan chains
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. include:: handoff-1.4/scan_chains.rst
+
+Release 1.4 power
+~~~~~~~~~~~~~~~~~
+
+The drop is computed at the 160 MHz clocks of the functional constraints.
+
+.. include:: handoff-1.4/ir_drop.rst

@@ -22,12 +22,12 @@ Every input and output port is registered right behind the pin.
      - in
      - 1
      -
-     - sample clock, 144 MHz
+     - sample clock, 144 MHz (160 MHz in release 1.4)
    * - ``clk_mod``
      - in
      - 1
      -
-     - modulator clock, 150 MHz
+     - modulator clock, 150 MHz (166.67 MHz in release 1.4)
    * - ``clk_ring``
      - in
      - 1
@@ -352,7 +352,8 @@ A ``SWAP`` while a swap is armed arms nothing more. The armed state lives on
 the ``clk_smp`` side and crosses to the node through a synchronizer, so a
 ``SWAP`` whose data word reaches the node before the ``clk_smp`` edge at
 which the armed swap takes effect arms nothing, one that reaches it 3
-``clk_smp`` and 3 ``clk_ring`` cycles (80.8 ns) or more after that edge
+``clk_smp`` and 3 ``clk_ring`` cycles (80.8 ns at 144 MHz, 78.75 ns at
+160 MHz) or more after that edge
 arms a new swap, and either outcome can occur in between. A swap armed
 before ``rst_smp_n`` is restored by the reload, so a ``SWAP`` written
 during that reset arms nothing more either.

@@ -4,8 +4,9 @@ Chabazite-CFR specification
 Chabazite-CFR is the burst combiner and crest-factor reduction block of a
 four-carrier VSAT transmitter. It sums four carriers, already shaped and
 shifted to their offsets by the modulator cluster, into one composite stream
-of one complex sample per ``clk_smp`` cycle (144 MHz), and cuts the peaks of
-that stream by peak cancellation. It is one flat block on IHP SG13G2 with
+of one complex sample per ``clk_smp`` cycle (144 MHz, or 160 MHz in the
+speed grade of release 1.4), and cuts the peaks of that stream by peak
+cancellation. It is one flat block on IHP SG13G2 with
 ``GENERATORS`` cancellation pulse generators (2 to 4) and 5 + ``GENERATORS``
 256x32 two-port SRAMs. The block is built with two generators, which come
 nearest the planned size of 33,000 cells: 37,800 cells against 42,100 with
@@ -215,8 +216,9 @@ follows the synchronized write pointer one entry per ``clk_smp`` cycle, so
 emptying a full buffer takes up to 256 cycles. A carrier enabled again
 before its buffer is empty keeps the remaining entries, and they count
 toward ``START_LEVEL``, so a carrier must stay disabled for at least 2 us
-before it is enabled again. The sample read in the cycle of the transfer
-that clears the bit is the last that contributes. An enabled carrier
+before it is enabled again (256 cycles are 1.78 us at 144 MHz and 1.6 us at
+160 MHz). The sample read in the cycle of the transfer that clears the bit
+is the last that contributes. An enabled carrier
 contributes zero, with no underrun counted, until the read side sees at
 least ``START_LEVEL`` entries in its buffer (a ``START_LEVEL`` of 0 counts
 as 1). From the next read it has joined: every ``clk_smp`` cycle one entry is
@@ -236,7 +238,7 @@ Latency
 Latency is counted in ``clk_smp`` cycles from the edge that reads a sample
 out of its carrier buffer (edge 0) to the edge that registers it in
 ``out_data``. It is 91 cycles for every sample, every carrier and every
-carrier set.
+carrier set, which is 631.9 ns at 144 MHz and 568.75 ns at 160 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -307,30 +309,34 @@ run while a reset is asserted. In scan mode the synchronizers are bypassed
    * - reset
      - domains
      - what it clears
+     - three periods of its slowest clock
      - minimum length
    * - ``rst_mod_n``
      - clk_mod, clk_smp
      - the write side of all four buffers and, through the clk_smp
        synchronizer, their read side; the carriers leave the composite and
        join again at ``START_LEVEL``
+     - clk_smp: 20.8 ns at 144 MHz, 18.75 ns at 160 MHz
      - 30 ns
    * - ``rst_smp_n``
      - clk_smp, clk_mod, clk_ring
      - all clk_smp logic and, through synchronizers, the write side of the
        buffers; the ring node then sends a full reload
+     - clk_ring: 60 ns
      - 100 ns
    * - ``rst_ring_n``
      - clk_ring, clk_smp
      - the ring node and its register file; in clk_smp only the transfer
        detectors, which are held so that no load starts
+     - clk_ring: 60 ns
      - 100 ns
 
-The lengths cover two edges of the slowest clock that the reset enters plus
-one edge for a metastable first stage: 3 x 6.944 ns, rounded up, for
-``rst_mod_n``. For the two others 3 x 20 ns is not enough, because the
-cleared transfer request of the ring node must reach the ``clk_smp``
-detector while that detector is still held, so they are given five
-``clk_ring`` periods.
+The minimum lengths are the same in both speed grades. They cover two edges
+of the slowest clock that the reset enters plus one edge for a metastable
+first stage, rounded up, which gives 30 ns for ``rst_mod_n``. For the two
+others three ``clk_ring`` periods are not enough, because the cleared
+transfer request of the ring node must reach the ``clk_smp`` detector while
+that detector is still held, so they are given five ``clk_ring`` periods.
 
 Each carrier buffer is one reset unit: ``car<k>_ready`` is low, and the
 carrier counts as not joined, until both of its sides are out of reset.
@@ -353,8 +359,9 @@ counts a fall of that state only if its own synchronized ``rst_smp_n`` is
 still released one ``clk_ring`` cycle later, because the reset clears the
 armed state as well. A reset asserted before the sample with the start
 flag is read leaves the swap armed for the reload. A reset
-asserted three ``clk_smp`` periods plus two ``clk_ring`` periods (61 ns)
-or more after that read edge brings back the new copy with no swap armed.
+asserted three ``clk_smp`` periods plus two ``clk_ring`` periods (61 ns at
+144 MHz, 58.75 ns at 160 MHz) or more after that read edge brings back the
+new copy with no swap armed.
 In between, either outcome can occur.
 
 ``rst_ring_n`` alone clears the ring node and the register file to their
@@ -372,28 +379,37 @@ transfer between them, carries the register file's reset values.
 Clocks
 ------
 
+The block is built in two speed grades with the same function cycle for
+cycle. Releases 1.0 to 1.3 run ``clk_smp`` at 144 MHz behind a DAC at
+576 Msps. Release 1.4 is release 1.3 at 160 MHz, for a DAC at 640 Msps
+behind the same 4x interpolator, and its modulator clock keeps the ratio of
+25:24 to ``clk_smp``. ``clk_ring`` and ``scan_clk`` are the same in both
+grades, so a window that is set by both ``clk_smp`` and ``clk_ring`` is not
+a fixed number of cycles of either. Such windows are given here for both
+grades.
+
 .. list-table::
    :header-rows: 1
 
    * - clock
-     - frequency
-     - period
+     - 144 MHz grade
+     - 160 MHz grade
      - source
    * - ``clk_smp``
-     - 144 MHz
-     - 6.944 ns
+     - 144 MHz, 6.944 ns
+     - 160 MHz, 6.25 ns
      - chip clock generator, DAC clock divided by four
    * - ``clk_mod``
-     - 150 MHz
-     - 6.667 ns
+     - 150 MHz, 6.667 ns
+     - 166.67 MHz, 6.0 ns
      - modulator PLL, asynchronous
    * - ``clk_ring``
-     - 50 MHz
-     - 20 ns
+     - 50 MHz, 20 ns
+     - 50 MHz, 20 ns
      - asynchronous to both
    * - ``scan_clk``
-     - 25 MHz
-     - 40 ns
+     - 25 MHz, 40 ns
+     - 25 MHz, 40 ns
      - replaces all three in scan shift
 
 Each functional clock enters through ``cfr_clock_mux``, which selects
@@ -434,18 +450,22 @@ swap from an older one.
 
 The SDC bounds every crossing by ``set_max_delay -ignore_clock_latency``
 of the faster period of the two clocks with ``set_false_path -hold``,
-rather than by clock groups.
+rather than by clock groups. The bound is 6.667 ns between ``clk_mod`` and
+``clk_smp`` and 6.944 ns between ``clk_ring`` and ``clk_smp`` at 144 MHz,
+and 6.0 ns and 6.25 ns at 160 MHz.
 
 Skew schedule
 -------------
 
 The table read path (tap address register, SRAM clock to DOUT, read-data
-register) leaves about 1 ns for wire and logic at the slow corner, and the
+register) leaves about 1 ns for wire and logic at the slow corner at
+144 MHz, and about 0.3 ns at 160 MHz, whose period is 0.69 ns shorter. The
 SRAM input hold of up to 1.07 ns at the slow corner exceeds the 0.42 ns
 clock-to-Q of a scan flip-flop. The clock pins of every SRAM port are
 therefore clocked early. Targets are relative to L, the mean insertion
 delay of the registers of the same clock that are outside the schedule, at
-each corner.
+each corner. The targets below are those of the 144 MHz grade; the 160 MHz
+grade's follow them.
 
 .. list-table::
    :header-rows: 1
@@ -469,7 +489,16 @@ each corner.
      - their fan-out paths keep the full period
 
 The advance is built from tree cells whose delay at the fast corner is
-about half that at the slow corner, hence the second target. Each target
+about half that at the slow corner, hence the second target.
+
+In the 160 MHz grade the SRAM clock pins keep L - 0.8 ns at the slow
+corner, and L - 0.35 ns at the fast corner, where its trees give 0.43 of the
+slow advance. Its read data then had 0.58 ns or more on the first layout,
+and a wider advance would need the register trees delayed, since the SRAM
+branches reach their pins about 0.8 ns ahead of L at the earliest. The
+read-data registers stay at L. The targets of each configuration, with their
+reasons, are in its schedule table (``flow/schedule.txt`` for releases 1.0
+to 1.3, ``s160/schedule.txt`` for release 1.4). Each target
 must hold within 150 ps at its own corner, insertion delay must stay at
 most 2.7 ns on every clock, and skew at most 0.6 ns among registers outside
 the schedule. The three trees are built to a common insertion delay, so

@@ -1,0 +1,96 @@
+Commands
+========
+
+Every result is rebuilt from the committed files by ``make``, and
+``build/`` starts empty. The speed grade and release 1.3 are built by the
+same rules (``configuration.mk``), so each ``g2-*`` target below has an
+``s160-*`` twin and the other way round.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - result
+   * - ``make ci``
+     - the test command: sign-off groups lock, design, bench, coverage and
+       mutants on the sources of release 1.0, of release 1.1 and of the
+       derivative, and lock and design on release 1.3, whose source files
+       are release 1.1's; then on release 1.3 and on the derivative the
+       flow through global placement, equivalence of the placed netlist
+       with the RTL, the early sign-off of the placed design and the
+       floorplan check with its bad-input case; 8 steps passed in 555 s on a
+       clean checkout of ef8a4e8 with an empty ``HOME``
+   * - ``make place``
+     - synthesis to global placement with scan chains
+   * - ``make checks``
+     - the floorplan check, the four-state reset check, the scan shift
+       simulation and the bench runs with synchronizer uncertainty
+       (``check-uncertainty``). The floorplan check reads ``CHECK_DEF``,
+       the placed DEF unless a routed one is given, and follows chain links
+       through hold delay cells. ``make test-floorplan-routed-check`` runs
+       it on a final DEF with two such links broken
+   * - ``make check-scan-reset``
+     - each reset input asserted in scan mode on a routed netlist
+       (``RESET_NETLIST``, chains from ``RESET_CHAIN_LIST``), which must clear
+       the registers that it clears in functional mode. Release 1.0 fails it
+       and release 1.1 must pass. ``make test-scan-reset-check`` runs it on a
+       release 1.1 netlist with one bypass left out
+   * - ``make signoff``
+     - every level from a clean checkout to GDS, the sign-off command and the
+       own scripts and checks (``SIGNOFF_ARGS=--record`` renews
+       ``runs/signoff.csv``)
+   * - ``make eco-gds``, ``make signoff-eco``, ``make eco-handoff``
+     - release 1.1: the ECO's layout from the routed database of release
+       1.0, held with release 1.0's layout to their checksums, its sign-off with the own scripts in three modes and the checks,
+       and its hand-off views in ``build/eco/handoff``
+   * - ``make g2-gds``, ``make g2-signoff``, ``make g2-handoff``
+     - release 1.3: its patched sources (``g2-source``), its layout to GDS in
+       ``build/g2/flow`` with macros and pins from ``g2/floorplan_1.1.txt``
+       (written by ``make g2-floorplan-table`` from release 1.1's layout),
+       its sign-off with the own scripts in three modes and the checks, and
+       its hand-off in ``build/g2/handoff``, which compares every pin with
+       release 1.1's abstract (``make g2-test-pin-comparison`` shows a moved
+       pin failing). ``make g2-correlation``, ``make g2-doc-excerpts``,
+       ``make g2-doc-picture`` and ``make g2-readme-picture`` work as for
+       the derivative
+   * - ``make g2-saturation``, ``make g3-saturation``
+     - the long run of ``tb/saturation_tb.sv`` that drives
+       ``PEAKS_CANCELLED``, ``PEAKS_DROPPED`` and ``WRITES_DROPPED`` to
+       0xFFFF and holds them there, on the sources of release 1.3 and of
+       the derivative; ``make g2-test-saturation-check`` and ``make
+       g3-test-saturation-check`` make each counter wrap and must see the
+       run fail. All four are part of ``make g2-checks`` and ``make
+       g3-checks``, not of ``make checks`` or CI
+   * - ``make g3-gds``, ``make g3-signoff``
+     - the derivative: its patched sources (``g3-source``), its layout to GDS
+       in ``build/g3/flow``, held to release 1.2's checksums, and its
+       sign-off with the own scripts in three modes and the checks. ``make
+       g3-test-bench`` runs its testbench on bad inputs, ``make
+       g3-doc-excerpts`` and ``make g3-doc-picture`` write
+       ``doc/signoff-g3`` and ``doc/layout-g3.png``, and ``make
+       g3-correlation`` times the derivative's databases beside sign-off's
+       parasitics of the same layout (``runs/derivative-correlation.rst``)
+   * - ``make handoff``
+     - the hand-off views in ``build/handoff`` (GDS, LEF, netlist, SPEF per
+       corner, SDC per mode, Liberty per mode and corner, skew schedule),
+       their timing read-back and the abstract check
+   * - ``make doc-excerpts``, ``make doc-picture``
+     - the excerpts in ``doc/signoff`` and the layout picture, from the last
+       ``make signoff``
+   * - ``make s160-gds``, ``make s160-signoff``, ``make s160-handoff``
+     - release 1.4, the 160 MHz speed grade: its patched sources
+       (``s160-source``, release 1.3's with ``s160/tb.patch``), its layout to
+       GDS in ``build/s160/flow``, held to ``eco/release_1.4.md5``, its
+       sign-off with the own scripts in three modes and the checks, and its
+       hand-off in ``build/s160/handoff``, which compares every pin with
+       release 1.1's abstract (``make s160-test-pin-comparison`` shows a
+       moved pin failing)
+   * - ``make s160-schedule-paths``
+     - the worst setup slack out of and into each SRAM port on the first
+       placement with ideal clocks, from which the speed grade's schedule
+       table ``s160/schedule.txt`` is derived; ``g2-schedule-paths`` and
+       ``g3-schedule-paths`` do the same for the other configurations
+   * - ``make s160-correlation``
+     - the speed grade's databases timed beside sign-off's parasitics of the
+       same layout, from which its setup margins are derived
+
