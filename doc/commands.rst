@@ -2,9 +2,11 @@ Commands
 ========
 
 Every result is rebuilt from the committed files by ``make``, and
-``build/`` starts empty. The speed grade and release 1.3 are built by the
-same rules (``configuration.mk``), so each ``g2-*`` target below has an
-``s160-*`` twin and the other way round.
+``build/`` starts empty. Release 1.3, the derivative and the speed grade
+are built by the same rules (``configuration.mk``), so a target named for
+one of them below exists for the others too, under their prefixes
+``g2-``, ``g3-`` and ``s160-``, except ``g2-floorplan-table`` and
+``g2-readme-picture``.
 
 .. list-table::
    :header-rows: 1
@@ -12,14 +14,7 @@ same rules (``configuration.mk``), so each ``g2-*`` target below has an
    * - command
      - result
    * - ``make ci``
-     - the test command: sign-off groups lock, design, bench, coverage and
-       mutants on the sources of release 1.0, of release 1.1 and of the
-       derivative, and lock and design on release 1.3, whose source files
-       are release 1.1's; then on release 1.3 and on the derivative the
-       flow through global placement, equivalence of the placed netlist
-       with the RTL, the early sign-off of the placed design and the
-       floorplan check with its bad-input case; 8 steps passed in 555 s on a
-       clean checkout of ef8a4e8 with an empty ``HOME``
+     - the test command; the README gives its steps and its last time
    * - ``make place``
      - synthesis to global placement with scan chains
    * - ``make checks``
@@ -93,4 +88,8 @@ same rules (``configuration.mk``), so each ``g2-*`` target below has an
    * - ``make s160-correlation``
      - the speed grade's databases timed beside sign-off's parasitics of the
        same layout, from which its setup margins are derived
+   * - ``make s160-uncertainty``, ``make s160-reset-margins``
+     - the bench under synchronizer uncertainty with its bad input, and the
+       reset-length sweep with its two bad inputs, at the speed grade's
+       clocks (``g2-`` at 144 MHz); ``runs/release-1.4-bench.rst``
 

@@ -740,8 +740,10 @@ What the chip must supply
 
 - ``clk_smp`` at 160 MHz and ``clk_mod`` at 166.67 MHz, each with the
   uncertainty allowed for above, and ``clk_ring`` at 50 MHz as before.
-- Reset pulses of the lengths that the specification gives for the
-  160 MHz grade.
+- Reset pulses of at least 30 ns on ``rst_mod_n`` and 100 ns on
+  ``rst_smp_n`` and ``rst_ring_n``, the same minimums as for the 144 MHz
+  grade; the reload window after a swap is 58.75 ns at 160 MHz (61 ns at
+  144 MHz), as the specification gives it.
 - The chip grid at the pitch and offsets of the releases: ``make
   s160-power-sources`` writes its landing points into
   ``signoff/power_s160.toml``, which sign-off and the table below use.

@@ -1,6 +1,75 @@
 Chabazite-CFR releases
 ======================
 
+Release 1.4: the 160 MHz speed grade (not signed off)
+-----------------------------------------------------
+
+Release 1.4 is ``chabazite_s160``: release 1.3's sources, outline, SRAMs
+and pins, closed at ``clk_smp`` 6.25 ns and ``clk_mod`` 6.0 ns. Its
+constraints read the released ones with the periods set, so every crossing
+and reset bound follows the faster period of its pair (6.0 and 6.25 ns).
+Its schedule table keeps the SRAM advance at 0.8 ns at slow and gives
+0.35 ns at fast, as derived from its first placement's SRAM paths, and its
+setup margins of 0.25 ns at placement and on the global routes come from
+its own correlation (``runs/release-1.4.rst``).
+
+It is not signed off, so it is not released. Its record run, ``make
+s160-signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` on a clean checkout of
+eef259a, ended ``SIGNOFF OPEN chabazite_s160 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, rebuilt, levels, faults, record``. The open items are two tests of the locked
+testbench, ``swap`` and ``threshold_idle``, which fail at 160 MHz by the
+bench's own planning in the bench and in gate-level simulation, and
+coverage and mutants, which cannot run behind them. They are listed in
+``signoff/pending``; the same tests pass on the same sources at 144 MHz.
+A release run admits nothing open and was not made. An earlier whole run
+on 25dcb49, the same layout, ended ``SIGNOFF FAIL`` on those four checks
+before the gate-level, coverage and mutant items were listed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - release 1.4 (record run)
+   * - setup, func, shift and capture, slow, typical and fast
+     - slack at least 0
+     - +0.484 ns (func slow); func fast +2.132, shift +27.473 and capture
+       +24.636 ns at slow
+   * - hold
+     - slack at least 0
+     - +0.070 ns (shift and capture fast); func fast +0.076 ns
+   * - insertion delay, slow corner
+     - at most 2.7 ns
+     - 2.266 ns worst (``scan_clk``); ``clk_smp`` 2.077, ``clk_mod``
+       2.242, ``clk_ring`` 2.128 ns
+   * - skew outside the schedule, slow corner
+     - at most 0.6 ns
+     - 0.156 ns worst (``scan_clk``)
+   * - scheduled latencies
+     - every scheduled pin within 150 ps at both corners
+     - 0 of 238 off; worst 67 ps at slow (delay line ``B_CLK``), 49 ps at
+       fast; 236 of 238 within 50 ps at slow, all 238 at fast
+   * - hold buffers
+     - under 8% of standard-cell area
+     - 0.65%
+   * - static IR drop
+     - at most 3% per rail
+     - 0.14%
+   * - power, typical corner, workload run at 160 MHz
+     - reported
+     - 102.01 mW
+   * - pins
+     - those of release 1.1
+     - all 234 pins equal to release 1.1's abstract
+   * - DRC, LVS, antenna
+     - clean
+     - clean
+
+The layout (final DEF md5 dab8964e, netlist 94de4cac) is held to
+``eco/release_1.4.md5`` by ``make s160-gds``. ``make s160-handoff`` writes
+the views into ``build/s160/handoff`` and its tables into
+``doc/handoff-1.4``; what chip integration replaces is in the release 1.4
+section of ``doc/integration.rst``.
+
 Release 1.3: release 1.1 laid out again
 ---------------------------------------
 

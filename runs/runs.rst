@@ -260,3 +260,49 @@ um2 without the SRAMs.
      - 0 over free tracks, 138 edges over adjusted capacity
      - 0
      - 759,637
+   * - `release 1.4, own bench runs at 160 MHz <release-1.4-bench.rst>`_ (uncertainty runs failed)
+     - 4bca98e with uncommitted changes
+     - bench runs on the sources; 38 of 48 uncertainty runs passed, reset margins at both speeds
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `release 1.4 <release-1.4.rst>`_, first layout
+     - 4bca98e with uncommitted changes
+     - GDS, ``signoff run --only slack,electrical``; clock report met
+     - +0.437 (sign-off)
+     - 0
+     - +0.058 (sign-off, fast)
+     - n/a
+     - n/a
+     - n/a
+   * - `release 1.4 <release-1.4.rst>`_, second layout
+     - from 3e7f567, uncommitted settings
+     - GDS and clock report; met, roots not pulled in
+     - +0.443 (flow)
+     - 0
+     - +0.066 (flow, fast)
+     - 0 over free tracks, 66 edges over adjusted capacity
+     - n/a
+     - n/a
+   * - `release 1.4 <release-1.4.rst>`_, record run
+     - 25dcb49
+     - GDS, whole sign-off failed (coverage, mutants, gatesim; bench open), own scripts passed, checks failed (uncertainty sweep)
+     - +0.484 (sign-off)
+     - 0
+     - +0.070 (sign-off, fast)
+     - 0 over free tracks, 86 edges over adjusted capacity
+     - 0
+     - 769,307
+   * - `release 1.4 <release-1.4.rst>`_, record run with the open items listed
+     - eef259a
+     - GDS, whole sign-off OPEN (bench, coverage, mutants, gatesim listed), own scripts passed, checks failed (uncertainty sweep, listed)
+     - +0.484 (sign-off)
+     - 0
+     - +0.070 (sign-off, fast)
+     - 0 over free tracks, 86 edges over adjusted capacity
+     - 0
+     - 769,307
+

@@ -59,3 +59,18 @@ chabazite_g3,setup_slack_ns,0.903241
 chabazite_g3,synth_cells,43424
 chabazite_g3,timed_endpoints,55001
 chabazite_g3,wire_length_um,2.53483e+06
+chabazite_s160,bench_latency_cycles,91
+chabazite_s160,bench_samples_per_kcycle,1000
+chabazite_s160,cell_area_um2,769307
+chabazite_s160,core_area_um2,2.82209e+06
+chabazite_s160,die_area_um2,2.8737e+06
+chabazite_s160,excepted_endpoints,1114
+chabazite_s160,exceptions,20
+chabazite_s160,hold_slack_ns,0.07006
+chabazite_s160,max_delays_ns,12.25
+chabazite_s160,period_ns,6.25
+chabazite_s160,power_mw,102.013
+chabazite_s160,setup_slack_ns,0.483934
+chabazite_s160,synth_cells,39225
+chabazite_s160,timed_endpoints,51211
+chabazite_s160,wire_length_um,2.12726e+06
