@@ -215,7 +215,7 @@ proc aim_root {clock root sinks aim before {again 0}} {
 # Where the settings ask for it, each channel root of registers is aimed at the mean target of the
 # registers below it, as the SRAM branches are. The tree builder balances a root's subtree only
 # roughly against the rest of its clock, and on release 1.3's layout a read-data register below the
-# generator channel's root came out 138 ps after its target of 150.
+# generator channel's root came out 138 ps after its target, in a window of 150 ps.
 if {[info exists ::env(CHANNEL_ROOT_AIM)] && $::env(CHANNEL_ROOT_AIM) eq "1"} {
     set levels [dict create]
     set pin_group [dict create]
