@@ -65,7 +65,11 @@ before the gate-level, coverage and mutant items were listed.
      - clean
 
 The layout (final DEF md5 dab8964e, netlist 94de4cac) is held to
-``eco/release_1.4.md5`` by ``make s160-gds``. ``make s160-handoff`` writes
+``eco/release_1.4.md5`` by ``make s160-gds``. The schedule table, the
+derived constraints and the shared flow changes of release 1.4 left the
+other layouts as they were: on a clean checkout of 0d3712f, ``make
+eco-gds``, ``make g3-gds``, ``make g2-gds`` and ``make s160-gds`` rebuilt
+releases 1.0 to 1.4 from synthesis to their checksums. ``make s160-handoff`` writes
 the views into ``build/s160/handoff`` and its tables into
 ``doc/handoff-1.4``; what chip integration replaces is in the release 1.4
 section of ``doc/integration.rst``.
