@@ -729,6 +729,12 @@ What differs from release 1.3
      - as in the table of the constraints above, in nanoseconds
      - unchanged in nanoseconds, so the chip's side of each budget shrinks
        with the period
+   * - power, typical corner, workload run (sign-off)
+     - 91.69 mW
+     - 102.01 mW
+   * - scan chains
+     - eight chains
+     - eight chains on the same ports, other members and lengths
 
 The constraints of release 1.4 are ``constraints/chabazite_s160_func.sdc``,
 which sets the periods and reads the released functional constraints, and
