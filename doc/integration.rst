@@ -733,8 +733,9 @@ What differs from release 1.3
      - 91.69 mW
      - 102.01 mW
    * - scan chains
-     - eight chains
-     - eight chains on the same ports, other members and lengths
+     - eight chains; chains 3 and 4 hold 781 and 764 flops
+     - eight chains on the same ports; chains 3 and 4 hold 772 and 773
+       flops, and patterns are generated for the new netlist
 
 The constraints of release 1.4 are ``constraints/chabazite_s160_func.sdc``,
 which sets the periods and reads the released functional constraints, and
