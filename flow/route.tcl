@@ -96,11 +96,7 @@ foreach clock {clk_smp clk_mod clk_ring} {
         dict lappend nets [get_full_name [get_nets -of_objects $pin]] $pin
     }
     dict for {net pins} $nets {
-        set offsets [lmap pin $pins {schedule_offset $clock sram [get_full_name $pin] slow}]
-        set offset [lindex $offsets 0]
-        if {[llength [lsort -unique -real $offsets]] > 1} {
-            set offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
-        }
+        set offset [shared_or_mean [lmap pin $pins {schedule_offset $clock sram [get_full_name $pin] slow}]]
         set aim [expr {$level + $offset + $::env(SRAM_ROUTE_DRIFT)}]
         lappend branches [list $clock $net $pins $aim [lindex [latency_spread $pins func_slow] 1]]
     }
@@ -233,8 +229,8 @@ if {[info exists ::env(CHANNEL_ROOT_AIM)] && $::env(CHANNEL_ROOT_AIM) eq "1"} {
         set sinks [lmap pin $sinks {expr {[dict exists $pin_group [get_full_name $pin]] ? $pin : [continue]}}]
         if {[llength $sinks] < 2} continue
         set clock [get_name [lindex [get_property [lindex $sinks 0] clocks] 0]]
-        set offsets [lmap pin $sinks {schedule_offset $clock [dict get $pin_group [get_full_name $pin]] [get_full_name $pin] slow}]
-        set aim [expr {[dict get $levels $clock] + [tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+        set offset [shared_or_mean [lmap pin $sinks {schedule_offset $clock [dict get $pin_group [get_full_name $pin]] [get_full_name $pin] slow}]]
+        set aim [expr {[dict get $levels $clock] + $offset}]
         lappend branches [list $clock [get_full_name $root] $sinks $aim [lindex [latency_spread $sinks func_slow] 1] root]
     }
 }

@@ -104,6 +104,15 @@ proc schedule_row_of {clock group pin} {
     return $best
 }
 
+# the value that a set of targets shares, or their mean where they differ; a shared value is kept as it
+# is, so that equal targets aim and report exactly as a single one
+proc shared_or_mean {values} {
+    if {[llength [lsort -unique -real $values]] == 1} {
+        return [lindex $values 0]
+    }
+    expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+
 # target of a pin as an offset from L at a corner (slow or fast), as the table writes it
 proc schedule_offset {clock group pin corner} {
     lindex [schedule_row_of $clock $group $pin] [dict get {slow 3 fast 4} $corner]

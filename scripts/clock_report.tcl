@@ -109,8 +109,7 @@ foreach clock [lmap found [all_clocks] {get_name $found}] {
         set values [dict values $latencies]
         set count [llength $values]
         set mean [expr {[tcl::mathop::+ {*}$values] / $count}]
-        set target_values [lsort -unique -real [dict values $targets]]
-        set target [expr {[llength $target_values] == 1 ? [lindex $target_values 0] : [tcl::mathop::+ {*}[dict values $targets]] / $count}]
+        set target [shared_or_mean [dict values $targets]]
         set worst [lindex $names 0]
         set missed {}
         set within {50 0 100 0 150 0}
