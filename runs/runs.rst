@@ -279,12 +279,30 @@ um2 without the SRAMs.
      - n/a
      - n/a
    * - `release 1.4 <release-1.4.rst>`_, second layout
-     - from 3e7f567, uncommitted settings
+     - 4bca98e with uncommitted changes
      - GDS and clock report; met, roots not pulled in
      - +0.443 (flow)
      - 0
      - +0.066 (flow, fast)
      - 0 over free tracks, 66 edges over adjusted capacity
+     - n/a
+     - n/a
+   * - `release 1.4 <release-1.4.rst>`_, third layout (margins 0.25 and 0.25 ns)
+     - 4bca98e with uncommitted changes
+     - GDS, ``signoff run --only slack,electrical``; clock report met; the layout that the record runs rebuilt
+     - +0.484 (sign-off)
+     - 0
+     - +0.070 (sign-off, fast)
+     - 0 over free tracks, 86 edges over adjusted capacity
+     - n/a
+     - 769,307
+   * - `release 1.4 <release-1.4.rst>`_, sign-off bench alone at 6.25 ns (failed)
+     - 3e7f567 with uncommitted changes
+     - ``signoff run --only bench``: 16 of 18 items, ``swap`` and ``threshold_idle`` failed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
      - n/a
      - n/a
    * - `release 1.4 <release-1.4.rst>`_, record run
@@ -305,4 +323,13 @@ um2 without the SRAMs.
      - 0 over free tracks, 86 edges over adjusted capacity
      - 0
      - 769,307
+   * - `release 1.4 <release-1.4.rst>`_, probe of the uncertainty sweep's ``resets`` failures
+     - eef259a, scratch copy of the bench
+     - simulation only; cause traced to the model's extra edge in a scan-mode crossing, 17 of 40 seeds failed at 160 MHz
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
