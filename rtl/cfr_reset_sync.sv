@@ -9,17 +9,69 @@ module cfr_reset_sync (
   logic stage2;
 
 `ifdef CFR_SYNC_UNCERTAINTY
-  // simulation only, as in cfr_sync: a change is taken one clk cycle late by a pseudo-random choice
+  // simulation only, as in cfr_sync, with the same +sync_trace and +sync_late
   logic [15:0] pattern = 16'h5EED;
   logic        late = 1'b0;
+  int          changes = 0;
+  bit          tracing;
+  bit          forcing;
+  int          forced[$];
+  real         forced_after[$];
+
+  initial begin
+    string spec;
+    string item;
+    tracing = $test$plusargs("sync_trace");
+    forcing = $value$plusargs("sync_late=%s", spec);
+    if (forcing) begin
+      spec = {spec, ","};
+      item = "";
+      for (int i = 0; i < spec.len(); i++) begin
+        if (spec[i] != ",") begin
+          item = {item, spec.substr(i, i)};
+        end else begin
+          for (int at = item.len() - 1; at > 0; at--) begin
+            if (item[at] == "@") begin
+              if (item.substr(0, at - 1) == $sformatf("%m")) begin
+                if (item[at + 1] == "t")
+                  forced_after.push_back(item.substr(at + 2, item.len() - 1).atoreal());
+                else
+                  forced.push_back(item.substr(at + 1, item.len() - 1).atoi());
+              end
+              break;
+            end
+          end
+          item = "";
+        end
+      end
+    end
+  end
+
+  function automatic bit choose_forced(int change);
+    if (change inside {forced})
+      return 1'b1;
+    foreach (forced_after[i])
+      if ($realtime >= forced_after[i] * 1ns) begin
+        forced_after.delete(i);
+        return 1'b1;
+      end
+    return 1'b0;
+  endfunction
 
   always_ff @(posedge clk) begin
     pattern <= {pattern[14:0], pattern[15] ^ pattern[13] ^ pattern[12] ^ pattern[10] ^ (reset_in_n === 1'b1)};
   end
 
-  always_ff @(posedge clk) begin
-    if (reset_in_n != stage1 && !late && pattern[0]) begin
-      late <= 1'b1;
+  always @(posedge clk) begin
+    if (reset_in_n != stage1 && !late) begin
+      changes = changes + 1;
+      if (forcing ? choose_forced(changes) : pattern[0]) begin
+        late <= 1'b1;
+        if (tracing)
+          $display("SYNC LATE %m change %0d at %0.3f ns", changes, $realtime / 1ns);
+      end else begin
+        stage1 <= reset_in_n;
+      end
     end else begin
       stage1 <= reset_in_n;
       late <= 1'b0;

@@ -12,22 +12,77 @@ module cfr_sync (
   // Simulation only, and never defined for synthesis. A change of d may leave the first stage
   // metastable, and a pseudo-random choice then takes it one clk cycle late. The sequence runs on
   // clk and takes in d, which makes its phase against each crossing follow the clock offsets and
-  // the stimulus.
+  // the stimulus. +sync_trace prints each late change. +sync_late=PATH@N[,PATH@N...] takes the Nth
+  // change that instance PATH sees after its reset one cycle late (PATH@tT: the first change from T ns
+  // on), and then no other change anywhere is late.
   logic [15:0] pattern = 16'hACE1;
   logic        late = 1'b0;
+  int          changes = 0;
+  bit          tracing;
+  bit          forcing;
+  int          forced[$];
+  real         forced_after[$];
+
+  initial begin
+    string spec;
+    string item;
+    tracing = $test$plusargs("sync_trace");
+    forcing = $value$plusargs("sync_late=%s", spec);
+    if (forcing) begin
+      spec = {spec, ","};
+      item = "";
+      for (int i = 0; i < spec.len(); i++) begin
+        if (spec[i] != ",") begin
+          item = {item, spec.substr(i, i)};
+        end else begin
+          for (int at = item.len() - 1; at > 0; at--) begin
+            if (item[at] == "@") begin
+              if (item.substr(0, at - 1) == $sformatf("%m")) begin
+                if (item[at + 1] == "t")
+                  forced_after.push_back(item.substr(at + 2, item.len() - 1).atoreal());
+                else
+                  forced.push_back(item.substr(at + 1, item.len() - 1).atoi());
+              end
+              break;
+            end
+          end
+          item = "";
+        end
+      end
+    end
+  end
+
+  function automatic bit choose_forced(int change);
+    if (change inside {forced})
+      return 1'b1;
+    foreach (forced_after[i])
+      if ($realtime >= forced_after[i] * 1ns) begin
+        forced_after.delete(i);
+        return 1'b1;
+      end
+    return 1'b0;
+  endfunction
 
   always_ff @(posedge clk) begin
     pattern <= {pattern[14:0], pattern[15] ^ pattern[13] ^ pattern[12] ^ pattern[10] ^ (d === 1'b1)};
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage1 <= 1'b0;
       stage2 <= 1'b0;
       late <= 1'b0;
+      changes = 0;
     end else begin
-      if (d != stage1 && !late && pattern[0]) begin
-        late <= 1'b1;
+      if (d != stage1 && !late) begin
+        changes = changes + 1;
+        if (forcing ? choose_forced(changes) : pattern[0]) begin
+          late <= 1'b1;
+          if (tracing)
+            $display("SYNC LATE %m change %0d at %0.3f ns", changes, $realtime / 1ns);
+        end else begin
+          stage1 <= d;
+        end
       end else begin
         stage1 <= d;
         late <= 1'b0;
