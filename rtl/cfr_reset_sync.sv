@@ -16,6 +16,7 @@ module cfr_reset_sync (
   bit          tracing;
   bit          forcing;
   int          forced[$];
+  int          forced_after_reset[$];
   real         forced_after[$];
 
   initial begin
@@ -35,6 +36,8 @@ module cfr_reset_sync (
               if (item.substr(0, at - 1) == $sformatf("%m")) begin
                 if (item[at + 1] == "t")
                   forced_after.push_back(item.substr(at + 2, item.len() - 1).atoreal());
+                else if (item[at + 1] == "r")
+                  forced_after_reset.push_back(item.substr(at + 2, item.len() - 1).atoi());
                 else
                   forced.push_back(item.substr(at + 1, item.len() - 1).atoi());
               end
@@ -47,8 +50,8 @@ module cfr_reset_sync (
     end
   end
 
-  function automatic bit choose_forced(int change);
-    if (change inside {forced})
+  function automatic bit choose_forced(int change, int change_after_reset);
+    if (change inside {forced} || change_after_reset inside {forced_after_reset})
       return 1'b1;
     foreach (forced_after[i])
       if ($realtime >= forced_after[i] * 1ns) begin
@@ -65,10 +68,10 @@ module cfr_reset_sync (
   always @(posedge clk) begin
     if (reset_in_n != stage1 && !late) begin
       changes = changes + 1;
-      if (forcing ? choose_forced(changes) : pattern[0]) begin
+      if (forcing ? choose_forced(changes, changes) : pattern[0]) begin
         late <= 1'b1;
         if (tracing)
-          $display("SYNC LATE %m change %0d at %0.3f ns", changes, $realtime / 1ns);
+          $display("SYNC LATE %m change %0d (%0d after reset) at %0.3f ns", changes, changes, $realtime / 1ns);
       end else begin
         stage1 <= reset_in_n;
       end

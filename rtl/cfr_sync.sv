@@ -13,14 +13,16 @@ module cfr_sync (
   // metastable, and a pseudo-random choice then takes it one clk cycle late. The sequence runs on
   // clk and takes in d, which makes its phase against each crossing follow the clock offsets and
   // the stimulus. +sync_trace prints each late change. +sync_late=PATH@N[,PATH@N...] takes the Nth
-  // change that instance PATH sees after its reset one cycle late (PATH@tT: the first change from T ns
-  // on), and then no other change anywhere is late.
+  // change that instance PATH sees from time zero one cycle late (PATH@rN: the Nth change after each
+  // of its resets, PATH@tT: the first change from T ns on), and then no other change anywhere is late.
   logic [15:0] pattern = 16'hACE1;
   logic        late = 1'b0;
   int          changes = 0;
+  int          changes_after_reset = 0;
   bit          tracing;
   bit          forcing;
   int          forced[$];
+  int          forced_after_reset[$];
   real         forced_after[$];
 
   initial begin
@@ -40,6 +42,8 @@ module cfr_sync (
               if (item.substr(0, at - 1) == $sformatf("%m")) begin
                 if (item[at + 1] == "t")
                   forced_after.push_back(item.substr(at + 2, item.len() - 1).atoreal());
+                else if (item[at + 1] == "r")
+                  forced_after_reset.push_back(item.substr(at + 2, item.len() - 1).atoi());
                 else
                   forced.push_back(item.substr(at + 1, item.len() - 1).atoi());
               end
@@ -52,8 +56,8 @@ module cfr_sync (
     end
   end
 
-  function automatic bit choose_forced(int change);
-    if (change inside {forced})
+  function automatic bit choose_forced(int change, int change_after_reset);
+    if (change inside {forced} || change_after_reset inside {forced_after_reset})
       return 1'b1;
     foreach (forced_after[i])
       if ($realtime >= forced_after[i] * 1ns) begin
@@ -72,14 +76,15 @@ module cfr_sync (
       stage1 <= 1'b0;
       stage2 <= 1'b0;
       late <= 1'b0;
-      changes = 0;
+      changes_after_reset = 0;
     end else begin
       if (d != stage1 && !late) begin
         changes = changes + 1;
-        if (forcing ? choose_forced(changes) : pattern[0]) begin
+        changes_after_reset = changes_after_reset + 1;
+        if (forcing ? choose_forced(changes, changes_after_reset) : pattern[0]) begin
           late <= 1'b1;
           if (tracing)
-            $display("SYNC LATE %m change %0d at %0.3f ns", changes, $realtime / 1ns);
+            $display("SYNC LATE %m change %0d (%0d after reset) at %0.3f ns", changes, changes_after_reset, $realtime / 1ns);
         end else begin
           stage1 <= d;
         end
