@@ -71,10 +71,15 @@ $(1)-checks: $$($(2)_SRC)/applied
 	$$($(2)_MAKE) -k $$($(2)_CHECK_VARIABLES) SCAN_NETLIST=$$($(2)_RESULTS)/final.v FUNCTIONAL_NETLIST=$$($(2)_RESULTS)/final.v \
 	    RESET_NETLIST=$$($(2)_RESULTS)/final.v CHECK_DEF=$$($(2)_RESULTS)/final.def \
 	    check-floorplan check-reset check-scan check-scan-reset check-uncertainty test-floorplan-routed-check \
-	    test-scan-reset-check || status=1; \
+	    test-scan-reset-check $$(if $$($(2)_SYNC_CASES),SYNC_CASE_SET=$(1) check-sync-cases test-sync-cases) || status=1; \
 	$$(if $$(filter 0,$$($(2)_SATURATION)),echo "$(1)-checks: $$($(2)_SATURATION_NOTE)";, \
 	$$(MAKE) --no-print-directory -k $(1)-saturation $(1)-test-saturation-check || status=1;) \
 	exit $$$$status
+
+# the directed cases of the synchronizer traces that run on this configuration, where $(2)_SYNC_CASES is set
+.PHONY: $(1)-sync-cases
+$(1)-sync-cases: $$($(2)_SRC)/applied
+	$$($(2)_MAKE) $$($(2)_CHECK_VARIABLES) SYNC_CASE_SET=$(1) check-sync-cases test-sync-cases
 
 $$(eval $$(call saturation_run,$(1),$$($(2)_SRC),$$($(2)_DIR)/saturation,$$($(2)_GENERATORS)))
 $$(eval $$(call saturation_bad_inputs,$(1)-test-saturation-check,$$($(2)_SRC),$$($(2)_DIR)/saturation_bad,$$($(2)_GENERATORS)))

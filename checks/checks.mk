@@ -170,6 +170,51 @@ check-uncertainty:
 	if [ $$failed -ne 0 ]; then echo "UNCERTAINTY FAIL: $$failed of $$total runs"; exit 1; fi; \
 	echo "UNCERTAINTY PASS: $$total runs"
 
+# the directed cases of tests/sync_cases.txt for one configuration: each runs with its named changes
+# late and no others, and passes where the bench passes and every named change was reached
+SYNC_CASES ?= tests/sync_cases.txt
+SYNC_CASE_SET ?=
+
+define sync_case_runs
+start=$$(date +%s); failed=0; total=0; \
+while read -r name configuration test seed changes extra; do \
+    case "$$name" in ''|'#'*) continue;; esac; \
+    [ "$$configuration" = "$(2)" ] || continue; \
+    total=$$((total + 1)); log=$(1)/$$name.log; \
+    named=$$(echo "$$changes" | tr ',' '\n' | grep -c .); \
+    if ( $(call bench_run,$(1)/files.f,$$log,$$seed,+test=$$test +sync_trace +sync_late=$$changes $$extra) ) < /dev/null; then \
+        reached=$$(grep -c '^SYNC \(LATE\|ON TIME\) ' $$log); \
+        if [ "$$reached" -eq "$$named" ]; then echo "PASS $$name: $$named named changes reached"; \
+        else failed=$$((failed + 1)); echo "FAIL $$name: $$reached of $$named named changes reached, see $$log"; fi; \
+    else \
+        failed=$$((failed + 1)); echo "FAIL $$name: see $$log"; grep -m 3 '^BENCH FAIL' $$log; \
+    fi; \
+done < $(3); \
+echo "directed cases: $$(( $$(date +%s) - start )) s"; \
+if [ $$total -eq 0 ]; then echo "SYNC CASES FAIL: no case for $(2) in $(3)"; exit 1; fi; \
+if [ $$failed -ne 0 ]; then echo "SYNC CASES FAIL: $$failed of $$total cases"; exit 1; fi; \
+echo "SYNC CASES PASS: $$total cases"
+endef
+
+.PHONY: check-sync-cases test-sync-cases
+check-sync-cases:
+	$(need_simulator)
+	@mkdir -p $(CHECKS_DIR)/sync_cases
+	@printf '%s\n' +define+CFR_SYNC_UNCERTAINTY $(MODEL_FILES) $(RTL) $(BENCH_FILES) > $(CHECKS_DIR)/sync_cases/files.f
+	@$(call sync_case_runs,$(CHECKS_DIR)/sync_cases,$(SYNC_CASE_SET),$(SYNC_CASES))
+
+# bad inputs: a case whose named change is never reached, and one whose bench fails (rst_ring_n of 5 ns)
+test-sync-cases:
+	$(need_simulator)
+	@mkdir -p $(CHECKS_DIR)/sync_cases_bad
+	@printf '%s\n' +define+CFR_SYNC_UNCERTAINTY $(MODEL_FILES) $(RTL) $(BENCH_FILES) > $(CHECKS_DIR)/sync_cases_bad/files.f
+	@printf '%s\n' 'unreached bad resets 1 chabazite_tb.dut.u_ring_node.u_sync_request@100000' \
+	    'short_reset bad reset_sweep_config 1 chabazite_tb.dut.u_reset_sync_ring@1 +ring_reset_ns=5' \
+	    > $(CHECKS_DIR)/sync_cases_bad/cases.txt
+	@( $(call sync_case_runs,$(CHECKS_DIR)/sync_cases_bad,bad,$(CHECKS_DIR)/sync_cases_bad/cases.txt) ) \
+	    > $(CHECKS_DIR)/sync_cases_bad/check.log 2>&1; \
+	$(call expect_failure,tests/cases/sync_cases_bad.expected,$(CHECKS_DIR)/sync_cases_bad/check.log)
+
 # rst_ring_n of 25 ns, shorter than two clk_ring periods, is lost wherever its synchronizer takes the extra cycle
 test-uncertainty-check:
 	$(need_simulator)

@@ -4,6 +4,7 @@ G2_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
 G2_DOC := 1.3
 G2_LAYOUT := layout of release 1.3
 G2_GENERATORS := 2
+G2_SYNC_CASES := 1
 
 # release 1.3's layout as its release build wrote it: eco/release_1.3.md5 holds the checksums of the final
 # DEF and netlist of a clean checkout of eca0e14 at eight threads

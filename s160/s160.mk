@@ -8,6 +8,7 @@ S160_BENCH_PLUSARGS := +period_ns=6.25 +mod_period_ns=6.0
 # the counter saturation run is a run of the sources at 144 MHz, and the speed grade's sources are
 # release 1.3's, so it is not repeated here
 S160_SATURATION := 0
+S160_SYNC_CASES := 1
 S160_SATURATION_NOTE := no saturation run at 160 MHz; make g2-saturation runs the same sources at 144 MHz
 # release 1.4's layout as its record builds wrote it: eco/release_1.4.md5 holds the checksums of the final
 # DEF and netlist of clean checkouts of 25dcb49 and eef259a at eight threads, which were equal; release
