@@ -972,7 +972,9 @@ module chabazite_tb;
           end
           group_choice[g] = group_first[g];
         end
-    end else if (group.size() <= 3) begin
+    end else begin
+      // descent can stop short of a placement that matches, as where the joins after a reset land on
+      // three different samples, so every placement is then tried
       search(0, horizon);
     end
     if (group_match_count == 0) begin
