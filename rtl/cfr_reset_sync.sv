@@ -9,19 +9,46 @@ module cfr_reset_sync (
   logic stage2;
 
 `ifdef CFR_SYNC_UNCERTAINTY
-  // simulation only, as in cfr_sync, with the same +sync_trace and +sync_late
-  logic [15:0] pattern = 16'h5EED;
+  // simulation only, as in cfr_sync, with the same choices, +sync_trace and +sync_late
   logic        late = 1'b0;
+  bit          chosen;
+  logic [31:0] stream_key;
+  longint      edges = 0;
   int          changes = 0;
+  int          changes_after_reset = 0;
   bit          tracing;
   bit          forcing;
   int          forced[$];
   int          forced_after_reset[$];
   real         forced_after[$];
 
+  function automatic logic [31:0] mix(logic [31:0] value);
+    value = value ^ (value >> 16);
+    value = value * 32'h85EB_CA6B;
+    value = value ^ (value >> 13);
+    value = value * 32'hC2B2_AE35;
+    return value ^ (value >> 16);
+  endfunction
+
   initial begin
+    string name;
     string spec;
     string item;
+    int seed;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    name = $sformatf("%m");
+    stream_key = mix(32'(seed) * 32'h9E37_79B9);
+    for (int i = 0; i < name.len(); i++) begin
+      // the bits of one gray pointer share their choices
+      if (name[i] == "[" && i >= 5 && name.substr(i - 5, i - 1) == "_gray") begin
+        while (i < name.len() && name[i] != "]")
+          i++;
+        continue;
+      end
+      stream_key = mix(stream_key ^ 32'(name[i]));
+    end
+
     tracing = $test$plusargs("sync_trace");
     forcing = $value$plusargs("sync_late=%s", spec);
     if (forcing) begin
@@ -33,7 +60,7 @@ module cfr_reset_sync (
         end else begin
           for (int at = item.len() - 1; at > 0; at--) begin
             if (item[at] == "@") begin
-              if (item.substr(0, at - 1) == $sformatf("%m")) begin
+              if (item.substr(0, at - 1) == name) begin
                 if (item[at + 1] == "t")
                   forced_after.push_back(item.substr(at + 2, item.len() - 1).atoreal());
                 else if (item[at + 1] == "r")
@@ -50,7 +77,9 @@ module cfr_reset_sync (
     end
   end
 
-  function automatic bit choose_forced(int change, int change_after_reset);
+  function automatic bit choose_late(int change, int change_after_reset);
+    if (!forcing)
+      return mix(stream_key ^ mix(32'(edges)))[0];
     if (change inside {forced} || change_after_reset inside {forced_after_reset})
       return 1'b1;
     foreach (forced_after[i])
@@ -61,14 +90,19 @@ module cfr_reset_sync (
     return 1'b0;
   endfunction
 
-  always_ff @(posedge clk) begin
-    pattern <= {pattern[14:0], pattern[15] ^ pattern[13] ^ pattern[12] ^ pattern[10] ^ (reset_in_n === 1'b1)};
+  always @(posedge clk) begin
+    edges <= edges + 1;
   end
 
   always @(posedge clk) begin
     if (reset_in_n != stage1 && !late) begin
       changes = changes + 1;
-      if (forcing ? choose_forced(changes, changes) : pattern[0]) begin
+      chosen = choose_late(changes, changes);
+      if (chosen && scan_mode) begin
+        stage1 <= reset_in_n;
+        if (tracing)
+          $display("SYNC ON TIME %m change %0d (%0d after reset) at %0.3f ns in scan mode", changes, changes, $realtime / 1ns);
+      end else if (chosen) begin
         late <= 1'b1;
         if (tracing)
           $display("SYNC LATE %m change %0d (%0d after reset) at %0.3f ns", changes, changes, $realtime / 1ns);

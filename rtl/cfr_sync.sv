@@ -10,13 +10,17 @@ module cfr_sync (
 
 `ifdef CFR_SYNC_UNCERTAINTY
   // Simulation only, and never defined for synthesis. A change of d may leave the first stage
-  // metastable, and a pseudo-random choice then takes it one clk cycle late. The sequence runs on
-  // clk and takes in d, which makes its phase against each crossing follow the clock offsets and
-  // the stimulus. +sync_trace prints each late change. +sync_late=PATH@N[,PATH@N...] takes the Nth
-  // change that instance PATH sees from time zero one cycle late (PATH@rN: the Nth change after each
-  // of its resets, PATH@tT: the first change from T ns on), and then no other change anywhere is late.
-  logic [15:0] pattern = 16'hACE1;
+  // metastable and is then taken one clk cycle late. The choice at each clk edge comes from the
+  // bench seed and the instance, not from the stimulus. The bits of one gray pointer share one
+  // choice per edge, since the crossing bound keeps their skew below one writer period and silicon
+  // never shows a value that is neither the old nor the new pointer. In scan mode every domain runs
+  // on scan_clk, so no change is late. +sync_trace prints each late change, and
+  // +sync_late=PATH@N[,PATH@N...] takes only the Nth change that instance PATH sees from time zero
+  // late (PATH@rN: the Nth change after each of its resets, PATH@tT: the first change from T ns on).
   logic        late = 1'b0;
+  bit          chosen;
+  logic [31:0] stream_key;
+  longint      edges = 0;
   int          changes = 0;
   int          changes_after_reset = 0;
   bit          tracing;
@@ -25,9 +29,33 @@ module cfr_sync (
   int          forced_after_reset[$];
   real         forced_after[$];
 
+  function automatic logic [31:0] mix(logic [31:0] value);
+    value = value ^ (value >> 16);
+    value = value * 32'h85EB_CA6B;
+    value = value ^ (value >> 13);
+    value = value * 32'hC2B2_AE35;
+    return value ^ (value >> 16);
+  endfunction
+
   initial begin
+    string name;
     string spec;
     string item;
+    int seed;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    name = $sformatf("%m");
+    stream_key = mix(32'(seed) * 32'h9E37_79B9);
+    for (int i = 0; i < name.len(); i++) begin
+      // the bits of one gray pointer share their choices
+      if (name[i] == "[" && i >= 5 && name.substr(i - 5, i - 1) == "_gray") begin
+        while (i < name.len() && name[i] != "]")
+          i++;
+        continue;
+      end
+      stream_key = mix(stream_key ^ 32'(name[i]));
+    end
+
     tracing = $test$plusargs("sync_trace");
     forcing = $value$plusargs("sync_late=%s", spec);
     if (forcing) begin
@@ -39,7 +67,7 @@ module cfr_sync (
         end else begin
           for (int at = item.len() - 1; at > 0; at--) begin
             if (item[at] == "@") begin
-              if (item.substr(0, at - 1) == $sformatf("%m")) begin
+              if (item.substr(0, at - 1) == name) begin
                 if (item[at + 1] == "t")
                   forced_after.push_back(item.substr(at + 2, item.len() - 1).atoreal());
                 else if (item[at + 1] == "r")
@@ -56,7 +84,9 @@ module cfr_sync (
     end
   end
 
-  function automatic bit choose_forced(int change, int change_after_reset);
+  function automatic bit choose_late(int change, int change_after_reset);
+    if (!forcing)
+      return mix(stream_key ^ mix(32'(edges)))[0];
     if (change inside {forced} || change_after_reset inside {forced_after_reset})
       return 1'b1;
     foreach (forced_after[i])
@@ -67,8 +97,8 @@ module cfr_sync (
     return 1'b0;
   endfunction
 
-  always_ff @(posedge clk) begin
-    pattern <= {pattern[14:0], pattern[15] ^ pattern[13] ^ pattern[12] ^ pattern[10] ^ (d === 1'b1)};
+  always @(posedge clk) begin
+    edges <= edges + 1;
   end
 
   always @(posedge clk or negedge rst_n) begin
@@ -81,7 +111,12 @@ module cfr_sync (
       if (d != stage1 && !late) begin
         changes = changes + 1;
         changes_after_reset = changes_after_reset + 1;
-        if (forcing ? choose_forced(changes, changes_after_reset) : pattern[0]) begin
+        chosen = choose_late(changes, changes_after_reset);
+        if (chosen && chabazite.scan_mode) begin
+          stage1 <= d;
+          if (tracing)
+            $display("SYNC ON TIME %m change %0d (%0d after reset) at %0.3f ns in scan mode", changes, changes_after_reset, $realtime / 1ns);
+        end else if (chosen) begin
           late <= 1'b1;
           if (tracing)
             $display("SYNC LATE %m change %0d (%0d after reset) at %0.3f ns", changes, changes_after_reset, $realtime / 1ns);
