@@ -940,11 +940,20 @@ module chabazite_tb;
       if (!flush)
         return 0;
       horizon = observed_count - 1;
+      // The epoch ends inside a window, so an event may have taken effect or not. One placed up to
+      // LOOKAHEAD samples after the last output still shows in it through the pulses of later peaks,
+      // so its window is cut there, and one that starts later can only be left out.
       if (horizon < events[group[group.size() - 1]].high) begin
-        note($sformatf("%s left unresolved at the end of the epoch", names));
-        for (int g = group.size() - 1; g >= 0; g--)
-          events.delete(group[g]);
-        return 1;
+        note($sformatf("%s cut at the end of the epoch", names));
+        foreach (group[g])
+          if (events[group[g]].high > horizon) begin
+            if (events[group[g]].low > horizon + LOOKAHEAD)
+              events[group[g]].high = events[group[g]].low - 1;
+            else if (events[group[g]].high > horizon + LOOKAHEAD)
+              events[group[g]].high = horizon + LOOKAHEAD;
+            events[group[g]].optional = 1;
+            events[group[g]].unique_match = 0;
+          end
       end
     end
 
