@@ -409,6 +409,7 @@ module chabazite_tb;
     int join_index[4];
     int joins[4];
     bit hiccup[4];
+    longint leave_sample[4];
 
     function new();
       for (int k = 0; k < 4; k++) begin
@@ -420,6 +421,7 @@ module chabazite_tb;
         join_index[k] = 0;
         joins[k] = 0;
         hiccup[k] = 0;
+        leave_sample[k] = -1;
       end
     endfunction
 
@@ -434,6 +436,7 @@ module chabazite_tb;
       copy.join_index = join_index;
       copy.joins = joins;
       copy.hiccup = hiccup;
+      copy.leave_sample = leave_sample;
       return copy;
     endfunction
   endclass
@@ -626,6 +629,10 @@ module chabazite_tb;
     for (int k = 0; k < 4; k++) begin
       value_i[k] = 0;
       value_q[k] = 0;
+      if (state.leave_sample[k] >= 0 && target.sample_count >= state.leave_sample[k]) begin
+        state.joined[k] = 0;
+        state.leave_sample[k] = -1;
+      end
       if (!state.joined[k])
         continue;
       if (state.hiccup[k]) begin
@@ -662,6 +669,7 @@ module chabazite_tb;
     case (item.kind)
       EVENT_JOIN: begin
         state.joined[item.carrier] = 1;
+        state.leave_sample[item.carrier] = -1;
         state.join_sample[item.carrier] = target.sample_count;
         state.read_index[item.carrier] = item.index;
         state.join_index[item.carrier] = item.index;
@@ -670,8 +678,10 @@ module chabazite_tb;
       end
       EVENT_LEAVE: begin
         for (int k = 0; k < 4; k++)
-          if (item.mask[k])
+          if (item.mask[k]) begin
             state.joined[k] = 0;
+            state.leave_sample[k] = -1;
+          end
       end
       EVENT_RESUME: begin
         state.gap_index[item.carrier] = -1;
@@ -683,9 +693,11 @@ module chabazite_tb;
         cfr_config values;
         values = event_settings[item.settings_index];
         target.transfer(values, item.load_threshold, item.clear);
+        // the threshold is registered beside the next composite sample, while the samples that were
+        // read before the load still reach the composite with the carrier it disables
         for (int k = 0; k < 4; k++)
-          if (!values.carrier_enable[k])
-            state.joined[k] = 0;
+          if (!values.carrier_enable[k] && state.joined[k] && state.leave_sample[k] < 0)
+            state.leave_sample[k] = target.sample_count + READ_EDGE;
         if (item.clear)
           for (int k = 0; k < 4; k++)
             state.underruns[k] = 0;
