@@ -138,8 +138,10 @@ test-scan-reset-check:
 	$(call expect_failure,tests/cases/scan_reset_missing_bypass.expected,$(CHECKS_DIR)/scan_reset_bad/check.log)
 
 # the bench's runs with CFR_SYNC_UNCERTAINTY, where every synchronizer may take one clk cycle more.
-# +sync_slack=1 widens by that cycle the bench's latency limits that rest on a synchronizer.
-UNCERTAINTY_SEEDS ?= 1 2 3 4
+# +sync_slack=1 widens by that cycle the bench's latency limits that rest on a synchronizer. The runs go
+# UNCERTAINTY_JOBS at a time on one thread each, and the table gives the failing seeds of each test.
+UNCERTAINTY_SEEDS ?= $(shell seq 1 64)
+UNCERTAINTY_JOBS ?= 4
 UNCERTAINTY_RUNS ?= resets reset_sweep_config reset_sweep_crossing single_domain carrier_join swap underrun \
     workload peaks isolated_peak threshold_step threshold_idle
 BENCH_FILES := model/cfr_model.sv tb/chabazite_tb.sv
@@ -150,23 +152,41 @@ $(call SIMULATE,$(1),chabazite_tb,$(3),+seed=$(3) +sync_slack=1 $(4) $(BENCH_PLU
     && grep -q '^BENCH PASS' $(2) && ! grep -q '^BENCH FAIL' $(2)
 endef
 
+# one run of the sweep: folder, test, seed
+define uncertainty_run
+log=$(1)/$(2)_$(3).log; \
+if $(call bench_run,$(1)/files.f,$$log,$(3),+test=$(2)); then echo "PASS $(2) $(3)"; \
+elif grep -q '^BENCH \(PASS\|FAIL\)' $$log; then echo "FAIL $(2) $(3) $$(grep -m 1 '^BENCH FAIL' $$log)"; \
+else echo "FAIL $(2) $(3) no verdict, see $$log"; fi
+endef
+
+check-uncertainty: SIMULATION_THREADS = 1
+check-uncertainty: SHELL := /bin/bash
 check-uncertainty:
 	$(need_simulator)
 	@mkdir -p $(CHECKS_DIR)/uncertainty
 	@printf '%s\n' +define+CFR_SYNC_UNCERTAINTY $(MODEL_FILES) $(RTL) $(BENCH_FILES) > $(CHECKS_DIR)/uncertainty/files.f
-	@start=$$(date +%s); failed=0; total=0; \
+	@start=$$(date +%s); rm -f $(CHECKS_DIR)/uncertainty/results.txt; \
 	for seed in $(UNCERTAINTY_SEEDS); do \
 	    for run in $(UNCERTAINTY_RUNS); do \
-	        log=$(CHECKS_DIR)/uncertainty/$${run}_$$seed.log; \
-	        total=$$((total + 1)); \
-	        if $(call bench_run,$(CHECKS_DIR)/uncertainty/files.f,$$log,$$seed,+test=$$run); then \
-	            echo "PASS $$run, seed $$seed"; \
-	        else \
-	            failed=$$((failed + 1)); echo "FAIL $$run, seed $$seed: see $$log"; grep -m 3 '^BENCH FAIL' $$log; \
-	        fi; \
+	        while [ $$(jobs -rp | wc -l) -ge $(UNCERTAINTY_JOBS) ]; do wait -n; done; \
+	        ( $(call uncertainty_run,$(CHECKS_DIR)/uncertainty,$${run},$${seed}) ) >> $(CHECKS_DIR)/uncertainty/results.txt & \
 	    done; \
 	done; \
+	wait; \
+	total=$$(grep -c '^\(PASS\|FAIL\) ' $(CHECKS_DIR)/uncertainty/results.txt); \
+	failed=$$(grep -c '^FAIL ' $(CHECKS_DIR)/uncertainty/results.txt); \
+	{ echo "uncertainty runs, seeds $(firstword $(UNCERTAINTY_SEEDS)) to $(lastword $(UNCERTAINTY_SEEDS)), bench plusargs: $(or $(BENCH_PLUSARGS),none)"; \
+	  printf '%-22s %-6s %s\n' test failed "failing seeds"; \
+	  for run in $(UNCERTAINTY_RUNS); do \
+	      seeds=$$(awk -v run=$$run '$$1 == "FAIL" && $$2 == run {print $$3}' $(CHECKS_DIR)/uncertainty/results.txt | sort -n | tr '\n' ' '); \
+	      printf '%-22s %-6s %s\n' $$run $$(echo $$seeds | wc -w) "$${seeds:-none}"; \
+	  done; } > $(CHECKS_DIR)/uncertainty/table.txt; \
+	grep '^FAIL ' $(CHECKS_DIR)/uncertainty/results.txt | sort -k2,2 -k3,3n | head -40; \
+	cat $(CHECKS_DIR)/uncertainty/table.txt; \
 	echo "uncertainty runs: $$(( $$(date +%s) - start )) s"; \
+	expected=$$(( $(words $(UNCERTAINTY_SEEDS)) * $(words $(UNCERTAINTY_RUNS)) )); \
+	if [ $$total -ne $$expected ]; then echo "UNCERTAINTY FAIL: $$total of $$expected runs reported"; exit 1; fi; \
 	if [ $$failed -ne 0 ]; then echo "UNCERTAINTY FAIL: $$failed of $$total runs"; exit 1; fi; \
 	echo "UNCERTAINTY PASS: $$total runs"
 
