@@ -143,7 +143,7 @@ test-scan-reset-check:
 UNCERTAINTY_SEEDS ?= $(shell seq 1 64)
 UNCERTAINTY_JOBS ?= 4
 UNCERTAINTY_RUNS ?= resets reset_sweep_config reset_sweep_crossing single_domain carrier_join swap underrun \
-    workload peaks isolated_peak threshold_step threshold_idle
+    workload peaks isolated_peak threshold_step threshold_idle transfer_leave
 BENCH_FILES := model/cfr_model.sv tb/chabazite_tb.sv
 
 # a bench run that passes only with exit code 0, BENCH PASS and no BENCH FAIL: file list, log, seed, plusargs

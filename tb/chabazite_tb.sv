@@ -3717,6 +3717,38 @@ module chabazite_tb;
     saturate_underruns();
   endtask
 
+  // A transfer that disables carrier 2 and lowers the threshold, across a train of samples on carrier 0
+  // that are peaks under the new threshold only. The samples read before the load keep carrier 2 and
+  // already carry the new threshold, so the first peaks after the load show where the carrier leaves.
+  task automatic run_transfer_leave();
+    longint n;
+    logic [32:0] train[$];
+    set_amplitudes(100.0, 100.0, 100.0, 0.0);
+    start_run();
+    program_plan('h3600, 0, 4'b0111);
+    wait_ns(1000.0);
+    for (int trial = 0; trial < 6; trial++) begin
+      train.delete();
+      for (int i = 0; i < 160; i++)
+        train.push_back((i % 2) ? sample_entry(300, 0) : sample_entry(13300, 0));
+      ring_write(REG_THR_INIT, 'h3200);
+      write_ctrl(1, 0, 4'b0011);
+      n = sample_now() + 400;
+      place_samples(0, entry_of_sample(0, n), train);
+      wait_sample(n + 20 + 8 * trial);
+      transfer(0, LOAD_THR);
+      wait_output(n + 160);
+
+      // carrier 2 back under the old threshold once its buffer has emptied
+      wait_ns(2000.0);
+      ring_write(REG_THR_INIT, 'h3600);
+      write_ctrl(1, 0, 4'b0111);
+      transfer(0, LOAD_THR);
+      wait_joined(4'b0100, 4000.0);
+    end
+    check_counters("transfers that disable a carrier");
+  endtask
+
   // one process per run, so that each is compiled apart from the others
   initial begin
     #0.1;
@@ -3812,6 +3844,10 @@ module chabazite_tb;
       run_underrun();
       finish_run();
     end
+    if (test_name == "transfer_leave") begin
+      run_transfer_leave();
+      finish_run();
+    end
   end
 
   initial begin
@@ -3827,7 +3863,8 @@ module chabazite_tb;
         test_name != "carrier_join" &&
         test_name != "threshold_step" &&
         test_name != "threshold_idle" &&
-        test_name != "underrun") begin
+        test_name != "underrun" &&
+        test_name != "transfer_leave") begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
