@@ -1423,6 +1423,11 @@ module chabazite_tb;
       mirror[address] = data & write_mask(address);
   endtask
 
+  // two words sent at falling edges of clk_ring, back RING_LATENCY cycles later, collected at a falling edge
+  function automatic real ring_read_ns();
+    return real'(3 + RING_LATENCY) * ring_period;
+  endfunction
+
   task automatic ring_read(int address, output int value);
     int frame;
     logic [15:0] header;
@@ -2899,7 +2904,13 @@ module chabazite_tb;
     int value;
     int copy;
     int wrong;
+    real reload_ns;
+    longint quiet;
     settle = 3.0 * smp_period + (2.0 + sync_slack) * ring_period;
+
+    // the peak on the restored copy must be read after the reload is checked, a wait and two reads later
+    reload_ns = 1000.0;
+    quiet = samples_in(reload_ns + 2.0 * ring_read_ns());
     for (int offset = -4; offset <= 22; offset++)
       offsets.push_back(offset);
     offsets.push_back(26);
@@ -2951,7 +2962,7 @@ module chabazite_tb;
 
       // after the reload, a peak on the restored copy, a start flag, and a peak on the new copy
       first = accepted_count[0] + (offer_valid[0] ? 1 : 0) + script[0].size();
-      repeat (150)
+      repeat (quiet)
         samples.push_back(sample_entry(300, 300));
       samples.push_back(sample_entry(17000 - 500 * (trial % 5), 9000));
       repeat (49)
@@ -2963,7 +2974,7 @@ module chabazite_tb;
       place_samples(0, first, samples);
 
       // state restored by the reload, before the start flag
-      wait_ns(1000.0);
+      wait_ns(reload_ns);
       ring_read(REG_STATUS, status);
       kept = status[1] === 1'(copy) && status[0] === 1'b1;
       taken = status[1] === 1'(1 - copy) && status[0] === 1'b0;
@@ -2994,7 +3005,7 @@ module chabazite_tb;
       release_checker(0);
       wait_joined(4'b0011, 4000.0);
 
-      m = stream.join_sample[0] + (first - stream.join_index[0]) + 150;
+      m = stream.join_sample[0] + (first - stream.join_index[0]) + quiet;
       if (m <= sample_now())
         fail($sformatf("%s: the peak on the restored copy came before the reload was checked", name));
       wait_output(m + 100);
