@@ -2893,9 +2893,10 @@ module chabazite_tb;
 
   // rst_smp_n swept across the moment an armed swap takes effect at the start flag of sample n,
   // read at edge E. A reset asserted before E reaches the composite register ahead of the start
-  // flag, so the reload must arm the swap again. One asserted three clk_smp and two clk_ring cycles
+  // flag, so the reload must arm the swap again. One asserted three clk_smp and three clk_ring cycles
   // after E or later must bring back the new copy with nothing armed, although the last status
-  // report may still show the swap armed. In between either outcome may occur, and the model
+  // report may still show the swap armed. The third clk_ring cycle is the one that the node's
+  // synchronizer of the armed state may add. In between either outcome may occur, and the model
   // follows the one that STATUS shows.
   task automatic reset_after_swap();
     int offsets[$];
@@ -2906,7 +2907,8 @@ module chabazite_tb;
     int wrong;
     real reload_ns;
     longint quiet;
-    settle = 3.0 * smp_period + (2.0 + sync_slack) * ring_period;
+    int beyond;
+    settle = 3.0 * smp_period + 3.0 * ring_period;
 
     // the peak on the restored copy must be read after the reload is checked, a wait and two reads later
     reload_ns = 1000.0;
@@ -2917,10 +2919,11 @@ module chabazite_tb;
     offsets.push_back(32);
     offsets.push_back(43);
 
-    // 66 and 73 ns again, where the last report may have been taken in the cycle of the swap
+    // the first two offsets beyond the window again, where the node learns of the swap last
+    beyond = int'($ceil(settle / smp_period - 0.5));
     repeat (10) begin
-      offsets.push_back(9);
-      offsets.push_back(10);
+      offsets.push_back(beyond);
+      offsets.push_back(beyond + 1);
     end
     ring_read(REG_STATUS, status);
     copy = status[1];
