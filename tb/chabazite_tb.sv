@@ -3488,6 +3488,7 @@ module chabazite_tb;
 
   task automatic run_threshold_idle();
     int threshold;
+    int w;
     set_amplitudes(3000.0, 3000.0, 3000.0, 40.0);
     start_run();
     program_plan('h3000, 1, 4'b1111);
@@ -3496,43 +3497,50 @@ module chabazite_tb;
     ring_write(REG_EVM_BUDGET + 3, 1);
     ring_write(REG_THR_STEP, 'h300);
     transfer(0, 0);
-    if (sample_now() > 3500)
-      fail("setup ran past the planned peaks in window 0");
 
-    // window 0, carrier 3 charged but silent
-    place_at_sample(3700, 20000, 0);
-    place_at_sample(3900, 0, 20000);
-    silence(4096 - 20, 2 * 4096 + 20, 4'b1111);
-    wait_sample(4096 + 400);
+    // The setup is ring traffic of a fixed length in ns, which fills most of window 0 at 144 MHz and
+    // more of it at 160 MHz, so the plan starts in window 1 at every speed, from THR_INIT loaded
+    // again after the step of window 0.
+    w = 1;
+    wait_sample(w * 4096 + 128);
+    transfer(0, LOAD_THR);
+    if (sample_now() > w * 4096 + 3500)
+      fail($sformatf("setup ran past the planned peaks in window %0d", w));
+
+    // window w, carrier 3 charged but silent
+    place_at_sample(w * 4096 + 3700, 20000, 0);
+    place_at_sample(w * 4096 + 3900, 0, 20000);
+    silence((w + 1) * 4096 - 20, (w + 2) * 4096 + 20, 4'b1111);
+    wait_sample((w + 1) * 4096 + 400);
     wait_ns(1000.0);
     expect_register(REG_THRESHOLD, 'h3000 - 'h300, "idle carrier does not drive the threshold");
 
-    // window 1, all carriers idle
-    wait_sample(2 * 4096 + 400);
+    // window w + 1, all carriers idle
+    wait_sample((w + 2) * 4096 + 400);
     wait_ns(1000.0);
     expect_register(REG_THRESHOLD, 'h3000 - 'h300, "idle block holds its threshold");
 
-    // window 2, THR_MIN
+    // window w + 2, THR_MIN
     ring_write(REG_THR_MIN, 'h3000 - 'h300 - 'h100);
     transfer(0, 0);
-    wait_sample(3 * 4096 + 400);
+    wait_sample((w + 3) * 4096 + 400);
     wait_ns(1000.0);
     expect_register(REG_THRESHOLD, 'h3000 - 'h400, "clamped at THR_MIN");
 
-    // window 3, THR_MAX
+    // window w + 3, THR_MAX
     ring_write(REG_THR_MAX, 'h3000 - 'h400 + 'h100);
     ring_write(REG_EVM_BUDGET, 1);
     transfer(0, 0);
-    place_at_sample(3 * 4096 + 2000, 22000, 0);
+    place_at_sample((w + 3) * 4096 + 2000, 22000, 0);
 
-    // windows 4 to 6 silent but for the last sample of window 4 and the first of window 6
-    silence(4 * 4096 - 20, 5 * 4096 - 2, 4'b1111);
-    energy_mark(5 * 4096 - 1);
-    silence(5 * 4096, 6 * 4096 - 1, 4'b1111);
-    energy_mark(6 * 4096);
-    silence(6 * 4096 + 1, 7 * 4096 + 20, 4'b1111);
+    // windows w + 4 to w + 6 silent but for the last sample of the first and the first of the last
+    silence((w + 4) * 4096 - 20, (w + 5) * 4096 - 2, 4'b1111);
+    energy_mark((w + 5) * 4096 - 1);
+    silence((w + 5) * 4096, (w + 6) * 4096 - 1, 4'b1111);
+    energy_mark((w + 6) * 4096);
+    silence((w + 6) * 4096 + 1, (w + 7) * 4096 + 20, 4'b1111);
 
-    wait_sample(4 * 4096 + 400);
+    wait_sample((w + 4) * 4096 + 400);
     wait_ns(1000.0);
     expect_register(REG_THRESHOLD, 'h3000 - 'h300, "clamped at THR_MAX");
 
@@ -3540,15 +3548,15 @@ module chabazite_tb;
     ring_write(REG_THR_MIN, 'h1000);
     ring_write(REG_THR_STEP, 'h100);
     transfer(0, 0);
-    wait_sample(5 * 4096 + 400);
+    wait_sample((w + 5) * 4096 + 400);
     wait_ns(1000.0);
-    expect_register(REG_THRESHOLD, 'h3000 - 'h400, "energy in the last sample of window 4 only");
-    wait_sample(6 * 4096 + 400);
+    expect_register(REG_THRESHOLD, 'h3000 - 'h400, $sformatf("energy in the last sample of window %0d only", w + 4));
+    wait_sample((w + 6) * 4096 + 400);
     wait_ns(1000.0);
-    expect_register(REG_THRESHOLD, 'h3000 - 'h400, "window 5 silent between two samples with energy");
-    wait_sample(7 * 4096 + 400);
+    expect_register(REG_THRESHOLD, 'h3000 - 'h400, $sformatf("window %0d silent between two samples with energy", w + 5));
+    wait_sample((w + 7) * 4096 + 400);
     wait_ns(1000.0);
-    expect_register(REG_THRESHOLD, 'h3000 - 'h500, "energy in the first sample of window 6 only");
+    expect_register(REG_THRESHOLD, 'h3000 - 'h500, $sformatf("energy in the first sample of window %0d only", w + 6));
     check_counters("threshold control");
   endtask
 
