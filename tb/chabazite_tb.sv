@@ -3302,8 +3302,8 @@ module chabazite_tb;
 
     // swap to copy 1 across a pulse on copy 0, which keeps copy 0 closed until its last tap is
     // read 140 cycles after the grant, and the grant is eight cycles after the peak is read. a
-    // header reaches the node up to two ring cycles after it is sent, so the last ten samples
-    // before the end are not judged
+    // header reaches the node up to two ring cycles after it is sent, so the samples of the last
+    // two ring cycles before the end are not judged
     set_amplitudes(1000.0, 1000.0, 1000.0, 1000.0);
     wait_ns(1000.0);
     transfer(1, 0);
@@ -3317,7 +3317,7 @@ module chabazite_tb;
     place_samples(0, entry_of_sample(0, n), samples);
     wait_sample(n + 5);
     write_table_word(0, 9, 'h0789, 'h0ABC, 1);
-    stream_share_writes(0, n + 400, 0, n + 8 + 140 - 10, rejected);
+    stream_share_writes(0, n + 400, 0, n + 8 + 140 - samples_in(2.0 * ring_period), rejected);
     if (rejected == 0)
       fail("no share write to copy 0 was rejected while its last pulse ran");
     dropped += rejected + 1;
