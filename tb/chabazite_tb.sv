@@ -2667,9 +2667,16 @@ module chabazite_tb;
     int copy;
     bit armed;
     int wrong;
+    int earliest;
+    longint lead;
     settle = 3.0 * smp_period + 3.0 * ring_period;
-    for (int offset = -4; offset <= 12; offset++)
+    earliest = -4;
+    for (int offset = earliest; offset <= 12; offset++)
       offsets.push_back(offset);
+
+    // the reads start ten clk_ring periods ahead of the chosen edge, which lies up to -earliest
+    // periods ahead of the swap, and the wait for them ends one period earlier still
+    lead = samples_in((11.0 - earliest) * ring_period);
 
     // edges 4 and 5 again, where the last report may still show the swap armed
     repeat (4) begin
@@ -2711,7 +2718,7 @@ module chabazite_tb;
       end
       n = sample_now() + 300 + random_range(0, 15);
       place_at_sample(n, 300, 300, 1);
-      wait_sample(n - 60);
+      wait_sample(n - lead);
       wait_ns(0.5);
 
       // the chosen edge, with four reads ahead of it
