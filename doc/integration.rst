@@ -317,7 +317,10 @@ reaches all three together.
 Every clock must run while any reset is asserted, because resets are
 synchronized on assertion as well as release. The minimum reset lengths are
 in the specification. After power-up all three resets are asserted
-together for at least 100 ns.
+together for at least 100 ns. An ``rst_smp_n`` asserted within 3
+``clk_smp`` plus 3 ``clk_ring`` periods after an armed swap takes effect
+(80.8 ns at 144 MHz, 78.75 ns at 160 MHz) may restore either copy, so the
+host reads ``STATUS`` after the reload to learn which copy is active.
 
 Skew schedule
 -------------
@@ -749,7 +752,7 @@ What the chip must supply
   uncertainty allowed for above, and ``clk_ring`` at 50 MHz as before.
 - Reset pulses of at least 30 ns on ``rst_mod_n`` and 100 ns on
   ``rst_smp_n`` and ``rst_ring_n``, the same minimums as for the 144 MHz
-  grade; the reload window after a swap is 58.75 ns at 160 MHz (61 ns at
+  grade; the reload window after a swap is 78.75 ns at 160 MHz (80.8 ns at
   144 MHz), as the specification gives it.
 - The chip grid at the pitch and offsets of the releases: ``make
   s160-power-sources`` writes its landing points into

@@ -356,7 +356,11 @@ which the armed swap takes effect arms nothing, one that reaches it 3
 160 MHz) or more after that edge
 arms a new swap, and either outcome can occur in between. A swap armed
 before ``rst_smp_n`` is restored by the reload, so a ``SWAP`` written
-during that reset arms nothing more either.
+during that reset arms nothing more either. An ``rst_smp_n`` asserted 3
+``clk_smp`` and 3 ``clk_ring`` cycles (80.8 ns at 144 MHz, 78.75 ns at
+160 MHz) or more after the edge at which an armed swap takes effect brings
+back the new copy with nothing armed, and one asserted within that time
+may restore either copy. ``STATUS`` shows which after the reload.
 
 Table writes
 ------------

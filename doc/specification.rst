@@ -359,10 +359,11 @@ counts a fall of that state only if its own synchronized ``rst_smp_n`` is
 still released one ``clk_ring`` cycle later, because the reset clears the
 armed state as well. A reset asserted before the sample with the start
 flag is read leaves the swap armed for the reload. A reset
-asserted three ``clk_smp`` periods plus two ``clk_ring`` periods (61 ns at
-144 MHz, 58.75 ns at 160 MHz) or more after that read edge brings back the
-new copy with no swap armed.
-In between, either outcome can occur.
+asserted three ``clk_smp`` periods plus three ``clk_ring`` periods (80.8 ns
+at 144 MHz, 78.75 ns at 160 MHz) or more after that read edge brings back
+the new copy with no swap armed. The third ``clk_ring`` period is the cycle
+that the node's synchronizer of the armed state adds when its first stage
+resolves late. In between, either outcome can occur.
 
 ``rst_ring_n`` alone clears the ring node and the register file to their
 reset values, and holds the ``clk_smp`` transfer detectors so that no load
