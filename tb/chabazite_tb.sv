@@ -213,11 +213,15 @@ module chabazite_tb;
   int mod_release_edges = 100;
   int mod_smp_release_edges = 100;
 
+  // the count is cleared at every edge outside the reset, so a check in the time step in which
+  // rst_smp_n falls never sees the count of the reset before
   always @(posedge clk_smp) begin
     smp_edge_time = $realtime;
     smp_edges++;
     if (!rst_smp_n)
       smp_reset_edges++;
+    else
+      smp_reset_edges = 0;
   end
 
   always @(negedge rst_smp_n)
@@ -1290,6 +1294,8 @@ module chabazite_tb;
         ring_judged = 1;
       if (ring_reset_edges >= 3 + sync_slack && ring_out_valid !== 1'b0 && smp_released)
         fail("ring_out_valid is high while rst_ring_n is asserted");
+    end else begin
+      ring_reset_edges = 0;
     end
 
   int ring_release_cycle = 0;
