@@ -10,14 +10,17 @@ module cfr_sync (
 
 `ifdef CFR_SYNC_UNCERTAINTY
   // Simulation only, and never defined for synthesis. A change of d may leave the first stage
-  // metastable and is then taken one clk cycle late. The choice at each clk edge comes from the
-  // bench seed and the instance, not from the stimulus. The bits of one gray pointer share one
-  // choice per edge, since the crossing bound keeps their skew below one writer period and silicon
-  // never shows a value that is neither the old nor the new pointer. In scan mode every domain runs
-  // on scan_clk, so no change is late. +sync_trace prints each late change, and
-  // +sync_late=PATH@N[,PATH@N...] takes only the Nth change that instance PATH sees from time zero
-  // late (PATH@rN: the Nth change after each of its resets, PATH@tT: the first change from T ns on).
+  // metastable and is then taken one clk cycle late, with the value it changed to, so a value that
+  // stood at an edge is never lost where d changes again before the next one. The choice at each
+  // clk edge comes from the bench seed and the instance, not from the stimulus. The bits of one
+  // gray pointer share one choice per edge, since the crossing bound keeps their skew below one
+  // writer period and silicon never shows a value that is neither the old nor the new pointer. In
+  // scan mode every domain runs on scan_clk, so no change is late. +sync_trace prints each late
+  // change, and +sync_late=PATH@N[,PATH@N...] takes only the Nth change that instance PATH sees from
+  // time zero late (PATH@rN: the Nth change after each of its resets, PATH@tT: the first change
+  // from T ns on).
   logic        late = 1'b0;
+  logic        delayed;
   bit          chosen;
   logic [31:0] stream_key;
   longint      edges = 0;
@@ -118,13 +121,14 @@ module cfr_sync (
             $display("SYNC ON TIME %m change %0d (%0d after reset) at %0.3f ns in scan mode", changes, changes_after_reset, $realtime / 1ns);
         end else if (chosen) begin
           late <= 1'b1;
+          delayed <= d;
           if (tracing)
             $display("SYNC LATE %m change %0d (%0d after reset) at %0.3f ns", changes, changes_after_reset, $realtime / 1ns);
         end else begin
           stage1 <= d;
         end
       end else begin
-        stage1 <= d;
+        stage1 <= late ? delayed : d;
         late <= 1'b0;
       end
       stage2 <= stage1;
