@@ -1,6 +1,6 @@
 --- a/tb/chabazite_tb.sv
 +++ b/tb/chabazite_tb.sv
-@@ -274,8 +274,9 @@
+@@ -278,8 +278,9 @@
      if (smp_released && !functional_clocks_stopped && $realtime != ring_edge_time && $realtime > 0)
        fail("ring output changed away from a clk_ring edge");
  
@@ -11,7 +11,7 @@
    int scan_edges = 0;
    bit scan_outputs_checked = 0;
  
-@@ -285,9 +286,18 @@
+@@ -289,9 +290,18 @@
    end
  
    always @(out_valid or out_data or car_ready or ring_out_valid or ring_out_data)
@@ -31,7 +31,7 @@
    // scan_out stays low in functional mode
    always @(negedge clk_ring) begin
      scan_in <= random_word();
-@@ -2030,17 +2040,255 @@
+@@ -2064,17 +2074,255 @@
      return {write, 1'b1, rejected, 3'd0, 10'(address)};
    endfunction
  
@@ -108,9 +108,9 @@
 +    end
 +    scan_resets(1, 1, 1);
 +
-+    // the enable synchronizer and the ready register take three edges
++    // the enable synchronizer and the ready register take three edges, and in scan mode never more
 +    release_edge = scan_edges;
-+    while (car_ready !== 4'b1111 && scan_edges < release_edge + 3 + sync_slack)
++    while (car_ready !== 4'b1111 && scan_edges < release_edge + 3)
 +      @(negedge scan_clk);
 +    if (car_ready !== 4'b1111)
 +      fail($sformatf("scan mode: car_ready is %b %0d scan_clk edges after rst_mod_n", car_ready, scan_edges - release_edge));
@@ -294,7 +294,7 @@
    endtask
  
    // scan_mode high and scan_en low with the functional clocks stopped: every domain runs on
-@@ -2135,14 +2383,14 @@
+@@ -2169,14 +2417,14 @@
      // together between two edges while their buffers are empty, so they count the same underruns
      car_valid[0] = 0;
      car_start[0] = 0;
@@ -315,7 +315,7 @@
      commit_edge = scan_edges;
      while (car_ready !== 4'b1111 && scan_edges < commit_edge + 40)
        @(negedge scan_clk);
-@@ -2154,10 +2402,9 @@
+@@ -2188,10 +2436,9 @@
      repeat (20) @(negedge scan_clk);
      car_valid = 4'b0000;
      repeat (40) @(negedge scan_clk);
@@ -329,8 +329,17 @@
      repeat (24) @(negedge scan_clk);
      words.delete();
      for (int k = 0; k < 4; k++) begin
-@@ -2176,20 +2423,10 @@
-       if (returned[2 * k + 1] > returned[1] + sync_slack || returned[1] > returned[2 * k + 1] + sync_slack)
+@@ -2203,27 +2450,17 @@
+     scan_words(words, returned);
+     note($sformatf("scan mode: UNDERRUNS0 to 3 read %0d %0d %0d %0d, STATUS %h",
+                    returned[1], returned[3], returned[5], returned[7], returned[9]));
+-    // each synchronizer that takes a cycle more under +sync_slack can count one underrun more
++    // in scan mode every crossing is synchronous, so the four counts are equal
+     if (returned[1] == 16'd0 || returned[9][11:8] !== 4'hF)
+       fail("scan mode: four carriers with the same history counted different underruns");
+     for (int k = 1; k < 4; k++)
+-      if (returned[2 * k + 1] > returned[1] + sync_slack || returned[1] > returned[2 * k + 1] + sync_slack)
++      if (returned[2 * k + 1] != returned[1])
          fail("scan mode: four carriers with the same history counted different underruns");
  
 -    // resets asserted in scan mode have acted once scan_mode has fallen, with no clock edge
@@ -354,7 +363,7 @@
    endtask
  
    task automatic run_resets();
-@@ -2253,6 +2490,10 @@
+@@ -2287,6 +2524,10 @@
      wait_joined(4'b1111, 4000.0);
      quiet_counters("after rst_smp_n");
      check_register_file("after rst_smp_n");
