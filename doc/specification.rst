@@ -228,7 +228,8 @@ that sample, its underrun counter and sticky flag are set, and it stays
 joined. The write pointer reaches the read side through a two-flop
 synchronizer, so a carrier joins two to four ``clk_smp`` cycles after the
 ``clk_mod`` edge that writes its ``START_LEVEL``-th entry into the SRAM,
-which is the edge after the one that takes the sample at the port. After
+which is the edge after the one that takes the sample at the port, and five
+where the synchronizer takes its extra cycle (see `Synchronizer cycle`_). After
 ``rst_mod_n`` a carrier leaves the composite within two samples of the
 assertion as seen on ``clk_smp``.
 
@@ -337,6 +338,63 @@ first stage, rounded up, which gives 30 ns for ``rst_mod_n``. For the two
 others three ``clk_ring`` periods are not enough, because the cleared
 transfer request of the ring node must reach the ``clk_smp`` detector while
 that detector is still held, so they are given five ``clk_ring`` periods.
+
+Synchronizer cycle
+~~~~~~~~~~~~~~~~~~
+
+Every crossing and every reset input passes a two-flop synchronizer. Where
+a change arrives inside the aperture of the first stage, that stage can
+resolve late, and the change then reaches its domain one cycle of the
+receiving clock later than the nominal figure. The windows below include
+that cycle. A simulation without the synchronizer model shows the nominal
+figure, and the testbench widens each of these checks by the cycle when it
+runs with the model (``+sync_slack=1``). In scan mode every domain runs on
+``scan_clk``, so no crossing takes the extra cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - nominal
+     - with the extra cycle
+   * - ``car<k>_ready`` low after ``rst_mod_n`` is asserted
+     - from the third ``clk_mod`` edge
+     - from the fourth
+   * - ``out_valid`` low after ``rst_smp_n`` is asserted
+     - from the third ``clk_smp`` edge
+     - from the fourth
+   * - ``ring_out_valid`` low after ``rst_ring_n`` is asserted
+     - from the third ``clk_ring`` edge
+     - from the fourth
+   * - ``out_valid`` high after ``rst_smp_n`` is released
+     - with sample 0 at the 94th ``clk_smp`` edge
+     - at the 95th
+   * - ring words that may be lost after ``rst_ring_n`` is released
+     - those of the first three ``clk_ring`` cycles
+     - of the first four
+   * - first frame served after a scan test, counted from the release of
+       the ring node's reset
+     - from the second ``clk_ring`` cycle
+     - from the third
+   * - join after the write of the ``START_LEVEL``-th entry
+     - two to four ``clk_smp`` cycles
+     - two to five
+   * - underruns after a join or resume at a ``START_LEVEL`` of 0 to 2
+     - none beyond the nominal reads
+     - up to two more within 40 samples, each moving the carrier by one
+       sample
+   * - ``rst_smp_n`` after an armed swap takes effect, from which the new
+       copy returns with nothing armed
+     - 3 ``clk_smp`` plus 2 ``clk_ring`` periods
+     - 3 ``clk_smp`` plus 3 ``clk_ring`` periods (80.8 ns at 144 MHz,
+       78.75 ns at 160 MHz)
+   * - underrun counts of carriers with the same history across a reset
+       released while ``scan_mode`` is low for a moment (release 1.0's
+       test)
+     - equal
+     - may differ by one
+
+The figures that a system relies on are those of the last column.
 
 Each carrier buffer is one reset unit: ``car<k>_ready`` is low, and the
 carrier counts as not joined, until both of its sides are out of reset.
