@@ -13,6 +13,7 @@ module cfr_reset_sync (
   logic        late = 1'b0;
   logic        delayed;
   bit          chosen;
+  bit          recent;
   logic [31:0] stream_key;
   longint      edges = 0;
   int          changes = 0;
@@ -22,6 +23,8 @@ module cfr_reset_sync (
   int          forced[$];
   int          forced_after_reset[$];
   real         forced_after[$];
+  realtime     changed_at = 0;
+  realtime     last_edge = 0;
 
   function automatic logic [31:0] mix(logic [31:0] value);
     value = value ^ (value >> 16);
@@ -91,18 +94,25 @@ module cfr_reset_sync (
     return 1'b0;
   endfunction
 
+  always @(reset_in_n) begin
+    changed_at = $realtime;
+  end
+
   always @(posedge clk) begin
     edges <= edges + 1;
+    last_edge <= $realtime;
   end
 
   always @(posedge clk) begin
     if (reset_in_n != stage1 && !late) begin
       changes = changes + 1;
+      recent = $realtime - changed_at < ($realtime - last_edge) / 2.0;
       chosen = choose_late(changes, changes);
-      if (chosen && scan_mode) begin
+      if (chosen && (scan_mode || !recent)) begin
         stage1 <= reset_in_n;
-        if (tracing)
-          $display("SYNC ON TIME %m change %0d (%0d after reset) at %0.3f ns in scan mode", changes, changes, $realtime / 1ns);
+        if (tracing && forcing)
+          $display("SYNC ON TIME %m change %0d (%0d after reset) at %0.3f ns, %s", changes, changes, $realtime / 1ns,
+                   scan_mode ? "in scan mode" : "over half a period after it");
       end else if (chosen) begin
         late <= 1'b1;
         delayed <= reset_in_n;

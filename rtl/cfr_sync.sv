@@ -9,19 +9,22 @@ module cfr_sync (
   logic stage2;
 
 `ifdef CFR_SYNC_UNCERTAINTY
-  // Simulation only, and never defined for synthesis. A change of d may leave the first stage
-  // metastable and is then taken one clk cycle late, with the value it changed to, so a value that
-  // stood at an edge is never lost where d changes again before the next one. The choice at each
-  // clk edge comes from the bench seed and the instance, not from the stimulus. The bits of one
-  // gray pointer share one choice per edge, since the crossing bound keeps their skew below one
-  // writer period and silicon never shows a value that is neither the old nor the new pointer. In
-  // scan mode every domain runs on scan_clk, so no change is late. +sync_trace prints each late
-  // change, and +sync_late=PATH@N[,PATH@N...] takes only the Nth change that instance PATH sees from
-  // time zero late (PATH@rN: the Nth change after each of its resets, PATH@tT: the first change
-  // from T ns on).
+  // Simulation only, and never defined for synthesis. A change of d that reaches an edge within
+  // half a clk period may leave the first stage metastable, and a choice then takes it one cycle
+  // late, with the value it changed to. A change that stood longer is taken at once, since the
+  // aperture of the first stage is far shorter, so a gray bit, which holds each value for two writer
+  // periods, is never lost or overtaken. The choice at each edge comes from the bench seed and the
+  // instance, not from the stimulus. The bits of one gray pointer share one choice per edge, since
+  // the crossing bound keeps their skew below one writer period and silicon never shows a value that
+  // is neither the old nor the new pointer. In scan mode every domain runs on scan_clk, so no change
+  // is late. +sync_trace prints each late change, and +sync_late=PATH@N[,PATH@N...] takes only the
+  // Nth change that instance PATH sees from time zero late, where it can be (PATH@rN: the Nth change
+  // after each of its resets, PATH@tT: the first change from T ns on); a named change that cannot
+  // is printed as on time.
   logic        late = 1'b0;
   logic        delayed;
   bit          chosen;
+  bit          recent;
   logic [31:0] stream_key;
   longint      edges = 0;
   int          changes = 0;
@@ -31,6 +34,8 @@ module cfr_sync (
   int          forced[$];
   int          forced_after_reset[$];
   real         forced_after[$];
+  realtime     changed_at = 0;
+  realtime     last_edge = 0;
 
   function automatic logic [31:0] mix(logic [31:0] value);
     value = value ^ (value >> 16);
@@ -100,8 +105,13 @@ module cfr_sync (
     return 1'b0;
   endfunction
 
+  always @(d) begin
+    changed_at = $realtime;
+  end
+
   always @(posedge clk) begin
     edges <= edges + 1;
+    last_edge <= $realtime;
   end
 
   always @(posedge clk or negedge rst_n) begin
@@ -114,11 +124,13 @@ module cfr_sync (
       if (d != stage1 && !late) begin
         changes = changes + 1;
         changes_after_reset = changes_after_reset + 1;
+        recent = $realtime - changed_at < ($realtime - last_edge) / 2.0;
         chosen = choose_late(changes, changes_after_reset);
-        if (chosen && chabazite.scan_mode) begin
+        if (chosen && (chabazite.scan_mode || !recent)) begin
           stage1 <= d;
-          if (tracing)
-            $display("SYNC ON TIME %m change %0d (%0d after reset) at %0.3f ns in scan mode", changes, changes_after_reset, $realtime / 1ns);
+          if (tracing && forcing)
+            $display("SYNC ON TIME %m change %0d (%0d after reset) at %0.3f ns, %s", changes, changes_after_reset, $realtime / 1ns,
+                     chabazite.scan_mode ? "in scan mode" : "over half a period after it");
         end else if (chosen) begin
           late <= 1'b1;
           delayed <= d;
