@@ -11,7 +11,6 @@ module cfr_reset_sync (
 `ifdef CFR_SYNC_UNCERTAINTY
   // simulation only, as in cfr_sync, with the same choices, +sync_trace and +sync_late
   logic        late = 1'b0;
-  logic        delayed;
   bit          chosen;
   bit          recent;
   logic [31:0] stream_key;
@@ -115,14 +114,13 @@ module cfr_reset_sync (
                    scan_mode ? "in scan mode" : "over half a period after it");
       end else if (chosen) begin
         late <= 1'b1;
-        delayed <= reset_in_n;
         if (tracing)
           $display("SYNC LATE %m change %0d (%0d after reset) at %0.3f ns", changes, changes, $realtime / 1ns);
       end else begin
         stage1 <= reset_in_n;
       end
     end else begin
-      stage1 <= late ? delayed : reset_in_n;
+      stage1 <= reset_in_n;
       late <= 1'b0;
     end
     stage2 <= stage1;

@@ -11,9 +11,9 @@ module cfr_sync (
 `ifdef CFR_SYNC_UNCERTAINTY
   // Simulation only, and never defined for synthesis. A change of d that reaches an edge within
   // half a clk period may leave the first stage metastable, and a choice then takes it one cycle
-  // late, with the value it changed to. A change that stood longer is taken at once, since the
-  // aperture of the first stage is far shorter, so a gray bit, which holds each value for two writer
-  // periods, is never lost or overtaken. The choice at each edge comes from the bench seed and the
+  // late. A change that stood longer is taken at once, since the aperture of the first stage is far
+  // shorter, so a gray bit, which holds each value for two writer periods, is never lost, while a
+  // pulse shorter than a period can be. The choice at each edge comes from the bench seed and the
   // instance, not from the stimulus. The bits of one gray pointer share one choice per edge, since
   // the crossing bound keeps their skew below one writer period and silicon never shows a value that
   // is neither the old nor the new pointer. In scan mode every domain runs on scan_clk, so no change
@@ -22,7 +22,6 @@ module cfr_sync (
   // after each of its resets, PATH@tT: the first change from T ns on); a named change that cannot
   // is printed as on time.
   logic        late = 1'b0;
-  logic        delayed;
   bit          chosen;
   bit          recent;
   logic [31:0] stream_key;
@@ -133,14 +132,13 @@ module cfr_sync (
                      chabazite.scan_mode ? "in scan mode" : "over half a period after it");
         end else if (chosen) begin
           late <= 1'b1;
-          delayed <= d;
           if (tracing)
             $display("SYNC LATE %m change %0d (%0d after reset) at %0.3f ns", changes, changes_after_reset, $realtime / 1ns);
         end else begin
           stage1 <= d;
         end
       end else begin
-        stage1 <= late ? delayed : d;
+        stage1 <= d;
         late <= 1'b0;
       end
       stage2 <= stage1;
