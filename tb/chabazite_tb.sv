@@ -1947,6 +1947,16 @@ module chabazite_tb;
       start_request[random_range(0, 3)] = 1;
     end
 
+    // where the data of a seed kept every window within budget, louder windows follow until one
+    // is over it, so that the threshold has stepped both ways
+    for (int window = 4; window < 7 && model.threshold_steps_up == 0; window++) begin
+      set_amplitudes(6500.0, 6000.0, 6200.0, 5800.0);
+      while (sample_now() < window * 4096 + 600) begin
+        wait_ns(2000.0);
+        start_request[random_range(0, 3)] = 1;
+      end
+    end
+
     set_amplitudes(1500.0, 1500.0, 1500.0, 1500.0);
     wait_ns(2000.0);
     check_counters("workload");
