@@ -10,7 +10,9 @@
 # coverage and mutants run in full under ci-signoff-eco, so its own group runs
 # the lock and the design file only. The speed grade builds them too, with its
 # bench at 6.25 and 6.0 ns, so its group adds the bench.
-CI_SOURCE_STEPS := ci-signoff ci-signoff-eco ci-signoff-g2 ci-signoff-g3 ci-signoff-s160
+# ci-sync runs the directed cases of the synchronizer traces and a short uncertainty sweep, seeds
+# 1 and 2 of every test at both speeds with its bad input, of the 64 seeds that the own checks run.
+CI_SOURCE_STEPS := ci-signoff ci-signoff-eco ci-signoff-g2 ci-signoff-g3 ci-signoff-s160 ci-sync
 CI_LAYOUT_STEPS := ci-flow ci-equivalence ci-early ci-floorplan
 CI_STEPS := $(CI_SOURCE_STEPS) $(CI_LAYOUT_STEPS)
 CI_LOGS := build/ci
@@ -59,6 +61,10 @@ ci-signoff-g3: g3-source
 
 ci-signoff-s160: s160-source
 	signoff run signoff/$(DESIGN_NAME)_s160.toml --only lock,design,bench --out build/signoff/ci-s160 -j $(CI_THREADS)
+
+ci-sync: g2-source s160-source
+	$(MAKE) --no-print-directory -k g2-sync-cases s160-sync-cases g2-uncertainty s160-uncertainty \
+	    UNCERTAINTY_SEEDS="1 2" UNCERTAINTY_JOBS=$(CI_THREADS)
 
 ci-flow: g2-place g3-place s160-place
 
