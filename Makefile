@@ -159,6 +159,13 @@ signoff: $(RESULTS_DIR)/final.gds signoff/power.toml
 doc-excerpts:
 	RESULTS_DIR=$(RESULTS_DIR) SIGNOFF_DIR=$(SIGNOFF_DIR) LOG_DIR=$(LOG_DIR) scripts/signoff_excerpts.sh
 
+# the testbench and release 1.1's bench patch against release 1.3's (commit eca0e14), for the run
+# record of release 1.4
+.PHONY: bench-diff
+bench-diff:
+	{ echo "Written by make bench-diff: git diff eca0e14 -- tb/chabazite_tb.sv eco/tb.patch"; echo; \
+	  git diff eca0e14 -- tb/chabazite_tb.sv eco/tb.patch; } > runs/release-1.4-bench.diff
+
 # the placed netlist against the RTL
 equivalence: $(RESULTS_DIR)/equivalence.pass
 $(RESULTS_DIR)/equivalence.pass: $(STAMP_DIR)/equivalence.md5
