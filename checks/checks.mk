@@ -244,37 +244,63 @@ test-uncertainty-check:
 	$(call expect_failure,tests/cases/uncertainty_short_reset.expected,$(CHECKS_DIR)/uncertainty_bad/check.log)
 
 # reset-length margins: each reset in turn at every length of its ladder, the other two at their specified
-# minimum, in the reset sweep runs with the synchronizer model, at every seed
-RESET_MARGIN_SEEDS ?= 1 2 3 4
+# minimum, in the reset sweep runs with the synchronizer model, at every seed. The bench ends each trial
+# of rst_ring_n and rst_smp_n with a CLEAR after the counters have counted, and aims some trials 1 ns
+# after a clk_ring edge with the transfer request set, so that a repeated load shows.
+RESET_MARGIN_SEEDS ?= $(shell seq 1 16)
 RESET_MARGIN_STEP ?= 5
-RESET_MARGIN_LADDERS ?= ring:20:60 smp:20:60 mod:5:30
+# reset:shortest:longest:specified minimum, in ns
+RESET_MARGIN_LADDERS ?= ring:20:120:100 smp:20:120:100 mod:5:120:30
+# runs side by side, each on one simulator thread; a run keeps about 1.4 cores busy, so three fill four
+RESET_MARGIN_JOBS ?= 3
 
-# a sweep: folder, ladders (reset:shortest:longest in ns), defines
-# A length fails where any of its runs fails. The table gives the longest failing and the shortest passing
-# length, and the length from which every longer one passes. The sweep fails where a ladder has no failing
-# length or ends on one, since it then holds no margin.
+# a sweep: folder, ladders, defines
+# All runs go first, RESET_MARGIN_JOBS at a time. A length fails where any of its runs fails, and shows
+# the repeat where a run reports that the last transfer loaded again. The table gives the longest failing
+# and the shortest passing length, the length from which every longer one passes, and the longest length
+# with a repeat, whose distance below the specified minimum is the margin. The sweep fails where a ladder
+# has no failing length or ends on one, since it then holds no margin, and where the repeat appears at or
+# above the specified minimum.
 define reset_margin_sweep
-( mkdir -p $(1); \
+( mkdir -p $(1); rm -f $(1)/*.log $(1)/*.status; \
 printf '%s\n' $(3) $(MODEL_FILES) $(RTL) $(BENCH_FILES) > $(1)/files.f; \
 start=$$(date +%s); problems=; \
-{ echo "reset margins, seeds $(RESET_MARGIN_SEEDS), bench plusargs: $(or $(BENCH_PLUSARGS),none)"; \
-  printf '%-12s %-14s %-17s %-18s %s\n' reset ladder "longest failing" "shortest passing" "passes from"; } > $(1)/margins.txt; \
 for ladder in $(2); do \
-    reset=$${ladder%%:*}; range=$${ladder#*:}; low=$${range%%:*}; high=$${range#*:}; \
-    name=rst_$${reset}_n; failing=; passing=; from=; \
+    IFS=: read -r reset low high minimum <<< "$$ladder"; \
     case $$reset in \
         mod) runs=reset_sweep_crossing;; \
         *) runs="reset_sweep_config reset_sweep_crossing";; \
     esac; \
     for length in $$(seq $$low $(RESET_MARGIN_STEP) $$high); do \
-        failed=0; total=0; first=; \
+        for seed in $(RESET_MARGIN_SEEDS); do \
+            for run in $$runs; do \
+                log=$(1)/rst_$${reset}_n_$${length}_$${run}_$$seed.log; \
+                echo "$(call SIMULATE,$(1)/files.f,chabazite_tb,$$seed,+seed=$$seed +sync_slack=1 +test=$$run +$${reset}_reset_ns=$$length $(BENCH_PLUSARGS)) > $$log 2>&1; echo \$$? > $$log.status"; \
+            done; \
+        done; \
+    done; \
+done > $(1)/runs.txt; \
+xargs -d '\n' -n 1 -P $(RESET_MARGIN_JOBS) bash -c < $(1)/runs.txt; \
+{ echo "reset margins, seeds $(RESET_MARGIN_SEEDS), bench plusargs: $(or $(BENCH_PLUSARGS),none), $$(wc -l < $(1)/runs.txt) runs"; \
+  printf '%-12s %-15s %-8s %-16s %-17s %-12s %-18s %s\n' reset ladder minimum "longest failing" "shortest passing" \
+      "passes from" "repeat up to" margin; } > $(1)/margins.txt; \
+for ladder in $(2); do \
+    IFS=: read -r reset low high minimum <<< "$$ladder"; \
+    name=rst_$${reset}_n; failing=; passing=; from=; repeat=; \
+    case $$reset in \
+        mod) runs=reset_sweep_crossing;; \
+        *) runs="reset_sweep_config reset_sweep_crossing";; \
+    esac; \
+    for length in $$(seq $$low $(RESET_MARGIN_STEP) $$high); do \
+        failed=0; repeated=0; total=0; first=; \
         for seed in $(RESET_MARGIN_SEEDS); do \
             for run in $$runs; do \
                 log=$(1)/$${name}_$${length}_$${run}_$$seed.log; \
                 total=$$((total + 1)); \
-                $(call bench_run,$(1)/files.f,$$log,$$seed,+test=$$run +$${reset}_reset_ns=$$length) && continue; \
                 grep -q '^BENCH \(PASS\|FAIL\)' $$log || { echo "RESET MARGINS FAIL: no verdict in $$log"; exit 1; }; \
+                [ "$$(cat $$log.status)" = 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log && continue; \
                 failed=$$((failed + 1)); \
+                grep -q '^BENCH FAIL.*loaded again' $$log && repeated=$$((repeated + 1)); \
                 [ -n "$$first" ] || first="$$run seed $$seed: $$(grep -m 1 '^BENCH FAIL' $$log)"; \
             done; \
         done; \
@@ -283,41 +309,49 @@ for ladder in $(2); do \
             [ -n "$$passing" ] || passing=$$length; \
             [ -n "$$from" ] || from=$$length; \
         else \
-            echo "$$name $$length ns: $$failed of $$total runs fail, first $$first"; \
+            echo "$$name $$length ns: $$failed of $$total runs fail, $$repeated with a repeated load, first $$first"; \
             failing=$$length; from=; \
+            [ $$repeated -eq 0 ] || repeat=$$length; \
         fi; \
     done; \
-    printf '%-12s %-14s %-17s %-18s %s\n' $$name "$$low to $$high ns" "$${failing:-none}" "$${passing:-none}" "$${from:-none}" \
-        >> $(1)/margins.txt; \
+    printf '%-12s %-15s %-8s %-16s %-17s %-12s %-18s %s\n' $$name "$$low to $$high ns" $$minimum "$${failing:-none}" \
+        "$${passing:-none}" "$${from:-none}" "$${repeat:-none}" "$${repeat:+$$((minimum - repeat))}" >> $(1)/margins.txt; \
     [ -n "$$failing" ] || problems="$$problems|$$name: no length from $$low to $$high ns fails"; \
     [ -n "$$from" ] || problems="$$problems|$$name: the longest length of the ladder, $$high ns, fails"; \
+    [ -z "$$repeat" ] || [ $$repeat -lt $$minimum ] || \
+        problems="$$problems|$$name: the last transfer loaded again at $$repeat ns, at or above the specified minimum of $$minimum ns"; \
 done; \
 echo "reset margins: $$(( $$(date +%s) - start )) s"; \
 cat $(1)/margins.txt; \
 if [ -n "$$problems" ]; then \
     echo "$${problems#|}" | tr '|' '\n' | sed 's/^/RESET MARGINS FAIL: /'; exit 1; \
 fi; \
-echo "RESET MARGINS PASS: every ladder runs from failing lengths to passing ones" )
+echo "RESET MARGINS PASS: every ladder runs from failing lengths to passing ones, with no repeated load at a specified minimum" )
 endef
 
 .PHONY: reset-margins test-reset-margins
+reset-margins test-reset-margins: SIMULATION_THREADS = 1
 reset-margins:
 	$(need_simulator)
 	@mkdir -p $(CHECKS_DIR)
 	@$(call reset_margin_sweep,$(CHECKS_DIR)/reset_margins,$(RESET_MARGIN_LADDERS),+define+CFR_SYNC_UNCERTAINTY) 2>&1 \
 	    | tee $(CHECKS_DIR)/reset_margins.log
 
-# bad inputs: a ladder of rst_ring_n that ends below its margin, and one that reaches it with the
-# synchronizer model left out, where no length fails
+# bad inputs: a ladder of rst_ring_n that ends below its margin; one that reaches it with the synchronizer
+# model left out, where no length fails; and one at 45 ns, where the repeated load appears, with the
+# specified minimum put there
 test-reset-margins:
 	$(need_simulator)
 	@mkdir -p $(CHECKS_DIR)/reset_margins_bad
-	@$(call reset_margin_sweep,$(CHECKS_DIR)/reset_margins_bad/below,ring:20:30,+define+CFR_SYNC_UNCERTAINTY) \
+	@$(call reset_margin_sweep,$(CHECKS_DIR)/reset_margins_bad/below,ring:20:30:100,+define+CFR_SYNC_UNCERTAINTY) \
 	    > $(CHECKS_DIR)/reset_margins_bad/below.log 2>&1; \
 	$(call expect_failure,tests/cases/reset_margins_below.expected,$(CHECKS_DIR)/reset_margins_bad/below.log)
-	@$(call reset_margin_sweep,$(CHECKS_DIR)/reset_margins_bad/no_model,ring:25:35,) \
+	@$(call reset_margin_sweep,$(CHECKS_DIR)/reset_margins_bad/no_model,ring:55:65:100,) \
 	    > $(CHECKS_DIR)/reset_margins_bad/no_model.log 2>&1; \
 	$(call expect_failure,tests/cases/reset_margins_no_model.expected,$(CHECKS_DIR)/reset_margins_bad/no_model.log)
+	@$(call reset_margin_sweep,$(CHECKS_DIR)/reset_margins_bad/minimum,ring:45:45:45,+define+CFR_SYNC_UNCERTAINTY) \
+	    > $(CHECKS_DIR)/reset_margins_bad/minimum.log 2>&1; \
+	$(call expect_failure,tests/cases/reset_margins_repeat_at_minimum.expected,$(CHECKS_DIR)/reset_margins_bad/minimum.log)
 
 # the clock report on the final layout with one SRAM clock pin moved two buffers up its tree.
 # The expected line holds that pin's figures on release 1.0's layout.

@@ -90,6 +90,6 @@ one of them below exists for the others too, under their prefixes
        same layout, from which its setup margins are derived
    * - ``make s160-uncertainty``, ``make s160-reset-margins``
      - the bench under synchronizer uncertainty with its bad input, and the
-       reset-length sweep with its two bad inputs, at the speed grade's
+       reset-length sweep with its three bad inputs, at the speed grade's
        clocks (``g2-`` at 144 MHz); ``runs/release-1.4-bench.rst``
 

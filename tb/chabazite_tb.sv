@@ -2346,6 +2346,13 @@ module chabazite_tb;
       restore_registers(saved, 1);
     end
 
+    // rst_ring_n and rst_smp_n after a CLEAR and a stretch of counting, two trials of each at a random
+    // phase, then four aimed 1 ns after a clk_ring edge with the transfer request set
+    for (int trial = 0; trial < 6; trial++)
+      ring_reset_trial(ring_reset_ns, trial, trial, trial >= 2);
+    for (int trial = 0; trial < 6; trial++)
+      smp_reset_trial(smp_reset_ns, trial, 60.0 * trial, trial >= 2, 4'b0111);
+
     // rst_smp_n across a configuration transfer
     for (int offset = 0; offset < 44; offset++) begin
       bit [3:0] carriers;
@@ -2418,7 +2425,6 @@ module chabazite_tb;
 
   task automatic run_reset_sweep_crossing();
     int joins_before[4];
-    cfr_config saved;
     real mod_reset_ns;
     real ring_reset_ns;
     real smp_reset_ns;
@@ -2445,29 +2451,14 @@ module chabazite_tb;
     end
     quiet_counters("after rst_mod_n sweep");
 
-    // rst_ring_n across status reports
-    for (int offset = 0; offset < 25; offset++) begin
-      saved = model.settings.clone();
-      repeat (offset) @(posedge clk_ring);
-      wait_ns(19.0 * random_unit());
-      pulse_ring_reset(ring_reset_ns);
-      wait_ns(100.0);
-      reset_mirror();
-      wait_ns(1000.0);
-      wait_status('h2, model.active_copy << 1, 100.0, "active copy after rst_ring_n");
-      expect_register(REG_THRESHOLD, model.threshold, "threshold after rst_ring_n");
-      restore_registers(saved, offset == 24);
-    end
+    // rst_ring_n across status reports, each trial after a CLEAR and a stretch of counting; the
+    // last four are aimed 1 ns after a clk_ring edge with the transfer request set
+    for (int trial = 0; trial < 29; trial++)
+      ring_reset_trial(ring_reset_ns, trial, trial < 25 ? trial : 0, trial >= 25);
 
-    // rst_smp_n across status reports
-    for (int offset = 0; offset < 8; offset++) begin
-      @(posedge clk_ring);
-      wait_ns(offset * 60.0 + 19.0 * random_unit());
-      pulse_smp_reset(smp_reset_ns);
-      release_checker(1);
-      wait_joined(4'b1111, 4000.0);
-      quiet_counters($sformatf("rst_smp_n %0d", offset));
-    end
+    // rst_smp_n across status reports, in the same way
+    for (int trial = 0; trial < 12; trial++)
+      smp_reset_trial(smp_reset_ns, trial, trial < 8 ? 60.0 * trial : 0.0, trial >= 8, 4'b1111);
 
     // all three together in traffic
     for (int round = 0; round < 2; round++) begin
@@ -2484,6 +2475,126 @@ module chabazite_tb;
       program_plan('h3400, 0, 4'b1111);
       quiet_counters($sformatf("all three resets, round %0d", round));
     end
+  endtask
+
+  // reset trials whose repeated load would show
+
+  // the ring node's transfer request as the trials expect it: every transfer start toggles it, rst_ring_n
+  // clears it, and rst_smp_n clears it before the start of the reload sets it
+  bit trial_request = 0;
+  real trial_amplitude[4];
+
+  task automatic quiet_carriers();
+    trial_amplitude = carrier_amplitude;
+    for (int k = 0; k < 4; k++)
+      if (carrier_amplitude[k] > 1000.0)
+        carrier_amplitude[k] = 1000.0;
+  endtask
+
+  task automatic resume_carriers();
+    carrier_amplitude = trial_amplitude;
+  endtask
+
+  // The CLEAR is loaded while no peak is near, so that the model places it exactly, and the carriers
+  // then count. They are quiet again at the reset, so the model's counts are final. Each quiet stretch
+  // waits out the 1.8 us of samples that the buffers can hold. An aimed trial needs the CLEAR's start
+  // to set the request, so a plain transfer goes first where it would clear it.
+  task automatic clear_and_count(string what, bit aimed);
+    if (aimed && trial_request) begin
+      transfer(0, 0);
+      trial_request = 0;
+    end
+    quiet_carriers();
+    wait_ns(2500.0);
+    transfer(0, CLEAR);
+    trial_request = !trial_request;
+    resume_carriers();
+    wait_ns(3000.0);
+    quiet_carriers();
+    wait_ns(2500.0);
+    wait_checked(2000.0);
+    if (!checker_dead && model.peaks_cancelled + model.peaks_dropped == 0)
+      fail($sformatf("%s: no peak was counted between the CLEAR and the reset", what));
+  endtask
+
+  // A reset asserted 1 ns after a clk_ring edge misses that edge, so its synchronizer clears the
+  // request as late as it can. Where the synchronizer model is compiled in (RTL only), the request
+  // itself is checked.
+  task automatic aim_at_ring_edge(string what);
+    @(posedge clk_ring);
+    #1;
+`ifdef CFR_SYNC_UNCERTAINTY
+    if (dut.u_ring_node.request !== 1'b1)
+      fail($sformatf("%s: aimed while the ring node's transfer request is clear", what));
+`endif
+  endtask
+
+  // Counters below the model's are what a repeated CLEAR leaves behind; the counters and flags are
+  // then compared in full. A checker that has stopped holds no counts to judge a repeat by.
+  task automatic check_trial_counters(string what);
+    int cancelled;
+    int dropped;
+    wait_checked(2000.0);
+    wait_ns(600.0);
+    ring_read(REG_PEAKS_CANCELLED, cancelled);
+    ring_read(REG_PEAKS_DROPPED, dropped);
+    if (!checker_dead && cancelled <= model.peaks_cancelled && dropped <= model.peaks_dropped &&
+        cancelled + dropped < model.peaks_cancelled + model.peaks_dropped)
+      fail($sformatf("%s: the last transfer's CLEAR loaded again, PEAKS_CANCELLED %0d and PEAKS_DROPPED %0d, model %0d and %0d",
+                     what, cancelled, dropped, model.peaks_cancelled, model.peaks_dropped));
+    check_counters(what);
+  endtask
+
+  // rst_ring_n after a CLEAR, at a random phase some edges on or aimed; the register file is then
+  // refilled, and the next trial's CLEAR transfers it
+  task automatic ring_reset_trial(real length_ns, int trial, int edges, bit aimed);
+    cfr_config saved;
+    string what;
+    what = $sformatf("rst_ring_n of %0.1f ns, trial %0d%s", length_ns, trial, aimed ? " at a clk_ring edge" : "");
+    saved = model.settings.clone();
+    clear_and_count(what, aimed);
+    if (aimed) begin
+      aim_at_ring_edge(what);
+    end else begin
+      repeat (edges) @(posedge clk_ring);
+      wait_ns(19.0 * random_unit());
+    end
+    pulse_ring_reset(length_ns);
+    trial_request = 0;
+    wait_ns(100.0);
+    reset_mirror();
+    wait_ns(1000.0);
+    wait_status('h2, model.active_copy << 1, 100.0, $sformatf("%s: active copy", what));
+    expect_register(REG_THRESHOLD, model.threshold, $sformatf("%s: threshold", what));
+    check_trial_counters(what);
+    resume_carriers();
+    restore_registers(saved, 0);
+  endtask
+
+  // rst_smp_n after a CLEAR, in traffic, at a random phase or aimed; the reload brings back the last
+  // transfer with its THR_INIT as the threshold
+  task automatic smp_reset_trial(real length_ns, int trial, real delay_ns, bit aimed, bit [3:0] carriers);
+    string what;
+    what = $sformatf("rst_smp_n of %0.1f ns, trial %0d%s", length_ns, trial, aimed ? " at a clk_ring edge" : "");
+    clear_and_count(what, aimed);
+    resume_carriers();
+    if (aimed) begin
+      aim_at_ring_edge(what);
+    end else begin
+      @(posedge clk_ring);
+      wait_ns(delay_ns + 19.0 * random_unit());
+    end
+    pulse_smp_reset(length_ns);
+    trial_request = 1;
+    release_checker(1);
+    if (model.threshold != last_transfer.threshold_init)
+      fail($sformatf("%s: threshold %h after the reload, the last transfer's THR_INIT is %h",
+                     what, model.threshold, last_transfer.threshold_init));
+    wait_joined(carriers, 4000.0);
+    quiet_carriers();
+    wait_ns(2500.0);
+    check_trial_counters(what);
+    resume_carriers();
   endtask
 
   task automatic check_cut(longint n, int threshold, string what);
