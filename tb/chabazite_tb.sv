@@ -2353,8 +2353,8 @@ module chabazite_tb;
     for (int trial = 0; trial < 6; trial++)
       smp_reset_trial(smp_reset_ns, trial, 60.0 * trial, trial >= 2, 4'b0111);
 
-    // rst_smp_n across a configuration transfer
-    for (int offset = 0; offset < 44; offset++) begin
+    // rst_smp_n at every clk_smp edge of a configuration transfer, which takes at most 0.3 us
+    for (int offset = 0; offset < samples_in(300.0); offset++) begin
       bit [3:0] carriers;
       carriers = (offset % 2) ? 4'b0011 : 4'b0111;
       write_ctrl(1, 0, carriers);
