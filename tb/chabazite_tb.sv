@@ -429,6 +429,18 @@ module chabazite_tb;
       end
     endfunction
 
+    function void copy_from(stream_state other);
+      joined = other.joined;
+      join_sample = other.join_sample;
+      read_index = other.read_index;
+      gap_index = other.gap_index;
+      underruns = other.underruns;
+      join_index = other.join_index;
+      joins = other.joins;
+      hiccup = other.hiccup;
+      leave_sample = other.leave_sample;
+    endfunction
+
     function stream_state clone();
       stream_state copy;
       copy = new();
@@ -733,11 +745,47 @@ module chabazite_tb;
   longint group_high[8];
   int group_match_count;
 
+  // One model and one stream for every trial, filled as cfr_model::clone fills a new one, because a
+  // search of many placements otherwise leaves a copy of the model per trial to the collector.
+  cfr_model trial_model;
+  stream_state trial_stream;
+
+  function automatic void fill_trial(output cfr_model trial, output stream_state state);
+    if (trial_model == null || trial_model.generators != model.generators) begin
+      trial_model = model.clone();
+      trial_stream = new();
+    end
+    trial = trial_model;
+    trial.settings.copy_from(model.settings);
+    trial.pulse_i = model.pulse_i;
+    trial.pulse_q = model.pulse_q;
+    trial.sample_count = model.sample_count;
+    trial.x_i = model.x_i;
+    trial.x_q = model.x_q;
+    trial.threshold_of = model.threshold_of;
+    trial.copy_of = model.copy_of;
+    trial.power_of = model.power_of;
+    trial.cancel_i = model.cancel_i;
+    trial.cancel_q = model.cancel_q;
+    trial.grant_sample = model.grant_sample;
+    trial.grant_copy = model.grant_copy;
+    trial.active_copy = model.active_copy;
+    trial.swap_armed = model.swap_armed;
+    trial.threshold = model.threshold;
+    trial.signal_energy = model.signal_energy;
+    trial.error_energy = model.error_energy;
+    trial.peaks_cancelled = model.peaks_cancelled;
+    trial.peaks_dropped = model.peaks_dropped;
+    trial.threshold_steps_up = model.threshold_steps_up;
+    trial.threshold_steps_down = model.threshold_steps_down;
+    state = trial_stream;
+    state.copy_from(stream);
+  endfunction
+
   function automatic bit run_trial(int depth, longint last_push, longint last_compare, bit verbose);
     cfr_model trial;
     stream_state state;
-    trial = model.clone();
-    state = stream.clone();
+    fill_trial(trial, state);
     for (longint n = pushed; n <= last_push; n++) begin
       longint output_index;
       apply_due(trial, state, n);
@@ -769,8 +817,7 @@ module chabazite_tb;
     cfr_model trial;
     stream_state state;
     longint error;
-    trial = model.clone();
-    state = stream.clone();
+    fill_trial(trial, state);
     error = 0;
     for (longint n = pushed; n <= horizon + LOOKAHEAD; n++) begin
       longint output_index;
@@ -884,10 +931,17 @@ module chabazite_tb;
     return moved;
   endfunction
 
+  // placements that one search may try before it gives up, and fails
+  localparam int SEARCH_TRIALS = 200000;
+  int search_trials;
+
   function automatic void search(int level, longint horizon);
     longint top;
     int e;
+    if (search_trials >= SEARCH_TRIALS)
+      return;
     if (level == group.size()) begin
+      search_trials++;
       if (run_trial(level, horizon + LOOKAHEAD, horizon, 0)) begin
         group_match_count++;
         for (int g = 0; g < level; g++) begin
@@ -911,8 +965,11 @@ module chabazite_tb;
       if (level + 1 < group.size()) begin
         longint limit;
         limit = events[group[level + 1]].low - 1;
-        if (limit - LOOKAHEAD >= checked && !run_trial(level + 1, limit, limit - LOOKAHEAD, 0))
-          continue;
+        if (limit - LOOKAHEAD >= checked) begin
+          search_trials++;
+          if (!run_trial(level + 1, limit, limit - LOOKAHEAD, 0))
+            continue;
+        end
       end
       search(level + 1, horizon);
     end
@@ -1000,10 +1057,13 @@ module chabazite_tb;
     end else begin
       // descent can stop short of a placement that matches, as where the joins after a reset land on
       // three different samples, so every placement is then tried
+      search_trials = 0;
       search(0, horizon);
     end
     if (group_match_count == 0) begin
       fail($sformatf("%s: no candidate samples match the output", names));
+      if (search_trials >= SEARCH_TRIALS)
+        note($sformatf("  the search stopped after %0d trials", search_trials));
       void'(descend(horizon));
       foreach (group[g])
         note($sformatf("  %s: candidates %0d..%0d, closest %0d", events[group[g]].name,
