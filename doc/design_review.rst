@@ -9,7 +9,9 @@ locked limits (rows R26 to R30). A fourth review took the derivative's
 first full pass and its closure (rows R31 to R35), and a fifth the plan to
 lay release 1.1's sources out again as release 1.3 (rows R36 to R38). A
 sixth review took the plan of the 160 MHz speed grade, release 1.4 (rows
-R39 to R41). Each
+R39 to R41), and a seventh the plan to complete release 1.4, its bench at
+both speeds and its crossings under the synchronizer model (rows R42 to
+R47). Each
 row is a failing case that was shown,
 its severity, the fix now in the specification or the reason for none, and
 the testbench run or layout run that covers it. Runs of the testbench are
@@ -441,3 +443,79 @@ named by their ``+test`` argument.
      - clock report of ``chabazite_s160`` (pins within 50, 100 and 150 ps
        by group and corner); ``make s160-schedule-paths``; ``make eco-gds``,
        ``make g3-gds`` and ``make g2-gds``
+   * - R42
+     - The synchronizer model's choice followed each synchronizer's own
+       input history from a fixed start value, so moving a wait by 5 to 75
+       ns turned 14 of 32 runs from pass to fail; changing the seeding and
+       the bench's waits before tracing would have let the failures of
+       seeds 5 and 27 at 144 MHz and 6, 9 and 23 at 160 MHz escape.
+     - serious
+     - Every failure was traced on the model and bench of c891b91 before
+       either changed, down to the synchronizer and the change that came
+       late (``+sync_trace``), and reduced to a list of named changes that
+       ``+sync_late`` replays. Each trace is kept as a directed case, and
+       the failures found by the sweeps afterwards were traced the same
+       way (``runs/release-1.4-sync.rst``).
+     - ``make g2-sync-cases`` and ``make s160-sync-cases`` (and the own
+       checks of both configurations); ``transfer_leave``
+   * - R43
+     - The reset-length margins passed ``rst_ring_n`` from 40 ns at 160
+       MHz, though a cleared ring request can reach the ``clk_smp``
+       detector after its release and load the last transfer again; the
+       sweeps' last transfer before each reset carried the configuration
+       in force, so the repeat was invisible, and the ladders stopped at
+       60 ns.
+     - serious
+     - Each ``rst_ring_n`` and ``rst_smp_n`` trial ends with a ``CLEAR``
+       after the counters have counted, some trials are aimed 1 ns after a
+       ``clk_ring`` edge with the request set, and the ladders run to 120
+       ns at seeds 1 to 16 and report the longest length with a repeated
+       load and its margin below the minimum. {{R43}}
+     - ``make g2-reset-margins`` and ``make s160-reset-margins`` with their
+       three bad inputs
+   * - R44
+     - The reload window after a swap was specified as 3 ``clk_smp`` plus 2
+       ``clk_ring`` periods, while the node counts the swap's fall through
+       a synchronizer that can take a cycle more, and the bench widened
+       its check by that cycle under the model, so the check could never
+       fail for it.
+     - serious
+     - The window is 3 ``clk_smp`` plus 3 ``clk_ring`` periods (80.8 ns at
+       144 MHz, 78.75 ns at 160 MHz) in the specification, the interface
+       and the integration notes for every release, and the bench judges
+       it with no slack term. Every other window that the bench widens
+       under the model is given with that cycle in the specification
+       (Synchronizer cycle). With the model the armed swap came back 65.6
+       ns after a swap at 160 MHz, past the old 58.75 ns.
+     - ``swap`` (its reset sweep across a swap, every point at both
+       speeds); specification
+   * - R45
+     - Running the scan-mode parts without the model was not available,
+       and ``cfr_sync`` and the ring node have no ``scan_mode`` input.
+     - serious
+     - The model reads ``scan_mode`` through a reference inside its
+       simulation-only block and takes no change late while it is high;
+       no port changed. The scan-mode checks of release 1.1's bench patch
+       allow no extra cycle.
+     - ``resets`` (13 of 32 seeds failed at 160 MHz before);
+       ``scan_request_144`` and ``scan_request_160``; release checksums
+   * - R46
+     - Independent choices for the nine bits of a Gray pointer gave values
+       that silicon cannot give, such as a pointer one entry beyond the
+       writer or running back.
+     - lesser
+     - The bits of one pointer share one choice per edge, and a change can
+       be late only at an edge that it reaches within half a period. With
+       independent choices the read side of ``workload`` seed 1 saw the
+       write pointer run back 104 times, with shared ones never.
+     - uncertainty sweep, seeds 1 to 64 at both speeds;
+       ``lost_gray_value_cj54``
+   * - R47
+     - A design fix needs a directed test that fails before it, while the
+       released products' benches must pass on their released netlists.
+     - lesser
+     - No failure was traced to the design, so only the simulation-only
+       model changed in the RTL files and no erratum was needed; the speed
+       grade keeps release 1.3's logic and layout.
+     - the traces of ``runs/release-1.4-sync.rst``
+

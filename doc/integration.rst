@@ -754,6 +754,9 @@ What the chip must supply
   ``rst_smp_n`` and ``rst_ring_n``, the same minimums as for the 144 MHz
   grade; the reload window after a swap is 78.75 ns at 160 MHz (80.8 ns at
   144 MHz), as the specification gives it.
+- Logic around the block that allows for the windows of the specification's
+  Synchronizer cycle table, which include a first stage's extra cycle and
+  hold for every release.
 - The chip grid at the pitch and offsets of the releases: ``make
   s160-power-sources`` writes its landing points into
   ``signoff/power_s160.toml``, which sign-off and the table below use.
