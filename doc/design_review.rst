@@ -470,7 +470,10 @@ named by their ``+test`` argument.
        after the counters have counted, some trials are aimed 1 ns after a
        ``clk_ring`` edge with the request set, and the ladders run to 120
        ns at seeds 1 to 16 and report the longest length with a repeated
-       load and its margin below the minimum. {{R43}}
+       load and its margin below the minimum. A 55 ns ``rst_ring_n`` loaded
+       the last transfer again at both speeds and 60 ns never did, so the
+       100 ns minimum holds 45 ns of margin; ``rst_smp_n`` and
+       ``rst_mod_n`` showed no repeat at any length.
      - ``make g2-reset-margins`` and ``make s160-reset-margins`` with their
        three bad inputs
    * - R44
