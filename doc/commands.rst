@@ -89,7 +89,15 @@ one of them below exists for the others too, under their prefixes
      - the speed grade's databases timed beside sign-off's parasitics of the
        same layout, from which its setup margins are derived
    * - ``make s160-uncertainty``, ``make s160-reset-margins``
-     - the bench under synchronizer uncertainty with its bad input, and the
-       reset-length sweep with its three bad inputs, at the speed grade's
-       clocks (``g2-`` at 144 MHz); ``runs/release-1.4-bench.rst``
+     - the bench under synchronizer uncertainty at seeds 1 to 64 with its
+       bad input, and the reset-length ladders to 120 ns at seeds 1 to 16
+       with their three bad inputs, at the speed grade's clocks (``g2-`` at
+       144 MHz); ``runs/release-1.4-sync.rst``
+   * - ``make s160-sync-cases``, ``make g2-sync-cases``
+     - the directed cases of ``tests/sync_cases.txt`` for the configuration,
+       each with only its named synchronizer changes late, and two bad
+       inputs
+   * - ``make bench-diff``
+     - ``runs/release-1.4-bench.diff``, the testbench and release 1.1's
+       bench patch against release 1.3's
 
