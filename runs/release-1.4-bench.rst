@@ -1,6 +1,10 @@
 Release 1.4: own bench runs at 160 MHz
 ======================================
 
+The margins, the sweep and the open items of this record were made with
+the synchronizer model and the testbench of release 1.3. Both have changed
+since, and ``release-1.4-sync.rst`` gives the runs that replace them.
+
 Release 1.4 is release 1.3's sources and bench (``chabazite_s160``) with
 ``clk_smp`` at 6.25 ns and ``clk_mod`` at 6.0 ns, while ``clk_ring`` stays
 at 20 ns. The bench patch of the speed grade sets only ``clk_mod``, and the
