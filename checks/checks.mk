@@ -145,6 +145,8 @@ UNCERTAINTY_JOBS ?= 4
 UNCERTAINTY_RUNS ?= resets reset_sweep_config reset_sweep_crossing single_domain carrier_join swap underrun \
     workload peaks isolated_peak threshold_step threshold_idle transfer_leave
 BENCH_FILES := model/cfr_model.sv tb/chabazite_tb.sv
+# the synchronizer model, bound into the synchronizers of the RTL where CFR_SYNC_UNCERTAINTY is defined
+SYNC_MODEL := tb/cfr_sync_model.sv
 
 # a bench run that passes only with exit code 0, BENCH PASS and no BENCH FAIL: file list, log, seed, plusargs
 define bench_run
@@ -165,7 +167,7 @@ check-uncertainty: SHELL := /bin/bash
 check-uncertainty:
 	$(need_simulator)
 	@mkdir -p $(CHECKS_DIR)/uncertainty
-	@printf '%s\n' +define+CFR_SYNC_UNCERTAINTY $(MODEL_FILES) $(RTL) $(BENCH_FILES) > $(CHECKS_DIR)/uncertainty/files.f
+	@printf '%s\n' +define+CFR_SYNC_UNCERTAINTY $(MODEL_FILES) $(RTL) $(SYNC_MODEL) $(BENCH_FILES) > $(CHECKS_DIR)/uncertainty/files.f
 	@start=$$(date +%s); rm -f $(CHECKS_DIR)/uncertainty/results.txt; \
 	for seed in $(UNCERTAINTY_SEEDS); do \
 	    for run in $(UNCERTAINTY_RUNS); do \
@@ -220,14 +222,14 @@ endef
 check-sync-cases:
 	$(need_simulator)
 	@mkdir -p $(CHECKS_DIR)/sync_cases
-	@printf '%s\n' +define+CFR_SYNC_UNCERTAINTY $(MODEL_FILES) $(RTL) $(BENCH_FILES) > $(CHECKS_DIR)/sync_cases/files.f
+	@printf '%s\n' +define+CFR_SYNC_UNCERTAINTY $(MODEL_FILES) $(RTL) $(SYNC_MODEL) $(BENCH_FILES) > $(CHECKS_DIR)/sync_cases/files.f
 	@$(call sync_case_runs,$(CHECKS_DIR)/sync_cases,$(SYNC_CASE_SET),$(SYNC_CASES))
 
 # bad inputs: a case whose named change is never reached, and one whose bench fails (rst_ring_n of 5 ns)
 test-sync-cases:
 	$(need_simulator)
 	@mkdir -p $(CHECKS_DIR)/sync_cases_bad
-	@printf '%s\n' +define+CFR_SYNC_UNCERTAINTY $(MODEL_FILES) $(RTL) $(BENCH_FILES) > $(CHECKS_DIR)/sync_cases_bad/files.f
+	@printf '%s\n' +define+CFR_SYNC_UNCERTAINTY $(MODEL_FILES) $(RTL) $(SYNC_MODEL) $(BENCH_FILES) > $(CHECKS_DIR)/sync_cases_bad/files.f
 	@printf '%s\n' 'unreached bad resets 1 chabazite_tb.dut.u_ring_node.u_sync_request@100000' \
 	    'short_reset bad reset_sweep_config 1 chabazite_tb.dut.u_reset_sync_ring@1 +ring_reset_ns=5' \
 	    > $(CHECKS_DIR)/sync_cases_bad/cases.txt
@@ -239,7 +241,7 @@ test-sync-cases:
 test-uncertainty-check:
 	$(need_simulator)
 	@mkdir -p $(CHECKS_DIR)/uncertainty_bad
-	@printf '%s\n' +define+CFR_SYNC_UNCERTAINTY $(MODEL_FILES) $(RTL) $(BENCH_FILES) > $(CHECKS_DIR)/uncertainty_bad/files.f
+	@printf '%s\n' +define+CFR_SYNC_UNCERTAINTY $(MODEL_FILES) $(RTL) $(SYNC_MODEL) $(BENCH_FILES) > $(CHECKS_DIR)/uncertainty_bad/files.f
 	@$(call bench_run,$(CHECKS_DIR)/uncertainty_bad/files.f,$(CHECKS_DIR)/uncertainty_bad/check.log,1,+test=reset_sweep_config +ring_reset_ns=25); \
 	$(call expect_failure,tests/cases/uncertainty_short_reset.expected,$(CHECKS_DIR)/uncertainty_bad/check.log)
 
@@ -263,7 +265,7 @@ RESET_MARGIN_JOBS ?= 3
 # above the specified minimum.
 define reset_margin_sweep
 ( mkdir -p $(1); rm -f $(1)/*.log $(1)/*.status; \
-printf '%s\n' $(3) $(MODEL_FILES) $(RTL) $(BENCH_FILES) > $(1)/files.f; \
+printf '%s\n' $(3) $(MODEL_FILES) $(RTL) $(SYNC_MODEL) $(BENCH_FILES) > $(1)/files.f; \
 start=$$(date +%s); problems=; \
 for ladder in $(2); do \
     IFS=: read -r reset low high minimum <<< "$$ladder"; \

@@ -81,8 +81,7 @@
       "+test=carrier_join +seed=1",
       "+test=threshold_step +seed=1",
       "+test=threshold_idle +seed=1",
-      "+test=underrun +seed=1",
-      "+test=transfer_leave +seed=1"
+      "+test=underrun +seed=1"
     ],
     "timescale": "1ns/1ps"
   },
