@@ -1,10 +1,10 @@
 Chabazite-CFR releases
 ======================
 
-Release 1.4: the 160 MHz speed grade (not signed off)
------------------------------------------------------
+Release 1.4: the 160 MHz speed grade (signed off)
+-------------------------------------------------
 
-Release 1.4 is ``chabazite_s160``: release 1.3's sources, outline, SRAMs
+Release 1.4 is ``chabazite_s160``: release 1.3's logic, outline, SRAMs
 and pins, closed at ``clk_smp`` 6.25 ns and ``clk_mod`` 6.0 ns. Its
 constraints read the released ones with the periods set, so every crossing
 and reset bound follows the faster period of its pair (6.0 and 6.25 ns).
@@ -13,16 +13,17 @@ Its schedule table keeps the SRAM advance at 0.8 ns at slow and gives
 setup margins of 0.25 ns at placement and on the global routes come from
 its own correlation (``runs/release-1.4.rst``).
 
-It is not signed off, so it is not released. Its record run, ``make
-s160-signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` on a clean checkout of
-eef259a, ended ``SIGNOFF OPEN chabazite_s160 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, rebuilt, levels, faults, record``. The open items are two tests of the locked
-testbench, ``swap`` and ``threshold_idle``, which fail at 160 MHz by the
-bench's own planning in the bench and in gate-level simulation, and
-coverage and mutants, which cannot run behind them. They are listed in
-``signoff/pending``; the same tests pass on the same sources at 144 MHz.
-A release run admits nothing open and was not made. An earlier whole run
-on 25dcb49, the same layout, ended ``SIGNOFF FAIL`` on those four checks
-before the gate-level, coverage and mutant items were listed.
+Its first record run, on eef259a, ended ``SIGNOFF OPEN``: two tests of the
+then locked testbench planned in samples what took a fixed time in
+nanoseconds and failed at 160 MHz. The testbench now derives those plans
+from the three periods, the synchronizer model was corrected, and every
+failure under the model was traced (``runs/release-1.4-sync.rst``). Its
+record run, ``make s160-signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` on a
+clean checkout of 9bab324, ended ``SIGNOFF PASS chabazite_s160: 29 passed;
+not applicable: frozen, rebuilt, levels, faults, record``, with its own
+scripts and checks passing (the sweep under the synchronizer model at
+seeds 1 to 64 and the directed cases included). The release run is a step
+of its own and has not been made.
 
 .. list-table::
    :header-rows: 1
@@ -65,11 +66,11 @@ before the gate-level, coverage and mutant items were listed.
      - clean
 
 The layout (final DEF md5 dab8964e, netlist 94de4cac) is held to
-``eco/release_1.4.md5`` by ``make s160-gds``. The schedule table, the
-derived constraints and the shared flow changes of release 1.4 left the
-other layouts as they were: on a clean checkout of 0d3712f, ``make
-eco-gds``, ``make g3-gds``, ``make g2-gds`` and ``make s160-gds`` rebuilt
-releases 1.0 to 1.4 from synthesis to their checksums. ``make s160-handoff`` writes
+``eco/release_1.4.md5`` by ``make s160-gds``, and its record run rebuilt it
+to them. The schedule table, the derived constraints and the shared flow
+changes of release 1.4 left the other layouts as they were: on a clean
+checkout of 9bab324, ``make eco-gds``, ``make g3-gds`` and ``make g2-gds``
+rebuilt releases 1.0 to 1.3 from synthesis to their checksums. ``make s160-handoff`` writes
 the views into ``build/s160/handoff`` and its tables into
 ``doc/handoff-1.4``; what chip integration replaces is in the release 1.4
 section of ``doc/integration.rst``.

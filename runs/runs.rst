@@ -333,3 +333,30 @@ um2 without the SRAMs.
      - n/a
      - n/a
 
+   * - `release 1.4 completed <release-1.4-sync.rst>`_, traces under the synchronizer model
+     - c891b91 and later, copies of the model with a list of named changes
+     - simulation only; every failure traced to its synchronizer and change, classed model or bench, none design
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `release 1.4 completed <release-1.4-sync.rst>`_, sweeps and reset-length ladders
+     - 9bab324 (ladders on ff7c666)
+     - simulation only; 832 of 832 runs at each speed with and without the model, ladders to 120 ns passed with a 45 ns margin on ``rst_ring_n``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `release 1.4 completed <release-1.4-sync.rst>`_, record run
+     - 9bab324
+     - GDS, whole sign-off PASS (29 checks), own scripts and checks passed
+     - +0.484 (sign-off)
+     - 0
+     - +0.070 (sign-off, fast)
+     - 0 over free tracks, 86 edges over adjusted capacity
+     - 0
+     - 769,307
