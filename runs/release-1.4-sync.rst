@@ -366,7 +366,7 @@ way, and the runs without the model that were added to them:
      - 48 of 48
      - 38 of 48: ``swap`` and ``threshold_idle`` at every seed,
        ``resets`` at seeds 1 and 4
-     - 
+     - not recorded
    * - model, seeds 1 to 8, 12 tests
      - 239a092
      - 95 of 96: ``reset_sweep_config`` seed 8
@@ -383,7 +383,7 @@ way, and the runs without the model that were added to them:
      - 2d10545
      - ``transfer_leave`` seeds 3, 12 and 15 among the first 533 runs
      - not run
-     - 
+     - not recorded
    * - model, seeds 1 to 64, 13 tests
      - 8a0d42d
      - 832 of 832
