@@ -459,12 +459,13 @@ with the model's block, and are otherwise the same.
    * - run after (wall time)
      - 17 min 17 s on 9bab324
      - 18 min 8 s on 9bab324
-     - 16 min 24 s on ff7c666
-     - 15 min 44 s on ff7c666
+     - 13 min 11 s on 5a86e1e
+     - 13 min 30 s on 5a86e1e
 
-The runs of releases 1.2 and 1.3 were made on ff7c666; the later change of
-the synchronizers' RTL files (9bab324) touched only their simulation-only
-block, which none of these checks compiles. The speed grade's own items
+Releases 1.2 and 1.3 were first run on ff7c666 with the same results. Their
+first runs on 5a86e1e ended in errors of gate-level simulation and mutants
+("No space left on device" while compiling) after the machine's disk had
+filled; space was freed and both were run again, as given in the table. The speed grade's own items
 passed on the layout of dab8964e before its record run (gate-level
 simulation 26 of 28 and coverage and mutants, failing only on the stale
 pending rows, which then went) and in its record run below.
