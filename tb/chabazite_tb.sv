@@ -441,20 +441,6 @@ module chabazite_tb;
       leave_sample = other.leave_sample;
     endfunction
 
-    function stream_state clone();
-      stream_state copy;
-      copy = new();
-      copy.joined = joined;
-      copy.join_sample = join_sample;
-      copy.read_index = read_index;
-      copy.gap_index = gap_index;
-      copy.underruns = underruns;
-      copy.join_index = join_index;
-      copy.joins = joins;
-      copy.hiccup = hiccup;
-      copy.leave_sample = leave_sample;
-      return copy;
-    endfunction
   endclass
 
   typedef struct {
