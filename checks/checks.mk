@@ -145,13 +145,18 @@ UNCERTAINTY_JOBS ?= 4
 UNCERTAINTY_RUNS ?= resets reset_sweep_config reset_sweep_crossing single_domain carrier_join swap underrun \
     workload peaks isolated_peak threshold_step threshold_idle transfer_leave
 BENCH_FILES := model/cfr_model.sv tb/chabazite_tb.sv
-# the synchronizer model, bound into the synchronizers of the RTL where CFR_SYNC_UNCERTAINTY is defined
+# the synchronizer model, bound into the synchronizers of the RTL where CFR_SYNC_UNCERTAINTY is defined,
+# and the file list of a run with it
 SYNC_MODEL := tb/cfr_sync_model.sv
+UNCERTAINTY_FILES = +define+CFR_SYNC_UNCERTAINTY $(MODEL_FILES) $(RTL) $(SYNC_MODEL) $(BENCH_FILES)
+
+# a bench log that holds BENCH PASS and no BENCH FAIL: log
+bench_passed = grep -q '^BENCH PASS' $(1) && ! grep -q '^BENCH FAIL' $(1)
 
 # a bench run that passes only with exit code 0, BENCH PASS and no BENCH FAIL: file list, log, seed, plusargs
 define bench_run
 $(call SIMULATE,$(1),chabazite_tb,$(3),+seed=$(3) +sync_slack=1 $(4) $(BENCH_PLUSARGS)) > $(2) 2>&1 \
-    && grep -q '^BENCH PASS' $(2) && ! grep -q '^BENCH FAIL' $(2)
+    && $(call bench_passed,$(2))
 endef
 
 # one run of the sweep: folder, test, seed
@@ -163,11 +168,10 @@ else echo "FAIL $(2) $(3) no verdict, see $$log"; fi
 endef
 
 check-uncertainty: SIMULATION_THREADS = 1
-check-uncertainty: SHELL := /bin/bash
 check-uncertainty:
 	$(need_simulator)
 	@mkdir -p $(CHECKS_DIR)/uncertainty
-	@printf '%s\n' +define+CFR_SYNC_UNCERTAINTY $(MODEL_FILES) $(RTL) $(SYNC_MODEL) $(BENCH_FILES) > $(CHECKS_DIR)/uncertainty/files.f
+	@printf '%s\n' $(UNCERTAINTY_FILES) > $(CHECKS_DIR)/uncertainty/files.f
 	@start=$$(date +%s); rm -f $(CHECKS_DIR)/uncertainty/results.txt; \
 	for seed in $(UNCERTAINTY_SEEDS); do \
 	    for run in $(UNCERTAINTY_RUNS); do \
@@ -222,14 +226,14 @@ endef
 check-sync-cases:
 	$(need_simulator)
 	@mkdir -p $(CHECKS_DIR)/sync_cases
-	@printf '%s\n' +define+CFR_SYNC_UNCERTAINTY $(MODEL_FILES) $(RTL) $(SYNC_MODEL) $(BENCH_FILES) > $(CHECKS_DIR)/sync_cases/files.f
+	@printf '%s\n' $(UNCERTAINTY_FILES) > $(CHECKS_DIR)/sync_cases/files.f
 	@$(call sync_case_runs,$(CHECKS_DIR)/sync_cases,$(SYNC_CASE_SET),$(SYNC_CASES))
 
 # bad inputs: a case whose named change is never reached, and one whose bench fails (rst_ring_n of 5 ns)
 test-sync-cases:
 	$(need_simulator)
 	@mkdir -p $(CHECKS_DIR)/sync_cases_bad
-	@printf '%s\n' +define+CFR_SYNC_UNCERTAINTY $(MODEL_FILES) $(RTL) $(SYNC_MODEL) $(BENCH_FILES) > $(CHECKS_DIR)/sync_cases_bad/files.f
+	@printf '%s\n' $(UNCERTAINTY_FILES) > $(CHECKS_DIR)/sync_cases_bad/files.f
 	@printf '%s\n' 'unreached bad resets 1 chabazite_tb.dut.u_ring_node.u_sync_request@100000' \
 	    'short_reset bad reset_sweep_config 1 chabazite_tb.dut.u_reset_sync_ring@1 +ring_reset_ns=5' \
 	    > $(CHECKS_DIR)/sync_cases_bad/cases.txt
@@ -241,7 +245,7 @@ test-sync-cases:
 test-uncertainty-check:
 	$(need_simulator)
 	@mkdir -p $(CHECKS_DIR)/uncertainty_bad
-	@printf '%s\n' +define+CFR_SYNC_UNCERTAINTY $(MODEL_FILES) $(RTL) $(SYNC_MODEL) $(BENCH_FILES) > $(CHECKS_DIR)/uncertainty_bad/files.f
+	@printf '%s\n' $(UNCERTAINTY_FILES) > $(CHECKS_DIR)/uncertainty_bad/files.f
 	@$(call bench_run,$(CHECKS_DIR)/uncertainty_bad/files.f,$(CHECKS_DIR)/uncertainty_bad/check.log,1,+test=reset_sweep_config +ring_reset_ns=25); \
 	$(call expect_failure,tests/cases/uncertainty_short_reset.expected,$(CHECKS_DIR)/uncertainty_bad/check.log)
 
@@ -300,7 +304,7 @@ for ladder in $(2); do \
                 log=$(1)/$${name}_$${length}_$${run}_$$seed.log; \
                 total=$$((total + 1)); \
                 grep -q '^BENCH \(PASS\|FAIL\)' $$log || { echo "RESET MARGINS FAIL: no verdict in $$log"; exit 1; }; \
-                [ "$$(cat $$log.status)" = 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log && continue; \
+                [ "$$(cat $$log.status)" = 0 ] && $(call bench_passed,$$log) && continue; \
                 failed=$$((failed + 1)); \
                 grep -q '^BENCH FAIL.*loaded again' $$log && repeated=$$((repeated + 1)); \
                 [ -n "$$first" ] || first="$$run seed $$seed: $$(grep -m 1 '^BENCH FAIL' $$log)"; \
