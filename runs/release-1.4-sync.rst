@@ -301,6 +301,11 @@ near a window's close cannot be placed by the model. The 62 trials across a
 transfer in ``reset_sweep_config`` still end with their ``LOAD_THR``
 transfer, whose repeat would not show.
 
+A first pass of these ladders, on 2470df8, was stopped: runs with a 20 or 25
+ns ``rst_smp_n`` in ``reset_sweep_crossing`` searched for a placement without
+end and were killed by the kernel for memory (one at 18 GB). The search now
+stops after 200,000 trials (ff7c666), and the ladders were run again.
+
 On the model of c891b91 a 70 ns ``rst_ring_n`` loaded the last transfer
 again at both speeds (160 MHz, crossing seed 1, trial 27, aimed): the
 reset's own synchronizer and the request synchronizer both took their
@@ -474,8 +479,13 @@ pending rows, which then went) and in its record run below.
 Record run of release 1.4
 -------------------------
 
-``make s160-signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` on a clean checkout
-of 9bab324 rebuilt the layout to its checksums and ended::
+A first record run, on a clean checkout of d8ad696, ended ``SIGNOFF FAIL
+chabazite_s160: 28 passed; failed: design``: the design check counted 24
+system tasks of the synchronizer model in the RTL files and 13 bench runs
+where twelve are allowed. The model moved into the testbench and
+``transfer_leave`` left the sign-off bench (9bab324), and the run was made
+again. ``make s160-signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` on a clean
+checkout of 9bab324 rebuilt the layout to its checksums and ended::
 
   SIGNOFF PASS chabazite_s160: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
   sign-off command             passed

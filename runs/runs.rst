@@ -351,6 +351,24 @@ um2 without the SRAMs.
      - n/a
      - n/a
      - n/a
+   * - `release 1.4 completed <release-1.4-sync.rst>`_, reset-length ladders, first pass (stopped)
+     - 2470df8
+     - simulation only; runs with a 20 or 25 ns ``rst_smp_n`` ran out of memory in the bench's search
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `release 1.4 completed <release-1.4-sync.rst>`_, first record run (failed)
+     - d8ad696
+     - GDS, whole sign-off FAIL on the design check (system tasks in the RTL files, 13 bench runs)
+     - +0.484 (sign-off)
+     - 0
+     - +0.070 (sign-off, fast)
+     - 0 over free tracks, 86 edges over adjusted capacity
+     - 0
+     - 769,307
    * - `release 1.4 completed <release-1.4-sync.rst>`_, record run
      - 9bab324
      - GDS, whole sign-off PASS (29 checks), own scripts and checks passed
