@@ -21,7 +21,7 @@ SHELL := bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: handoff
-.PHONY: doc-excerpts synth floorplan place cts route eco final layout-picture doc-picture clock-report schedule-paths hold-area utilization signoff-own power-sources ir-drop signoff ci-flow equivalence early clean FORCE
+.PHONY: doc-excerpts synth floorplan place cts route eco final layout-picture doc-picture clock-report schedule-paths hold-area utilization sync-arrival signoff-own power-sources ir-drop signoff ci-flow equivalence early clean FORCE
 
 synth: $(RESULTS_DIR)/synth.v
 floorplan: $(RESULTS_DIR)/grid.odb
@@ -116,7 +116,23 @@ $(REPORTS_DIR)/utilization_placed.txt: $(RESULTS_DIR)/placed.def scripts/utiliza
 $(REPORTS_DIR)/utilization_final.txt: $(RESULTS_DIR)/final.def scripts/utilization.tcl
 	$(call own_check,STAGE=final,scripts/utilization.tcl,utilization_final)
 
-signoff-own: clock-report hold-area utilization
+# the arrival at every synchronizer's first stage on the final layout, per corner, against the figure
+# and aperture of doc/sync_arrival.csv for the configuration
+SYNC_ARRIVAL_CONFIGURATION ?= chabazite
+# four carriers with an enable and two 9-bit Gray pointers each, five ring-node synchronizers, seven reset synchronizers
+SYNC_FIRST_STAGES := 88
+sync-arrival: $(REPORTS_DIR)/sync_arrival.txt
+$(REPORTS_DIR)/sync_arrival.txt: $(REPORTS_DIR)/sync_arrival_slow.txt $(REPORTS_DIR)/sync_arrival_fast.txt scripts/sync_arrival_table.tcl \
+    doc/sync_arrival.csv
+	@rm -f $@
+	tclsh scripts/sync_arrival_table.tcl $(SYNC_ARRIVAL_CONFIGURATION) doc/sync_arrival.csv $(REPORTS_DIR)/sync_arrival_slow.txt \
+	    $(REPORTS_DIR)/sync_arrival_fast.txt $(SYNC_FIRST_STAGES) $@
+$(REPORTS_DIR)/sync_arrival_slow.txt $(REPORTS_DIR)/sync_arrival_fast.txt: $(REPORTS_DIR)/sync_arrival_%.txt: $(RESULTS_DIR)/final.def \
+    scripts/sync_arrival.tcl $(SDC_FILES) $(EXTRACTION_RULES)
+	@rm -f $(REPORTS_DIR)/sync_arrival.txt
+	$(call own_check,CORNER=$* ARRIVALS=$@,scripts/sync_arrival.tcl,sync_arrival_$*)
+
+signoff-own: clock-report hold-area utilization sync-arrival test-sync-arrival
 
 # the chip grid's landing points on the TopMetal1 straps, as sign-off's power sources
 power-sources: signoff/power.toml
@@ -296,7 +312,7 @@ HANDOFF_REPORTS := $(HANDOFF_DIR)/reports
 SIGNOFF_REPORTS := $(wildcard $(SIGNOFF_DIR)/report.json)
 $(eval $(call handoff_rules,,$(HANDOFF_DIR),$(RESULTS_DIR),$(LOG_DIR),func shift,doc/handoff,$(SIGNOFF_REPORTS),layout))
 
-.PHONY: test-abstract-check test-handoff-timing
+.PHONY: test-abstract-check test-handoff-timing test-sync-arrival
 
 # two bad inputs: the committed constraints, which source the sign-off command's SDC procedures, and the fast parasitics
 # given as the slow ones
@@ -322,6 +338,17 @@ test-abstract-check: $(HANDOFF_DIR)/chabazite.lef
 	@tclsh tests/cases/abstract_bad_pins.tcl $< $(HANDOFF_REPORTS)/abstract_bad/chabazite.lef
 	@$(call abstract_check,$(HANDOFF_REPORTS)/abstract_bad/chabazite.lef,$(HANDOFF_REPORTS)/abstract_bad/check.log,$(RESULTS_DIR)/final.def); \
 	$(call expect_failure,tests/cases/abstract_bad_pins.expected,$(HANDOFF_REPORTS)/abstract_bad/check.log)
+
+# the configuration's corner tables against a copy of the figures whose figure for it is 1.0 ns
+test-sync-arrival: $(REPORTS_DIR)/sync_arrival_slow.txt $(REPORTS_DIR)/sync_arrival_fast.txt scripts/sync_arrival_table.tcl \
+    doc/sync_arrival.csv
+	@rm -rf $(REPORTS_DIR)/sync_arrival_low_figure && mkdir -p $(REPORTS_DIR)/sync_arrival_low_figure
+	@tclsh tests/cases/sync_arrival_low_figure.tcl $(SYNC_ARRIVAL_CONFIGURATION) 1.0 doc/sync_arrival.csv \
+	    $(REPORTS_DIR)/sync_arrival_low_figure/figures.csv
+	@tclsh scripts/sync_arrival_table.tcl $(SYNC_ARRIVAL_CONFIGURATION) $(REPORTS_DIR)/sync_arrival_low_figure/figures.csv \
+	    $(REPORTS_DIR)/sync_arrival_slow.txt $(REPORTS_DIR)/sync_arrival_fast.txt $(SYNC_FIRST_STAGES) \
+	    $(REPORTS_DIR)/sync_arrival_low_figure/sync_arrival.txt > $(REPORTS_DIR)/sync_arrival_low_figure/check.log 2>&1; \
+	$(call expect_failure,tests/cases/sync_arrival_low_figure.expected,$(REPORTS_DIR)/sync_arrival_low_figure/check.log)
 
 include tools/checks.mk
 include checks/checks.mk

@@ -89,7 +89,7 @@ $(ECO_RESULTS)/final.gds: $(ECO_RESULTS)/final.def flow/gds.py $(KLAYOUT_TECH) $
 # own scripts on the ECO's layout, in all three modes
 ECO_REPORTS := $(ECO_RESULTS)/reports
 ECO_CLOCK_VIEWS := $(foreach mode,func shift capture,slow_$(mode) fast_$(mode))
-.PHONY: eco-clock-report eco-hold-area eco-utilization eco-signoff-own eco-checks signoff-eco
+.PHONY: eco-clock-report eco-hold-area eco-utilization eco-sync-arrival eco-signoff-own eco-checks signoff-eco
 
 eco-clock-report: $(ECO_REPORTS)/clock_schedule.txt
 $(ECO_REPORTS)/clock_schedule.txt: $(foreach view,$(ECO_CLOCK_VIEWS),$(ECO_REPORTS)/clock_$(view).txt)
@@ -107,7 +107,18 @@ eco-utilization: $(ECO_REPORTS)/utilization_final.txt
 $(ECO_REPORTS)/utilization_final.txt: $(ECO_RESULTS)/final.def scripts/utilization.tcl
 	$(call own_check,RESULTS_DIR=$(ECO_RESULTS) STAGE=final,scripts/utilization.tcl,eco_utilization_final)
 
-eco-signoff-own: eco-clock-report eco-hold-area eco-utilization
+eco-sync-arrival: $(ECO_REPORTS)/sync_arrival.txt
+$(ECO_REPORTS)/sync_arrival.txt: $(ECO_REPORTS)/sync_arrival_slow.txt $(ECO_REPORTS)/sync_arrival_fast.txt scripts/sync_arrival_table.tcl \
+    doc/sync_arrival.csv
+	@rm -f $@
+	tclsh scripts/sync_arrival_table.tcl eco doc/sync_arrival.csv $(ECO_REPORTS)/sync_arrival_slow.txt $(ECO_REPORTS)/sync_arrival_fast.txt \
+	    $(SYNC_FIRST_STAGES) $@
+$(ECO_REPORTS)/sync_arrival_slow.txt $(ECO_REPORTS)/sync_arrival_fast.txt: $(ECO_REPORTS)/sync_arrival_%.txt: $(ECO_RESULTS)/final.def \
+    scripts/sync_arrival.tcl $(SDC_FILE) $(EXTRACTION_RULES)
+	@rm -f $(ECO_REPORTS)/sync_arrival.txt
+	$(call own_check,RESULTS_DIR=$(ECO_RESULTS) CORNER=$* ARRIVALS=$@,scripts/sync_arrival.tcl,eco_sync_arrival_$*)
+
+eco-signoff-own: eco-clock-report eco-hold-area eco-utilization eco-sync-arrival
 
 # the own checks on the ECO's final netlist, and the bench under synchronizer uncertainty on the patched
 # sources; the chains are those of release 1.0. The frozen check holds the ECO to release 1.0's floorplan.
