@@ -10,7 +10,7 @@
 # coverage and mutants run in full under ci-signoff-eco, so its own group runs
 # the lock and the design file only. The speed grade builds them too, with its
 # bench at 6.25 and 6.0 ns, so its group adds the bench.
-# ci-sync runs the directed cases of the synchronizer traces and a short uncertainty sweep, seeds
+# ci-sync runs the directed cases of the synchronizer model and a short uncertainty sweep, seeds
 # 1 and 2 of every test at both speeds with its bad input, of the 64 seeds that the own checks run.
 CI_SOURCE_STEPS := ci-signoff ci-signoff-eco ci-signoff-g2 ci-signoff-g3 ci-signoff-s160 ci-sync
 CI_LAYOUT_STEPS := ci-flow ci-equivalence ci-early ci-floorplan

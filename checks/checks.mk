@@ -137,9 +137,10 @@ test-scan-reset-check:
 	@$(call scan_reset_run,$(CHECKS_DIR)/scan_reset_bad/final.v,$(CHECKS_DIR)/scan_reset_bad); \
 	$(call expect_failure,tests/cases/scan_reset_missing_bypass.expected,$(CHECKS_DIR)/scan_reset_bad/check.log)
 
-# the bench's runs with CFR_SYNC_UNCERTAINTY, where every synchronizer may take one clk cycle more.
-# +sync_slack=1 widens by that cycle the bench's latency limits that rest on a synchronizer. The runs go
-# UNCERTAINTY_JOBS at a time on one thread each, and the table gives the failing seeds of each test.
+# the bench's runs with CFR_SYNC_UNCERTAINTY, where every synchronizer input arrives after a delay of up
+# to the configuration's arrival figure and may take one clk cycle more. +sync_slack=1 widens by that
+# cycle the bench's latency limits that rest on a synchronizer. The runs go UNCERTAINTY_JOBS at a time on
+# one thread each, and the table gives the failing seeds of each test.
 UNCERTAINTY_SEEDS ?= $(shell seq 1 64)
 UNCERTAINTY_JOBS ?= 4
 UNCERTAINTY_RUNS ?= resets reset_sweep_config reset_sweep_crossing single_domain carrier_join swap underrun \
@@ -150,12 +151,20 @@ BENCH_FILES := model/cfr_model.sv tb/chabazite_tb.sv
 SYNC_MODEL := tb/cfr_sync_model.sv
 UNCERTAINTY_FILES = +define+CFR_SYNC_UNCERTAINTY $(MODEL_FILES) $(RTL) $(SYNC_MODEL) $(BENCH_FILES)
 
+# the model's arrival figure and aperture, from the configuration's row of the specification's table
+SYNC_FIGURES = $(shell awk -F, -v name=$(SYNC_ARRIVAL_CONFIGURATION) '$$1 == name {print $$(NF - 1), $$NF}' doc/sync_arrival.csv)
+SYNC_PLUSARGS = +sync_arrival_ns=$(word 1,$(SYNC_FIGURES)) +sync_aperture_ns=$(word 2,$(SYNC_FIGURES))
+define need_sync_figures
+@[ "$(words $(SYNC_FIGURES))" = 2 ] || { echo "FAIL: no arrival figure and aperture for $(SYNC_ARRIVAL_CONFIGURATION) in doc/sync_arrival.csv"; exit 1; }
+@echo "synchronizer model of $(SYNC_ARRIVAL_CONFIGURATION): $(SYNC_PLUSARGS)"
+endef
+
 # a bench log that holds BENCH PASS and no BENCH FAIL: log
 bench_passed = grep -q '^BENCH PASS' $(1) && ! grep -q '^BENCH FAIL' $(1)
 
 # a bench run that passes only with exit code 0, BENCH PASS and no BENCH FAIL: file list, log, seed, plusargs
 define bench_run
-$(call SIMULATE,$(1),chabazite_tb,$(3),+seed=$(3) +sync_slack=1 $(4) $(BENCH_PLUSARGS)) > $(2) 2>&1 \
+$(call SIMULATE,$(1),chabazite_tb,$(3),+seed=$(3) +sync_slack=1 $(SYNC_PLUSARGS) $(4) $(BENCH_PLUSARGS)) > $(2) 2>&1 \
     && $(call bench_passed,$(2))
 endef
 
@@ -170,6 +179,7 @@ endef
 check-uncertainty: SIMULATION_THREADS = 1
 check-uncertainty:
 	$(need_simulator)
+	$(need_sync_figures)
 	@mkdir -p $(CHECKS_DIR)/uncertainty
 	@printf '%s\n' $(UNCERTAINTY_FILES) > $(CHECKS_DIR)/uncertainty/files.f
 	@start=$$(date +%s); rm -f $(CHECKS_DIR)/uncertainty/results.txt; \
@@ -197,7 +207,8 @@ check-uncertainty:
 	echo "UNCERTAINTY PASS: $$total runs"
 
 # the directed cases of tests/sync_cases.txt for one configuration: each runs with its named changes
-# late and no others, and passes where the bench passes and every named change was reached
+# late and no others, or with named synchronizers at the whole arrival figure, and passes where the bench
+# passes and every named change was reached and every named synchronizer saw a change
 SYNC_CASES ?= tests/sync_cases.txt
 SYNC_CASE_SET ?=
 
@@ -209,7 +220,7 @@ while read -r name configuration test seed changes extra; do \
     total=$$((total + 1)); log=$(1)/$$name.log; \
     named=$$(echo "$$changes" | tr ',' '\n' | grep -c .); \
     if ( $(call bench_run,$(1)/files.f,$$log,$$seed,+test=$$test +sync_trace +sync_late=$$changes $$extra) ) < /dev/null; then \
-        reached=$$(grep -c '^SYNC \(LATE\|ON TIME\) ' $$log); \
+        reached=$$(( $$(grep -c '^SYNC \(LATE\|ON TIME\) ' $$log) + $$(grep -c '^SYNC MAX .* ns, [1-9][0-9]* changes' $$log) )); \
         if [ "$$reached" -eq "$$named" ]; then echo "PASS $$name: $$named named changes reached"; \
         else failed=$$((failed + 1)); echo "FAIL $$name: $$reached of $$named named changes reached, see $$log"; fi; \
     else \
@@ -225,28 +236,33 @@ endef
 .PHONY: check-sync-cases test-sync-cases
 check-sync-cases:
 	$(need_simulator)
+	$(need_sync_figures)
 	@mkdir -p $(CHECKS_DIR)/sync_cases
 	@printf '%s\n' $(UNCERTAINTY_FILES) > $(CHECKS_DIR)/sync_cases/files.f
 	@$(call sync_case_runs,$(CHECKS_DIR)/sync_cases,$(SYNC_CASE_SET),$(SYNC_CASES))
 
-# bad inputs: a case whose named change is never reached, and one whose bench fails (rst_ring_n of 5 ns)
+# bad inputs: a case whose named change is never reached, one whose named synchronizer does not exist, and
+# one whose bench fails (rst_ring_n of 5 ns)
 test-sync-cases:
 	$(need_simulator)
+	$(need_sync_figures)
 	@mkdir -p $(CHECKS_DIR)/sync_cases_bad
 	@printf '%s\n' $(UNCERTAINTY_FILES) > $(CHECKS_DIR)/sync_cases_bad/files.f
 	@printf '%s\n' 'unreached bad resets 1 chabazite_tb.dut.u_ring_node.u_sync_request@100000' \
+	    'unreached_max bad resets 1 chabazite_tb.dut.u_ring_node.u_sync_missing@max' \
 	    'short_reset bad reset_sweep_config 1 chabazite_tb.dut.u_reset_sync_ring@1 +ring_reset_ns=5' \
 	    > $(CHECKS_DIR)/sync_cases_bad/cases.txt
 	@( $(call sync_case_runs,$(CHECKS_DIR)/sync_cases_bad,bad,$(CHECKS_DIR)/sync_cases_bad/cases.txt) ) \
 	    > $(CHECKS_DIR)/sync_cases_bad/check.log 2>&1; \
 	$(call expect_failure,tests/cases/sync_cases_bad.expected,$(CHECKS_DIR)/sync_cases_bad/check.log)
 
-# rst_ring_n of 25 ns, shorter than two clk_ring periods, is lost wherever its synchronizer takes the extra cycle
+# rst_ring_n of 15 ns, shorter than a clk_ring period, which a reset synchronizer can miss in silicon too
 test-uncertainty-check:
 	$(need_simulator)
+	$(need_sync_figures)
 	@mkdir -p $(CHECKS_DIR)/uncertainty_bad
 	@printf '%s\n' $(UNCERTAINTY_FILES) > $(CHECKS_DIR)/uncertainty_bad/files.f
-	@$(call bench_run,$(CHECKS_DIR)/uncertainty_bad/files.f,$(CHECKS_DIR)/uncertainty_bad/check.log,1,+test=reset_sweep_config +ring_reset_ns=25); \
+	@$(call bench_run,$(CHECKS_DIR)/uncertainty_bad/files.f,$(CHECKS_DIR)/uncertainty_bad/check.log,1,+test=reset_sweep_config +ring_reset_ns=15); \
 	$(call expect_failure,tests/cases/uncertainty_short_reset.expected,$(CHECKS_DIR)/uncertainty_bad/check.log)
 
 # reset-length margins: each reset in turn at every length of its ladder, the other two at their specified
@@ -281,7 +297,7 @@ for ladder in $(2); do \
         for seed in $(RESET_MARGIN_SEEDS); do \
             for run in $$runs; do \
                 log=$(1)/rst_$${reset}_n_$${length}_$${run}_$$seed.log; \
-                echo "$(call SIMULATE,$(1)/files.f,chabazite_tb,$$seed,+seed=$$seed +sync_slack=1 +test=$$run +$${reset}_reset_ns=$$length $(BENCH_PLUSARGS)) > $$log 2>&1; echo \$$? > $$log.status"; \
+                echo "$(call SIMULATE,$(1)/files.f,chabazite_tb,$$seed,+seed=$$seed +sync_slack=1 $(SYNC_PLUSARGS) +test=$$run +$${reset}_reset_ns=$$length $(BENCH_PLUSARGS)) > $$log 2>&1; echo \$$? > $$log.status"; \
             done; \
         done; \
     done; \
@@ -339,6 +355,7 @@ endef
 reset-margins test-reset-margins: SIMULATION_THREADS = 1
 reset-margins:
 	$(need_simulator)
+	$(need_sync_figures)
 	@mkdir -p $(CHECKS_DIR)
 	@$(call reset_margin_sweep,$(CHECKS_DIR)/reset_margins,$(RESET_MARGIN_LADDERS),+define+CFR_SYNC_UNCERTAINTY) 2>&1 \
 	    | tee $(CHECKS_DIR)/reset_margins.log
@@ -348,6 +365,7 @@ reset-margins:
 # specified minimum put there
 test-reset-margins:
 	$(need_simulator)
+	$(need_sync_figures)
 	@mkdir -p $(CHECKS_DIR)/reset_margins_bad
 	@$(call reset_margin_sweep,$(CHECKS_DIR)/reset_margins_bad/below,ring:20:30:100,+define+CFR_SYNC_UNCERTAINTY) \
 	    > $(CHECKS_DIR)/reset_margins_bad/below.log 2>&1; \

@@ -125,7 +125,7 @@ eco-signoff-own: eco-clock-report eco-hold-area eco-utilization eco-sync-arrival
 ECO_CHECKS_DIR := $(ECO_DIR)/checks
 ECO_CHECK_VARIABLES := CHECKS_DIR=$(ECO_CHECKS_DIR) SCAN_NETLIST=$(ECO_RESULTS)/final.v \
     FUNCTIONAL_NETLIST=$(ECO_RESULTS)/final.v RESET_NETLIST=$(ECO_RESULTS)/final.v RTL="$(ECO_RTL)" \
-    BENCH_FILES="model/cfr_model.sv $(ECO_BENCH)"
+    BENCH_FILES="model/cfr_model.sv $(ECO_BENCH)" SYNC_ARRIVAL_CONFIGURATION=eco
 eco-checks: $(ECO_RESULTS)/final.def $(ECO_SRC)/applied
 	$(MAKE) --no-print-directory -k $(ECO_CHECK_VARIABLES) check-reset check-scan check-scan-reset \
 	    check-uncertainty test-scan-reset-check

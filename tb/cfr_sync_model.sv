@@ -1,16 +1,17 @@
+`timescale 1ns/1ps
 `ifdef CFR_SYNC_UNCERTAINTY
-// Simulation model of a two-flop synchronizer, bound into every cfr_sync and cfr_reset_sync of the
-// design, where it takes the place of the two stages. A change of d that reaches an edge within half a
-// clk period may leave the first stage metastable, and a choice then takes it one cycle late. A change
-// that stood longer is taken at once, since the aperture of the first stage is far shorter, so a gray
-// bit, which holds each value for two writer periods, is never lost, while a pulse shorter than a
-// period can be. The choice at each edge comes from the bench seed and the instance, not from the
-// stimulus. The bits of one gray pointer share one choice per edge, since the crossing bound keeps
-// their skew below one writer period and silicon never shows a value that is neither the old nor the
-// new pointer. In scan mode every domain runs on scan_clk, so no change is late. +sync_trace prints
-// each late change, and +sync_late=PATH@N[,PATH@N...] takes only the Nth change that instance PATH sees
-// from time zero late, where it can be (PATH@rN: the Nth change after each of its resets, PATH@tT: the
-// first change from T ns on); a named change that cannot is printed as on time.
+// Simulation model of a two-flop synchronizer, bound into every cfr_sync and cfr_reset_sync in place of
+// its two stages. The input reaches the first stage after a wire delay drawn per instance and run from
+// zero to +sync_arrival_ns, the configuration's arrival figure, which the layout is measured against.
+// The delay is a transport delay, so every value and the order of the changes are kept. A change that
+// reaches the first stage within +sync_aperture_ns before an edge may be taken at that edge or the next,
+// by a choice per edge from the bench seed and the instance. In scan mode every domain runs on scan_clk:
+// no delay and no choice.
+// +sync_trace prints each instance's delay and each change taken late. +sync_late=PATH@N[,...] takes
+// only the named changes late where they fall inside the aperture of an edge (PATH@N: the Nth change of
+// the input from time zero, PATH@rN: the Nth after each reset of the instance, PATH@tT: the first from
+// T ns on) and prints a named change that falls inside none as on time. PATH@max gives the instance the
+// whole figure as its delay and takes every change inside an aperture late.
 module cfr_sync_model (
   input  logic clk,
   input  logic rst_n,
@@ -21,21 +22,32 @@ module cfr_sync_model (
 
   logic        stage1;
   logic        stage2;
-  logic        late = 1'b0;
+  logic        arrived;
+  logic        seen;
+  logic        last_seen;
   string       name;
-  bit          chosen;
-  bit          recent;
+  real         arrival_ns;
+  real         aperture_ns;
+  real         delay_ns;
   logic [31:0] stream_key;
   longint      edges = 0;
   int          changes = 0;
   int          changes_after_reset = 0;
+  int          late_taken = 0;
   bit          tracing;
   bit          forcing;
+  bit          maximal;
   int          forced[$];
   int          forced_after_reset[$];
   real         forced_after[$];
-  realtime     changed_at = 0;
-  realtime     last_edge = 0;
+
+  // changes inside the window, oldest first
+  realtime     change_time[$];
+  logic        change_old[$];
+  int          change_number[$];
+  int          change_after_reset[$];
+  bit          change_named[$];
+  bit          change_windowed[$];
 
   function automatic logic [31:0] mix(logic [31:0] value);
     value = value ^ (value >> 16);
@@ -51,18 +63,15 @@ module cfr_sync_model (
     int seed;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("sync_arrival_ns=%f", arrival_ns) || !$value$plusargs("sync_aperture_ns=%f", aperture_ns))
+      $fatal(1, "cfr_sync_model: +sync_arrival_ns and +sync_aperture_ns are needed");
+    if (arrival_ns <= 0.0 || aperture_ns <= 0.0)
+      $fatal(1, "cfr_sync_model: arrival figure %0.3f ns and aperture %0.3f ns must be positive", arrival_ns, aperture_ns);
     name = $sformatf("%m");
     name = name.substr(0, name.len() - 9);
     stream_key = mix(32'(seed) * 32'h9E37_79B9);
-    for (int i = 0; i < name.len(); i++) begin
-      // the bits of one gray pointer share their choices
-      if (name[i] == "[" && i >= 5 && name.substr(i - 5, i - 1) == "_gray") begin
-        while (i < name.len() && name[i] != "]")
-          i++;
-        continue;
-      end
+    for (int i = 0; i < name.len(); i++)
       stream_key = mix(stream_key ^ 32'(name[i]));
-    end
 
     tracing = $test$plusargs("sync_trace");
     forcing = $value$plusargs("sync_late=%s", spec);
@@ -76,7 +85,9 @@ module cfr_sync_model (
           for (int at = item.len() - 1; at > 0; at--) begin
             if (item[at] == "@") begin
               if (item.substr(0, at - 1) == name) begin
-                if (item[at + 1] == "t")
+                if (item.substr(at + 1, item.len() - 1) == "max")
+                  maximal = 1'b1;
+                else if (item[at + 1] == "t")
                   forced_after.push_back(item.substr(at + 2, item.len() - 1).atoreal());
                 else if (item[at + 1] == "r")
                   forced_after_reset.push_back(item.substr(at + 2, item.len() - 1).atoi());
@@ -90,11 +101,40 @@ module cfr_sync_model (
         end
       end
     end
+
+    // uniform over the figure, in steps of a thousandth
+    delay_ns = maximal ? arrival_ns : arrival_ns * real'(mix(stream_key ^ 32'h5EED_DE1A) % 1001) / 1000.0;
+    if (tracing)
+      $display("SYNC DELAY %s %0.3f ns", name, delay_ns);
+
+    // an input set by an initializer shows no change at time zero
+    arrived = d;
   end
 
-  function automatic bit choose_late(int change, int change_after_reset);
+  always @(d)
+    arrived <= #(delay_ns) d;
+
+  assign seen = scan_mode ? d : arrived;
+
+  always @(seen) begin
+    if ((seen === 1'b0 || seen === 1'b1) && (last_seen === 1'b0 || last_seen === 1'b1)) begin
+      changes = changes + 1;
+      changes_after_reset = changes_after_reset + 1;
+      change_time.push_back($realtime);
+      change_old.push_back(last_seen);
+      change_number.push_back(changes);
+      change_after_reset.push_back(changes_after_reset);
+      change_named.push_back(named(changes, changes_after_reset));
+      change_windowed.push_back(1'b0);
+    end
+    last_seen = seen;
+  end
+
+  function automatic bit named(int change, int change_after_reset);
+    if (maximal)
+      return 1'b1;
     if (!forcing)
-      return mix(stream_key ^ mix(32'(edges)))[0];
+      return 1'b0;
     if (change inside {forced} || change_after_reset inside {forced_after_reset})
       return 1'b1;
     foreach (forced_after[i])
@@ -105,46 +145,58 @@ module cfr_sync_model (
     return 1'b0;
   endfunction
 
-  always @(d) begin
-    changed_at = $realtime;
-  end
+  function automatic bit choose_late();
+    if (forcing)
+      return change_named[0];
+    return mix(stream_key ^ mix(32'(edges)))[0];
+  endfunction
 
-  always @(posedge clk) begin
+  always @(posedge clk)
     edges <= edges + 1;
-    last_edge <= $realtime;
-  end
 
   always @(posedge clk or negedge rst_n) begin
+    while (change_time.size() > 0 && change_time[0] < $realtime - aperture_ns * 1ns) begin
+      if (change_named[0] && !change_windowed[0] && !maximal && tracing)
+        $display("SYNC ON TIME %s change %0d (%0d after reset) at %0.3f ns, %s", name, change_number[0],
+                 change_after_reset[0], change_time[0] / 1ns, "inside no aperture");
+      void'(change_time.pop_front());
+      void'(change_old.pop_front());
+      void'(change_number.pop_front());
+      void'(change_after_reset.pop_front());
+      void'(change_named.pop_front());
+      void'(change_windowed.pop_front());
+    end
+
     if (!rst_n) begin
       stage1 <= 1'b0;
       stage2 <= 1'b0;
-      late <= 1'b0;
       changes_after_reset = 0;
     end else begin
-      if (d != stage1 && !late) begin
-        changes = changes + 1;
-        changes_after_reset = changes_after_reset + 1;
-        recent = $realtime - changed_at < ($realtime - last_edge) / 2.0;
-        chosen = choose_late(changes, changes_after_reset);
-        if (chosen && (scan_mode || !recent)) begin
-          stage1 <= d;
-          if (tracing && forcing)
-            $display("SYNC ON TIME %s change %0d (%0d after reset) at %0.3f ns, %s", name, changes, changes_after_reset, $realtime / 1ns,
-                     scan_mode ? "in scan mode" : "over half a period after it");
-        end else if (chosen) begin
-          late <= 1'b1;
-          if (tracing)
-            $display("SYNC LATE %s change %0d (%0d after reset) at %0.3f ns", name, changes, changes_after_reset, $realtime / 1ns);
+      if (change_time.size() > 0 && !scan_mode) begin
+        if (choose_late()) begin
+          stage1 <= change_old[0];
+          late_taken = late_taken + 1;
+          if (tracing && !maximal)
+            $display("SYNC LATE %s change %0d (%0d after reset) at %0.3f ns", name, change_number[0],
+                     change_after_reset[0], $realtime / 1ns);
         end else begin
-          stage1 <= d;
+          stage1 <= seen;
         end
       end else begin
-        stage1 <= d;
-        late <= 1'b0;
+        if (change_time.size() > 0 && change_named[0] && !maximal && tracing)
+          $display("SYNC ON TIME %s change %0d (%0d after reset) at %0.3f ns, %s", name, change_number[0],
+                   change_after_reset[0], $realtime / 1ns, "in scan mode");
+        stage1 <= seen;
       end
+      foreach (change_windowed[i])
+        change_windowed[i] = 1'b1;
       stage2 <= stage1;
     end
   end
+
+  final
+    if (maximal)
+      $display("SYNC MAX %s: delay %0.3f ns, %0d changes, %0d taken late", name, delay_ns, changes, late_taken);
 
   assign q = stage2;
 
