@@ -89,14 +89,22 @@ one of them below exists for the others too, under their prefixes
      - the speed grade's databases timed beside sign-off's parasitics of the
        same layout, from which its setup margins are derived
    * - ``make s160-uncertainty``, ``make s160-reset-margins``
-     - the bench under synchronizer uncertainty at seeds 1 to 64 with its
-       bad input, and the reset-length ladders to 120 ns at seeds 1 to 16
+     - the bench under synchronizer uncertainty at seeds 1 to 64, at the
+       configuration's arrival figure, with its bad input, and the
+       reset-length ladders to 120 ns at seeds 1 to 16
        with their three bad inputs, at the speed grade's clocks (``g2-`` at
-       144 MHz); ``runs/release-1.4-sync.rst``
+       144 MHz); ``runs/release-1.4-arrival.rst``
    * - ``make s160-sync-cases``, ``make g2-sync-cases``
      - the directed cases of ``tests/sync_cases.txt`` for the configuration,
-       each with only its named synchronizer changes late, and two bad
-       inputs
+       each with only its named synchronizer changes late or its named
+       synchronizers at the whole arrival figure, and three bad inputs
+   * - ``make sync-arrival``, ``make eco-sync-arrival``, ``make
+       s160-sync-arrival``
+     - the arrival at every synchronizer's first stage on the final layout
+       at the slow and fast corners, against the configuration's figure of
+       ``doc/sync_arrival.csv``; part of the own scripts.
+       ``test-sync-arrival`` runs the judgement with a figure of 1.0 ns,
+       which must fail
    * - ``make bench-diff``
      - ``runs/release-1.4-bench.diff``, the testbench and release 1.1's
        bench patch against release 1.3's

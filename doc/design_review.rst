@@ -11,7 +11,9 @@ lay release 1.1's sources out again as release 1.3 (rows R36 to R38). A
 sixth review took the plan of the 160 MHz speed grade, release 1.4 (rows
 R39 to R41), and a seventh the plan to complete release 1.4, its bench at
 both speeds and its crossings under the synchronizer model (rows R42 to
-R47). Each
+R47). An eighth took the plan to tie the synchronizer model to the layout
+before release 1.4 is released, with the constraints, the synchronizers'
+RTL and the run records of release 1.4 (rows R48 to R52). Each
 row is a failing case that was shown,
 its severity, the fix now in the specification or the reason for none, and
 the testbench run or layout run that covers it. Runs of the testbench are
@@ -521,4 +523,75 @@ named by their ``+test`` argument.
        model changed in the RTL files and no erratum was needed; the speed
        grade keeps release 1.3's logic and layout.
      - the traces of ``runs/release-1.4-sync.rst``
-
+   * - R48
+     - The model took a change late only at an edge that it reached within
+       half a receiving period (3.47 ns into ``clk_smp`` at 144 MHz),
+       because the first stage's aperture was said to be far shorter. A
+       change reaches the first stage after its path and the trees'
+       difference, and the SDC bounds only the path, at 6.667 ns between
+       ``clk_mod`` and ``clk_smp``, so a layout that passes sign-off could
+       take a change one edge late 6.65 ns after it. Nothing tied the
+       synchronizer table to the layout.
+     - serious
+     - One arrival figure per configuration in the specification
+       (Synchronizer arrival), from 3.1 ns (releases 1.3 and 1.4) to 5.4
+       ns (release 1.1). ``make sync-arrival`` measures the latest arrival
+       at every first stage of the final layout at the slow and fast
+       corners and fails above the figure; the model assumes exactly that
+       figure.
+     - ``make sync-arrival``, ``eco-sync-arrival``, ``g3-``, ``g2-`` and
+       ``s160-sync-arrival`` on layouts rebuilt from committed files; the
+       64-seed sweeps of all five configurations at their figures
+   * - R49
+     - A first fix bounded the paths into first stages in the speed
+       grade's SDC at the figure with clock latency counted. Sign-off's
+       crossing rule asks for ``set_max_delay -ignore_clock_latency`` with
+       ``set_false_path -hold``, OpenSTA applies one path-delay exception
+       per path, the locked ``max_delay_ns`` of 6.25 ns fails a 10 ns
+       bound into ``clk_ring``, and the record check counts the
+       exceptions.
+     - serious
+     - The SDC is unchanged. The figure is held by the own measurement in
+       each configuration's own scripts, which moves no netlist or DEF.
+     - sign-off of ``chabazite_s160``; release checksums of releases 1.0
+       to 1.4
+   * - R50
+     - Every ``cfr_reset_sync`` first stage is fed from a reset port, whose
+       ``-from`` exception outranks a ``-to`` pin exception, so a bound on
+       the first stages would not apply there and ``rst_mod_n`` into the
+       ``clk_smp`` synchronizer stays at 6.0 ns, path only.
+     - serious
+     - The measurement covers the seven reset synchronizers, from the
+       port, and names the figure that each first stage was judged
+       against. The longest such path is 1.854 ns (``rst_mod_n`` into
+       ``clk_mod``, release 1.3, slow corner).
+     - ``make sync-arrival`` of every configuration
+   * - R51
+     - Registers cleared by a reset launch a change through their
+       asynchronous clear, which OpenSTA leaves out by default. On release
+       1.0 a cleared read pointer reaches the ``clk_mod`` first stages
+       about 5.5 ns after the reset synchronizer's edge, and R43's reset
+       margins rest on such a change.
+     - serious
+     - The measurement enables the preset and clear arcs and counts the
+       reset tree. The clear sets the latest arrival of every register
+       crossing on every layout: 5.244 ns at release 1.0's worst first
+       stage, whose data path alone gives 0.500 ns. The figures are set
+       from it. Every
+       figure plus the aperture stays below every receiving and writer
+       period, so no window widens and no erratum is needed.
+     - the measurement; the reset-length ladders with the new model
+   * - R52
+     - On a late choice the model held the first stage and read the input
+       again at the next edge, so a pulse shorter than 1.5 receiving
+       periods could vanish. The sweep's bad input, a 25 ns ``rst_ring_n``
+       on the 20 ns ``clk_ring``, failed only that way, while in silicon
+       both edges of the pulse take the same path.
+     - serious
+     - Each synchronizer input now arrives after a transport delay drawn
+       per instance and run from zero to the figure, which keeps every
+       value and the order of one bit's changes, and a choice per edge
+       applies only to a change inside the 0.6 ns aperture. The bad input
+       is a 15 ns ``rst_ring_n``, shorter than one ``clk_ring`` period.
+     - uncertainty sweeps and their bad input; directed cases
+       ``max_*_144`` and ``max_*_160``

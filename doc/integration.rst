@@ -756,7 +756,10 @@ What the chip must supply
   144 MHz), as the specification gives it.
 - Logic around the block that allows for the windows of the specification's
   Synchronizer cycle table, which include a first stage's extra cycle and
-  hold for every release.
+  hold for every release. They rest on the arrival figures of the
+  specification's Synchronizer arrival section (3.1 ns for release 1.4),
+  which ``make s160-sync-arrival`` checks on the layout with its clock and
+  reset trees. No window of the table widens for any release.
 - The chip grid at the pitch and offsets of the releases: ``make
   s160-power-sources`` writes its landing points into
   ``signoff/power_s160.toml``, which sign-off and the table below use.

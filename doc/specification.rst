@@ -342,11 +342,12 @@ that detector is still held, so they are given five ``clk_ring`` periods.
 Synchronizer cycle
 ~~~~~~~~~~~~~~~~~~
 
-Every crossing and every reset input passes a two-flop synchronizer. Where
-a change arrives inside the aperture of the first stage, that stage can
-resolve late, and the change then reaches its domain one cycle of the
-receiving clock later than the nominal figure. The windows below include
-that cycle. A simulation without the synchronizer model shows the nominal
+Every crossing and every reset input passes a two-flop synchronizer. A
+change reaches the first stage up to the arrival figure after its launching
+edge (see `Synchronizer arrival`_), and where it falls inside the aperture
+before an edge, that stage can resolve late. Either way the change reaches
+its domain at most one cycle of the receiving clock later than the nominal
+figure. The windows below include that cycle. A simulation without the synchronizer model shows the nominal
 figure, and the testbench widens each of these checks by the cycle when it
 runs with the model (``+sync_slack=1``). In scan mode every domain runs on
 ``scan_clk``, so no crossing takes the extra cycle.
@@ -512,6 +513,46 @@ of the faster period of the two clocks with ``set_false_path -hold``,
 rather than by clock groups. The bound is 6.667 ns between ``clk_mod`` and
 ``clk_smp`` and 6.944 ns between ``clk_ring`` and ``clk_smp`` at 144 MHz,
 and 6.0 ns and 6.25 ns at 160 MHz.
+
+Synchronizer arrival
+~~~~~~~~~~~~~~~~~~~~
+
+The SDC bound covers the data path alone. A change reaches a synchronizer's
+first stage after the launching clock's latency and its path, and the
+receiving clock's latency moves the edge that samples it. A register
+cleared by a reset (a Gray pointer, a request or acknowledge toggle)
+launches its change through the clear, after the reset tree. The arrival of
+a synchronizer input is therefore defined as the latest time after the
+launching edge, both clocks referred to their roots, at which a change can
+reach the first stage: the launching latency and the path late, through the
+clear where the change comes from one, less the receiving clock's early
+latency, at the slow and fast corners with the 5% derates of the
+constraints. A change at a reset port is counted from the port, with no
+latency taken off.
+
+The arrival figure of each configuration bounds the arrival of every first
+stage on its final layout. It is the latest arrival measured there, rounded
+up to 0.1 ns. The aperture is the window before an edge in which a change
+can resolve either way. It is taken as 0.6 ns, above the largest setup time
+of a first stage on any layout (0.537 ns, slow corner). The kit's
+flip-flops have a negative hold time (-0.09 to -0.40 ns), so the window of
+a first stage closes before its edge, and the earliest arrivals (down to
+-0.083 ns) stay above the hold time of their stage. The figure plus the
+aperture must stay below every receiving period, so that a change is taken
+at most one cycle late, and below the writer's period of each Gray pointer,
+so that its bits arrive in order.
+
+.. csv-table:: Arrival figures
+   :file: sync_arrival.csv
+   :header-rows: 1
+
+``make sync-arrival`` and ``make <configuration>-sync-arrival`` measure the
+arrival of every first stage on the final layout with its extracted
+parasitics, and fail where one is above the figure or where a condition
+above does not hold. They are part of each configuration's own scripts. The
+synchronizer model of the simulations gives each synchronizer input a
+delay drawn per instance and run from zero to the figure, and takes a
+change inside the aperture at that edge or the next.
 
 Skew schedule
 -------------
