@@ -12,7 +12,7 @@ prefix=${LOG_PREFIX:-}
 command=${SIGNOFF_TARGET:-make signoff}
 
 for file in "$results/signoff_run.txt" "$results/signoff_own.txt" "$results/checks.txt" \
-    "$results/signoff_summary.txt" "$results/reports/hold_area.txt" \
+    "$results/signoff_summary.txt" "$results/reports/hold_area.txt" "$results/reports/sync_arrival.txt" \
     $(for stage in $stages; do echo "$results/reports/utilization_$stage.txt"; done) "$run/report.json"; do
     [ -s "$file" ] || { echo "signoff_excerpts: $file is missing or empty"; exit 1; }
 done
@@ -63,6 +63,11 @@ mkdir -p "$out"
     header "the hold-buffer report (make hold-area)"
     cat "$results/reports/hold_area.txt"
 } > "$out/hold_area.txt"
+
+{
+    header "the synchronizer arrival (make sync-arrival)"
+    cat "$results/reports/sync_arrival.txt"
+} > "$out/sync_arrival.txt"
 
 # own scripts and checks: verdict lines only
 {
