@@ -1,4 +1,4 @@
-.. written by scripts/handoff_ir_drop.tcl (make s160-handoff), layout of commit eef259a with uncommitted changes
+.. written by scripts/handoff_ir_drop.tcl (make s160-handoff), layout of commit 722e9d6
 
 Sign-off's power check gives 102.0 mW. Sign-off's own static drop at the 100 um landing is 0.14% (1.66 mV) with its own activity (build/signoff/chabazite_s160/report.json).
 

@@ -1,6 +1,6 @@
-.. written by scripts/handoff_scan.tcl (make s160-handoff) from the scan chain report and netlist of the layout of commit eef259a with uncommitted changes
+.. written by scripts/handoff_scan.tcl (make s160-handoff) from the scan chain report and netlist of the layout of commit 722e9d6
 
-.. list-table:: scan chains, layout of commit eef259a with uncommitted changes
+.. list-table:: scan chains, layout of commit 722e9d6
    :header-rows: 1
 
    * - chain

@@ -1,6 +1,6 @@
-.. written by scripts/handoff_schedule.tcl (make s160-handoff) from the clock report of the layout of commit eef259a with uncommitted changes
+.. written by scripts/handoff_schedule.tcl (make s160-handoff) from the clock report of the layout of commit 722e9d6
 
-.. list-table:: clock latency by group, in ns, layout of commit eef259a with uncommitted changes
+.. list-table:: clock latency by group, in ns, layout of commit 722e9d6
    :header-rows: 1
 
    * - mode
@@ -94,7 +94,7 @@
      -
      - met
 
-.. list-table:: scheduled pin farthest from its target, by group and corner, in ns, layout of commit eef259a with uncommitted changes
+.. list-table:: scheduled pin farthest from its target, by group and corner, in ns, layout of commit 722e9d6
    :header-rows: 1
 
    * - mode

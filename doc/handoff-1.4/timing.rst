@@ -1,4 +1,4 @@
-.. written by scripts/handoff_compare.tcl (make s160-handoff), layout of commit eef259a with uncommitted changes
+.. written by scripts/handoff_compare.tcl (make s160-handoff), layout of commit 722e9d6
 
 Sign-off figures from ``build/signoff/chabazite_s160/report.json``.
 
