@@ -1,8 +1,8 @@
 Chabazite-CFR releases
 ======================
 
-Release 1.4: the 160 MHz speed grade (signed off)
--------------------------------------------------
+Release 1.4: the 160 MHz speed grade
+------------------------------------
 
 Release 1.4 is ``chabazite_s160``: release 1.3's logic, outline, SRAMs
 and pins, closed at ``clk_smp`` 6.25 ns and ``clk_mod`` 6.0 ns. Its
@@ -16,21 +16,28 @@ its own correlation (``runs/release-1.4.rst``).
 Its first record run, on eef259a, ended ``SIGNOFF OPEN``: two tests of the
 then locked testbench planned in samples what took a fixed time in
 nanoseconds and failed at 160 MHz. The testbench now derives those plans
-from the three periods, the synchronizer model was corrected, and every
-failure under the model was traced (``runs/release-1.4-sync.rst``). Its
-record run, ``make s160-signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` on a
-clean checkout of 9bab324, ended ``SIGNOFF PASS chabazite_s160: 29 passed;
-not applicable: frozen, rebuilt, levels, faults, record``, with its own
-scripts and checks passing (the sweep under the synchronizer model at
-seeds 1 to 64 and the directed cases included). The release run is a step
-of its own and has not been made.
+from the three periods, and every failure under the synchronizer model was
+traced (``runs/release-1.4-sync.rst``). Its record run, on a clean checkout
+of 9bab324, ended ``SIGNOFF PASS``. Before release, the synchronizer model
+was tied to the layout: the specification states an arrival figure for
+each configuration (3.1 ns for release 1.4), ``make s160-sync-arrival``
+measures every synchronizer's first stage on the final layout with its
+clock and reset trees against it (3.057 ns at worst), and the model delays
+each synchronizer input by up to that figure (``runs/release-1.4-arrival.rst``).
+No window of the specification's Synchronizer cycle table changed.
+
+The release run, ``make s160-signoff NUM_CORES=8 SIGNOFF_ARGS=--release``
+on a clean checkout of 722e9d6 with an empty ``HOME``, ended ``SIGNOFF PASS
+chabazite_s160: 30 passed; not applicable: frozen, rebuilt, levels,
+faults``, with its own scripts (the arrival measurement included) and
+checks passing (1,660 s). Its figures equal the record run's.
 
 .. list-table::
    :header-rows: 1
 
    * - target
      - limit
-     - release 1.4 (record run)
+     - release 1.4 (release run)
    * - setup, func, shift and capture, slow, typical and fast
      - slack at least 0
      - +0.484 ns (func slow); func fast +2.132, shift +27.473 and capture
@@ -66,14 +73,45 @@ of its own and has not been made.
      - clean
 
 The layout (final DEF md5 dab8964e, netlist 94de4cac) is held to
-``eco/release_1.4.md5`` by ``make s160-gds``, and its record run rebuilt it
-to them. The schedule table, the derived constraints and the shared flow
-changes of release 1.4 left the other layouts as they were: on a clean
-checkout of 9bab324, ``make eco-gds``, ``make g3-gds`` and ``make g2-gds``
-rebuilt releases 1.0 to 1.3 from synthesis to their checksums. ``make s160-handoff`` writes
-the views into ``build/s160/handoff`` and its tables into
-``doc/handoff-1.4``; what chip integration replaces is in the release 1.4
+``eco/release_1.4.md5`` by ``make s160-gds``, and the release run rebuilt it
+to them. On a clean checkout of 45605e2, ``make eco-gds g3-gds g2-gds
+s160-gds`` rebuilt releases 1.0 to 1.4 from synthesis to their checksums,
+and no later commit changed an input of a layout stage.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make s160-handoff`` builds the views from the release's database into
+``build/s160/handoff`` and its tables into ``doc/handoff-1.4``; none of the
+views is committed. In the release run's checkout it passed its views and
+timing read-back, clock report, skew schedule and abstract check. What chip integration replaces is in the release 1.4
 section of ``doc/integration.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files
+     - target
+   * - layout and abstract
+     - ``chabazite.gds``, ``chabazite.lef``
+     - ``make s160-handoff-views``
+   * - netlist with scan
+     - ``chabazite.v``
+     - ``make s160-handoff-views``
+   * - parasitics, slow and fast corners
+     - ``chabazite_slow.spef``, ``chabazite_fast.spef``
+     - ``make s160-handoff-views``
+   * - constraints, func, shift and capture
+     - ``chabazite_func.sdc``, ``chabazite_shift.sdc``,
+       ``chabazite_capture.sdc``
+     - ``make s160-handoff-views``
+   * - timing views, each mode at slow and fast
+     - ``chabazite_<mode>_slow.lib``, ``chabazite_<mode>_fast.lib``
+     - ``make s160-handoff-views``
+   * - skew schedule with measured latencies
+     - ``chabazite_schedule.txt``
+     - ``make s160-handoff-schedule``
 
 Release 1.3: release 1.1 laid out again
 ---------------------------------------

@@ -378,3 +378,21 @@ um2 without the SRAMs.
      - 0 over free tracks, 86 edges over adjusted capacity
      - 0
      - 769,307
+   * - `release 1.4 released <release-1.4-arrival.rst>`_, rebuild of releases 1.0 to 1.4 and the arrival measurement
+     - 45605e2, b99e144
+     - GDS of all five at their checksums; make sync-arrival of every configuration passed at its figure
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `release 1.4 released <release-1.4-arrival.rst>`_, release run
+     - 722e9d6
+     - GDS, whole sign-off PASS (30 checks), own scripts and checks passed
+     - +0.484 (sign-off)
+     - 0
+     - +0.070 (sign-off, fast)
+     - 0 over free tracks, 86 edges over adjusted capacity
+     - 0
+     - 769,307
