@@ -95,7 +95,7 @@ clock-report: $(REPORTS_DIR)/clock_schedule.txt
 $(REPORTS_DIR)/clock_schedule.txt: $(foreach view,$(CLOCK_VIEWS),$(REPORTS_DIR)/clock_$(view).txt)
 	for view in $(CLOCK_VIEWS); do echo "$$view"; cat $(REPORTS_DIR)/clock_$$view.txt; echo; done > $@
 # a view that misses leaves no table behind, so the schedule of an earlier layout is removed first
-$(REPORTS_DIR)/clock_%.txt: $(RESULTS_DIR)/final.def scripts/clock_report.tcl flow/schedule.tcl $(SCHEDULE_TABLE) $(SDC_FILES) $(SHIFT_SDC_FILE) $(EXTRACTION_RULES)
+$(REPORTS_DIR)/clock_%.txt: $(RESULTS_DIR)/final.def scripts/clock_report.tcl scripts/corner_layout.tcl flow/schedule.tcl $(SCHEDULE_TABLE) $(SDC_FILES) $(SHIFT_SDC_FILE) $(EXTRACTION_RULES)
 	@rm -f $(REPORTS_DIR)/clock_schedule.txt
 	$(call own_check,CORNER=$(word 1,$(subst _, ,$*)) MODE=$(word 2,$(subst _, ,$*)),scripts/clock_report.tcl,clock_$*)
 
@@ -128,7 +128,7 @@ $(REPORTS_DIR)/sync_arrival.txt: $(REPORTS_DIR)/sync_arrival_slow.txt $(REPORTS_
 	tclsh scripts/sync_arrival_table.tcl $(SYNC_ARRIVAL_CONFIGURATION) doc/sync_arrival.csv $(REPORTS_DIR)/sync_arrival_slow.txt \
 	    $(REPORTS_DIR)/sync_arrival_fast.txt $(SYNC_FIRST_STAGES) $@
 $(REPORTS_DIR)/sync_arrival_slow.txt $(REPORTS_DIR)/sync_arrival_fast.txt: $(REPORTS_DIR)/sync_arrival_%.txt: $(RESULTS_DIR)/final.def \
-    scripts/sync_arrival.tcl $(SDC_FILES) $(EXTRACTION_RULES)
+    scripts/sync_arrival.tcl scripts/corner_layout.tcl $(SDC_FILES) $(EXTRACTION_RULES)
 	@rm -f $(REPORTS_DIR)/sync_arrival.txt
 	$(call own_check,CORNER=$* ARRIVALS=$@,scripts/sync_arrival.tcl,sync_arrival_$*)
 
@@ -243,11 +243,11 @@ $(2)/chabazite.gds: $(3)/final.gds
 	cp $$< $$@
 
 # parasitics by corner, extracted from the final layout; the slow session also writes the abstract and netlist
-$(2)/chabazite_slow.spef $(2)/chabazite.lef $(2)/chabazite.v &: $(3)/final.def scripts/handoff_views.tcl \
+$(2)/chabazite_slow.spef $(2)/chabazite.lef $(2)/chabazite.v &: $(3)/final.def scripts/handoff_views.tcl scripts/corner_layout.tcl \
     $(EXTRACTION_RULES) $(LIB_FILES) $(FAST_LIB_FILES)
 	@mkdir -p $(2)/reports
 	$$(call own_check,RESULTS_DIR=$(3) CORNER=slow OUT=$(2),scripts/handoff_views.tcl,handoff_views_slow)
-$(2)/chabazite_fast.spef: $(3)/final.def scripts/handoff_views.tcl $(EXTRACTION_RULES) $(LIB_FILES) $(FAST_LIB_FILES)
+$(2)/chabazite_fast.spef: $(3)/final.def scripts/handoff_views.tcl scripts/corner_layout.tcl $(EXTRACTION_RULES) $(LIB_FILES) $(FAST_LIB_FILES)
 	@mkdir -p $(2)/reports
 	$$(call own_check,RESULTS_DIR=$(3) CORNER=fast OUT=$(2),scripts/handoff_views.tcl,handoff_views_fast)
 

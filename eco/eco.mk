@@ -94,7 +94,7 @@ ECO_CLOCK_VIEWS := $(foreach mode,func shift capture,slow_$(mode) fast_$(mode))
 eco-clock-report: $(ECO_REPORTS)/clock_schedule.txt
 $(ECO_REPORTS)/clock_schedule.txt: $(foreach view,$(ECO_CLOCK_VIEWS),$(ECO_REPORTS)/clock_$(view).txt)
 	for view in $(ECO_CLOCK_VIEWS); do echo "$$view"; cat $(ECO_REPORTS)/clock_$$view.txt; echo; done > $@
-$(ECO_REPORTS)/clock_%.txt: $(ECO_RESULTS)/final.def scripts/clock_report.tcl flow/schedule.tcl $(SCHEDULE_TABLE) $(SDC_FILE) $(SHIFT_SDC_FILE) \
+$(ECO_REPORTS)/clock_%.txt: $(ECO_RESULTS)/final.def scripts/clock_report.tcl scripts/corner_layout.tcl flow/schedule.tcl $(SCHEDULE_TABLE) $(SDC_FILE) $(SHIFT_SDC_FILE) \
     $(CAPTURE_SDC_FILE) $(EXTRACTION_RULES)
 	@rm -f $(ECO_REPORTS)/clock_schedule.txt
 	$(call own_check,RESULTS_DIR=$(ECO_RESULTS) CORNER=$(word 1,$(subst _, ,$*)) MODE=$(word 2,$(subst _, ,$*)),scripts/clock_report.tcl,eco_clock_$*)
@@ -114,7 +114,7 @@ $(ECO_REPORTS)/sync_arrival.txt: $(ECO_REPORTS)/sync_arrival_slow.txt $(ECO_REPO
 	tclsh scripts/sync_arrival_table.tcl eco doc/sync_arrival.csv $(ECO_REPORTS)/sync_arrival_slow.txt $(ECO_REPORTS)/sync_arrival_fast.txt \
 	    $(SYNC_FIRST_STAGES) $@
 $(ECO_REPORTS)/sync_arrival_slow.txt $(ECO_REPORTS)/sync_arrival_fast.txt: $(ECO_REPORTS)/sync_arrival_%.txt: $(ECO_RESULTS)/final.def \
-    scripts/sync_arrival.tcl $(SDC_FILE) $(EXTRACTION_RULES)
+    scripts/sync_arrival.tcl scripts/corner_layout.tcl $(SDC_FILE) $(EXTRACTION_RULES)
 	@rm -f $(ECO_REPORTS)/sync_arrival.txt
 	$(call own_check,RESULTS_DIR=$(ECO_RESULTS) CORNER=$* ARRIVALS=$@,scripts/sync_arrival.tcl,eco_sync_arrival_$*)
 

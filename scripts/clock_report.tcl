@@ -5,38 +5,11 @@ set results $::env(RESULTS_DIR)
 set insertion_limit 2.7
 set skew_limit 0.6
 set schedule_tolerance 0.15
-# capacitance spread of the extraction rules, which are nominal
-set capacitance_scale [dict get {slow 1.12 fast 0.88} $corner]
 
 # layout, views of the corner, parasitics extracted from the routed layout
-read_lef $::env(TECH_LEF)
-read_lef $::env(SC_LEF)
-foreach lef $::env(ADDITIONAL_LEFS) {
-    read_lef $lef
-}
-set libraries [dict get [list slow $::env(LIB_FILES) fast $::env(FAST_LIB_FILES)] $corner]
-foreach lib $libraries {
-    read_liberty $lib
-}
-read_def $results/final.def
-set spef $results/reports/clock_${corner}_$mode.spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
-write_spef $spef.raw
-if {![file exists $spef.raw]} {
-    error "extraction found no routed net in $results/final.def"
-}
-set in [open $spef.raw]
-set text [read $in]
-close $in
-if {[string first "*C_UNIT 1 PF" $text] < 0} {
-    error "no capacitance unit in the extracted parasitics"
-}
-set out [open $spef w]
-puts -nonewline $out [string map [list "*C_UNIT 1 PF" "*C_UNIT $capacitance_scale PF"] $text]
-close $out
-file delete $spef.raw
-read_spef $spef
+source scripts/corner_layout.tcl
+read_corner_layout $results $corner
+read_corner_parasitics $results $corner $results/reports/clock_${corner}_$mode.spef
 
 set ::clock_tree_built 1
 read_sdc [dict get [list func $::env(SDC_FILE) shift $::env(SHIFT_SDC_FILE) capture $::env(CAPTURE_SDC_FILE)] $mode]

@@ -3,15 +3,8 @@ set corner $::env(CORNER)
 set out $::env(OUT)
 set results $::env(RESULTS_DIR)
 
-read_lef $::env(TECH_LEF)
-read_lef $::env(SC_LEF)
-foreach lef $::env(ADDITIONAL_LEFS) {
-    read_lef $lef
-}
-foreach lib [dict get [list slow $::env(LIB_FILES) fast $::env(FAST_LIB_FILES)] $corner] {
-    read_liberty $lib
-}
-read_def $results/final.def
+source scripts/corner_layout.tcl
+read_corner_layout $results $corner
 
 # parasitics of the corner
 # sign-off's corners take the nominal rules with capacitance 12% up (slow) or down (fast) and
