@@ -41,13 +41,16 @@ module cfr_sync_model (
   int          forced_after_reset[$];
   real         forced_after[$];
 
-  // changes inside the window, oldest first
-  realtime     change_time[$];
-  logic        change_old[$];
-  int          change_number[$];
-  int          change_after_reset[$];
-  bit          change_named[$];
-  bit          change_windowed[$];
+  // changes inside the window, oldest first; old is the value before the change
+  typedef struct {
+    realtime at;
+    logic    old;
+    int      number;
+    int      after_reset;
+    bit      named;
+    bit      windowed;
+  } change_t;
+  change_t     window[$];
 
   function automatic logic [31:0] mix(logic [31:0] value);
     value = value ^ (value >> 16);
@@ -120,12 +123,7 @@ module cfr_sync_model (
     if ((seen === 1'b0 || seen === 1'b1) && (last_seen === 1'b0 || last_seen === 1'b1)) begin
       changes = changes + 1;
       changes_after_reset = changes_after_reset + 1;
-      change_time.push_back($realtime);
-      change_old.push_back(last_seen);
-      change_number.push_back(changes);
-      change_after_reset.push_back(changes_after_reset);
-      change_named.push_back(named(changes, changes_after_reset));
-      change_windowed.push_back(1'b0);
+      window.push_back('{$realtime, last_seen, changes, changes_after_reset, named(changes, changes_after_reset), 1'b0});
     end
     last_seen = seen;
   end
@@ -147,7 +145,7 @@ module cfr_sync_model (
 
   function automatic bit choose_late();
     if (forcing)
-      return change_named[0];
+      return window[0].named;
     return mix(stream_key ^ mix(32'(edges)))[0];
   endfunction
 
@@ -155,16 +153,11 @@ module cfr_sync_model (
     edges <= edges + 1;
 
   always @(posedge clk or negedge rst_n) begin
-    while (change_time.size() > 0 && change_time[0] < $realtime - aperture_ns * 1ns) begin
-      if (change_named[0] && !change_windowed[0] && !maximal && tracing)
-        $display("SYNC ON TIME %s change %0d (%0d after reset) at %0.3f ns, %s", name, change_number[0],
-                 change_after_reset[0], change_time[0] / 1ns, "inside no aperture");
-      void'(change_time.pop_front());
-      void'(change_old.pop_front());
-      void'(change_number.pop_front());
-      void'(change_after_reset.pop_front());
-      void'(change_named.pop_front());
-      void'(change_windowed.pop_front());
+    while (window.size() > 0 && window[0].at < $realtime - aperture_ns * 1ns) begin
+      if (window[0].named && !window[0].windowed && !maximal && tracing)
+        $display("SYNC ON TIME %s change %0d (%0d after reset) at %0.3f ns, %s", name, window[0].number,
+                 window[0].after_reset, window[0].at / 1ns, "inside no aperture");
+      void'(window.pop_front());
     end
 
     if (!rst_n) begin
@@ -172,24 +165,24 @@ module cfr_sync_model (
       stage2 <= 1'b0;
       changes_after_reset = 0;
     end else begin
-      if (change_time.size() > 0 && !scan_mode) begin
+      if (window.size() > 0 && !scan_mode) begin
         if (choose_late()) begin
-          stage1 <= change_old[0];
+          stage1 <= window[0].old;
           late_taken = late_taken + 1;
           if (tracing && !maximal)
-            $display("SYNC LATE %s change %0d (%0d after reset) at %0.3f ns", name, change_number[0],
-                     change_after_reset[0], $realtime / 1ns);
+            $display("SYNC LATE %s change %0d (%0d after reset) at %0.3f ns", name, window[0].number,
+                     window[0].after_reset, $realtime / 1ns);
         end else begin
           stage1 <= seen;
         end
       end else begin
-        if (change_time.size() > 0 && change_named[0] && !maximal && tracing)
-          $display("SYNC ON TIME %s change %0d (%0d after reset) at %0.3f ns, %s", name, change_number[0],
-                   change_after_reset[0], $realtime / 1ns, "in scan mode");
+        if (window.size() > 0 && window[0].named && !maximal && tracing)
+          $display("SYNC ON TIME %s change %0d (%0d after reset) at %0.3f ns, %s", name, window[0].number,
+                   window[0].after_reset, $realtime / 1ns, "in scan mode");
         stage1 <= seen;
       end
-      foreach (change_windowed[i])
-        change_windowed[i] = 1'b1;
+      foreach (window[i])
+        window[i].windowed = 1'b1;
       stage2 <= stage1;
     end
   end
