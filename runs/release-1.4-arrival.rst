@@ -374,7 +374,21 @@ the clean tree of that checkout, so that they name 722e9d6 alone; their
 figures did not change.
 
 ``.ci/run`` on a clean checkout of 722e9d6 with an empty ``HOME`` passed
-all 10 steps in 937 s. Later commits change documents only.
+all 10 steps in 937 s.
+
+Two later commits changed code without changing behaviour. 6a6780a moved
+the layout and parasitics reading that the arrival measurement had copied
+from the clock report into ``scripts/corner_layout.tcl``, which the clock
+report, the measurement and the hand-off views now share. On the release
+run's layout the clock report, schedule, slow arrival table and fast SPEF
+came out equal to the release run's apart from dates and paths in their
+headers, and the clock report's bad input still failed as expected.
+0ba4d94 keeps the model's aperture window as one queue of records instead
+of six parallel queues. The directed cases at both speeds and the sweep
+runs of seeds 1 to 3 at 144 MHz gave byte-identical logs before and after.
+Neither commit touches a layout input, the constraints or the locked
+testbench, so the release run stands for them. ``.ci/run`` on a clean checkout of 0ba4d94 with an empty ``HOME``
+passed all 10 steps in 847 s; the commits after it change documents only.
 
 Not done
 --------
