@@ -72,7 +72,8 @@ $(1)-checks: $$($(2)_SRC)/applied
 	$$($(2)_MAKE) -k $$($(2)_CHECK_VARIABLES) SCAN_NETLIST=$$($(2)_RESULTS)/final.v FUNCTIONAL_NETLIST=$$($(2)_RESULTS)/final.v \
 	    RESET_NETLIST=$$($(2)_RESULTS)/final.v CHECK_DEF=$$($(2)_RESULTS)/final.def \
 	    check-floorplan check-reset check-scan check-scan-reset check-uncertainty test-floorplan-routed-check \
-	    test-scan-reset-check $$(if $$($(2)_SYNC_CASES),SYNC_CASE_SET=$(1) check-sync-cases test-sync-cases) || status=1; \
+	    test-scan-reset-check $$(if $$($(2)_SYNC_CASES),SYNC_CASE_SET=$(1) check-sync-cases test-sync-cases) \
+	    $$(if $$($(2)_PEAK_SCALE_CASE),PEAK_SCALE_SOURCES=$$($(2)_SRC)/rtl check-peak-scale test-peak-scale-check) || status=1; \
 	$$(if $$(filter 0,$$($(2)_SATURATION)),echo "$(1)-checks: $$($(2)_SATURATION_NOTE)";, \
 	$$(MAKE) --no-print-directory -k $(1)-saturation $(1)-test-saturation-check || status=1;) \
 	exit $$$$status

@@ -256,6 +256,33 @@ test-sync-cases:
 	    > $(CHECKS_DIR)/sync_cases_bad/check.log 2>&1; \
 	$(call expect_failure,tests/cases/sync_cases_bad.expected,$(CHECKS_DIR)/sync_cases_bad/check.log)
 
+# the gated peak scaler beside the weight formula, with samples at, just under and just over each
+# threshold: the flag is the power comparison, every flagged sample gets its weight and a sample below
+# the threshold leaves the weight register as it was; PEAK_SCALE_SOURCES holds the sources
+PEAK_SCALE_SOURCES ?= rtl
+PEAK_SCALE_FILES := cfr_clock_gate.sv cfr_peak_detect.sv cfr_peak_scale.sv
+.PHONY: check-peak-scale test-peak-scale-check
+check-peak-scale:
+	$(need_simulator)
+	@mkdir -p $(CHECKS_DIR)/peak_scale
+	@printf '%s\n' $(MODEL_FILES) $(addprefix $(PEAK_SCALE_SOURCES)/,$(PEAK_SCALE_FILES)) checks/peak_scale_tb.sv \
+	    > $(CHECKS_DIR)/peak_scale/files.f
+	@$(call SIMULATE,$(CHECKS_DIR)/peak_scale/files.f,peak_scale_tb,1,) > $(CHECKS_DIR)/peak_scale/run.log 2>&1; \
+	$(call judge,$(CHECKS_DIR)/peak_scale/run.log,PEAK SCALE PASS)
+
+# bad input: each gated stage opened one cycle late, by the flag of the sample behind it
+test-peak-scale-check:
+	$(need_simulator)
+	@mkdir -p $(CHECKS_DIR)/peak_scale_bad
+	@cp $(addprefix $(PEAK_SCALE_SOURCES)/,$(PEAK_SCALE_FILES)) $(CHECKS_DIR)/peak_scale_bad/
+	@sed -i 's/assign stage_enable = {flag_delay, candidate};/assign stage_enable = {flag_delay[GATED_STAGES-3:0], candidate, candidate};/' \
+	    $(CHECKS_DIR)/peak_scale_bad/cfr_peak_scale.sv
+	@grep -q 'candidate, candidate}' $(CHECKS_DIR)/peak_scale_bad/cfr_peak_scale.sv || { echo "FAIL: the bad input was not made"; exit 1; }
+	@printf '%s\n' $(MODEL_FILES) $(addprefix $(CHECKS_DIR)/peak_scale_bad/,$(PEAK_SCALE_FILES)) checks/peak_scale_tb.sv \
+	    > $(CHECKS_DIR)/peak_scale_bad/files.f
+	@$(call SIMULATE,$(CHECKS_DIR)/peak_scale_bad/files.f,peak_scale_tb,1,) > $(CHECKS_DIR)/peak_scale_bad/run.log 2>&1; \
+	$(call expect_failure,tests/cases/peak_scale_late_enable.expected,$(CHECKS_DIR)/peak_scale_bad/run.log)
+
 # rst_ring_n of 15 ns, shorter than a clk_ring period, which a reset synchronizer can miss in silicon too
 test-uncertainty-check:
 	$(need_simulator)

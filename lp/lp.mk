@@ -1,12 +1,14 @@
 # release 1.5: release 1.4 with its power recovered by clock gating, cycle for cycle at every port, at
 # release 1.4's clocks, outline, macros and pins; the gating is a set of patches over release 1.4's
 # sources, one per lever, which the released configurations do not build
-LP_PATCHES := eco/rtl.patch eco/tb.patch s160/tb.patch
+LP_PATCHES := eco/rtl.patch eco/tb.patch s160/tb.patch lp/peak_scale.patch
 LP_DOC := 1.5
 LP_LAYOUT := layout of release 1.5
 LP_GENERATORS := 2
 LP_BENCH_PLUSARGS := +period_ns=6.25 +mod_period_ns=6.0
 LP_SYNC_CASES := 1
+# the gated peak scaler's directed case
+LP_PEAK_SCALE_CASE := 1
 # the constraints and schedule of lp/settings.mk, for the hand-off
 LP_SDC_FILE := constraints/chabazite_s160_func.sdc
 LP_SCHEDULE_TABLE := s160/schedule.txt
