@@ -360,3 +360,4 @@ include g3/g3.mk
 include g2/g2.mk
 include s160/s160.mk
 include lp/lp.mk
+include checks/power.mk

@@ -105,6 +105,16 @@ one of them below exists for the others too, under their prefixes
        ``doc/sync_arrival.csv``; part of the own scripts.
        ``test-sync-arrival`` runs the judgement with a figure of 1.0 ns,
        which must fail
+   * - ``make power-breakdown``
+     - the power of a sign-off run (``POWER_RUN``, the last ``make signoff``
+       unless given) by kind, by unit and by clock gate, and the share of
+       cycles in which each unit's registers load and change, from the run's
+       power table and activity with the final netlist (``POWER_NETLIST``),
+       in ``power_breakdown.txt`` of the reports. A clock-tree cell named at
+       the top level goes to the unit that holds all its sinks, or else to
+       the shared tree of its clock. The run and netlist are given, so the
+       target has no prefixed forms. ``make test-power-breakdown`` adds a
+       row for an instance that the netlist does not hold, which must fail
    * - ``make bench-diff``
      - ``runs/release-1.4-bench.diff``, the testbench and release 1.1's
        bench patch against release 1.3's
