@@ -361,3 +361,4 @@ include g2/g2.mk
 include s160/s160.mk
 include lp/lp.mk
 include checks/power.mk
+include checks/compare.mk

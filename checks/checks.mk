@@ -28,13 +28,13 @@ endef
 
 # a run that passes only with exit code 0 and its own PASS line: log, pass line
 define judge
-status=$$?; grep -E '^(PASS|FAIL|XCHECK|SCAN SHIFT|RESET IN TEST|FLOORPLAN CHECK)' $(1) || tail -5 $(1); \
+status=$$?; grep -E '^(PASS|FAIL|XCHECK|SCAN SHIFT|RESET IN TEST|FLOORPLAN CHECK|PORT COMPARISON)' $(1) || tail -5 $(1); \
 if [ $$status -ne 0 ] || ! grep -q '^$(2)' $(1); then echo "FAIL: see $(1)"; exit 1; fi
 endef
 
 # a bad input passes only where the check failed with every expected line: expected lines, log
 define expect_failure
-status=$$?; grep -E '^(PASS|FAIL|XCHECK|SCAN SHIFT|RESET IN TEST|FLOORPLAN CHECK)' $(2) || tail -5 $(2); \
+status=$$?; grep -E '^(PASS|FAIL|XCHECK|SCAN SHIFT|RESET IN TEST|FLOORPLAN CHECK|PORT COMPARISON)' $(2) || tail -5 $(2); \
 if [ $$status -eq 0 ]; then echo "FAIL: the check passed a bad input, see $(2)"; exit 1; fi; \
 while IFS= read -r line; do \
     grep -qF -- "$$line" $(2) || { echo "FAIL: missing from $(2): $$line"; exit 1; }; \

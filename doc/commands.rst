@@ -98,6 +98,15 @@ one of them below exists for the others too, under their prefixes
      - the directed cases of ``tests/sync_cases.txt`` for the configuration,
        each with only its named synchronizer changes late or its named
        synchronizers at the whole arrival figure, and three bad inputs
+   * - ``make compare-ports``, ``make test-compare-ports``
+     - every output port of ``chabazite`` at every rising clock edge,
+       ``COMPARE_CANDIDATE`` (``build/lp/src``) against
+       ``COMPARE_REFERENCE`` (release 1.4's sources), in the 12 tests of
+       ``s160/design.json`` at 160 and 144 MHz with the reference's bench.
+       It passes only where every bench run passes and every pair of traces
+       is identical and at least 10000 lines long. The bad input is a copy
+       of the reference whose ID register reads 0xCF03, which the bench
+       accepts in ``carrier_join``
    * - ``make sync-arrival``, ``make eco-sync-arrival``, ``make
        s160-sync-arrival``
      - the arrival at every synchronizer's first stage on the final layout
