@@ -9,3 +9,6 @@ SIMULATE = poppy sim -f $(1) --top $(2) --seed $(3) --threads $(SIMULATION_THREA
 
 # cell models run without their specify blocks, whose delays are all zero
 GATE_SIMULATION_OPTIONS := -nospecify
+
+# a run that also writes every value change to a VCD file: file list, top module, seed, plusargs, VCD file
+SIMULATE_TRACED = $(call SIMULATE,$(1),$(2),$(3),$(4)) -vcd $(5)
