@@ -362,3 +362,4 @@ include s160/s160.mk
 include lp/lp.mk
 include checks/power.mk
 include checks/compare.mk
+include checks/power_estimate.mk

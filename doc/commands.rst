@@ -88,6 +88,19 @@ one of them below exists for the others too, under their prefixes
    * - ``make s160-correlation``
      - the speed grade's databases timed beside sign-off's parasitics of the
        same layout, from which its setup margins are derived
+   * - ``make s160-power-estimate``
+     - the speed grade's power at the typical corner on one layout stage
+       (``ESTIMATE_STAGE``, ``cts`` unless set) before routing: the stage's
+       netlist runs the workload (``+test=workload +seed=1``) with the
+       kit's cell models, and its trace is read on the stage's DEF with
+       placement-estimated parasitics. The run fails where the bench does
+       not pass, where the trace does not end at the bench's workload
+       report, or where more than 5% of the cell pins keep no activity.
+       ``ESTIMATE_DIR`` (``estimate_STAGE`` in the results folder) then
+       holds ``power/instances.tsv``, ``power/groups.tsv`` and
+       ``activity/activity.tcl`` in sign-off's formats.
+       ``s160-test-power-estimate`` reads the trace of another design,
+       which must fail
    * - ``make s160-uncertainty``, ``make s160-reset-margins``
      - the bench under synchronizer uncertainty at seeds 1 to 64, at the
        configuration's arrival figure, with its bad input, and the
