@@ -1,4 +1,3 @@
-# run as: openroad -exit scripts/stage_netlist.tcl, with DEF and NETLIST
 foreach name {DEF NETLIST} {
     if {![info exists ::env($name)]} {
         error "$name is not set"
