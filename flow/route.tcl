@@ -158,13 +158,14 @@ proc aim_driver {prefix driver loads measured location aim before again} {
         replace_cell $driver $size
         lappend change "$driver_cell to $size"
     }
-    set_dont_touch $driver
+    # a root's load is its own input, so the buffer goes in before the root is kept as it is
     if {$buffer ne "none"} {
         set name ${prefix}_delay_[llength [get_cells -quiet ${prefix}_delay_*]]
         set_dont_touch [insert_buffer -buffer_cell $buffer -load_pins $loads -location $location \
             -buffer_name $name -net_name $name]
         lappend change "$buffer added"
     }
+    set_dont_touch $driver
     expr {[llength $change] ? [join $change ", "] : "none"}
 }
 
