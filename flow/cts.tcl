@@ -141,6 +141,32 @@ proc channel_at {channels x y {reach 0}} {
     return ""
 }
 
+# Where the settings ask for it, each clock gate stands at the centre of the registers that it
+# clocks before the tree is built, so that the gated branch starts among its loads; placement puts a
+# gate between its enable logic and its loads, and the gated clock is the net that toggles more
+if {[info exists ::env(GATES_AT_SINKS)] && $::env(GATES_AT_SINKS) eq "1"} {
+    set centred 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^sg13g2_s?lgcp_} [[$inst getMaster] getName]]} continue
+        set sum_x 0
+        set sum_y 0
+        set count 0
+        foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+            lassign [lrange [$iterm getAvgXY] 1 2] x y
+            incr sum_x $x
+            incr sum_y $y
+            incr count
+        }
+        if {$count == 0} continue
+        $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+        $inst setPlacementStatus PLACED
+        incr centred
+    }
+    detailed_placement
+    puts "cts: $centred clock gates placed at the centre of their registers"
+}
+
 if {[info exists ::env(CHANNEL_CLOCK_ROOTS)] && $::env(CHANNEL_CLOCK_ROOTS) eq "1"} {
     set channels [edge_channels]
 
@@ -422,6 +448,70 @@ if {[info exists ::env(LEAF_ACROSS_MACROS)] && $::env(LEAF_ACROSS_MACROS) eq "1"
     }
 }
 estimate_parasitics -placement
+
+# Where the settings give a clock slew limit, each tree buffer and inverter takes the smallest size of
+# its kind that keeps the slew at all its loads within the limit at the slow corner, leaves first, as
+# the tree builder sizes for sharper edges than the registers need. Channel and SRAM roots keep
+# their size, since the branch aim on the global routes sizes them.
+if {[info exists ::env(CLOCK_SLEW_LIMIT)] && $::env(CLOCK_SLEW_LIMIT) ne ""} {
+    set depth {}
+    set nets {}
+    foreach inst $muxes {
+        lappend nets [list [[lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet] 0]
+    }
+    while {[llength $nets]} {
+        lassign [lindex $nets 0] net level
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![regexp {^sg13g2_(buf|inv|s?lgcp)_} $master]} continue
+            if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+                dict set depth [$inst getName] [expr {$level + 1}]
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [list [$output getNet] [expr {$level + 1}]]
+                }
+            }
+        }
+    }
+    set resized 0
+    foreach name [lsort -command {apply {{a b} {expr {[dict get $::depth $b] - [dict get $::depth $a]}}}} [dict keys $depth]] {
+        if {[regexp {^(channel_clock|sram_clock)} $name]} continue
+        set inst [$block findInst $name]
+        if {[$inst isFixed]} continue
+        regexp {^sg13g2_(buf|inv)_(\d+)$} [[$inst getMaster] getName] all kind size
+        set cell [get_cells $name]
+        set loads [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]] \
+            -filter "direction == input"]
+        if {[info exists ::env(CLOCK_SLEW_LEAVES)] && $::env(CLOCK_SLEW_LEAVES) eq "1" &&
+            [llength [lmap pin $loads {expr {[regexp {^sg13g2_(buf|inv)_} [get_property [get_cells -of_objects $pin] ref_name]] ? $pin : [continue]}}]]} {
+            continue
+        }
+        set kept [[$inst getMaster] getName]
+        foreach smaller {8 4 2} {
+            if {$smaller >= $size} continue
+            replace_cell $cell sg13g2_${kind}_$smaller
+            set worst 0.0
+            foreach pin $loads {
+                set worst [expr {max($worst, [get_property $pin slew_max])}]
+            }
+            if {$worst > $::env(CLOCK_SLEW_LIMIT)} {
+                replace_cell $cell $kept
+                break
+            }
+            set kept sg13g2_${kind}_$smaller
+        }
+        if {$kept ne "sg13g2_${kind}_$size"} {
+            incr resized
+        }
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    puts "cts: $resized of [dict size $depth] tree cells made smaller, clock slew at most $::env(CLOCK_SLEW_LIMIT) ns"
+}
 
 # common insertion delay: the shorter trees get buffers right behind their mux, since scan_clk
 # drives all three trees in scan shift and crossing paths are hold-checked there
