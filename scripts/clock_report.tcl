@@ -51,8 +51,10 @@ set table [open $results/reports/clock_${corner}_$mode.txt w]
 set schedule [open $results/reports/schedule_${corner}_$mode.txt w]
 puts $schedule [join {mode clock group pin pins target_ns mean_ns earliest_ns latest_ns verdict} \t]
 puts $table [format "%-9s %-10s %6s %8s %8s %8s %9s %9s" clock group pins mean_ns min_ns max_ns target_ns verdict]
+set clock_groups {}
 foreach clock [lmap found [all_clocks] {get_name $found}] {
     set groups [schedule_groups $clock]
+    dict set clock_groups $clock $groups
     lassign [latency_spread [dict get $groups free]] count level least most
     set insertion $most
     foreach group {read_data sram} {
@@ -150,6 +152,58 @@ if {$mode eq "func"} {
     }
     puts $table "scheduled pins within 50, 100 and 150 ps of their targets"
 }
+# Every clock gate with the latency at its clock pin and of the register and SRAM pins behind it, and
+# the scheduled groups among them, since a gate in front of a group is part of that group's branch
+proc gate_of {iterm} {
+    set net [$iterm getNet]
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_s?lgcp_} $master]} {
+            return [string map {\\ {}} [$inst getName]]
+        }
+        if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+            return ""
+        }
+        set net [[lindex [lmap input [$inst getITerms] {expr {[$input isInputSignal] ? $input : [continue]}}] 0] getNet]
+    }
+    return ""
+}
+
+if {$mode eq "func"} {
+    set behind {}
+    dict for {clock groups} $clock_groups {
+        foreach group {free read_data sram} {
+            foreach pin [dict get $groups $group] {
+                set gate [gate_of [sta::sta_to_db_pin $pin]]
+                if {$gate eq ""} continue
+                dict lappend behind $gate [list $group [pin_latency $pin]]
+            }
+        }
+    }
+    puts $table ""
+    puts $table [format "%-9s %-62s %9s %6s %8s %8s  %s" clock gate latency_ns pins min_ns max_ns groups]
+    set gates [dict create]
+    foreach cell [get_cells -hierarchical -filter "ref_name =~ sg13g2_slgcp_*"] {
+        dict set gates [get_full_name $cell] $cell
+    }
+    foreach name [lsort -dictionary [dict keys $gates]] {
+        set cell [dict get $gates $name]
+        set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+        set clock [get_name [lindex [get_property $clock_pin clocks] 0]]
+        if {![dict exists $behind $name]} {
+            lappend misses "clock gate $name: no register or SRAM clock pin behind it"
+            continue
+        }
+        set sinks [dict get $behind $name]
+        set latencies [lmap sink $sinks {lindex $sink 1}]
+        set members [lsort -unique [lmap sink $sinks {lindex $sink 0}]]
+        puts $table [format "%-9s %-62s %9.3f %6d %8.3f %8.3f  %s" $clock $name [pin_latency $clock_pin] [llength $sinks] \
+            [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] [join $members ,]]
+    }
+    puts $table "clock gates: latency at the gate's clock pin and at the pins behind it"
+}
+
 puts $table ""
 puts $table "insertion delay at most $insertion_limit ns, skew among free registers at most $skew_limit ns,\
     every scheduled pin within $schedule_tolerance ns of its target"
