@@ -132,7 +132,7 @@ $(REPORTS_DIR)/sync_arrival_slow.txt $(REPORTS_DIR)/sync_arrival_fast.txt: $(REP
 	@rm -f $(REPORTS_DIR)/sync_arrival.txt
 	$(call own_check,CORNER=$* ARRIVALS=$@,scripts/sync_arrival.tcl,sync_arrival_$*)
 
-signoff-own: clock-report hold-area utilization sync-arrival test-sync-arrival
+signoff-own: clock-report hold-area utilization sync-arrival test-sync-arrival power-breakdown test-power-breakdown
 
 # the chip grid's landing points on the TopMetal1 straps, as sign-off's power sources
 power-sources: signoff/power.toml

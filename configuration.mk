@@ -24,9 +24,9 @@ $$($(2)_RTL) $$($(2)_BENCH): $$($(2)_SRC)/applied
 
 # the released targets, made in a make of their own whose results folder and sources are the configuration's
 $(2)_MAKE = $$(MAKE) --no-print-directory RESULTS_DIR=$$($(2)_RESULTS) RTL="$$($(2)_RTL)" LAYOUT_OVERLAY=$(1)/settings.mk \
-    CLOCK_VIEWS="$$($(2)_CLOCK_VIEWS)" SYNC_ARRIVAL_CONFIGURATION=$(1)
+    CLOCK_VIEWS="$$($(2)_CLOCK_VIEWS)" SYNC_ARRIVAL_CONFIGURATION=$(1) POWER_RUN=$$($(2)_SIGNOFF_DIR)
 $(2)_TARGETS := synth floorplan place cts route eco final equivalence clock-report schedule-paths hold-area utilization layout-picture \
-    sync-arrival test-sync-arrival
+    sync-arrival test-sync-arrival power-breakdown test-power-breakdown
 .PHONY: $$(addprefix $(1)-,$$($(2)_TARGETS))
 $$(addprefix $(1)-,$$($(2)_TARGETS)): $(1)-%: $$($(2)_SRC)/applied
 	$$($(2)_MAKE) $$*
