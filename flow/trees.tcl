@@ -21,6 +21,20 @@ proc pin_load {pin} {
     list $pin [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
 }
 
+proc feeds_logic {inst} {
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        foreach iterm [[$output getNet] getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set cell [get_lib_cells [[[$iterm getInst] getMaster] getName]]
+            if {![get_property $cell is_buffer] && ![get_property $cell is_inverter]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
 # every load behind the buffers and inverter pairs on a net goes back onto the net, and that cone is
 # removed; a load behind an odd number of inverters is an error
 proc remove_buffer_cone {root} {
@@ -34,6 +48,12 @@ proc remove_buffer_cone {root} {
             if {[$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
             set cell [get_lib_cells [[$inst getMaster] getName]]
+            # an inverter in true polarity that feeds logic, such as a clock gate held open in reset,
+            # is a load of the net and not a stage of its buffering
+            if {!$inverted && [get_property $cell is_inverter] && [feeds_logic $inst]} {
+                lappend sinks $iterm
+                continue
+            }
             if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
                 lappend cone $inst
                 foreach output [$inst getITerms] {
