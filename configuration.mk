@@ -73,7 +73,8 @@ $(1)-checks: $$($(2)_SRC)/applied
 	    RESET_NETLIST=$$($(2)_RESULTS)/final.v CHECK_DEF=$$($(2)_RESULTS)/final.def \
 	    check-floorplan check-reset check-scan check-scan-reset check-uncertainty test-floorplan-routed-check \
 	    test-scan-reset-check $$(if $$($(2)_SYNC_CASES),SYNC_CASE_SET=$(1) check-sync-cases test-sync-cases) \
-	    $$(if $$($(2)_PEAK_SCALE_CASE),PEAK_SCALE_SOURCES=$$($(2)_SRC)/rtl check-peak-scale test-peak-scale-check) || status=1; \
+	    $$(if $$($(2)_GATED_UNIT_CASES),GATED_UNIT_SOURCES=$$($(2)_SRC)/rtl check-peak-scale test-peak-scale-check \
+	    check-carrier-buffer test-carrier-buffer-check check-threshold-ctrl test-threshold-ctrl-check) || status=1; \
 	$$(if $$(filter 0,$$($(2)_SATURATION)),echo "$(1)-checks: $$($(2)_SATURATION_NOTE)";, \
 	$$(MAKE) --no-print-directory -k $(1)-saturation $(1)-test-saturation-check || status=1;) \
 	exit $$$$status

@@ -256,16 +256,18 @@ test-sync-cases:
 	    > $(CHECKS_DIR)/sync_cases_bad/check.log 2>&1; \
 	$(call expect_failure,tests/cases/sync_cases_bad.expected,$(CHECKS_DIR)/sync_cases_bad/check.log)
 
+# directed cases of release 1.5's gated units, on the sources in GATED_UNIT_SOURCES
+
 # the gated peak scaler beside the weight formula, with samples at, just under and just over each
 # threshold: the flag is the power comparison, every flagged sample gets its weight and a sample below
-# the threshold leaves the weight register as it was; PEAK_SCALE_SOURCES holds the sources
-PEAK_SCALE_SOURCES ?= rtl
+# the threshold leaves the weight register as it was
+GATED_UNIT_SOURCES ?= rtl
 PEAK_SCALE_FILES := cfr_clock_gate.sv cfr_peak_detect.sv cfr_peak_scale.sv
 .PHONY: check-peak-scale test-peak-scale-check
 check-peak-scale:
 	$(need_simulator)
 	@mkdir -p $(CHECKS_DIR)/peak_scale
-	@printf '%s\n' $(MODEL_FILES) $(addprefix $(PEAK_SCALE_SOURCES)/,$(PEAK_SCALE_FILES)) checks/peak_scale_tb.sv \
+	@printf '%s\n' $(MODEL_FILES) $(addprefix $(GATED_UNIT_SOURCES)/,$(PEAK_SCALE_FILES)) checks/peak_scale_tb.sv \
 	    > $(CHECKS_DIR)/peak_scale/files.f
 	@$(call SIMULATE,$(CHECKS_DIR)/peak_scale/files.f,peak_scale_tb,1,) > $(CHECKS_DIR)/peak_scale/run.log 2>&1; \
 	$(call judge,$(CHECKS_DIR)/peak_scale/run.log,PEAK SCALE PASS)
@@ -274,7 +276,7 @@ check-peak-scale:
 test-peak-scale-check:
 	$(need_simulator)
 	@mkdir -p $(CHECKS_DIR)/peak_scale_bad
-	@cp $(addprefix $(PEAK_SCALE_SOURCES)/,$(PEAK_SCALE_FILES)) $(CHECKS_DIR)/peak_scale_bad/
+	@cp $(addprefix $(GATED_UNIT_SOURCES)/,$(PEAK_SCALE_FILES)) $(CHECKS_DIR)/peak_scale_bad/
 	@sed -i 's/assign stage_enable = {flag_delay, candidate};/assign stage_enable = {flag_delay[GATED_STAGES-3:0], candidate, candidate};/' \
 	    $(CHECKS_DIR)/peak_scale_bad/cfr_peak_scale.sv
 	@grep -q 'candidate, candidate}' $(CHECKS_DIR)/peak_scale_bad/cfr_peak_scale.sv || { echo "FAIL: the bad input was not made"; exit 1; }
@@ -282,6 +284,54 @@ test-peak-scale-check:
 	    > $(CHECKS_DIR)/peak_scale_bad/files.f
 	@$(call SIMULATE,$(CHECKS_DIR)/peak_scale_bad/files.f,peak_scale_tb,1,) > $(CHECKS_DIR)/peak_scale_bad/run.log 2>&1; \
 	$(call expect_failure,tests/cases/peak_scale_late_enable.expected,$(CHECKS_DIR)/peak_scale_bad/run.log)
+
+# a carrier buffer written at random with random start flags through all 256 entries many times,
+# whose samples must come out in order with their own flags, and the threshold controller's error
+# windows against the charges of random peaks with random shares
+CARRIER_BUFFER_FILES := cfr_sync.sv cfr_clock_gate.sv cfr_sram_2p.sv cfr_carrier_buffer.sv
+THRESHOLD_CTRL_FILES := cfr_clock_gate.sv cfr_threshold_ctrl.sv
+.PHONY: check-carrier-buffer test-carrier-buffer-check check-threshold-ctrl test-threshold-ctrl-check
+
+# unit run: folder, sources folder, files, bench, top
+define unit_case_files
+printf '%s\n' $(MODEL_FILES) $(addprefix $(2)/,$(3)) $(4) > $(1)/files.f
+endef
+
+check-carrier-buffer:
+	$(need_simulator)
+	@mkdir -p $(CHECKS_DIR)/carrier_buffer
+	@$(call unit_case_files,$(CHECKS_DIR)/carrier_buffer,$(GATED_UNIT_SOURCES),$(CARRIER_BUFFER_FILES),checks/carrier_buffer_tb.sv)
+	@$(call SIMULATE,$(CHECKS_DIR)/carrier_buffer/files.f,carrier_buffer_tb,1,) > $(CHECKS_DIR)/carrier_buffer/run.log 2>&1; \
+	$(call judge,$(CHECKS_DIR)/carrier_buffer/run.log,CARRIER BUFFER PASS)
+
+# bad input: every start flag of a group written on every write into the group
+test-carrier-buffer-check:
+	$(need_simulator)
+	@mkdir -p $(CHECKS_DIR)/carrier_buffer_bad
+	@cp $(addprefix $(GATED_UNIT_SOURCES)/,$(CARRIER_BUFFER_FILES)) $(CHECKS_DIR)/carrier_buffer_bad/
+	@sed -i "s/if (write_address\[4:0\] == 5'(k % 32)) begin/if (1'b1) begin/" $(CHECKS_DIR)/carrier_buffer_bad/cfr_carrier_buffer.sv
+	@grep -q "if (1'b1) begin" $(CHECKS_DIR)/carrier_buffer_bad/cfr_carrier_buffer.sv || { echo "FAIL: the bad input was not made"; exit 1; }
+	@$(call unit_case_files,$(CHECKS_DIR)/carrier_buffer_bad,$(CHECKS_DIR)/carrier_buffer_bad,$(CARRIER_BUFFER_FILES),checks/carrier_buffer_tb.sv)
+	@$(call SIMULATE,$(CHECKS_DIR)/carrier_buffer_bad/files.f,carrier_buffer_tb,1,) > $(CHECKS_DIR)/carrier_buffer_bad/run.log 2>&1; \
+	$(call expect_failure,tests/cases/carrier_buffer_group_write.expected,$(CHECKS_DIR)/carrier_buffer_bad/run.log)
+
+check-threshold-ctrl:
+	$(need_simulator)
+	@mkdir -p $(CHECKS_DIR)/threshold_ctrl
+	@$(call unit_case_files,$(CHECKS_DIR)/threshold_ctrl,$(GATED_UNIT_SOURCES),$(THRESHOLD_CTRL_FILES),checks/threshold_ctrl_tb.sv)
+	@$(call SIMULATE,$(CHECKS_DIR)/threshold_ctrl/files.f,threshold_ctrl_tb,1,) > $(CHECKS_DIR)/threshold_ctrl/run.log 2>&1; \
+	$(call judge,$(CHECKS_DIR)/threshold_ctrl/run.log,THRESHOLD CTRL PASS)
+
+# bad input: the charge registers clocked for the first charge of a peak only
+test-threshold-ctrl-check:
+	$(need_simulator)
+	@mkdir -p $(CHECKS_DIR)/threshold_ctrl_bad
+	@cp $(addprefix $(GATED_UNIT_SOURCES)/,$(THRESHOLD_CTRL_FILES)) $(CHECKS_DIR)/threshold_ctrl_bad/
+	@sed -i 's/(magnitude_valid | second_pending | ~rst_n)/(magnitude_valid | ~rst_n)/' $(CHECKS_DIR)/threshold_ctrl_bad/cfr_threshold_ctrl.sv
+	@grep -q '(magnitude_valid | ~rst_n)' $(CHECKS_DIR)/threshold_ctrl_bad/cfr_threshold_ctrl.sv || { echo "FAIL: the bad input was not made"; exit 1; }
+	@$(call unit_case_files,$(CHECKS_DIR)/threshold_ctrl_bad,$(CHECKS_DIR)/threshold_ctrl_bad,$(THRESHOLD_CTRL_FILES),checks/threshold_ctrl_tb.sv)
+	@$(call SIMULATE,$(CHECKS_DIR)/threshold_ctrl_bad/files.f,threshold_ctrl_tb,1,) > $(CHECKS_DIR)/threshold_ctrl_bad/run.log 2>&1; \
+	$(call expect_failure,tests/cases/threshold_ctrl_charge_gate.expected,$(CHECKS_DIR)/threshold_ctrl_bad/run.log)
 
 # rst_ring_n of 15 ns, shorter than a clk_ring period, which a reset synchronizer can miss in silicon too
 test-uncertainty-check:

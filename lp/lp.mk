@@ -7,8 +7,8 @@ LP_LAYOUT := layout of release 1.5
 LP_GENERATORS := 2
 LP_BENCH_PLUSARGS := +period_ns=6.25 +mod_period_ns=6.0
 LP_SYNC_CASES := 1
-# the gated peak scaler's directed case
-LP_PEAK_SCALE_CASE := 1
+# the directed cases of the gated peak scaler, carrier buffer and threshold controller
+LP_GATED_UNIT_CASES := 1
 # the constraints and schedule of lp/settings.mk, for the hand-off
 LP_SDC_FILE := constraints/chabazite_s160_func.sdc
 LP_SCHEDULE_TABLE := s160/schedule.txt
