@@ -1,9 +1,9 @@
 # continuous integration: the sign-off groups that need only the sources, for
 # release 1.0, the patched copy of its ECO, release 1.3, the derivative with
-# three generators and the 160 MHz speed grade; then, on release 1.3, on the
-# derivative and on the speed grade, the flow through global placement,
-# equivalence of the netlist, the early sign-off of the placed design and the
-# floorplan check. Releases 1.0, 1.1 and 1.2 are not rebuilt
+# three generators, the 160 MHz speed grade and its power recovery; then, on
+# release 1.3, on the derivative, on the speed grade and on its power recovery,
+# the flow through global placement, equivalence of the netlist, the early
+# sign-off of the placed design and the floorplan check. Releases 1.0, 1.1 and 1.2 are not rebuilt
 # here: their rebuilds are held to the committed checksums by make eco-gds and
 # make g3-gds.
 # Release 1.3 builds exactly the source files of release 1.1's ECO, whose bench,
@@ -12,7 +12,9 @@
 # bench at 6.25 and 6.0 ns, so its group adds the bench.
 # ci-sync runs the directed cases of the synchronizer model and a short uncertainty sweep, seeds
 # 1 and 2 of every test at both speeds with its bad input, of the 64 seeds that the own checks run.
-CI_SOURCE_STEPS := ci-signoff ci-signoff-eco ci-signoff-g2 ci-signoff-g3 ci-signoff-s160 ci-sync
+# ci-compare holds release 1.5's ports to release 1.4's in every cycle of every bench test at both
+# speeds, and runs the directed cases of its gated units, each with its bad input.
+CI_SOURCE_STEPS := ci-signoff ci-signoff-eco ci-signoff-g2 ci-signoff-g3 ci-signoff-s160 ci-signoff-lp ci-sync ci-compare
 CI_LAYOUT_STEPS := ci-flow ci-equivalence ci-early ci-floorplan
 CI_STEPS := $(CI_SOURCE_STEPS) $(CI_LAYOUT_STEPS)
 CI_LOGS := build/ci
@@ -23,7 +25,7 @@ CI_THREADS := 8
 
 .PHONY: ci $(CI_STEPS)
 
-ci: eco-source g2-source g3-source s160-source
+ci: eco-source g2-source g3-source s160-source lp-source
 	@mkdir -p $(CI_LOGS); passed=0; failed=0; \
 	for step in $(CI_SOURCE_STEPS); do \
 	    ( $(MAKE) --no-print-directory $$step CI_THREADS=3 > $(CI_LOGS)/$$step.log 2>&1; echo $$? > $(CI_LOGS)/$$step.status ) & \
@@ -62,14 +64,22 @@ ci-signoff-g3: g3-source
 ci-signoff-s160: s160-source
 	signoff run signoff/$(DESIGN_NAME)_s160.toml --only lock,design,bench --out build/signoff/ci-s160 -j $(CI_THREADS)
 
-ci-sync: g2-source s160-source
-	$(MAKE) --no-print-directory -k g2-sync-cases s160-sync-cases g2-uncertainty s160-uncertainty \
+ci-signoff-lp: lp-source
+	signoff run signoff/$(DESIGN_NAME)_lp.toml --only lock,design,bench --out build/signoff/ci-lp -j $(CI_THREADS)
+
+ci-sync: g2-source s160-source lp-source
+	$(MAKE) --no-print-directory -k g2-sync-cases s160-sync-cases lp-sync-cases g2-uncertainty s160-uncertainty \
 	    UNCERTAINTY_SEEDS="1 2" UNCERTAINTY_JOBS=$(CI_THREADS)
 
-ci-flow: g2-place g3-place s160-place
+ci-compare: s160-source lp-source
+	$(MAKE) --no-print-directory -k compare-ports test-compare-ports \
+	    check-peak-scale test-peak-scale-check check-carrier-buffer test-carrier-buffer-check \
+	    check-threshold-ctrl test-threshold-ctrl-check GATED_UNIT_SOURCES=$(LP_SRC)/rtl CHECKS_DIR=build/lp/checks
 
-ci-equivalence: g2-equivalence g3-equivalence s160-equivalence
+ci-flow: g2-place g3-place s160-place lp-place
 
-ci-early: g2-early g3-early s160-early
+ci-equivalence: g2-equivalence g3-equivalence s160-equivalence lp-equivalence
 
-ci-floorplan: g2-floorplan-checks g3-floorplan-checks s160-floorplan-checks
+ci-early: g2-early g3-early s160-early lp-early
+
+ci-floorplan: g2-floorplan-checks g3-floorplan-checks s160-floorplan-checks lp-floorplan-checks
