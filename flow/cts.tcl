@@ -477,6 +477,9 @@ if {[info exists ::env(CLOCK_SLEW_LIMIT)] && $::env(CLOCK_SLEW_LIMIT) ne ""} {
             }
         }
     }
+    # a smaller leaf may make its registers later by at most CLOCK_SLEW_DELAY, so that the tree stays
+    # balanced within the schedule's tolerance
+    set added_delay [expr {[info exists ::env(CLOCK_SLEW_DELAY)] ? $::env(CLOCK_SLEW_DELAY) : 1.0e6}]
     set resized 0
     foreach name [lsort -command {apply {{a b} {expr {[dict get $::depth $b] - [dict get $::depth $a]}}}} [dict keys $depth]] {
         if {[regexp {^(channel_clock|sram_clock)} $name]} continue
@@ -491,6 +494,7 @@ if {[info exists ::env(CLOCK_SLEW_LIMIT)] && $::env(CLOCK_SLEW_LIMIT) ne ""} {
             continue
         }
         set kept [[$inst getMaster] getName]
+        set base [pin_latency [lindex $loads 0]]
         foreach smaller {8 4 2} {
             if {$smaller >= $size} continue
             replace_cell $cell sg13g2_${kind}_$smaller
@@ -498,7 +502,7 @@ if {[info exists ::env(CLOCK_SLEW_LIMIT)] && $::env(CLOCK_SLEW_LIMIT) ne ""} {
             foreach pin $loads {
                 set worst [expr {max($worst, [get_property $pin slew_max])}]
             }
-            if {$worst > $::env(CLOCK_SLEW_LIMIT)} {
+            if {$worst > $::env(CLOCK_SLEW_LIMIT) || [pin_latency [lindex $loads 0]] - $base > $added_delay} {
                 replace_cell $cell $kept
                 break
             }
@@ -510,7 +514,7 @@ if {[info exists ::env(CLOCK_SLEW_LIMIT)] && $::env(CLOCK_SLEW_LIMIT) ne ""} {
     }
     detailed_placement
     estimate_parasitics -placement
-    puts "cts: $resized of [dict size $depth] tree cells made smaller, clock slew at most $::env(CLOCK_SLEW_LIMIT) ns"
+    puts "cts: $resized of [dict size $depth] tree cells made smaller, clock slew at most $::env(CLOCK_SLEW_LIMIT) ns, each at most $added_delay ns later"
 }
 
 # common insertion delay: the shorter trees get buffers right behind their mux, since scan_clk
