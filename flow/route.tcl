@@ -205,6 +205,36 @@ proc aim_root {clock root sinks aim before {again 0}} {
             }
         }
     }
+
+    # Where the settings ask for it, a root still later than its aim by more than 30 ps has the tree
+    # cells between it and its gate or mux made larger, one at a time from the root up, each to the
+    # size that lands nearest the aim. Behind release 1.5's gates the generator channel's root came
+    # out 0.135 ns late on the global routes, beyond what its own size and a buffer can take back.
+    if {[info exists ::env(CHANNEL_ROOT_PULL_IN)] && $::env(CHANNEL_ROOT_PULL_IN) eq "1" && $before - $aim > 0.03} {
+        set net [[[sta::sta_to_db_inst $root] findITerm [get_property $input lib_pin_name]] getNet]
+        while {[set driver [$net getFirstOutput]] ne "NULL"} {
+            set inst [$driver getInst]
+            if {![regexp {^sg13g2_(buf|inv)_(\d+)$} [[$inst getMaster] getName] -> kind size]} break
+            set cell [get_cells [$inst getName]]
+            set base [placed_latency $sinks]
+            set best [list [expr {abs($before - $aim)}] sg13g2_${kind}_$size $before]
+            foreach larger {4 8 16} {
+                if {$larger <= $size} continue
+                replace_cell $cell sg13g2_${kind}_$larger
+                set predicted [expr {$before + [placed_latency $sinks] - $base}]
+                if {abs($predicted - $aim) < [lindex $best 0]} {
+                    set best [list [expr {abs($predicted - $aim)}] sg13g2_${kind}_$larger $predicted]
+                }
+            }
+            replace_cell $cell [lindex $best 1]
+            if {[lindex $best 1] ne "sg13g2_${kind}_$size"} {
+                lappend change "[$inst getName] to [lindex $best 1]"
+                set before [lindex $best 2]
+            }
+            if {$before - $aim <= 0.03} break
+            set net [[lindex [lmap term [$inst getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0] getNet]
+        }
+    }
     lappend change [aim_driver ${clock}_root $root [list $input] $sinks [pin_location $input] $aim $before 0]
     join $change ", "
 }
