@@ -1,2 +1,2 @@
-78f8d622494c63d6f71a020efc0090a7  build/lp/flow/final.def
-8e8f701927ad29f8922cf0acb2012cfd  build/lp/flow/final.v
+de7f996c84e5ab7a6af2d44d032df2bf  build/lp/flow/final.def
+bc2822ad0ef4baaf9db1b622119e6437  build/lp/flow/final.v
