@@ -476,7 +476,8 @@ Each functional clock enters through ``cfr_clock_mux``, which selects
 ``scan_clk`` while ``scan_mode`` is high, and then fans out to its own tree.
 Clock gates (``cfr_clock_gate``, test enable from ``scan_en``) sit on every
 generator and on the read side of every carrier buffer (``clk_smp``), and on
-the write side of every carrier buffer (``clk_mod``).
+the write side of every carrier buffer (``clk_mod``). Release 1.5 adds the
+gates of its power recovery, which a section of its own lists.
 
 .. list-table:: Crossings
    :header-rows: 1
@@ -862,3 +863,81 @@ and 1.2:1 is a die of 1961.28 x 1636.74 um with the core 7.68 um inside it
 at the west and east edges and 7.56 um at the south and north edges
 (1945.92 x 1621.62 um), and it is an input of the floorplan since the
 freeze. The east column ends 348 um above the south strip.
+
+Power recovery (release 1.5)
+----------------------------
+
+Release 1.5, built as ``chabazite_lp``, is release 1.4 with clock gates on
+the registers that hold their value in most cycles. Every port shows the
+same value in every cycle as in release 1.4, at both speed grades, and the
+register map, ``ID``, the latency and the clocks are unchanged. The gating
+is a set of patches over release 1.4's sources, one for each unit, so the
+released configurations do not build it. Every new gate is a
+``cfr_clock_gate`` whose test enable is ``scan_en``: shift clocks every
+register, and capture runs the functional enables.
+
+The peak scaler computes the weight of a sample only if the sample can be
+granted. The power register p(n) is loaded at edge 5, and the peak
+detector's comparison of it with T(n)\ :sup:`2`, which the detector
+registers at edge 6 for the grant, is the flag of sample n. The flag travels
+with the sample through a chain of 13 flag registers (edges 6 to 18). Each of
+the 14 stages from the first root stage (edge 6) to the weight register
+(edge 19) has its own gate, opened by the flag of the sample that enters it.
+The two delay stages of the sample and the threshold ahead of the flag
+(edges 4 and 5), and the flag chain itself, are not gated. A sample below the threshold leaves in each
+stage the values of the last flagged sample. The grant needs the same
+comparison, so a granted peak always finds its own weight at edge 19; an
+assertion in the RTL stops a simulation where a generator launches with a
+weight stage that was not loaded in the cycle before.
+
+.. list-table:: Clock gates of release 1.5
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - gates
+     - registers behind them
+     - enable
+   * - peak scaler
+     - ``clk_smp``
+     - 14, one per stage
+     - root and quotient stages, sample and threshold delays from the
+       third stage, weight
+     - flag of the sample entering the stage
+   * - carrier buffer, each
+     - ``clk_mod``
+     - 8, one per 32 start flags
+     - start flags of entries 32g to 32g + 31
+     - a write to one of those entries
+   * - ring node
+     - ``clk_ring``
+     - 9
+     - frame decode, register file, shares, table word, dropped-write
+       count, transfer start and held copies, status record
+     - a ring word, a write to the register, a transfer start, a report
+   * - ring node
+     - ``clk_smp``
+     - 3
+     - configuration and shares, counters and sticky flags, status report
+     - a configuration load, a counted event or a load, a report start
+   * - threshold controller
+     - ``clk_smp``
+     - 8
+     - energy window, error sums (two gates), error window, magnitude,
+       charge, judge state, threshold
+     - a window end, a charge, a granted peak, a judgement, a threshold load
+       or step
+
+Registers that load in every cycle keep the ungated clock: the threshold
+controller's sample index, energy terms and sums and grant delays, the ring
+node's port registers, and every synchronizer, handshake toggle and pulse
+register. A register on the receiving side of a crossing keeps its load
+condition in its own logic as well as on its gate, so the crossing keeps its
+qualifier, and every gate enable comes from registers of the gate's own
+clock.
+
+In the layout each clock gate stands at the centre of its registers before
+the tree is built, and every leaf driver of the tree takes the smallest size
+that keeps a slew of 0.2 ns at its loads at the slow corner. The skew
+schedule is that of release 1.4, and a gate in front of a scheduled group is
+part of that group's branch.
