@@ -13,7 +13,9 @@ R39 to R41), and a seventh the plan to complete release 1.4, its bench at
 both speeds and its crossings under the synchronizer model (rows R42 to
 R47). An eighth took the plan to tie the synchronizer model to the layout
 before release 1.4 is released, with the constraints, the synchronizers'
-RTL and the run records of release 1.4 (rows R48 to R52). Each
+RTL and the run records of release 1.4 (rows R48 to R52), and a ninth the
+plan of release 1.5, the power recovery of the 160 MHz product (rows R53 to
+R55). Each
 row is a failing case that was shown,
 its severity, the fix now in the specification or the reason for none, and
 the testbench run or layout run that covers it. Runs of the testbench are
@@ -595,3 +597,46 @@ named by their ``+test`` argument.
        is a 15 ns ``rst_ring_n``, shorter than one ``clk_ring`` period.
      - uncertainty sweeps and their bad input; directed cases
        ``max_*_144`` and ``max_*_160``
+   * - R53
+     - The limits of the speed grade had no power table, so the
+       configuration's own file could have measured power at the slow
+       corner, where switching energy scales by about 0.81 and release 1.4
+       unchanged gives about 83 mW, under the 90 mW goal. The workload's
+       seed could be changed too, and the latency goal allowed 92 to 96
+       cycles for a part that must stay cycle for cycle.
+     - serious
+     - The locked limits of ``chabazite_lp`` fix the power measurement to
+       mode ``func``, corner ``typ_1p20V_25C`` and the run
+       ``test=workload,seed=1``, bound ``workload_ns`` to 85,700 to
+       85,900 ns and hold the latency at exactly 91 cycles. The
+       configuration sets no power window of its own.
+     - sign-off of ``chabazite_lp`` (goals, power)
+   * - R54
+     - The plan counted three quarters of the sequential power as
+       recoverable, but the three units hold 20.14 of its 40.55 mW and
+       parts of them load in every cycle (the threshold controller's energy
+       terms and sums, its sample index and grant delays, the peak scaler's
+       stages ahead of the flag). The carrier buffers' start flags, 1,024
+       registers clocked on every write, were missed.
+     - lesser
+     - The levers gate only registers that hold their value in most
+       cycles, form the flag where the power is registered and leave the
+       two stages ahead of it ungated, and gate the start flags by groups
+       of 32 entries by write address with their qualified crossing kept.
+     - the power tables of releases 1.4 and 1.5 in the run record of
+       release 1.5
+   * - R55
+     - A power estimate at placement has no clock tree: the clock network
+       (17.49 mW in release 1.4) is three muxes and the gates there, so
+       neither the trees' share of a lever nor the new gates' cost can be
+       seen. The power table alone cannot give a figure per unit either,
+       since every tree buffer and repair cell has a generated top-level
+       name.
+     - lesser
+     - Each lever is judged on the clock-tree database with the workload
+       run on that netlist and placement-estimated parasitics (``make
+       lp-power-estimate``), and the sign-off power of the routed layout
+       decides. The own breakdown gives registers and SRAMs by unit,
+       tree cells by the unit of their sinks and the rest by kind (``make
+       power-breakdown``).
+     - the estimates and breakdowns in the run record of release 1.5
