@@ -2,11 +2,11 @@ Commands
 ========
 
 Every result is rebuilt from the committed files by ``make``, and
-``build/`` starts empty. Release 1.3, the derivative and the speed grade
-are built by the same rules (``configuration.mk``), so a target named for
-one of them below exists for the others too, under their prefixes
-``g2-``, ``g3-`` and ``s160-``, except ``g2-floorplan-table`` and
-``g2-readme-picture``.
+``build/`` starts empty. Release 1.3, the derivative, the speed grade and
+its power recovery are built by the same rules (``configuration.mk``), so a
+target named for one of them below exists for the others too, under their
+prefixes ``g2-``, ``g3-``, ``s160-`` and ``lp-``, except
+``g2-floorplan-table`` and ``g2-readme-picture``.
 
 .. list-table::
    :header-rows: 1
@@ -111,6 +111,20 @@ one of them below exists for the others too, under their prefixes
      - the directed cases of ``tests/sync_cases.txt`` for the configuration,
        each with only its named synchronizer changes late or its named
        synchronizers at the whole arrival figure, and three bad inputs
+   * - ``make lp-gds``, ``make lp-signoff``, ``make lp-handoff``
+     - release 1.5: its sources (``lp-source``, release 1.4's with the
+       patches of ``lp/``), its layout in ``build/lp/flow`` held to
+       ``eco/release_1.5.md5``, its whole sign-off with the own scripts and
+       checks, and its hand-off in ``build/lp/handoff``
+   * - ``make check-peak-scale``, ``make check-carrier-buffer``, ``make
+       check-threshold-ctrl``
+     - directed cases of release 1.5's gated units on the sources in
+       ``GATED_UNIT_SOURCES``: the peak scaler against the weight formula
+       at and around six thresholds, a carrier buffer's samples and start
+       flags through every entry, and the threshold controller's error
+       windows against the charges of random peaks. Each ``test-`` target
+       runs a copy with one gating fault, which must fail. ``make
+       lp-checks`` runs all three
    * - ``make compare-ports``, ``make test-compare-ports``
      - every output port of ``chabazite`` at every rising clock edge,
        ``COMPARE_CANDIDATE`` (``build/lp/src``) against
