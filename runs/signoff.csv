@@ -59,6 +59,21 @@ chabazite_g3,setup_slack_ns,0.903241
 chabazite_g3,synth_cells,43424
 chabazite_g3,timed_endpoints,55001
 chabazite_g3,wire_length_um,2.53483e+06
+chabazite_lp,bench_latency_cycles,91
+chabazite_lp,bench_samples_per_kcycle,1000
+chabazite_lp,cell_area_um2,766473
+chabazite_lp,core_area_um2,2.82209e+06
+chabazite_lp,die_area_um2,2.8737e+06
+chabazite_lp,excepted_endpoints,1114
+chabazite_lp,exceptions,20
+chabazite_lp,hold_slack_ns,0.070475
+chabazite_lp,max_delays_ns,12.25
+chabazite_lp,period_ns,6.25
+chabazite_lp,power_mw,72.5844
+chabazite_lp,setup_slack_ns,0.352871
+chabazite_lp,synth_cells,38003
+chabazite_lp,timed_endpoints,51576
+chabazite_lp,wire_length_um,2.19413e+06
 chabazite_s160,bench_latency_cycles,91
 chabazite_s160,bench_samples_per_kcycle,1000
 chabazite_s160,cell_area_um2,769307
