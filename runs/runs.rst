@@ -396,3 +396,66 @@ um2 without the SRAMs.
      - 0 over free tracks, 86 edges over adjusted capacity
      - 0
      - 769,307
+   * - `release 1.5 <release-1.5.rst>`_, first layout, levers 1 and 3
+     - 5c5efcb with the start flags as one array
+     - GDS; sign-off's power 83.55 mW; clock report missed 9 read-data registers by up to 0.319 ns
+     - +0.223 (flow)
+     - 0
+     - +0.042 (flow, fast)
+     - n/a
+     - n/a
+     - n/a
+   * - `release 1.5 <release-1.5.rst>`_, all levers, trees rebuilt
+     - 2c86d5f with lever 4 uncommitted
+     - global route stopped (RSZ-3017, a buffer ahead of a root marked dont_touch)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `release 1.5 <release-1.5.rst>`_, first record run (stopped)
+     - 77407ce
+     - sign-off: bench failed (peaks after reset), mutants, coverage and RTL check stopped; stopped in DRC
+     - +0.354 (sign-off)
+     - 0
+     - +0.080 (sign-off, fast)
+     - n/a
+     - n/a
+     - n/a
+   * - `release 1.5 <release-1.5.rst>`_, gates open in reset
+     - 0d3b608
+     - placement stopped (an inverter on a reset taken for a buffer stage)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `release 1.5 <release-1.5.rst>`_, second record run
+     - ab78444
+     - GDS, whole sign-off PASS (29 checks) at 71.47 mW; own scripts failed (clock report, arrival 3.194 ns)
+     - +0.446 (sign-off)
+     - 0
+     - +0.060 (sign-off, fast)
+     - n/a
+     - 0
+     - n/a
+   * - `release 1.5 <release-1.5.rst>`_, record run
+     - 696ee78
+     - GDS, whole sign-off PASS (29 checks) at 72.58 mW, own scripts and checks passed
+     - +0.353 (sign-off)
+     - 0
+     - +0.070 (sign-off, fast)
+     - 0 over free tracks, 141 edges over adjusted capacity
+     - 0
+     - 766,473
+   * - `release 1.5 <release-1.5.rst>`_, rebuild of releases 1.0 to 1.4
+     - 77407ce, ab78444, 696ee78
+     - GDS of all five at their checksums (from synthesis on 77407ce; the changed stages again on the later two)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
