@@ -793,3 +793,78 @@ Release 1.4 power
 The drop is computed at the 160 MHz clocks of the functional constraints.
 
 .. include:: handoff-1.4/ir_drop.rst
+
+Release 1.5: power recovery of the 160 MHz product
+--------------------------------------------------
+
+Release 1.5, judged by sign-off as ``chabazite_lp``, is release 1.4 with
+clock gates on the registers that hold their value in most cycles. It is
+the same part for the same chip: every port shows the same value in every
+cycle as in release 1.4 at both speed grades, and the ``ID`` register, the
+register map, the clocks, the modes, the outline, the seven SRAMs, the power
+grid and every pin are release 1.4's. ``make lp-handoff`` compares every pin
+of its abstract with release 1.1's. Every figure below comes from a table
+that ``make lp-handoff`` writes into ``doc/handoff-1.5`` from the final
+layout of release 1.5.
+
+What differs from release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.4
+     - release 1.5
+   * - power, typical corner, workload run at 160 MHz (sign-off)
+     - 102.01 mW
+     - 72.58 mW
+   * - clock gates
+     - 10: the generators and both sides of the carrier buffers
+     - 72, listed in the specification's Power recovery section
+   * - scan chains
+     - eight chains; chains 3 and 4 hold 772 and 773 flops
+     - eight chains on the same ports; the ``clk_smp`` chains 0 to 4 hold
+       775, 775, 776, 775 and 775 flops (6,052 in all, 13 more for the peak
+       scaler's flag); patterns are generated for the new netlist
+   * - static IR drop (sign-off)
+     - 0.14%
+     - 0.12%
+
+Nothing changes at the pins, in the constraints or in the windows of the
+specification. The constraints are release 1.4's
+(``constraints/chabazite_s160_func.sdc`` and the shift and capture files),
+and the arrival figure of the synchronizers stays 3.1 ns.
+
+Every new gate's test enable is ``scan_en``, as the released gates' is, so
+a shift clocks every flop of every chain. In capture the gates follow their
+functional enables, so an ATPG tool must see the gates' enable logic as
+part of the netlist that it models; the flops behind a closed gate hold
+their value in a capture cycle. A gate whose flops have a reset stays open
+while its domain is in reset.
+
+Release 1.5 views and timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hand-off netlist, parasitics and constraints, timed alone, give the
+worst slacks below, beside those of sign-off on the same layout.
+
+.. include:: handoff-1.5/timing.rst
+
+The schedule targets are release 1.4's (``s160/schedule.txt``). The group
+means are the following.
+
+.. include:: handoff-1.5/schedule.rst
+
+Release 1.5 scan chains
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. include:: handoff-1.5/scan_chains.rst
+
+Release 1.5 power
+~~~~~~~~~~~~~~~~~
+
+The drop is computed at the 160 MHz clocks of the functional constraints,
+with the power of release 1.5's workload.
+
+.. include:: handoff-1.5/ir_drop.rst

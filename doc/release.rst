@@ -1,6 +1,114 @@
 Chabazite-CFR releases
 ======================
 
+Release 1.5: power recovery of the 160 MHz product
+--------------------------------------------------
+
+Release 1.5 is ``chabazite_lp``: release 1.4 with clock gates on the
+registers that hold their value in most cycles, cycle for cycle the same at
+every port, with release 1.4's clocks, constraints, outline, SRAMs, pins and
+power grid. Its RTL changes are three patches over release 1.4's sources in
+``lp/``, one per unit, which the released configurations do not build: the
+peak scaler's stages load only for a sample above the threshold, the ring
+node's and the threshold controller's registers load only on their events,
+and each carrier buffer's start flags are gated by groups of 32 entries.
+Its clock trees place each gate at the centre of its registers and size each
+leaf for 0.2 ns of slew at the slow corner (``runs/release-1.5.rst``).
+
+Its record run, ``make lp-signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` on a
+clean checkout of 696ee78, ended ``SIGNOFF PASS chabazite_lp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``, with its own
+scripts and checks passing (the per-pin clock report with the 72 gates,
+the arrival measurement at 3.040 ns against 3.1 ns, the power breakdown,
+the saturation run on the gated counters and the gated units' cases
+included), in 48 minutes. The release run from a clean checkout with an
+empty ``HOME`` is to follow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - release 1.5
+   * - power, typical corner, workload run at 160 MHz
+     - at most 90.0 mW
+     - 72.58 mW (release 1.4: 102.01 mW)
+   * - workload length and latency
+     - 85,700 to 85,900 ns; 91 cycles
+     - 85,804 ns; 91 cycles
+   * - setup, func, shift and capture, slow, typical and fast
+     - slack at least 0
+     - +0.353 ns (func slow); func fast +1.990, shift +27.401 and capture
+       +24.669 ns at slow
+   * - hold
+     - slack at least 0
+     - +0.070 ns (func, shift and capture fast)
+   * - insertion delay, slow corner
+     - at most 2.7 ns
+     - 2.239 ns worst (``clk_mod``); ``clk_smp`` 1.995, ``clk_ring`` 1.842,
+       ``scan_clk`` 2.142 ns
+   * - skew outside the schedule, slow corner
+     - at most 0.6 ns
+     - 0.239 ns worst (``scan_clk``)
+   * - scheduled latencies
+     - every scheduled pin within 150 ps at both corners
+     - 0 of 238 off; worst 149 ps at slow (generator 0's table data), 77 ps
+       at fast; 172 of 238 within 50 ps at slow
+   * - hold buffers
+     - under 8% of standard-cell area
+     - 0.64%
+   * - static IR drop
+     - at most 3% per rail
+     - 0.12%
+   * - pins
+     - those of release 1.1
+     - all 234 pins and 379 shapes equal to release 1.1's abstract
+   * - DRC, LVS, antenna
+     - clean
+     - clean
+
+The layout (final DEF md5 de7f996c, netlist bc2822ad) is held to
+``eco/release_1.5.md5`` by ``make lp-gds``. On a clean checkout of 77407ce, ``make eco-gds
+g3-gds g2-gds s160-gds`` rebuilt releases 1.0 to 1.4 from synthesis to their
+checksums; moved to ab78444 and then to 696ee78, where the changed placement,
+clock-tree and routing stages ran again, all five stayed at them.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make lp-handoff`` builds the views from the release's database into
+``build/lp/handoff`` and its tables into ``doc/handoff-1.5``; none of the
+views is committed. In the record run's checkout it passed its views and
+timing read-back (hand-off slacks equal to sign-off's), clock report, skew
+schedule and abstract check; the tables in ``doc/handoff-1.5`` are from that
+checkout. What chip integration replaces is in the
+release 1.5 section of ``doc/integration.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files
+     - target
+   * - layout and abstract
+     - ``chabazite.gds``, ``chabazite.lef``
+     - ``make lp-handoff-views``
+   * - netlist with scan
+     - ``chabazite.v``
+     - ``make lp-handoff-views``
+   * - parasitics, slow and fast corners
+     - ``chabazite_slow.spef``, ``chabazite_fast.spef``
+     - ``make lp-handoff-views``
+   * - constraints, func, shift and capture
+     - ``chabazite_func.sdc``, ``chabazite_shift.sdc``,
+       ``chabazite_capture.sdc``
+     - ``make lp-handoff-views``
+   * - timing views, each mode at slow and fast
+     - ``chabazite_<mode>_slow.lib``, ``chabazite_<mode>_fast.lib``
+     - ``make lp-handoff-views``
+   * - skew schedule with measured latencies
+     - ``chabazite_schedule.txt``
+     - ``make lp-handoff-schedule``
+
 Release 1.4: the 160 MHz speed grade
 ------------------------------------
 
