@@ -79,8 +79,9 @@ Hand-off views
 ``build/lp/handoff`` and its tables into ``doc/handoff-1.5``; none of the
 views is committed. In the record run's checkout it passed its views and
 timing read-back (hand-off slacks equal to sign-off's), clock report, skew
-schedule and abstract check; the tables in ``doc/handoff-1.5`` are from that
-checkout. What chip integration replaces is in the
+schedule and abstract check; the tables in ``doc/handoff-1.5`` were written
+again there once its tree was clean, so that they name 696ee78 alone. What
+chip integration replaces is in the
 release 1.5 section of ``doc/integration.rst``.
 
 .. list-table::

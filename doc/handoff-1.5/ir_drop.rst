@@ -1,4 +1,4 @@
-.. written by scripts/handoff_ir_drop.tcl (make lp-handoff), layout of commit 696ee78 with uncommitted changes
+.. written by scripts/handoff_ir_drop.tcl (make lp-handoff), layout of commit 696ee78
 
 Sign-off's power check gives 72.6 mW. Sign-off's own static drop at the 100 um landing is 0.12% (1.47 mV) with its own activity (build/signoff/chabazite_lp/report.json).
 

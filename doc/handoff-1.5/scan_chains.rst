@@ -1,6 +1,6 @@
-.. written by scripts/handoff_scan.tcl (make lp-handoff) from the scan chain report and netlist of the layout of commit 696ee78 with uncommitted changes
+.. written by scripts/handoff_scan.tcl (make lp-handoff) from the scan chain report and netlist of the layout of commit 696ee78
 
-.. list-table:: scan chains, layout of commit 696ee78 with uncommitted changes
+.. list-table:: scan chains, layout of commit 696ee78
    :header-rows: 1
 
    * - chain

@@ -1,6 +1,6 @@
-.. written by scripts/handoff_schedule.tcl (make lp-handoff) from the clock report of the layout of commit 696ee78 with uncommitted changes
+.. written by scripts/handoff_schedule.tcl (make lp-handoff) from the clock report of the layout of commit 696ee78
 
-.. list-table:: clock latency by group, in ns, layout of commit 696ee78 with uncommitted changes
+.. list-table:: clock latency by group, in ns, layout of commit 696ee78
    :header-rows: 1
 
    * - mode
@@ -94,7 +94,7 @@
      -
      - met
 
-.. list-table:: scheduled pin farthest from its target, by group and corner, in ns, layout of commit 696ee78 with uncommitted changes
+.. list-table:: scheduled pin farthest from its target, by group and corner, in ns, layout of commit 696ee78
    :header-rows: 1
 
    * - mode

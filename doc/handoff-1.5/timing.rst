@@ -1,4 +1,4 @@
-.. written by scripts/handoff_compare.tcl (make lp-handoff), layout of commit 696ee78 with uncommitted changes
+.. written by scripts/handoff_compare.tcl (make lp-handoff), layout of commit 696ee78
 
 Sign-off figures from ``build/signoff/chabazite_lp/report.json``.
 
