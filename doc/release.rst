@@ -20,8 +20,12 @@ clean checkout of 696ee78, ended ``SIGNOFF PASS chabazite_lp: 29 passed; not app
 scripts and checks passing (the per-pin clock report with the 72 gates,
 the arrival measurement at 3.040 ns against 3.1 ns, the power breakdown,
 the saturation run on the gated counters and the gated units' cases
-included), in 48 minutes. The release run from a clean checkout with an
-empty ``HOME`` is to follow.
+included), in 48 minutes. The release run, ``make lp-signoff NUM_CORES=8
+SIGNOFF_ARGS=--release`` on a clean checkout of cc48b08 with an empty
+``HOME``, ended ``SIGNOFF PASS chabazite_lp: 30 passed; not applicable:
+frozen, rebuilt, levels, faults``, with its own scripts and checks passing
+(2,118 s), on the same layout and with the same figures; the excerpts in
+``doc/signoff-1.5`` are from it.
 
 .. list-table::
    :header-rows: 1

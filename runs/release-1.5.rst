@@ -7,8 +7,11 @@ gates on the registers that hold their value in most cycles, cycle for cycle
 the same at every port, on release 1.4's outline, SRAMs, pins and grid. Its
 record run on a clean checkout of 696ee78 ended ``SIGNOFF PASS
 chabazite_lp: 29 passed; not applicable: frozen, rebuilt, levels, faults,
-record`` at 72.58 mW, with its own scripts and checks passing. This record
-gives where the power went, each lever with its
+record`` at 72.58 mW, with its own scripts and checks passing, and the
+release run on a clean checkout of cc48b08 with an empty ``HOME`` ended
+``SIGNOFF PASS chabazite_lp: 30 passed`` on the same layout with the same
+figures, its own scripts and checks passing (2,118 s). This record gives
+where the power went, each lever with its
 estimate and its measured effect, the attempts that failed or were
 stopped, and the final layout.
 

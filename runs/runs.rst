@@ -459,3 +459,12 @@ um2 without the SRAMs.
      - n/a
      - n/a
      - n/a
+   * - `release 1.5 <release-1.5.rst>`_, release run
+     - cc48b08
+     - GDS, whole sign-off PASS (30 checks) at 72.58 mW, own scripts and checks passed
+     - +0.353 (sign-off)
+     - 0
+     - +0.070 (sign-off, fast)
+     - 0 over free tracks, 141 edges over adjusted capacity
+     - 0
+     - 766,473
