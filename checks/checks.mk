@@ -257,18 +257,22 @@ test-sync-cases:
 	$(call expect_failure,tests/cases/sync_cases_bad.expected,$(CHECKS_DIR)/sync_cases_bad/check.log)
 
 # directed cases of release 1.5's gated units, on the sources in GATED_UNIT_SOURCES
+GATED_UNIT_SOURCES ?= rtl
+
+# file list of a unit run: folder, sources folder, files, bench
+define unit_case_files
+printf '%s\n' $(MODEL_FILES) $(addprefix $(2)/,$(3)) $(4) > $(1)/files.f
+endef
 
 # the gated peak scaler beside the weight formula, with samples at, just under and just over each
 # threshold: the flag is the power comparison, every flagged sample gets its weight and a sample below
 # the threshold leaves the weight register as it was
-GATED_UNIT_SOURCES ?= rtl
 PEAK_SCALE_FILES := cfr_clock_gate.sv cfr_peak_detect.sv cfr_peak_scale.sv
 .PHONY: check-peak-scale test-peak-scale-check
 check-peak-scale:
 	$(need_simulator)
 	@mkdir -p $(CHECKS_DIR)/peak_scale
-	@printf '%s\n' $(MODEL_FILES) $(addprefix $(GATED_UNIT_SOURCES)/,$(PEAK_SCALE_FILES)) checks/peak_scale_tb.sv \
-	    > $(CHECKS_DIR)/peak_scale/files.f
+	@$(call unit_case_files,$(CHECKS_DIR)/peak_scale,$(GATED_UNIT_SOURCES),$(PEAK_SCALE_FILES),checks/peak_scale_tb.sv)
 	@$(call SIMULATE,$(CHECKS_DIR)/peak_scale/files.f,peak_scale_tb,1,) > $(CHECKS_DIR)/peak_scale/run.log 2>&1; \
 	$(call judge,$(CHECKS_DIR)/peak_scale/run.log,PEAK SCALE PASS)
 
@@ -280,8 +284,7 @@ test-peak-scale-check:
 	@sed -i 's/assign stage_enable = {flag_delay, candidate};/assign stage_enable = {flag_delay[GATED_STAGES-3:0], candidate, candidate};/' \
 	    $(CHECKS_DIR)/peak_scale_bad/cfr_peak_scale.sv
 	@grep -q 'candidate, candidate}' $(CHECKS_DIR)/peak_scale_bad/cfr_peak_scale.sv || { echo "FAIL: the bad input was not made"; exit 1; }
-	@printf '%s\n' $(MODEL_FILES) $(addprefix $(CHECKS_DIR)/peak_scale_bad/,$(PEAK_SCALE_FILES)) checks/peak_scale_tb.sv \
-	    > $(CHECKS_DIR)/peak_scale_bad/files.f
+	@$(call unit_case_files,$(CHECKS_DIR)/peak_scale_bad,$(CHECKS_DIR)/peak_scale_bad,$(PEAK_SCALE_FILES),checks/peak_scale_tb.sv)
 	@$(call SIMULATE,$(CHECKS_DIR)/peak_scale_bad/files.f,peak_scale_tb,1,) > $(CHECKS_DIR)/peak_scale_bad/run.log 2>&1; \
 	$(call expect_failure,tests/cases/peak_scale_late_enable.expected,$(CHECKS_DIR)/peak_scale_bad/run.log)
 
@@ -291,11 +294,6 @@ test-peak-scale-check:
 CARRIER_BUFFER_FILES := cfr_sync.sv cfr_clock_gate.sv cfr_sram_2p.sv cfr_carrier_buffer.sv
 THRESHOLD_CTRL_FILES := cfr_clock_gate.sv cfr_threshold_ctrl.sv
 .PHONY: check-carrier-buffer test-carrier-buffer-check check-threshold-ctrl test-threshold-ctrl-check
-
-# unit run: folder, sources folder, files, bench, top
-define unit_case_files
-printf '%s\n' $(MODEL_FILES) $(addprefix $(2)/,$(3)) $(4) > $(1)/files.f
-endef
 
 check-carrier-buffer:
 	$(need_simulator)
