@@ -487,9 +487,10 @@ named by their ``+test`` argument.
        its check by that cycle under the model, so the check could never
        fail for it.
      - serious
-     - The window is 3 ``clk_smp`` plus 3 ``clk_ring`` periods (80.8 ns at
-       144 MHz, 78.75 ns at 160 MHz) in the specification, the interface
-       and the integration notes for every release, and the bench judges
+     - The window is 3 ``clk_ring`` periods (60 ns) from the edge at which
+       the swap takes effect, 3 ``clk_smp`` after the read of the sample
+       with the start flag, in the specification, the interface and the
+       integration notes for every release, and the bench judges
        it with no slack term. Every other window that the bench widens
        under the model is given with that cycle in the specification
        (Synchronizer cycle). With the model the armed swap came back 65.6

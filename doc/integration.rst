@@ -318,9 +318,9 @@ Every clock must run while any reset is asserted, because resets are
 synchronized on assertion as well as release. The minimum reset lengths are
 in the specification. After power-up all three resets are asserted
 together for at least 100 ns. An ``rst_smp_n`` asserted within 3
-``clk_smp`` plus 3 ``clk_ring`` periods after an armed swap takes effect
-(80.8 ns at 144 MHz, 78.75 ns at 160 MHz) may restore either copy, so the
-host reads ``STATUS`` after the reload to learn which copy is active.
+``clk_ring`` periods (60 ns) after an armed swap takes effect may restore
+either copy, so the host reads ``STATUS`` after the reload to learn which
+copy is active.
 
 Skew schedule
 -------------
@@ -425,11 +425,14 @@ its own landing points as sources.
 Bringing up the block
 ---------------------
 
-After reset the carriers are disabled and no peak is cancelled. The host
-writes over the ring, in this order: both copies of the pulse table and
-their energy shares while they are writable, the threshold and budget
-registers, ``CTRL`` with the carriers and ``CFR_EN``, then ``COMMIT`` with
-``LOAD_THR``. The pulse table must have its centre tap at 16384 + j0, or
+After reset the carriers are disabled, no peak is cancelled, and copy 0 is
+active, so only copy 1 is writable. The host writes over the ring, in this
+order: copy 1 of the pulse table and its energy shares, the threshold and
+budget registers, ``CTRL`` with the carriers and with ``CFR_EN`` clear, then
+``SWAP`` with ``LOAD_THR``. The first burst start makes copy 1 active,
+which ``STATUS`` shows with bit 0 clear and bit 1 set. Then the host writes
+copy 0 and its shares if it wants them, and ``CTRL`` with ``CFR_EN``,
+followed by ``COMMIT``. The pulse table must have its centre tap at 16384 + j0, or
 cancelled peaks do not fall to the threshold.
 
 Burst timing upstream subtracts the constant latency of 91 ``clk_smp``
@@ -752,8 +755,8 @@ What the chip must supply
   uncertainty allowed for above, and ``clk_ring`` at 50 MHz as before.
 - Reset pulses of at least 30 ns on ``rst_mod_n`` and 100 ns on
   ``rst_smp_n`` and ``rst_ring_n``, the same minimums as for the 144 MHz
-  grade; the reload window after a swap is 78.75 ns at 160 MHz (80.8 ns at
-  144 MHz), as the specification gives it.
+  grade; the reload window after a swap is 60 ns in both grades, as the
+  specification gives it.
 - Logic around the block that allows for the windows of the specification's
   Synchronizer cycle table, which include a first stage's extra cycle and
   hold for every release. They rest on the arrival figures of the

@@ -117,8 +117,9 @@ A sample is transferred on a rising ``clk_mod`` edge at which both
 ``car<k>_valid`` and ``car<k>_ready`` are high, and ``car<k>_data`` and
 ``car<k>_start`` are taken with it. ``car<k>_ready`` is a register output
 and does not depend on ``car<k>_valid``. It is low while the carrier is
-disabled, while either side of its buffer is in reset, and once 254
-entries, the input register included, are taken and not yet read.
+disabled, while either side of its buffer is in reset, and from the
+``clk_mod`` edge after the one that takes the 254th entry not yet read, the
+input register included, so that at most 255 are taken.
 ``car<k>_ready`` changes only right after a rising ``clk_mod`` edge. Samples are never lost or reordered once accepted. A sample
 offered while ready is low is not taken and must be offered again.
 
@@ -135,11 +136,12 @@ Register ring
 -------------
 
 The ring carries 16-bit words on ``clk_ring``. The host sends frames of two
-words, a header and a data word, into the first node, and each node passes
-every word to the next after exactly three ``clk_ring`` cycles, in order,
-with its valid flag. The two words of a frame may be separated by idle
-cycles. The first valid word after reset, and the first valid word after
-the data word of a frame, is a header.
+words, a header and a data word, into the first node. Each node passes
+every word on in order, with its valid flag. A word taken at a ``clk_ring``
+edge leaves on ``ring_out_data`` at the second edge after it, so the next
+node takes it three cycles after this one. The two words of a frame may be
+separated by idle cycles. The first valid word after reset, and the first
+valid word after the data word of a frame, is a header.
 
 .. list-table:: Header word
    :header-rows: 1
@@ -205,7 +207,10 @@ the next configuration transfer, started by a write of ``COMMIT`` or
      - ``START_LEVEL``
      - read, write
      - 0x0010
-     - bits 7:0, buffer entries at which a carrier joins
+     - bits 7:0, buffer entries at which a carrier joins, 0 to 254. At 255
+       a carrier joins only if its writer offers the 255th sample at the
+       ``clk_mod`` edge after the one that takes the 254th, and never
+       otherwise
    * - 0x003
      - ``THR_INIT``
      - read, write
@@ -243,7 +248,12 @@ the next configuration transfer, started by a write of ``COMMIT`` or
      -
      - starts a configuration transfer; bit 1 ``LOAD_THR`` loads
        ``THR_INIT`` as the threshold, bit 2 ``CLEAR`` clears the counters
-       and sticky flags; reads 0
+       and sticky flags; reads 0. ``CLEAR`` acts at the ``clk_smp`` edge
+       that loads its transfer. An event counted at that edge is lost and
+       every later one counts, from the underrun of sample n\ :sub:`L` - 1
+       and the grant or drop of peak n\ :sub:`L` - 8 on, where
+       n\ :sub:`L` is the sample read at that edge. ``WRITES_DROPPED``
+       and bit 4 are cleared in the node when the transfer starts
    * - 0x00D
      - ``SWAP``
      - write
@@ -309,21 +319,33 @@ the next configuration transfer, started by a write of ``COMMIT`` or
 
    * - bit
      - meaning
+     - source
    * - 0
      - a swap is armed, or its arming has not yet been reported by the
        clk_smp side
+     - the node's view: the last report, corrected by the synchronized
+       armed state, which shows a swap's effect in every read whose data
+       word the node takes 4 ``clk_ring`` cycles (5 with the extra cycle,
+       100 ns) or more after the edge at which it takes effect, once its
+       arming has been reported
    * - 1
      - the active copy
+     - as bit 0
    * - 2, 3
      - copy 0, copy 1 is writable
+     - the last report, and 0 while the write gate is closed
    * - 4
      - a write was dropped (sticky)
+     - the node
    * - 5
      - a configuration transfer is pending or in progress
+     - the node
    * - 11:8
      - carrier k had an underrun (sticky)
+     - the last report
    * - 12
      - a peak was dropped (sticky)
+     - the last report
 
 The counters, ``THRESHOLD`` and the bits of ``STATUS`` that come from the
 ``clk_smp`` side are a snapshot no older than 0.5 us: a read shows every
@@ -338,29 +360,51 @@ Configuration transfer
 
 A transfer copies ``CTRL``, ``START_LEVEL``, the threshold registers,
 ``ENERGY_FLOOR``, the budgets and both copies' shares into the ``clk_smp``
-side, where they are loaded in one cycle. A copy's shares are loaded only
-while that copy is writable on the ``clk_smp`` side, so a transfer never
-changes the shares of a copy in use. A ``COMMIT`` or ``SWAP`` written while
-a transfer is in progress starts one more transfer when it ends, with the
-values and options of that moment. A transfer takes at most 0.3 us,
+side, where they are loaded at one ``clk_smp`` edge, the load edge. A
+copy's shares are loaded only while that copy is writable on the
+``clk_smp`` side, so a transfer never changes the shares of a copy in use.
+A ``COMMIT`` or ``SWAP`` written while a transfer is in progress starts one
+more transfer when it ends, with the values and options of that moment. A transfer takes at most 0.3 us,
 counted from the ``clk_ring`` edge at which the node takes the data word of
 the ``COMMIT`` or ``SWAP``, and ``STATUS`` bit 5 is set over that time. A
 transfer queued behind another ends within 0.6 us of the first write. The
 reload after ``rst_smp_n`` counts as a transfer for bit 5.
 
+Each field acts at its own stage of the pipeline, so the first sample under
+a new value is given from n\ :sub:`L`, the sample read at the load edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - acts on
+     - first sample under the new value
+   * - ``CARRIER_EN``
+     - the read decision, one edge ahead of the buffer read
+     - n\ :sub:`L` + 2
+   * - ``CFR_EN``
+     - the grant, at edge 8 of the peak
+     - peak n\ :sub:`L` - 7
+   * - ``THR_INIT``, loaded with ``LOAD_THR``
+     - the threshold register beside the composite register, one edge
+       after the load
+     - T(n\ :sub:`L` - 1)
+
 A ``SWAP`` while a swap is armed arms nothing more. The armed state lives on
-the ``clk_smp`` side and crosses to the node through a synchronizer, so a
-``SWAP`` whose data word reaches the node before the ``clk_smp`` edge at
-which the armed swap takes effect arms nothing, one that reaches it 3
-``clk_smp`` and 3 ``clk_ring`` cycles (80.8 ns at 144 MHz, 78.75 ns at
-160 MHz) or more after that edge
-arms a new swap, and either outcome can occur in between. A swap armed
-before ``rst_smp_n`` is restored by the reload, so a ``SWAP`` written
-during that reset arms nothing more either. An ``rst_smp_n`` asserted 3
-``clk_smp`` and 3 ``clk_ring`` cycles (80.8 ns at 144 MHz, 78.75 ns at
-160 MHz) or more after the edge at which an armed swap takes effect brings
-back the new copy with nothing armed, and one asserted within that time
-may restore either copy. ``STATUS`` shows which after the reload.
+the ``clk_smp`` side and crosses to the node through a synchronizer. The
+windows below count from the edge at which the armed swap takes effect,
+which the specification defines (Table copies and the plan swap). A
+``SWAP`` whose data word reaches the node before that edge arms
+nothing, one that reaches it 3 ``clk_ring`` cycles (60 ns) or more after
+that edge arms a new swap, and either outcome can occur in between. A swap
+that takes effect before its arming has been reported counts as armed until
+that report arrives, so a ``SWAP`` in that time arms nothing, and
+``STATUS`` bit 0 stays set. A swap armed before ``rst_smp_n`` is restored
+by the reload, so a ``SWAP`` written during that reset arms nothing more
+either. An ``rst_smp_n`` asserted 3 ``clk_ring`` cycles (60 ns) or more
+after the edge at which an armed swap takes effect brings back the new copy
+with nothing armed, and one asserted within that time may restore either
+copy. ``STATUS`` shows which after the reload.
 
 Table writes
 ------------

@@ -552,10 +552,10 @@ Known limitations
 * The counters ``PEAKS_DROPPED``, ``WRITES_DROPPED`` and
   ``PEAKS_CANCELLED`` saturate by design but are not driven to saturation
   in simulation, and one ``else`` of the ring node is not reached.
-* A ``SWAP`` written within 80.8 ns after an armed swap takes effect may
-  arm a new swap or not, and an ``rst_smp_n`` within 80.8 ns after it may
+* A ``SWAP`` written within 60 ns after an armed swap takes effect may
+  arm a new swap or not, and an ``rst_smp_n`` within 60 ns after it may
   restore either copy; both windows are specified and rest on testbench
-  sweeps. The second was given as 61 ns until release 1.4, which a
-  synchronizer's extra ``clk_ring`` cycle can exceed.
+  sweeps. Until release 1.4 the second was given without the extra
+  ``clk_ring`` cycle that a synchronizer can take.
 * The ECO procedure of the integration notes had not been tried on the
   release database. Release 1.1 was the first ECO.

@@ -144,6 +144,9 @@ One copy is active. Each copy also has four energy shares, one per carrier,
 which follow it through a swap. A swap is armed over the ring (``SWAP``
 register). It takes effect at the next composite sample n\ :sub:`s` whose
 start flag is set: c(n) is the new copy for every n >= n\ :sub:`s`. The
+edge at which the swap takes effect is the composite-register edge of
+sample n\ :sub:`s`, three edges after its read, and every window after a
+swap is counted from it. The
 start flag s(n) of a composite sample is the OR of the start flags of the
 carrier samples that it contains. A generator keeps the copy it started a
 pulse with until that pulse ends, at the edge that reads its tap 127, 140
@@ -221,8 +224,11 @@ before it is enabled again (256 cycles are 1.78 us at 144 MHz and 1.6 us at
 is the last that contributes. An enabled carrier
 contributes zero, with no underrun counted, until the read side sees at
 least ``START_LEVEL`` entries in its buffer (a ``START_LEVEL`` of 0 counts
-as 1). From the next read it has joined: every ``clk_smp`` cycle one entry is
-read from its buffer. The other carriers and the latency do not move. When a
+as 1). It reads its first entry at the fourth ``clk_smp`` edge after the
+``clk_mod`` edge that writes its ``START_LEVEL``-th entry (the fifth with
+the extra cycle), or at the second edge after the load of a transfer that
+enables it with that many entries already buffered. From then on it has
+joined, and every ``clk_smp`` cycle one entry is read from its buffer. The other carriers and the latency do not move. When a
 joined carrier's buffer is empty at a read, the carrier contributes zero for
 that sample, its underrun counter and sticky flag are set, and it stays
 joined. The write pointer reaches the read side through a two-flop
@@ -359,14 +365,19 @@ runs with the model (``+sync_slack=1``). In scan mode every domain runs on
      - nominal
      - with the extra cycle
    * - ``car<k>_ready`` low after ``rst_mod_n`` is asserted
-     - from the third ``clk_mod`` edge
-     - from the fourth
+     - at the second ``clk_mod`` edge
+     - at the third
    * - ``out_valid`` low after ``rst_smp_n`` is asserted
-     - from the third ``clk_smp`` edge
-     - from the fourth
+     - at the second ``clk_smp`` edge
+     - at the third
    * - ``ring_out_valid`` low after ``rst_ring_n`` is asserted
-     - from the third ``clk_ring`` edge
-     - from the fourth
+     - at the second ``clk_ring`` edge
+     - at the third
+   * - ``car<k>_ready`` after a transfer that changes ``CARRIER_EN``, the
+       reload after ``rst_smp_n`` included
+     - at the third ``clk_mod`` edge after the ``clk_smp`` edge that loads
+       the transfer
+     - at the fourth
    * - ``out_valid`` high after ``rst_smp_n`` is released
      - with sample 0 at the 94th ``clk_smp`` edge
      - at the 95th
@@ -386,9 +397,8 @@ runs with the model (``+sync_slack=1``). In scan mode every domain runs on
        sample
    * - ``rst_smp_n`` after an armed swap takes effect, from which the new
        copy returns with nothing armed
-     - 3 ``clk_smp`` plus 2 ``clk_ring`` periods
-     - 3 ``clk_smp`` plus 3 ``clk_ring`` periods (80.8 ns at 144 MHz,
-       78.75 ns at 160 MHz)
+     - 2 ``clk_ring`` periods
+     - 3 ``clk_ring`` periods (60 ns)
    * - underrun counts of carriers with the same history across a reset
        released while ``scan_mode`` is low for a moment (release 1.0's
        test)
@@ -410,16 +420,22 @@ started and whose completion it has not yet seen. The datapath resumes
 with that state, so a plan that was active stays active, and a swap that
 was armed or completing when the reset arrived takes effect at the first
 start flag after the reload. A ``SWAP`` still queued behind another
-transfer arms through its own transfer after the reload.
+transfer arms through its own transfer after the reload. A ``COMMIT`` or
+``SWAP`` that reaches the node while ``rst_smp_n`` is low waits in the
+queue. The reload carries the last transfer that started before the reset,
+and the queued one follows it. While ``rst_smp_n`` is low, and until a
+report taken after the reload arrives, ``STATUS`` bits 2 and 3 keep the
+last report's values, and writes are judged by them. The first report after
+the reload may show neither copy writable while the reloaded copy settles.
 
 The node learns that an armed swap has taken effect from the synchronized
 armed state of the ``clk_smp`` side, ahead of the next status report. It
 counts a fall of that state only if its own synchronized ``rst_smp_n`` is
 still released one ``clk_ring`` cycle later, because the reset clears the
-armed state as well. A reset asserted before the sample with the start
-flag is read leaves the swap armed for the reload. A reset
-asserted three ``clk_smp`` periods plus three ``clk_ring`` periods (80.8 ns
-at 144 MHz, 78.75 ns at 160 MHz) or more after that read edge brings back
+armed state as well. A reset asserted before the edge that reads sample
+n\ :sub:`s`, three ``clk_smp`` edges before the swap takes effect, leaves
+the swap armed for the reload. A reset asserted three ``clk_ring`` periods
+(60 ns) or more after the edge at which the swap takes effect brings back
 the new copy with no swap armed. The third ``clk_ring`` period is the cycle
 that the node's synchronizer of the armed state adds when its first stage
 resolves late. In between, either outcome can occur.
@@ -434,7 +450,17 @@ reset is a new snapshot. Until it has arrived the node keeps table and
 share writes closed.
 
 A reload after ``rst_smp_n`` that follows ``rst_ring_n`` alone, with no
-transfer between them, carries the register file's reset values.
+transfer between them, carries the register file's reset values. So does a
+reload that ``rst_ring_n`` catches before its acknowledge from the
+``clk_smp`` side has reached the node, which the node sends again after the
+release. The node's record of the
+active copy and the armed swap holds its reset value until the first status
+report after ``rst_ring_n`` reaches it, so an ``rst_smp_n`` asserted before
+then reloads copy 0 as active with nothing armed. An ``rst_smp_n`` asserted
+five ``clk_ring`` periods less one ``clk_smp`` period (93.1 ns at 144 MHz,
+93.75 ns at 160 MHz) or more after the release of ``rst_ring_n`` finds the
+record in place, with the extra cycle of every synchronizer counted. The
+host reads ``STATUS`` after the reload to learn which copy is active.
 
 Clocks
 ------
