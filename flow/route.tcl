@@ -215,23 +215,26 @@ proc aim_root {clock root sinks aim before {again 0}} {
         while {[set driver [$net getFirstOutput]] ne "NULL"} {
             set inst [$driver getInst]
             if {![regexp {^sg13g2_(buf|inv)_(\d+)$} [[$inst getMaster] getName] -> kind size]} break
-            set cell [get_cells [$inst getName]]
-            set base [placed_latency $sinks]
-            set best [list [expr {abs($before - $aim)}] sg13g2_${kind}_$size $before]
-            foreach larger {4 8 16} {
-                if {$larger <= $size} continue
-                replace_cell $cell sg13g2_${kind}_$larger
-                set predicted [expr {$before + [placed_latency $sinks] - $base}]
-                if {abs($predicted - $aim) < [lindex $best 0]} {
-                    set best [list [expr {abs($predicted - $aim)}] sg13g2_${kind}_$larger $predicted]
+            # a delay buffer that another root's aim has kept stays as it is, and the walk goes on above it
+            if {![$inst isDoNotTouch]} {
+                set cell [get_cells [$inst getName]]
+                set base [placed_latency $sinks]
+                set best [list [expr {abs($before - $aim)}] sg13g2_${kind}_$size $before]
+                foreach larger {4 8 16} {
+                    if {$larger <= $size} continue
+                    replace_cell $cell sg13g2_${kind}_$larger
+                    set predicted [expr {$before + [placed_latency $sinks] - $base}]
+                    if {abs($predicted - $aim) < [lindex $best 0]} {
+                        set best [list [expr {abs($predicted - $aim)}] sg13g2_${kind}_$larger $predicted]
+                    }
                 }
+                replace_cell $cell [lindex $best 1]
+                if {[lindex $best 1] ne "sg13g2_${kind}_$size"} {
+                    lappend change "[$inst getName] to [lindex $best 1]"
+                    set before [lindex $best 2]
+                }
+                if {$before - $aim <= 0.03} break
             }
-            replace_cell $cell [lindex $best 1]
-            if {[lindex $best 1] ne "sg13g2_${kind}_$size"} {
-                lappend change "[$inst getName] to [lindex $best 1]"
-                set before [lindex $best 2]
-            }
-            if {$before - $aim <= 0.03} break
             set net [[lindex [lmap term [$inst getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0] getNet]
         }
     }
