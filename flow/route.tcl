@@ -48,6 +48,11 @@ proc placed_latency {pins} {
     lindex [latency_spread $pins func_slow] 1
 }
 
+proc latest_placed_latency {pins} {
+    estimate_parasitics -placement
+    lindex [latency_spread $pins func_slow] 3
+}
+
 # A weak driver on a long branch met the aim on estimates and left 0.69 ns of slew at an SRAM clock pin
 # after routing, against the SRAM's limit of 0.6, so where the settings give a slew limit for the
 # branches, a trial that passes it at any SRAM pin is not taken.
@@ -191,12 +196,20 @@ proc aim_root {clock root sinks aim before {again 0}} {
         set loads [llength [lmap term [[$iterm getNet] getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]]
         set upper_loads [llength [lmap term [$upper getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]]
         if {[regexp {^sg13g2_buf_} [[$parent_inst getMaster] getName]] && $loads > 1 && $upper_loads < $::env(CTS_CLUSTER_SIZE)} {
+            # A root hung higher also loads the upper net, whose other registers can lose far more than
+            # the root gains: on release 1.5's layout with the mended ring node a root moved up twice
+            # onto the net of a 2x buffer, and generator 1's table data came out 0.37 ns late after
+            # routing. A move that makes those registers later by more than 30 ps is taken back.
+            set own [lmap pin $sinks {get_full_name $pin}]
+            set others [lmap pin [clock_sinks [$upper getName]] {expr {[get_full_name $pin] in $own ? [continue] : $pin}}]
             set base [placed_latency $sinks]
+            set others_base [latest_placed_latency $others]
             set net [$iterm getNet]
             $iterm disconnect
             $iterm connect $upper
             set moved [expr {$before + [placed_latency $sinks] - $base}]
-            if {abs($moved - $aim) < abs($before - $aim)} {
+            set others_later [expr {[latest_placed_latency $others] - $others_base}]
+            if {abs($moved - $aim) < abs($before - $aim) && $others_later <= 0.03} {
                 lappend change "moved up past [$parent_inst getName]"
                 set before $moved
             } else {
