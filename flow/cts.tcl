@@ -449,6 +449,38 @@ if {[info exists ::env(LEAF_ACROSS_MACROS)] && $::env(LEAF_ACROSS_MACROS) eq "1"
 }
 estimate_parasitics -placement
 
+# The tree builder balances on placement estimates, which undercount most the delay of a long wire
+# behind a weak driver: on release 1.3's layout with the mended ring node a 2x tree buffer on a net of
+# 367 um came out 0.27 ns slower after routing, which left a read-data register 0.169 ns late. Where
+# the settings give CLOCK_WEAK_NET_LENGTH, a tree buffer or inverter of size 1 or 2 that drives
+# another one over a longer net (its pins' box, in um) is made size 4.
+if {[info exists ::env(CLOCK_WEAK_NET_LENGTH)] && $::env(CLOCK_WEAK_NET_LENGTH) ne ""} {
+    set strengthened {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![regexp {^clkbuf_} $name] || [$inst isFixed]} continue
+        if {![regexp {^sg13g2_(buf|inv)_[12]$} [[$inst getMaster] getName] -> kind]} continue
+        set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+        set net [$output getNet]
+        if {$net eq "NULL"} continue
+        set box [$net getTermBBox]
+        set length [expr {double([$box dx] + [$box dy]) / [$block getDbUnitsPerMicron]}]
+        set drives_tree 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} {
+                set drives_tree 1
+            }
+        }
+        if {$drives_tree && $length > $::env(CLOCK_WEAK_NET_LENGTH)} {
+            replace_cell [get_cells $name] sg13g2_${kind}_4
+            lappend strengthened [format "%s (%.0f um)" $name $length]
+        }
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    puts "cts: [llength $strengthened] tree cells on long nets made size 4: [join $strengthened {, }]"
+}
+
 # Where the settings give a clock slew limit, each tree buffer and inverter takes the smallest size of
 # its kind that keeps the slew at all its loads within the limit at the slow corner, leaves first, as
 # the tree builder sizes for sharper edges than the registers need. Channel and SRAM roots keep

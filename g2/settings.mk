@@ -34,6 +34,10 @@ export CORNER_CAPACITANCE := slow 1.12 fast 0.88
 # read-data registers came out up to 0.233 ns late
 CTS_MAX_SKEW := 0.15
 
+# clock tree: weak tree cells on nets longer than 100 um made size 4, since the estimates that the tree
+# is balanced on undercount their delay most (a 2x buffer on 367 um came out 0.27 ns slower routed)
+export CLOCK_WEAK_NET_LENGTH := 100
+
 # registers across an SRAM from their leaf driver move to a leaf on their own side, or to a copy of
 # their driver beside them (one register in the first layout)
 export LEAF_ACROSS_MACROS := 1
