@@ -174,6 +174,7 @@ module chabazite_tb;
       seed = 1;
     if (!$value$plusargs("period_ns=%f", smp_period))
       smp_period = 6.944;
+    void'($value$plusargs("mod_period_ns=%f", mod_period));
     if (!$value$plusargs("sync_slack=%d", sync_slack))
       sync_slack = 0;
     random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 1);
@@ -3951,6 +3952,483 @@ module chabazite_tb;
     check_counters("transfers that disable a carrier");
   endtask
 
+  // Frames of a timed stream: SWAP frames whose data words the node takes at the given word slots,
+  // and STATUS reads in the gaps between them. The stream starts right after a rising clk_ring edge,
+  // and the node takes word w of it at the edge w + 1 edges later. Each frame's edge is that of its
+  // data word.
+  task automatic swap_stream(int swap_slots[$], int words, output int frames[$], output real edges[$],
+                             output bit is_swap[$]);
+    int w;
+    int frame;
+    w = 0;
+    while (w < words) begin
+      int next_slot;
+      next_slot = words + 2;
+      foreach (swap_slots[s])
+        if (swap_slots[s] > w && swap_slots[s] < next_slot)
+          next_slot = swap_slots[s];
+      if (next_slot == w + 1) begin
+        ring_send(1, 0, REG_SWAP, 1, frame);
+        is_swap.push_back(1);
+      end else if (w + 2 < next_slot) begin
+        ring_send(0, 0, REG_STATUS, random_word(), frame);
+        is_swap.push_back(0);
+      end else begin
+        ring_idle();
+        w++;
+        continue;
+      end
+      frames.push_back(frame);
+      edges.push_back($realtime + ring_period / 2.0);
+      w += 2;
+    end
+  endtask
+
+  // a SWAP that arms nothing must leave the node free to arm the next one
+  task automatic run_swap_after_unarmed_swap();
+    int leads[$];
+    int distances[$];
+    real settle;
+    int status;
+    int copy;
+    int trials;
+    int outcomes[2];
+    set_amplitudes(1200.0, 1000.0, 0.0, 0.0);
+    start_run();
+    program_plan('h3000, 0, 4'b0011);
+    wait_status('h3F, 'h06, 2000.0, "copy 1 active, copy 0 writable");
+    settle = 3.0 * smp_period + 3.0 * ring_period;
+    leads = {6, 11, 16, 21, 27};
+    distances = {5, 6, 7, 8, 9};
+    outcomes = '{0, 0};
+    trials = 0;
+
+    foreach (distances[d])
+      foreach (leads[l]) begin
+        int frames[$];
+        real edges[$];
+        bit is_swap[$];
+        int slots[$];
+        logic [15:0] header;
+        logic [15:0] returned;
+        longint n;
+        longint best;
+        real best_error;
+        real swap_time;
+        real second_time;
+        real third_time;
+        real start_edge;
+        real delay;
+        bit must_arm;
+        bit armed;
+        bit reported[3];
+        string name;
+        cfr_config values;
+        event_t item;
+
+        // first SWAP, armed and reported
+        wait_status('h01, 'h00, 2000.0, "nothing armed before the first SWAP");
+        ring_read(REG_STATUS, status);
+        copy = status[1];
+        transfer(1, 0);
+        wait_status('h03, 'h01 | (copy << 1), 100.0, "first SWAP armed");
+
+        // the start flag whose read edge lies the chosen lead after a clk_ring edge
+        @(posedge clk_smp);
+        best = -1;
+        best_error = 1.0e9;
+        for (longint m = sample_now() + 300; m < sample_now() + 340; m++) begin
+          real edge_time;
+          real error;
+          edge_time = sample_read_time(m) - leads[l];
+          error = edge_time - ring_edge_time - ring_period * $floor((edge_time - ring_edge_time) / ring_period);
+          if (error < best_error) begin
+            best_error = error;
+            best = m;
+          end
+        end
+        n = best;
+        swap_time = sample_read_time(n);
+        second_time = swap_time - leads[l] - best_error;
+        third_time = second_time + distances[d] * ring_period;
+        delay = third_time - swap_time;
+        must_arm = delay >= settle;
+        name = $sformatf("trial %0d, second SWAP %0.1f ns before the swap, third %0d cycles behind it",
+                         trials, swap_time - second_time, distances[d]);
+        if (swap_time - second_time < 5.0 || swap_time - second_time > 30.0)
+          fail($sformatf("%s: the second SWAP lies outside 5 to 30 ns before the read edge", name));
+        place_at_sample(n, 300, 300, 1);
+
+        // ten words ahead of the second SWAP
+        start_edge = second_time - 10.0 * ring_period;
+        wait_sample(n - samples_in(400.0));
+        if (start_edge <= $realtime + ring_period) begin
+          fail($sformatf("%s: no time left before the stream", name));
+          continue;
+        end
+        do
+          @(posedge clk_ring);
+        while ($realtime < start_edge - 1.0);
+
+        values = mirror_settings();
+        event_settings.push_back(values);
+        item = blank_event(EVENT_CONFIG, {name, ", second"});
+        item.settings_index = event_settings.size() - 1;
+        item.low = sample_read_by(second_time) + 2;
+        item.high = item.low + samples_in(800.0);
+        item.unique_match = 0;
+        add_event(item);
+        item = blank_event(EVENT_CONFIG, {name, ", third"});
+        item.settings_index = event_settings.size() - 1;
+        item.low = sample_read_by(third_time) + 2;
+        item.high = item.low + samples_in(900.0);
+        item.unique_match = 0;
+        add_event(item);
+        last_transfer.copy_from(values);
+        slots = {9, 9 + distances[d]};
+        swap_stream(slots, 9 + distances[d] + 30, frames, edges, is_swap);
+
+        // STATUS around the three, each rule reported once a trial
+        reported = '{0, 0, 0};
+        foreach (frames[f]) begin
+          ring_collect(frames[f], header, returned);
+          if (is_swap[f]) begin
+            void'(header_ok({1'b1, 5'd0, 10'(REG_SWAP)}, header, 0, name));
+            if (edges[f] < second_time - 1.0 || edges[f] > third_time + 1.0 ||
+                (edges[f] > second_time + 1.0 && edges[f] < third_time - 1.0))
+              fail($sformatf("%s: a SWAP reached the node at %0.3f ns", name, edges[f]));
+            continue;
+          end
+          void'(header_ok({1'b0, 5'd0, 10'(REG_STATUS)}, header, 0, $sformatf("STATUS read in %s", name)));
+          if (edges[f] < second_time && (returned[0] !== 1'b1 || returned[1] !== 1'(copy)) && !reported[0]) begin
+            fail($sformatf("%s: STATUS %h %0.0f ns before the second SWAP, copy %0d armed", name, returned,
+                           second_time - edges[f], copy));
+            reported[0] = 1;
+          end
+          if (edges[f] >= swap_time + settle + ring_period && edges[f] < third_time && returned[0] !== 1'b0 &&
+              !reported[1]) begin
+            fail($sformatf("%s: STATUS %h %0.0f ns after the swap took effect, bit 0 has not fallen", name,
+                           returned, edges[f] - swap_time));
+            reported[1] = 1;
+          end
+          if (edges[f] > third_time && must_arm && returned[0] !== 1'b1 && !reported[2]) begin
+            fail($sformatf("%s: STATUS %h %0.0f ns after the third SWAP, which reached the node %0.1f ns after the swap",
+                           name, returned, edges[f] - third_time, delay));
+            reported[2] = 1;
+          end
+        end
+
+        // outcome of the third, once its transfer and a report after it are in
+        if ($realtime < third_time + 800.0)
+          wait_ns(third_time + 800.0 - $realtime);
+        ring_read(REG_STATUS, status);
+        armed = status[0];
+        if (status[1] !== 1'(1 - copy))
+          fail($sformatf("%s: STATUS %h, the first swap never took effect", name, status));
+        if (must_arm && !armed)
+          fail($sformatf("%s: the third SWAP reached the node %0.1f ns after the swap and armed nothing (STATUS %h)",
+                         name, delay, status));
+        outcomes[armed]++;
+        begin
+          bit found;
+          found = 0;
+          foreach (events[e])
+            if (events[e].name == {name, ", third"} && !events[e].resolved) begin
+              events[e].arm_swap = armed;
+              found = 1;
+            end
+          if (!found)
+            fail($sformatf("%s: the third SWAP was located before its outcome was read", name));
+        end
+
+        // the next start flag swaps back where the third armed
+        n = sample_now() + 300;
+        place_at_sample(n, 300, 300, 1);
+        wait_sample(n);
+        wait_ns(700.0);
+        ring_read(REG_STATUS, status);
+        if (status[1] !== 1'(armed ? copy : 1 - copy) || status[0] !== 1'b0)
+          fail($sformatf("%s: STATUS %h after the next start flag, the third SWAP %s", name, status,
+                         armed ? "armed" : "armed nothing"));
+        note($sformatf("%s: third SWAP %0.1f ns after the swap, %s", name, delay, armed ? "armed" : "armed nothing"));
+        trials++;
+      end
+    note($sformatf("%0d trials, the third SWAP armed in %0d", trials, outcomes[1]));
+    check_counters("SWAPs behind an unarmed SWAP");
+  endtask
+
+  // the first clk_ring edge from a given time on whose next clk_smp edge follows it closest to a
+  // given phase
+  function automatic real phased_ring_edge(real earliest, real phase);
+    real best;
+    real best_error;
+    best = -1.0;
+    best_error = 1.0e9;
+    for (int k = 0; k < 40; k++) begin
+      real edge_time;
+      real after;
+      real error;
+      edge_time = ring_edge_time + ring_period * ($ceil((earliest - ring_edge_time) / ring_period) + k);
+      after = smp_period - (edge_time - smp_edge_time - smp_period * $floor((edge_time - smp_edge_time) / smp_period));
+      error = (after > phase) ? after - phase : phase - after;
+      if (error < best_error) begin
+        best_error = error;
+        best = edge_time;
+      end
+    end
+    return best;
+  endfunction
+
+  // One SWAP across rst_smp_n with table and share writes to the copy it makes active right behind
+  // it. Queued, the SWAP is decoded during the reset and arms through its own transfer after the
+  // reload; started, it is cut off by the reset before its load and the reload arms it again. Either
+  // way writes stay closed and bit 0 set until the swap has taken effect. The end of the reload and
+  // its first report cross to clk_ring through synchronizers of their own, so a queued trial
+  // releases the reset at a chosen phase of clk_smp against clk_ring.
+  task automatic smp_reset_swap_trial(bit started, real reset_ns, real swap_ns, real phase, int trial);
+    int frames[$];
+    real edges[$];
+    int kinds[$];
+    int addresses[$];
+    int frame;
+    logic [15:0] header;
+    logic [15:0] returned;
+    int status;
+    int copy;
+    int target;
+    real reset_time;
+    real release_time;
+    real swap_time;
+    longint n;
+    logic [32:0] samples[$];
+    string name;
+    name = $sformatf("trial %0d, SWAP %s rst_smp_n of %0.0f ns", trial, started ? "started before" : "queued under",
+                     reset_ns);
+    if (!started)
+      name = $sformatf("%s, clk_smp phase %0.1f ns", name, phase);
+    ring_read(REG_STATUS, status);
+    copy = status[1];
+    target = 1 - copy;
+    if ((status & 'h2F) != ((copy << 1) | (1 << (2 + target))))
+      fail($sformatf("%s: STATUS %h before the SWAP, copy %0d active, copy %0d writable", name, status, copy, target));
+
+    // the SWAP and the writes behind it, with the reset in parallel
+    @(posedge clk_ring);
+    if (started)
+      reset_time = $realtime + 2.0 * ring_period + 1.0 + 2.0 * random_unit();
+    else
+      reset_time = phased_ring_edge($realtime + reset_ns + 20.0, phase) + ring_period / 2.0 - reset_ns;
+    release_time = reset_time + reset_ns;
+    fork
+      begin
+        wait_ns(reset_time - $realtime);
+        pulse_smp_reset(reset_ns);
+      end
+      begin
+        int group;
+        if (!started)
+          do
+            @(posedge clk_ring);
+          while ($realtime + 2.0 * ring_period < reset_time + swap_ns);
+        ring_send(1, 0, REG_SWAP, 1, frame);
+        swap_time = $realtime + ring_period / 2.0;
+        frames.push_back(frame);
+        edges.push_back(swap_time);
+        kinds.push_back(0);
+        addresses.push_back(REG_SWAP);
+        ring_send(1, 0, REG_TABLE_I, 'h1230 + trial, frame);
+        frames.push_back(frame);
+        edges.push_back($realtime + ring_period / 2.0);
+        kinds.push_back(1);
+        addresses.push_back(REG_TABLE_I);
+        group = 0;
+        while ($realtime < release_time + 1500.0) begin
+          for (int w = 0; w < 2; w++) begin
+            if (group % 4 == 3 && w == 1)
+              addresses.push_back(REG_SHARE + 4 * target + group % 4);
+            else
+              addresses.push_back(REG_TABLE + 128 * target + 2 * group + w);
+            ring_send(1, 0, addresses[$], 'h0450 + group, frame);
+            frames.push_back(frame);
+            edges.push_back($realtime + ring_period / 2.0);
+            kinds.push_back(2);
+          end
+          ring_send(0, 0, REG_STATUS, random_word(), frame);
+          frames.push_back(frame);
+          edges.push_back($realtime + ring_period / 2.0);
+          kinds.push_back(3);
+          addresses.push_back(REG_STATUS);
+          group++;
+        end
+      end
+    join
+    if (!started && (swap_time < reset_time + 50.0 || swap_time > release_time - 10.0))
+      fail($sformatf("%s: the SWAP reached the node %0.1f ns into the reset", name, swap_time - reset_time));
+    if (started && reset_time < swap_time)
+      fail($sformatf("%s: the reset came %0.1f ns before the SWAP", name, swap_time - reset_time));
+
+    // the reload, and the SWAP's own transfer where it was queued, arm the swap
+    begin
+      event_t item;
+      cfr_config values;
+      values = mirror_settings();
+      event_settings.push_back(values);
+      item = blank_event(EVENT_CONFIG, $sformatf("%s, arm", name));
+      item.settings_index = event_settings.size() - 1;
+      item.arm_swap = 1;
+      item.low = 1;
+      item.high = sample_now() + 1;
+      item.unique_match = 0;
+      add_event(item);
+      last_transfer.copy_from(values);
+    end
+
+    // every write behind the SWAP dropped, bit 0 set and no copy writable throughout
+    foreach (frames[f]) begin
+      ring_collect(frames[f], header, returned);
+      case (kinds[f])
+        0: void'(header_ok({1'b1, 5'd0, 10'(REG_SWAP)}, header, 0, name));
+        1: void'(header_ok({1'b1, 5'd0, 10'(REG_TABLE_I)}, header, 0, name));
+        2: if (header !== {1'b1, 2'b11, 3'd0, 10'(addresses[f])})
+             fail($sformatf("%s: write of %03h taken %0.0f ns after the release of rst_smp_n came back as %h",
+                            name, addresses[f], edges[f] - release_time, header));
+        3: begin
+          void'(header_ok({1'b0, 5'd0, 10'(REG_STATUS)}, header, 0, name));
+          if (returned[0] !== 1'b1 || returned[3:2] !== 2'b00)
+            fail($sformatf("%s: STATUS %h %0.0f ns after the release of rst_smp_n, before the swap took effect",
+                           name, returned, edges[f] - release_time));
+        end
+      endcase
+    end
+    mirror[REG_TABLE_I] = 'h1230 + trial;
+    expect_register(REG_TABLE_I, mirror[REG_TABLE_I], {name, ", TABLE_I"});
+    release_checker(1);
+    wait_joined(4'b0011, 4000.0);
+    wait_status('h2F, 'h01 | (copy << 1), 1000.0, {name, ", armed after the reload"});
+
+    // the swap at the next start flag, then a peak on the copy it made active
+    n = sample_now() + 300;
+    samples.push_back(sample_entry(300, 300, 1));
+    repeat (29)
+      samples.push_back(sample_entry(300, 300));
+    samples.push_back(sample_entry(17000 - 200 * trial, 9000));
+    place_samples(0, entry_of_sample(0, n), samples);
+    wait_output(n + 130);
+    wait_status('h03, target << 1, 1000.0, {name, ", swap taken"});
+    wait_status('h0F, (target << 1) | (1 << (2 + copy)), 2000.0, {name, ", old copy writable"});
+    note($sformatf("%s: SWAP %0.1f ns %s the reset was asserted, %0d writes behind it dropped", name,
+                   started ? reset_time - swap_time : swap_time - reset_time, started ? "before" : "after",
+                   (frames.size() - 2) * 2 / 3));
+  endtask
+
+  // writes stay closed and bit 0 set from a SWAP decoded around rst_smp_n until its swap takes effect
+  task automatic run_swap_under_smp_reset();
+    int cancelled;
+    set_amplitudes(1200.0, 1000.0, 0.0, 0.0);
+    start_run();
+    program_plan('h3000, 0, 4'b0011);
+    wait_status('h3F, 'h06, 2000.0, "copy 1 active, copy 0 writable");
+    load_table(0, "tests/cases/pulse_plan_b.hex");
+    for (int k = 0; k < 4; k++)
+      ring_write(REG_SHARE + k, 40 + k);
+    transfer(0, 0);
+    wait_ns(1000.0);
+
+    // queued at sixteen phases, then started four times
+    for (int trial = 0; trial < 16; trial++)
+      smp_reset_swap_trial(0, 100.0 + 100.0 * (trial % 3), (trial % 3 == 2) ? 220.0 : 52.0 + 2.0 * trial,
+                           smp_period * trial / 16.0, trial);
+    for (int trial = 16; trial < 20; trial++)
+      smp_reset_swap_trial(1, 100.0 + 50.0 * (trial % 4), 0.0, 0.0, trial);
+    ring_read(REG_PEAKS_CANCELLED, cancelled);
+    if (cancelled == 0)
+      fail("no peak was granted on a copy that a swap made active");
+    check_counters("SWAPs across rst_smp_n");
+  endtask
+
+  // reports resume, writes open and a SWAP works after rst_ring_n cuts into the reload
+  task automatic run_ring_reset_after_reload();
+    cfr_config saved;
+    int status;
+    int value;
+    int copy;
+    int writable;
+    int outcomes[2];
+    set_amplitudes(1200.0, 1000.0, 0.0, 0.0);
+    start_run();
+    program_plan('h3000, 0, 4'b0011);
+    wait_ns(1000.0);
+    saved = model.settings.clone();
+
+    // The reload reaches the datapath, or the node sends it again with the register file's reset
+    // values, so either configuration may be in force after a trial. The output is therefore not
+    // checked from the first reset to the end of the sweep.
+    outcomes = '{0, 0};
+
+    for (int offset = 0; offset <= 120; offset += 8) begin
+      string name;
+      realtime limit;
+      name = $sformatf("rst_ring_n %0d ns after the release of rst_smp_n", offset);
+
+      // both resets at the minimum length
+      wait_ns(200.0 * random_unit());
+      rst_smp_n = 0;
+      wait_ns(SMP_RESET_NS);
+      rst_smp_n = 1;
+      wait_ns(offset);
+      pulse_ring_reset(RING_RESET_NS);
+      reset_mirror();
+      wait_ns(200.0);
+
+      // The first report, with any reload sent again done. A reload sent after the first report
+      // can still move the active copy, so the copy is taken from a report after it.
+      limit = $realtime + 3000.0;
+      do
+        ring_read(REG_STATUS, status);
+      while (((status & 'h0C) == 0 || status[5]) && $realtime < limit);
+      if ((status & 'h0C) == 0 || status[5]) begin
+        fail($sformatf("%s: STATUS %h 3 us after the release of rst_ring_n", name, status));
+        continue;
+      end
+      wait_ns(600.0);
+      ring_read(REG_STATUS, status);
+      copy = status[1];
+      writable = 1 - copy;
+      if ((status & 'h2D) != (1 << (2 + writable)))
+        fail($sformatf("%s: STATUS %h after the first report", name, status));
+      ring_read(REG_THRESHOLD, value);
+      if (value == 0)
+        fail($sformatf("%s: THRESHOLD reads 0 with STATUS %h", name, status));
+      outcomes[value == 'h4000 ? 1 : 0]++;
+
+      // a share write to the writable copy, then a SWAP to it at the next start flags
+      ring_write(REG_SHARE + 4 * writable + offset % 4, 'h20 + offset);
+      ring_write(REG_THR_INIT, saved.threshold_init);
+      expect_register(REG_WRITES_DROPPED, 0, {name, ", WRITES_DROPPED"});
+      write_ctrl(1, 0, 4'b0011);
+      transfer(1, 0);
+      wait_status('h03, 'h01 | (copy << 1), 100.0, {name, ", SWAP armed"});
+      wait_ns(1000.0);
+      start_request[0] = 1;
+      start_request[1] = 1;
+      wait_status('h0F, (writable << 1) | (1 << (2 + copy)), 3000.0, {name, ", swap taken"});
+      note($sformatf("%s: STATUS %h, threshold %h at the first report", name, status, value));
+    end
+    note($sformatf("first threshold after the ring reset: reset value in %0d trials, the reloaded one in %0d",
+                   outcomes[1], outcomes[0]));
+
+    // all three resets, and the configuration again, so that the model follows once more
+    pulse_minimum_resets();
+    wait_ns(1.0);
+    release_checker(0);
+    reset_mirror();
+    datapath_enable = 0;
+    wait_ns(300.0);
+    restore_registers(saved, 1);
+    wait_joined(4'b0011, 4000.0);
+    quiet_counters("after the ring resets");
+  endtask
+
   // one process per run, so that each is compiled apart from the others
   initial begin
     #0.1;
@@ -4054,6 +4532,30 @@ module chabazite_tb;
 
   initial begin
     #0.1;
+    if (test_name == "swap_after_unarmed_swap") begin
+      run_swap_after_unarmed_swap();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.1;
+    if (test_name == "swap_under_smp_reset") begin
+      run_swap_under_smp_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.1;
+    if (test_name == "ring_reset_after_reload") begin
+      run_ring_reset_after_reload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.1;
     if (test_name != "workload" &&
         test_name != "peaks" &&
         test_name != "resets" &&
@@ -4066,7 +4568,10 @@ module chabazite_tb;
         test_name != "threshold_step" &&
         test_name != "threshold_idle" &&
         test_name != "underrun" &&
-        test_name != "transfer_leave") begin
+        test_name != "transfer_leave" &&
+        test_name != "swap_after_unarmed_swap" &&
+        test_name != "swap_under_smp_reset" &&
+        test_name != "ring_reset_after_reload") begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
