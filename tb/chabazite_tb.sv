@@ -3997,6 +3997,7 @@ module chabazite_tb;
     start_run();
     program_plan('h3000, 0, 4'b0011);
     wait_status('h3F, 'h06, 2000.0, "copy 1 active, copy 0 writable");
+    // counted from the read edge of the start flag, three clk_smp edges ahead of the swap's effect
     settle = 3.0 * smp_period + 3.0 * ring_period;
     leads = {6, 11, 16, 21, 27};
     distances = {5, 6, 7, 8, 9};
@@ -4105,14 +4106,15 @@ module chabazite_tb;
                            second_time - edges[f], copy));
             reported[0] = 1;
           end
-          if (edges[f] >= swap_time + settle + ring_period && edges[f] < third_time && returned[0] !== 1'b0 &&
-              !reported[1]) begin
-            fail($sformatf("%s: STATUS %h %0.0f ns after the swap took effect, bit 0 has not fallen", name,
+          // the node sees the effect 4 clk_ring cycles after the composite edge, 5 with the extra cycle
+          if (edges[f] >= swap_time + settle + (1 + sync_slack) * ring_period && edges[f] < third_time &&
+              returned[0] !== 1'b0 && !reported[1]) begin
+            fail($sformatf("%s: STATUS %h %0.0f ns after the read edge of the start flag, bit 0 has not fallen", name,
                            returned, edges[f] - swap_time));
             reported[1] = 1;
           end
           if (edges[f] > third_time && must_arm && returned[0] !== 1'b1 && !reported[2]) begin
-            fail($sformatf("%s: STATUS %h %0.0f ns after the third SWAP, which reached the node %0.1f ns after the swap",
+            fail($sformatf("%s: STATUS %h %0.0f ns after the third SWAP, which reached the node %0.1f ns after the read edge",
                            name, returned, edges[f] - third_time, delay));
             reported[2] = 1;
           end
@@ -4126,7 +4128,7 @@ module chabazite_tb;
         if (status[1] !== 1'(1 - copy))
           fail($sformatf("%s: STATUS %h, the first swap never took effect", name, status));
         if (must_arm && !armed)
-          fail($sformatf("%s: the third SWAP reached the node %0.1f ns after the swap and armed nothing (STATUS %h)",
+          fail($sformatf("%s: the third SWAP reached the node %0.1f ns after the read edge and armed nothing (STATUS %h)",
                          name, delay, status));
         outcomes[armed]++;
         begin
