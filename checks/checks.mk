@@ -144,7 +144,8 @@ test-scan-reset-check:
 UNCERTAINTY_SEEDS ?= $(shell seq 1 64)
 UNCERTAINTY_JOBS ?= 4
 UNCERTAINTY_RUNS ?= resets reset_sweep_config reset_sweep_crossing single_domain carrier_join swap underrun \
-    workload peaks isolated_peak threshold_step threshold_idle transfer_leave
+    workload peaks isolated_peak threshold_step threshold_idle transfer_leave swap_after_unarmed_swap \
+    swap_under_smp_reset ring_reset_after_reload
 BENCH_FILES := model/cfr_model.sv tb/chabazite_tb.sv
 # the synchronizer model, bound into the synchronizers of the RTL where CFR_SYNC_UNCERTAINTY is defined,
 # and the file list of a run with it
