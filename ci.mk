@@ -6,10 +6,10 @@
 # sign-off of the placed design and the floorplan check. Releases 1.0, 1.1 and 1.2 are not rebuilt
 # here: their rebuilds are held to the committed checksums by make eco-gds and
 # make g3-gds.
-# Release 1.3 builds exactly the source files of release 1.1's ECO, whose bench,
-# coverage and mutants run in full under ci-signoff-eco, so its own group runs
-# the lock and the design file only. The speed grade builds them too, with its
-# bench at 6.25 and 6.0 ns, so its group adds the bench.
+# Releases 1.2 to 1.5 build release 1.1's sources with the ring node's mend, so
+# release 1.3 and the speed grade run their benches, at 144 MHz and at 6.25 and
+# 6.0 ns. Coverage and mutants run on release 1.5's sources, the product's,
+# which hold the mend and the clock gates, and on the derivative's.
 # ci-sync runs the directed cases of the synchronizer model and a short uncertainty sweep, seeds
 # 1 and 2 of every test at both speeds with its bad input, of the 64 seeds that the own checks run.
 # ci-compare holds release 1.5's ports to release 1.4's in every cycle of every bench test at both
@@ -56,7 +56,7 @@ ci-signoff-eco: eco-source
 	signoff run signoff/$(DESIGN_NAME)_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-eco -j $(CI_THREADS)
 
 ci-signoff-g2: g2-source
-	signoff run signoff/$(DESIGN_NAME)_g2.toml --only lock,design --out build/signoff/ci-g2 -j $(CI_THREADS)
+	signoff run signoff/$(DESIGN_NAME)_g2.toml --only lock,design,bench --out build/signoff/ci-g2 -j $(CI_THREADS)
 
 ci-signoff-g3: g3-source
 	signoff run signoff/$(DESIGN_NAME)_g3.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-g3 -j $(CI_THREADS)
@@ -65,7 +65,7 @@ ci-signoff-s160: s160-source
 	signoff run signoff/$(DESIGN_NAME)_s160.toml --only lock,design,bench --out build/signoff/ci-s160 -j $(CI_THREADS)
 
 ci-signoff-lp: lp-source
-	signoff run signoff/$(DESIGN_NAME)_lp.toml --only lock,design,bench --out build/signoff/ci-lp -j $(CI_THREADS)
+	signoff run signoff/$(DESIGN_NAME)_lp.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-lp -j $(CI_THREADS)
 
 ci-sync: g2-source s160-source lp-source
 	$(MAKE) --no-print-directory -k g2-sync-cases s160-sync-cases lp-sync-cases g2-uncertainty s160-uncertainty \
