@@ -6,9 +6,10 @@ G2_LAYOUT := layout of release 1.3
 G2_GENERATORS := 2
 G2_SYNC_CASES := 1
 
-# release 1.3's layout as its release build wrote it: eco/release_1.3.md5 holds the checksums of the final
-# DEF and netlist of a clean checkout of eca0e14 at eight threads
-G2_RELEASE_MD5 := eco/release_1.3.md5
+# release 1.3.1's layout, release 1.3 with the ring node mended: eco/release_1.3.1.md5 holds the
+# checksums of the final DEF and netlist at eight threads (eco/release_1.3.md5 those of release 1.3,
+# which commit 8476bff builds)
+G2_RELEASE_MD5 := eco/release_1.3.1.md5
 $(eval $(call layout_configuration,g2,G2))
 
 # release 1.1's macros and signal pins, which release 1.3 keeps: g2/floorplan_1.1.txt is written by this

@@ -9,9 +9,10 @@ LP_BENCH_PLUSARGS := +period_ns=6.25 +mod_period_ns=6.0
 LP_SYNC_CASES := 1
 # the directed cases of the gated peak scaler, carrier buffer and threshold controller
 LP_GATED_UNIT_CASES := 1
-# release 1.5's layout: eco/release_1.5.md5 holds the checksums of the final DEF and netlist, which the
-# record run on a clean checkout of 696ee78 and the release run on one of cc48b08 rebuilt at eight threads
-LP_RELEASE_MD5 := eco/release_1.5.md5
+# release 1.5.1's layout, release 1.5 with the ring node mended: eco/release_1.5.1.md5 holds the
+# checksums of the final DEF and netlist at eight threads (eco/release_1.5.md5 those of release 1.5,
+# which commit 8476bff builds)
+LP_RELEASE_MD5 := eco/release_1.5.1.md5
 # the constraints and schedule of lp/settings.mk, for the hand-off
 LP_SDC_FILE := constraints/chabazite_s160_func.sdc
 LP_SCHEDULE_TABLE := s160/schedule.txt
