@@ -11,7 +11,8 @@
 # 6.0 ns. Coverage and mutants run on release 1.5's sources, the product's,
 # which hold the mend and the clock gates, and on the derivative's.
 # ci-sync runs the directed cases of the synchronizer model and a short uncertainty sweep, seeds
-# 1 and 2 of every test at both speeds with its bad input, of the 64 seeds that the own checks run.
+# 1 and 2 of every test at both speeds with its bad input, of the 64 seeds that the own checks run,
+# and the ring node tests on release 1.1's sources, which carry the faults that they find.
 # ci-compare holds release 1.5's ports to release 1.4's in every cycle of every bench test at both
 # speeds, and runs the directed cases of its gated units, each with its bad input.
 CI_SOURCE_STEPS := ci-signoff ci-signoff-eco ci-signoff-g2 ci-signoff-g3 ci-signoff-s160 ci-signoff-lp ci-sync ci-compare
@@ -67,9 +68,10 @@ ci-signoff-s160: s160-source
 ci-signoff-lp: lp-source
 	signoff run signoff/$(DESIGN_NAME)_lp.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-lp -j $(CI_THREADS)
 
-ci-sync: g2-source s160-source lp-source
+ci-sync: eco-source g2-source s160-source lp-source
 	$(MAKE) --no-print-directory -k g2-sync-cases s160-sync-cases lp-sync-cases g2-uncertainty s160-uncertainty \
 	    UNCERTAINTY_SEEDS="1 2" UNCERTAINTY_JOBS=$(CI_THREADS)
+	$(MAKE) --no-print-directory test-ring-node-tests RING_NODE_FAULT_SOURCES=$(ECO_SRC) CHECKS_DIR=$(ECO_DIR)/checks
 
 ci-compare: s160-source lp-source
 	$(MAKE) --no-print-directory -k compare-ports test-compare-ports \

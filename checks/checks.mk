@@ -341,6 +341,29 @@ test-uncertainty-check:
 	@$(call bench_run,$(CHECKS_DIR)/uncertainty_bad/files.f,$(CHECKS_DIR)/uncertainty_bad/check.log,1,+test=reset_sweep_config +ring_reset_ns=15); \
 	$(call expect_failure,tests/cases/uncertainty_short_reset.expected,$(CHECKS_DIR)/uncertainty_bad/check.log)
 
+# the ring node tests on sources that carry the three faults they were written for, release 1.1's
+# (RING_NODE_FAULT_SOURCES, a patched copy), without the synchronizer model: each must fail with its
+# line of tests/cases/ring_node_faults.expected. At 160 MHz the SWAP under rst_smp_n shows its fault
+# only with the model, so this runs at the 144 MHz clocks.
+RING_NODE_TESTS := swap_after_unarmed_swap swap_under_smp_reset ring_reset_after_reload
+test-ring-node-tests:
+	$(need_simulator)
+	@[ -f "$(RING_NODE_FAULT_SOURCES)/applied" ] || { echo "FAIL: no patched sources in '$(RING_NODE_FAULT_SOURCES)'"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/ring_node_bad
+	@printf '%s\n' $(MODEL_FILES) $(patsubst rtl/%,$(RING_NODE_FAULT_SOURCES)/rtl/%,$(RELEASED_RTL)) \
+	    model/cfr_model.sv $(RING_NODE_FAULT_SOURCES)/tb/chabazite_tb.sv > $(CHECKS_DIR)/ring_node_bad/files.f
+	@failed=0; \
+	for test in $(RING_NODE_TESTS); do \
+	    log=$(CHECKS_DIR)/ring_node_bad/$$test.log; \
+	    $(call SIMULATE,$(CHECKS_DIR)/ring_node_bad/files.f,chabazite_tb,1,+seed=1 +test=$$test) > $$log 2>&1; \
+	    line=$$(awk -v test=$$test '$$1 == test {sub(/^[^ ]+ /, ""); print}' tests/cases/ring_node_faults.expected); \
+	    if [ -z "$$line" ]; then echo "FAIL: no expected line for $$test"; failed=1; \
+	    elif $(call bench_passed,$$log); then echo "FAIL: $$test passed on the faulty sources, see $$log"; failed=1; \
+	    elif grep -qF -- "$$line" $$log; then echo "PASS: $$test failed on the faulty sources: $$(grep -m 1 -F -- "$$line" $$log)"; \
+	    else echo "FAIL: $$test failed without '$$line', see $$log"; failed=1; fi; \
+	done; \
+	exit $$failed
+
 # reset-length margins: each reset in turn at every length of its ladder, the other two at their specified
 # minimum, in the reset sweep runs with the synchronizer model, at every seed. The bench ends each trial
 # of rst_ring_n and rst_smp_n with a CLEAR after the counters have counted, and aims some trials 1 ns

@@ -81,10 +81,7 @@
       "+test=carrier_join +seed=1",
       "+test=threshold_step +seed=1",
       "+test=threshold_idle +seed=1",
-      "+test=underrun +seed=1",
-      "+test=swap_after_unarmed_swap +seed=1",
-      "+test=swap_under_smp_reset +seed=1",
-      "+test=ring_reset_after_reload +seed=1"
+      "+test=underrun +seed=1"
     ],
     "timescale": "1ns/1ps"
   },
