@@ -4,10 +4,11 @@ G3_DOC := g3
 G3_LAYOUT := layout of the derivative
 G3_GENERATORS := 3
 
-# release 1.2's layout must stay as its release build wrote it whatever changes in the shared scripts:
-# eco/release_1.2.md5 holds the checksums of the final DEF and netlist of a clean checkout of ad438ea
-# at eight threads, checked after the GDS and before sign-off judges
-G3_RELEASE_MD5 := eco/release_1.2.md5
+# release 1.2.1's layout, release 1.2 with the ring node mended, must stay as its build wrote it whatever
+# changes in the shared scripts: eco/release_1.2.1.md5 holds the checksums of the final DEF and netlist
+# at eight threads, checked after the GDS and before sign-off judges (eco/release_1.2.md5 those of
+# release 1.2, which commit 8476bff builds)
+G3_RELEASE_MD5 := eco/release_1.2.1.md5
 $(eval $(call layout_configuration,g3,G3))
 include g3/bench.mk
 
