@@ -4431,6 +4431,128 @@ module chabazite_tb;
     quiet_counters("after the ring resets");
   endtask
 
+  // The start flag of every buffer entry of every carrier, each the only flag behind its own SWAP,
+  // so that the swap must take effect there and not at the next one. A buffer may run up to 254
+  // entries ahead of its reads, so the flags are placed a few trials early. The swaps load the
+  // settings in force and no sample comes near the threshold, so no pulse reads a copy, and the
+  // model is given the active copy at the end.
+  typedef struct {
+    longint n;
+    int carrier;
+    int entry;
+  } start_flag_t;
+
+  // the earliest sample from first on that reads an untested entry; entries count from the reset
+  // of start_run, as the write address does
+  task automatic plan_start_flag(ref bit tested[4][256], ref start_flag_t planned[$], input longint first);
+    start_flag_t flag;
+    logic [32:0] sample[$];
+    longint n;
+    flag.carrier = -1;
+    n = first;
+    while (flag.carrier < 0) begin
+      for (int k = 0; k < 4 && flag.carrier < 0; k++)
+        if (!tested[k][entry_of_sample(k, n) % 256]) begin
+          flag.n = n;
+          flag.carrier = k;
+          flag.entry = entry_of_sample(k, n) % 256;
+        end
+      n++;
+    end
+    tested[flag.carrier][flag.entry] = 1;
+    sample.push_back(sample_entry(300, 300, 1));
+    place_samples(flag.carrier, entry_of_sample(flag.carrier, flag.n), sample);
+    planned.push_back(flag);
+  endtask
+
+  task automatic run_start_flags();
+    bit tested[4][256];
+    start_flag_t planned[$];
+    longint spacing;
+    longint next;
+    int copy;
+    int status;
+    int remaining;
+    int late;
+    real arm_lead;
+    real slowest;
+    set_amplitudes(600.0, 600.0, 600.0, 600.0);
+    start_run();
+    program_plan('h4000, 0, 4'b1111);
+    wait_status('h1, 'h0, 2000.0, "no swap armed");
+    ring_read(REG_STATUS, status);
+    copy = status[1];
+
+    // the SWAP's data word up to 2.5 clk_ring periods after the send, the load 0.3 us after it,
+    // and two samples to spare; a trial ends with a read 5 clk_ring periods after the swap
+    arm_lead = 2.5 * ring_period + 300.0 + 2.0 * smp_period;
+    spacing = samples_in(arm_lead + 3.0 * smp_period + 5.0 * ring_period + ring_read_ns() + 60.0);
+    next = sample_now() + 300;
+    remaining = 4 * 256;
+    late = 0;
+    slowest = 0.0;
+    while (remaining > 0 && failures < 12) begin
+      start_flag_t flag;
+      int frame;
+      logic [15:0] header;
+      logic [15:0] returned;
+      real flag_time;
+      real deadline;
+      string name;
+
+      // flags 400 samples ahead of the next trial
+      while (planned.size() < remaining && (planned.size() == 0 || planned[$].n < planned[0].n + 400)) begin
+        if (next < sample_now() + 300)
+          next = sample_now() + 300;
+        plan_start_flag(tested, planned, next);
+        next = planned[$].n + spacing;
+      end
+      flag = planned.pop_front();
+      flag_time = sample_read_time(flag.n);
+      name = $sformatf("start flag of carrier %0d, buffer entry %0d", flag.carrier, flag.entry);
+
+      // a trial that can no longer arm ahead of its flag is planned again
+      if ($realtime > flag_time - arm_lead) begin
+        tested[flag.carrier][flag.entry] = 0;
+        late++;
+        continue;
+      end
+      wait_ns(flag_time - arm_lead - $realtime);
+      ring_send(1, 0, REG_SWAP, 1, frame);
+      ring_collect(frame, header, returned);
+      void'(header_ok({1'b1, 5'd0, 10'(REG_SWAP)}, header, 0, name));
+
+      // armed, the old copy still active
+      ring_read(REG_STATUS, status);
+      if ($realtime > flag_time)
+        fail($sformatf("%s: the STATUS read ahead of it came back late", name));
+      if ((status & 'h3) != ((copy << 1) | 1))
+        fail($sformatf("%s: STATUS %h ahead of the flag, copy %0d active with a swap armed", name, status, copy));
+
+      // shown in a read whose data word is taken five clk_ring periods after the swap, and that
+      // leaves before the next flag could take its place
+      wait_ns(flag_time + 3.0 * smp_period + 5.0 * ring_period - $realtime);
+      deadline = (planned.size() > 0) ? sample_read_time(planned[0].n) : flag_time + 1000.0;
+      ring_read(REG_STATUS, status);
+      while ((status & 'h3) != ((1 - copy) << 1) && $realtime + ring_read_ns() < deadline)
+        ring_read(REG_STATUS, status);
+      if ((status & 'h3) != ((1 - copy) << 1))
+        fail($sformatf("%s: STATUS %h %0.0f ns after it, the swap from copy %0d armed ahead of it did not take effect",
+                       name, status, $realtime - flag_time, copy));
+      if ($realtime - flag_time > slowest)
+        slowest = $realtime - flag_time;
+      copy = 1 - copy;
+      remaining--;
+    end
+    note($sformatf("start flags: %0d entries of four carriers, %0d trials planned again, the slowest swap shown %0.0f ns after its flag",
+                   4 * 256 - remaining, late, slowest));
+    if (remaining > 0)
+      fail($sformatf("start flags: %0d entries left untested", remaining));
+    model.active_copy = copy;
+    model.swap_armed = 0;
+    check_counters("start flags");
+  endtask
+
   // one process per run, so that each is compiled apart from the others
   initial begin
     #0.1;
@@ -4558,6 +4680,14 @@ module chabazite_tb;
 
   initial begin
     #0.1;
+    if (test_name == "start_flags") begin
+      run_start_flags();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.1;
     if (test_name != "workload" &&
         test_name != "peaks" &&
         test_name != "resets" &&
@@ -4573,7 +4703,8 @@ module chabazite_tb;
         test_name != "transfer_leave" &&
         test_name != "swap_after_unarmed_swap" &&
         test_name != "swap_under_smp_reset" &&
-        test_name != "ring_reset_after_reload") begin
+        test_name != "ring_reset_after_reload" &&
+        test_name != "start_flags") begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
