@@ -59,7 +59,7 @@ $(1)-early: $$($(2)_SRC)/applied
 
 # the own checks on the configuration's netlists and sources, at its clocks where $(2)_BENCH_PLUSARGS gives them
 $(2)_CHECK_VARIABLES := CHECKS_DIR=$$($(2)_DIR)/checks BENCH_FILES="model/cfr_model.sv $$($(2)_BENCH)" \
-    BENCH_PLUSARGS="$$($(2)_BENCH_PLUSARGS)"
+    BENCH_PLUSARGS="$$($(2)_BENCH_PLUSARGS)" SCAN_RESET_BAD_EXPECTED=tests/cases/scan_reset_missing_bypass_mended.expected
 $(1)-floorplan-checks: $$($(2)_SRC)/applied
 	$$($(2)_MAKE) $$($(2)_CHECK_VARIABLES) check-floorplan test-floorplan-check
 

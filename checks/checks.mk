@@ -130,12 +130,15 @@ check-scan-reset:
 	@$(call scan_reset_run,$(RESET_NETLIST),$(CHECKS_DIR)/scan_reset); \
 	$(call judge,$(CHECKS_DIR)/scan_reset/check.log,RESET IN TEST PASS)
 
+# the bad input's expected lines: release 1.1's netlists have five clk_ring registers behind the
+# bypass, the mended ring node's six (reload_sent)
+SCAN_RESET_BAD_EXPECTED ?= tests/cases/scan_reset_missing_bypass.expected
 test-scan-reset-check:
 	$(need_simulator)
 	@mkdir -p $(CHECKS_DIR)/scan_reset_bad
 	@tclsh tests/cases/scan_reset_missing_bypass.tcl $(RESET_NETLIST) $(CHECKS_DIR)/scan_reset_bad/final.v
 	@$(call scan_reset_run,$(CHECKS_DIR)/scan_reset_bad/final.v,$(CHECKS_DIR)/scan_reset_bad); \
-	$(call expect_failure,tests/cases/scan_reset_missing_bypass.expected,$(CHECKS_DIR)/scan_reset_bad/check.log)
+	$(call expect_failure,$(SCAN_RESET_BAD_EXPECTED),$(CHECKS_DIR)/scan_reset_bad/check.log)
 
 # the bench's runs with CFR_SYNC_UNCERTAINTY, where every synchronizer input arrives after a delay of up
 # to the configuration's arrival figure and may take one clk cycle more. +sync_slack=1 widens by that

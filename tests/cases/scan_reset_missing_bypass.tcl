@@ -1,7 +1,7 @@
 # writes a copy of a release 1.1 netlist in which the scan bypass of u_reset_sync_smp_in_ring is
 # left out: the pin of its multiplexer that takes rst_smp_n is tied high, so that in scan mode the
 # synchronizer holds its reset released as in release 1.0 and rst_smp_n no longer clears the five
-# clk_ring registers behind it.
+# clk_ring registers behind it (six in the sources with the ring node's mend).
 # Moving that pin to the stage2 side instead would let the shifted data clear those registers
 # during the unload, a fault that the check finds as well but that hides the missing bypass.
 lassign $argv source target
