@@ -31,19 +31,19 @@ chabazite_eco,timed_endpoints,51211
 chabazite_eco,wire_length_um,2.11782e+06
 chabazite_g2,bench_latency_cycles,91
 chabazite_g2,bench_samples_per_kcycle,1000
-chabazite_g2,cell_area_um2,759637
+chabazite_g2,cell_area_um2,766502
 chabazite_g2,core_area_um2,2.82209e+06
 chabazite_g2,die_area_um2,2.8737e+06
 chabazite_g2,excepted_endpoints,1114
 chabazite_g2,exceptions,20
-chabazite_g2,hold_slack_ns,0.076368
+chabazite_g2,hold_slack_ns,0.074807
 chabazite_g2,max_delays_ns,13.611
 chabazite_g2,period_ns,6.944
-chabazite_g2,power_mw,91.6862
-chabazite_g2,setup_slack_ns,0.655922
-chabazite_g2,synth_cells,38731
-chabazite_g2,timed_endpoints,51211
-chabazite_g2,wire_length_um,2.12759e+06
+chabazite_g2,power_mw,93.442
+chabazite_g2,setup_slack_ns,0.590637
+chabazite_g2,synth_cells,38841
+chabazite_g2,timed_endpoints,51220
+chabazite_g2,wire_length_um,2.16989e+06
 chabazite_g3,bench_latency_cycles,91
 chabazite_g3,bench_samples_per_kcycle,1000
 chabazite_g3,cell_area_um2,840709
