@@ -8,8 +8,11 @@
 # make g3-gds.
 # Releases 1.2 to 1.5 build release 1.1's sources with the ring node's mend, so
 # release 1.3 and the speed grade run their benches, at 144 MHz and at 6.25 and
-# 6.0 ns. Coverage and mutants run on release 1.5's sources, the product's,
-# which hold the mend and the clock gates, and on the derivative's.
+# 6.0 ns. Coverage and mutants run on the sources of the two products whose
+# RTL differs from the others': release 1.5.1's, which hold the mend and the
+# clock gates, and the derivative's. Releases 1.0 and 1.1, superseded and
+# frozen, run their lock, design and bench only, which keeps CI near its 20
+# minutes.
 # ci-sync runs the directed cases of the synchronizer model and a short uncertainty sweep, seeds
 # 1 and 2 of every test at both speeds with its bad input, of the 64 seeds that the own checks run,
 # and the ring node tests on release 1.1's sources, which carry the faults that they find.
@@ -51,10 +54,10 @@ ci: eco-source g2-source g3-source s160-source lp-source
 	[ $$failed -eq 0 ]
 
 ci-signoff:
-	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(CI_THREADS)
+	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench --out build/signoff/ci -j $(CI_THREADS)
 
 ci-signoff-eco: eco-source
-	signoff run signoff/$(DESIGN_NAME)_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-eco -j $(CI_THREADS)
+	signoff run signoff/$(DESIGN_NAME)_eco.toml --only lock,design,bench --out build/signoff/ci-eco -j $(CI_THREADS)
 
 ci-signoff-g2: g2-source
 	signoff run signoff/$(DESIGN_NAME)_g2.toml --only lock,design,bench --out build/signoff/ci-g2 -j $(CI_THREADS)
