@@ -2,7 +2,7 @@
 # replacement for release 1.1
 G2_PATCHES := eco/rtl.patch eco/ring_node_fix.patch $(wildcard eco/tb.patch)
 G2_DOC := 1.3
-G2_LAYOUT := layout of release 1.3
+G2_LAYOUT := layout of release 1.3.1
 G2_GENERATORS := 2
 G2_SYNC_CASES := 1
 

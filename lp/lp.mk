@@ -3,7 +3,7 @@
 # sources, one per lever, which the released configurations do not build
 LP_PATCHES := eco/rtl.patch eco/ring_node_fix.patch eco/tb.patch s160/tb.patch lp/peak_scale.patch lp/ring_node.patch lp/carrier_buffer.patch
 LP_DOC := 1.5
-LP_LAYOUT := layout of release 1.5
+LP_LAYOUT := layout of release 1.5.1
 LP_GENERATORS := 2
 LP_BENCH_PLUSARGS := +period_ns=6.25 +mod_period_ns=6.0
 LP_SYNC_CASES := 1

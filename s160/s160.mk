@@ -2,7 +2,7 @@
 # clk_mod 6.0 ns, drop-in at release 1.3's pins; its bench is release 1.3's with clk_mod at 6.0 ns
 S160_PATCHES := eco/rtl.patch eco/ring_node_fix.patch eco/tb.patch s160/tb.patch
 S160_DOC := 1.4
-S160_LAYOUT := layout of release 1.4
+S160_LAYOUT := layout of release 1.4.1
 S160_GENERATORS := 2
 S160_BENCH_PLUSARGS := +period_ns=6.25 +mod_period_ns=6.0
 # the counter saturation run is a run of the sources at 144 MHz, and the speed grade's sources are
