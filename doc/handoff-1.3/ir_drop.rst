@@ -1,8 +1,8 @@
-.. written by scripts/handoff_ir_drop.tcl (make g2-handoff), layout of commit eca0e14
+.. written by scripts/handoff_ir_drop.tcl (make g2-handoff), layout of commit e19ba28
 
-Sign-off's power check gives 91.7 mW. Sign-off's own static drop at the 100 um landing is 0.13% (1.50 mV) with its own activity (build/signoff/chabazite_g2/report.json).
+Sign-off's power check gives 93.4 mW. Sign-off's own static drop at the 100 um landing is 0.13% (1.61 mV) with its own activity (build/signoff/chabazite_g2/report.json).
 
-.. list-table:: static drop against the chip grid's pitch, 86.7 mW at the typical corner with the timer's default activity
+.. list-table:: static drop against the chip grid's pitch, 81.5 mW at the typical corner with the timer's default activity
    :header-rows: 1
 
    * - pitch (um)
@@ -13,31 +13,31 @@ Sign-off's power check gives 91.7 mW. Sign-off's own static drop at the 100 um l
      - against 100 um
    * - 100
      - 384
-     - 0.229%
+     - 0.179%
      - 375
-     - 0.288%
+     - 0.371%
      - 1.0 x
    * - 200
      - 192
-     - 0.252%
+     - 0.195%
      - 200
-     - 0.302%
+     - 0.381%
      - 1.0 x
    * - 400
      - 96
-     - 0.327%
+     - 0.326%
      - 100
-     - 0.349%
-     - 1.2 x
+     - 0.425%
+     - 1.1 x
    * - 800
      - 48
-     - 0.843%
+     - 0.813%
      - 50
-     - 0.799%
-     - 2.9 x
+     - 0.769%
+     - 2.2 x
    * - 1600
      - 24
-     - 2.223%
+     - 2.105%
      - 25
-     - 2.039%
-     - 7.7 x
+     - 1.933%
+     - 5.7 x

@@ -1,6 +1,6 @@
-.. written by scripts/handoff_scan.tcl (make g2-handoff) from the scan chain report and netlist of the layout of commit eca0e14
+.. written by scripts/handoff_scan.tcl (make g2-handoff) from the scan chain report and netlist of the layout of commit e19ba28
 
-.. list-table:: scan chains, layout of commit eca0e14
+.. list-table:: scan chains, layout of commit e19ba28
    :header-rows: 1
 
    * - chain
@@ -22,11 +22,11 @@
    * - 3
      - ``scan_in[3]``, ``scan_out[3]``
      - clk_smp
-     - 781
+     - 773
    * - 4
      - ``scan_in[4]``, ``scan_out[4]``
      - clk_smp
-     - 764
+     - 772
    * - 5
      - ``scan_in[5]``, ``scan_out[5]``
      - clk_mod
@@ -38,6 +38,6 @@
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - clk_ring
-     - 824
+     - 825
 
-The chains hold 6039 scan flip-flops. The longest takes 824 shift cycles, 33.0 us at 25 MHz. The netlist contains 0 latch cells.
+The chains hold 6040 scan flip-flops. The longest takes 825 shift cycles, 33.0 us at 25 MHz. The netlist contains 0 latch cells.

@@ -1,6 +1,6 @@
-.. written by scripts/handoff_schedule.tcl (make g2-handoff) from the clock report of the layout of commit eca0e14 with uncommitted changes
+.. written by scripts/handoff_schedule.tcl (make g2-handoff) from the clock report of the layout of commit 04b5a8f with uncommitted changes
 
-.. list-table:: clock latency by group, in ns, layout of commit eca0e14 with uncommitted changes
+.. list-table:: clock latency by group, in ns, layout of commit 04b5a8f with uncommitted changes
    :header-rows: 1
 
    * - mode
@@ -16,85 +16,85 @@
      - clk_smp
      - free
      - 3639
-     - 1.848
+     - 2.073
      -
-     - 0.812
+     - 0.896
      -
      - met
    * - func
      - clk_smp
      - read data
      - 224
-     - 1.876
-     - 1.848
-     - 0.818
-     - 0.812
+     - 2.097
+     - 2.073
+     - 0.909
+     - 0.896
      - met
    * - func
      - clk_smp
      - sram
      - 8
-     - 1.079
-     - 1.048
-     - 0.482
-     - 0.412
+     - 1.284
+     - 1.273
+     - 0.564
+     - 0.496
      - met
    * - func
      - clk_mod
      - free
      - 1352
-     - 2.108
+     - 2.112
      -
-     - 0.920
+     - 0.939
      -
      - met
    * - func
      - clk_mod
      - sram
      - 4
+     - 1.330
      - 1.312
-     - 1.308
-     - 0.565
-     - 0.520
+     - 0.588
+     - 0.539
      - met
    * - func
      - clk_ring
      - free
-     - 824
-     - 1.694
+     - 825
+     - 1.950
      -
-     - 0.718
+     - 0.837
      -
      - met
    * - func
      - clk_ring
      - sram
      - 2
-     - 0.928
-     - 0.894
-     - 0.404
-     - 0.318
+     - 1.168
+     - 1.150
+     - 0.499
+     - 0.437
      - met
    * - shift
      - scan_clk
      - free
-     - 5815
-     - 1.966
+     - 5816
+     - 2.151
      -
-     - 0.862
+     - 0.937
      -
      - met
    * - capture
      - scan_clk
      - free
-     - 5815
-     - 1.966
+     - 5816
+     - 2.151
      -
-     - 0.862
+     - 0.937
      -
      - met
 
-.. list-table:: scheduled pin farthest from its target, by group and corner, in ns, layout of commit eca0e14 with uncommitted changes
+.. list-table:: scheduled pin farthest from its target, by group and corner, in ns, layout of commit 04b5a8f with uncommitted changes
    :header-rows: 1
 
    * - mode
@@ -110,71 +110,71 @@
      - clk_smp
      - read data
      - slow
-     - ``g_generator[1].u_pulse_gen.tap_data[6]$_DFF_PP0_/CLK``
-     - 1.986
-     - 1.848
-     - +0.138
+     - ``g_generator[1].u_pulse_gen.tap_data[1]$_DFF_PP0_/CLK``
+     - 2.185
+     - 2.073
+     - +0.112
      - met
    * - func
      - clk_smp
      - read data
      - fast
-     - ``g_generator[0].u_pulse_gen.tap_data[20]$_DFF_PP0_/CLK``
-     - 0.851
-     - 0.812
-     - +0.039
+     - ``g_generator[1].u_pulse_gen.tap_data[3]$_DFF_PP0_/CLK``
+     - 0.971
+     - 0.896
+     - +0.075
      - met
    * - func
      - clk_smp
      - sram
      - slow
-     - ``u_delay_line.u_sram.u_macro/A_CLK``
-     - 1.097
-     - 1.048
-     - +0.049
+     - ``g_carrier[0].u_buffer.u_sram.u_macro/B_CLK``
+     - 1.335
+     - 1.273
+     - +0.062
      - met
    * - func
      - clk_smp
      - sram
      - fast
      - ``g_carrier[0].u_buffer.u_sram.u_macro/B_CLK``
-     - 0.509
-     - 0.412
-     - +0.097
+     - 0.594
+     - 0.496
+     - +0.098
      - met
    * - func
      - clk_mod
      - sram
      - slow
      - ``g_carrier[1].u_buffer.u_sram.u_macro/A_CLK``
-     - 1.326
-     - 1.308
-     - +0.018
+     - 1.335
+     - 1.312
+     - +0.023
      - met
    * - func
      - clk_mod
      - sram
      - fast
-     - ``g_carrier[1].u_buffer.u_sram.u_macro/A_CLK``
-     - 0.569
-     - 0.520
-     - +0.049
+     - ``g_carrier[2].u_buffer.u_sram.u_macro/A_CLK``
+     - 0.593
+     - 0.539
+     - +0.054
      - met
    * - func
      - clk_ring
      - sram
      - slow
-     - ``g_generator[0].u_pulse_gen.u_sram.u_macro/A_CLK``
-     - 0.933
-     - 0.894
-     - +0.039
+     - ``g_generator[1].u_pulse_gen.u_sram.u_macro/A_CLK``
+     - 1.177
+     - 1.150
+     - +0.027
      - met
    * - func
      - clk_ring
      - sram
      - fast
-     - ``g_generator[0].u_pulse_gen.u_sram.u_macro/A_CLK``
-     - 0.406
-     - 0.318
-     - +0.088
+     - ``g_generator[1].u_pulse_gen.u_sram.u_macro/A_CLK``
+     - 0.502
+     - 0.437
+     - +0.065
      - met

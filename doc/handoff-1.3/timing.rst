@@ -1,4 +1,4 @@
-.. written by scripts/handoff_compare.tcl (make g2-handoff), layout of commit eca0e14
+.. written by scripts/handoff_compare.tcl (make g2-handoff), layout of commit e19ba28
 
 Sign-off figures from ``build/signoff/chabazite_g2/report.json``.
 
@@ -14,46 +14,46 @@ Sign-off figures from ``build/signoff/chabazite_g2/report.json``.
      - largest difference
    * - func
      - slow
-     - 0.6559
-     - 0.6559
-     - 0.1975
-     - 0.1975
+     - 0.5906
+     - 0.5906
+     - 0.2034
+     - 0.2034
      - 0.0 ps
    * - func
      - fast
-     - 2.8576
-     - 2.8569
-     - 0.0764
-     - 0.0764
+     - 2.8723
+     - 2.8723
+     - 0.0748
+     - 0.0748
+     - 0.0 ps
+   * - shift
+     - slow
+     - 27.0470
+     - 27.0472
+     - 0.3024
+     - 0.3024
+     - 0.2 ps
+   * - shift
+     - fast
+     - 28.8452
+     - 28.8458
+     - 0.0798
+     - 0.0803
+     - 0.6 ps
+   * - capture
+     - slow
+     - 23.8033
+     - 23.8031
+     - 0.3022
+     - 0.3022
+     - 0.2 ps
+   * - capture
+     - fast
+     - 27.4573
+     - 27.4566
+     - 0.0798
+     - 0.0803
      - 0.7 ps
-   * - shift
-     - slow
-     - 27.1409
-     - 27.1412
-     - 0.3195
-     - 0.3195
-     - 0.3 ps
-   * - shift
-     - fast
-     - 28.8340
-     - 28.8341
-     - 0.0836
-     - 0.0836
-     - 0.1 ps
-   * - capture
-     - slow
-     - 24.5682
-     - 24.5679
-     - 0.3194
-     - 0.3194
-     - 0.3 ps
-   * - capture
-     - fast
-     - 27.8026
-     - 27.8025
-     - 0.0836
-     - 0.0836
-     - 0.1 ps
 
 .. list-table:: clock-to-output of the timing views in ns, at the smallest load of their tables (0.00100 pF)
    :header-rows: 1
@@ -67,30 +67,30 @@ Sign-off figures from ``build/signoff/chabazite_g2/report.json``.
    * - func
      - clk_mod
      - 4
-     - 2.608 to 2.672
-     - 1.129 to 1.164
-     - 0.44
+     - 2.630 to 2.937
+     - 1.159 to 1.238
+     - 0.45
    * - func
      - clk_smp
      - 33
-     - 2.992 to 3.381
-     - 1.266 to 1.413
+     - 3.525 to 3.756
+     - 1.495 to 1.563
      - 0.42
    * - func
      - clk_ring
      - 17
-     - 2.456 to 2.559
-     - 1.044 to 1.070
+     - 2.693 to 2.786
+     - 1.157 to 1.183
      - 0.43
    * - shift
      - scan_clk
      - 62
-     - 2.587 to 4.273
-     - 1.100 to 1.682
+     - 2.711 to 4.552
+     - 1.180 to 1.750
      - 0.44
    * - capture
      - scan_clk
      - 62
-     - 2.587 to 4.273
-     - 1.100 to 1.682
+     - 2.711 to 4.552
+     - 1.180 to 1.750
      - 0.44
