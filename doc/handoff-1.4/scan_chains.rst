@@ -1,6 +1,6 @@
-.. written by scripts/handoff_scan.tcl (make s160-handoff) from the scan chain report and netlist of the layout of commit 722e9d6
+.. written by scripts/handoff_scan.tcl (make s160-handoff) from the scan chain report and netlist of the layout of commit c3599e4
 
-.. list-table:: scan chains, layout of commit 722e9d6
+.. list-table:: scan chains, layout of commit c3599e4
    :header-rows: 1
 
    * - chain
@@ -38,6 +38,6 @@
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - clk_ring
-     - 824
+     - 825
 
-The chains hold 6039 scan flip-flops. The longest takes 824 shift cycles, 33.0 us at 25 MHz. The netlist contains 0 latch cells.
+The chains hold 6040 scan flip-flops. The longest takes 825 shift cycles, 33.0 us at 25 MHz. The netlist contains 0 latch cells.

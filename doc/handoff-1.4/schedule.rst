@@ -1,6 +1,6 @@
-.. written by scripts/handoff_schedule.tcl (make s160-handoff) from the clock report of the layout of commit 722e9d6
+.. written by scripts/handoff_schedule.tcl (make s160-handoff) from the clock report of the layout of commit c3599e4 with uncommitted changes
 
-.. list-table:: clock latency by group, in ns, layout of commit 722e9d6
+.. list-table:: clock latency by group, in ns, layout of commit c3599e4 with uncommitted changes
    :header-rows: 1
 
    * - mode
@@ -16,85 +16,85 @@
      - clk_smp
      - free
      - 3639
-     - 2.021
+     - 2.088
      -
-     - 0.889
+     - 0.877
      -
      - met
    * - func
      - clk_smp
      - read data
      - 224
-     - 2.024
-     - 2.021
-     - 0.875
-     - 0.889
+     - 2.102
+     - 2.088
+     - 0.890
+     - 0.877
      - met
    * - func
      - clk_smp
      - sram
      - 8
-     - 1.238
-     - 1.221
-     - 0.537
-     - 0.539
+     - 1.311
+     - 1.288
+     - 0.542
+     - 0.527
      - met
    * - func
      - clk_mod
      - free
      - 1352
-     - 2.225
+     - 2.259
      -
-     - 0.970
+     - 0.976
      -
      - met
    * - func
      - clk_mod
      - sram
      - 4
-     - 1.446
-     - 1.425
-     - 0.622
-     - 0.620
+     - 1.482
+     - 1.459
+     - 0.630
+     - 0.626
      - met
    * - func
      - clk_ring
      - free
-     - 824
-     - 2.114
+     - 825
+     - 2.002
      -
-     - 0.869
+     - 0.859
      -
      - met
    * - func
      - clk_ring
      - sram
      - 2
-     - 1.326
-     - 1.314
+     - 1.238
+     - 1.202
      - 0.534
-     - 0.519
+     - 0.509
      - met
    * - shift
      - scan_clk
      - free
-     - 5815
-     - 2.170
+     - 5816
+     - 2.203
      -
-     - 0.946
+     - 0.938
      -
      - met
    * - capture
      - scan_clk
      - free
-     - 5815
-     - 2.170
+     - 5816
+     - 2.203
      -
-     - 0.946
+     - 0.938
      -
      - met
 
-.. list-table:: scheduled pin farthest from its target, by group and corner, in ns, layout of commit 722e9d6
+.. list-table:: scheduled pin farthest from its target, by group and corner, in ns, layout of commit c3599e4 with uncommitted changes
    :header-rows: 1
 
    * - mode
@@ -110,71 +110,71 @@
      - clk_smp
      - read data
      - slow
-     - ``g_carrier[0].u_buffer.read_data[31]$_DFF_P_/CLK``
-     - 1.960
-     - 2.021
-     - -0.061
+     - ``g_carrier[1].u_buffer.read_data[31]$_DFF_P_/CLK``
+     - 1.994
+     - 2.088
+     - -0.094
      - met
    * - func
      - clk_smp
      - read data
      - fast
-     - ``g_carrier[0].u_buffer.read_data[31]$_DFF_P_/CLK``
-     - 0.840
-     - 0.889
+     - ``g_generator[0].u_pulse_gen.tap_data[13]$_DFF_PP0_/CLK``
+     - 0.828
+     - 0.877
      - -0.049
      - met
    * - func
      - clk_smp
      - sram
      - slow
-     - ``u_delay_line.u_sram.u_macro/A_CLK``
+     - ``u_delay_line.u_sram.u_macro/B_CLK``
+     - 1.344
      - 1.288
-     - 1.221
-     - +0.067
+     - +0.056
      - met
    * - func
      - clk_smp
      - sram
      - fast
-     - ``g_generator[1].u_pulse_gen.u_sram.u_macro/B_CLK``
-     - 0.503
-     - 0.539
-     - -0.036
+     - ``u_delay_line.u_sram.u_macro/B_CLK``
+     - 0.576
+     - 0.527
+     - +0.049
      - met
    * - func
      - clk_mod
      - sram
      - slow
      - ``g_carrier[2].u_buffer.u_sram.u_macro/A_CLK``
-     - 1.448
-     - 1.425
-     - +0.023
+     - 1.489
+     - 1.459
+     - +0.030
      - met
    * - func
      - clk_mod
      - sram
      - fast
-     - ``g_carrier[1].u_buffer.u_sram.u_macro/A_CLK``
-     - 0.623
-     - 0.620
-     - +0.003
+     - ``g_carrier[2].u_buffer.u_sram.u_macro/A_CLK``
+     - 0.634
+     - 0.626
+     - +0.008
      - met
    * - func
      - clk_ring
      - sram
      - slow
-     - ``g_generator[1].u_pulse_gen.u_sram.u_macro/A_CLK``
-     - 1.359
-     - 1.314
-     - +0.045
+     - ``g_generator[0].u_pulse_gen.u_sram.u_macro/A_CLK``
+     - 1.244
+     - 1.202
+     - +0.042
      - met
    * - func
      - clk_ring
      - sram
      - fast
-     - ``g_generator[1].u_pulse_gen.u_sram.u_macro/A_CLK``
-     - 0.546
-     - 0.519
-     - +0.027
+     - ``g_generator[0].u_pulse_gen.u_sram.u_macro/A_CLK``
+     - 0.538
+     - 0.509
+     - +0.029
      - met

@@ -1,4 +1,4 @@
-.. written by scripts/handoff_compare.tcl (make s160-handoff), layout of commit 722e9d6
+.. written by scripts/handoff_compare.tcl (make s160-handoff), layout of commit c3599e4
 
 Sign-off figures from ``build/signoff/chabazite_s160/report.json``.
 
@@ -14,46 +14,46 @@ Sign-off figures from ``build/signoff/chabazite_s160/report.json``.
      - largest difference
    * - func
      - slow
-     - 0.4839
-     - 0.4839
-     - 0.2036
-     - 0.2036
+     - 0.3246
+     - 0.3246
+     - 0.1811
+     - 0.1811
      - 0.0 ps
    * - func
      - fast
-     - 2.1317
-     - 2.1318
-     - 0.0761
-     - 0.0761
-     - 0.1 ps
+     - 2.1856
+     - 2.1856
+     - 0.0700
+     - 0.0700
+     - 0.0 ps
    * - shift
      - slow
-     - 27.4687
-     - 27.4726
-     - 0.3217
-     - 0.3217
-     - 3.9 ps
+     - 27.3951
+     - 27.3941
+     - 0.3071
+     - 0.3071
+     - 1.0 ps
    * - shift
      - fast
-     - 28.9417
-     - 28.9397
-     - 0.0701
-     - 0.0701
-     - 2.0 ps
+     - 28.9062
+     - 28.9070
+     - 0.0700
+     - 0.0700
+     - 0.8 ps
    * - capture
      - slow
-     - 24.6403
-     - 24.6364
-     - 0.3217
-     - 0.3217
-     - 3.9 ps
+     - 24.5123
+     - 24.5132
+     - 0.3070
+     - 0.3070
+     - 0.9 ps
    * - capture
      - fast
-     - 27.7398
-     - 27.7378
-     - 0.0701
-     - 0.0701
-     - 2.0 ps
+     - 27.7560
+     - 27.7552
+     - 0.0700
+     - 0.0700
+     - 0.8 ps
 
 .. list-table:: clock-to-output of the timing views in ns, at the smallest load of their tables (0.00100 pF)
    :header-rows: 1
@@ -67,30 +67,30 @@ Sign-off figures from ``build/signoff/chabazite_s160/report.json``.
    * - func
      - clk_mod
      - 4
-     - 2.611 to 3.018
-     - 1.145 to 1.284
+     - 2.670 to 3.254
+     - 1.168 to 1.360
      - 0.44
    * - func
      - clk_smp
      - 33
-     - 3.334 to 3.650
-     - 1.427 to 1.581
-     - 0.44
+     - 3.385 to 3.677
+     - 1.413 to 1.543
+     - 0.42
    * - func
      - clk_ring
      - 17
-     - 2.701 to 2.878
-     - 1.087 to 1.144
-     - 0.40
+     - 2.528 to 2.793
+     - 1.062 to 1.140
+     - 0.42
    * - shift
      - scan_clk
      - 62
-     - 2.702 to 4.153
-     - 1.143 to 1.639
-     - 0.44
+     - 2.659 to 4.256
+     - 1.118 to 1.686
+     - 0.43
    * - capture
      - scan_clk
      - 62
-     - 2.702 to 4.153
-     - 1.143 to 1.639
-     - 0.44
+     - 2.659 to 4.256
+     - 1.118 to 1.686
+     - 0.43
