@@ -1,8 +1,8 @@
-.. written by scripts/handoff_ir_drop.tcl (make g3-handoff), layout of commit cc5eb72 with uncommitted changes
+.. written by scripts/handoff_ir_drop.tcl (make g3-handoff), layout of commit 4530a20
 
-Sign-off's power check gives 100.3 mW. Sign-off's own static drop at the 100 um landing is 0.13% (1.54 mV) with its own activity (build/signoff/chabazite_g3/report.json).
+Sign-off's power check gives 100.3 mW. Sign-off's own static drop at the 100 um landing is 0.15% (1.78 mV) with its own activity (build/signoff/chabazite_g3/report.json).
 
-.. list-table:: static drop against the chip grid's pitch, 95.3 mW at the typical corner with the timer's default activity
+.. list-table:: static drop against the chip grid's pitch, 93.9 mW at the typical corner with the timer's default activity
    :header-rows: 1
 
    * - pitch (um)
@@ -13,31 +13,31 @@ Sign-off's power check gives 100.3 mW. Sign-off's own static drop at the 100 um 
      - against 100 um
    * - 100
      - 442
-     - 0.208%
+     - 0.262%
      - 416
-     - 0.260%
+     - 0.313%
      - 1.0 x
    * - 200
      - 234
-     - 0.211%
+     - 0.269%
      - 208
-     - 0.276%
-     - 1.1 x
+     - 0.328%
+     - 1.0 x
    * - 400
      - 130
-     - 0.266%
+     - 0.352%
      - 104
-     - 0.287%
+     - 0.339%
      - 1.1 x
    * - 800
      - 78
-     - 0.342%
+     - 0.476%
      - 52
-     - 0.508%
-     - 1.9 x
+     - 0.562%
+     - 1.8 x
    * - 1600
      - 52
-     - 0.661%
+     - 0.666%
      - 26
-     - 1.572%
-     - 6.0 x
+     - 1.593%
+     - 5.1 x

@@ -1,6 +1,6 @@
-.. written by scripts/handoff_scan.tcl (make g3-handoff) from the scan chain report and netlist of the layout of commit cc5eb72 with uncommitted changes
+.. written by scripts/handoff_scan.tcl (make g3-handoff) from the scan chain report and netlist of the layout of commit 4530a20
 
-.. list-table:: scan chains, layout of commit cc5eb72 with uncommitted changes
+.. list-table:: scan chains, layout of commit 4530a20
    :header-rows: 1
 
    * - chain
@@ -10,19 +10,19 @@
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
      - clk_smp
-     - 861
+     - 855
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
      - clk_smp
-     - 837
+     - 843
    * - 2
      - ``scan_in[2]``, ``scan_out[2]``
      - clk_smp
-     - 857
+     - 855
    * - 3
      - ``scan_in[3]``, ``scan_out[3]``
      - clk_smp
-     - 842
+     - 844
    * - 4
      - ``scan_in[4]``, ``scan_out[4]``
      - clk_smp
@@ -38,6 +38,6 @@
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - clk_ring
-     - 865
+     - 866
 
-The chains hold 6463 scan flip-flops. The longest takes 865 shift cycles, 34.6 us at 25 MHz. The netlist contains 0 latch cells.
+The chains hold 6464 scan flip-flops. The longest takes 866 shift cycles, 34.6 us at 25 MHz. The netlist contains 0 latch cells.

@@ -1,4 +1,4 @@
-.. written by scripts/handoff_compare.tcl (make g3-handoff), layout of commit cc5eb72 with uncommitted changes
+.. written by scripts/handoff_compare.tcl (make g3-handoff), layout of commit 4530a20
 
 Sign-off figures from ``build/signoff/chabazite_g3/report.json``.
 
@@ -14,46 +14,46 @@ Sign-off figures from ``build/signoff/chabazite_g3/report.json``.
      - largest difference
    * - func
      - slow
-     - 0.9032
-     - 0.9032
-     - 0.2173
-     - 0.2173
+     - 0.9431
+     - 0.9431
+     - 0.2100
+     - 0.2100
      - 0.0 ps
    * - func
      - fast
-     - 2.7965
-     - 2.7947
-     - 0.0846
-     - 0.0846
-     - 1.8 ps
+     - 2.8917
+     - 2.8918
+     - 0.0480
+     - 0.0480
+     - 0.1 ps
    * - shift
      - slow
-     - 27.1640
-     - 27.1649
-     - 0.3159
-     - 0.3159
-     - 0.9 ps
+     - 27.4197
+     - 27.4165
+     - 0.3137
+     - 0.3137
+     - 3.2 ps
    * - shift
      - fast
-     - 28.8228
-     - 28.8234
-     - 0.0846
-     - 0.0846
-     - 0.6 ps
+     - 28.9409
+     - 28.9442
+     - 0.0480
+     - 0.0480
+     - 3.3 ps
    * - capture
      - slow
-     - 24.5467
-     - 24.5458
-     - 0.3159
-     - 0.3159
-     - 0.9 ps
+     - 24.3077
+     - 24.3108
+     - 0.3137
+     - 0.3137
+     - 3.1 ps
    * - capture
      - fast
-     - 27.5604
-     - 27.5597
-     - 0.0846
-     - 0.0846
-     - 0.7 ps
+     - 27.6742
+     - 27.6708
+     - 0.0480
+     - 0.0480
+     - 3.4 ps
 
 .. list-table:: clock-to-output of the timing views in ns, at the smallest load of their tables (0.00100 pF)
    :header-rows: 1
@@ -67,30 +67,30 @@ Sign-off figures from ``build/signoff/chabazite_g3/report.json``.
    * - func
      - clk_mod
      - 4
-     - 2.653 to 2.962
-     - 1.141 to 1.232
+     - 2.649 to 3.119
+     - 1.151 to 1.293
      - 0.43
    * - func
      - clk_smp
      - 33
-     - 3.346 to 3.893
-     - 1.364 to 1.579
-     - 0.44
+     - 3.314 to 3.548
+     - 1.421 to 1.502
+     - 0.43
    * - func
      - clk_ring
      - 17
-     - 2.749 to 3.033
-     - 1.137 to 1.225
-     - 0.41
+     - 2.601 to 2.831
+     - 1.086 to 1.168
+     - 0.42
    * - shift
      - scan_clk
      - 62
-     - 2.752 to 4.455
-     - 1.174 to 1.779
-     - 0.44
+     - 2.734 to 4.212
+     - 1.142 to 1.667
+     - 0.43
    * - capture
      - scan_clk
      - 62
-     - 2.752 to 4.455
-     - 1.174 to 1.779
-     - 0.44
+     - 2.734 to 4.212
+     - 1.142 to 1.667
+     - 0.43
