@@ -46,46 +46,46 @@ chabazite_g2,timed_endpoints,51220
 chabazite_g2,wire_length_um,2.16989e+06
 chabazite_g3,bench_latency_cycles,91
 chabazite_g3,bench_samples_per_kcycle,1000
-chabazite_g3,cell_area_um2,840709
+chabazite_g3,cell_area_um2,840902
 chabazite_g3,core_area_um2,3.15554e+06
 chabazite_g3,die_area_um2,3.21011e+06
 chabazite_g3,excepted_endpoints,1114
 chabazite_g3,exceptions,20
-chabazite_g3,hold_slack_ns,0.084612
+chabazite_g3,hold_slack_ns,0.047987
 chabazite_g3,max_delays_ns,13.611
 chabazite_g3,period_ns,6.944
-chabazite_g3,power_mw,100.269
-chabazite_g3,setup_slack_ns,0.903241
-chabazite_g3,synth_cells,43424
-chabazite_g3,timed_endpoints,55001
-chabazite_g3,wire_length_um,2.53483e+06
+chabazite_g3,power_mw,100.307
+chabazite_g3,setup_slack_ns,0.943105
+chabazite_g3,synth_cells,43461
+chabazite_g3,timed_endpoints,55010
+chabazite_g3,wire_length_um,2.51547e+06
 chabazite_lp,bench_latency_cycles,91
 chabazite_lp,bench_samples_per_kcycle,1000
-chabazite_lp,cell_area_um2,766473
+chabazite_lp,cell_area_um2,766642
 chabazite_lp,core_area_um2,2.82209e+06
 chabazite_lp,die_area_um2,2.8737e+06
-chabazite_lp,excepted_endpoints,1114
+chabazite_lp,excepted_endpoints,1116
 chabazite_lp,exceptions,20
-chabazite_lp,hold_slack_ns,0.070475
+chabazite_lp,hold_slack_ns,0.07096
 chabazite_lp,max_delays_ns,12.25
 chabazite_lp,period_ns,6.25
-chabazite_lp,power_mw,72.5844
-chabazite_lp,setup_slack_ns,0.352871
-chabazite_lp,synth_cells,38003
-chabazite_lp,timed_endpoints,51576
-chabazite_lp,wire_length_um,2.19413e+06
+chabazite_lp,power_mw,74.5194
+chabazite_lp,setup_slack_ns,0.330363
+chabazite_lp,synth_cells,38055
+chabazite_lp,timed_endpoints,51586
+chabazite_lp,wire_length_um,2.18744e+06
 chabazite_s160,bench_latency_cycles,91
 chabazite_s160,bench_samples_per_kcycle,1000
-chabazite_s160,cell_area_um2,769307
+chabazite_s160,cell_area_um2,765332
 chabazite_s160,core_area_um2,2.82209e+06
 chabazite_s160,die_area_um2,2.8737e+06
 chabazite_s160,excepted_endpoints,1114
 chabazite_s160,exceptions,20
-chabazite_s160,hold_slack_ns,0.07006
+chabazite_s160,hold_slack_ns,0.069977
 chabazite_s160,max_delays_ns,12.25
 chabazite_s160,period_ns,6.25
-chabazite_s160,power_mw,102.013
-chabazite_s160,setup_slack_ns,0.483934
-chabazite_s160,synth_cells,39225
-chabazite_s160,timed_endpoints,51211
-chabazite_s160,wire_length_um,2.12726e+06
+chabazite_s160,power_mw,99.5617
+chabazite_s160,setup_slack_ns,0.324571
+chabazite_s160,synth_cells,39262
+chabazite_s160,timed_endpoints,51220
+chabazite_s160,wire_length_um,2.16563e+06
