@@ -1,8 +1,8 @@
-.. written by scripts/handoff_ir_drop.tcl (make lp-handoff), layout of commit 696ee78
+.. written by scripts/handoff_ir_drop.tcl (make lp-handoff), layout of commit 16912dd
 
-Sign-off's power check gives 72.6 mW. Sign-off's own static drop at the 100 um landing is 0.12% (1.47 mV) with its own activity (build/signoff/chabazite_lp/report.json).
+Sign-off's power check gives 74.5 mW. Sign-off's own static drop at the 100 um landing is 0.15% (1.82 mV) with its own activity (build/signoff/chabazite_lp/report.json).
 
-.. list-table:: static drop against the chip grid's pitch, 91.0 mW at the typical corner with the timer's default activity
+.. list-table:: static drop against the chip grid's pitch, 88.4 mW at the typical corner with the timer's default activity
    :header-rows: 1
 
    * - pitch (um)
@@ -13,31 +13,31 @@ Sign-off's power check gives 72.6 mW. Sign-off's own static drop at the 100 um l
      - against 100 um
    * - 100
      - 384
-     - 0.232%
+     - 0.185%
      - 375
-     - 0.364%
+     - 0.206%
      - 1.0 x
    * - 200
      - 192
-     - 0.247%
+     - 0.207%
      - 200
-     - 0.372%
+     - 0.211%
      - 1.0 x
    * - 400
      - 96
-     - 0.354%
+     - 0.235%
      - 100
-     - 0.375%
-     - 1.0 x
+     - 0.232%
+     - 1.1 x
    * - 800
      - 48
-     - 0.901%
+     - 0.417%
      - 50
-     - 0.934%
-     - 2.6 x
+     - 0.416%
+     - 2.0 x
    * - 1600
      - 24
-     - 2.303%
+     - 1.482%
      - 25
-     - 2.170%
-     - 6.3 x
+     - 1.396%
+     - 7.2 x

@@ -1,6 +1,6 @@
-.. written by scripts/handoff_scan.tcl (make lp-handoff) from the scan chain report and netlist of the layout of commit 696ee78
+.. written by scripts/handoff_scan.tcl (make lp-handoff) from the scan chain report and netlist of the layout of commit 16912dd
 
-.. list-table:: scan chains, layout of commit 696ee78
+.. list-table:: scan chains, layout of commit 16912dd
    :header-rows: 1
 
    * - chain
@@ -10,11 +10,11 @@
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
      - clk_smp
-     - 775
+     - 780
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
      - clk_smp
-     - 775
+     - 770
    * - 2
      - ``scan_in[2]``, ``scan_out[2]``
      - clk_smp
@@ -38,6 +38,6 @@
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - clk_ring
-     - 824
+     - 825
 
-The chains hold 6052 scan flip-flops. The longest takes 824 shift cycles, 33.0 us at 25 MHz. The netlist contains 0 latch cells.
+The chains hold 6053 scan flip-flops. The longest takes 825 shift cycles, 33.0 us at 25 MHz. The netlist contains 0 latch cells.

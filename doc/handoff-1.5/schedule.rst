@@ -1,6 +1,6 @@
-.. written by scripts/handoff_schedule.tcl (make lp-handoff) from the clock report of the layout of commit 696ee78
+.. written by scripts/handoff_schedule.tcl (make lp-handoff) from the clock report of the layout of commit 16912dd with uncommitted changes
 
-.. list-table:: clock latency by group, in ns, layout of commit 696ee78
+.. list-table:: clock latency by group, in ns, layout of commit 16912dd with uncommitted changes
    :header-rows: 1
 
    * - mode
@@ -16,85 +16,85 @@
      - clk_smp
      - free
      - 3652
-     - 1.846
+     - 2.061
      -
-     - 0.825
+     - 0.908
      -
      - met
    * - func
      - clk_smp
      - read data
      - 224
-     - 1.884
-     - 1.846
-     - 0.839
-     - 0.825
+     - 2.060
+     - 2.061
+     - 0.891
+     - 0.908
      - met
    * - func
      - clk_smp
      - sram
      - 8
-     - 1.075
-     - 1.046
-     - 0.477
-     - 0.475
+     - 1.269
+     - 1.261
+     - 0.551
+     - 0.558
      - met
    * - func
      - clk_mod
      - free
      - 1352
-     - 2.160
+     - 2.152
      -
-     - 0.947
+     - 0.948
      -
      - met
    * - func
      - clk_mod
      - sram
      - 4
-     - 1.361
-     - 1.360
-     - 0.574
-     - 0.597
+     - 1.375
+     - 1.352
+     - 0.599
+     - 0.598
      - met
    * - func
      - clk_ring
      - free
-     - 824
-     - 1.798
+     - 825
+     - 1.947
      -
-     - 0.782
+     - 0.839
      -
      - met
    * - func
      - clk_ring
      - sram
      - 2
-     - 1.052
-     - 0.998
-     - 0.461
-     - 0.432
+     - 1.164
+     - 1.147
+     - 0.495
+     - 0.489
      - met
    * - shift
      - scan_clk
      - free
-     - 5828
-     - 1.995
+     - 5829
+     - 2.158
      -
-     - 0.885
+     - 0.949
      -
      - met
    * - capture
      - scan_clk
      - free
-     - 5828
-     - 1.995
+     - 5829
+     - 2.158
      -
-     - 0.885
+     - 0.949
      -
      - met
 
-.. list-table:: scheduled pin farthest from its target, by group and corner, in ns, layout of commit 696ee78
+.. list-table:: scheduled pin farthest from its target, by group and corner, in ns, layout of commit 16912dd with uncommitted changes
    :header-rows: 1
 
    * - mode
@@ -110,71 +110,71 @@
      - clk_smp
      - read data
      - slow
-     - ``g_generator[0].u_pulse_gen.tap_data[16]$_DFF_PP0_/CLK``
-     - 1.995
-     - 1.846
-     - +0.149
+     - ``g_carrier[0].u_buffer.read_data[31]$_DFF_P_/CLK``
+     - 1.971
+     - 2.061
+     - -0.090
      - met
    * - func
      - clk_smp
      - read data
      - fast
-     - ``g_generator[0].u_pulse_gen.tap_data[16]$_DFF_PP0_/CLK``
-     - 0.902
-     - 0.825
-     - +0.077
+     - ``g_carrier[0].u_buffer.read_data[31]$_DFF_P_/CLK``
+     - 0.842
+     - 0.908
+     - -0.066
      - met
    * - func
      - clk_smp
      - sram
      - slow
-     - ``g_carrier[1].u_buffer.u_sram.u_macro/B_CLK``
-     - 1.095
-     - 1.046
-     - +0.049
+     - ``g_generator[1].u_pulse_gen.u_sram.u_macro/B_CLK``
+     - 1.288
+     - 1.261
+     - +0.027
      - met
    * - func
      - clk_smp
      - sram
      - fast
      - ``g_carrier[1].u_buffer.u_sram.u_macro/B_CLK``
-     - 0.488
-     - 0.475
-     - +0.013
+     - 0.537
+     - 0.558
+     - -0.021
      - met
    * - func
      - clk_mod
      - sram
      - slow
-     - ``g_carrier[0].u_buffer.u_sram.u_macro/A_CLK``
-     - 1.374
-     - 1.360
-     - +0.014
+     - ``g_carrier[2].u_buffer.u_sram.u_macro/A_CLK``
+     - 1.377
+     - 1.352
+     - +0.025
      - met
    * - func
      - clk_mod
      - sram
      - fast
      - ``g_carrier[1].u_buffer.u_sram.u_macro/A_CLK``
-     - 0.563
-     - 0.597
-     - -0.034
+     - 0.600
+     - 0.598
+     - +0.002
      - met
    * - func
      - clk_ring
      - sram
      - slow
      - ``g_generator[1].u_pulse_gen.u_sram.u_macro/A_CLK``
-     - 1.055
-     - 0.998
-     - +0.057
+     - 1.168
+     - 1.147
+     - +0.021
      - met
    * - func
      - clk_ring
      - sram
      - fast
      - ``g_generator[1].u_pulse_gen.u_sram.u_macro/A_CLK``
-     - 0.463
-     - 0.432
-     - +0.031
+     - 0.496
+     - 0.489
+     - +0.007
      - met

@@ -1,4 +1,4 @@
-.. written by scripts/handoff_compare.tcl (make lp-handoff), layout of commit 696ee78
+.. written by scripts/handoff_compare.tcl (make lp-handoff), layout of commit 16912dd
 
 Sign-off figures from ``build/signoff/chabazite_lp/report.json``.
 
@@ -14,46 +14,46 @@ Sign-off figures from ``build/signoff/chabazite_lp/report.json``.
      - largest difference
    * - func
      - slow
-     - 0.3529
-     - 0.3529
-     - 0.2038
-     - 0.2038
+     - 0.3304
+     - 0.3304
+     - 0.2134
+     - 0.2134
      - 0.0 ps
    * - func
      - fast
-     - 1.9879
-     - 1.9897
-     - 0.0705
-     - 0.0705
-     - 1.8 ps
+     - 2.1921
+     - 2.1936
+     - 0.0717
+     - 0.0717
+     - 1.5 ps
    * - shift
      - slow
-     - 27.4004
-     - 27.4013
-     - 0.2975
-     - 0.2975
-     - 0.9 ps
+     - 27.4777
+     - 27.4782
+     - 0.3030
+     - 0.3030
+     - 0.5 ps
    * - shift
      - fast
-     - 28.8242
-     - 28.8251
-     - 0.0705
-     - 0.0705
-     - 0.9 ps
+     - 28.9621
+     - 28.9618
+     - 0.0718
+     - 0.0710
+     - 0.8 ps
    * - capture
      - slow
-     - 24.6698
-     - 24.6689
-     - 0.2974
-     - 0.2974
-     - 0.9 ps
+     - 24.6783
+     - 24.6778
+     - 0.3029
+     - 0.3029
+     - 0.5 ps
    * - capture
      - fast
-     - 27.8019
-     - 27.8028
-     - 0.0705
-     - 0.0705
-     - 0.9 ps
+     - 27.8504
+     - 27.8507
+     - 0.0717
+     - 0.0710
+     - 0.7 ps
 
 .. list-table:: clock-to-output of the timing views in ns, at the smallest load of their tables (0.00100 pF)
    :header-rows: 1
@@ -67,30 +67,30 @@ Sign-off figures from ``build/signoff/chabazite_lp/report.json``.
    * - func
      - clk_mod
      - 4
-     - 2.586 to 2.962
-     - 1.136 to 1.276
+     - 2.557 to 3.187
+     - 1.116 to 1.327
      - 0.44
    * - func
      - clk_smp
      - 33
-     - 3.188 to 3.512
-     - 1.361 to 1.497
+     - 3.386 to 3.759
+     - 1.428 to 1.574
      - 0.43
    * - func
      - clk_ring
      - 17
-     - 2.328 to 2.480
-     - 0.988 to 1.041
+     - 2.517 to 2.778
+     - 1.070 to 1.152
      - 0.43
    * - shift
      - scan_clk
      - 62
-     - 2.459 to 4.054
-     - 1.043 to 1.597
+     - 2.644 to 4.130
+     - 1.126 to 1.641
      - 0.43
    * - capture
      - scan_clk
      - 62
-     - 2.459 to 4.054
-     - 1.043 to 1.597
+     - 2.644 to 4.130
+     - 1.126 to 1.641
      - 0.43
