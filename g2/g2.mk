@@ -8,7 +8,7 @@ G2_SYNC_CASES := 1
 
 # release 1.3.1's layout, release 1.3 with the ring node mended: eco/release_1.3.1.md5 holds the
 # checksums of the final DEF and netlist at eight threads (eco/release_1.3.md5 those of release 1.3,
-# which commit 8476bff builds)
+# which a checkout of its release commit, eca0e14, builds)
 G2_RELEASE_MD5 := eco/release_1.3.1.md5
 $(eval $(call layout_configuration,g2,G2))
 

@@ -7,7 +7,7 @@ G3_GENERATORS := 3
 # release 1.2.1's layout, release 1.2 with the ring node mended, must stay as its build wrote it whatever
 # changes in the shared scripts: eco/release_1.2.1.md5 holds the checksums of the final DEF and netlist
 # at eight threads, checked after the GDS and before sign-off judges (eco/release_1.2.md5 those of
-# release 1.2, which commit 8476bff builds)
+# release 1.2, which a checkout of its release commit, ad438ea, builds)
 G3_RELEASE_MD5 := eco/release_1.2.1.md5
 $(eval $(call layout_configuration,g3,G3))
 include g3/bench.mk

@@ -11,7 +11,7 @@ LP_SYNC_CASES := 1
 LP_GATED_UNIT_CASES := 1
 # release 1.5.1's layout, release 1.5 with the ring node mended: eco/release_1.5.1.md5 holds the
 # checksums of the final DEF and netlist at eight threads (eco/release_1.5.md5 those of release 1.5,
-# which commit 8476bff builds)
+# which a checkout of its release commit, cc48b08, builds)
 LP_RELEASE_MD5 := eco/release_1.5.1.md5
 # the constraints and schedule of lp/settings.mk, for the hand-off
 LP_SDC_FILE := constraints/chabazite_s160_func.sdc

@@ -12,7 +12,7 @@ S160_SYNC_CASES := 1
 S160_SATURATION_NOTE := no saturation run at 160 MHz; make g2-saturation runs the same sources at 144 MHz
 # release 1.4.1's layout, release 1.4 with the ring node mended: eco/release_1.4.1.md5 holds the
 # checksums of the final DEF and netlist at eight threads (eco/release_1.4.md5 those of release 1.4,
-# which commit 8476bff builds)
+# which a checkout of its release commit, 722e9d6, builds)
 S160_RELEASE_MD5 := eco/release_1.4.1.md5
 # the constraints and schedule of s160/settings.mk, for the hand-off
 S160_SDC_FILE := constraints/chabazite_s160_func.sdc
