@@ -483,6 +483,32 @@ or moved, and 80 nets rerouted. The two stages took 80 s and 131 s at
 eight threads (``runs/``, release 1.1). A metal-only change would follow
 the same stages without new cells, since the layout has no spare cells.
 
+Ring node faults and the releases that mend them
+------------------------------------------------
+
+The ring node of every release up to 1.5 breaks three rules of the
+interface with legal input. A ``SWAP`` behind one that armed nothing can be
+refused its arm, with ``STATUS`` bit 0 left set after the swap. A ``SWAP``
+that reaches the node during ``rst_smp_n`` lets table writes to the copy
+that it makes active through before it has armed. An ``rst_ring_n``
+asserted while the reload after ``rst_smp_n`` is in flight (24 to 64 ns
+after the release of ``rst_smp_n`` in the testbench's sweep at 144 MHz)
+loses it, after which no status report arrives, every table and share write
+is rejected and the datapath keeps the reset configuration until the host
+commits.
+
+Releases 1.2.1 to 1.5.1 are releases 1.2 to 1.5 with the ring node mended
+and laid out again, with the same sources otherwise, the same outline,
+SRAMs and pins, and the same function and cycle timing in every case that
+the faults do not touch. Each replaces its release in the chip, with every
+view but the LEF and pin table written again, as the sections below give.
+Releases 1.0 and 1.1, and releases 1.2 to 1.5 as they were released, keep
+the faults. In a chip that uses one of them the host must keep
+``rst_ring_n`` released for 200 ns after each release of ``rst_smp_n``,
+which covers the reload's flight with the extra cycle of every
+synchronizer, and must write a ``SWAP`` only after ``STATUS`` has shown bit
+0 clear and never while ``rst_smp_n`` is asserted.
+
 Derivative with three generators
 --------------------------------
 
@@ -503,7 +529,8 @@ releases. The chip must therefore reserve a larger site than for the
 releases, and the pin positions differ from theirs.
 
 Every figure below comes from a table that ``make g3-handoff`` writes into
-``doc/handoff-g3`` from the derivative's final layout, and each table names
+``doc/handoff-g3`` from the final layout of release 1.2.1, the derivative
+with the ring node mended, and each table names
 the layout it was measured on.
 
 Derivative pins
@@ -614,23 +641,24 @@ the same.
 
 .. include:: handoff-g3/ir_drop.rst
 
-Release 1.3: release 1.1 laid out again
----------------------------------------
+Release 1.3.1: release 1.1 laid out again
+-----------------------------------------
 
-Release 1.3, judged by sign-off as ``chabazite_g2``, is release 1.1's
-design laid out again from synthesis with the derivative's back end. Its
-sources are those of release 1.1, so the ``ID`` register reads 0xCF02, the
+Release 1.3.1, judged by sign-off as ``chabazite_g2``, is release 1.1's
+design with the ring node mended, laid out again from synthesis with the
+derivative's back end. Its sources are those of release 1.1 with the mend,
+so the ``ID`` register reads 0xCF02, the
 latency stays at 91 ``clk_smp`` cycles and the function, register map,
 ports, clocks, modes, resets, port budgets and scan ports are unchanged. It
 replaces release 1.1 in a chip floorplanned for it: the outline
 (1854.24 x 1549.80 um), the keep-out, the seven SRAMs and every pin are
 where release 1.1 has them. ``make g2-handoff`` compares every pin of the
 1.3 abstract, by name, layer and rectangle, with release 1.1's abstract,
-and its abstract check fails on any difference. On the release layout all
-234 pins and their 379 shapes are equal.
+and its abstract check fails on any difference. On the layout of release
+1.3.1 all 234 pins and their 379 shapes are equal.
 
 Every figure below comes from a table that ``make g2-handoff`` writes into
-``doc/handoff-1.3`` from the final layout of release 1.3, and each table
+``doc/handoff-1.3`` from the final layout of release 1.3.1, and each table
 names the layout it was measured on.
 
 What the chip keeps and what it replaces
@@ -652,8 +680,8 @@ tree inside the outline are new:
   scan patterns must be generated again;
 - the power and IR drop figures.
 
-Release 1.3 views and timing
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Release 1.3.1 views and timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The views have the file names of release 1.1 and include the capture mode.
 Each timing view is written in a session that holds only its own corner.
@@ -670,15 +698,15 @@ every scheduled pin is in ``build/g2/handoff/chabazite_schedule.txt``.
 
 .. include:: handoff-1.3/schedule.rst
 
-Release 1.3 scan chains
-~~~~~~~~~~~~~~~~~~~~~~~
+Release 1.3.1 scan chains
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The eight chains use the same scan ports and clock trees as in release 1.1.
 
 .. include:: handoff-1.3/scan_chains.rst
 
-Release 1.3 power
-~~~~~~~~~~~~~~~~~
+Release 1.3.1 power
+~~~~~~~~~~~~~~~~~~~
 
 The chip grid is expected at the same pitch and offsets as for release 1.1.
 ``make g2-power-sources`` writes the landing points into
@@ -686,19 +714,19 @@ The chip grid is expected at the same pitch and offsets as for release 1.1.
 
 .. include:: handoff-1.3/ir_drop.rst
 
-Release 1.4: the 160 MHz speed grade
-------------------------------------
+Release 1.4.1: the 160 MHz speed grade
+--------------------------------------
 
-Release 1.4, judged by sign-off as ``chabazite_s160``, is release 1.3's
+Release 1.4.1, judged by sign-off as ``chabazite_s160``, is release 1.3.1's
 design closed at faster clocks, for a transmitter whose DAC converts
-640 Msps behind the same 4x interpolator. Its sources are release 1.3's,
+640 Msps behind the same 4x interpolator. Its sources are release 1.3.1's,
 so the ``ID`` register, the register map, the ports, the modes, the scan
 ports and the function are unchanged cycle for cycle. It drops into a chip
 floorplanned for release 1.3: the outline, the keep-out, the seven SRAMs and
 every pin are where release 1.1 has them, and ``make s160-handoff`` compares
 every pin of its abstract with release 1.1's. Every figure below comes from
 a table that ``make s160-handoff`` writes into ``doc/handoff-1.4`` from the
-final layout of release 1.4.
+final layout of release 1.4.1.
 
 What differs from release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -707,8 +735,8 @@ What differs from release 1.3
    :header-rows: 1
 
    * - item
-     - release 1.3
-     - release 1.4
+     - release 1.3.1
+     - release 1.4.1
    * - ``clk_smp``
      - 6.944 ns (144 MHz)
      - 6.25 ns (160 MHz)
@@ -736,14 +764,16 @@ What differs from release 1.3
      - unchanged in nanoseconds, so the chip's side of each budget shrinks
        with the period
    * - power, typical corner, workload run (sign-off)
-     - 91.69 mW
-     - 102.01 mW
+     - 93.44 mW
+     - 99.56 mW
    * - scan chains
-     - eight chains; chains 3 and 4 hold 781 and 764 flops
-     - eight chains on the same ports; chains 3 and 4 hold 772 and 773
-       flops, and patterns are generated for the new netlist
+     - eight chains; the ``clk_smp`` chains 0 to 4 hold 773, 772, 773, 773
+       and 772 flops
+     - eight chains on the same ports; the ``clk_smp`` chains 0 to 4 hold
+       773, 772, 773, 772 and 773 flops, and patterns are generated for the
+       new netlist
 
-The constraints of release 1.4 are ``constraints/chabazite_s160_func.sdc``,
+The constraints of release 1.4.1 are ``constraints/chabazite_s160_func.sdc``,
 which sets the periods and reads the released functional constraints, and
 the hand-off's self-contained SDC of each mode. The shift and capture modes
 are those of release 1.3.
@@ -760,7 +790,7 @@ What the chip must supply
 - Logic around the block that allows for the windows of the specification's
   Synchronizer cycle table, which include a first stage's extra cycle and
   hold for every release. They rest on the arrival figures of the
-  specification's Synchronizer arrival section (3.1 ns for release 1.4),
+  specification's Synchronizer arrival section (3.1 ns for release 1.4.1),
   which ``make s160-sync-arrival`` checks on the layout with its clock and
   reset trees. No window of the table widens for any release.
 - The chip grid at the pitch and offsets of the releases: ``make
@@ -771,8 +801,8 @@ What the chip must supply
   chains, whose members and lengths differ from release 1.3's. The LEF
   holds only pins, straps and obstructions, and equals release 1.1's pins.
 
-Release 1.4 views and timing
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Release 1.4.1 views and timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The hand-off netlist, parasitics and constraints, timed alone, give the
 worst slacks below, beside those of sign-off on the same layout.
@@ -785,59 +815,62 @@ are the following.
 
 .. include:: handoff-1.4/schedule.rst
 
-Release 1.4 scan chains
-~~~~~~~~~~~~~~~~~~~~~~~
+Release 1.4.1 scan chains
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. include:: handoff-1.4/scan_chains.rst
 
-Release 1.4 power
-~~~~~~~~~~~~~~~~~
+Release 1.4.1 power
+~~~~~~~~~~~~~~~~~~~
 
 The drop is computed at the 160 MHz clocks of the functional constraints.
 
 .. include:: handoff-1.4/ir_drop.rst
 
-Release 1.5: power recovery of the 160 MHz product
---------------------------------------------------
+Release 1.5.1: power recovery of the 160 MHz product
+----------------------------------------------------
 
-Release 1.5, judged by sign-off as ``chabazite_lp``, is release 1.4 with
-clock gates on the registers that hold their value in most cycles. It is
-the same part for the same chip: every port shows the same value in every
-cycle as in release 1.4 at both speed grades, and the ``ID`` register, the
-register map, the clocks, the modes, the outline, the seven SRAMs, the power
-grid and every pin are release 1.4's. ``make lp-handoff`` compares every pin
+Release 1.5.1, judged by sign-off as ``chabazite_lp``, is release 1.4.1
+with clock gates on the registers that hold their value in most cycles. It
+is the same part for the same chip: every port shows the same value in
+every cycle as in release 1.4.1 at both speed grades, and the ``ID``
+register, the register map, the clocks, the modes, the outline, the seven
+SRAMs, the power grid and every pin are release 1.4.1's. ``make lp-handoff`` compares every pin
 of its abstract with release 1.1's. Every figure below comes from a table
 that ``make lp-handoff`` writes into ``doc/handoff-1.5`` from the final
-layout of release 1.5.
+layout of release 1.5.1.
 
-What differs from release 1.4
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+What differs from release 1.4.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - release 1.4
-     - release 1.5
+     - release 1.4.1
+     - release 1.5.1
    * - power, typical corner, workload run at 160 MHz (sign-off)
-     - 102.01 mW
-     - 72.58 mW
+     - 99.56 mW
+     - 74.52 mW
    * - clock gates
      - 10: the generators and both sides of the carrier buffers
      - 72, listed in the specification's Power recovery section
    * - scan chains
-     - eight chains; chains 3 and 4 hold 772 and 773 flops
+     - eight chains; the ``clk_smp`` chains 0 to 4 hold 773, 772, 773, 772
+       and 773 flops (6,040 in all)
      - eight chains on the same ports; the ``clk_smp`` chains 0 to 4 hold
-       775, 775, 776, 775 and 775 flops (6,052 in all, 13 more for the peak
+       780, 770, 776, 775 and 775 flops (6,053 in all, 13 more for the peak
        scaler's flag); patterns are generated for the new netlist
    * - static IR drop (sign-off)
-     - 0.14%
-     - 0.12%
+     - 0.15%
+     - 0.15%
 
 Nothing changes at the pins, in the constraints or in the windows of the
-specification. The constraints are release 1.4's
-(``constraints/chabazite_s160_func.sdc`` and the shift and capture files),
-and the arrival figure of the synchronizers stays 3.1 ns.
+specification. The constraints are release 1.4.1's
+(``constraints/chabazite_s160_func.sdc`` and the shift and capture files).
+The arrival figure of the synchronizers is 3.3 ns on its own layout,
+against 3.1 ns for release 1.4.1, which no window of the specification
+depends on.
 
 Every new gate's test enable is ``scan_en``, as the released gates' is, so
 a shift clocks every flop of every chain. In capture the gates follow their
@@ -846,28 +879,28 @@ part of the netlist that it models; the flops behind a closed gate hold
 their value in a capture cycle. A gate whose flops have a reset stays open
 while its domain is in reset.
 
-Release 1.5 views and timing
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Release 1.5.1 views and timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The hand-off netlist, parasitics and constraints, timed alone, give the
 worst slacks below, beside those of sign-off on the same layout.
 
 .. include:: handoff-1.5/timing.rst
 
-The schedule targets are release 1.4's (``s160/schedule.txt``). The group
+The schedule targets are release 1.4.1's (``s160/schedule.txt``). The group
 means are the following.
 
 .. include:: handoff-1.5/schedule.rst
 
-Release 1.5 scan chains
-~~~~~~~~~~~~~~~~~~~~~~~
+Release 1.5.1 scan chains
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. include:: handoff-1.5/scan_chains.rst
 
-Release 1.5 power
-~~~~~~~~~~~~~~~~~
+Release 1.5.1 power
+~~~~~~~~~~~~~~~~~~~
 
 The drop is computed at the 160 MHz clocks of the functional constraints,
-with the power of release 1.5's workload.
+with the power of release 1.5.1's workload.
 
 .. include:: handoff-1.5/ir_drop.rst

@@ -1,6 +1,106 @@
 Chabazite-CFR releases
 ======================
 
+Releases 1.2.1 to 1.5.1: the ring node mended
+---------------------------------------------
+
+Releases 1.2.1 (``chabazite_g3``), 1.3.1 (``chabazite_g2``), 1.4.1
+(``chabazite_s160``) and 1.5.1 (``chabazite_lp``) are releases 1.2 to 1.5
+with ``eco/ring_node_fix.patch`` in their sources, laid out again from
+synthesis on the same outline, SRAMs, pins and grid. The mend removes three
+faults that every earlier release has (integration notes, Ring node faults
+and the releases that mend them): a ``SWAP`` refused its arm behind one
+that armed nothing, writes opened behind a ``SWAP`` decoded during
+``rst_smp_n``, and a reload lost to an ``rst_ring_n`` right after the
+release of ``rst_smp_n``. Every transfer that the faults do not touch keeps
+its cycle timing, so release 1.5.1 stays cycle for cycle equal to release
+1.4.1 at every port. The clock trees of releases 1.3.1 to 1.5.1 make weak
+cells on long nets size 4, and the aim of the channel roots on the global
+routes no longer moves a root where that makes other registers later
+(``runs/ring-node-mend.rst``).
+
+Each product had a record run, ``make <configuration>-signoff NUM_CORES=8
+SIGNOFF_ARGS=--record``, in a checkout where its layout had been built at
+eight threads, and each ended ``SIGNOFF PASS`` with 29 checks passed (not
+applicable: frozen, rebuilt, levels, faults, record). Release 1.3.1's own
+scripts and checks were run again after the arrival figures and the
+scan-reset check's expected lines were corrected, and passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - 1.2.1
+     - 1.3.1
+     - 1.4.1
+     - 1.5.1
+   * - power, typical corner, workload
+     - at most 90.0 mW (1.5.1, at 160 MHz)
+     - 100.31 mW
+     - 93.44 mW
+     - 99.56 mW
+     - 74.52 mW
+   * - setup, every mode and corner
+     - slack at least 0
+     - +0.943 ns
+     - +0.591 ns
+     - +0.325 ns
+     - +0.330 ns
+   * - hold, every mode and corner
+     - slack at least 0
+     - +0.048 ns
+     - +0.075 ns
+     - +0.070 ns
+     - +0.071 ns
+   * - insertion delay and skew outside the schedule, slow
+     - at most 2.7 and 0.6 ns
+     - 2.451 and 0.353 ns
+     - 2.314 and 0.317 ns
+     - 2.303 and 0.259 ns
+     - 2.313 and 0.286 ns
+   * - scheduled pins, both corners
+     - within 150 ps of the target
+     - 0 of 272 off, worst +103 ps
+     - 0 of 238 off, worst +112 ps
+     - 0 of 238 off, worst -94 ps
+     - 0 of 238 off, worst -90 ps
+   * - synchronizer arrival
+     - within the figure
+     - 3.116 of 3.2 ns
+     - 3.496 of 3.5 ns
+     - 3.030 of 3.1 ns
+     - 3.234 of 3.3 ns
+   * - hold buffers
+     - under 8% of standard-cell area
+     - 0.75%
+     - 0.66%
+     - 0.60%
+     - 0.56%
+   * - static IR drop
+     - at most 3% per rail
+     - 0.15%
+     - 0.13%
+     - 0.15%
+     - 0.15%
+   * - global routing
+     - listed where over the adjusted capacity
+     - 229 edges by 528 tracks
+     - 101 edges by 275 tracks
+     - 174 edges by 383 tracks
+     - 119 edges by 277 tracks
+   * - final DEF and netlist md5
+     - ``eco/release_1.x.1.md5``
+     - b8c8638c, 65261034
+     - 90d7497f, 93847771
+     - 7024b2ef, 33c331e7
+     - d2357ef8, 40797ed4
+
+All four have DRC, LVS and antenna clean, no slew, capacitance or fanout
+violation, and a latency of 91 cycles; the power of releases 1.2.1 and
+1.3.1 is at 144 MHz and has no limit. Releases 1.2 to 1.5 as released are
+described below, and a checkout of each one's release commit builds it.
+
 Release 1.5: power recovery of the 160 MHz product
 --------------------------------------------------
 

@@ -468,3 +468,57 @@ um2 without the SRAMs.
      - 0 over free tracks, 141 edges over adjusted capacity
      - 0
      - 766,473
+   * - `releases 1.2.1 to 1.5.1 <ring-node-mend.rst>`_, first layouts
+     - 4ff7864, d5a807f
+     - route stopped (1.5.1, ODB-0368); then clock report 12 of 238 off (1.5.1) and 1 of 238 off (1.3.1)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `releases 1.2.1 to 1.5.1 <ring-node-mend.rst>`_, record run of 1.3.1
+     - d52baeb (own scripts and checks on e19ba28)
+     - GDS, whole sign-off PASS (29 checks) at 93.44 mW, own scripts and checks passed on their second run
+     - +0.591 (sign-off)
+     - 0
+     - +0.075 (sign-off, fast)
+     - 0 over free tracks, 101 edges over adjusted capacity
+     - 0
+     - 766,502
+   * - `releases 1.2.1 to 1.5.1 <ring-node-mend.rst>`_, record run of 1.4.1
+     - e19ba28
+     - GDS, whole sign-off PASS (29 checks) at 99.56 mW, own scripts and checks passed
+     - +0.325 (sign-off)
+     - 0
+     - +0.070 (sign-off, fast)
+     - 0 over free tracks, 174 edges over adjusted capacity
+     - 0
+     - 765,332
+   * - `releases 1.2.1 to 1.5.1 <ring-node-mend.rst>`_, record run of 1.2.1
+     - e19ba28
+     - GDS, whole sign-off PASS (29 checks) at 100.31 mW, own scripts and checks passed
+     - +0.943 (sign-off)
+     - 0
+     - +0.048 (sign-off, fast)
+     - 0 over free tracks, 229 edges over adjusted capacity
+     - 0
+     - 840,902
+   * - `releases 1.2.1 to 1.5.1 <ring-node-mend.rst>`_, record run of 1.5.1
+     - e19ba28
+     - GDS, whole sign-off PASS (29 checks) at 74.52 mW, own scripts and checks passed
+     - +0.330 (sign-off)
+     - 0
+     - +0.071 (sign-off, fast)
+     - 0 over free tracks, 119 edges over adjusted capacity
+     - 0
+     - 766,642
+   * - `releases 1.2.1 to 1.5.1 <ring-node-mend.rst>`_, rebuild
+     - b9fa4ca
+     - GDS of all four at their checksums, from synthesis on a clean checkout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
