@@ -23,28 +23,27 @@ CI_LAYOUT_STEPS := ci-flow ci-equivalence ci-early ci-floorplan
 CI_STEPS := $(CI_SOURCE_STEPS) $(CI_LAYOUT_STEPS)
 CI_LOGS := build/ci
 
-# the source groups run side by side, three threads each, each into its own log that is shown
-# when it ends; the patched copies are made first so that the groups do not race to make them
+# the source groups run side by side, three threads each and five for the two groups with coverage and
+# mutants, each into its own log that is shown when it ends, and the layout steps run one after another
+# beside them; the patched copies are made first so that the groups do not race to make them
 CI_THREADS := 8
+CI_HEAVY_STEPS := ci-signoff-g3 ci-signoff-lp
 
 .PHONY: ci $(CI_STEPS)
 
 ci: eco-source g2-source g3-source s160-source lp-source
 	@mkdir -p $(CI_LOGS); passed=0; failed=0; \
 	for step in $(CI_SOURCE_STEPS); do \
-	    ( $(MAKE) --no-print-directory $$step CI_THREADS=3 > $(CI_LOGS)/$$step.log 2>&1; echo $$? > $(CI_LOGS)/$$step.status ) & \
+	    threads=3; case " $(CI_HEAVY_STEPS) " in *" $$step "*) threads=5;; esac; \
+	    ( $(MAKE) --no-print-directory $$step CI_THREADS=$$threads > $(CI_LOGS)/$$step.log 2>&1; echo $$? > $(CI_LOGS)/$$step.status ) & \
 	done; \
+	( for step in $(CI_LAYOUT_STEPS); do \
+	    $(MAKE) --no-print-directory $$step > $(CI_LOGS)/$$step.log 2>&1; echo $$? > $(CI_LOGS)/$$step.status; \
+	done ) & \
 	wait; \
-	for step in $(CI_SOURCE_STEPS); do \
+	for step in $(CI_STEPS); do \
 	    cat $(CI_LOGS)/$$step.log; \
 	    if [ "$$(cat $(CI_LOGS)/$$step.status 2>/dev/null)" = 0 ]; then \
-	        passed=$$((passed + 1)); echo "ci: $$step passed"; \
-	    else \
-	        failed=$$((failed + 1)); echo "ci: $$step FAILED"; \
-	    fi; \
-	done; \
-	for step in $(CI_LAYOUT_STEPS); do \
-	    if $(MAKE) --no-print-directory $$step; then \
 	        passed=$$((passed + 1)); echo "ci: $$step passed"; \
 	    else \
 	        failed=$$((failed + 1)); echo "ci: $$step FAILED"; \
