@@ -74,9 +74,11 @@ At 160 MHz the reload's end and its first report cannot meet in one
 ``clk_ring`` cycle at any phase without the model's extra cycle, and with
 it (seeds 1 to 4) ``swap_under_smp_reset`` fails on release 1.1's sources
 too. On the mended sources the three passed in Verilator in every product
-and under the model at seeds 1 to 4 at both speeds. The bench of every
-configuration already has the twelve runs that the design check allows, so
-the three run in the uncertainty sweep of the own checks (64 seeds) and in
+and under the model at seeds 1 to 4 at both speeds. The first record run
+of release 1.3.1, with the three added to its ``design.json``, failed the
+design check (``bench/runs: 15 runs (at most 12)``) and was stopped. The
+bench of every configuration already has the twelve runs that the check
+allows, so the three run in the uncertainty sweep of the own checks (64 seeds) and in
 CI (seeds 1 and 2 at both speeds), and ``make test-ring-node-tests``, also
 in CI, passes only where each of them fails on release 1.1's sources with
 its expected line::

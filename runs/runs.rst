@@ -477,6 +477,15 @@ um2 without the SRAMs.
      - n/a
      - n/a
      - n/a
+   * - `releases 1.2.1 to 1.5.1 <ring-node-mend.rst>`_, first record run of 1.3.1
+     - 6dac726
+     - design check failed (15 bench runs, at most 12), stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - `releases 1.2.1 to 1.5.1 <ring-node-mend.rst>`_, record run of 1.3.1
      - d52baeb (own scripts and checks on e19ba28)
      - GDS, whole sign-off PASS (29 checks) at 93.44 mW, own scripts and checks passed on their second run
