@@ -1,6 +1,6 @@
 # release 1.3: release 1.1's sources laid out again by the derivative's back end, as a drop-in
 # replacement for release 1.1
-G2_PATCHES := eco/rtl.patch eco/ring_node_fix.patch $(wildcard eco/tb.patch)
+G2_PATCHES := eco/rtl.patch eco/ring_node_fix.patch eco/ring_node_reload.patch $(wildcard eco/tb.patch)
 G2_DOC := 1.3
 G2_LAYOUT := layout of release 1.3.1
 G2_GENERATORS := 2

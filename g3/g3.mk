@@ -1,5 +1,5 @@
 # the derivative with three generators: release 1.1's sources with one more patch
-G3_PATCHES := eco/rtl.patch eco/ring_node_fix.patch eco/tb.patch g3/rtl.patch g3/rtl-multiply.patch g3/rtl-allocator-check.patch $(wildcard g3/tb.patch)
+G3_PATCHES := eco/rtl.patch eco/ring_node_fix.patch eco/ring_node_reload.patch eco/tb.patch g3/rtl.patch g3/rtl-multiply.patch g3/rtl-allocator-check.patch $(wildcard g3/tb.patch)
 G3_DOC := g3
 G3_LAYOUT := layout of release 1.2.1, the derivative
 G3_GENERATORS := 3

@@ -1,7 +1,7 @@
 # release 1.5: release 1.4 with its power recovered by clock gating, cycle for cycle at every port, at
 # release 1.4's clocks, outline, macros and pins; the gating is a set of patches over release 1.4's
 # sources, one per lever, which the released configurations do not build
-LP_PATCHES := eco/rtl.patch eco/ring_node_fix.patch eco/tb.patch s160/tb.patch lp/peak_scale.patch lp/ring_node.patch lp/carrier_buffer.patch
+LP_PATCHES := eco/rtl.patch eco/ring_node_fix.patch eco/ring_node_reload.patch eco/tb.patch s160/tb.patch lp/peak_scale.patch lp/ring_node.patch lp/carrier_buffer.patch
 LP_DOC := 1.5
 LP_LAYOUT := layout of release 1.5.1
 LP_GENERATORS := 2
