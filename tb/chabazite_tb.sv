@@ -4431,6 +4431,167 @@ module chabazite_tb;
     quiet_counters("after the ring resets");
   endtask
 
+  // copy 1 active with nothing armed and the four carriers on, after a trial has left either copy
+  task automatic make_copy_one_active(cfr_config saved, string what);
+    int status;
+    realtime limit;
+    restore_registers(saved, 1);
+    limit = $realtime + 4000.0;
+    while (car_ready !== 4'b1111 && $realtime < limit)
+      @(posedge clk_smp);
+    if (car_ready !== 4'b1111)
+      fail($sformatf("%s: car_ready %b 4 us after the COMMIT", what, car_ready));
+    ring_read(REG_STATUS, status);
+    if (!status[1]) begin
+      transfer(1, 0);
+      wait_status('h03, 'h01, 100.0, {what, ", SWAP armed"});
+      wait_ns(1000.0);
+      for (int k = 0; k < 4; k++)
+        start_request[k] = 1;
+    end
+    wait_status('h2F, 'h06, 3000.0, {what, ", copy 1 active and copy 0 writable"});
+  endtask
+
+  // rst_ring_n swept across the reload after rst_smp_n with copy 1 active, then TABLE writes to
+  // copy 0 back to back from the first cycle whose words the node serves, with STATUS reads among
+  // them. A reload that the clk_smp side has loaded before rst_ring_n cuts off its acknowledge is
+  // sent again with the reset record and makes copy 0 active, as a lost one does, so where copy 0
+  // ends active no write of the stream may come back without REJECTED. The carriers tell the
+  // cases apart: they are on at the release of rst_ring_n only if the first reload was loaded, and
+  // off afterwards only if a reload was sent again.
+  task automatic run_ring_reset_write_gate();
+    cfr_config saved;
+    int caught;
+    int lost;
+    int acknowledged;
+    set_amplitudes(1200.0, 1000.0, 900.0, 800.0);
+    start_run();
+    program_plan('h3000, 0, 4'b1111);
+    wait_ns(1000.0);
+    saved = model.settings.clone();
+    caught = 0;
+    lost = 0;
+    acknowledged = 0;
+
+    for (int offset = 60; offset <= 140; offset += 4) begin
+      string name;
+      realtime released;
+      int release_cycle;
+      logic [3:0] ready_at_release;
+      int frames[$];
+      real sent[$];
+      bit is_write[$];
+      int frame;
+      logic [15:0] header;
+      logic [15:0] returned;
+      int accepted;
+      int rejected;
+      int first_accepted;
+      int status;
+      int value;
+      realtime limit;
+      name = $sformatf("rst_ring_n %0d ns after the release of rst_smp_n", offset);
+      make_copy_one_active(saved, name);
+
+      wait_ns(200.0 * random_unit());
+      rst_smp_n = 0;
+      wait_ns(SMP_RESET_NS);
+      rst_smp_n = 1;
+      wait_ns(offset);
+      pulse_ring_reset(RING_RESET_NS);
+      released = $realtime;
+      release_cycle = ring_cycles;
+      ready_at_release = car_ready;
+      reset_mirror();
+
+      // stream, from the first cycle that loses no word
+      while (ring_cycles < release_cycle + 3 + sync_slack)
+        @(negedge clk_ring);
+      frames.delete();
+      sent.delete();
+      is_write.delete();
+      for (int w = 0; w < 36; w++) begin
+        is_write.push_back(w % 4 != 3);
+        if (w % 4 != 3)
+          ring_send(1, 0, REG_TABLE + w, 0, frame);
+        else
+          ring_send(0, 0, REG_STATUS, random_word(), frame);
+        frames.push_back(frame);
+        sent.push_back($realtime - ring_period - released);
+      end
+      accepted = 0;
+      rejected = 0;
+      first_accepted = -1;
+      foreach (frames[f]) begin
+        ring_collect(frames[f], header, returned);
+        if (!is_write[f]) begin
+          void'(header_ok({1'b0, 5'd0, 10'(REG_STATUS)}, header, 0, {name, ", STATUS read in the stream"}));
+        end else if (header_ok({1'b1, 5'd0, 10'(REG_TABLE + f)}, header, header[13], {name, ", TABLE write"})) begin
+          if (header[13]) begin
+            rejected++;
+          end else begin
+            accepted++;
+            if (first_accepted < 0)
+              first_accepted = f;
+            model.set_tap(0, f, 0, 0);
+          end
+        end
+      end
+
+      // the first report with any reload sent again done, and the copy from a report after it
+      limit = $realtime + 3000.0;
+      do
+        ring_read(REG_STATUS, status);
+      while (((status & 'h0C) == 0 || status[5]) && $realtime < limit);
+      if ((status & 'h0C) == 0 || status[5]) begin
+        fail($sformatf("%s: STATUS %h 3 us after the release of rst_ring_n", name, status));
+        continue;
+      end
+      wait_ns(600.0);
+      ring_read(REG_STATUS, status);
+
+      if (status[1] == 0 && accepted > 0)
+        fail($sformatf("%s: %0d TABLE writes to copy 0 came back DONE with copy 0 active, the first sent %0.1f ns after the release of rst_ring_n (STATUS %h)",
+                       name, accepted, sent[first_accepted], status));
+      if (status[1] == 1 && accepted == 0)
+        fail($sformatf("%s: no TABLE write to copy 0 was accepted with copy 1 active (STATUS %h)", name, status));
+      ring_read(REG_WRITES_DROPPED, value);
+      if (value != rejected)
+        fail($sformatf("%s: WRITES_DROPPED reads %0d after %0d rejected writes", name, value, rejected));
+      if (status[4] != (rejected > 0))
+        fail($sformatf("%s: STATUS %h after %0d rejected writes", name, status, rejected));
+
+      if (ready_at_release !== 4'b1111 && ready_at_release !== 4'b0000)
+        fail($sformatf("%s: car_ready %b at the release of rst_ring_n", name, ready_at_release));
+      if (ready_at_release === 4'b1111 && car_ready === 4'b0000) begin
+        caught++;
+        if (status[1] != 0)
+          fail($sformatf("%s: the reload was sent again, and STATUS reads %h", name, status));
+      end else if (ready_at_release === 4'b1111) begin
+        acknowledged++;
+      end else begin
+        lost++;
+      end
+      note($sformatf("%s: car_ready %b at the release and %b now, STATUS %h, %0d writes accepted and %0d rejected",
+                     name, ready_at_release, car_ready, status, accepted, rejected));
+    end
+    note($sformatf("first reload lost in %0d trials, loaded and sent again in %0d, acknowledged in %0d",
+                   lost, caught, acknowledged));
+    if (caught == 0)
+      fail("no trial caught a loaded reload before its acknowledge");
+
+    // all three resets, and the configuration again, so that the model follows once more
+    pulse_minimum_resets();
+    wait_ns(1.0);
+    release_checker(0);
+    reset_mirror();
+    datapath_enable = 0;
+    wait_ns(300.0);
+    restore_registers(saved, 1);
+    wait_joined(4'b1111, 4000.0);
+    quiet_counters("after the ring resets");
+  endtask
+
   // The start flag of every buffer entry of every carrier, each the only flag behind its own SWAP,
   // so that the swap must take effect there and not at the next one. A buffer may run up to 254
   // entries ahead of its reads, so the flags are placed a few trials early. The swaps load the
@@ -4680,6 +4841,14 @@ module chabazite_tb;
 
   initial begin
     #0.1;
+    if (test_name == "ring_reset_write_gate") begin
+      run_ring_reset_write_gate();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.1;
     if (test_name == "start_flags") begin
       run_start_flags();
       finish_run();
@@ -4704,6 +4873,7 @@ module chabazite_tb;
         test_name != "swap_after_unarmed_swap" &&
         test_name != "swap_under_smp_reset" &&
         test_name != "ring_reset_after_reload" &&
+        test_name != "ring_reset_write_gate" &&
         test_name != "start_flags") begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
