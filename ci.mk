@@ -15,7 +15,8 @@
 # minutes.
 # ci-sync runs the directed cases of the synchronizer model and a short uncertainty sweep, seeds
 # 1 and 2 of every test at both speeds with its bad input, of the 64 seeds that the own checks run,
-# and the ring node tests on release 1.1's sources, which carry the faults that they find.
+# and the ring node tests on the sources that carry the faults that they find: release 1.1's, and
+# release 1.3.1's for ring_reset_write_gate.
 # ci-compare holds release 1.5's ports to release 1.4's in every cycle of every bench test at both
 # speeds, and runs the directed cases of its gated units, each with its bad input.
 CI_SOURCE_STEPS := ci-signoff ci-signoff-eco ci-signoff-g2 ci-signoff-g3 ci-signoff-s160 ci-signoff-lp ci-sync ci-compare
@@ -70,10 +71,12 @@ ci-signoff-s160: s160-source
 ci-signoff-lp: lp-source
 	signoff run signoff/$(DESIGN_NAME)_lp.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-lp -j $(CI_THREADS)
 
-ci-sync: eco-source g2-source s160-source lp-source
+ci-sync: eco-source g2-source s160-source lp-source $(G2_RELOAD_FAULT_SRC)/applied
 	$(MAKE) --no-print-directory -k g2-sync-cases s160-sync-cases lp-sync-cases g2-uncertainty s160-uncertainty \
 	    UNCERTAINTY_SEEDS="1 2" UNCERTAINTY_JOBS=$(CI_THREADS)
 	$(MAKE) --no-print-directory test-ring-node-tests RING_NODE_FAULT_SOURCES=$(ECO_SRC) CHECKS_DIR=$(ECO_DIR)/checks
+	$(MAKE) --no-print-directory test-ring-node-tests RING_NODE_FAULT_SOURCES=$(G2_RELOAD_FAULT_SRC) \
+	    RING_NODE_TESTS=ring_reset_write_gate CHECKS_DIR=$(G2_DIR)/checks
 
 ci-compare: s160-source lp-source
 	$(MAKE) --no-print-directory -k compare-ports test-compare-ports \

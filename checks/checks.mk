@@ -148,7 +148,7 @@ UNCERTAINTY_SEEDS ?= $(shell seq 1 64)
 UNCERTAINTY_JOBS ?= 4
 UNCERTAINTY_RUNS ?= resets reset_sweep_config reset_sweep_crossing single_domain carrier_join swap underrun \
     workload peaks isolated_peak threshold_step threshold_idle transfer_leave swap_after_unarmed_swap \
-    swap_under_smp_reset ring_reset_after_reload
+    swap_under_smp_reset ring_reset_after_reload ring_reset_write_gate
 BENCH_FILES := model/cfr_model.sv tb/chabazite_tb.sv
 # the synchronizer model, bound into the synchronizers of the RTL where CFR_SYNC_UNCERTAINTY is defined,
 # and the file list of a run with it
@@ -344,11 +344,12 @@ test-uncertainty-check:
 	@$(call bench_run,$(CHECKS_DIR)/uncertainty_bad/files.f,$(CHECKS_DIR)/uncertainty_bad/check.log,1,+test=reset_sweep_config +ring_reset_ns=15); \
 	$(call expect_failure,tests/cases/uncertainty_short_reset.expected,$(CHECKS_DIR)/uncertainty_bad/check.log)
 
-# the ring node tests on sources that carry the three faults they were written for, release 1.1's
-# (RING_NODE_FAULT_SOURCES, a patched copy), without the synchronizer model: each must fail with its
-# line of tests/cases/ring_node_faults.expected. At 160 MHz the SWAP under rst_smp_n shows its fault
+# the ring node tests on sources that carry the faults they were written for (RING_NODE_FAULT_SOURCES,
+# a patched copy), without the synchronizer model: each must fail with its line of
+# tests/cases/ring_node_faults.expected. The first three are run on release 1.1's sources, and
+# ring_reset_write_gate on release 1.3.1's. At 160 MHz the SWAP under rst_smp_n shows its fault
 # only with the model, so this runs at the 144 MHz clocks.
-RING_NODE_TESTS := swap_after_unarmed_swap swap_under_smp_reset ring_reset_after_reload
+RING_NODE_TESTS ?= swap_after_unarmed_swap swap_under_smp_reset ring_reset_after_reload
 test-ring-node-tests:
 	$(need_simulator)
 	@[ -f "$(RING_NODE_FAULT_SOURCES)/applied" ] || { echo "FAIL: no patched sources in '$(RING_NODE_FAULT_SOURCES)'"; exit 1; }

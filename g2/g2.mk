@@ -12,6 +12,12 @@ G2_SYNC_CASES := 1
 G2_RELEASE_MD5 := eco/release_1.3.1.md5
 $(eval $(call layout_configuration,g2,G2))
 
+# release 1.3.1's sources, without eco/ring_node_reload.patch, on which ring_reset_write_gate must fail
+G2_RELOAD_FAULT_PATCHES := $(filter-out eco/ring_node_reload.patch,$(G2_PATCHES))
+G2_RELOAD_FAULT_SRC := $(G2_DIR)/reload_fault
+$(G2_RELOAD_FAULT_SRC)/applied: $(G2_RELOAD_FAULT_PATCHES) $(RELEASED_RTL) tb/chabazite_tb.sv
+	$(call patched_copy,$(G2_RELOAD_FAULT_SRC),$(G2_RELOAD_FAULT_PATCHES))
+
 # release 1.1's macros and signal pins, which release 1.3 keeps: g2/floorplan_1.1.txt is written by this
 # target from release 1.1's final DEF once its checksums are checked, and committed
 .PHONY: g2-floorplan-table
