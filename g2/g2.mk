@@ -2,14 +2,14 @@
 # replacement for release 1.1
 G2_PATCHES := eco/rtl.patch eco/ring_node_fix.patch eco/ring_node_reload.patch $(wildcard eco/tb.patch)
 G2_DOC := 1.3
-G2_LAYOUT := layout of release 1.3.1
+G2_LAYOUT := layout of release 1.3.2
 G2_GENERATORS := 2
 G2_SYNC_CASES := 1
 
-# release 1.3.1's layout, release 1.3 with the ring node mended: eco/release_1.3.1.md5 holds the
-# checksums of the final DEF and netlist at eight threads (eco/release_1.3.md5 those of release 1.3,
-# which a checkout of its release commit, eca0e14, builds)
-G2_RELEASE_MD5 := eco/release_1.3.1.md5
+# release 1.3.2's layout, release 1.3 with the ring node mended: eco/release_1.3.2.md5 holds the
+# checksums of the final DEF and netlist at eight threads (eco/release_1.3.1.md5 and eco/release_1.3.md5
+# those of releases 1.3.1 and 1.3, which checkouts of b9fa4ca and of 1.3's release commit, eca0e14, build)
+G2_RELEASE_MD5 := eco/release_1.3.2.md5
 $(eval $(call layout_configuration,g2,G2))
 
 # release 1.3.1's sources, without eco/ring_node_reload.patch, on which ring_reset_write_gate must fail
