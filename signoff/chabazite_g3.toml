@@ -74,3 +74,10 @@ reason = "configuration held on clk_ring and loaded on clk_smp in the cycle that
 scheme = "qualified"
 from = ["u_ring_node.report_*"]
 reason = "status held on clk_smp and loaded on clk_ring in the cycle that the synchronized report request toggles"
+
+# design.json has the twelve runs that the design check allows
+[[extra_bench]]
+top = "chabazite_tb"
+files = ["model/cfr_model.sv", "build/g3/src/tb/chabazite_tb.sv"]
+plusargs = ["+test=ring_reset_write_gate +seed=1"]
+timescale = "1ns/1ps"

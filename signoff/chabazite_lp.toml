@@ -79,5 +79,5 @@ reason = "status held on clk_smp and loaded on clk_ring in the cycle that the sy
 [[extra_bench]]
 top = "chabazite_tb"
 files = ["model/cfr_model.sv", "build/lp/src/tb/chabazite_tb.sv"]
-plusargs = ["+test=start_flags +seed=1"]
+plusargs = ["+test=start_flags +seed=1", "+test=ring_reset_write_gate +seed=1"]
 timescale = "1ns/1ps"
