@@ -1,2 +1,2 @@
-bf937a075ed8a98d75f2b33ad05ac25b  build/s160/flow/final.def
-cd20a51dfa033448fc88e89b86c54afc  build/s160/flow/final.v
+929ac0219e16721490f6d843e41c08b3  build/s160/flow/final.def
+923e861d1f1db4de27dc689e7c8fbfc0  build/s160/flow/final.v

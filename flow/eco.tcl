@@ -6,6 +6,14 @@ source flow/scenes.tcl
 constrain_built_tree [back_end_modes]
 extract_for_scenes
 constrain_built_tree [back_end_modes]
+
+# where the settings ask for it, channel roots whose registers came out late are hung higher in their
+# tree (flow/clock_roots.tcl), and the layout is extracted again
+if {[info exists ::env(CLOCK_ROOT_ECO_LATE)] && $::env(CLOCK_ROOT_ECO_LATE) ne ""} {
+    source flow/clock_roots.tcl
+    extract_for_scenes
+    constrain_built_tree [back_end_modes]
+}
 timing_summary $::env(REPORTS_DIR)/eco_before.txt
 
 # last setup, hold and slew misses on the extracted layout: repaired, routed and extracted again

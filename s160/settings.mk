@@ -20,3 +20,8 @@ export CHANNEL_ROOT_AIM := 1
 # the next, as for release 1.3
 export PLACE_SETUP_MARGIN := 0.25
 GLOBAL_ROUTE_SETUP_MARGIN := 0.25
+
+# eco stage: a channel root whose registers are later than their target by more than 0.1 ns on the
+# extracted layout is hung higher in its tree (flow/clock_roots.tcl). On the first layout of release
+# 1.4.2 generator 0's table data came out 0.185 ns after its target at sign-off, in a window of 0.15.
+export CLOCK_ROOT_ECO_LATE := 0.1
