@@ -453,10 +453,14 @@ A reload after ``rst_smp_n`` that follows ``rst_ring_n`` alone, with no
 transfer between them, carries the register file's reset values. So does a
 reload that ``rst_ring_n`` catches before its acknowledge from the
 ``clk_smp`` side has reached the node, which the node sends again after the
-release. The node's record of the
+release, whether or not the ``clk_smp`` side had loaded it. The node's record of the
 active copy and the armed swap holds its reset value until the first status
 report after ``rst_ring_n`` reaches it, so an ``rst_smp_n`` asserted before
-then reloads copy 0 as active with nothing armed. An ``rst_smp_n`` asserted
+then reloads copy 0 as active with nothing armed. A reload that starts
+before that report has arrived makes copy 0 active in the same way, while a
+report taken before its load may show copy 0 writable. Table and share
+writes therefore stay closed from the start of such a reload until a report
+taken after its load has arrived. An ``rst_smp_n`` asserted
 five ``clk_ring`` periods less one ``clk_smp`` period (93.1 ns at 144 MHz,
 93.75 ns at 160 MHz) or more after the release of ``rst_ring_n`` finds the
 record in place, with the extra cycle of every synchronizer counted. The
@@ -533,7 +537,8 @@ request differs from the last one seen. The held registers of both
 directions are never cleared by a reset of the other side. The status
 report carries a two-bit sequence number of the last configuration
 transfer loaded, so the ring node can tell a report taken after an armed
-swap from an older one.
+swap, or after a reload that started before the first report following
+``rst_ring_n``, from an older one.
 
 The SDC bounds every crossing by ``set_max_delay -ignore_clock_latency``
 of the faster period of the two clocks with ``set_false_path -hold``,
