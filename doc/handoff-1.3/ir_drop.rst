@@ -1,8 +1,8 @@
-.. written by scripts/handoff_ir_drop.tcl (make g2-handoff), layout of commit e19ba28
+.. written by scripts/handoff_ir_drop.tcl (make g2-handoff), layout of commit 340973e with uncommitted changes
 
-Sign-off's power check gives 93.4 mW. Sign-off's own static drop at the 100 um landing is 0.13% (1.61 mV) with its own activity (build/signoff/chabazite_g2/report.json).
+Sign-off's power check gives 94.7 mW. Sign-off's own static drop at the 100 um landing is 0.14% (1.68 mV) with its own activity (build/signoff/chabazite_g2/report.json).
 
-.. list-table:: static drop against the chip grid's pitch, 81.5 mW at the typical corner with the timer's default activity
+.. list-table:: static drop against the chip grid's pitch, 88.5 mW at the typical corner with the timer's default activity
    :header-rows: 1
 
    * - pitch (um)
@@ -13,31 +13,31 @@ Sign-off's power check gives 93.4 mW. Sign-off's own static drop at the 100 um l
      - against 100 um
    * - 100
      - 384
-     - 0.179%
+     - 0.264%
      - 375
-     - 0.371%
+     - 0.425%
      - 1.0 x
    * - 200
      - 192
-     - 0.195%
+     - 0.281%
      - 200
-     - 0.381%
-     - 1.0 x
+     - 0.452%
+     - 1.1 x
    * - 400
      - 96
-     - 0.326%
+     - 0.347%
      - 100
-     - 0.425%
+     - 0.484%
      - 1.1 x
    * - 800
      - 48
-     - 0.813%
+     - 0.838%
      - 50
-     - 0.769%
-     - 2.2 x
+     - 0.795%
+     - 2.0 x
    * - 1600
      - 24
-     - 2.105%
+     - 2.174%
      - 25
-     - 1.933%
-     - 5.7 x
+     - 1.973%
+     - 5.1 x

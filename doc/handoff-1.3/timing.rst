@@ -1,4 +1,4 @@
-.. written by scripts/handoff_compare.tcl (make g2-handoff), layout of commit e19ba28
+.. written by scripts/handoff_compare.tcl (make g2-handoff), layout of commit 340973e with uncommitted changes
 
 Sign-off figures from ``build/signoff/chabazite_g2/report.json``.
 
@@ -14,46 +14,46 @@ Sign-off figures from ``build/signoff/chabazite_g2/report.json``.
      - largest difference
    * - func
      - slow
-     - 0.5906
-     - 0.5906
-     - 0.2034
-     - 0.2034
+     - 0.4107
+     - 0.4107
+     - 0.2011
+     - 0.2011
      - 0.0 ps
    * - func
      - fast
-     - 2.8723
-     - 2.8723
-     - 0.0748
-     - 0.0748
-     - 0.0 ps
+     - 2.7966
+     - 2.7945
+     - 0.0742
+     - 0.0742
+     - 2.1 ps
    * - shift
      - slow
-     - 27.0470
-     - 27.0472
-     - 0.3024
-     - 0.3024
-     - 0.2 ps
+     - 27.6276
+     - 27.6281
+     - 0.2995
+     - 0.2994
+     - 0.5 ps
    * - shift
      - fast
-     - 28.8452
-     - 28.8458
-     - 0.0798
-     - 0.0803
-     - 0.6 ps
+     - 28.9394
+     - 28.9391
+     - 0.0898
+     - 0.0898
+     - 0.3 ps
    * - capture
      - slow
-     - 23.8033
-     - 23.8031
-     - 0.3022
-     - 0.3022
-     - 0.2 ps
+     - 24.6588
+     - 24.6571
+     - 0.2994
+     - 0.2994
+     - 1.7 ps
    * - capture
      - fast
-     - 27.4573
-     - 27.4566
-     - 0.0798
-     - 0.0803
-     - 0.7 ps
+     - 27.6867
+     - 27.6864
+     - 0.0898
+     - 0.0898
+     - 0.3 ps
 
 .. list-table:: clock-to-output of the timing views in ns, at the smallest load of their tables (0.00100 pF)
    :header-rows: 1
@@ -67,30 +67,30 @@ Sign-off figures from ``build/signoff/chabazite_g2/report.json``.
    * - func
      - clk_mod
      - 4
-     - 2.630 to 2.937
-     - 1.159 to 1.238
-     - 0.45
+     - 2.616 to 3.011
+     - 1.135 to 1.261
+     - 0.43
    * - func
      - clk_smp
      - 33
-     - 3.525 to 3.756
-     - 1.495 to 1.563
-     - 0.42
+     - 3.325 to 3.687
+     - 1.395 to 1.548
+     - 0.43
    * - func
      - clk_ring
      - 17
-     - 2.693 to 2.786
-     - 1.157 to 1.183
-     - 0.43
+     - 2.537 to 2.665
+     - 1.066 to 1.097
+     - 0.42
    * - shift
      - scan_clk
      - 62
-     - 2.711 to 4.552
-     - 1.180 to 1.750
-     - 0.44
+     - 2.669 to 4.013
+     - 1.122 to 1.604
+     - 0.43
    * - capture
      - scan_clk
      - 62
-     - 2.711 to 4.552
-     - 1.180 to 1.750
-     - 0.44
+     - 2.669 to 4.013
+     - 1.122 to 1.604
+     - 0.43

@@ -1,6 +1,6 @@
-.. written by scripts/handoff_scan.tcl (make lp-handoff) from the scan chain report and netlist of the layout of commit 16912dd
+.. written by scripts/handoff_scan.tcl (make lp-handoff) from the scan chain report and netlist of the layout of commit 340973e with uncommitted changes
 
-.. list-table:: scan chains, layout of commit 16912dd
+.. list-table:: scan chains, layout of commit 340973e with uncommitted changes
    :header-rows: 1
 
    * - chain
@@ -10,11 +10,11 @@
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
      - clk_smp
-     - 780
+     - 775
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
      - clk_smp
-     - 770
+     - 775
    * - 2
      - ``scan_in[2]``, ``scan_out[2]``
      - clk_smp
@@ -38,6 +38,6 @@
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - clk_ring
-     - 825
+     - 828
 
-The chains hold 6053 scan flip-flops. The longest takes 825 shift cycles, 33.0 us at 25 MHz. The netlist contains 0 latch cells.
+The chains hold 6056 scan flip-flops. The longest takes 828 shift cycles, 33.1 us at 25 MHz. The netlist contains 0 latch cells.

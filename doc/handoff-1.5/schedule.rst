@@ -1,6 +1,6 @@
-.. written by scripts/handoff_schedule.tcl (make lp-handoff) from the clock report of the layout of commit 16912dd with uncommitted changes
+.. written by scripts/handoff_schedule.tcl (make lp-handoff) from the clock report of the layout of commit 340973e with uncommitted changes
 
-.. list-table:: clock latency by group, in ns, layout of commit 16912dd with uncommitted changes
+.. list-table:: clock latency by group, in ns, layout of commit 340973e with uncommitted changes
    :header-rows: 1
 
    * - mode
@@ -16,85 +16,85 @@
      - clk_smp
      - free
      - 3652
-     - 2.061
+     - 2.101
      -
-     - 0.908
+     - 0.905
      -
      - met
    * - func
      - clk_smp
      - read data
      - 224
-     - 2.060
-     - 2.061
-     - 0.891
-     - 0.908
+     - 2.153
+     - 2.101
+     - 0.930
+     - 0.905
      - met
    * - func
      - clk_smp
      - sram
      - 8
-     - 1.269
-     - 1.261
-     - 0.551
-     - 0.558
+     - 1.348
+     - 1.301
+     - 0.582
+     - 0.555
      - met
    * - func
      - clk_mod
      - free
      - 1352
-     - 2.152
+     - 2.299
      -
-     - 0.948
+     - 1.031
      -
      - met
    * - func
      - clk_mod
      - sram
      - 4
-     - 1.375
-     - 1.352
-     - 0.599
-     - 0.598
+     - 1.464
+     - 1.499
+     - 0.631
+     - 0.681
      - met
    * - func
      - clk_ring
      - free
-     - 825
-     - 1.947
+     - 828
+     - 2.075
      -
-     - 0.839
+     - 0.903
      -
      - met
    * - func
      - clk_ring
      - sram
      - 2
-     - 1.164
-     - 1.147
-     - 0.495
-     - 0.489
+     - 1.305
+     - 1.275
+     - 0.561
+     - 0.553
      - met
    * - shift
      - scan_clk
      - free
-     - 5829
-     - 2.158
+     - 5832
+     - 2.234
      -
-     - 0.949
+     - 0.976
      -
      - met
    * - capture
      - scan_clk
      - free
-     - 5829
-     - 2.158
+     - 5832
+     - 2.234
      -
-     - 0.949
+     - 0.976
      -
      - met
 
-.. list-table:: scheduled pin farthest from its target, by group and corner, in ns, layout of commit 16912dd with uncommitted changes
+.. list-table:: scheduled pin farthest from its target, by group and corner, in ns, layout of commit 340973e with uncommitted changes
    :header-rows: 1
 
    * - mode
@@ -110,71 +110,71 @@
      - clk_smp
      - read data
      - slow
-     - ``g_carrier[0].u_buffer.read_data[31]$_DFF_P_/CLK``
-     - 1.971
-     - 2.061
-     - -0.090
+     - ``g_generator[1].u_pulse_gen.tap_data[20]$_DFF_PP0_/CLK``
+     - 2.207
+     - 2.101
+     - +0.106
      - met
    * - func
      - clk_smp
      - read data
      - fast
-     - ``g_carrier[0].u_buffer.read_data[31]$_DFF_P_/CLK``
-     - 0.842
-     - 0.908
-     - -0.066
+     - ``g_carrier[0].u_buffer.read_data[0]$_DFF_P_/CLK``
+     - 0.958
+     - 0.905
+     - +0.053
      - met
    * - func
      - clk_smp
      - sram
      - slow
-     - ``g_generator[1].u_pulse_gen.u_sram.u_macro/B_CLK``
-     - 1.288
-     - 1.261
-     - +0.027
+     - ``u_delay_line.u_sram.u_macro/B_CLK``
+     - 1.381
+     - 1.301
+     - +0.080
      - met
    * - func
      - clk_smp
      - sram
      - fast
-     - ``g_carrier[1].u_buffer.u_sram.u_macro/B_CLK``
-     - 0.537
-     - 0.558
-     - -0.021
+     - ``u_delay_line.u_sram.u_macro/A_CLK``
+     - 0.604
+     - 0.555
+     - +0.049
      - met
    * - func
      - clk_mod
      - sram
      - slow
-     - ``g_carrier[2].u_buffer.u_sram.u_macro/A_CLK``
-     - 1.377
-     - 1.352
-     - +0.025
+     - ``g_carrier[0].u_buffer.u_sram.u_macro/A_CLK``
+     - 1.446
+     - 1.499
+     - -0.053
      - met
    * - func
      - clk_mod
      - sram
      - fast
-     - ``g_carrier[1].u_buffer.u_sram.u_macro/A_CLK``
-     - 0.600
-     - 0.598
-     - +0.002
+     - ``g_carrier[0].u_buffer.u_sram.u_macro/A_CLK``
+     - 0.620
+     - 0.681
+     - -0.061
      - met
    * - func
      - clk_ring
      - sram
      - slow
      - ``g_generator[1].u_pulse_gen.u_sram.u_macro/A_CLK``
-     - 1.168
-     - 1.147
-     - +0.021
+     - 1.311
+     - 1.275
+     - +0.036
      - met
    * - func
      - clk_ring
      - sram
      - fast
      - ``g_generator[1].u_pulse_gen.u_sram.u_macro/A_CLK``
-     - 0.496
-     - 0.489
-     - +0.007
+     - 0.563
+     - 0.553
+     - +0.010
      - met

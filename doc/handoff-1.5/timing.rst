@@ -1,4 +1,4 @@
-.. written by scripts/handoff_compare.tcl (make lp-handoff), layout of commit 16912dd
+.. written by scripts/handoff_compare.tcl (make lp-handoff), layout of commit 340973e with uncommitted changes
 
 Sign-off figures from ``build/signoff/chabazite_lp/report.json``.
 
@@ -14,45 +14,45 @@ Sign-off figures from ``build/signoff/chabazite_lp/report.json``.
      - largest difference
    * - func
      - slow
-     - 0.3304
-     - 0.3304
-     - 0.2134
-     - 0.2134
+     - 0.4263
+     - 0.4263
+     - 0.1947
+     - 0.1947
      - 0.0 ps
    * - func
      - fast
-     - 2.1921
-     - 2.1936
-     - 0.0717
-     - 0.0717
-     - 1.5 ps
+     - 2.0782
+     - 2.0741
+     - 0.0732
+     - 0.0732
+     - 4.1 ps
    * - shift
      - slow
-     - 27.4777
-     - 27.4782
-     - 0.3030
-     - 0.3030
-     - 0.5 ps
+     - 27.3870
+     - 27.3879
+     - 0.3188
+     - 0.3188
+     - 0.9 ps
    * - shift
      - fast
-     - 28.9621
-     - 28.9618
-     - 0.0718
-     - 0.0710
-     - 0.8 ps
+     - 28.8701
+     - 28.8694
+     - 0.0614
+     - 0.0614
+     - 0.7 ps
    * - capture
      - slow
-     - 24.6783
-     - 24.6778
-     - 0.3029
-     - 0.3029
-     - 0.5 ps
+     - 24.0898
+     - 24.0889
+     - 0.3187
+     - 0.3187
+     - 0.9 ps
    * - capture
      - fast
-     - 27.8504
-     - 27.8507
-     - 0.0717
-     - 0.0710
+     - 27.5807
+     - 27.5814
+     - 0.0614
+     - 0.0614
      - 0.7 ps
 
 .. list-table:: clock-to-output of the timing views in ns, at the smallest load of their tables (0.00100 pF)
@@ -67,30 +67,30 @@ Sign-off figures from ``build/signoff/chabazite_lp/report.json``.
    * - func
      - clk_mod
      - 4
-     - 2.557 to 3.187
-     - 1.116 to 1.327
-     - 0.44
+     - 2.830 to 3.225
+     - 1.270 to 1.396
+     - 0.45
    * - func
      - clk_smp
      - 33
-     - 3.386 to 3.759
-     - 1.428 to 1.574
+     - 3.404 to 3.740
+     - 1.430 to 1.563
      - 0.43
    * - func
      - clk_ring
      - 17
-     - 2.517 to 2.778
-     - 1.070 to 1.152
-     - 0.43
+     - 2.616 to 2.827
+     - 1.101 to 1.169
+     - 0.42
    * - shift
      - scan_clk
      - 62
-     - 2.644 to 4.130
-     - 1.126 to 1.641
-     - 0.43
+     - 2.747 to 4.294
+     - 1.156 to 1.757
+     - 0.44
    * - capture
      - scan_clk
      - 62
-     - 2.644 to 4.130
-     - 1.126 to 1.641
-     - 0.43
+     - 2.747 to 4.294
+     - 1.156 to 1.757
+     - 0.44

@@ -1,8 +1,8 @@
-.. written by scripts/check_abstract.tcl (make g3-handoff) from the abstract of the layout of commit 4530a20 with uncommitted changes
+.. written by scripts/check_abstract.tcl (make g3-handoff) from the abstract of the layout of commit 340973e with uncommitted changes
 
 The abstract is 1961.28 x 1636.74 um, and the keep-out runs from (1369.44, 1141.56) um to the die corner. Pin positions are the centres of the pin shapes, in um along the edge from the south-west corner of the die (y on the west and east edges, x on the south edge).
 
-.. list-table:: pin positions, layout of commit 4530a20 with uncommitted changes
+.. list-table:: pin positions, layout of commit 340973e with uncommitted changes
    :header-rows: 1
 
    * - ports
@@ -15,33 +15,33 @@ The abstract is 1961.28 x 1636.74 um, and the keep-out runs from (1369.44, 1141.
      - west
      - Metal3
      - 1
-     - 336.42
-     - 336.42
+     - 233.10
+     - 233.10
    * - ``rst_mod_n``
      - west
      - Metal3
      - 1
-     - 429.66
-     - 429.66
+     - 524.58
+     - 524.58
    * - ``car3_data``
      - west
      - Metal3
      - 32
      - 568.26
      - 594.30
+   * - ``car3_valid``
+     - west
+     - Metal3
+     - 1
+     - 595.14
+     - 595.14
    * - ``car3_ready``
      - west
      - Metal3
      - 1
-     - 595.14
-     - 595.14
+     - 595.98
+     - 595.98
    * - ``car3_start``
-     - west
-     - Metal3
-     - 1
-     - 595.98
-     - 595.98
-   * - ``car3_valid``
      - west
      - Metal3
      - 1
@@ -51,161 +51,161 @@ The abstract is 1961.28 x 1636.74 um, and the keep-out runs from (1369.44, 1141.
      - west
      - Metal3
      - 1
-     - 695.94
-     - 695.94
+     - 695.10
+     - 695.10
    * - ``car2_ready``
      - west
      - Metal3
      - 1
-     - 708.54
-     - 708.54
+     - 703.50
+     - 703.50
    * - ``car2_valid``
      - west
      - Metal3
      - 1
-     - 714.42
-     - 714.42
+     - 708.54
+     - 708.54
    * - ``car2_data``
      - west
      - Metal3
      - 32
-     - 717.78
-     - 743.82
+     - 714.42
+     - 740.46
    * - ``car1_data``
      - west
      - Metal3
      - 32
-     - 1024.38
-     - 1050.42
+     - 1028.58
+     - 1056.30
    * - ``car1_valid``
      - west
      - Metal3
      - 1
-     - 1052.94
-     - 1052.94
-   * - ``car1_start``
-     - west
-     - Metal3
-     - 1
-     - 1056.30
-     - 1056.30
+     - 1057.98
+     - 1057.98
    * - ``car1_ready``
      - west
      - Metal3
      - 1
-     - 1057.98
-     - 1057.98
+     - 1061.34
+     - 1061.34
+   * - ``car1_start``
+     - west
+     - Metal3
+     - 1
+     - 1069.74
+     - 1069.74
    * - ``car0_data``
      - west
      - Metal3
      - 32
-     - 1167.18
-     - 1195.74
-   * - ``car0_start``
-     - west
-     - Metal3
-     - 1
-     - 1171.38
-     - 1171.38
+     - 1166.34
+     - 1194.90
    * - ``car0_valid``
      - west
      - Metal3
      - 1
-     - 1172.22
-     - 1172.22
+     - 1167.18
+     - 1167.18
    * - ``car0_ready``
      - west
      - Metal3
      - 1
-     - 1173.06
-     - 1173.06
+     - 1168.02
+     - 1168.02
+   * - ``car0_start``
+     - west
+     - Metal3
+     - 1
+     - 1169.70
+     - 1169.70
    * - ``scan_in``
      - south
      - Metal2
      - 8
      - 2.40
      - 1958.88
-   * - ``rst_smp_n``
-     - south
-     - Metal2
-     - 1
-     - 550.56
-     - 550.56
-   * - ``scan_clk``
-     - south
-     - Metal2
-     - 1
-     - 551.52
-     - 551.52
-   * - ``clk_smp``
-     - south
-     - Metal2
-     - 1
-     - 560.16
-     - 560.16
-   * - ``clk_ring``
-     - south
-     - Metal2
-     - 1
-     - 564.00
-     - 564.00
-   * - ``scan_mode``
-     - south
-     - Metal2
-     - 1
-     - 581.28
-     - 581.28
    * - ``scan_en``
      - south
      - Metal2
      - 1
-     - 653.28
-     - 653.28
-   * - ``rst_ring_n``
+     - 676.32
+     - 676.32
+   * - ``scan_clk``
      - south
      - Metal2
      - 1
-     - 853.92
-     - 853.92
+     - 764.64
+     - 764.64
+   * - ``clk_smp``
+     - south
+     - Metal2
+     - 1
+     - 765.60
+     - 765.60
+   * - ``clk_ring``
+     - south
+     - Metal2
+     - 1
+     - 767.52
+     - 767.52
+   * - ``rst_smp_n``
+     - south
+     - Metal2
+     - 1
+     - 768.48
+     - 768.48
    * - ``ring_in_data``
      - south
      - Metal2
      - 16
-     - 936.48
-     - 1147.68
+     - 906.72
+     - 1129.44
    * - ``scan_out``
      - south
      - Metal2
      - 8
-     - 948.96
-     - 1009.44
+     - 952.80
+     - 1008.48
    * - ``ring_out_data``
      - south
      - Metal2
      - 16
-     - 1023.84
-     - 1068.00
-   * - ``ring_in_valid``
-     - south
-     - Metal2
-     - 1
-     - 1038.24
-     - 1038.24
+     - 1006.56
+     - 1050.72
    * - ``ring_out_valid``
      - south
      - Metal2
      - 1
-     - 1057.44
-     - 1057.44
+     - 1013.28
+     - 1013.28
+   * - ``ring_in_valid``
+     - south
+     - Metal2
+     - 1
+     - 1034.40
+     - 1034.40
+   * - ``scan_mode``
+     - south
+     - Metal2
+     - 1
+     - 1042.08
+     - 1042.08
+   * - ``rst_ring_n``
+     - south
+     - Metal2
+     - 1
+     - 1103.52
+     - 1103.52
    * - ``out_data``
      - east
      - Metal3
      - 32
-     - 399.42
-     - 458.22
+     - 403.62
+     - 462.42
    * - ``out_valid``
      - east
      - Metal3
      - 1
-     - 455.70
-     - 455.70
+     - 460.74
+     - 460.74

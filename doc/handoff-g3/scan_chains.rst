@@ -1,6 +1,6 @@
-.. written by scripts/handoff_scan.tcl (make g3-handoff) from the scan chain report and netlist of the layout of commit 4530a20
+.. written by scripts/handoff_scan.tcl (make g3-handoff) from the scan chain report and netlist of the layout of commit 340973e with uncommitted changes
 
-.. list-table:: scan chains, layout of commit 4530a20
+.. list-table:: scan chains, layout of commit 340973e with uncommitted changes
    :header-rows: 1
 
    * - chain
@@ -10,19 +10,19 @@
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
      - clk_smp
-     - 855
+     - 856
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
      - clk_smp
-     - 843
+     - 842
    * - 2
      - ``scan_in[2]``, ``scan_out[2]``
      - clk_smp
-     - 855
+     - 850
    * - 3
      - ``scan_in[3]``, ``scan_out[3]``
      - clk_smp
-     - 844
+     - 849
    * - 4
      - ``scan_in[4]``, ``scan_out[4]``
      - clk_smp
@@ -38,6 +38,6 @@
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - clk_ring
-     - 866
+     - 869
 
-The chains hold 6464 scan flip-flops. The longest takes 866 shift cycles, 34.6 us at 25 MHz. The netlist contains 0 latch cells.
+The chains hold 6467 scan flip-flops. The longest takes 869 shift cycles, 34.8 us at 25 MHz. The netlist contains 0 latch cells.

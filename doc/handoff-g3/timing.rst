@@ -1,4 +1,4 @@
-.. written by scripts/handoff_compare.tcl (make g3-handoff), layout of commit 4530a20
+.. written by scripts/handoff_compare.tcl (make g3-handoff), layout of commit 340973e with uncommitted changes
 
 Sign-off figures from ``build/signoff/chabazite_g3/report.json``.
 
@@ -14,46 +14,46 @@ Sign-off figures from ``build/signoff/chabazite_g3/report.json``.
      - largest difference
    * - func
      - slow
-     - 0.9431
-     - 0.9431
-     - 0.2100
-     - 0.2100
-     - 0.0 ps
+     - 0.6749
+     - 0.6748
+     - 0.2050
+     - 0.2050
+     - 0.1 ps
    * - func
      - fast
-     - 2.8917
-     - 2.8918
-     - 0.0480
-     - 0.0480
-     - 0.1 ps
+     - 2.7414
+     - 2.7411
+     - 0.0903
+     - 0.0903
+     - 0.3 ps
    * - shift
      - slow
-     - 27.4197
-     - 27.4165
-     - 0.3137
-     - 0.3137
-     - 3.2 ps
+     - 27.4057
+     - 27.4040
+     - 0.3102
+     - 0.3086
+     - 1.7 ps
    * - shift
      - fast
-     - 28.9409
-     - 28.9442
-     - 0.0480
-     - 0.0480
-     - 3.3 ps
+     - 28.8345
+     - 28.8330
+     - 0.0904
+     - 0.0903
+     - 1.5 ps
    * - capture
      - slow
-     - 24.3077
-     - 24.3108
-     - 0.3137
-     - 0.3137
-     - 3.1 ps
+     - 24.0759
+     - 24.0777
+     - 0.3102
+     - 0.3086
+     - 1.8 ps
    * - capture
      - fast
-     - 27.6742
-     - 27.6708
-     - 0.0480
-     - 0.0480
-     - 3.4 ps
+     - 27.6364
+     - 27.6350
+     - 0.0903
+     - 0.0903
+     - 1.4 ps
 
 .. list-table:: clock-to-output of the timing views in ns, at the smallest load of their tables (0.00100 pF)
    :header-rows: 1
@@ -67,30 +67,30 @@ Sign-off figures from ``build/signoff/chabazite_g3/report.json``.
    * - func
      - clk_mod
      - 4
-     - 2.649 to 3.119
-     - 1.151 to 1.293
+     - 2.650 to 2.803
+     - 1.123 to 1.181
      - 0.43
    * - func
      - clk_smp
      - 33
-     - 3.314 to 3.548
-     - 1.421 to 1.502
+     - 3.358 to 3.646
+     - 1.434 to 1.562
      - 0.43
    * - func
      - clk_ring
      - 17
-     - 2.601 to 2.831
-     - 1.086 to 1.168
+     - 2.616 to 2.944
+     - 1.077 to 1.172
      - 0.42
    * - shift
      - scan_clk
      - 62
-     - 2.734 to 4.212
-     - 1.142 to 1.667
+     - 2.729 to 4.260
+     - 1.133 to 1.705
      - 0.43
    * - capture
      - scan_clk
      - 62
-     - 2.734 to 4.212
-     - 1.142 to 1.667
+     - 2.729 to 4.260
+     - 1.133 to 1.705
      - 0.43
