@@ -1,8 +1,8 @@
-.. written by scripts/handoff_ir_drop.tcl (make s160-handoff), layout of commit c3599e4
+.. written by scripts/handoff_ir_drop.tcl (make s160-handoff), layout of commit f2c572b with uncommitted changes
 
-Sign-off's power check gives 99.6 mW. Sign-off's own static drop at the 100 um landing is 0.15% (1.82 mV) with its own activity (build/signoff/chabazite_s160/report.json).
+Sign-off's power check gives 101.4 mW. Sign-off's own static drop at the 100 um landing is 0.14% (1.69 mV) with its own activity (build/signoff/chabazite_s160/report.json).
 
-.. list-table:: static drop against the chip grid's pitch, 96.6 mW at the typical corner with the timer's default activity
+.. list-table:: static drop against the chip grid's pitch, 101.0 mW at the typical corner with the timer's default activity
    :header-rows: 1
 
    * - pitch (um)
@@ -13,31 +13,31 @@ Sign-off's power check gives 99.6 mW. Sign-off's own static drop at the 100 um l
      - against 100 um
    * - 100
      - 384
-     - 0.297%
+     - 0.270%
      - 375
-     - 0.449%
+     - 0.403%
      - 1.0 x
    * - 200
      - 192
-     - 0.308%
+     - 0.282%
      - 200
-     - 0.489%
+     - 0.447%
      - 1.1 x
    * - 400
      - 96
-     - 0.368%
+     - 0.372%
      - 100
-     - 0.522%
+     - 0.483%
      - 1.2 x
    * - 800
      - 48
-     - 0.478%
+     - 0.951%
      - 50
-     - 0.584%
-     - 1.3 x
+     - 0.899%
+     - 2.4 x
    * - 1600
      - 24
-     - 1.841%
+     - 2.492%
      - 25
-     - 1.839%
-     - 4.1 x
+     - 2.264%
+     - 6.2 x

@@ -1,6 +1,6 @@
-.. written by scripts/handoff_scan.tcl (make s160-handoff) from the scan chain report and netlist of the layout of commit c3599e4
+.. written by scripts/handoff_scan.tcl (make s160-handoff) from the scan chain report and netlist of the layout of commit f2c572b with uncommitted changes
 
-.. list-table:: scan chains, layout of commit c3599e4
+.. list-table:: scan chains, layout of commit f2c572b with uncommitted changes
    :header-rows: 1
 
    * - chain
@@ -22,11 +22,11 @@
    * - 3
      - ``scan_in[3]``, ``scan_out[3]``
      - clk_smp
-     - 772
+     - 782
    * - 4
      - ``scan_in[4]``, ``scan_out[4]``
      - clk_smp
-     - 773
+     - 763
    * - 5
      - ``scan_in[5]``, ``scan_out[5]``
      - clk_mod
@@ -38,6 +38,6 @@
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - clk_ring
-     - 825
+     - 828
 
-The chains hold 6040 scan flip-flops. The longest takes 825 shift cycles, 33.0 us at 25 MHz. The netlist contains 0 latch cells.
+The chains hold 6043 scan flip-flops. The longest takes 828 shift cycles, 33.1 us at 25 MHz. The netlist contains 0 latch cells.
