@@ -35,7 +35,12 @@ Faults and mends
 
 Every transfer that is not lost keeps its cycle timing, so release 1.5.1
 stays cycle for cycle equal to release 1.4.1 at every port (``make
-compare-ports``, run by CI).
+compare-ports``, run by CI). The third mend
+does not keep the timing of one case that these tests did not reach: a
+reload that ``rst_ring_n`` catches after the ``clk_smp`` side has loaded
+it is sent again, and a status report taken between the two loads opens
+writes to the copy that the second load makes active. Releases 1.2.2 to
+1.5.2 mend that (``ring-node-reload.rst``).
 
 Tests
 -----

@@ -531,3 +531,84 @@ um2 without the SRAMs.
      - n/a
      - n/a
      - n/a
+   * - `releases 1.2.2 to 1.5.2 <ring-node-reload.rst>`_, first layouts
+     - f87456a
+     - GDS of all four, checksums committed; rebuilt to them from synthesis on a clean checkout
+     - +0.317 to +0.603 (flow)
+     - 0
+     - +0.050 to +0.091 (flow)
+     - 0 over free tracks, 47 to 255 edges over adjusted capacity
+     - 0
+     - n/a
+   * - `releases 1.2.2 to 1.5.2 <ring-node-reload.rst>`_, sign-off runs of 1.5.2 and 1.4.2
+     - f87456a
+     - whole sign-off PASS (29 checks) for both; one mutant of the reload gate survived in each; own scripts and checks of 1.4.2 cut off with the machine, build folder lost
+     - +0.426 and +0.387 (sign-off)
+     - 0
+     - +0.061 and +0.047 (sign-off, fast)
+     - n/a
+     - 0
+     - 773,553 and 766,600
+   * - `releases 1.2.2 to 1.5.2 <ring-node-reload.rst>`_, record run of 1.5.2
+     - 340973e
+     - GDS, whole sign-off PASS (29 checks) at 73.20 mW, own scripts and checks passed
+     - +0.426 (sign-off)
+     - 0
+     - +0.061 (sign-off, fast)
+     - 0 over free tracks, 91 edges over adjusted capacity
+     - 0
+     - 773,553
+   * - `releases 1.2.2 to 1.5.2 <ring-node-reload.rst>`_, first record run of 1.4.2
+     - 340973e
+     - GDS, whole sign-off PASS (29 checks) at 101.44 mW; own clock report missed (41 of 224 read-data pins, up to 0.185 ns late); checks passed
+     - +0.387 (sign-off)
+     - 0
+     - +0.047 (sign-off, fast)
+     - 0 over free tracks, 88 edges over adjusted capacity
+     - 0
+     - 766,600
+   * - `releases 1.2.2 to 1.5.2 <ring-node-reload.rst>`_, record run of 1.3.2
+     - 340973e
+     - GDS, whole sign-off PASS (29 checks) at 94.67 mW, own scripts and checks passed
+     - +0.411 (sign-off)
+     - 0
+     - +0.074 (sign-off, fast)
+     - 0 over free tracks, 255 edges over adjusted capacity
+     - 0
+     - 766,063
+   * - `releases 1.2.2 to 1.5.2 <ring-node-reload.rst>`_, record run of 1.2.2
+     - 340973e
+     - GDS, whole sign-off PASS (29 checks) at 99.32 mW, own scripts and checks passed
+     - +0.675 (sign-off)
+     - 0
+     - +0.090 (sign-off, fast)
+     - 0 over free tracks, 47 edges over adjusted capacity
+     - 0
+     - 846,463
+   * - `releases 1.2.2 to 1.5.2 <ring-node-reload.rst>`_, pull-in trial on 1.4.2
+     - 340973e with ``CHANNEL_ROOT_PULL_IN``
+     - GDS; clock report missed (32 of 224 read-data pins, up to 0.196 ns late); not kept
+     - +0.329 (flow)
+     - 0
+     - +0.039 (flow, fast)
+     - n/a
+     - n/a
+     - n/a
+   * - `releases 1.2.2 to 1.5.2 <ring-node-reload.rst>`_, record run of 1.4.2 with the clock-root ECO
+     - f2c572b
+     - GDS, whole sign-off PASS (29 checks) at 101.42 mW, own scripts and checks passed; clock report worst +0.132 ns
+     - +0.386 (sign-off)
+     - 0
+     - +0.048 (sign-off, fast)
+     - 0 over free tracks, 88 edges over adjusted capacity
+     - 0
+     - 766,546
+   * - `releases 1.2.2 to 1.5.2 <ring-node-reload.rst>`_, rebuild of 1.4.2
+     - f2c572b
+     - GDS at its new checksums, from synthesis on a clean checkout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
