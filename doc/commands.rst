@@ -2,8 +2,8 @@ Commands
 ========
 
 Every result is rebuilt from the committed files by ``make``, and
-``build/`` starts empty. Releases 1.2.1 to 1.5.1, the derivative, release
-1.3.1, the speed grade and its power recovery, are built by the same rules (``configuration.mk``), so a
+``build/`` starts empty. Releases 1.2.2 to 1.5.2, the derivative, release
+1.3.2, the speed grade and its power recovery, are built by the same rules (``configuration.mk``), so a
 target named for one of them below exists for the others too, under their
 prefixes ``g2-``, ``g3-``, ``s160-`` and ``lp-``, except
 ``g2-floorplan-table`` and ``g2-readme-picture``.
@@ -39,8 +39,8 @@ prefixes ``g2-``, ``g3-``, ``s160-`` and ``lp-``, except
        1.0, held with release 1.0's layout to their checksums, its sign-off with the own scripts in three modes and the checks,
        and its hand-off views in ``build/eco/handoff``
    * - ``make g2-gds``, ``make g2-signoff``, ``make g2-handoff``
-     - release 1.3.1: its patched sources (``g2-source``), its layout to GDS in
-       ``build/g2/flow``, held to ``eco/release_1.3.1.md5``, with macros and pins from ``g2/floorplan_1.1.txt``
+     - release 1.3.2: its patched sources (``g2-source``), its layout to GDS in
+       ``build/g2/flow``, held to ``eco/release_1.3.2.md5``, with macros and pins from ``g2/floorplan_1.1.txt``
        (written by ``make g2-floorplan-table`` from release 1.1's layout),
        its sign-off with the own scripts in three modes and the checks, and
        its hand-off in ``build/g2/handoff``, which compares every pin with
@@ -57,8 +57,8 @@ prefixes ``g2-``, ``g3-``, ``s160-`` and ``lp-``, except
        run fail. All four are part of ``make g2-checks`` and ``make
        g3-checks``, not of ``make checks`` or CI
    * - ``make g3-gds``, ``make g3-signoff``
-     - the derivative, release 1.2.1: its patched sources (``g3-source``), its
-       layout to GDS in ``build/g3/flow``, held to ``eco/release_1.2.1.md5``,
+     - the derivative, release 1.2.2: its patched sources (``g3-source``), its
+       layout to GDS in ``build/g3/flow``, held to ``eco/release_1.2.2.md5``,
        and its
        sign-off with the own scripts in three modes and the checks. ``make
        g3-test-bench`` runs its testbench on bad inputs, ``make
@@ -74,9 +74,9 @@ prefixes ``g2-``, ``g3-``, ``s160-`` and ``lp-``, except
      - the excerpts in ``doc/signoff`` and the layout picture, from the last
        ``make signoff``
    * - ``make s160-gds``, ``make s160-signoff``, ``make s160-handoff``
-     - release 1.4.1, the 160 MHz speed grade: its patched sources
-       (``s160-source``, release 1.3.1's with ``s160/tb.patch``), its layout
-       to GDS in ``build/s160/flow``, held to ``eco/release_1.4.1.md5``, its
+     - release 1.4.2, the 160 MHz speed grade: its patched sources
+       (``s160-source``, release 1.3.2's with ``s160/tb.patch``), its layout
+       to GDS in ``build/s160/flow``, held to ``eco/release_1.4.2.md5``, its
        sign-off with the own scripts in three modes and the checks, and its
        hand-off in ``build/s160/handoff``, which compares every pin with
        release 1.1's abstract (``make s160-test-pin-comparison`` shows a
@@ -113,9 +113,9 @@ prefixes ``g2-``, ``g3-``, ``s160-`` and ``lp-``, except
        each with only its named synchronizer changes late or its named
        synchronizers at the whole arrival figure, and three bad inputs
    * - ``make lp-gds``, ``make lp-signoff``, ``make lp-handoff``
-     - release 1.5.1: its sources (``lp-source``, release 1.4.1's with the
+     - release 1.5.2: its sources (``lp-source``, release 1.4.2's with the
        patches of ``lp/``), its layout in ``build/lp/flow`` held to
-       ``eco/release_1.5.1.md5``, its whole sign-off with the own scripts and
+       ``eco/release_1.5.2.md5``, its whole sign-off with the own scripts and
        checks, and its hand-off in ``build/lp/handoff``
    * - ``make check-peak-scale``, ``make check-carrier-buffer``, ``make
        check-threshold-ctrl``
@@ -127,17 +127,20 @@ prefixes ``g2-``, ``g3-``, ``s160-`` and ``lp-``, except
        runs a copy with one gating fault, which must fail. ``make
        lp-checks`` runs all three
    * - ``make test-ring-node-tests``
-     - the three ring node tests (``swap_after_unarmed_swap``,
-       ``swap_under_smp_reset``, ``ring_reset_after_reload``) on the sources
-       in ``RING_NODE_FAULT_SOURCES``, which must carry the ring node's
-       faults (``build/eco/src``, release 1.1's, in CI), at 144 MHz without
-       the synchronizer model. It passes only where each test fails with
-       its line of ``tests/cases/ring_node_faults.expected``. The three run
-       on every configuration's own sources in the uncertainty sweep
+     - the ring node tests in ``RING_NODE_TESTS`` (by default
+       ``swap_after_unarmed_swap``, ``swap_under_smp_reset`` and
+       ``ring_reset_after_reload``) on the sources in
+       ``RING_NODE_FAULT_SOURCES``, which must carry the faults that they
+       find, at 144 MHz without the synchronizer model. CI runs the three on
+       release 1.1's sources (``build/eco/src``) and
+       ``ring_reset_write_gate`` on release 1.3.1's
+       (``build/g2/reload_fault``). It passes only where each test fails
+       with its line of ``tests/cases/ring_node_faults.expected``. The four
+       run on every configuration's own sources in the uncertainty sweep
    * - ``make compare-ports``, ``make test-compare-ports``
      - every output port of ``chabazite`` at every rising clock edge,
        ``COMPARE_CANDIDATE`` (``build/lp/src``) against
-       ``COMPARE_REFERENCE`` (release 1.4.1's sources), in the 12 tests of
+       ``COMPARE_REFERENCE`` (release 1.4.2's sources), in the 12 tests of
        ``s160/design.json`` at 160 and 144 MHz with the reference's bench.
        It passes only where every bench run passes and every pair of traces
        is identical and at least 10000 lines long. The bad input is a copy

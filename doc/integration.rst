@@ -497,17 +497,40 @@ loses it, after which no status report arrives, every table and share write
 is rejected and the datapath keeps the reset configuration until the host
 commits.
 
-Releases 1.2.1 to 1.5.1 are releases 1.2 to 1.5 with the ring node mended
-and laid out again, with the same sources otherwise, the same outline,
-SRAMs and pins, and the same function and cycle timing in every case that
-the faults do not touch. Each replaces its release in the chip, with every
-view but the LEF and pin table written again, as the sections below give.
-Releases 1.0 and 1.1, and releases 1.2 to 1.5 as they were released, keep
-the faults. In a chip that uses one of them the host must keep
-``rst_ring_n`` released for 200 ns after each release of ``rst_smp_n``,
-which covers the reload's flight with the extra cycle of every
-synchronizer, and must write a ``SWAP`` only after ``STATUS`` has shown bit
-0 clear and never while ``rst_smp_n`` is asserted.
+Releases 1.2.1 to 1.5.1 mend those three but break the write rule in a
+fourth case. They send the reload again whenever ``rst_ring_n`` cuts off
+its acknowledge, also where the ``clk_smp`` side has already loaded it.
+The reload sent again makes copy 0 active, while a status report taken
+between the two loads shows copy 0 writable, so table writes to copy 0 are
+taken into the copy in use until the next report arrives. In the
+testbench's sweep with the synchronizer model this happens for an
+``rst_ring_n`` asserted 64 to 120 ns after the release of ``rst_smp_n`` at
+144 MHz and 64 to 116 ns at 160 MHz.
+
+Releases 1.2.2 to 1.5.2 mend all four and are laid out again, with the same
+sources otherwise and the same outline and SRAMs. Releases 1.3.2 to 1.5.2
+keep every pin of release 1.1. The derivative's pins are placed by each of
+its layouts on the same edges and layers, so release 1.2.2's positions
+differ from release 1.2.1's (31 of the 33 port groups of the derivative pin
+table moved), as release 1.2.1's differed from release 1.2's. Their function and
+cycle timing are those of releases 1.2 to 1.5 except in the four cases
+above and in one more: a reload that ``rst_ring_n`` catches after the
+``clk_smp`` side has loaded it is sent again with the register file's reset
+values, so the datapath takes the reset configuration with copy 0 active,
+where releases 1.2 to 1.5 send nothing and the datapath keeps its
+configuration. Writes then stay closed until a report taken after the
+second load has arrived (specification, Resets). Releases 1.3.2 to 1.5.2
+each replace their release in the chip with every view but the LEF and pin
+table written again; release 1.2.2 needs its LEF and pin table too, as the
+sections below give.
+
+Releases 1.0 and 1.1, releases 1.2 to 1.5 as they were released, and
+releases 1.2.1 to 1.5.1 keep their faults. In a chip that uses one of them
+the host must keep ``rst_ring_n`` released for 200 ns after each release of
+``rst_smp_n``, which covers the reload's flight and the return of its
+acknowledge with the extra cycle of every synchronizer. With releases up to
+1.5 it must also write a ``SWAP`` only after ``STATUS`` has shown bit 0
+clear and never while ``rst_smp_n`` is asserted.
 
 Derivative with three generators
 --------------------------------
@@ -529,14 +552,17 @@ releases. The chip must therefore reserve a larger site than for the
 releases, and the pin positions differ from theirs.
 
 Every figure below comes from a table that ``make g3-handoff`` writes into
-``doc/handoff-g3`` from the final layout of release 1.2.1, the derivative
+``doc/handoff-g3`` from the final layout of release 1.2.2, the derivative
 with the ring node mended, and each table names
 the layout it was measured on.
 
 Derivative pins
 ~~~~~~~~~~~~~~~
 
-The pins keep the edges and layers of the releases. ``make g3-handoff``
+The pins keep the edges and layers of the releases. Their positions are
+placed by the derivative's layout and are not held from one release to the
+next: the table at the end of this section is that of release 1.2.2.
+``make g3-handoff``
 checks the abstract against the table below and against the final layout,
 in the same way as ``make check-abstract`` does for release 1.0. The clocks
 that time each port are those of the release pin table, with the capture
@@ -641,10 +667,10 @@ the same.
 
 .. include:: handoff-g3/ir_drop.rst
 
-Release 1.3.1: release 1.1 laid out again
+Release 1.3.2: release 1.1 laid out again
 -----------------------------------------
 
-Release 1.3.1, judged by sign-off as ``chabazite_g2``, is release 1.1's
+Release 1.3.2, judged by sign-off as ``chabazite_g2``, is release 1.1's
 design with the ring node mended, laid out again from synthesis with the
 derivative's back end. Its sources are those of release 1.1 with the mend,
 so the ``ID`` register reads 0xCF02, the
@@ -655,10 +681,10 @@ replaces release 1.1 in a chip floorplanned for it: the outline
 where release 1.1 has them. ``make g2-handoff`` compares every pin of the
 1.3 abstract, by name, layer and rectangle, with release 1.1's abstract,
 and its abstract check fails on any difference. On the layout of release
-1.3.1 all 234 pins and their 379 shapes are equal.
+1.3.2 all 234 pins and their 379 shapes are equal.
 
 Every figure below comes from a table that ``make g2-handoff`` writes into
-``doc/handoff-1.3`` from the final layout of release 1.3.1, and each table
+``doc/handoff-1.3`` from the final layout of release 1.3.2, and each table
 names the layout it was measured on.
 
 What the chip keeps and what it replaces
@@ -680,7 +706,7 @@ tree inside the outline are new:
   scan patterns must be generated again;
 - the power and IR drop figures.
 
-Release 1.3.1 views and timing
+Release 1.3.2 views and timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The views have the file names of release 1.1 and include the capture mode.
@@ -698,14 +724,14 @@ every scheduled pin is in ``build/g2/handoff/chabazite_schedule.txt``.
 
 .. include:: handoff-1.3/schedule.rst
 
-Release 1.3.1 scan chains
+Release 1.3.2 scan chains
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The eight chains use the same scan ports and clock trees as in release 1.1.
 
 .. include:: handoff-1.3/scan_chains.rst
 
-Release 1.3.1 power
+Release 1.3.2 power
 ~~~~~~~~~~~~~~~~~~~
 
 The chip grid is expected at the same pitch and offsets as for release 1.1.
@@ -714,19 +740,19 @@ The chip grid is expected at the same pitch and offsets as for release 1.1.
 
 .. include:: handoff-1.3/ir_drop.rst
 
-Release 1.4.1: the 160 MHz speed grade
+Release 1.4.2: the 160 MHz speed grade
 --------------------------------------
 
-Release 1.4.1, judged by sign-off as ``chabazite_s160``, is release 1.3.1's
+Release 1.4.2, judged by sign-off as ``chabazite_s160``, is release 1.3.2's
 design closed at faster clocks, for a transmitter whose DAC converts
-640 Msps behind the same 4x interpolator. Its sources are release 1.3.1's,
+640 Msps behind the same 4x interpolator. Its sources are release 1.3.2's,
 so the ``ID`` register, the register map, the ports, the modes, the scan
 ports and the function are unchanged cycle for cycle. It drops into a chip
 floorplanned for release 1.3: the outline, the keep-out, the seven SRAMs and
 every pin are where release 1.1 has them, and ``make s160-handoff`` compares
 every pin of its abstract with release 1.1's. Every figure below comes from
 a table that ``make s160-handoff`` writes into ``doc/handoff-1.4`` from the
-final layout of release 1.4.1.
+final layout of release 1.4.2.
 
 What differs from release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -735,8 +761,8 @@ What differs from release 1.3
    :header-rows: 1
 
    * - item
-     - release 1.3.1
-     - release 1.4.1
+     - release 1.3.2
+     - release 1.4.2
    * - ``clk_smp``
      - 6.944 ns (144 MHz)
      - 6.25 ns (160 MHz)
@@ -764,16 +790,16 @@ What differs from release 1.3
      - unchanged in nanoseconds, so the chip's side of each budget shrinks
        with the period
    * - power, typical corner, workload run (sign-off)
-     - 93.44 mW
-     - 99.56 mW
+     - 94.67 mW
+     - 101.42 mW
    * - scan chains
-     - eight chains; the ``clk_smp`` chains 0 to 4 hold 773, 772, 773, 773
-       and 772 flops
+     - eight chains; the ``clk_smp`` chains 0 to 4 hold 773, 772, 774, 783
+       and 761 flops
      - eight chains on the same ports; the ``clk_smp`` chains 0 to 4 hold
-       773, 772, 773, 772 and 773 flops, and patterns are generated for the
+       773, 772, 773, 782 and 763 flops, and patterns are generated for the
        new netlist
 
-The constraints of release 1.4.1 are ``constraints/chabazite_s160_func.sdc``,
+The constraints of release 1.4.2 are ``constraints/chabazite_s160_func.sdc``,
 which sets the periods and reads the released functional constraints, and
 the hand-off's self-contained SDC of each mode. The shift and capture modes
 are those of release 1.3.
@@ -790,7 +816,7 @@ What the chip must supply
 - Logic around the block that allows for the windows of the specification's
   Synchronizer cycle table, which include a first stage's extra cycle and
   hold for every release. They rest on the arrival figures of the
-  specification's Synchronizer arrival section (3.1 ns for release 1.4.1),
+  specification's Synchronizer arrival section (3.2 ns for release 1.4.2),
   which ``make s160-sync-arrival`` checks on the layout with its clock and
   reset trees. No window of the table widens for any release.
 - The chip grid at the pitch and offsets of the releases: ``make
@@ -801,7 +827,7 @@ What the chip must supply
   chains, whose members and lengths differ from release 1.3's. The LEF
   holds only pins, straps and obstructions, and equals release 1.1's pins.
 
-Release 1.4.1 views and timing
+Release 1.4.2 views and timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The hand-off netlist, parasitics and constraints, timed alone, give the
@@ -815,62 +841,61 @@ are the following.
 
 .. include:: handoff-1.4/schedule.rst
 
-Release 1.4.1 scan chains
+Release 1.4.2 scan chains
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. include:: handoff-1.4/scan_chains.rst
 
-Release 1.4.1 power
+Release 1.4.2 power
 ~~~~~~~~~~~~~~~~~~~
 
 The drop is computed at the 160 MHz clocks of the functional constraints.
 
 .. include:: handoff-1.4/ir_drop.rst
 
-Release 1.5.1: power recovery of the 160 MHz product
+Release 1.5.2: power recovery of the 160 MHz product
 ----------------------------------------------------
 
-Release 1.5.1, judged by sign-off as ``chabazite_lp``, is release 1.4.1
+Release 1.5.2, judged by sign-off as ``chabazite_lp``, is release 1.4.2
 with clock gates on the registers that hold their value in most cycles. It
 is the same part for the same chip: every port shows the same value in
-every cycle as in release 1.4.1 at both speed grades, and the ``ID``
+every cycle as in release 1.4.2 at both speed grades, and the ``ID``
 register, the register map, the clocks, the modes, the outline, the seven
-SRAMs, the power grid and every pin are release 1.4.1's. ``make lp-handoff`` compares every pin
+SRAMs, the power grid and every pin are release 1.4.2's. ``make lp-handoff`` compares every pin
 of its abstract with release 1.1's. Every figure below comes from a table
 that ``make lp-handoff`` writes into ``doc/handoff-1.5`` from the final
-layout of release 1.5.1.
+layout of release 1.5.2.
 
-What differs from release 1.4.1
+What differs from release 1.4.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - release 1.4.1
-     - release 1.5.1
+     - release 1.4.2
+     - release 1.5.2
    * - power, typical corner, workload run at 160 MHz (sign-off)
-     - 99.56 mW
-     - 74.52 mW
+     - 101.42 mW
+     - 73.20 mW
    * - clock gates
      - 10: the generators and both sides of the carrier buffers
      - 72, listed in the specification's Power recovery section
    * - scan chains
-     - eight chains; the ``clk_smp`` chains 0 to 4 hold 773, 772, 773, 772
-       and 773 flops (6,040 in all)
+     - eight chains; the ``clk_smp`` chains 0 to 4 hold 773, 772, 773, 782
+       and 763 flops (6,043 in all)
      - eight chains on the same ports; the ``clk_smp`` chains 0 to 4 hold
-       780, 770, 776, 775 and 775 flops (6,053 in all, 13 more for the peak
+       775, 775, 776, 775 and 775 flops (6,056 in all, 13 more for the peak
        scaler's flag); patterns are generated for the new netlist
    * - static IR drop (sign-off)
-     - 0.15%
-     - 0.15%
+     - 0.14%
+     - 0.14%
 
 Nothing changes at the pins, in the constraints or in the windows of the
-specification. The constraints are release 1.4.1's
+specification. The constraints are release 1.4.2's
 (``constraints/chabazite_s160_func.sdc`` and the shift and capture files).
-The arrival figure of the synchronizers is 3.3 ns on its own layout,
-against 3.1 ns for release 1.4.1, which no window of the specification
-depends on.
+The arrival figure of the synchronizers is 3.2 ns on its own layout, as
+for release 1.4.2, and no window of the specification depends on it.
 
 Every new gate's test enable is ``scan_en``, as the released gates' is, so
 a shift clocks every flop of every chain. In capture the gates follow their
@@ -879,7 +904,7 @@ part of the netlist that it models; the flops behind a closed gate hold
 their value in a capture cycle. A gate whose flops have a reset stays open
 while its domain is in reset.
 
-Release 1.5.1 views and timing
+Release 1.5.2 views and timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The hand-off netlist, parasitics and constraints, timed alone, give the
@@ -887,20 +912,20 @@ worst slacks below, beside those of sign-off on the same layout.
 
 .. include:: handoff-1.5/timing.rst
 
-The schedule targets are release 1.4.1's (``s160/schedule.txt``). The group
+The schedule targets are release 1.4.2's (``s160/schedule.txt``). The group
 means are the following.
 
 .. include:: handoff-1.5/schedule.rst
 
-Release 1.5.1 scan chains
+Release 1.5.2 scan chains
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. include:: handoff-1.5/scan_chains.rst
 
-Release 1.5.1 power
+Release 1.5.2 power
 ~~~~~~~~~~~~~~~~~~~
 
 The drop is computed at the 160 MHz clocks of the functional constraints,
-with the power of release 1.5.1's workload.
+with the power of release 1.5.2's workload.
 
 .. include:: handoff-1.5/ir_drop.rst

@@ -1,6 +1,111 @@
 Chabazite-CFR releases
 ======================
 
+Releases 1.2.2 to 1.5.2: writes after a reload sent again
+---------------------------------------------------------
+
+Releases 1.2.2 (``chabazite_g3``), 1.3.2 (``chabazite_g2``), 1.4.2
+(``chabazite_s160``) and 1.5.2 (``chabazite_lp``) are releases 1.2.1 to
+1.5.1 with ``eco/ring_node_reload.patch`` in their sources, laid out again
+from synthesis on the same outline, SRAMs, pins and grid, with the same
+flow scripts and settings, except that release 1.4.2's eco stage hangs the
+two generator channels' clock roots higher in their trees on the routed
+layout (``flow/clock_roots.tcl``), since their table data came out up to
+0.185 ns after its target without it. The patch removes a fault that releases 1.2.1
+to 1.5.1 have (integration notes, Ring node faults and the releases that
+mend them): a reload that ``rst_ring_n`` catches after the ``clk_smp`` side
+has loaded it is sent again and makes copy 0 active, and a status report
+taken between the two loads opened copy 0 to table and share writes. A
+reload that starts before the first report after ``rst_ring_n`` now keeps
+the writes closed until a report taken after its load has arrived. Every
+other transfer keeps its cycle timing, so release 1.5.2 stays cycle for
+cycle equal to release 1.4.2 at every port (``runs/ring-node-reload.rst``).
+
+Each product had a record run: releases 1.2.2, 1.3.2 and 1.5.2 on
+340973e, in a checkout whose ``build/`` started empty, and release 1.4.2 on
+f2c572b, whose changed settings made its layout run again from synthesis.
+Each layout was built at eight threads (``make <configuration>-gds
+NUM_CORES=8``) and held to its checksums, then came the three parts of ``make
+<configuration>-signoff``: the sign-off command with ``--record``, the own
+scripts and the checks, with one product's own scripts and checks beside
+the next product's sign-off command. Each ended ``SIGNOFF PASS`` with 29
+checks passed (not applicable: frozen, rebuilt, levels, faults, record),
+and its own scripts and checks passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - 1.2.2
+     - 1.3.2
+     - 1.4.2
+     - 1.5.2
+   * - power, typical corner, workload
+     - at most 90.0 mW (1.5.2, at 160 MHz)
+     - 99.32 mW
+     - 94.67 mW
+     - 101.42 mW
+     - 73.20 mW
+   * - setup, every mode and corner
+     - slack at least 0
+     - +0.675 ns
+     - +0.411 ns
+     - +0.386 ns
+     - +0.426 ns
+   * - hold, every mode and corner
+     - slack at least 0
+     - +0.090 ns
+     - +0.074 ns
+     - +0.048 ns
+     - +0.061 ns
+   * - insertion delay and skew outside the schedule, slow
+     - at most 2.7 and 0.6 ns
+     - 2.350 and 0.299 ns
+     - 2.298 and 0.186 ns
+     - 2.044 and 0.261 ns
+     - 2.374 and 0.221 ns
+   * - scheduled pins, both corners
+     - within 150 ps of the target
+     - 0 of 272 off, worst +130 ps
+     - 0 of 238 off, worst +108 ps
+     - 0 of 238 off, worst +132 ps
+     - 0 of 238 off, worst +106 ps
+   * - synchronizer arrival
+     - within the figure
+     - 3.243 of 3.3 ns
+     - 3.178 of 3.2 ns
+     - 3.115 of 3.2 ns
+     - 3.113 of 3.2 ns
+   * - hold buffers
+     - under 8% of standard-cell area
+     - 1.15%
+     - 0.63%
+     - 0.56%
+     - 0.63%
+   * - static IR drop
+     - at most 3% per rail
+     - 0.14%
+     - 0.14%
+     - 0.14%
+     - 0.14%
+   * - global routing
+     - listed where over the adjusted capacity
+     - 47 edges by 106 tracks
+     - 255 edges by 610 tracks
+     - 88 edges by 189 tracks
+     - 91 edges by 226 tracks
+   * - final DEF and netlist md5
+     - ``eco/release_1.x.2.md5``
+     - ecbf6b93, 42a66c1f
+     - 8ee0ef1e, 6d7160ae
+     - 929ac021, 923e861d
+     - 585002c0, a250afb2
+
+All four have DRC, LVS and antenna clean, no slew, capacitance or fanout
+violation, and a latency of 91 cycles; the power of releases 1.2.2 and
+1.3.2 is at 144 MHz and has no limit.
+
 Releases 1.2.1 to 1.5.1: the ring node mended
 ---------------------------------------------
 
@@ -13,8 +118,11 @@ and the releases that mend them): a ``SWAP`` refused its arm behind one
 that armed nothing, writes opened behind a ``SWAP`` decoded during
 ``rst_smp_n``, and a reload lost to an ``rst_ring_n`` right after the
 release of ``rst_smp_n``. Every transfer that the faults do not touch keeps
-its cycle timing, so release 1.5.1 stays cycle for cycle equal to release
-1.4.1 at every port. The clock trees of releases 1.3.1 to 1.5.1 make weak
+its cycle timing but one: a reload that ``rst_ring_n`` catches after the
+``clk_smp`` side has loaded it is sent again, which releases 1.2 to 1.5 do
+not do, and the writes that a report taken between the two loads opens are
+the fault that releases 1.2.2 to 1.5.2 mend. Release 1.5.1 stays cycle for
+cycle equal to release 1.4.1 at every port. The clock trees of releases 1.3.1 to 1.5.1 make weak
 cells on long nets size 4, and the aim of the channel roots on the global
 routes no longer moves a root where that makes other registers later
 (``runs/ring-node-mend.rst``).
@@ -98,8 +206,9 @@ scan-reset check's expected lines were corrected, and passed.
 
 All four have DRC, LVS and antenna clean, no slew, capacitance or fanout
 violation, and a latency of 91 cycles; the power of releases 1.2.1 and
-1.3.1 is at 144 MHz and has no limit. Releases 1.2 to 1.5 as released are
-described below, and a checkout of each one's release commit builds it.
+1.3.1 is at 144 MHz and has no limit. A checkout of b9fa4ca builds these
+four. Releases 1.2 to 1.5 as released are described below, and a checkout
+of each one's release commit builds it.
 
 Release 1.5: power recovery of the 160 MHz product
 --------------------------------------------------
