@@ -13,6 +13,8 @@
 # clock gates, and the derivative's. Releases 1.0 and 1.1, superseded and
 # frozen, run their lock, design and bench only, which keeps CI near its 20
 # minutes.
+# ci.mk is read before the configurations' files, so its prerequisites name their targets and no
+# variable that those files set.
 # ci-sync runs the directed cases of the synchronizer model and a short uncertainty sweep, seeds
 # 1 and 2 of every test at both speeds with its bad input, of the 64 seeds that the own checks run,
 # and the ring node tests on the sources that carry the faults that they find: release 1.1's, and
@@ -32,7 +34,7 @@ CI_HEAVY_STEPS := ci-signoff-g3 ci-signoff-lp
 
 .PHONY: ci $(CI_STEPS)
 
-ci: eco-source g2-source g3-source s160-source lp-source
+ci: eco-source g2-source g3-source s160-source lp-source g2-reload-fault-source
 	@mkdir -p $(CI_LOGS); passed=0; failed=0; \
 	for step in $(CI_SOURCE_STEPS); do \
 	    threads=3; case " $(CI_HEAVY_STEPS) " in *" $$step "*) threads=5;; esac; \
@@ -71,7 +73,7 @@ ci-signoff-s160: s160-source
 ci-signoff-lp: lp-source
 	signoff run signoff/$(DESIGN_NAME)_lp.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-lp -j $(CI_THREADS)
 
-ci-sync: eco-source g2-source s160-source lp-source $(G2_RELOAD_FAULT_SRC)/applied
+ci-sync: eco-source g2-source s160-source lp-source g2-reload-fault-source
 	$(MAKE) --no-print-directory -k g2-sync-cases s160-sync-cases lp-sync-cases g2-uncertainty s160-uncertainty \
 	    UNCERTAINTY_SEEDS="1 2" UNCERTAINTY_JOBS=$(CI_THREADS)
 	$(MAKE) --no-print-directory test-ring-node-tests RING_NODE_FAULT_SOURCES=$(ECO_SRC) CHECKS_DIR=$(ECO_DIR)/checks

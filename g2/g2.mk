@@ -17,6 +17,8 @@ G2_RELOAD_FAULT_PATCHES := $(filter-out eco/ring_node_reload.patch,$(G2_PATCHES)
 G2_RELOAD_FAULT_SRC := $(G2_DIR)/reload_fault
 $(G2_RELOAD_FAULT_SRC)/applied: $(G2_RELOAD_FAULT_PATCHES) $(RELEASED_RTL) tb/chabazite_tb.sv
 	$(call patched_copy,$(G2_RELOAD_FAULT_SRC),$(G2_RELOAD_FAULT_PATCHES))
+.PHONY: g2-reload-fault-source
+g2-reload-fault-source: $(G2_RELOAD_FAULT_SRC)/applied
 
 # release 1.1's macros and signal pins, which release 1.3 keeps: g2/floorplan_1.1.txt is written by this
 # target from release 1.1's final DEF once its checksums are checked, and committed
