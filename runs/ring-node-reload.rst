@@ -297,6 +297,18 @@ Release 1.4.2's sources, whose RTL f2c572b does not change, gave the same
 lengths at 160 MHz. The ladders were not run on the sources of releases 1.2.2
 and 1.5.2.
 
+CI
+--
+
+CI on a clean checkout of 30eb613 with an empty ``HOME`` passed 11 of its
+12 steps: ``ci-sync`` stopped at once, since its prerequisite for release
+1.3.1's sources was a variable that ``g2/g2.mk`` sets after ``ci.mk`` is
+read, so ``ring_reset_write_gate`` had been seen failing on those sources
+only when ``make test-ring-node-tests`` was called directly. 1e9eba7 names
+the sources by a target, and CI on a clean checkout of it passed all 12
+steps in 1,100 s, ``ring_reset_write_gate`` failing on release 1.3.1's
+sources with its expected line.
+
 Not run, and open
 -----------------
 

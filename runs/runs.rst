@@ -612,3 +612,21 @@ um2 without the SRAMs.
      - n/a
      - n/a
      - n/a
+   * - `releases 1.2.2 to 1.5.2 <ring-node-reload.rst>`_, CI
+     - 30eb613
+     - 11 of 12 steps passed; ci-sync stopped at once on a prerequisite that ci.mk named before g2/g2.mk set it
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `releases 1.2.2 to 1.5.2 <ring-node-reload.rst>`_, CI
+     - 1e9eba7
+     - 12 steps passed in 1,100 s, clean checkout, empty ``HOME``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
