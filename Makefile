@@ -60,8 +60,8 @@ BACK_END := flow/scenes.tcl flow/schedule.tcl $(SCHEDULE_TABLE) $(SDC_FILES) $(S
     /opt/signoff/sdc.tcl $(LIB_FILES) $(FAST_LIB_FILES) $(EXTRACTION_RULES)
 cts_INPUTS := $(RESULTS_DIR)/placed.odb $(BACK_END)
 cts_OUTPUTS := $(RESULTS_DIR)/cts.odb $(RESULTS_DIR)/cts.def $(RESULTS_DIR)/cts_setup.def
-route_INPUTS := $(RESULTS_DIR)/cts.odb $(BACK_END)
-eco_INPUTS := $(RESULTS_DIR)/route.odb $(BACK_END) $(ECO_REPAIR_TCL) flow/clock_roots.tcl
+route_INPUTS := $(RESULTS_DIR)/cts.odb $(BACK_END) flow/channel_roots.tcl
+eco_INPUTS := $(RESULTS_DIR)/route.odb $(BACK_END) $(ECO_REPAIR_TCL) flow/clock_roots.tcl flow/channel_roots.tcl
 final_INPUTS := $(RESULTS_DIR)/eco.odb $(BACK_END)
 route_OUTPUTS := $(RESULTS_DIR)/route.odb $(RESULTS_DIR)/route.def
 final_OUTPUTS := $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.def $(RESULTS_DIR)/final.v

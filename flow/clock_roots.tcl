@@ -10,26 +10,7 @@
 # constraints read before this runs.
 
 source flow/schedule.tcl
-set block [ord::get_db_block]
-
-# registers below a clock net, through buffers and inverters
-proc root_sinks {net} {
-    set sinks {}
-    set nets [list $net]
-    while {[llength $nets]} {
-        set nets [lassign $nets current]
-        foreach pin [get_pins -of_objects $current -filter "direction == input"] {
-            set cell [get_cells -of_objects $pin]
-            set master [lindex [get_lib_cells [get_property $cell ref_name]] 0]
-            if {[get_property $master is_buffer] || [get_property $master is_inverter]} {
-                lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
-            } else {
-                lappend sinks $pin
-            }
-        }
-    }
-    return $sinks
-}
+source flow/channel_roots.tcl
 
 proc input_terms {net} {
     lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}
@@ -39,23 +20,7 @@ proc input_term_of {inst} {
     lindex [lmap term [$inst getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0
 }
 
-# mean latency of the pins at func slow, on estimates from the placement
-proc estimated_mean {pins} {
-    estimate_parasitics -placement
-    lindex [latency_spread $pins func_slow] 1
-}
-
-set levels [dict create]
-set pin_group [dict create]
-foreach clock {clk_smp clk_mod clk_ring} {
-    set groups [schedule_groups $clock]
-    dict set levels $clock [lindex [latency_spread [dict get $groups free] func_slow] 1]
-    foreach group {free read_data} {
-        foreach pin [dict get $groups $group] {
-            dict set pin_group [get_full_name $pin] $group
-        }
-    }
-}
+lassign [schedule_levels] levels pin_group
 
 # each late root: its registers' latency on the extracted layout, and the chain of buffers of one load
 # above it
@@ -63,12 +28,9 @@ set plans {}
 set report [open $::env(REPORTS_DIR)/clock_roots_eco.txt w]
 puts $report [format "%-9s %-22s %4s %7s %7s %9s  %s" clock root pins aim_ns routed predicted change]
 foreach root [get_cells -quiet channel_clock*] {
-    set output [get_nets -of_objects [get_pins -of_objects $root -filter "direction == output"]]
-    set sinks [lmap pin [root_sinks $output] {expr {[dict exists $pin_group [get_full_name $pin]] ? $pin : [continue]}}]
-    if {[llength $sinks] < 2} continue
-    set clock [get_name [lindex [get_property [lindex $sinks 0] clocks] 0]]
-    set offset [shared_or_mean [lmap pin $sinks {schedule_offset $clock [dict get $pin_group [get_full_name $pin]] [get_full_name $pin] slow}]]
-    set aim [expr {[dict get $levels $clock] + $offset}]
+    set target [root_target $root $levels $pin_group]
+    if {![llength $target]} continue
+    lassign $target clock sinks aim
     set routed [lindex [latency_spread $sinks func_slow] 1]
     if {$routed - $aim <= $::env(CLOCK_ROOT_ECO_LATE)} continue
     set root_inst [sta::sta_to_db_inst $root]
@@ -100,13 +62,13 @@ foreach plan $plans {
     }
     $root_inst setDoNotTouch 0
     set own [$root_term getNet]
-    set base [estimated_mean $sinks]
+    set base [placed_latency $sinks]
     set best [list [expr {abs($routed - $aim)}] "" $routed]
     foreach candidate $candidates {
         lassign $candidate chain upper
         $root_term disconnect
         $root_term connect $upper
-        set predicted [expr {$routed + [estimated_mean $sinks] - $base}]
+        set predicted [expr {$routed + [placed_latency $sinks] - $base}]
         if {abs($predicted - $aim) < [lindex $best 0]} {
             set best [list [expr {abs($predicted - $aim)}] $candidate $predicted]
         }

@@ -1,6 +1,7 @@
 read_db $::env(RESULTS_DIR)/cts.odb
 source flow/scenes.tcl
 source flow/schedule.tcl
+source flow/channel_roots.tcl
 estimate_parasitics -placement
 constrain_built_tree [back_end_modes]
 
@@ -19,38 +20,9 @@ timing_summary $::env(REPORTS_DIR)/global_route_timing.txt
 # earlier against their registers than on the global routes, so the branches aim that much late.
 # A trial changes the global routes' latency by what it changes on placement estimates, since an
 # edit leaves the global routes of its nets out of date.
-# clock pins below a net, through the buffers and inverters of the tree
-proc clock_sinks {net} {
-    set sinks {}
-    set nets [list [get_nets $net]]
-    while {[llength $nets]} {
-        set nets [lassign $nets current]
-        foreach pin [get_pins -of_objects $current -filter "direction == input"] {
-            set cell [get_cells -of_objects $pin]
-            set master [lindex [get_lib_cells [get_property $cell ref_name]] 0]
-            if {[get_property $master is_buffer] || [get_property $master is_inverter]} {
-                lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
-            } else {
-                lappend sinks $pin
-            }
-        }
-    }
-    return $sinks
-}
-
 proc branch_driver {pins} {
     set net [get_nets -of_objects [lindex $pins 0]]
     get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]
-}
-
-proc placed_latency {pins} {
-    estimate_parasitics -placement
-    lindex [latency_spread $pins func_slow] 1
-}
-
-proc latest_placed_latency {pins} {
-    estimate_parasitics -placement
-    lindex [latency_spread $pins func_slow] 3
 }
 
 # A weak driver on a long branch met the aim on estimates and left 0.69 ns of slew at an SRAM clock pin
@@ -260,24 +232,11 @@ proc aim_root {clock root sinks aim before {again 0}} {
 # roughly against the rest of its clock, and on release 1.3's layout a read-data register below the
 # generator channel's root came out 138 ps after its target, in a window of 150 ps.
 if {[info exists ::env(CHANNEL_ROOT_AIM)] && $::env(CHANNEL_ROOT_AIM) eq "1"} {
-    set levels [dict create]
-    set pin_group [dict create]
-    foreach clock {clk_smp clk_mod clk_ring} {
-        set groups [schedule_groups $clock]
-        dict set levels $clock [lindex [latency_spread [dict get $groups free] func_slow] 1]
-        foreach group {free read_data} {
-            foreach pin [dict get $groups $group] {
-                dict set pin_group [get_full_name $pin] $group
-            }
-        }
-    }
+    lassign [schedule_levels] levels pin_group
     foreach root [get_cells -quiet channel_clock*] {
-        set sinks [clock_sinks [get_full_name [get_nets -of_objects [get_pins -of_objects $root -filter "direction == output"]]]]
-        set sinks [lmap pin $sinks {expr {[dict exists $pin_group [get_full_name $pin]] ? $pin : [continue]}}]
-        if {[llength $sinks] < 2} continue
-        set clock [get_name [lindex [get_property [lindex $sinks 0] clocks] 0]]
-        set offset [shared_or_mean [lmap pin $sinks {schedule_offset $clock [dict get $pin_group [get_full_name $pin]] [get_full_name $pin] slow}]]
-        set aim [expr {[dict get $levels $clock] + $offset}]
+        set target [root_target $root $levels $pin_group]
+        if {![llength $target]} continue
+        lassign $target clock sinks aim
         lappend branches [list $clock [get_full_name $root] $sinks $aim [lindex [latency_spread $sinks func_slow] 1] root]
     }
 }
