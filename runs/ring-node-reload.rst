@@ -307,7 +307,12 @@ read, so ``ring_reset_write_gate`` had been seen failing on those sources
 only when ``make test-ring-node-tests`` was called directly. 1e9eba7 names
 the sources by a target, and CI on a clean checkout of it passed all 12
 steps in 1,100 s, ``ring_reset_write_gate`` failing on release 1.3.1's
-sources with its expected line.
+sources with its expected line. 18d201b moves the channel-root queries that
+``flow/clock_roots.tcl`` had written again into ``flow/channel_roots.tcl``,
+which ``flow/route.tcl`` sources too; the route and eco stages of all four
+products ran again and wrote the same eco databases, so every layout kept
+its checksums, and CI on a clean checkout of it passed all 12 steps in
+1,084 s.
 
 Not run, and open
 -----------------

@@ -630,3 +630,21 @@ um2 without the SRAMs.
      - n/a
      - n/a
      - n/a
+   * - `releases 1.2.2 to 1.5.2 <ring-node-reload.rst>`_, shared channel-root queries
+     - 18d201b
+     - route and eco stages of all four run again; same eco databases, every final DEF and netlist at its checksums
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `releases 1.2.2 to 1.5.2 <ring-node-reload.rst>`_, CI
+     - 18d201b
+     - 12 steps passed in 1,084 s, clean checkout, empty ``HOME``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
